@@ -1,0 +1,476 @@
+=====================
+Vireo-RPU interface
+=====================
+
+Vireo-RPU talks to the lidar data hub through three streams on its south edge.
+The sample stream brings one signal and one reference sample a cycle, the
+packet stream brings configuration writes and readback requests from the
+sequencer, and the report stream returns targets, sweep status and readback
+responses. This page gives what you see at the ports and registers. The
+processing behind them is given in the Vireo-RPU specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 16 48
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     - south, middle
+     - clock, 8.333 ns in ``func``, 40 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - south, middle
+     - asynchronous, active low, synchronized inside
+   * - ``sample_data``
+     - in
+     - 24
+     - south
+     - input 3.3 ns (``func``)
+   * - ``sample_valid``
+     - in
+     - 1
+     - south
+     - input 3.3 ns (``func``)
+   * - ``sample_sweep``
+     - in
+     - 1
+     - south
+     - input 3.3 ns (``func``)
+   * - ``packet_data``
+     - in
+     - 32
+     - south
+     - input 4.2 ns (``func``)
+   * - ``packet_valid``
+     - in
+     - 1
+     - south
+     - input 4.2 ns (``func``)
+   * - ``packet_ready``
+     - out
+     - 1
+     - south
+     - output 4.2 ns (``func``)
+   * - ``report_data``
+     - out
+     - 64
+     - south
+     - output 3.8 ns (``func``)
+   * - ``report_valid``
+     - out
+     - 1
+     - south
+     - output 3.8 ns (``func``)
+   * - ``report_ready``
+     - in
+     - 1
+     - south
+     - input 3.8 ns (``func``)
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     - static, high in scan shift and capture, low in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - input 10 ns (``shift``)
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - input 10 ns (``shift``)
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - output 10 ns (``shift``)
+
+Budgets count from the mean clock arrival at the registers, with a minimum
+delay of 0 ns on every port. Every port is driven by ``sg13g2_buf_4`` and
+every output drives 20 fF. Every input and output is registered at the port,
+except ``report_ready``, which drives the load enable of the report output
+register directly. The order of the pins along the edges is given in the
+Vireo-RPU integration notes.
+
+Sample stream
+=============
+
+The hub drives a sample in every cycle that it has one. A sample counts only
+when ``sample_valid`` is high, and ``sample_sweep`` counts only together with
+it. The stream has no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Meaning
+   * - ``sample_data[11:0]``
+     - Signal sample, 12-bit two's complement
+   * - ``sample_data[23:12]``
+     - Reference-interferometer sample, 12-bit two's complement
+   * - ``sample_valid``
+     - The sample is valid in this cycle
+   * - ``sample_sweep``
+     - Sweep marker, high with the first sample of each sweep period (the
+       start of a forward half sweep)
+
+A sweep period is 2,400 valid samples, a forward half of 1,200 followed by a
+reverse half of 1,200. Gaps in ``sample_valid`` are allowed anywhere.
+
+Packet stream
+=============
+
+Packet handshake
+----------------
+
+A word is transferred at each rising edge of ``clk`` at which both
+``packet_valid`` and ``packet_ready`` are high. Once you raise
+``packet_valid``, keep the word and ``packet_valid`` until it is transferred.
+``packet_ready`` is registered. Behind the port register a two-entry skid
+buffer holds the words, and ``packet_ready`` falls while fewer than two
+entries are free, counting the word in flight. No transferred word is lost,
+except at a reset as given below.
+
+Packet format
+-------------
+
+Every packet begins with a header word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 31:30
+     - Opcode. 00 no-op, 01 write, 10 read, 11 illegal
+   * - 29:16
+     - Start word address (14 bits)
+   * - 15:0
+     - Count ``n``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Opcode
+     - Packet
+   * - 00
+     - One word, ignored.
+   * - 01
+     - Header followed by ``n`` data words. Data word ``i`` is written to
+       address ``address + i``.
+   * - 10
+     - Header only. The block returns ``n`` readback responses for
+       addresses ``address + i``, in order.
+   * - 11
+     - One word, ignored and counted in ``FRAMING_ERROR_COUNT``.
+
+A write or read with ``n = 0`` is a one-word packet that does nothing.
+Addresses wrap modulo 2**14. For example, the packet 0x50000001, 0x00000001
+writes 1 to ``CONTROL`` and sets the run bit.
+
+Framing
+-------
+
+After reset the decoder expects a header, and it frames every later packet
+by the count in its header. The stream has no start marker, so a packet cut
+by a reset of the block is not resumed. Its remaining words, if you send
+them, are read as headers after the reset. The sequencer must therefore
+restart its packet stream with a new packet after every block reset.
+
+Register map
+============
+
+Addresses are word addresses. Unused bits of a register read as 0 and are
+ignored on write. A read of an unmapped address returns 0, and a write to an
+unmapped or read-only address is ignored. The tables in SRAM keep their
+contents through a reset and are unknown after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 14 16
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x0000 to 0x01FF
+     - ``WARP``
+     - [31:0] signed increment. Words 0 to 479 are used.
+     - kept
+     - R/W
+   * - 0x0200 to 0x02FF
+     - ``WINDOW``
+     - [15:0] unsigned coefficient
+     - kept
+     - R/W
+   * - 0x0400 to 0x05FF
+     - ``SPECTRUM``
+     - [27:0] power, at address 0x400 + 256*bank + bin
+     - kept
+     - R
+   * - 0x1000
+     - ``CONTROL``
+     - [0] run
+     - 0
+     - R/W
+   * - 0x1001
+     - ``LOOP``
+     - [3:0] kp_shift, [7:4] ki_shift
+     - 0xC6
+     - R/W
+   * - 0x1002
+     - ``THRESHOLD``
+     - [27:0] peak threshold
+     - 0x0010000
+     - R/W
+   * - 0x1003
+     - ``PAIR_WINDOW``
+     - [15:0] pairing window in 1/64 bin
+     - 0x0200
+     - R/W
+   * - 0x1004
+     - ``STATUS``
+     - [0] running, [1] report queue full
+     - 0
+     - R
+   * - 0x1005
+     - ``SWEEP``
+     - [15:0] number of the current or last sweep
+     - 0
+     - R
+   * - 0x1008
+     - ``CLAMP_LOW_COUNT``
+     - [15:0] samples with the step clamped at 0
+     - 0
+     - R, write clears
+   * - 0x1009
+     - ``CLAMP_HIGH_COUNT``
+     - [15:0] samples with the step clamped at 2**23 - 1
+     - 0
+     - R, write clears
+   * - 0x100A
+     - ``DROP_EXCESS_COUNT``
+     - [15:0] crossings dropped at record position 512 or more
+     - 0
+     - R, write clears
+   * - 0x100B
+     - ``DROP_QUEUE_COUNT``
+     - [15:0] points dropped at a full point queue
+     - 0
+     - R, write clears
+   * - 0x100C
+     - ``FILL_COUNT``
+     - [15:0] zero points filled
+     - 0
+     - R, write clears
+   * - 0x100D
+     - ``INVALID_COUNT``
+     - [15:0] records flagged invalid
+     - 0
+     - R, write clears
+   * - 0x100E
+     - ``REPORT_LOSS_COUNT``
+     - [15:0] report groups dropped
+     - 0
+     - R, write clears
+   * - 0x100F
+     - ``FRAMING_ERROR_COUNT``
+     - [15:0] illegal headers
+     - 0
+     - R, write clears
+
+The counters saturate at 65,535. A write of any value to a counter clears
+it. ``STATUS.running`` is 1 from the start sample to the stop sample.
+``SWEEP`` reads 0 until the first sweep starts.
+
+Set the tables, ``LOOP``, ``THRESHOLD`` and ``PAIR_WINDOW`` before you set
+``run``. The datapath starts at the first sweep marker after ``run`` is set,
+and stops at the first half-sweep boundary after ``run`` is cleared.
+
+Report stream
+=============
+
+Report handshake
+----------------
+
+A word is transferred at each rising edge of ``clk`` at which both
+``report_valid`` and ``report_ready`` are high. ``report_data`` and
+``report_valid`` come from the report output register, which loads only in
+cycles in which ``report_ready`` is high. So after a cycle with
+``report_valid`` low, a new word appears only one cycle after
+``report_ready`` was high.
+
+Word formats
+------------
+
+Bits 63:62 give the kind of word. Fields marked 0 are always 0.
+
+.. list-table:: Target word
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 01
+   * - 61:58
+     - 0
+   * - 57:56
+     - Target number in its group, 0 to 3
+   * - 55:40
+     - Sweep number
+   * - 39:24
+     - Range, unsigned, 1/128 bin
+   * - 23:8
+     - Doppler, signed, 1/128 bin
+   * - 7:0
+     - Bits 27:20 of the forward peak's power
+
+.. list-table:: Status word
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 10
+   * - 61
+     - Report loss. One or more groups were dropped since the previous
+       status word that entered the queue.
+   * - 60:58
+     - 0
+   * - 57:55
+     - Target count, 0 to 4
+   * - 54:52
+     - Forward peak count, 0 to 4
+   * - 51:49
+     - Reverse peak count, 0 to 4
+   * - 48:46
+     - 0
+   * - 45:42
+     - Forward record flags
+   * - 41:38
+     - Reverse record flags
+   * - 37:32
+     - 0
+   * - 31:16
+     - Sweep number
+   * - 15:0
+     - 0
+
+.. list-table:: Readback word
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 11
+   * - 61:46
+     - 0
+   * - 45:32
+     - Word address
+   * - 31:0
+     - Data, as given in the register map
+
+The four record flags are, from bit 0: drop (a crossing at position 512 or
+more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
+point was dropped at a full queue). If no forward record was held for the
+sweep, the forward flags are 1000 (binary) and the forward count is 0.
+
+Groups
+------
+
+Every sweep with a reverse record gives one group, made of its targets in
+forward order, numbered from 0, and then its status word. A group has 1 to 5 words. The
+words of a group leave in that order, and groups leave in sweep order. The
+groups after a start hold no record from before it, as the Vireo-RPU
+specification states under Stop and restart.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - A table write or readback and the datapath's use of that table
+     - The datapath always wins. The access waits for a cycle in which the
+       datapath does not access that table, then happens. Meanwhile the
+       decoder stalls and ``packet_ready`` falls once the skid buffer fills.
+   * - A table write and the datapath's read of the same word
+     - Order free. A datapath read in the same sweep may see the old or the
+       new word.
+   * - A ``SPECTRUM`` readback and the write of the same word by the
+       datapath in the same cycle
+     - Undefined data, because the macro has no collision handling. A
+       readback of the bank that holds the last reported record returns its
+       power until the next record completes, since that bank is not
+       written in between.
+   * - A write to ``LOOP``, ``THRESHOLD`` or ``PAIR_WINDOW`` while the
+       datapath runs
+     - The new value takes effect in the next cycle. Each computation then
+       uses whichever value it sees, so results of sweeps in flight may mix
+       the two. Change these registers only while the datapath is stopped.
+   * - A write to ``CONTROL`` while the datapath runs
+     - Clearing ``run`` stops the datapath at the next half-sweep boundary.
+       Setting it again before that boundary cancels the stop.
+   * - A counter increment and a write that clears it, in the same cycle
+     - The write wins. The counter reads 0 afterwards, and the event is not
+       counted.
+   * - Several events in one cycle
+     - Each counter counts its own event.
+   * - A readback of a counter or status register that changes in the same
+       cycle
+     - Order free. The response holds the value before or after the change.
+   * - Targets and a readback response both waiting for the output register
+     - The readback response goes first. A readback response can appear
+       between the words of a group. The words of each stream keep their
+       own order.
+   * - Report back-pressure with readback responses and targets both
+       waiting
+     - Readback responses are never dropped. While one waits, the decoder
+       issues no further read, and the packet stream stalls. A group is
+       accepted only if all its words fit in the free entries of the
+       eight-word queue in the cycle in which its first word is offered,
+       counted before that cycle's transfer. Otherwise the whole group is
+       dropped, counted in ``REPORT_LOSS_COUNT`` and flagged in the next
+       status word that is accepted. The queue never holds part of a group.
+   * - A packet cut by reset
+     - Words transferred at the three rising edges from the first one that
+       samples ``rst_n`` low are discarded. The packet is not resumed and
+       its remaining words are read as headers after the reset.
+   * - A table write under way when reset asserts
+     - The table word is either written whole or not at all. The memories
+       are disabled one cycle before the internal reset asserts.
+   * - Report words at reset
+     - Words waiting in the queue, the holding register and the output
+       register are cleared. ``report_valid`` falls with the internal reset.
+
+Reset at the ports
+==================
+
+``packet_ready`` and ``report_valid`` are low while the internal reset is
+asserted and for 2 cycles after it releases. With the synchronizer of three
+flops, ``packet_ready`` is high again after the fifth rising edge at which
+``rst_n`` is sampled high, so the first word after a reset can be transferred
+at the sixth. The minimum reset length and the full timeline are given in
+the Vireo-RPU specification, section Reset.

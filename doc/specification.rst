@@ -1,0 +1,1328 @@
+=========================
+Vireo-RPU specification
+=========================
+
+Design
+======
+
+Vireo-RPU is the range processor of an FMCW lidar receiver. It takes one
+signal sample and one reference-interferometer sample in every cycle from the
+lidar data hub, resamples the signal onto a uniform optical-frequency grid,
+windows it, transforms each half sweep with a 512-point FFT, finds up to four
+peaks in each power spectrum and pairs forward with reverse peaks into range
+and Doppler reports. It is one flat block (``vireo_rpu``) on IHP SG13G2 with
+one clock, ``clk``, at 120 MHz (8.333 ns) in operation and 25 MHz (40 ns) in
+scan shift.
+
+The record length is the top-level parameter ``POINTS_LOG2`` (default 9, legal
+8 to 10). You get N = 2**POINTS_LOG2 points a record and N/2 bins a spectrum.
+This document is written for N = 512 and 256 bins, and every rule scales with
+the parameter. The ports, registers and word formats are given in the
+Vireo-RPU interface, which you use together with this document.
+
+The data flow runs through eight units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Instance
+     - Function
+     - Memory
+   * - ``u_config``
+     - Packet decoder, control and status registers, event counters, table
+       writes and readback
+     -
+   * - ``u_tracker``
+     - Sample port register, 32-bit NCO fed by the warp table, phase detector
+       on the reference, PI loop
+     - ``u_warp_ram`` (1P 512x32)
+   * - ``u_resampler``
+     - Grid crossings, crossing fraction, cubic Lagrange (Farrow)
+       interpolator, window, 32-entry point queue, zero fill
+     - ``u_window_ram`` (1P 256x16)
+   * - ``u_fft``
+     - 512-point radix-2^3 single-path delay-feedback FFT, nine stages
+     - ``u_delay256_ram`` (2P 256x32), ``u_delay128_ram`` (1P 64x64)
+   * - ``u_power``
+     - Squared magnitude, ping-pong spectrum writer, record flags
+     - ``u_spectrum_ram`` (2P 512x32)
+   * - ``u_peak``
+     - Four largest local maxima above threshold, 3-point interpolation
+     -
+   * - ``u_pair``
+     - Forward and reverse pairing, range and Doppler
+     -
+   * - ``u_report``
+     - Eight-word report queue, readback holding register, report port
+       register
+     -
+
+Every SRAM is placed behind a wrapper (``sram_1p_<depth>x<width>`` or
+``sram_2p_<depth>x<width>``) that holds only the macro (``u_macro``), its
+tie-offs and the hold gating. The BIST pins are tied off, ``*_DLY`` is tied
+to 1 and the bit masks are all ones. Read data is captured in a register of
+the unit right behind the wrapper, with no logic between the macro pin and
+that register.
+
+Numeric formats
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Format
+   * - Signal and reference samples
+     - 12-bit two's complement, ``sample_data[11:0]`` and ``sample_data[23:12]``
+   * - Warp increment
+     - 32-bit signed, one table word per five samples
+   * - Step
+     - 23-bit unsigned, 0 to 2**23 - 1
+   * - NCO phase
+     - 32-bit unsigned, one turn per half sweep, 2**23 per grid step
+   * - Detector sine
+     - 12-bit signed, amplitude 2047
+   * - Detector product, integrator, correction
+     - 24-bit signed, saturating
+   * - Crossing fraction ``q``
+     - 14-bit unsigned, value q/2**14
+   * - Resampled and windowed point
+     - 14-bit signed, 4 times the input scale
+   * - Window coefficient
+     - 16-bit unsigned, value w/65536
+   * - FFT data
+     - 14-bit signed real and imaginary parts
+   * - Twiddle factors
+     - 14-bit signed, Q12 (4096 is 1.0)
+   * - Power
+     - 28-bit unsigned, exact
+   * - Peak position
+     - 14-bit unsigned, units of 1/64 bin
+   * - Range and Doppler
+     - 16-bit unsigned and 16-bit signed, units of 1/128 bin
+   * - Event counters
+     - 16-bit unsigned, saturating at 65,535
+
+Every multiply of the resampler and the FFT rounds half to even, and its
+result saturates. The following operators are used throughout, and the
+reference model implements exactly these definitions.
+
+.. code-block:: text
+
+   rhe(v, s)  = floor(v / 2**s), plus 1 if the remainder is above 2**(s-1),
+                or equal to it and the quotient is odd
+   sat14(v)   = v clamped to [-8192, 8191]
+   sat24(v)   = v clamped to [-2**23, 2**23 - 1]
+   v >>> k    = floor(v / 2**k)   (arithmetic shift)
+
+Normal operation
+================
+
+Run control and sweeps
+----------------------
+
+After reset the datapath is idle. You load the tables and the loop, threshold
+and pairing registers, then set ``CONTROL.run``. The datapath starts at the
+first valid sample with ``sample_sweep`` high that it sees while ``run`` is 1
+(the start). Samples that arrive while the datapath is not running change
+nothing.
+
+A valid sample with ``sample_sweep`` high is a sweep marker. The tracker
+counts valid samples from the last marker (``c``, 0 to 2,399). Samples with
+``c`` below 1,200 belong to the forward half sweep and the others to the
+reverse half sweep. The first sample of each half (``c`` equal to 0 or 1,200)
+is a boundary sample.
+
+Each sweep that starts while the datapath runs gets a 16-bit sweep number.
+The first sweep after reset is number 0, each later sweep gets the next
+number modulo 2**16, and a restart continues the count. The number travels
+with the records into the reports.
+
+At each start the NCO phase, the integrator and the correction are cleared,
+``c`` is 0, the resampler history and the record flag queue are cleared,
+``u_pair`` discards the forward peaks it holds and ``u_power`` discards the
+next two output records of the FFT (see Stop and restart).
+
+Tracker
+-------
+
+NCO scaling and crossing rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One half sweep is one turn of the 32-bit phase, so one grid step is 2**23 and
+512 steps make a turn. The grid points lie half a step inside each boundary.
+To obtain that, the NCO keeps ``psi = phi + 2**22``, where ``phi`` is the
+phase from the boundary, and a grid crossing is a carry out of bit 22 of
+``psi``. For valid sample ``n`` of a running half sweep:
+
+.. code-block:: text
+
+   inc       = warp[floor(c / 5)]                 signed 32 bits, address 0 to 479
+   sum       = inc + C                            signed 33 bits, C = correction register
+   step      = clamp(sum, 0, 2**23 - 1)
+   psi_prev  = 2**22 at a boundary sample, else psi of the previous valid sample
+   lowsum    = (psi_prev mod 2**23) + step
+   crossing  = lowsum >= 2**23
+   psi       = (psi_prev + step) mod 2**32
+   residue   = psi mod 2**23                      meaningful on a crossing only
+   phi       = (psi - 2**22) mod 2**32
+
+The clamp keeps the phase from running backwards and allows at most one
+crossing per sample. On a crossing the residue is always below the step.
+Because the phase restarts at half a step before the first grid point, a half
+sweep yields exactly 512 crossings while the phase it gathers lies within half
+a step (2**22) of 2**32. Ordinary loop jitter at the turnarounds therefore
+never adds or removes a point. The warp table of the sinusoidal sweep starts
+at about 36,800 a sample (0.4% of a step) and peaks at about 5.62 million (0.67
+points a sample).
+
+Phase detector
+~~~~~~~~~~~~~~
+
+The detector mixes the reference sample with a parabolic sine of the NCO
+phase at the reference fringe rate, 64 fringes per half sweep. The reference
+fringe phase runs backwards in the reverse half sweep, so the law is mirrored
+there.
+
+.. code-block:: text
+
+   theta     = phi[25:14]                         12 bits
+   x         = theta[10:0]
+   s         = min((x * (2048 - x)) >> 9, 2047)
+   sine      = theta[11] ? -s : s                 12-bit signed
+   sine_eff  = sine in the forward half, -sine in the reverse half
+   e         = ref * sine_eff                     24-bit signed, ref = sample_data[23:12]
+
+Loop
+~~~~
+
+The loop is proportional-integral with shift gains ``KP = LOOP.kp_shift`` and
+``KI = LOOP.ki_shift``.
+
+.. code-block:: text
+
+   I    = sat24(I_prev + (e >>> KI))
+   corr = sat24(-((e >>> KP) + I))
+
+Only valid running samples update ``psi``, ``I`` and the correction register.
+
+The requirements allow at most 7 cycles from the cycle in which a reference
+sample is registered to the cycle in which its correction reaches the
+accumulator. The table gives the stage of each step for sample ``n``, whose
+port-register cycle is ``a``. Every step that closes on itself (accumulator,
+integrator) does so in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - a
+     - Sample in the port register. ``step`` is formed from the warp word and
+       the correction register and registered.
+   * - a + 1
+     - Accumulator updates ``psi``, crossing and residue.
+   * - a + 2
+     - Sine from ``phi``. The tracker hands the sample to the resampler.
+   * - a + 3
+     - Product ``e``.
+   * - a + 4
+     - Integrator ``I`` and proportional term ``e >>> KP``.
+   * - a + 5
+     - ``corr`` is formed and loaded into the correction register at the end
+       of the cycle.
+   * - a + 6
+     - The step of any sample whose port-register cycle is a + 6 or later
+       uses ``corr``.
+   * - a + 7
+     - The accumulator adds that step.
+
+With continuous samples, sample n + 6 is the first to use the correction of
+sample n. The correction reaches the step register 6 cycles and the
+accumulator 7 cycles after its reference sample is registered, which meets
+the requirement with no cycle to spare.
+
+Each valid running sample is handed to the resampler in cycle a + 2 with its
+signal (``sample_data[11:0]``), crossing, residue, step, boundary and half
+marks, sweep number, start and stop marks and a clamp mark.
+
+Resampler
+---------
+
+Record position and crossing fraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record position of a crossing is the count of earlier crossings in the
+same half sweep, from 0. The crossing fraction is the residue over the
+actual step of that sample, which is always below one.
+
+.. code-block:: text
+
+   q = floor(residue * 2**14 / step)              0 to 16383
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+The interpolator evaluates the cubic Lagrange polynomial through four samples
+by Horner's rule at ``u = q / 2**14``. The nodes are ``y0 = x[n+1]`` at -1,
+``y1 = x[n]`` (the crossing sample) at 0, ``y2 = x[n-1]`` at 1 and
+``y3 = x[n-2]`` at 2, where ``x`` counts valid samples only. The history runs
+across half-sweep boundaries and is cleared to 0 at a start. The point is
+computed when ``x[n+1]`` arrives.
+
+.. code-block:: text
+
+   h3 = -y0 + 3*y1 - 3*y2 + y3                          16-bit signed
+   h2 = rhe(h3*q, 14) + 3*y0 - 6*y1 + 3*y2              17-bit signed
+   h1 = rhe(h2*q, 14) - 2*y0 - 3*y1 + 6*y2 - y3         18-bit signed
+   h0 = rhe(h1*q, 14) + 6*y1                            18-bit signed
+   v  = sat14(rhe(h0 * 10923, 14))
+
+None of the intermediate widths can overflow. The factor 10923/2**14 is 4/6,
+so ``v`` is the interpolated sample at 4 times the input scale.
+
+Window
+~~~~~~
+
+The window table holds the first half of the symmetric window.
+
+.. code-block:: text
+
+   a = pos < 256 ? pos : 511 - pos
+   z = sat14(rhe(v * window[a], 16))
+
+Point latency
+~~~~~~~~~~~~~
+
+The point ``z`` enters the point queue exactly 36 cycles after the
+port-register cycle of ``x[n+1]``. The RTL pads the resampler with registers
+to hit that figure. The boundary mark of half sweep h + 1, carried by its
+boundary sample ``b``, reaches the queue in cycle a_b + 36, after every point
+of half sweep h.
+
+Point queue and FFT enable
+--------------------------
+
+The point queue holds 32 points. Boundary marks take no entry. In each cycle
+``t`` the queue acts in this order:
+
+#. The FFT takes one item if its enable is set. The enable is computed in
+   cycle t - 1 from the state at the end of t - 1. The item is a fill zero
+   while the fill of the oldest open record is active, and otherwise the
+   head of the queue.
+#. A point arriving in cycle ``t`` is pushed. A point pushed in cycle ``t``
+   can be taken in cycle t + 1 at the earliest.
+
+The FFT input is the points of half sweep h, then ``512 - (points of h
+pushed)`` fill zeros, then the points of half sweep h + 1. In a normal half
+sweep there are 512 points and no fill. The imaginary input is 0.
+
+The resampler tells the FFT with ``fft_step_next`` that it steps in the next
+cycle, and presents ``fft_point`` in that cycle. When the 512th item of a
+record is handed over, it pulses ``record_done`` with the record's sweep
+number, half and four flags (drop, fill, clamp, invalid).
+
+FFT
+---
+
+Algorithm
+~~~~~~~~~
+
+The FFT is a decimation-in-frequency radix-2^3 transform of 512 complex
+points in nine radix-2 stages. Stage ``s`` (1 to 9) combines the point at
+``i`` with the point at ``i + L``, ``L = 2**(9-s)``, within each block of 2L
+points.
+
+.. code-block:: text
+
+   u = a + b,  v = a - b                    per component
+   odd stages (1, 3, 5, 7, 9)   u = rhe(u, 1), v = rhe(v, 1)
+   even stages (2, 4, 6, 8)     u = sat14(u),  v = sat14(v)
+   cmul by (c, d)               re = sat14(rhe(a*c - b*d, 12))
+                                im = sat14(rhe(a*d + b*c, 12))
+
+The scaled stages cannot overflow. After the butterflies of stage ``s``
+every point ``p`` is multiplied by a factor that depends on its position.
+Let ``g = (s - 1) mod 3`` be the place in the radix-2^3 group, ``size`` the
+sub-transform length (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9),
+``lg = log2(size)``, ``q = p mod size`` and ``bit(j) = (q >> j) & 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Place
+     - Stages
+     - Factor
+   * - g = 0
+     - 1, 4, 7
+     - -j = (0, -4096) where bit(lg-1) and bit(lg-2) are both 1
+   * - g = 1
+     - 2, 5, 8
+     - W8^m with m = bit(lg-1) + 2*bit(lg-2), where bit(lg-3) is 1 and m is
+       not 0. W8^1 = (2896, -2896), W8^2 = (0, -4096), W8^3 = (-2896, -2896)
+   * - g = 2
+     - 3, 6
+     - W_size^e with e = (q mod size/8) * (bit(lg-1) + 2*bit(lg-2) +
+       4*bit(lg-3)), where e is not 0
+   * - none
+     - 9
+     - no factor
+
+A twiddle W_M^e is ``(round(4096*cos(2*pi*e/M)), round(-4096*sin(2*pi*e/M)))``
+with round half to even. Every factor goes through ``cmul``, so -j swaps and
+negates with saturation (note that -(-8192) becomes 8191). The output is the
+DFT scaled by 1/32 (five scaled stages) in bit-reversed order. Output
+position ``p`` holds bin ``bitreverse9(p)``, and the FFT emits positions 0
+to 511 in order. For 256 or 1,024 points the same rules hold with 8 or 10
+stages. Groups of three start at stage 1, a last group of one or two stages
+takes only the factors that exist in it, and the scaled stages are always the
+odd ones.
+
+Pipeline and enable
+~~~~~~~~~~~~~~~~~~~
+
+The FFT is a single-path delay-feedback pipeline. The delay line of stage
+``s`` is 2**(9-s) deep. Stage 1 keeps it in ``u_delay256_ram`` (28 of 32
+bits used) and stage 2 in ``u_delay128_ram`` (two points a word), and stages
+3 to 9 keep it in registers (64 down to 1 deep, 127 registers of 28 bits).
+
+The FFT advances only in enabled steps, one input and one output a step.
+Every FFT register (pipeline, delay line, commutator, control counters and
+the SRAM capture registers) is clocked by its stage's gated clock or loaded
+only when its stage's registered enable is set. The enable leaves the point
+queue one cycle early (``fft_step_next``) and is registered in one copy per
+stage, placed beside that stage's column group. Each copy drives the clock
+gates of its stage.
+
+An input given at enabled step ``i`` (counted from reset) leaves at enabled
+step ``i + 511 + P``, where P is the depth of the pipeline registers beyond
+the 511 of the delay lines. The output position counter is reset so that the
+output at step ``i`` has position ``(i - 511 - P) mod 512``, so the record
+boundaries of the output line up with those of the input. The FFT signals
+each output with ``out_valid`` and ``out_position``.
+
+Delay-line memories
+~~~~~~~~~~~~~~~~~~~
+
+A delay-line macro holds its read data until its next read, and its capture
+register loads only in enabled steps. To keep a stall from replacing data
+that has not been used, the read for the word that the butterfly uses at
+enabled step ``n`` is issued in enabled step ``n - 2`` and captured at the
+end of step ``n - 1``. No read is issued in a stalled cycle.
+
+In stage 1 one word is written and one read in every enabled step, at
+different addresses, so the two ports never meet on one word. In stage 2
+each word holds two consecutive points. A word is read in even enabled steps
+and written in odd ones, and the points to be written wait in registers until
+a whole pair is ready. The wrapper keeps the read enable low during a write,
+so a write leaves the macro's read data unchanged. A word read in even step
+``c`` is therefore captured at the end of step c + 1 and used in steps c + 2
+and c + 3, even though the capture register loads in every enabled step.
+
+Power and spectrum banks
+------------------------
+
+``u_power`` squares the even output positions ``p``, which are bins
+``k = bitreverse9(p)`` from 0 to 255, and writes ``re*re + im*im`` (28 bits)
+to ``u_spectrum_ram`` at address ``{bank, k}``. The odd positions are the
+negative frequencies of a real input and are not used.
+
+A record is complete when output position 511 leaves. At each completion
+that is not discarded, ``u_power`` pops the record's flags, hands the bank to
+``u_peak`` (``spectrum_ready``) and swaps to the other bank. The swap never
+follows a half-sweep boundary, because the tail of record r leaves the FFT
+while record r + 2 enters. Reset sets the write bank to 0, and a start leaves
+it as it is. At most two records are between the FFT input and its output
+(512 < 511 + P < 1,024), so the record flag queue holds two entries.
+
+Peak finder
+-----------
+
+``u_peak`` reads the handed bank in bin order. A peak is a bin ``k`` from 1 to
+254 with ``P[k] > P[k-1]``, ``P[k] >= P[k+1]`` and ``P[k] > THRESHOLD``.
+Bins 0 and 255 are never peaks, because each lacks a neighbour. Of all peaks,
+``u_peak`` keeps the four with the largest power. At equal power the lower
+bin wins, and the peaks are output in descending power with the lower bin
+first at equal power.
+
+Each peak is refined by 3-point interpolation.
+
+.. code-block:: text
+
+   num      = P[k+1] - P[k-1]
+   den      = 2 * (2*P[k] - P[k-1] - P[k+1])           always above 0
+   delta    = trunc(num * 64 / den)                    toward zero, |delta| <= 32
+   position = 64*k + delta                             14 bits, 1/64 bin
+
+Per record ``u_peak`` delivers the count (0 to 4), the four positions and
+powers and the record's sweep number, half and flags. It must release the
+bank within 512 cycles of ``spectrum_ready``, because two completions are at
+least 512 enabled steps apart and the writer returns to that bank at the next
+one.
+
+Pairing
+-------
+
+``u_pair`` holds the peaks and record information of a forward record until
+the reverse record of the same sweep number arrives. Pairing is greedy in
+forward order (strongest first). Each forward peak ``f`` takes the unused
+reverse peak ``r`` with the smallest ``|f - r|`` among those with
+``|f - r| <= PAIR_WINDOW``. At equal distance it takes the reverse peak that
+comes first in reverse order. Each pair gives a target.
+
+.. code-block:: text
+
+   range   = f + r          16-bit unsigned, 1/128 bin (the mean of f and r)
+   doppler = f - r          16-bit signed, 1/128 bin (half the difference)
+
+Each sweep with a reverse record produces one group for the report queue,
+its targets in forward order followed by one status word.
+
+Reports
+-------
+
+``u_report`` keeps an eight-word queue for groups and a one-word holding
+register for readback responses. Whenever the output register loads, it
+takes the waiting readback response first and otherwise the head of the
+queue. ``report_ready`` drives the load enable of the output register
+directly. The word formats are given in the Vireo-RPU interface.
+
+Special cases
+=============
+
+Short and long half sweeps
+--------------------------
+
+A half sweep can end with fewer or more than 512 crossings, after an early
+marker, a lost reference, a clamp or a large loop error.
+
+* A crossing with record position 512 or more is dropped. It counts in
+  ``DROP_EXCESS_COUNT`` and sets the drop flag of its record.
+* A record with fewer than 512 points pushed is completed by fill zeros. The
+  fill of half sweep h is active from the first cycle after both the boundary
+  mark of h + 1 has arrived and no point of h remains in the queue, until its
+  zeros are given. Each zero counts in ``FILL_COUNT`` and the record gets the
+  fill flag.
+* During the fill the points of h + 1 wait in the queue. A point that arrives
+  while the queue holds 32 points after step 1 is dropped. It counts in
+  ``DROP_QUEUE_COUNT`` and sets the invalid flag of its own record, which
+  then counts once in ``INVALID_COUNT``. That record is filled at its end like
+  any short record.
+* A sweep marker forces ``c`` to 0 at any count (early marker), which ends
+  the current half sweep and starts a new sweep.
+* If ``c`` reaches 2,400 without a marker, it wraps to 0 and that sample
+  starts a new sweep with a new sweep number.
+
+The stop sample described below also ends a half sweep and is handled the
+same way.
+
+Step clamps
+-----------
+
+A sum below 0 clamps the step to 0 and counts in ``CLAMP_LOW_COUNT``. A sum
+above 2**23 - 1 clamps it to 2**23 - 1 and counts in ``CLAMP_HIGH_COUNT``.
+Either clamp on any sample of a half sweep sets the clamp flag of its record.
+The crossing fraction always uses the clamped step.
+
+Stop and restart
+----------------
+
+When you clear ``run``, the datapath stops at the next boundary sample. That
+sample (the stop sample) is not processed, except that it supplies ``x[n+1]``
+for the last crossing and closes the record. The half sweep that just ended
+is completed to 512 points by zero fill as usual. If ``run`` is 1 again when
+the boundary sample arrives, the datapath does not stop.
+
+After a stop the FFT still holds the last record and the last P - 1 outputs
+of the record before it, because it advances only when points arrive. At the
+next start ``u_power`` discards the first two records that complete. They
+produce no spectrum, no bank swap and no peaks, and their flags are not
+popped, since the flag queue was cleared. The first record of the new run is
+the first to be reported, so the last two records before a stop are never
+reported. Reset leaves the FFT in the same position (its output counter
+starts as if two records were inside), so the same rule holds for the first
+start after reset. ``u_pair`` also drops the forward peaks it holds at a
+start, so no peak from before the start is paired with one after it.
+
+Pairing special cases
+---------------------
+
+* Two forward peaks that are nearest to one reverse peak do not share it. The
+  stronger forward peak takes it, and the other takes its nearest unused
+  reverse peak inside the window or stays unpaired.
+* A forward peak with no unused reverse peak inside the window is unpaired.
+  The status word gives the forward and target counts, and the difference is
+  the number of unpaired forward peaks.
+* If either record of the sweep carries the invalid flag, no targets are
+  formed and every forward peak counts as unpaired.
+* A forward record followed by another forward record replaces the held one,
+  and the earlier sweep produces no group.
+* A reverse record without held forward peaks of its own sweep number is
+  paired with none. Its status word gives forward flags 1000 (binary) and a
+  forward count of 0.
+
+Report back-pressure
+--------------------
+
+Samples cannot be stalled, so a report stream held back by ``report_ready``
+loses whole groups. A group (1 to 5 words) is accepted only if all its words
+fit in the free entries of the queue when ``u_pair`` offers its first word.
+Otherwise the whole group is dropped and counts in ``REPORT_LOSS_COUNT``, and
+the next status word accepted carries the loss flag. The queue never holds a
+part of a group. Readback responses never pass through the queue and are
+never dropped. While a response waits in the holding register, the decoder
+issues no further read, so the packet stream stalls instead.
+
+Reset
+-----
+
+``rst_n`` is sampled by three flops in series (``u_reset_sync``), none of
+which has an asynchronous reset, so both assertion and release are
+synchronized. The second and third flops drive the memory hold, which forces
+the enable, read and write pins of every SRAM low from one cycle before the
+internal reset asserts until it releases. The SRAM pins therefore never
+change inside a cycle while a macro is enabled, and a table word is never
+written in part. Every other flop takes the internal reset as an asynchronous
+active-low reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Rising edge of ``clk``
+     - Effect
+   * - First edge at which ``rst_n`` is low
+     - First synchronizer flop goes low.
+   * - Second such edge
+     - Memory hold asserted.
+   * - Third such edge
+     - Internal reset asserted. ``packet_ready`` and ``report_valid`` fall.
+   * - Third edge at which ``rst_n`` is high again
+     - Internal reset and memory hold released.
+   * - Fifth edge at which ``rst_n`` is high again
+     - ``packet_ready`` rises (the skid buffer is empty). ``report_valid``
+       stays low for at least the same two cycles.
+
+A reset clears every control and status register, queue, counter and flag,
+the run bit and the sweep number. It keeps the contents of the five SRAMs, so
+you can set ``run`` again without reloading the tables. The FFT's data
+registers are not cleared, and the discard rule under Stop and restart keeps
+their contents out of the reports. A
+packet word accepted at the first three edges above is discarded, and a
+packet cut by reset is handled as the Vireo-RPU interface states.
+
+The minimum reset length is 4 cycles of ``clk``. Because ``rst_n`` is sampled
+only at clock edges, a pulse of that length is sampled low at 3 edges or
+more even when both of its edges fall inside the first flop's setup and hold
+window. The internal reset then lasts at least 3 cycles and the memory hold
+at least 4. One cycle of internal reset clears every flop, since its
+assertion is asynchronous at the flops.
+
+Scan mode
+---------
+
+``scan_mode`` is high through scan shift and capture and low in operation.
+It selects ``rst_n`` itself as the internal reset, so a capture never resets
+the block whatever the synchronizer flops hold, and it holds every SRAM
+disabled. The tester keeps ``rst_n`` high. ``scan_en`` is high during shift
+only and opens every clock gate through its test enable.
+
+Clocking
+========
+
+There is one clock, ``clk``, entering at the middle of the south edge. The
+functional mode ``func`` runs at 8.333 ns and the scan shift mode ``shift``
+at 40 ns, on the same pin. The tree starts at the ``clk`` pin.
+
+Every register group with an enable is clocked through a clock gate
+(``clock_gate``, built on ``sg13g2_slgcp_1``) whose test enable is
+``scan_en``. Each unit has gates for its idle state, and each FFT stage has
+its own, fed by that stage's registered copy of the FFT enable. Synthesis
+keeps those copies, because it would otherwise merge equal registers. The
+port registers (sample port, packet port and report output register) sit on
+the main level of the tree and never behind a gate.
+
+The SRAM clock pins take the clock ahead of the registers that drive them, by
+at least 0.3 ns at the fast corner. That lead is about 0.8 ns at the slow
+corner. The clock-tree run reports it at both corners, and any hold that
+remains at the macro inputs is fixed by buffers near the pins.
+
+Sizes and margins
+=================
+
+Record throughput
+-----------------
+
+A sweep of the 50 kHz source lasts 2,400 cycles, so each half sweep is 1,200
+cycles and gives one record of 512 points and one spectrum of 256 bins. The
+FFT steps in 512 of every 1,200 cycles (43%) and stalls in the rest. The
+point rate peaks at 256*pi/1,200 = 0.67 points a cycle at mid sweep, below
+the one point a cycle that the FFT takes, so the queue holds at most one
+point in a normal half sweep. ``u_peak`` has 1,200 cycles per record in
+normal operation and 512 at the least. A sweep makes at most five report
+words in 2,400 cycles.
+
+The workload run measures ``record_cycles`` over a window of whole sweeps
+after the loop has settled, as the window's cycles over the number of its
+records that are reported with no drop, fill, clamp or invalid flag. Further
+sweeps are fed after the window so that its records drain. The figure is
+exactly 1,200 when no record is lost, and the locked goal holds it to 1,200.
+
+Timing budget per stage
+-----------------------
+
+Within one cycle of 8.333 ns at the slow corner, a register-to-register path
+gives up 0.25 ns of setup uncertainty, 0.25 ns of setup through the scan
+multiplexer, 5% derate and 0.45 ns of clock to output. About 7.0 ns remain
+for logic and wire. A 14 by 14 multiply takes most of that, so each multiply
+has its own stage and its rounding and saturation the next. The port paths
+follow from the budgets in the Vireo-RPU interface, counted from the mean
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Path
+     - Logic and wire
+     - Derivation
+   * - Register to register
+     - 7.0 ns
+     - (8.333 - 0.25 - 0.25) / 1.05 - 0.45
+   * - ``sample_*`` pin to port register
+     - 4.3 ns
+     - (8.333 - 3.3 - 0.25 - 0.25) / 1.05
+   * - ``packet_data``, ``packet_valid`` to port register
+     - 3.5 ns
+     - (8.333 - 4.2 - 0.25 - 0.25) / 1.05
+   * - ``report_ready`` to report load enables
+     - 3.8 ns
+     - (8.333 - 3.8 - 0.25 - 0.25) / 1.05
+   * - Report output register to ``report_*`` pins
+     - 3.6 ns
+     - (8.333 - 3.8 - 0.25) / 1.05 - 0.45
+   * - ``packet_ready`` register to pin
+     - 3.2 ns
+     - (8.333 - 4.2 - 0.25) / 1.05 - 0.45
+
+The loop steps that must each close in one cycle are the NCO accumulator
+(a 32-bit add with the carry out of bit 22), the integrator (a 24-bit add
+with saturation) and the step (a 33-bit add with clamp). Each fits in one
+stage of 7.0 ns.
+
+SRAM read and hold budgets
+--------------------------
+
+A read-data register captures straight from the macro pin. The budget left
+for the wire and the capturing flop is the register-to-register figure of
+7.46 ns (before clock to output) less the macro's slow clock-to-data time.
+The clock lead adds about 0.8 ns, which the placement does not count on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Macro
+     - Clock to data, slow
+     - Left without lead
+     - Left with 0.8 ns lead
+   * - ``u_delay256_ram``
+     - 5.3 ns
+     - 2.2 ns
+     - 3.0 ns
+   * - ``u_delay128_ram``
+     - 5.2 ns
+     - 2.3 ns
+     - 3.1 ns
+   * - ``u_warp_ram``
+     - 6.4 ns
+     - 1.1 ns
+     - 1.9 ns
+   * - ``u_spectrum_ram``
+     - 6.6 ns
+     - 0.9 ns
+     - 1.7 ns
+   * - ``u_window_ram``
+     - 5.0 ns
+     - 2.5 ns
+     - 3.3 ns
+
+The clock-to-data figures are read from the macros' slow-corner Liberty
+models at a typical load. With 0.9 ns left on the spectrum memory, every
+read-data register is placed within about 30 um of its macro pin.
+
+The macro inputs need up to 0.35 ns of hold on the address and up to 0.41 ns
+on other pins at the fast corner. A driving register gives 0.147 ns of clock
+to output there, and the hold uncertainty is 0.05 ns. With the lead ``L``
+the hold slack is ``0.147 + L - hold - 0.05``. A lead of 0.3 ns at the fast
+corner gives 0.05 ns on the address and -0.01 ns on the worst pin, which the
+buffers near the pins close. A lead built to 0.4 ns at the slow corner would
+shrink to about 0.155 ns at the fast corner (buffer delay ratio 0.38) and
+leave -0.10 ns, so the lead is specified at the fast corner. At the slow
+corner the 0.8 ns lead still leaves about 6.5 ns
+(``(8.333 - 0.8 - 0.25) / 1.05 - 0.45``) for logic and wire into the macro
+inputs, whose setup is negative in the Liberty models.
+
+Point queue depth
+-----------------
+
+Only a fill makes points wait. A half sweep with ``m`` pushed points needs
+``F = 512 - m`` fill cycles, which begin about 37 cycles after its closing
+boundary sample. A point of the next half sweep whose crossing sample lies ``c``
+samples after that boundary reaches the queue ``c + 37`` cycles after it, so
+the points with ``c`` below ``F`` arrive during the fill and must all wait.
+At the start of a half sweep the sweep is slow (grid point ``j`` lies near
+sample ``(1200/pi) * acos(1 - (j + 0.5)/256)``), so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Points in the short half sweep
+     - Fill cycles
+     - Points that wait
+   * - 318
+     - 194
+     - 32
+   * - 300
+     - 212
+     - 38
+
+The 32 entries hold every shortfall up to 194 points, that is every half
+sweep of 318 points or more, with no loss. In the 300-point case 38 points
+arrive during the fill, so the last 6 are dropped, counted in
+``DROP_QUEUE_COUNT`` and the next record is flagged invalid. Outside a fill
+the queue holds at most one point.
+
+FFT pipeline depth
+------------------
+
+P is the number of registers on the path through the nine stages beyond
+the 511 words of the delay lines. P is 20: the input register of stage 1,
+the commutator output register of each of the nine stages, and two pipeline
+registers in each of the five stages that multiply (2, 3, 5, 6 and 8). An
+input therefore leaves 531 enabled steps after it enters, and the output
+position counter starts at 493, which is -531 modulo 512. The output of
+record r completes at enabled step 512r + 1042, while the 19th point of
+record r + 2 enters, and after a stop the FFT holds the last record and the
+last 19 outputs of the one before.
+
+Core size
+---------
+
+Utilization is the area of the scan-inserted standard cells plus the macro
+area, over the core area, and starts at 52%. The macro areas come from their
+LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Instance
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,267
+     - ``u_delay256_ram``
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 50,489
+     - ``u_delay128_ram``
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 79,720
+     - ``u_warp_ram``
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650
+     - ``u_spectrum_ram``
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - 28,127
+     - ``u_window_ram``
+   * - Total
+     -
+     - 405,253
+     -
+
+The standard cells are estimated at about 784,000 um2 (about 34,000 cells
+and 7,300 flops, with one tie cell for each flop without reset). That figure
+is an estimate until the first scan-inserted netlist, whose cell area the
+floorplan script uses in its place. With the estimate:
+
+.. code-block:: text
+
+   core area = (784,000 + 405,253) / 0.52 = 2,287,000 um2
+   width     = sqrt(1.6 * 2,287,000)       = 1,913 um   (south and north)
+   height    = width / 1.6                 = 1,196 um
+
+The record length is chosen at the first synthesis. The logic cells
+(buffers and ties aside) are counted at 512 points and, by synthesis alone,
+at 256 and 1,024, and the length nearest 31,000 cells is kept. The outline is
+fixed at RTL freeze.
+
+Floorplan
+=========
+
+The outline is a rectangle at 1.6:1 with its long side south. The lidar data
+hub abuts the south edge and the analog front end lies north.
+
+.. code-block:: text
+
+     north (front end, no pins)
+   +----------------------------------------------------------------------+
+   | u_delay256_ram (R0, pins S)     | | u_delay128_ram (R0, pins S)    |  |
+   |  FFT stage 1                       FFT stage 2          stages 3, 4  |
+   | u_window_ram (R0, pins S)                                            |
+   |  window multiply       FFT bit-slice bands, stages 5 to 9            |
+   | u_warp_ram (R0, pins S)                         |u_spectrum_ram (R0) |
+   |  tracker, resampler      config decoder         | power, peak, pair  |
+   +----------------------------------------------------------------------+
+     scan on west edge       south: samples | packets | clk rst | reports
+
+* The two FFT delay-line macros form a wall along the north edge, flush with
+  it, with their pins facing south. Together with one 40 um channel they take
+  1,527 um of the 1,913 um width, which leaves the north-east corner to
+  stages 3 and 4.
+* ``u_window_ram`` and ``u_warp_ram`` sit flush with the west edge below the
+  wall, and ``u_spectrum_ram`` flush with the east edge, each above the units
+  that read it. The west stack (wall, two channels and both macros) reaches
+  527 um down from the north edge.
+* Every macro is placed in R0, which puts its Metal2 pins on its south side.
+  A macro is never rotated or mirrored, because its pins can only be reached
+  from below.
+* Channels between macros are at least 40 um wide.
+* No macro touches the south edge, because the streams, the clock and their
+  port registers need it, and every macro blocks Metal1 to Metal4.
+* Pins are placed as the Vireo-RPU integration notes list them. The 128
+  functional pins lie on the south edge (an average pitch of about 15 um) and
+  the 18 scan pins on the west edge. No pin is on the north or east edge.
+
+Bit-slice placement
+-------------------
+
+A placement script fixes the FFT's data registers before global placement,
+and the placer builds the butterflies and multipliers around them. The script
+finds them by name. In each stage instance ``u_fft.u_stage<s>`` (s from 1 to
+9) they are ``pipe_q`` (pipeline), ``delay_q`` (register delay line, an array
+of 28-bit words with index 0 nearest the butterfly input) and ``mux_q``
+(commutator output). Bits 13 to 0 are the real part and bits 27 to 14 the
+imaginary part.
+
+* Each 28-bit register is a column one flop wide and 28 rows high, bit 0 in
+  the lowest row. A column is 105.84 um high (28 rows of 3.78 um).
+* The columns of one stage form its column group in delay-line order. A long
+  delay line folds into bands of 32 columns, about 540 to 585 um wide with
+  the kit's scan flops. Stage 3 folds into two bands and stage 4 fills one.
+* The groups run from stage 1 at the north-west, beside the delay-line
+  macros, to stage 9 beside ``u_power``.
+
+After routing, no scripted register may sit more than 5 um from its scripted
+site. The project's own script measures that on the routed database.
+
+Power grid
+==========
+
+Metal1 rails follow the rows. Metal5 stripes run east to west across the
+whole block, over the macros as well, where they meet the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 stripes run north
+to south across the whole block and carry its supply pins. Signals use Metal1
+to Metal5 only, and TopMetal2 belongs to the chip.
+
+The chip feeds the block through its TopMetal2 straps, which cross the block
+east to west (the pitch is given in the Vireo-RPU integration notes). The IR
+analysis feeds each net where its TopMetal2 straps cross its TopMetal1
+stripes. The static drop from those points to every cell must stay within 3%
+of the supply on each rail, 32.4 mV at the slow corner's 1.08 V. That figure
+is the block's whole share, and the chip's straps and bumps carry their own.
+
+Scan
+====
+
+Scan is full scan with eight chains, stitched by location after the first
+global placement. At the estimate of 7,300 flops a chain holds about 910
+flops, so one load takes about 36.5 us at the 25 MHz shift clock. No chain
+ends on the first synchronizer flop. The scan ports (``scan_mode``,
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
+``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
+``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis, and in
+``func`` mode both are 0.
+
+Unit interfaces
+===============
+
+The units exchange the following signals. Widths are given for 512 points.
+Every unit has ``clk``, an active-low reset input (``reset_n``, or
+``rst_n`` in ``u_fft``) that takes the internal reset, and ``scan_en`` for the
+test enables of its clock gates. Units that hold an SRAM also take
+``memory_hold``. The record information that travels with a record is 21 bits,
+{sweep number [20:5], half [4], flags [3:0]}. The tables below list the other
+ports of each unit as they stand in the RTL.
+
+u_reset_sync
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset pin
+   * - ``scan_mode``
+     - in
+     - 1
+     - Scan mode pin
+   * - ``reset_n_out``
+     - out
+     - 1
+     - Internal reset, active low
+   * - ``memory_hold``
+     - out
+     - 1
+     - Forces every SRAM enable low
+
+u_config
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``packet_data``, ``packet_valid``, ``packet_ready``
+     - in, in, out
+     - 32, 1, 1
+     - Packet stream
+   * - ``table_write``, ``table_address``, ``table_write_data``
+     - out
+     - 1, 9, 32
+     - Table access, held until granted
+   * - ``warp_table_request``, ``window_table_request``, ``spectrum_table_request``
+     - out
+     - 1 each
+     - Request to the unit that owns the table
+   * - ``*_table_grant``
+     - in
+     - 1 each
+     - Access happens in this cycle
+   * - ``*_table_read_data``, ``*_table_read_valid``
+     - in
+     - 32, 1
+     - Read data, 2 cycles after the grant
+   * - ``readback_valid``, ``readback_data``, ``readback_ready``
+     - out, out, in
+     - 1, 64, 1
+     - Readback response to ``u_report``
+   * - ``clamp_low``, ``clamp_high``, ``drop_excess``, ``drop_queue``, ``fill``, ``invalid_record``, ``report_loss``
+     - in
+     - 1 each
+     - Event strobes, one-cycle pulses
+   * - ``running``, ``queue_full``, ``sweep_number``
+     - in
+     - 1, 1, 16
+     - Status for readback
+   * - ``run``, ``kp_shift``, ``ki_shift``, ``threshold``, ``pair_window``
+     - out
+     - 1, 4, 4, 28, 16
+     - Control registers
+
+u_tracker
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``sample_data``, ``sample_valid``, ``sample_sweep``
+     - in
+     - 24, 1, 1
+     - Sample stream
+   * - ``run``, ``kp_shift``, ``ki_shift``
+     - in
+     - 1, 4, 4
+     - From ``u_config``
+   * - ``table_request``, ``table_write``, ``table_address``, ``table_write_data``
+     - in
+     - 1, 1, 9, 32
+     - Warp table access
+   * - ``table_grant``, ``table_read_data``, ``table_read_valid``
+     - out
+     - 1, 32, 1
+     - Warp table access
+   * - ``clamp_low``, ``clamp_high``
+     - out
+     - 1 each
+     - Event strobes
+   * - ``running``, ``sweep_number``
+     - out
+     - 1, 16
+     - Status
+   * - ``start``
+     - out
+     - 1
+     - Pulse at a start, to the later units
+   * - ``stream_valid``
+     - out
+     - 1
+     - One entry per valid running sample
+   * - ``stream_signal``
+     - out
+     - 12
+     - Signal sample
+   * - ``stream_crossing``, ``stream_residue``, ``stream_step``
+     - out
+     - 1, 23, 23
+     - Crossing, residue and step
+   * - ``stream_boundary``, ``stream_half``, ``stream_sweep``
+     - out
+     - 1, 1, 16
+     - Boundary mark, half, sweep number
+   * - ``stream_start``, ``stream_stop``, ``stream_clamp``
+     - out
+     - 1 each
+     - Start, stop and clamp marks
+
+u_resampler
+-----------
+
+The resampler takes the tracker's ``stream_*`` entries and the window table
+access, and drives ``step_next`` and ``point_in`` of ``u_fft``,
+``record_done`` and ``record_info`` of ``u_power``, and the strobes
+``drop_excess``, ``drop_queue``, ``fill`` and ``invalid_record``. Its top
+module is not yet in the RTL, so its port list is not given here.
+
+
+u_fft
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``step_next``
+     - in
+     - 1
+     - The FFT steps in the next cycle
+   * - ``point_in``
+     - in
+     - 14
+     - Real input in the step cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - This enabled step emits an output
+   * - ``out_position``
+     - out
+     - 9
+     - Output position, bit-reversed bin order
+   * - ``out_re``, ``out_im``
+     - out
+     - 14 each
+     - Output point
+
+u_power
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - Start pulse from ``u_tracker``
+   * - ``fft_out_valid``, ``fft_out_position``, ``fft_out_re``, ``fft_out_im``
+     - in
+     - 1, 9, 14, 14
+     - FFT output
+   * - ``record_done``, ``record_info``
+     - in
+     - 1, 21
+     - Record handed to the FFT, from the resampler
+   * - ``spectrum_ready``, ``spectrum_bank``, ``spectrum_info``
+     - out
+     - 1, 1, 21
+     - Finished bank, to ``u_peak``
+   * - ``spectrum_read_enable``, ``spectrum_read_address``
+     - in
+     - 1, 9
+     - Bin read from ``u_peak``
+   * - ``spectrum_read_data``
+     - out
+     - 28
+     - Power read data
+   * - ``table_request``, ``table_write``, ``table_address``
+     - in
+     - 1, 1, 9
+     - Spectrum readback
+   * - ``table_grant``, ``table_read_data``, ``table_read_valid``
+     - out
+     - 1, 32, 1
+     - Spectrum readback
+
+u_peak
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - Start pulse
+   * - ``threshold``
+     - in
+     - 28
+     - From ``u_config``
+   * - ``spectrum_ready``, ``spectrum_bank``, ``spectrum_info``
+     - in
+     - 1, 1, 21
+     - Finished bank
+   * - ``spectrum_read_enable``, ``spectrum_read_address``
+     - out
+     - 1, 9
+     - Bin read
+   * - ``spectrum_read_data``
+     - in
+     - 28
+     - Power read data
+   * - ``peak_valid``, ``peak_count``
+     - out
+     - 1, 3
+     - Peaks of one record
+   * - ``peak_position``, ``peak_power``
+     - out
+     - 4 x 14, 4 x 28
+     - Positions and powers, strongest first
+   * - ``peak_info``
+     - out
+     - 21
+     - Record information
+
+u_pair
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - Start pulse, drops held peaks
+   * - ``pair_window``
+     - in
+     - 16
+     - From ``u_config``
+   * - ``peak_valid``, ``peak_count``, ``peak_position``, ``peak_power``, ``peak_info``
+     - in
+     - as ``u_peak``
+     - Peaks of one record
+   * - ``group_word_valid``, ``group_word``
+     - out
+     - 1, 64
+     - One report word of a group
+   * - ``group_first``, ``group_size``
+     - out
+     - 1, 3
+     - First word of a group and its size
+
+u_report
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``group_word_valid``, ``group_first``, ``group_size``, ``group_word``
+     - in
+     - 1, 1, 3, 64
+     - Group words from ``u_pair``
+   * - ``readback_valid``, ``readback_data``
+     - in
+     - 1, 64
+     - Readback response
+   * - ``readback_ready``
+     - out
+     - 1
+     - Holding register free
+   * - ``report_data``, ``report_valid``, ``report_ready``
+     - out, out, in
+     - 64, 1, 1
+     - Report stream
+   * - ``report_loss``
+     - out
+     - 1
+     - Event strobe, a group was dropped
+   * - ``queue_full``
+     - out
+     - 1
+     - Status
+
+clock_gate
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Clock
+   * - ``enable``
+     - in
+     - 1
+     - Functional enable
+   * - ``test_enable``
+     - in
+     - 1
+     - ``scan_en``
+   * - ``gated_clk``
+     - out
+     - 1
+     - Gated clock
