@@ -1,0 +1,168 @@
+// FFT register delay-line stage
+
+module fft_stage #(
+    parameter int                     POINTS_LOG2 = 9,
+    parameter int                     STAGE = 3,
+    parameter logic [POINTS_LOG2-1:0] COUNT_START = '0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        step_next,
+    input  logic [27:0] data_in,
+    output logic [27:0] data_out
+);
+
+    import fft_pkg::*;
+
+    localparam bit ACTIVE = STAGE <= POINTS_LOG2;
+    localparam bit LAST = STAGE == POINTS_LOG2;
+    localparam int PLACE = (STAGE - 1) % 3;
+    localparam bit ROTATE = ACTIVE && !LAST && PLACE == 0;
+    localparam bit CONSTANT = ACTIVE && !LAST && PLACE == 1;
+    localparam bit TWIDDLE = ACTIVE && !LAST && PLACE == 2;
+    localparam bit SCALE = STAGE % 2 == 1;
+    localparam int DEPTH_LOG2 = ACTIVE ? POINTS_LOG2 - STAGE : 0;
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+    localparam logic [POINTS_LOG2-1:0] MUX_OFFSET = POINTS_LOG2'(DEPTH + 1);
+    localparam logic [POINTS_LOG2-1:0] AHEAD_OFFSET = POINTS_LOG2'(DEPTH - 1);
+
+    // Stages past the record length pass data through and leave these unused,
+    // and only the multiplying stages use pipe_q.
+    /* verilator lint_off UNUSEDSIGNAL */
+    /* verilator lint_off UNDRIVEN */
+    logic                   step_q;
+    logic                   gated_clk;
+    logic [POINTS_LOG2-1:0] count_q;
+    logic [27:0]            delay_q [DEPTH-1:0];
+    logic [27:0]            mux_q;
+    logic [27:0]            pipe_q;
+    /* verilator lint_on UNDRIVEN */
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (ACTIVE) begin : active
+
+        logic                   second_half;
+        logic                   rotate_point;
+        logic [27:0]            sum;
+        logic [27:0]            difference;
+        logic [27:0]            feedback;
+        logic [27:0]            delayed;
+
+        // Register this stage's copy of the step enable
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                step_q <= 1'b0;
+            end else begin
+                step_q <= step_next;
+            end
+        end
+
+        clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (step_q),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        // Count the position of the input point
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count_q <= COUNT_START;
+            end else begin
+                count_q <= count_q + 1'b1;
+            end
+        end
+
+        assign second_half = count_q[DEPTH_LOG2];
+
+        // Combine the delayed point with the input point
+        fft_butterfly #(
+            .SCALE (SCALE)
+        ) u_butterfly (
+            .top        (delay_q[0]),
+            .bottom     (data_in),
+            .sum        (sum),
+            .difference (difference)
+        );
+
+        // Shift the delay line
+        assign feedback = second_half ? difference : data_in;
+
+        always_ff @(posedge gated_clk) begin
+            for (int index = 0; index < DEPTH - 1; index++) begin
+                delay_q[index] <= delay_q[index+1];
+            end
+            delay_q[DEPTH-1] <= feedback;
+        end
+
+        // Apply -j on the way out of the delay line
+        if (ROTATE) begin : minus_j
+            assign rotate_point = count_q[DEPTH_LOG2-1];
+        end else begin : no_rotation
+            assign rotate_point = 1'b0;
+        end
+
+        assign delayed = rotate_point ? rotate(delay_q[0]) : delay_q[0];
+
+        always_ff @(posedge gated_clk) begin
+            mux_q <= second_half ? sum : delayed;
+        end
+
+        // Multiply by the stage factor
+        if (CONSTANT) begin : w8
+            logic [2:0]  position_bits;
+            logic [27:0] product;
+
+            // Take bits D/2, D and 2D of the position held in mux_q
+            assign position_bits = 3'((count_q - MUX_OFFSET) >> (DEPTH_LOG2 - 1));
+
+            fft_w8_multiply u_multiply (
+                .clk           (gated_clk),
+                .data_in       (mux_q),
+                .position_bits (position_bits),
+                .data_out      (product)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                pipe_q <= product;
+            end
+
+            assign data_out = pipe_q;
+        end else if (TWIDDLE) begin : twiddle
+            logic [27:0]            product;
+            logic [POINTS_LOG2-1:0] ahead_position;
+
+            assign ahead_position = count_q - AHEAD_OFFSET;
+
+            fft_twiddle_multiply #(
+                .POINTS_LOG2 (POINTS_LOG2),
+                .DEPTH_LOG2  (DEPTH_LOG2)
+            ) u_multiply (
+                .clk            (gated_clk),
+                .data_in        (mux_q),
+                .ahead_position (ahead_position),
+                .data_out       (product)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                pipe_q <= product;
+            end
+
+            assign data_out = pipe_q;
+        end else begin : direct
+            assign data_out = mux_q;
+        end
+
+    end else begin : bypass
+
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic unused_inputs;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign unused_inputs = clk ^ rst_n ^ scan_en ^ step_next;
+        assign data_out = data_in;
+
+    end
+
+endmodule
