@@ -1,0 +1,1 @@
+# Vireo-RPU reference model

@@ -1,0 +1,719 @@
+# Vireo-RPU reference model
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from .backend import Pairing, find_peaks, group_words, readback_word, record_power
+from .datapath import Datapath
+from .fft import bit_reverse
+
+POINTS = 512
+
+# FFT pipeline depth beyond the delay lines, bounds the model accepts
+PIPELINE_MIN = 4
+PIPELINE_MAX = 48
+
+# completion of a record to its group offered at the report queue
+PEAK_CYCLES = 1200
+
+# rst_n low to internal reset, and internal reset release to packet_ready
+RESET_ASSERT = 3
+READY_AFTER_RESET = 2
+
+# a table word may be read this many cycles before or after the sample that uses it
+TABLE_READ_SPAN = 40
+
+DECODE_CYCLES = 4
+DECODE_SLACK = 64
+REPORT_DRAIN = 16
+
+# readback cycles a word with report_ready high, with margin over about 2 and 5
+REGISTER_READ_CYCLES = 3
+TABLE_READ_CYCLES = 8
+
+# a spectrum read may first wait for a whole peak search
+TABLE_BUSY_CYCLES = 320
+
+# random report_ready is high about two cycles in three, with stalls of up to 256 cycles
+RANDOM_READY_FACTOR = 4
+RANDOM_READY_STALL = 512
+
+REGISTER_RESET = {"run": 0, "kp": 6, "ki": 12, "threshold": 0x10000, "pair": 0x200,
+                  "ref_phase": 0}
+
+LOOP_REGISTERS = ("kp", "ki", "ref_phase")
+
+COUNTER_NAMES = {
+    0x1008: "clamp_low",
+    0x1009: "clamp_high",
+    0x100A: "drop_excess",
+    0x100B: "drop_queue",
+    0x100C: "fill",
+    0x100D: "invalid",
+    0x100E: "report_loss",
+    0x100F: "framing",
+}
+
+
+class TimingError(Exception):
+    """The expected output depends on a latency that is left open."""
+
+
+class Events:
+    def __init__(self):
+        self.items = {}
+
+    def add(self, name, cycle, extra=None, high=None):
+        self.items.setdefault(name, []).append((cycle, cycle if high is None else high, extra))
+
+    def get(self, name):
+        return self.items.get(name, [])
+
+
+# case files
+
+def read_hex(path):
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        return [int(line.strip(), 16) for line in handle if line.strip()]
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def read_case(directory):
+    samples = np.array(read_hex(os.path.join(directory, "samples.hex")), dtype=np.int64)
+    control = read_hex(os.path.join(directory, "case.hex"))
+    control += [0] * (8 - len(control))
+    resets = []
+    if control[5]:
+        resets.append(control[5])
+    resets += [value for value in control[7:] if value]
+    resets = [(start, control[6]) for start in sorted(set(resets))]
+    return {
+        "samples": samples,
+        "packets": read_hex(os.path.join(directory, "packets.hex")),
+        "packet_times": read_hex(os.path.join(directory, "packet_times.hex")),
+        "ready_mode": control[0],
+        "ready_low": (control[1], control[2]),
+        "packet_mode": control[3],
+        "seed": control[4],
+        "resets": resets,
+    }
+
+
+# packet schedule
+
+class Operation:
+    def __init__(self, kind, address, data, nominal, low, high, index):
+        self.kind = kind
+        self.address = address
+        self.data = data
+        self.nominal = nominal
+        self.low = low
+        self.high = high
+        self.index = index
+        self.harmless = False
+        self.value = None
+        self.deferred = None
+
+
+def packet_of_words(words):
+    """Index of the first word of the packet that each word belongs to, as sent."""
+    owner = []
+    remaining = 0
+    start = 0
+    for index, word in enumerate(words):
+        if remaining:
+            owner.append(start)
+            remaining -= 1
+            continue
+        start = index
+        owner.append(start)
+        if word >> 30 == 1:
+            remaining = word & 0xFFFF
+    return owner
+
+
+def schedule_packets(case, end):
+    words = case["packets"]
+    times = case["packet_times"]
+    resets = case["resets"]
+    gap = 2 if case["packet_mode"] == 1 else 1
+    ready_low = case["ready_low"] if case["ready_mode"] == 2 else None
+    owner = packet_of_words(words)
+    cut_packets = set()
+    operations = []
+    offered = -1
+    latest = -1
+    read_end = -1
+    header = None
+    remaining = 0
+    address = 0
+    for index, (word, time) in enumerate(zip(words, times)):
+        nominal = max(time, offered + 1)
+        latest = max(time, latest + gap)
+
+        # words near a reset may be taken before it, lost, or taken after it
+        for start, length in resets:
+            if nominal < start + RESET_ASSERT and latest + DECODE_SLACK >= start:
+                cut_packets.add(owner[index])
+            if start <= nominal < start + length + RESET_ASSERT + READY_AFTER_RESET:
+                nominal = start + length + RESET_ASSERT + READY_AFTER_RESET
+                latest = max(latest, nominal)
+        for start, length in resets:
+            if offered < start <= nominal:
+                header = None
+                remaining = 0
+        offered = nominal
+        low = nominal
+        high = latest + DECODE_SLACK
+        effect = nominal + DECODE_CYCLES
+
+        if header is None:
+            opcode = word >> 30
+            address = (word >> 16) & 0x3FFF
+            count = word & 0xFFFF
+            if opcode == 1 and count:
+                header = "write"
+                remaining = count
+                operation = Operation("header", address, count, effect, low, high, index)
+            elif opcode == 2:
+                # responses hold the decoder one after another, a new backlog may first wait
+                start = max(high, read_end)
+                if low > read_end:
+                    start += RANDOM_READY_STALL if case["ready_mode"] == 1 else 0
+                    if any(0x400 <= (address + i) & 0x3FFF < 0x600 for i in range(count)):
+                        start += TABLE_BUSY_CYCLES
+                factor = RANDOM_READY_FACTOR if case["ready_mode"] == 1 else 1
+                elapsed = 0
+                for i in range(count):
+                    word_address = (address + i) & 0x3FFF
+                    if word_address < 0x600:
+                        elapsed += factor * TABLE_READ_CYCLES
+                    else:
+                        elapsed += factor * REGISTER_READ_CYCLES
+                    operation = Operation("read", word_address, 0, effect + i,
+                                          low + i, start + elapsed, index)
+                    operations.append(operation)
+                if count:
+                    read_end = start + elapsed
+                    latest = max(latest, read_end - DECODE_SLACK)
+                if ready_low and count and read_end >= ready_low[0] and low <= ready_low[1]:
+                    extra = ready_low[1] - max(low, ready_low[0])
+                    for operation in operations[-count:]:
+                        operation.high += extra
+                    read_end += extra
+                    latest += extra
+                operation = Operation("header", address, count, effect, low, high, index)
+            elif opcode == 3:
+                operation = Operation("framing", 0, 0, effect, low, high, index)
+            else:
+                operation = Operation("noop", 0, 0, effect, low, high, index)
+            operations.append(operation)
+            continue
+
+        operation = Operation("write", address, word, effect, low, high, index)
+        operations.append(operation)
+        address = (address + 1) & 0x3FFF
+        remaining -= 1
+        if remaining == 0:
+            header = None
+
+    # a packet cut by a reset must not matter however far it got
+    for operation in operations:
+        if owner[operation.index] not in cut_packets:
+            continue
+        operation.harmless = True
+        first = words[owner[operation.index]]
+        if first >> 30 != 1 or (first >> 16) & 0x3FFF >= 0x300:
+            raise TimingError(f"packet at word {owner[operation.index]} meets a reset")
+        if operation.index != owner[operation.index] and words[operation.index] >> 30:
+            raise TimingError(f"word {operation.index} of a cut packet reads as a header")
+        if operation.kind == "read":
+            raise TimingError(f"read at {operation.low} meets a reset")
+    for operation in operations:
+        if operation.kind != "read":
+            continue
+        for start, _ in resets:
+            if operation.low <= start + RESET_ASSERT and operation.high + REPORT_DRAIN >= start:
+                raise TimingError(f"read of {operation.address:#x} at {operation.low} meets a reset")
+        if operation.high + REPORT_DRAIN >= end:
+            raise TimingError(f"read of {operation.address:#x} at {operation.low} may end after the case")
+    return [operation for operation in operations if operation.kind != "header"]
+
+
+class Config:
+    def __init__(self):
+        self.reset()
+        self.history = {name: [(-1, value)] for name, value in REGISTER_RESET.items()}
+
+    def reset(self):
+        for name, value in REGISTER_RESET.items():
+            setattr(self, name, value)
+
+    def set(self, name, value, cycle, low, high):
+        if getattr(self, name) != value:
+            self.history[name].append((cycle, value, low, high))
+        setattr(self, name, value)
+
+    def changes(self, name, low, high):
+        for change in self.history[name][1:]:
+            if change[3] >= low and change[2] <= high:
+                return True
+        return False
+
+    def value_at(self, name, cycle):
+        value = REGISTER_RESET[name]
+        for change in self.history[name]:
+            if change[0] <= cycle:
+                value = change[1]
+        return value
+
+
+# whole-case simulation
+
+class Model:
+    def __init__(self, case, trace=False):
+        self.case = case
+        self.end = len(case["samples"])
+        self.events = Events()
+        self.trace = [] if trace else None
+        self.datapath = Datapath(self.events, self.trace, POINTS)
+        self.config = Config()
+        self.warp = [0] * 512
+        self.window = [0] * 256
+        self.operations = schedule_packets(case, self.end)
+        self.reset_cycles = []
+        self.groups = []
+        self.reports = []
+        self.readbacks = []
+
+    def write(self, operation, cycle):
+        address = operation.address
+        data = operation.data
+        if address < 0x200:
+            if operation.harmless and self.warp[address] != data:
+                raise TimingError(f"cut packet changes warp word {address}")
+            if self.warp[address] != data:
+                self.events.add("warp_write", cycle, address, operation.high)
+            self.warp[address] = data
+        elif address < 0x300:
+            word = data & 0xFFFF
+            if operation.harmless and self.window[address - 0x200] != word:
+                raise TimingError(f"cut packet changes window word {address - 0x200}")
+            if self.window[address - 0x200] != word:
+                self.events.add("window_write", cycle, address - 0x200, operation.high)
+            self.window[address - 0x200] = word
+        elif operation.harmless:
+            raise TimingError(f"cut packet writes register {address:#x}")
+        elif address == 0x1000:
+            self.config.set("run", data & 1, cycle, operation.low, operation.high)
+        elif address == 0x1001:
+            self.config.set("kp", data & 15, cycle, operation.low, operation.high)
+            self.config.set("ki", (data >> 4) & 15, cycle, operation.low, operation.high)
+        elif address == 0x1002:
+            self.config.set("threshold", data & 0xFFFFFFF, cycle, operation.low, operation.high)
+        elif address == 0x1003:
+            self.config.set("pair", data & 0xFFFF, cycle, operation.low, operation.high)
+        elif address == 0x1006:
+            self.config.set("ref_phase", data & 0xFFF, cycle, operation.low, operation.high)
+        elif address in COUNTER_NAMES:
+            self.events.add("clear_" + COUNTER_NAMES[address], operation.low, operation.index,
+                            operation.high)
+
+    def read(self, operation, cycle):
+        address = operation.address
+        config = self.config
+        if address < 0x200:
+            operation.value = self.warp[address]
+        elif address < 0x300:
+            operation.value = self.window[address - 0x200]
+        elif 0x400 <= address < 0x600 or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
+            operation.deferred = True
+        elif address == 0x1000:
+            operation.value = config.run
+        elif address == 0x1001:
+            operation.value = config.kp | (config.ki << 4)
+        elif address == 0x1002:
+            operation.value = config.threshold
+        elif address == 0x1003:
+            operation.value = config.pair
+        elif address == 0x1006:
+            operation.value = config.ref_phase
+        else:
+            operation.value = 0
+
+    def simulate(self):
+        samples = self.case["samples"]
+        reset_start = {start + RESET_ASSERT: length for start, length in self.case["resets"]}
+        in_reset_until = -1
+        pending = 0
+        operations = self.operations
+        datapath = self.datapath
+        for cycle in range(self.end):
+            if cycle in reset_start:
+                length = reset_start[cycle]
+                self.reset_cycles.append((cycle - RESET_ASSERT, cycle + length))
+                in_reset_until = cycle + length
+                self.config.reset()
+                for name, value in REGISTER_RESET.items():
+                    if self.config.value_at(name, cycle) != value:
+                        self.config.history[name].append((cycle, value, cycle - RESET_ASSERT, cycle,
+                                                          "reset"))
+                datapath.reset_state(cycle)
+                self.events.add("reset", cycle - RESET_ASSERT, None, cycle)
+            while pending < len(operations) and operations[pending].nominal <= cycle:
+                operation = operations[pending]
+                pending += 1
+                if operation.kind == "write":
+                    self.write(operation, cycle)
+                elif operation.kind == "read":
+                    self.read(operation, cycle)
+                elif operation.kind == "framing":
+                    self.events.add("framing", operation.low, None, operation.high)
+            if cycle < in_reset_until:
+                continue
+            datapath.fft_step(cycle)
+            word = int(samples[cycle])
+            if word & (1 << 24):
+                datapath.sample(cycle, word & 0xFFFFFF, (word >> 25) & 1, self.config.run,
+                                self.config.kp, self.config.ki, self.config.ref_phase,
+                                self.warp, self.window)
+            datapath.arrive(cycle)
+        if pending < len(operations):
+            raise TimingError(f"packet word {operations[pending].index} takes effect after the end")
+        datapath.close_flags()
+        self.check_table_timing()
+        self.check_register_timing()
+
+    # a start, stop or loop setting that depends on the decode latency
+    def check_register_timing(self):
+        decisions = [cycle for cycle, _, _ in self.events.get("run_decision")]
+        for change in self.config.history["run"][1:]:
+            _, value, low, high = change[:4]
+            if len(change) > 4:
+                continue
+            for cycle in decisions:
+                if low <= cycle <= high + 1:
+                    raise TimingError(f"run set to {value} in {low}..{high} meets a sweep boundary at {cycle}")
+        intervals = self.running_intervals()
+        for name in LOOP_REGISTERS:
+            for change in self.config.history[name][1:]:
+                if len(change) > 4:
+                    continue
+                low, high = change[2:4]
+                for first, last in intervals:
+                    if low <= last and high >= first:
+                        raise TimingError(f"{name} changes in {low}..{high} while the datapath runs")
+
+    def running_intervals(self):
+        changes = [(cycle, 1) for cycle, _, _ in self.events.get("start")]
+        changes += [(cycle, 0) for cycle, _, _ in self.events.get("stop")]
+        changes += [(cycle, 0) for cycle, _, _ in self.events.get("reset")]
+        intervals = []
+        first = None
+        for cycle, value in sorted(changes):
+            if value and first is None:
+                first = cycle
+            elif not value and first is not None:
+                intervals.append((first, cycle))
+                first = None
+        if first is not None:
+            intervals.append((first, self.end))
+        return intervals
+
+    # a table word written while the datapath uses it
+    def check_table_timing(self):
+        for kind, read in (("warp", "warp_read"), ("window", "window_read")):
+            writes = self.events.get(kind + "_write")
+            if not writes:
+                continue
+            reads = {}
+            for cycle, _, address in self.events.get(read):
+                reads.setdefault(address, []).append(cycle)
+            for low, high, address in writes:
+                for cycle in reads.get(address, ()):
+                    if low - TABLE_READ_SPAN <= cycle <= high + TABLE_READ_SPAN:
+                        raise TimingError(f"{kind} word {address} written near its use at {cycle}")
+
+    # record completions and reports
+
+    def completion_cycle(self, epoch, index, pipeline):
+        step = POINTS * index + 2 * POINTS - 2 + pipeline
+        steps = epoch["steps"]
+        if step < 0 or step >= len(steps):
+            return None
+        return steps[step]
+
+    def epoch_end(self, number):
+        if number + 1 < len(self.datapath.epochs):
+            return self.datapath.epochs[number + 1]["start"] - RESET_ASSERT
+        return self.end
+
+    def outputs(self):
+        pairing = Pairing()
+        ready_mode = self.case["ready_mode"]
+        ready_low = self.case["ready_low"]
+        for number, epoch in enumerate(self.datapath.epochs):
+            end = self.epoch_end(number)
+            pairing.clear()
+            records = {record.index: record for record in epoch["records"]}
+            completions = []
+            for index in range(-2, len(epoch["records"])):
+                early = self.completion_cycle(epoch, index, PIPELINE_MIN)
+                late = self.completion_cycle(epoch, index, PIPELINE_MAX)
+                if early is None:
+                    continue
+                if late is None:
+                    # a forward record cut off by a reset or the end is never paired
+                    if index < 0 or records[index].half == 0:
+                        continue
+                    raise TimingError(f"record {index} of epoch {number} completes only for a short pipeline")
+                completions.append((index, early, late))
+
+            # two completions after every start are discarded
+            starts = list(epoch["starts"])
+            discard = 0
+            last_run = None
+            epoch["reported"] = []
+            for index, early, late in completions:
+                while starts and starts[0] < early:
+                    starts.pop(0)
+                    discard = 2
+                record = records.get(index)
+                if discard:
+                    discard -= 1
+                    continue
+                epoch["reported"].append(index)
+                record.complete = (early, late)
+                if record.run != last_run:
+                    pairing.clear()
+                    last_run = record.run
+                if (late + PEAK_CYCLES < end
+                        and self.config.changes("threshold", early, late + PEAK_CYCLES)):
+                    raise TimingError(f"threshold changes while record {index} is searched")
+                threshold = self.config.value_at("threshold", early)
+                record.power = record_power(np.array(record.inputs, dtype=np.int64))
+                record.peaks = find_peaks(record.power, threshold)
+                window = self.config.value_at("pair", late + PEAK_CYCLES)
+                if (late + PEAK_CYCLES < end
+                        and self.config.changes("pair", early, late + PEAK_CYCLES)):
+                    raise TimingError(f"pair window changes while record {index} is paired")
+                group = pairing.offer(record, record.peaks, window)
+                if group is None:
+                    continue
+                group["low"] = early
+                group["high"] = late + PEAK_CYCLES
+                group["epoch"] = number
+                if group["high"] + REPORT_DRAIN >= end:
+                    raise TimingError(f"group of sweep {group['sweep']} meets the end or a reset at {end}")
+                self.groups.append(group)
+
+        # report queue at group level
+        used = 0
+        loss = False
+        current_epoch = 0
+        for group in self.groups:
+            if group["epoch"] != current_epoch:
+                used = 0
+                loss = False
+                current_epoch = group["epoch"]
+            size = len(group["targets"]) + 1
+            accepted = True
+            draining = True
+            if ready_mode == 2:
+                first, last = ready_low
+                if group["high"] + REPORT_DRAIN < first or group["low"] > last + 8 + REPORT_DRAIN:
+                    used = 0
+                elif group["low"] > first and group["high"] < last:
+                    draining = False
+                    if used + size > 8:
+                        accepted = False
+                else:
+                    raise TimingError(f"group of sweep {group['sweep']} meets a report_ready edge")
+            group["accepted"] = accepted
+            if accepted:
+                used = 0 if draining else used + size
+                self.reports += group_words(group, loss)
+                loss = False
+            else:
+                loss = True
+                self.events.add("report_loss", group["low"], None, group["high"])
+
+        # readbacks
+        for operation in self.operations:
+            if operation.kind != "read":
+                continue
+            if operation.deferred:
+                operation.value = self.resolve(operation)
+            self.readbacks.append(readback_word(operation.address, operation.value))
+
+    # readbacks of values that move while the datapath runs
+
+    def epoch_at(self, cycle):
+        number = 0
+        for index, epoch in enumerate(self.datapath.epochs):
+            if epoch["start"] <= cycle:
+                number = index
+        return number
+
+    def resolve(self, operation):
+        address = operation.address
+        low, high = operation.low, operation.high
+        number = self.epoch_at(low)
+        if number != self.epoch_at(high):
+            raise TimingError(f"read of {address:#x} meets a reset")
+        epoch = self.datapath.epochs[number]
+        if address in COUNTER_NAMES:
+            return self.counter(COUNTER_NAMES[address], low, high, epoch["start"], operation.index)
+        if address == 0x1004:
+            running = self.running_at(epoch, low)
+            if running != self.running_at(epoch, high):
+                raise TimingError(f"STATUS read at {low} meets a start or stop")
+            if self.case["ready_mode"] == 2:
+                first, last = self.case["ready_low"]
+                if high >= first and low <= last + REPORT_DRAIN:
+                    raise TimingError("STATUS read while report_ready is held low")
+            return int(running)
+        if address == 0x1005:
+            value = self.sweep_at(low)
+            if value != self.sweep_at(high):
+                raise TimingError(f"SWEEP read at {low} meets a sweep start")
+            return value
+        return self.spectrum(number, address - 0x400, low, high)
+
+    def running_at(self, epoch, cycle):
+        running = False
+        changes = [(c, True) for c, _, _ in self.events.get("start") if c >= epoch["start"]]
+        changes += [(c, False) for c, _, _ in self.events.get("stop") if c >= epoch["start"]]
+        for change, value in sorted(changes):
+            if change <= cycle:
+                running = value
+        return running
+
+    def sweep_at(self, cycle):
+        epoch = self.datapath.epochs[self.epoch_at(cycle)]
+        value = 0
+        for record in epoch["records"]:
+            if record.start_cycle <= cycle:
+                value = record.sweep
+        return value
+
+    def counter(self, name, low, high, epoch_start, order):
+        # clears earlier in the packet stream act first, whatever their latency
+        base = epoch_start
+        clear = None
+        for clear_low, clear_high, index in self.events.get("clear_" + name):
+            if index < order and clear_low >= epoch_start:
+                clear = (clear_low, clear_high)
+        if clear is not None:
+            base = clear[1]
+            for cycle, cycle_high, _ in self.events.get(name):
+                if cycle_high >= clear[0] and cycle <= clear[1]:
+                    raise TimingError(f"{name} event at {cycle} meets a clear")
+        value = 0
+        for cycle, cycle_high, _ in self.events.get(name):
+            if cycle_high >= low and cycle <= high:
+                raise TimingError(f"{name} event at {cycle} meets a read at {low}..{high}")
+            if base < cycle and cycle_high < low:
+                value += 1
+        return min(value, 0xFFFF)
+
+    def spectrum(self, number, offset, low, high):
+        epoch = self.datapath.epochs[number]
+        for cycle in epoch["steps"]:
+            if low - 8 <= cycle <= high + 8:
+                raise TimingError(f"spectrum read at {low} while the FFT steps")
+        steps = sum(1 for cycle in epoch["steps"] if cycle < low)
+        bank, bin_number = offset >> 8, offset & 0xFF
+        position = bit_reverse(bin_number, 9)
+        records = {record.index: record for record in epoch["records"]}
+        values = set()
+        for pipeline in (PIPELINE_MIN, PIPELINE_MAX):
+            last = (steps - 1 - (POINTS - 1) - pipeline - position) // POINTS
+            value = None
+            for index in range(last, -3, -1):
+                if self.bank_of(epoch, index) != bank:
+                    continue
+                record = records.get(index)
+                if record is None:
+                    raise TimingError(f"spectrum word {offset:#x} holds data from before the start")
+                if not hasattr(record, "power"):
+                    record.power = record_power(np.array(record.inputs, dtype=np.int64))
+                value = int(record.power[bin_number])
+                break
+            if value is None:
+                raise TimingError(f"spectrum word {offset:#x} was not written in this epoch")
+            values.add(value)
+        if len(values) != 1:
+            raise TimingError(f"spectrum word {offset:#x} depends on the pipeline depth")
+        return values.pop()
+
+    def bank_of(self, epoch, index):
+        # the writer swaps banks after each record that is not discarded
+        return sum(1 for reported in epoch["reported"] if reported < index) & 1
+
+    def window_records(self, first, last):
+        count = 0
+        starts = {}
+        for epoch in self.datapath.epochs:
+            for record in epoch["records"]:
+                if record.half == 0:
+                    starts.setdefault((record.epoch, record.sweep), record.start_cycle)
+        for group in self.groups:
+            if not group.get("accepted"):
+                continue
+            cycle = starts.get((group["epoch"], group["sweep"]))
+            if cycle is None or not first <= cycle < last:
+                continue
+            count += int(group["forward_flags"] == 0) + int(group["reverse_flags"] == 0)
+        return count
+
+
+def run_case(case, window=(0, 0), trace=False):
+    model = Model(case, trace)
+    model.simulate()
+    model.outputs()
+    model.counts = [len(model.reports), len(model.readbacks), model.end, window[0], window[1],
+                    model.window_records(*window) if window[1] > window[0] else 0]
+    return model
+
+
+def write_outputs(model, directory):
+    write_hex(os.path.join(directory, "reports.hex"), model.reports, 16)
+    write_hex(os.path.join(directory, "readbacks.hex"), model.readbacks, 16)
+    write_hex(os.path.join(directory, "counts.hex"), model.counts, 8)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Vireo-RPU reference model")
+    parser.add_argument("--case", required=True, help="case folder with samples, packets and case.hex")
+    parser.add_argument("--window", nargs=2, type=int, metavar=("FIRST", "LAST"),
+                        help="record_cycles window in sample cycles (default: kept from counts.hex)")
+    arguments = parser.parse_args(argv)
+    window = (0, 0)
+    if arguments.window:
+        window = tuple(arguments.window)
+    else:
+        previous = read_hex(os.path.join(arguments.case, "counts.hex"))
+        if len(previous) >= 5:
+            window = (previous[3], previous[4])
+    case = read_case(arguments.case)
+    print(f"model: {arguments.case}: {len(case['samples'])} cycles, {len(case['packets'])} packet words")
+    model = run_case(case, window)
+    write_outputs(model, arguments.case)
+    print(f"model: {len(model.reports)} report words, {len(model.readbacks)} readback words, "
+          f"window records {model.counts[5]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,148 @@
+# Reference model self-test
+
+import os
+import shutil
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+
+import generate  # noqa: E402
+from model import vireo_model  # noqa: E402
+from model.fft import bit_reverse_table, fft_record  # noqa: E402
+
+
+def clean_run(targets, ref_phase=None):
+    stimulus = generate.standard_stimulus(7, 5, 1.1, targets=False)
+    for range_bin, doppler_bin, amplitude in targets:
+        stimulus.add_target(range_bin, doppler_bin, amplitude)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase() if ref_phase is None else ref_phase)
+    packets.write(generate.middle(stimulus, 0, 1), generate.CONTROL, [1])
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    return vireo_model.run_case(case, trace=True), stimulus
+
+
+def decode_targets(words):
+    found = []
+    for word in words:
+        if word >> 62 != 1:
+            continue
+        doppler = (word >> 8) & 0xFFFF
+        doppler -= 0x10000 if doppler & 0x8000 else 0
+        found.append((((word >> 24) & 0xFFFF) / 128.0, doppler / 128.0))
+    return found
+
+
+def check_targets(words, expected, tolerance=0.15):
+    """Every group holds exactly the expected targets, within the tolerance in bins."""
+    groups = []
+    current = []
+    for word in words:
+        current.append(word)
+        if word >> 62 == 2:
+            groups.append(current)
+            current = []
+    assert groups, "no report group"
+    for group in groups:
+        found = sorted(decode_targets(group))
+        wanted = sorted((range_bin, doppler) for range_bin, doppler, _ in expected)
+        assert len(found) == len(wanted), f"targets {found}, expected {wanted}"
+        for (range_found, doppler_found), (range_wanted, doppler_wanted) in zip(found, wanted):
+            assert abs(range_found - range_wanted) < tolerance, (range_found, range_wanted)
+            assert abs(doppler_found - doppler_wanted) < tolerance, (doppler_found, doppler_wanted)
+
+
+TARGETS = [(40.3, 1.2, 300), (97.6, -2.4, 180), (150.2, 0.4, 120)]
+
+
+@pytest.fixture(scope="module")
+def clean():
+    return clean_run(TARGETS)
+
+
+def test_fft_against_numpy():
+    random = np.random.default_rng(3)
+    order = bit_reverse_table(9)
+    for trial in range(10):
+        re = random.integers(-3000, 3000, 512)
+        im = random.integers(-3000, 3000, 512)
+        out_re, out_im = fft_record(re, im)
+        reference = np.fft.fft(re + 1j * im)[order] / 32
+        error = np.abs(out_re + 1j * out_im - reference).max()
+        print(f"trial {trial}: largest error {error:.2f} LSB")
+        assert error < 6
+
+
+def check_lock(model, stimulus):
+    count, error = generate.phase_error(model, stimulus)
+    worst = generate.settled_error(count, error)
+    for half in (0, 1):
+        print(f"half {half}: largest phase error after 300 samples {worst[half]:.3f} grid steps")
+        assert worst[half] < 0.15
+    closed = [record for record in model.datapath.all_records if record.closed]
+    assert closed
+    assert all(record.flags == 0 for record in closed), [record.flags for record in closed]
+
+
+def test_loop_locks_in_both_halves(clean):
+    check_lock(*clean)
+
+
+def test_wrong_ref_phase_is_caught():
+    model, stimulus = clean_run(TARGETS, ref_phase=0)
+    with pytest.raises(AssertionError):
+        check_lock(model, stimulus)
+
+
+def test_ref_phase_word():
+    stimulus = generate.Stimulus(1, 10, 1.1)
+    assert stimulus.ref_phase() == 717
+    stimulus.phase = -0.1
+    assert stimulus.ref_phase() == 4031
+
+
+def test_odd_stage_saturates():
+    # 8191 - (-8192) halves to 8192, one above the largest value
+    re, im = fft_record([8191, -8192], [0, 0], log2n=1)
+    assert list(re) == [0, 8191] and list(im) == [0, 0]
+
+
+def test_control_behind_long_read_is_rejected():
+    stimulus = generate.standard_stimulus(7, 5, 1.1, targets=False)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(generate.middle(stimulus, 0, 1), generate.CONTROL, [1])
+    packets.read(generate.sweep_cycle(stimulus, 2), generate.WARP, 480)
+    packets.write(generate.middle(stimulus, 2, 0), generate.CONTROL, [0])
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    with pytest.raises(vireo_model.TimingError, match="run set to 0"):
+        vireo_model.run_case(case)
+
+
+def test_targets_at_given_bins(clean):
+    model, _ = clean
+    check_targets(model.reports, TARGETS)
+
+
+def test_wrong_bin_is_caught(clean):
+    model, _ = clean
+    wrong = [(41.3, 1.2, 300)] + TARGETS[1:]
+    with pytest.raises(AssertionError):
+        check_targets(model.reports, wrong)
+
+
+def test_command_line_reproduces_workload(tmp_path):
+    source = os.path.join(ROOT, "tests", "cases", "workload")
+    for name in ("samples.hex", "packets.hex", "packet_times.hex", "case.hex", "counts.hex"):
+        shutil.copy(os.path.join(source, name), tmp_path / name)
+    assert vireo_model.main(["--case", str(tmp_path)]) == 0
+    for name in ("reports.hex", "readbacks.hex", "counts.hex"):
+        with open(os.path.join(source, name)) as committed, open(tmp_path / name) as fresh:
+            assert committed.read() == fresh.read(), name
