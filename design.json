@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+case=workload",
       "+case=stalls",
@@ -81,7 +81,8 @@
       "+case=reset_min",
       "+case=tables",
       "+case=report_full"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vireo_model.py",
