@@ -518,12 +518,16 @@ class Model:
                 self.groups.append(group)
 
         # report queue at group level
+        # While report_ready is low the empty output register still takes the
+        # first word, so the queue then holds eight words behind it.
         used = 0
+        output_full = False
         loss = False
         current_epoch = 0
         for group in self.groups:
             if group["epoch"] != current_epoch:
                 used = 0
+                output_full = False
                 loss = False
                 current_epoch = group["epoch"]
             size = len(group["targets"]) + 1
@@ -533,6 +537,7 @@ class Model:
                 first, last = ready_low
                 if group["high"] + REPORT_DRAIN < first or group["low"] > last + 8 + REPORT_DRAIN:
                     used = 0
+                    output_full = False
                 elif group["low"] > first and group["high"] < last:
                     draining = False
                     if used + size > 8:
@@ -541,7 +546,13 @@ class Model:
                     raise TimingError(f"group of sweep {group['sweep']} meets a report_ready edge")
             group["accepted"] = accepted
             if accepted:
-                used = 0 if draining else used + size
+                if draining:
+                    used = 0
+                elif output_full:
+                    used += size
+                else:
+                    used += size - 1
+                    output_full = True
                 self.reports += group_words(group, loss)
                 loss = False
             else:

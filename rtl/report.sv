@@ -35,6 +35,7 @@ module report (
     logic [63:0] head_data;
     logic [3:0]  free;
     logic        pop;
+    logic        load;
     logic        group_enable;
     logic        group_clk;
 
@@ -121,26 +122,29 @@ module report (
     assign take_holding = warm & holding_valid;
     assign next_valid = warm & (holding_valid | head_valid);
     assign next_data = holding_valid ? holding_data : head_data;
-    assign pop = report_ready & warm & ~holding_valid & head_valid;
+    assign pop = load & warm & ~holding_valid & head_valid;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             holding_valid <= 1'b0;
             warm <= 1'b0;
         end else begin
-            holding_valid <= readback_valid | (holding_valid & ~(report_ready & take_holding));
+            holding_valid <= readback_valid | (holding_valid & ~(load & take_holding));
             warm <= 1'b1;
         end
     end
 
-    // Load the output register on ready alone
+    // Load the output register when it is empty or taken
     // A registered ready would repeat one word and skip the next at a stall,
-    // so report_ready enables this register directly.
+    // so report_ready enables this register directly. An empty register
+    // loads without ready, so a receiver may wait for valid.
+    assign load = report_ready | ~report_valid;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             report_valid <= 1'b0;
             report_data <= 64'd0;
-        end else if (report_ready) begin
+        end else if (load) begin
             report_valid <= next_valid;
             if (next_valid) begin
                 report_data <= next_data;
