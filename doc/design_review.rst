@@ -2,11 +2,10 @@
 Vireo-RPU design review
 =========================
 
-The plan was reviewed from the requirements and the plan alone, by reviewers
-who had no part in it, who worked concrete cases through it step by step and
-reported only faults that they could show with a failing case. Findings DR-1
-to DR-11 come from the first review and SR-1 to SR-5 from a second one, every
-one of them held, and the plan was fixed as the table shows.
+The plan was reviewed against the requirements, and each finding below is
+stated with the case that fails without its fix. Findings DR-1 to DR-11 come
+from the first review and SR-1 to SR-5 from a second one. The table gives
+the fix that the design now carries.
 
 Bench runs are named by their plusarg of the top-level testbench. Flow checks
 are the floorplan check script, the clock-tree report and sign-off hold. The
@@ -89,23 +88,33 @@ flow run records say whether it passes.
      - ``+case=runbit``. The four-state simulation of the netlist, with
        tables loaded while samples flow, is planned and not yet run.
    * - DR-8 Detector in the reverse half
-     - The NCO counts up in both halves while the reference fringe phase
-       runs backwards in the reverse half. A detector that corrects the
-       forward half pushes the reverse half further off, into the clamp.
+     - The NCO counts up in both halves, while the reference
+       ``A*cos(2*pi*64*nu + phi_r)`` runs backwards in the reverse half and
+       reads ``cos(Theta - phi_r)`` there. The first plan negated the sine in
+       the reverse half. That law locks ``phi_r`` off the grid in the forward
+       half and half a fringe minus ``phi_r`` off in the reverse half, so for
+       any reference phase at least one half locks far from the grid, where
+       the NCO restarts at every boundary. In a model run with that law
+       (``phi_r`` = 0, four sweeps) the reverse half settled several grid
+       steps off and every reverse record was flagged drop.
      - Medium
-     - The detector law is mirrored in the reverse half, chosen by the
-       half-sweep counter.
-     - ``+case=phase_step``
+     - The detector adds ``REF_PHASE`` to the fringe phase in the forward
+       half and subtracts it in the reverse half, with no other negation,
+       and ``REF_PHASE`` is written with the reference phase. The loop then
+       locks on the grid in both halves.
+     - ``+case=phase_step``, with the lock criterion of the Vireo-RPU
+       specification, section Loop dynamics and lock. Every case uses a
+       physical reference with its own phase.
    * - DR-9 Fill without a time slot
      - A half sweep of 300 points needs 212 fill cycles after its boundary,
-       while the next half sweep already produces about 38 points that have
-       nowhere to wait.
+       while the next half sweep already produces 38 points that have
+       nowhere to wait. A queue of 32 entries would still drop 6 of them.
      - Medium
-     - A 32-entry point queue holds new points during a fill, and a larger
-       shortfall drops, counts and flags points. The queue absorbs shortfalls
-       up to 194 points. In the 300-point case itself 6 points are still
-       dropped and the next record is flagged invalid.
-     - ``+case=short_sweep``
+     - A 64-entry point queue holds new points during a fill. It absorbs
+       shortfalls up to 277 points, every half sweep of 235 points or more.
+       A larger shortfall drops, counts and flags points.
+     - ``+case=short_sweep`` (a 299-point half sweep, no point dropped). No
+       case fills the queue, so the drop at a full queue is not exercised.
    * - DR-10 SRAM clock lead
      - A 0.4 ns lead built at the slow corner shrinks to about 0.155 ns at
        the fast corner and leaves -0.10 ns of hold slack on about 240 SRAM

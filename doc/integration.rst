@@ -60,12 +60,15 @@ it.
 West edge
 ---------
 
+The scan pins run from south to north in the order below, each bus with its
+least significant bit first.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 50 12 28
 
    * - Group
-     - Pins
+     - Pins, south to north
      - Count
      - Direction
    * - 1
@@ -88,11 +91,9 @@ West edge
 Pin positions
 -------------
 
-The position of every pin, in um from the south-west corner of the die, is
-taken from the placed DEF of the block, which the pin placement step writes.
-The positions are entered in these notes from that DEF once the outline is
-fixed at RTL freeze, and the abstract LEF handed over with the block carries
-the same positions.
+The position of every pin comes from the placed layout of the block, which
+the pin placement step of the flow writes. These notes give the order only,
+and the abstract view handed over with the block carries the positions.
 
 Clock and reset
 ===============
@@ -116,8 +117,8 @@ that a reset cut. After every reset of the block, the sequencer restarts its
 packet stream with a new packet, beginning with a header, once
 ``packet_ready`` is high. A reset keeps the warp and window tables and
 returns the registers to their reset values, so the sequencer writes
-``LOOP``, ``THRESHOLD`` and ``PAIR_WINDOW`` again if it uses other values,
-and then sets ``CONTROL.run``.
+``REF_PHASE`` again (it resets to 0), and ``LOOP``, ``THRESHOLD`` and
+``PAIR_WINDOW`` if it uses other values, and then sets ``CONTROL.run``.
 
 Supply
 ======

@@ -183,6 +183,19 @@ A write or read with ``n = 0`` is a one-word packet that does nothing.
 Addresses wrap modulo 2**14. For example, the packet 0x50000001, 0x00000001
 writes 1 to ``CONTROL`` and sets the run bit.
 
+Readback timing
+---------------
+
+The decoder serves one read word at a time, and packet words take effect in
+the order they arrive. With ``report_ready`` high, a read of registers
+returns one word every 2 cycles, and a read of a table one word every 5
+cycles plus any cycles in which the table waits for the datapath. The
+decoder takes no further packet word until the last response of a read has
+passed to the report unit, so the packets behind a read wait in the skid
+buffer and ``packet_ready`` falls. While ``report_ready`` is low a response
+waits in the report unit's holding register, and the next read word waits
+with it.
+
 Framing
 -------
 
@@ -254,6 +267,12 @@ contents through a reset and are unknown after power-up.
      - [15:0] number of the current or last sweep
      - 0
      - R
+   * - 0x1006
+     - ``REF_PHASE``
+     - [11:0] reference fringe phase at the start of the forward half
+       sweep, 2*pi/4096
+     - 0
+     - R/W
    * - 0x1008
      - ``CLAMP_LOW_COUNT``
      - [15:0] samples with the step clamped at 0
@@ -299,8 +318,9 @@ The counters saturate at 65,535. A write of any value to a counter clears
 it. ``STATUS.running`` is 1 from the start sample to the stop sample.
 ``SWEEP`` reads 0 until the first sweep starts.
 
-Set the tables, ``LOOP``, ``THRESHOLD`` and ``PAIR_WINDOW`` before you set
-``run``. The datapath starts at the first sweep marker after ``run`` is set,
+Set the tables, ``LOOP``, ``THRESHOLD``, ``PAIR_WINDOW`` and ``REF_PHASE``
+before you set ``run``. The use of ``REF_PHASE`` is given in the Vireo-RPU
+specification, section Phase detector. The datapath starts at the first sweep marker after ``run`` is set,
 and stops at the first half-sweep boundary after ``run`` is cleared.
 
 Report stream
@@ -391,7 +411,8 @@ Bits 63:62 give the kind of word. Fields marked 0 are always 0.
 
 The four record flags are, from bit 0: drop (a crossing at position 512 or
 more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
-point was dropped at a full queue). If no forward record was held for the
+point was dropped at a full queue, or a half-sweep boundary was ignored
+because three records were waiting). If no forward record was held for the
 sweep, the forward flags are 1000 (binary) and the forward count is 0.
 
 Groups
@@ -425,17 +446,20 @@ Where requests meet
        readback of the bank that holds the last reported record returns its
        power until the next record completes, since that bank is not
        written in between.
-   * - A write to ``LOOP``, ``THRESHOLD`` or ``PAIR_WINDOW`` while the
-       datapath runs
+   * - A write to ``LOOP``, ``THRESHOLD``, ``PAIR_WINDOW`` or ``REF_PHASE``
+       while the datapath runs
      - The new value takes effect in the next cycle. Each computation then
        uses whichever value it sees, so results of sweeps in flight may mix
        the two. Change these registers only while the datapath is stopped.
    * - A write to ``CONTROL`` while the datapath runs
      - Clearing ``run`` stops the datapath at the next half-sweep boundary.
        Setting it again before that boundary cancels the stop.
-   * - A counter increment and a write that clears it, in the same cycle
-     - The write wins. The counter reads 0 afterwards, and the event is not
-       counted.
+   * - An event and a write that clears its counter
+     - The write wins. The event strobes are registered once before the
+       counters, so the event lost is the one that its unit signals in the
+       cycle before the clearing write reaches the counter. An event
+       signalled in the cycle of the write is counted after the clear, and
+       the counter then reads 1.
    * - Several events in one cycle
      - Each counter counts its own event.
    * - A readback of a counter or status register that changes in the same

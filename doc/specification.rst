@@ -39,7 +39,7 @@ The data flow runs through eight units.
      - ``u_warp_ram`` (1P 512x32)
    * - ``u_resampler``
      - Grid crossings, crossing fraction, cubic Lagrange (Farrow)
-       interpolator, window, 32-entry point queue, zero fill
+       interpolator, window, 64-entry point queue, zero fill
      - ``u_window_ram`` (1P 256x16)
    * - ``u_fft``
      - 512-point radix-2^3 single-path delay-feedback FFT, nine stages
@@ -82,6 +82,8 @@ Numeric formats
      - 23-bit unsigned, 0 to 2**23 - 1
    * - NCO phase
      - 32-bit unsigned, one turn per half sweep, 2**23 per grid step
+   * - Reference phase (``REF_PHASE``)
+     - 12-bit unsigned, 1/4096 fringe
    * - Detector sine
      - 12-bit signed, amplitude 2047
    * - Detector product, integrator, correction
@@ -136,14 +138,25 @@ reverse half sweep. The first sample of each half (``c`` equal to 0 or 1,200)
 is a boundary sample.
 
 Each sweep that starts while the datapath runs gets a 16-bit sweep number.
-The first sweep after reset is number 0, each later sweep gets the next
-number modulo 2**16, and a restart continues the count. The number travels
-with the records into the reports.
+The first sweep after reset is number 0. The number steps, modulo 2**16, at
+every later sweep start, whether a marker or the wrap at 2,400 begins it, and
+at the start sample of a restart, so a restart continues the count. A stop
+sample takes no number, even when it is a marker. ``SWEEP`` reads the number
+of the current or last sweep, and the number travels with the records into
+the reports.
 
-At each start the NCO phase, the integrator and the correction are cleared,
-``c`` is 0, the resampler history and the record flag queue are cleared,
-``u_pair`` discards the forward peaks it holds and ``u_power`` discards the
-next two output records of the FFT (see Stop and restart).
+The start sample is a sweep marker that arrives while ``run`` is 1 and the
+datapath is stopped. Its step uses a correction of 0, and the integrator and
+the correction register are cleared in its port-register cycle ``a``. Its
+stream entry carries the start mark, at which the resampler clears its sample
+history. In cycle a + 1 the tracker sends a one-cycle ``start`` pulse to the
+back end, with these effects:
+
+* ``u_power`` clears its record flag queue and discards the next two output
+  records of the FFT (see Stop and restart).
+* ``u_peak`` abandons a peak search in progress.
+* ``u_pair`` drops the forward peaks it holds and abandons a pairing in
+  progress. A group whose words are already being sent is finished.
 
 Tracker
 -------
@@ -182,18 +195,34 @@ Phase detector
 ~~~~~~~~~~~~~~
 
 The detector mixes the reference sample with a parabolic sine of the NCO
-phase at the reference fringe rate, 64 fringes per half sweep. The reference
-fringe phase runs backwards in the reverse half sweep, so the law is mirrored
-there.
+phase at the reference fringe rate, 64 fringes per half sweep, shifted by the
+reference phase ``REF_PHASE``. The shift is added in the forward half and
+subtracted in the reverse half, and no other sign changes between the halves.
 
 .. code-block:: text
 
-   theta     = phi[25:14]                         12 bits
-   x         = theta[10:0]
+   theta     = phi[25:14]                         12 bits, 1/4096 fringe
+   theta_eff = (theta + REF_PHASE) mod 4096       forward half
+               (theta - REF_PHASE) mod 4096       reverse half
+   x         = theta_eff[10:0]
    s         = min((x * (2048 - x)) >> 9, 2047)
-   sine      = theta[11] ? -s : s                 12-bit signed
-   sine_eff  = sine in the forward half, -sine in the reverse half
-   e         = ref * sine_eff                     24-bit signed, ref = sample_data[23:12]
+   sine      = theta_eff[11] ? -s : s             12-bit signed
+   e         = ref * sine                         24-bit signed, ref = sample_data[23:12]
+
+The law follows from the reference interferometer, whose output is
+``A*cos(2*pi*64*nu + phi_r)``, with ``nu`` the normalized optical frequency.
+``nu`` rises from 0 to 1 in the forward half and falls from 1 to 0 in the
+reverse half, while the NCO counts up in both. On the grid the NCO's fringe
+phase ``Theta = 2*pi*64*p`` (``p`` the NCO phase as a fraction of a turn)
+equals ``2*pi*64*nu`` in the forward half and ``2*pi*64*(1 - nu)`` in the
+reverse half, so the reference reads ``cos(Theta + phi_r)`` forward and
+``cos(Theta - phi_r)`` in reverse. With ``REF_PHASE`` equal to ``phi_r`` in
+units of 2*pi/4096, the product averages to a multiple of
+``sin(Theta_nco - Theta)`` in both halves, which is zero on the grid and
+pulls the NCO back from either side. You write ``REF_PHASE`` as a
+calibration value, the reference fringe phase at the start of the forward
+half sweep. A wrong value moves the lock point off the grid by the error,
+forward and reverse in opposite directions.
 
 Loop
 ~~~~
@@ -207,6 +236,8 @@ The loop is proportional-integral with shift gains ``KP = LOOP.kp_shift`` and
    corr = sat24(-((e >>> KP) + I))
 
 Only valid running samples update ``psi``, ``I`` and the correction register.
+Every bench case runs with the reset gains (``kp_shift`` 6, ``ki_shift`` 12)
+except ``corrections``, which uses ``kp_shift`` 1 and ``ki_shift`` 8.
 
 The requirements allow at most 7 cycles from the cycle in which a reference
 sample is registered to the cycle in which its correction reaches the
@@ -248,6 +279,45 @@ the requirement with no cycle to spare.
 Each valid running sample is handed to the resampler in cycle a + 2 with its
 signal (``sample_data[11:0]``), crossing, residue, step, boundary and half
 marks, sweep number, start and stop marks and a clamp mark.
+
+Loop dynamics and lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Near lock the detector output averages to ``Kd`` times the NCO phase error.
+The fundamental of the parabolic sine has the amplitude 2047*32/pi**3 =
+2,113, so with a reference of amplitude ``A`` the loop is, to first order:
+
+.. code-block:: text
+
+   Kd   = (A * 2113 / 2) per radian of fringe = A * 2113 * pi / 2**26 per NCO unit
+   Kp   = Kd / 2**KP,  Ki = Kd / 2**KI          per sample
+   wn   = sqrt(Ki)                              radians a sample
+   zeta = Kp / (2 * wn)
+
+With ``A`` = 800 (the bench cases) and the reset gains, ``Kd`` = 0.079,
+``wn`` = 0.0044 a sample (a natural period of about 1,430 samples) and
+``zeta`` = 0.14. The loop is lightly damped. The damping grows with the
+square root of ``A``, and the loop delay of 6 samples is small against the
+period. Because the NCO restarts on the grid at every boundary, each half
+sweep begins with whatever offset separates the grid from the lock point.
+
+The ``phase_step`` case checks the lock. Its reference is shifted by +0.2 rad
+in every forward half and -0.2 rad in every reverse half, which moves the
+lock point 0.255 grid step ahead of the grid in both halves, so the loop must
+pull in a step of 0.255 grid step after every boundary. With the reset gains,
+the phase error against the lock point must meet the following, in every
+whole half sweep:
+
+* It falls below 0.05 grid step within 500 samples of the boundary.
+* It stays below 0.15 grid step over the last 100 samples of the half.
+* Every record is reported with no flag, and every group holds the case's
+  three targets within 0.25 bin.
+
+In the case generator's run of ``phase_step`` the error first fell below 0.05
+grid step after at most 337 samples (forward) and 428 samples (reverse). It
+then overshot by up to 0.241 grid step, 95% of the step, with the peaks
+between samples 577 and 904 of the half, and it was at most 0.116 grid step
+over the last 100 samples.
 
 Resampler
 ---------
@@ -306,24 +376,50 @@ of half sweep h.
 Point queue and FFT enable
 --------------------------
 
-The point queue holds 32 points. Boundary marks take no entry. In each cycle
+The point queue holds 64 points. Boundary marks take no entry. In each cycle
 ``t`` the queue acts in this order:
 
 #. The FFT takes one item if its enable is set. The enable is computed in
    cycle t - 1 from the state at the end of t - 1. The item is a fill zero
    while the fill of the oldest open record is active, and otherwise the
    head of the queue.
-#. A point arriving in cycle ``t`` is pushed. A point pushed in cycle ``t``
-   can be taken in cycle t + 1 at the earliest.
+#. A point arriving in cycle ``t`` is pushed, or dropped if the queue holds
+   64 points after step 1. A point pushed in cycle ``t`` can be taken in
+   cycle t + 1 at the earliest.
 
 The FFT input is the points of half sweep h, then ``512 - (points of h
 pushed)`` fill zeros, then the points of half sweep h + 1. In a normal half
 sweep there are 512 points and no fill. The imaginary input is 0.
 
 The resampler tells the FFT with ``fft_step_next`` that it steps in the next
-cycle, and presents ``fft_point`` in that cycle. When the 512th item of a
-record is handed over, it pulses ``record_done`` with the record's sweep
-number, half and four flags (drop, fill, clamp, invalid).
+cycle, and presents ``fft_point`` in that cycle. A record is done when both
+its 512th item has been handed over and its closing boundary mark has
+reached the queue. The resampler then pulses ``record_done`` with
+``record_info``, {sweep number [20:5], half [4], flags [3:0]}. The pulse
+falls in the cycle in which the FFT takes the 512th item or, if the mark
+arrives later, in the cycle in which the mark reaches the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - drop
+     - A crossing of the half sweep had record position 512 or more.
+   * - 1
+     - fill
+     - At least one fill zero was given, so the 512th item is a zero.
+   * - 2
+     - clamp
+     - The step of a sample of the half sweep, its boundary sample included,
+       was clamped.
+   * - 3
+     - invalid
+     - A point of the record was dropped at a full queue, or a boundary was
+       ignored while the record was open (see Pending records).
 
 FFT
 ---
@@ -339,13 +435,14 @@ points.
 .. code-block:: text
 
    u = a + b,  v = a - b                    per component
-   odd stages (1, 3, 5, 7, 9)   u = rhe(u, 1), v = rhe(v, 1)
+   odd stages (1, 3, 5, 7, 9)   u = sat14(rhe(u, 1)), v = sat14(rhe(v, 1))
    even stages (2, 4, 6, 8)     u = sat14(u),  v = sat14(v)
    cmul by (c, d)               re = sat14(rhe(a*c - b*d, 12))
                                 im = sat14(rhe(a*d + b*c, 12))
 
-The scaled stages cannot overflow. After the butterflies of stage ``s``
-every point ``p`` is multiplied by a factor that depends on its position.
+The halved stages saturate as well, because one result rounds out of range.
+The difference 8191 - (-8192) = 16383 halves to 8191.5, which rounds to the
+even 8192. After the butterflies of stage ``s`` every point ``p`` is multiplied by a factor that depends on its position.
 Let ``g = (s - 1) mod 3`` be the place in the radix-2^3 group, ``size`` the
 sub-transform length (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9),
 ``lg = log2(size)``, ``q = p mod size`` and ``bit(j) = (q >> j) & 1``.
@@ -508,10 +605,10 @@ marker, a lost reference, a clamp or a large loop error.
   zeros are given. Each zero counts in ``FILL_COUNT`` and the record gets the
   fill flag.
 * During the fill the points of h + 1 wait in the queue. A point that arrives
-  while the queue holds 32 points after step 1 is dropped. It counts in
-  ``DROP_QUEUE_COUNT`` and sets the invalid flag of its own record, which
-  then counts once in ``INVALID_COUNT``. That record is filled at its end like
-  any short record.
+  while the queue holds 64 points after step 1 is dropped. It counts in
+  ``DROP_QUEUE_COUNT`` and sets the invalid flag of its own record, which is
+  filled at its end like any short record. Every record done with the invalid
+  flag counts once in ``INVALID_COUNT``, at its ``record_done``.
 * A sweep marker forces ``c`` to 0 at any count (early marker), which ends
   the current half sweep and starts a new sweep.
 * If ``c`` reaches 2,400 without a marker, it wraps to 0 and that sample
@@ -519,6 +616,21 @@ marker, a lost reference, a clamp or a large loop error.
 
 The stop sample described below also ends a half sweep and is handled the
 same way.
+
+Pending records
+---------------
+
+The resampler keeps the information of every record that is closed at its
+input (its closing boundary sample has arrived) and not yet done, in four
+entries. A boundary sample that arrives while three closed records wait is
+ignored by the resampler, and the fourth entry stays free for the record
+that a stop closes. The open record then goes on through the next half
+sweep with its own sweep number and half. It is flagged invalid, and its
+crossings beyond position 511 are dropped and flag it drop as well. The
+tracker is not affected, so the next boundary that finds an entry free
+closes the record as usual. Records wait this long only when half sweeps
+end much faster than the FFT takes 512 items each, as with a run of early
+markers.
 
 Step clamps
 -----------
@@ -791,12 +903,19 @@ sample ``(1200/pi) * acos(1 - (j + 0.5)/256)``), so:
    * - 300
      - 212
      - 38
+   * - 235
+     - 277
+     - 64
+   * - 234
+     - 278
+     - 65
 
-The 32 entries hold every shortfall up to 194 points, that is every half
-sweep of 318 points or more, with no loss. In the 300-point case 38 points
-arrive during the fill, so the last 6 are dropped, counted in
-``DROP_QUEUE_COUNT`` and the next record is flagged invalid. Outside a fill
-the queue holds at most one point.
+In the 300-point case 38 points wait, so a queue of 32 entries would drop 6
+of them and flag the next record invalid. The 64 entries hold every
+shortfall up to 277 points, that is every half sweep of 235 points or more,
+with no loss. The 65th point of the next half sweep (``j`` = 64) lies at sample 277.2, so a
+half sweep of 234 points or fewer drops points from the queue. Outside a
+fill the queue holds at most one point.
 
 FFT pipeline depth
 ------------------
@@ -957,33 +1076,28 @@ ends on the first synchronizer flop. The scan ports (``scan_mode``,
 Unit interfaces
 ===============
 
-The units exchange the following signals. Widths are given for 512 points.
-Every unit has ``clk``, an active-low reset input (``reset_n``, or
-``rst_n`` in ``u_fft``) that takes the internal reset, and ``scan_en`` for the
-test enables of its clock gates. Units that hold an SRAM also take
-``memory_hold``. The record information that travels with a record is 21 bits,
-{sweep number [20:5], half [4], flags [3:0]}. The tables below list the other
-ports of each unit as they stand in the RTL.
+The tables list the ports of each unit as they stand in the RTL, with widths
+for 512 points. Every unit except ``reset_sync`` and ``clock_gate`` has
+``clk``, the internal reset (``reset_n``, named ``rst_n`` in ``fft``) and
+``scan_en``, which drives the test enables of its clock gates. ``tracker``,
+``resampler``, ``fft`` and ``power`` also take ``memory_hold``. Record
+information is 21 bits, {sweep number [20:5], half [4], flags [3:0]}.
 
-u_reset_sync
-------------
+reset_sync (u_reset_sync)
+-------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
-   * - ``rst_n``
+   * - ``clk``, ``rst_n``, ``scan_mode``
      - in
-     - 1
-     - Reset pin
-   * - ``scan_mode``
-     - in
-     - 1
-     - Scan mode pin
+     - 1 each
+     - Clock, reset pin, scan mode pin
    * - ``reset_n_out``
      - out
      - 1
@@ -993,74 +1107,102 @@ u_reset_sync
      - 1
      - Forces every SRAM enable low
 
-u_config
---------
+clock_gate
+----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
-   * - ``packet_data``, ``packet_valid``, ``packet_ready``
-     - in, in, out
-     - 32, 1, 1
+   * - ``clk``, ``enable``, ``test_enable``
+     - in
+     - 1 each
+     - Clock, functional enable, ``scan_en``
+   * - ``gated_clk``
+     - out
+     - 1
+     - Gated clock
+
+config_unit (u_config)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``packet_data``, ``packet_valid``
+     - in
+     - 32, 1
+     - Packet stream
+   * - ``packet_ready``
+     - out
+     - 1
      - Packet stream
    * - ``table_write``, ``table_address``, ``table_write_data``
      - out
      - 1, 9, 32
      - Table access, held until granted
-   * - ``warp_table_request``, ``window_table_request``, ``spectrum_table_request``
+   * - ``warp_table_request``, ``window_table_request``,
+       ``spectrum_table_request``
      - out
      - 1 each
      - Request to the unit that owns the table
-   * - ``*_table_grant``
+   * - ``*_table_grant``, ``*_table_read_valid``, ``*_table_read_data``
+     - in
+     - 1, 1, 32 each
+     - Access in the grant cycle, read data 2 cycles later
+   * - ``readback_valid``, ``readback_data``
+     - out
+     - 1, 64
+     - Readback word to ``report``
+   * - ``readback_ready``
+     - in
+     - 1
+     - Holding register in ``report`` is empty
+   * - ``clamp_low``, ``clamp_high``, ``drop_excess``, ``drop_queue``,
+       ``fill``, ``invalid_record``, ``report_loss``
      - in
      - 1 each
-     - Access happens in this cycle
-   * - ``*_table_read_data``, ``*_table_read_valid``
-     - in
-     - 32, 1
-     - Read data, 2 cycles after the grant
-   * - ``readback_valid``, ``readback_data``, ``readback_ready``
-     - out, out, in
-     - 1, 64, 1
-     - Readback response to ``u_report``
-   * - ``clamp_low``, ``clamp_high``, ``drop_excess``, ``drop_queue``, ``fill``, ``invalid_record``, ``report_loss``
-     - in
-     - 1 each
-     - Event strobes, one-cycle pulses
+     - Event strobes
    * - ``running``, ``queue_full``, ``sweep_number``
      - in
      - 1, 1, 16
-     - Status for readback
-   * - ``run``, ``kp_shift``, ``ki_shift``, ``threshold``, ``pair_window``
+     - Status
+   * - ``run``, ``kp_shift``, ``ki_shift``, ``threshold``, ``pair_window``,
+       ``reference_phase``
      - out
-     - 1, 4, 4, 28, 16
+     - 1, 4, 4, 28, 16, 12
      - Control registers
 
-u_tracker
----------
+tracker (u_tracker)
+-------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
    * - ``sample_data``, ``sample_valid``, ``sample_sweep``
      - in
      - 24, 1, 1
      - Sample stream
-   * - ``run``, ``kp_shift``, ``ki_shift``
+   * - ``run``, ``kp_shift``, ``ki_shift``, ``reference_phase``
      - in
-     - 1, 4, 4
-     - From ``u_config``
-   * - ``table_request``, ``table_write``, ``table_address``, ``table_write_data``
+     - 1, 4, 4, 12
+     - Control registers
+   * - ``table_request``, ``table_write``, ``table_address``,
+       ``table_write_data``
      - in
      - 1, 1, 9, 32
      - Warp table access
@@ -1079,15 +1221,11 @@ u_tracker
    * - ``start``
      - out
      - 1
-     - Pulse at a start, to the later units
-   * - ``stream_valid``
+     - Start pulse to ``power``, ``peak`` and ``pair``
+   * - ``stream_valid``, ``stream_signal``
      - out
-     - 1
-     - One entry per valid running sample
-   * - ``stream_signal``
-     - out
-     - 12
-     - Signal sample
+     - 1, 12
+     - Stream entry and its signal sample
    * - ``stream_crossing``, ``stream_residue``, ``stream_step``
      - out
      - 1, 23, 23
@@ -1101,83 +1239,103 @@ u_tracker
      - 1 each
      - Start, stop and clamp marks
 
-u_resampler
------------
-
-The resampler takes the tracker's ``stream_*`` entries and the window table
-access, and drives ``step_next`` and ``point_in`` of ``u_fft``,
-``record_done`` and ``record_info`` of ``u_power``, and the strobes
-``drop_excess``, ``drop_queue``, ``fill`` and ``invalid_record``. Its top
-module is not yet in the RTL, so its port list is not given here.
-
-
-u_fft
------
+resampler (u_resampler)
+-----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
-   * - ``step_next``
+   * - ``stream_*``
      - in
-     - 1
-     - The FFT steps in the next cycle
-   * - ``point_in``
+     - as ``tracker``
+     - Stream entries
+   * - ``table_request``, ``table_write``, ``table_address``,
+       ``table_write_data``
      - in
-     - 14
-     - Real input in the step cycle
-   * - ``out_valid``
+     - 1, 1, 8, 16
+     - Window table access
+   * - ``table_grant``, ``table_read_data``, ``table_read_valid``
      - out
-     - 1
-     - This enabled step emits an output
-   * - ``out_position``
+     - 1, 32, 1
+     - Window table access
+   * - ``fft_step_next``, ``fft_point``
      - out
-     - 9
-     - Output position, bit-reversed bin order
+     - 1, 14
+     - FFT enable for the next cycle, real input in that cycle
+   * - ``record_done``, ``record_info``
+     - out
+     - 1, 21
+     - Record done, to ``power``
+   * - ``drop_excess``, ``drop_queue``, ``fill``, ``invalid_record``
+     - out
+     - 1 each
+     - Event strobes
+
+fft (u_fft)
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``step_next``, ``point_in``
+     - in
+     - 1, 14
+     - Step in the next cycle, real input in the step cycle
+   * - ``out_valid``, ``out_position``
+     - out
+     - 1, 9
+     - Output of this step, position in bit-reversed order
    * - ``out_re``, ``out_im``
      - out
      - 14 each
      - Output point
 
-u_power
--------
+power (u_power)
+---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
    * - ``start``
      - in
      - 1
-     - Start pulse from ``u_tracker``
-   * - ``fft_out_valid``, ``fft_out_position``, ``fft_out_re``, ``fft_out_im``
+     - Start pulse
+   * - ``fft_out_valid``, ``fft_out_position``, ``fft_out_re``,
+       ``fft_out_im``
      - in
      - 1, 9, 14, 14
      - FFT output
    * - ``record_done``, ``record_info``
      - in
      - 1, 21
-     - Record handed to the FFT, from the resampler
+     - Record done, from ``resampler``
    * - ``spectrum_ready``, ``spectrum_bank``, ``spectrum_info``
      - out
      - 1, 1, 21
-     - Finished bank, to ``u_peak``
+     - Finished bank, to ``peak``
    * - ``spectrum_read_enable``, ``spectrum_read_address``
      - in
      - 1, 9
-     - Bin read from ``u_peak``
+     - Bin read from ``peak``
    * - ``spectrum_read_data``
      - out
      - 28
-     - Power read data
+     - Power, 2 cycles after the read
    * - ``table_request``, ``table_write``, ``table_address``
      - in
      - 1, 1, 9
@@ -1187,25 +1345,21 @@ u_power
      - 1, 32, 1
      - Spectrum readback
 
-u_peak
-------
+peak (u_peak)
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
-   * - ``start``
+   * - ``start``, ``threshold``
      - in
-     - 1
-     - Start pulse
-   * - ``threshold``
-     - in
-     - 28
-     - From ``u_config``
+     - 1, 28
+     - Start pulse, ``THRESHOLD``
    * - ``spectrum_ready``, ``spectrum_bank``, ``spectrum_info``
      - in
      - 1, 1, 21
@@ -1217,112 +1371,73 @@ u_peak
    * - ``spectrum_read_data``
      - in
      - 28
-     - Power read data
-   * - ``peak_valid``, ``peak_count``
+     - Power
+   * - ``peak_valid``, ``peak_count``, ``peak_info``
      - out
-     - 1, 3
+     - 1, 3, 21
      - Peaks of one record
    * - ``peak_position``, ``peak_power``
      - out
      - 4 x 14, 4 x 28
      - Positions and powers, strongest first
-   * - ``peak_info``
-     - out
-     - 21
-     - Record information
 
-u_pair
-------
+pair (u_pair)
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
-   * - ``start``
+   * - ``start``, ``pair_window``
      - in
-     - 1
-     - Start pulse, drops held peaks
-   * - ``pair_window``
+     - 1, 16
+     - Start pulse, ``PAIR_WINDOW``
+   * - ``peak_valid``, ``peak_count``, ``peak_position``, ``peak_power``,
+       ``peak_info``
      - in
-     - 16
-     - From ``u_config``
-   * - ``peak_valid``, ``peak_count``, ``peak_position``, ``peak_power``, ``peak_info``
-     - in
-     - as ``u_peak``
+     - as ``peak``
      - Peaks of one record
-   * - ``group_word_valid``, ``group_word``
+   * - ``group_word_valid``, ``group_first``, ``group_size``, ``group_word``
      - out
-     - 1, 64
-     - One report word of a group
-   * - ``group_first``, ``group_size``
-     - out
-     - 1, 3
-     - First word of a group and its size
+     - 1, 1, 3, 64
+     - One word of a group, the first word's mark and the group size
 
-u_report
---------
+report (u_report)
+-----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 40 10 10 40
 
    * - Port
-     - Direction
+     - Dir
      - Width
      - Meaning
    * - ``group_word_valid``, ``group_first``, ``group_size``, ``group_word``
      - in
      - 1, 1, 3, 64
-     - Group words from ``u_pair``
+     - Group words from ``pair``
    * - ``readback_valid``, ``readback_data``
      - in
      - 1, 64
-     - Readback response
+     - Readback word
    * - ``readback_ready``
      - out
      - 1
-     - Holding register free
-   * - ``report_data``, ``report_valid``, ``report_ready``
-     - out, out, in
-     - 64, 1, 1
+     - Holding register empty
+   * - ``report_data``, ``report_valid``
+     - out
+     - 64, 1
      - Report stream
-   * - ``report_loss``
-     - out
-     - 1
-     - Event strobe, a group was dropped
-   * - ``queue_full``
-     - out
-     - 1
-     - Status
-
-clock_gate
-----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 10 48
-
-   * - Port
-     - Direction
-     - Width
-     - Meaning
-   * - ``clk``
+   * - ``report_ready``
      - in
      - 1
-     - Clock
-   * - ``enable``
-     - in
-     - 1
-     - Functional enable
-   * - ``test_enable``
-     - in
-     - 1
-     - ``scan_en``
-   * - ``gated_clk``
+     - Report stream
+   * - ``report_loss``, ``queue_full``
      - out
-     - 1
-     - Gated clock
+     - 1, 1
+     - Event strobe, status
