@@ -1,0 +1,60 @@
+# Floorplan
+
+source flow/settings.tcl
+
+# Read the netlist
+read_layout_views
+read_libraries
+read_verilog $build/synth/$design.v
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+
+# Add up the scan-inserted cell area and the macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        continue
+    }
+    if {[dict exists $scan_twins $name]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "floorplan: scan-inserted cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_target]
+
+# Size the outline at the aspect ratio with the core inside the margins
+# Solve (aspect*h - 2*mx) * (h - 2*my) = core area for the die height h.
+set a $aspect
+set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set row_height 3.78
+set site_width 0.48
+set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {round(($aspect * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Lay routing tracks on the cell grid
+# The library's own pitches miss the cell grid, so every routing layer takes 0.48 um across and 0.42 um upright.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+save_checkpoint 2_floorplan

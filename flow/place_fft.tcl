@@ -1,0 +1,177 @@
+# FFT bit-slice placement
+
+source flow/settings.tcl
+load_checkpoint 6_grid
+set block [ord::get_db_block]
+
+# Find the scripted registers by name
+# Each bit is one flop named u_fft.u_stage<s>.<pipe_q|delay_q|mux_q>[index][bit], index only on the delay line.
+set registers {}
+set found 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_fft\.u_stage([0-9]+)\.(pipe_q|delay_q|mux_q)((?:\[[0-9]+\])+)} $name -> stage kind indexes]} continue
+    set indexes [regexp -all -inline {[0-9]+} $indexes]
+    set bit [lindex $indexes end]
+    set column [expr {$kind eq "delay_q" ? "delay_q [lindex $indexes 0]" : $kind}]
+    dict set registers $stage $column $bit $inst
+    incr found
+}
+if {$found == 0} { error "fft: no pipe_q, delay_q or mux_q register found under u_fft.u_stage*" }
+puts "fft: $found scripted registers in stages [lsort -integer [dict keys $registers]]"
+
+# Order each stage's columns along the data flow
+# The delay line runs from its far end to index 0 beside the butterfly, then the pipeline and commutator registers.
+# A delay line longer than a band folds into bands of 32 columns; the last band takes pipe_q and mux_q.
+set widest 0
+dict for {stage columns} $registers {
+    dict for {column bits} $columns {
+        dict for {bit inst} $bits {
+            set widest [expr {max($widest, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
+        }
+    }
+}
+set pitch [expr {ceil($slice_pitch_factor * $widest / 0.48) * 0.48}]
+set row_height 3.78
+set bands {}
+foreach stage [lsort -integer [dict keys $registers]] {
+    set columns [dict get $registers $stage]
+    set depth 0
+    foreach column [dict keys $columns] {
+        if {[lindex $column 0] eq "delay_q"} { set depth [expr {max($depth, [lindex $column 1] + 1)}] }
+    }
+    set line {}
+    for {set index [expr {$depth - 1}]} {$index >= 0} {incr index -1} { lappend line [list delay_q $index] }
+    set tail {}
+    foreach column {pipe_q mux_q} {
+        if {[dict exists $columns $column]} { lappend tail $column }
+    }
+    while {[llength $line] > $slice_band} {
+        lappend bands [list $stage [lrange $line 0 [expr {$slice_band - 1}]]]
+        set line [lrange $line $slice_band end]
+    }
+    lappend bands [list $stage [concat $line $tail]]
+}
+
+# Bound the slice area by the macros
+# Lanes start below the north wall, between the west-edge memories and the east edge, and must stay above the spectrum.
+set macro [find_macros $block]
+set core [$block getCoreArea]
+set core_right [ord::dbu_to_microns [$core xMax]]
+proc box {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+lassign [box [dict get $macro delay256]] d256_left d256_bottom d256_right
+lassign [box [dict get $macro delay128]] d128_left d128_bottom d128_right
+lassign [box [dict get $macro warp]] - - warp_right
+lassign [box [dict get $macro window]] - - window_right
+lassign [box [dict get $macro spectrum]] - - - spectrum_top
+set west [expr {max($warp_right, $window_right) + $macro_channel / 2.0}]
+set east [expr {$core_right - $macro_channel / 2.0}]
+set lane_height [expr {$slice_bits * $row_height}]
+set lane_step [expr {($slice_bits + $slice_lane_gap) * $row_height}]
+set top [expr {min($d256_bottom, $d128_bottom) - $slice_lane_gap * $row_height}]
+
+# Pack the stage-3-onward bands into lanes that snake, so the last lane runs toward the east
+# Stages 1 and 2 keep their delay lines in memory, so their two columns go in a header lane under their own macro.
+set capacity [expr {int(($east - $west) / $pitch)}]
+set lanes {}
+set lane {}
+set used 0
+set previous ""
+foreach band $bands {
+    lassign $band stage columns
+    if {$stage <= 2} continue
+    set gap [expr {$previous ne "" && $previous != $stage ? $slice_stage_gap : 0}]
+    if {$used + $gap + [llength $columns] > $capacity} {
+        lappend lanes $lane
+        set lane {}
+        set used 0
+        set gap 0
+    }
+    for {set i 0} {$i < $gap} {incr i} { lappend lane {} }
+    foreach column $columns { lappend lane [list $stage $column] }
+    incr used [expr {$gap + [llength $columns]}]
+    set previous $stage
+}
+lappend lanes $lane
+set eastward [expr {[llength $lanes] % 2 == 1}]
+
+# Build the site list: stage columns, x of the column's left edge, y of the lane's lowest row
+set sites {}
+set header_y [expr {$top - $lane_height}]
+set header {}
+foreach band $bands {
+    lassign $band stage columns
+    if {$stage == 1} { set centre [expr {($d256_left + $d256_right) / 2.0}] }
+    if {$stage == 2} { set centre [expr {($d128_left + $d128_right) / 2.0}] }
+    if {$stage > 2} continue
+    set x [expr {max($west, $centre - [llength $columns] * $pitch / 2.0)}]
+    foreach column $columns {
+        lappend sites [list $stage $column $x $header_y]
+        set x [expr {$x + $pitch}]
+    }
+}
+# The last lane is pushed against the east end, so stage 9 ends beside the power unit.
+set y [expr {$header_y - $lane_step}]
+set remaining [llength $lanes]
+foreach lane $lanes {
+    incr remaining -1
+    set x [expr {$eastward ? $west : $east - $pitch}]
+    if {$remaining == 0 && $eastward} { set x [expr {$east - [llength $lane] * $pitch}] }
+    foreach slot $lane {
+        if {[llength $slot]} { lappend sites [list {*}$slot $x $y] }
+        set x [expr {$eastward ? $x + $pitch : $x - $pitch}]
+    }
+    set eastward [expr {!$eastward}]
+    set y [expr {$y - $lane_step}]
+}
+set lowest [expr {$y + $lane_step}]
+if {$lowest < $spectrum_top + $macro_channel / 2.0} {
+    error [format "fft: the lanes reach down to %.1f um, into the spectrum memory's channel (top %.1f um)" $lowest $spectrum_top]
+}
+puts [format "fft: %d lanes of up to %d columns at %.2f um pitch, from y %.1f down to %.1f um" \
+    [llength $lanes] $capacity $pitch [expr {$top}] $lowest]
+
+# Find the row under a site
+proc row_at {block x y width} {
+    set dbu_x [ord::microns_to_dbu $x]
+    set dbu_y [ord::microns_to_dbu $y]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $dbu_y && [$box xMin] <= $dbu_x && [$box xMax] >= $dbu_x + [ord::microns_to_dbu $width]} {
+            return $row
+        }
+    }
+    return ""
+}
+
+# Place and fix every bit, bit 0 in the lowest row
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set site_file [open $build/fft_sites.csv w]
+puts $site_file "instance,x_um,y_um"
+set placed 0
+foreach site $sites {
+    lassign $site stage column x y
+    set x [expr {round($x / 0.48) * 0.48}]
+    if {![dict exists $registers $stage $column]} continue
+    dict for {bit inst} [dict get $registers $stage $column] {
+        set row_y [expr {$core_bottom + round(($y - $core_bottom) / $row_height + $bit) * $row_height}]
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        set row [row_at $block $x $row_y $width]
+        if {$row eq ""} {
+            error [format "fft: no free row for %s at (%.2f, %.2f)" [$inst getName] $x $row_y]
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+        $inst setPlacementStatus FIRM
+        puts $site_file [format "%s,%.3f,%.3f" [$inst getName] $x $row_y]
+        incr placed
+    }
+}
+close $site_file
+if {$placed != $found} { error "fft: placed $placed of $found registers" }
+puts "fft: $placed registers placed and fixed, sites in $build/fft_sites.csv"
+
+save_checkpoint 7_fft

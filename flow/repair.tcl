@@ -1,0 +1,38 @@
+# Placement repair
+
+source flow/settings.tcl
+load_checkpoint 9_stitch
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Repair slew, capacitance and fanout, then the setup paths
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Report the placed design
+lassign [report_placed_timing 10_repair] setup tns hold
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+}
+set file [open $build/10_repair.metrics w]
+puts $file "stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,cells,cell_area_um2"
+puts $file [format "placement,%.3f,%.3f,%.3f,%d,%.0f" $setup $tns $hold $cells $cell_area]
+close $file
+puts [format "repair: %d cells, %.0f um2" $cells $cell_area]
+
+# Connect the new cells to the grid
+connect_supplies
+
+write_def $build/$design.placed.def
+write_verilog $build/$design.placed.v
+save_checkpoint 10_repair

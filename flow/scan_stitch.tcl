@@ -1,0 +1,157 @@
+# Scan stitching
+
+source flow/settings.tcl
+load_checkpoint 8_global
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[string map {\\ {}} [$inst getName]]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Collect the scan flops with their places
+# The reset synchronizer's first stage samples rst_n straight from the port, so it must not end a chain.
+set scan_masters [dict values $scan_twins]
+set rst_net [[$block findBTerm rst_n] getNet]
+set flops {}
+set first_stage {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    lappend flops [list $inst {*}[centre $inst]]
+    if {[[$inst findITerm D] getNet] eq $rst_net} { lappend first_stage $inst }
+}
+set count [llength $flops]
+puts "scan: $count scan flops, synchronizer first stage [lmap inst $first_stage {$inst getName}]"
+
+# Cut the block into eight strips from south to north with equal flop counts
+# Each chain runs east along the upper half of its strip and back west along the lower half, so both its ends lie
+# near the scan ports on the west edge.
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set first [expr {$k * $count / $scan_chains}]
+    set last [expr {($k + 1) * $count / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $strip $half end]]
+    set order [lmap flop [concat $upper $lower] {lindex $flop 0}]
+    if {[lindex $order end] in $first_stage} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+    lappend chains $order
+}
+
+# Stitch each chain from scan_in to scan_out
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set order [lindex $chains $k]
+    set previous [port_net $block "scan_in\[$k\]"]
+    foreach inst $order {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [output_net $block $inst]
+    }
+
+    # Replace the tie that held scan_out low in the netlist
+    set bterm [$block findBTerm "scan_out\[$k\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        foreach iterm [$old getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $previous
+    puts "scan: chain $k has [llength $order] flops, ends on [[lindex $order end] getName]"
+}
+
+# Check the chains are balanced and end where they should
+set lengths [lmap order $chains {llength $order}]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "scan: chains are not balanced ($lengths)"
+}
+foreach order $chains {
+    if {[lindex $order end] in $first_stage} { error "scan: a chain ends on the synchronizer's first stage" }
+}
+
+# Drive scan_en through a buffer tree
+# Every scan flop and clock gate reads scan_en. Its loads are taken in a snake over the block and cut into groups of
+# eight, each behind its own buffer at the group's centre, and the buffers likewise, level by level up to the port.
+# The tree's nets are kept from repair, which would otherwise regroup the constant enable past eight loads.
+set buffer [$db findMaster sg13g2_buf_4]
+set band [ord::microns_to_dbu 60.0]
+proc snake {loads band} {
+    set keyed [lmap load $loads {
+        lassign $load pin x y
+        set strip [expr {$y / $band}]
+        list $strip [expr {$strip % 2 ? -$x : $x}] $load
+    }]
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+set scan_enable [port_net $block scan_en]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+    lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+    $iterm disconnect
+}
+set load_count [llength $loads]
+set tree_nets {}
+set buffers 0
+set level 0
+while {[llength $loads] > 8} {
+    set drivers {}
+    set loads [snake $loads $band]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        set inst [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_$buffers"]
+        set net [odb::dbNet_create $block "scan_enable_${level}_$buffers"]
+        lappend tree_nets $net
+        [$inst findITerm X] connect $net
+        foreach load $group { [lindex $load 0] connect $net }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend drivers [list [$inst findITerm A] $x $y]
+        incr buffers
+    }
+    set loads $drivers
+    incr level
+}
+foreach load $loads { [lindex $load 0] connect $scan_enable }
+foreach net [concat $scan_enable $tree_nets] { $net setDoNotTouch 1 }
+puts "scan: scan_en drives $load_count loads through $buffers buffers in $level levels"
+
+# Connect the new cells to the grid
+connect_supplies
+
+save_checkpoint 9_stitch
