@@ -1,0 +1,8 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,record
+synthesis_counts,synthesis,,,,,,1223992,44381,synthesis_counts.rst
+grid_rail_vias,power grid,,,,,,,,grid_rail_vias.rst
+placement_first,placement repair,0.461,0.000,-0.703,0.10,not routed,974531,48382,placement_first.rst
+early_constraints,early sign-off,,,,,,,,early_constraints.rst
+placement_supplies,placement repair,0.476,0.000,-0.683,0.10,not routed,1012352,49499,placement_supplies.rst
+equivalence,equivalence,,,,,,,49499,equivalence.rst
+check_floorplan,floorplan check,,,,,,,,check_floorplan.rst
