@@ -4,8 +4,10 @@ Vireo-RPU design review
 
 The plan was reviewed against the requirements, and each finding below is
 stated with the case that fails without its fix. Findings DR-1 to DR-11 come
-from the first review and SR-1 to SR-5 from a second one. The table gives
-the fix that the design now carries.
+from the first review and SR-1 to SR-5 from a second one. The first table
+gives the fix that the design now carries, stated at the record length of 256
+points. The second table covers the change of the record length to 256
+points and its review.
 
 Bench runs are named by their plusarg of the top-level testbench. Flow checks
 are the floorplan check script, the clock-tree report and sign-off hold. The
@@ -41,22 +43,24 @@ flow run records say whether it passes.
        falls while fewer than two entries are free.
      - ``+case=stalls``
    * - DR-3 Spectrum read too early
-     - The FFT adds P steps to the 511 of its delay lines, so the tail of a
-       record leaves during the next record but one. A bin-order read from
-       the half-sweep boundary gets bins 31, 63 and 127 of an older record,
-       and a swap at the boundary puts the tail in the wrong bank.
+     - The FFT adds P = 17 steps to the 255 of its delay lines, so the last
+       16 outputs of a record leave during the next record but one. A
+       bin-order read from the half-sweep boundary gets the bins written last
+       (every sixteenth bin from 15 to 127) from an older record, so targets
+       at bins 31 and 63, and at 126 through its neighbour 127, are wrong. A
+       swap at the boundary puts the tail in the wrong bank.
      - High
      - ``u_power`` swaps banks on its own record-completion event, which
        starts ``u_peak``. Flags follow the output record count, and the
        specification states P.
-     - ``+case=bins``
+     - ``+case=bins`` (targets at bins 31, 63, 95 and 126.3)
    * - DR-4 Fraction from the table increment
      - With a correction of +72k on an increment of 500k, the residue over
        the increment exceeds one. Near a turnaround a larger negative
        correction makes the step negative and nearly every sample crosses.
      - High
      - The fraction is the residue over the actual step. The step is clamped
-       to 0 to 2**23 - 1 and both clamps are counted.
+       to 0 to 2**24 - 1 and both clamps are counted.
      - ``+case=corrections``
    * - DR-5 Throughput figure
      - Five sweeps report at most eight records, because the last records
@@ -71,8 +75,8 @@ flow run records say whether it passes.
    * - DR-6 Delay-line data lost in stalls
      - With steps n and n+1 back to back, a stall, then step n+2, the read
        issued at n+1 lands in the capture register during the stall, and step
-       n+2 uses the wrong word. About 57% of cycles stall, so every record is
-       hit.
+       n+2 uses the wrong word. About 79% of cycles stall at 256 points, so
+       every record is hit.
      - High
      - Capture registers load only in enabled steps, reads are issued two
        enabled steps ahead and never in a stall, and stage 2 reads on even
@@ -96,7 +100,7 @@ flow run records say whether it passes.
        any reference phase at least one half locks far from the grid, where
        the NCO restarts at every boundary. In a model run with that law
        (``phi_r`` = 0, four sweeps) the reverse half settled several grid
-       steps off and every reverse record was flagged drop.
+       steps off and every reverse record was flagged drop (512 points).
      - Medium
      - The detector adds ``REF_PHASE`` to the fringe phase in the forward
        half and subtracts it in the reverse half, with no other negation,
@@ -106,18 +110,19 @@ flow run records say whether it passes.
        specification, section Loop dynamics and lock. Every case uses a
        physical reference with its own phase.
    * - DR-9 Fill without a time slot
-     - A half sweep of 300 points needs 212 fill cycles after its boundary,
-       while the next half sweep already produces 38 points that have
-       nowhere to wait. A queue of 32 entries would still drop 6 of them.
+     - A short record needs its fill cycles after its boundary, while the
+       next half sweep already produces points that have nowhere to wait.
+       At 512 points a 300-point half sweep left 38 points waiting.
      - Medium
-     - A 64-entry point queue holds new points during a fill. It absorbs
-       shortfalls up to 277 points, every half sweep of 235 points or more.
-       A larger shortfall drops, counts and flags points.
-     - ``+case=short_sweep`` (a 299-point half sweep, no point dropped). No
-       case fills the queue, so the drop at a full queue is not exercised.
+     - A 64-entry point queue holds new points during a fill. At 256 points
+       the resonant sweep needs at most 28 entries, behind an empty record
+       (see RL-4). A larger backlog drops, counts and flags points.
+     - ``+case=short_sweep`` (a 150-point half sweep and, 60 samples later,
+       a 2-point one, no point dropped). No case fills the queue, so the
+       drop at a full queue is not exercised.
    * - DR-10 SRAM clock lead
      - A 0.4 ns lead built at the slow corner shrinks to about 0.155 ns at
-       the fast corner and leaves -0.10 ns of hold slack on about 240 SRAM
+       the fast corner and leaves -0.10 ns of hold slack on the SRAM
        inputs.
      - Medium
      - The lead is specified at the fast corner, at least 0.3 ns (about
@@ -125,15 +130,17 @@ flow run records say whether it passes.
      - Clock-tree report of the lead at both corners, sign-off hold at the
        fast corner.
    * - DR-11 Cell estimate
-     - The unit table summed to 32,500 cells against 31,500 stated, and the
-       tie cells of the 3,556 delay-line flops without reset add about
-       26,000 um2, which moves the drawn core from 52% to about 54%.
+     - At 512 points the unit table summed to 32,500 cells against 31,500
+       stated, and the tie cells of the 3,556 delay-line flops without reset
+       add about 26,000 um2, which moves the drawn core from 52% to about
+       54%.
      - Medium
-     - The estimate is corrected to about 34,000 cells with ties counted,
-       and the core is sized from the first scan-inserted netlist.
-     - First synthesis records the count at 512, 256 and 1,024 points. The
-       floorplan check script computes utilization from the scan-inserted
-       netlist.
+     - The core is sized from the first scan-inserted netlist. Synthesis
+       shares tie cells among the flops without reset (two remain), and the
+       counts led to the length change (RL-0).
+     - The synthesis counts run records 39,216, 43,448 and 52,287 logic
+       cells at 256, 512 and 1,024 points. The floorplan check script
+       computes utilization from the scan-inserted netlist.
    * - SR-1 Scan capture resets the block
      - Only ``scan_en`` selected ``rst_n`` as the internal reset. A pattern
        that leaves 0 in a synchronizer flop resets the block at capture,
@@ -155,12 +162,12 @@ flow run records say whether it passes.
      - ``+case=reset``
    * - SR-3 Grid point on the boundary
      - With point 0 at the phase wrap, an NCO 1% of a step ahead at one
-       boundary and 1% behind at the next gives a record of 511 points and
-       then one of 513. Ordinary loop jitter flags good sweeps, which then
+       boundary and 1% behind at the next gives a record of 255 points and
+       then one of 257. Ordinary loop jitter flags good sweeps, which then
        miss the throughput figure.
      - High
      - The grid points lie half a step inside each boundary. The NCO keeps
-       the phase plus 2**22, and the record position is the count of
+       the phase plus 2**23, and the record position is the count of
        crossings.
      - ``+case=workload`` and ``+case=corrections``
    * - SR-4 Stale spectrum after a restart
@@ -181,3 +188,124 @@ flow run records say whether it passes.
        group is dropped, counted in ``REPORT_LOSS_COUNT`` and flagged in the
        next accepted status word.
      - ``+case=report_full``
+
+Record length of 256 points
+===========================
+
+The first synthesis put every record length above the 31,000 logic cells of
+the plan, and the sizing rule of the architecture moved the design from 512 to
+256 points (RL-0). The change was then reviewed against the requirements and
+the plan alone, which gave findings RL-1 to RL-8. Where a finding is not
+taken, the reason is given in the Fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RL-0 Cell count over plan
+     - The first synthesis counted 43,448 logic cells at 512 points, 40%
+       above the 31,000 planned, 39,216 at 256 points and 52,287 at 1,024.
+       Built at 512 points the block would miss its area.
+     - High
+     - The length nearest 31,000 cells is kept, so ``POINTS_LOG2`` defaults
+       to 8. Every length-dependent figure of the specification is restated
+       for 256 points. The block is still 26% above the planned count.
+     - Synthesis counts run. The bench cases are generated at 256 points. No
+       placement at 256 points is recorded yet.
+   * - RL-1 Peak finder budget
+     - The only budget was a steady-state figure. A record of 15 points
+       followed by 241 fill zeros and 25 queued points makes the 258 FFT
+       steps between the last bin written of record r and the first write
+       of the same bank by record r + 2 run in 258 cycles. A peak search
+       still reading then mixes two records without a flag.
+     - Medium
+     - The specification derives the budget, 257 cycles from
+       ``spectrum_ready``. Counted from the RTL, ``u_peak`` makes its last
+       read after 174 cycles with four peaks and is idle after 185, which
+       leaves 83 cycles. No interlock is added.
+     - ``+case=short_sweep``: a 150-point record and then a 2-point record
+       make the 258 steps run in 258 cycles, in the reference model's run,
+       before a reported record with two peaks. A case with four peaks in
+       that record is planned and not yet run.
+   * - RL-2 Step clamp and point index
+     - The clamp was left at the 512-point figure. With 2**23 - 1 in one
+       place and 2**24 - 1 in another, a step of 9,000,000 is clamped by one
+       and passed by the other. With 2**24 - 1, a point index taken from
+       ``phi[31:24]`` is one too high whenever the residue is 2**23 or more,
+       which only a step above 2**23 allows.
+     - Medium
+     - The clamp is 2**24 - 1, one grid step less one unit, in the RTL and
+       the specification. The design counts crossings for the record
+       position, and where an index is taken from the phase it is the offset
+       phase ``psi[31:24]`` minus one. The residue and the divider are 24
+       bits wide.
+     - ``+case=corrections`` clamps at both limits and compares the clamp
+       counters with the model. No case aims at a residue just above 2**23
+       at the clamp.
+   * - RL-3 What the user gives up
+     - Not stated. The maximum range halves (bins 1 to 126), and a target at
+       bin 200 with Doppler D appears at bin 56 with Doppler -D. The per-bin
+       signal-to-noise ratio drops by 3 dB.
+     - Medium
+     - The specification states the losses under Record length (resolution
+       unchanged). The integration notes give the maximum beat frequency,
+       127 cycles per half sweep or 12.7 MHz, for the anti-alias filter.
+     - None, a statement. ``+case=bins`` places a target at 126.3, next to
+       the highest bin that can be a peak.
+   * - RL-4 Point queue reason
+     - The depth of 64 was argued from a 300-point half sweep, which is a
+       512-point case. At 256 points the resonant sweep leaves at most 28
+       points waiting, even behind an empty record, and a constant nominal
+       rate 55.
+     - Low
+     - The specification derives the depth at 256 points. 64 entries are
+       kept so that a linear sweep, or any that puts at most 64 points into
+       the first 256 samples, is held as well. A half sweep starting at the
+       clamp rate overflows behind a shortfall above 64 points.
+     - ``+case=short_sweep`` (no point dropped). No case fills the queue.
+   * - RL-5 Stage-1 memory half used
+     - Stage 1 keeps the 2P 256x32 (96,267 um2) for a 128-deep line, while
+       a 1P 64x64 (50,489 um2) with two points a word, read on even and
+       written on odd steps, would hold it.
+     - Low
+     - Not taken. The single-port scheme needs the alternating read and
+       write schedule in stage 1, a change to a stage that its unit tests
+       and ``fft_stalls`` exercise as built, for about 46,000 um2 of macro
+       area. The finding stays open as an area saving.
+     - FFT unit tests and ``+case=fft_stalls`` run the two-port stage 1 as
+       built.
+   * - RL-6 Floorplan figures
+     - The outline, flop total and chain length still used 512-point
+       values. At the plan's cell size the 1,910 by 1,190 um outline would
+       run at about 55% rather than 52%.
+     - Low
+     - The flow computes the outline from the scan-inserted netlist. The
+       specification gives the macro area at 256 points (350,869 um2), the
+       derivation and an estimate of about 1,904 by 1,190 um, and the chain
+       length from the 8,076 flops of synthesis.
+     - Floorplan check script on the placed design at 256 points, not yet
+       run.
+   * - RL-7 Spectrum readback range
+     - The range shrinks to 0x400 to 0x4FF, but the response to 0x500 to
+       0x5FF was not stated. A decode that kept the 512-point range would
+       alias 0x500 onto bank 0, bin 0.
+     - Low
+     - The register map states that 0x500 to 0x5FF is unmapped and reads 0.
+       The decoder compares address bits 13 to 8, so no address aliases.
+     - ``+case=tables`` reads 0x400 to 0x47F and ``+case=bins`` up to
+       0x492. A readback of 0x4FF and 0x500 is planned and not yet run.
+   * - RL-8 Sweep rate
+     - The requirements let the sweep rate double when the length halves,
+       but the half sweep is fixed at 1,200 samples and the warp table at a
+       2,400-sample period. At 100 kHz the reverse half would never be
+       processed.
+     - Low
+     - The specification and the interface state that only the 50 kHz
+       sweep is supported, and that the scaling in the requirements is an
+       upper bound not used here.
+     - None, a statement. Every case uses the 50 kHz sweep.

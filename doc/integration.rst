@@ -109,6 +109,24 @@ in the Vireo-RPU specification, section Reset. In scan shift and capture you
 hold ``scan_mode`` high and ``rst_n`` high, and in operation you hold
 ``scan_mode`` low.
 
+Front end
+=========
+
+The block takes the 50 kHz sweep only, with half sweeps of 1,200 samples
+(10 us at 120 MHz), and resolves beat tones of up to 127 cycles per half
+sweep, bins 1 to 126 as peaks. That is a maximum beat frequency of 12.7 MHz,
+averaged over the half sweep, and the anti-alias filter of the front end is
+set from it. A tone of 128 cycles per half sweep or more is not rejected by
+the block. It folds back to bin 256 - k with the sign of its Doppler
+reversed and is reported as a valid target at the wrong range.
+
+With the resonant sweep the beat frequency of a target is not constant. The
+optical frequency moves fastest at mid sweep, at pi/2 times its average rate,
+so the tone of bin 127 reaches 127 * (pi/2) / 10 us = 19.9 MHz there and falls
+toward 0 at the turnarounds. A filter corner at 12.7 MHz therefore also
+weakens the highest bins near mid sweep, where the window weights the record
+most.
+
 Reset rule for the sequencer
 ============================
 
@@ -129,8 +147,9 @@ no TopMetal2, which belongs to the chip.
 
 The chip's TopMetal2 straps run east to west across the block, VDD and VSS
 alternating, one strap every 90 um, so each net has a strap every 180 um.
-Each strap is 10 um wide. Over the block's height of about 1,196 um, 13 or 14
-straps cross it. The IR analysis of the block feeds each net only where its
+Each strap is 10 um wide. Over the block's height of about 1,190 um (an
+estimate at 256 points, see the Vireo-RPU specification, section Core size),
+13 or 14 straps cross it. The IR analysis of the block feeds each net only where its
 TopMetal2 straps cross its TopMetal1 stripes, at this pitch, so the chip must
 place its straps at this pitch or finer for the block's 3% static drop
 budget to hold.

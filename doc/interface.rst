@@ -128,7 +128,8 @@ it. The stream has no back-pressure.
        start of a forward half sweep)
 
 A sweep period is 2,400 valid samples, a forward half of 1,200 followed by a
-reverse half of 1,200. Gaps in ``sample_valid`` are allowed anywhere.
+reverse half of 1,200. This 50 kHz sweep is the only one the block supports.
+Gaps in ``sample_valid`` are allowed anywhere.
 
 Packet stream
 =============
@@ -210,7 +211,10 @@ Register map
 
 Addresses are word addresses. Unused bits of a register read as 0 and are
 ignored on write. A read of an unmapped address returns 0, and a write to an
-unmapped or read-only address is ignored. The tables in SRAM keep their
+unmapped or read-only address is ignored. The map is given for 256 points.
+The window and spectrum ranges hold 128 and 256 words, so the upper half of
+each 512-point range is unmapped, and a read of 0x0500 returns 0 rather than
+any bin. The tables in SRAM keep their
 contents through a reset and are unknown after power-up.
 
 .. list-table::
@@ -227,16 +231,26 @@ contents through a reset and are unknown after power-up.
      - [31:0] signed increment. Words 0 to 479 are used.
      - kept
      - R/W
-   * - 0x0200 to 0x02FF
+   * - 0x0200 to 0x027F
      - ``WINDOW``
-     - [15:0] unsigned coefficient
+     - [15:0] unsigned coefficient, 128 words
      - kept
      - R/W
-   * - 0x0400 to 0x05FF
+   * - 0x0280 to 0x02FF
+     - unmapped
+     - reads 0, writes ignored
+     -
+     -
+   * - 0x0400 to 0x04FF
      - ``SPECTRUM``
-     - [27:0] power, at address 0x400 + 256*bank + bin
+     - [27:0] power, at address 0x400 + 128*bank + bin (bin 0 to 127)
      - kept
      - R
+   * - 0x0500 to 0x05FF
+     - unmapped
+     - reads 0, writes ignored
+     -
+     -
    * - 0x1000
      - ``CONTROL``
      - [0] run
@@ -280,12 +294,12 @@ contents through a reset and are unknown after power-up.
      - R, write clears
    * - 0x1009
      - ``CLAMP_HIGH_COUNT``
-     - [15:0] samples with the step clamped at 2**23 - 1
+     - [15:0] samples with the step clamped at 2**24 - 1
      - 0
      - R, write clears
    * - 0x100A
      - ``DROP_EXCESS_COUNT``
-     - [15:0] crossings dropped at record position 512 or more
+     - [15:0] crossings dropped at record position 256 or more
      - 0
      - R, write clears
    * - 0x100B
@@ -409,7 +423,7 @@ Bits 63:62 give the kind of word. Fields marked 0 are always 0.
    * - 31:0
      - Data, as given in the register map
 
-The four record flags are, from bit 0: drop (a crossing at position 512 or
+The four record flags are, from bit 0: drop (a crossing at position 256 or
 more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
 point was dropped at a full queue, or a half-sweep boundary was ignored
 because three records were waiting). If no forward record was held for the

@@ -8,17 +8,20 @@ Design
 Vireo-RPU is the range processor of an FMCW lidar receiver. It takes one
 signal sample and one reference-interferometer sample in every cycle from the
 lidar data hub, resamples the signal onto a uniform optical-frequency grid,
-windows it, transforms each half sweep with a 512-point FFT, finds up to four
+windows it, transforms each half sweep with a 256-point FFT, finds up to four
 peaks in each power spectrum and pairs forward with reverse peaks into range
 and Doppler reports. It is one flat block (``vireo_rpu``) on IHP SG13G2 with
 one clock, ``clk``, at 120 MHz (8.333 ns) in operation and 25 MHz (40 ns) in
 scan shift.
 
-The record length is the top-level parameter ``POINTS_LOG2`` (default 9, legal
+The record length is the top-level parameter ``POINTS_LOG2`` (default 8, legal
 8 to 10). You get N = 2**POINTS_LOG2 points a record and N/2 bins a spectrum.
-This document is written for N = 512 and 256 bins, and every rule scales with
-the parameter. The ports, registers and word formats are given in the
-Vireo-RPU interface, which you use together with this document.
+The block is built at N = 256, a 128-bin spectrum per half sweep, and this
+document gives every figure for that length. The rules themselves scale with
+the parameter, and the other lengths exist only for the cell counts of the
+sizing rule (see Record length under Sizes and margins). The ports, registers
+and word formats are given in the Vireo-RPU interface, which you use together
+with this document.
 
 The data flow runs through eight units.
 
@@ -42,11 +45,11 @@ The data flow runs through eight units.
        interpolator, window, 64-entry point queue, zero fill
      - ``u_window_ram`` (1P 256x16)
    * - ``u_fft``
-     - 512-point radix-2^3 single-path delay-feedback FFT, nine stages
+     - 256-point radix-2^3 single-path delay-feedback FFT, eight stages
      - ``u_delay256_ram`` (2P 256x32), ``u_delay128_ram`` (1P 64x64)
    * - ``u_power``
      - Squared magnitude, ping-pong spectrum writer, record flags
-     - ``u_spectrum_ram`` (2P 512x32)
+     - ``u_spectrum_ram`` (2P 256x32)
    * - ``u_peak``
      - Four largest local maxima above threshold, 3-point interpolation
      -
@@ -79,9 +82,9 @@ Numeric formats
    * - Warp increment
      - 32-bit signed, one table word per five samples
    * - Step
-     - 23-bit unsigned, 0 to 2**23 - 1
+     - 24-bit unsigned, 0 to 2**24 - 1
    * - NCO phase
-     - 32-bit unsigned, one turn per half sweep, 2**23 per grid step
+     - 32-bit unsigned, one turn per half sweep, 2**24 per grid step
    * - Reference phase (``REF_PHASE``)
      - 12-bit unsigned, 1/4096 fringe
    * - Detector sine
@@ -101,7 +104,7 @@ Numeric formats
    * - Power
      - 28-bit unsigned, exact
    * - Peak position
-     - 14-bit unsigned, units of 1/64 bin
+     - 13-bit unsigned, units of 1/64 bin
    * - Range and Doppler
      - 16-bit unsigned and 16-bit signed, units of 1/128 bin
    * - Event counters
@@ -164,32 +167,34 @@ Tracker
 NCO scaling and crossing rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One half sweep is one turn of the 32-bit phase, so one grid step is 2**23 and
-512 steps make a turn. The grid points lie half a step inside each boundary.
-To obtain that, the NCO keeps ``psi = phi + 2**22``, where ``phi`` is the
-phase from the boundary, and a grid crossing is a carry out of bit 22 of
-``psi``. For valid sample ``n`` of a running half sweep:
+One half sweep is one turn of the 32-bit phase, so one grid step is 2**24 and
+256 steps make a turn. The grid points lie half a step inside each boundary.
+To obtain that, the NCO keeps ``psi = phi + 2**23``, where ``phi`` is the
+phase from the boundary, and a grid crossing is a carry out of bit 23 of
+``psi``. Grid point ``k`` lies at ``phi = (k + 1/2) * 2**24``, that is at
+``psi = (k + 1) * 2**24``. For valid sample ``n`` of a running half sweep:
 
 .. code-block:: text
 
    inc       = warp[floor(c / 5)]                 signed 32 bits, address 0 to 479
    sum       = inc + C                            signed 33 bits, C = correction register
-   step      = clamp(sum, 0, 2**23 - 1)
-   psi_prev  = 2**22 at a boundary sample, else psi of the previous valid sample
-   lowsum    = (psi_prev mod 2**23) + step
-   crossing  = lowsum >= 2**23
+   step      = clamp(sum, 0, 2**24 - 1)
+   psi_prev  = 2**23 at a boundary sample, else psi of the previous valid sample
+   lowsum    = (psi_prev mod 2**24) + step
+   crossing  = lowsum >= 2**24
    psi       = (psi_prev + step) mod 2**32
-   residue   = psi mod 2**23                      meaningful on a crossing only
-   phi       = (psi - 2**22) mod 2**32
+   residue   = psi mod 2**24                      24 bits, meaningful on a crossing only
+   phi       = (psi - 2**23) mod 2**32
 
 The clamp keeps the phase from running backwards and allows at most one
 crossing per sample. On a crossing the residue is always below the step.
 Because the phase restarts at half a step before the first grid point, a half
-sweep yields exactly 512 crossings while the phase it gathers lies within half
-a step (2**22) of 2**32. Ordinary loop jitter at the turnarounds therefore
-never adds or removes a point. The warp table of the sinusoidal sweep starts
-at about 36,800 a sample (0.4% of a step) and peaks at about 5.62 million (0.67
-points a sample).
+sweep yields exactly 256 crossings while the phase it gathers lies within half
+a step (2**23) of 2**32. Ordinary loop jitter at the turnarounds therefore
+never adds or removes a point. The warp table does not depend on the record
+length, because one half sweep is always one turn. For the sinusoidal sweep it
+starts at about 36,800 a sample (0.2% of a step) and peaks at about 5.62
+million (0.34 points a sample).
 
 Phase detector
 ~~~~~~~~~~~~~~
@@ -302,9 +307,10 @@ period. Because the NCO restarts on the grid at every boundary, each half
 sweep begins with whatever offset separates the grid from the lock point.
 
 The ``phase_step`` case checks the lock. Its reference is shifted by +0.2 rad
-in every forward half and -0.2 rad in every reverse half, which moves the
-lock point 0.255 grid step ahead of the grid in both halves, so the loop must
-pull in a step of 0.255 grid step after every boundary. With the reset gains,
+in every forward half and -0.2 rad in every reverse half. A fringe is four
+grid steps at 256 points, so the lock point moves 0.127 grid step ahead of the
+grid in both halves, and the loop must pull in a step of 0.127 grid step after
+every boundary. With the reset gains,
 the phase error against the lock point must meet the following, in every
 whole half sweep:
 
@@ -313,11 +319,10 @@ whole half sweep:
 * Every record is reported with no flag, and every group holds the case's
   three targets within 0.25 bin.
 
-In the case generator's run of ``phase_step`` the error first fell below 0.05
-grid step after at most 337 samples (forward) and 428 samples (reverse). It
-then overshot by up to 0.241 grid step, 95% of the step, with the peaks
-between samples 577 and 904 of the half, and it was at most 0.116 grid step
-over the last 100 samples.
+In the case generator's run of ``phase_step`` at 256 points the error first
+fell below 0.05 grid step after at most 291 samples (forward) and 343 samples
+(reverse). It then overshot by up to 0.120 grid step, about 95% of the step,
+and it was at most 0.058 grid step over the last 100 samples.
 
 Resampler
 ---------
@@ -326,8 +331,15 @@ Record position and crossing fraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The record position of a crossing is the count of earlier crossings in the
-same half sweep, from 0. The crossing fraction is the residue over the
-actual step of that sample, which is always below one.
+same half sweep, from 0. It is never taken from bits of the phase. Where you
+need the index of the grid point crossed from the phase itself (in the model,
+for example), it is ``psi[31:24] - 1``, the offset phase minus one, and not
+``phi[31:24]``. For example, a sample that starts from ``phi`` =
+10*2**24 + 2**23 - 1 with a step of 2**24 - 1 crosses point 10. After it
+``psi[31:24]`` is 11, which gives 10, and ``phi[31:24]`` is 11 as well, which
+would be wrong. Its residue is 2**24 - 2 and needs all 24 bits. The crossing
+fraction is the
+residue over the actual step of that sample, which is always below one.
 
 .. code-block:: text
 
@@ -357,11 +369,11 @@ so ``v`` is the interpolated sample at 4 times the input scale.
 Window
 ~~~~~~
 
-The window table holds the first half of the symmetric window.
+The window table holds the first half of the symmetric window, 128 words.
 
 .. code-block:: text
 
-   a = pos < 256 ? pos : 511 - pos
+   a = pos < 128 ? pos : 255 - pos
    z = sat14(rhe(v * window[a], 16))
 
 Point latency
@@ -387,16 +399,16 @@ The point queue holds 64 points. Boundary marks take no entry. In each cycle
    64 points after step 1. A point pushed in cycle ``t`` can be taken in
    cycle t + 1 at the earliest.
 
-The FFT input is the points of half sweep h, then ``512 - (points of h
+The FFT input is the points of half sweep h, then ``256 - (points of h
 pushed)`` fill zeros, then the points of half sweep h + 1. In a normal half
-sweep there are 512 points and no fill. The imaginary input is 0.
+sweep there are 256 points and no fill. The imaginary input is 0.
 
 The resampler tells the FFT with ``fft_step_next`` that it steps in the next
 cycle, and presents ``fft_point`` in that cycle. A record is done when both
-its 512th item has been handed over and its closing boundary mark has
+its 256th item has been handed over and its closing boundary mark has
 reached the queue. The resampler then pulses ``record_done`` with
 ``record_info``, {sweep number [20:5], half [4], flags [3:0]}. The pulse
-falls in the cycle in which the FFT takes the 512th item or, if the mark
+falls in the cycle in which the FFT takes the 256th item or, if the mark
 arrives later, in the cycle in which the mark reaches the queue.
 
 .. list-table::
@@ -408,10 +420,10 @@ arrives later, in the cycle in which the mark reaches the queue.
      - Set when
    * - 0
      - drop
-     - A crossing of the half sweep had record position 512 or more.
+     - A crossing of the half sweep had record position 256 or more.
    * - 1
      - fill
-     - At least one fill zero was given, so the 512th item is a zero.
+     - At least one fill zero was given, so the 256th item is a zero.
    * - 2
      - clamp
      - The step of a sample of the half sweep, its boundary sample included,
@@ -427,24 +439,26 @@ FFT
 Algorithm
 ~~~~~~~~~
 
-The FFT is a decimation-in-frequency radix-2^3 transform of 512 complex
-points in nine radix-2 stages. Stage ``s`` (1 to 9) combines the point at
-``i`` with the point at ``i + L``, ``L = 2**(9-s)``, within each block of 2L
-points.
+The FFT is a decimation-in-frequency radix-2^3 transform of 256 complex
+points in eight radix-2 stages, grouped in threes from the first (stages 1 to
+3, 4 to 6, and a last group of 7 and 8). Stage ``s`` (1 to 8) combines the
+point at ``i`` with the point at ``i + L``, ``L = 2**(8-s)``, within each
+block of 2L points.
 
 .. code-block:: text
 
    u = a + b,  v = a - b                    per component
-   odd stages (1, 3, 5, 7, 9)   u = sat14(rhe(u, 1)), v = sat14(rhe(v, 1))
+   odd stages (1, 3, 5, 7)      u = sat14(rhe(u, 1)), v = sat14(rhe(v, 1))
    even stages (2, 4, 6, 8)     u = sat14(u),  v = sat14(v)
    cmul by (c, d)               re = sat14(rhe(a*c - b*d, 12))
                                 im = sat14(rhe(a*d + b*c, 12))
 
 The halved stages saturate as well, because one result rounds out of range.
 The difference 8191 - (-8192) = 16383 halves to 8191.5, which rounds to the
-even 8192. After the butterflies of stage ``s`` every point ``p`` is multiplied by a factor that depends on its position.
+even 8192. After the butterflies of stages 1 to 7 every point ``p`` is
+multiplied by a factor that depends on its position, and stage 8 has none.
 Let ``g = (s - 1) mod 3`` be the place in the radix-2^3 group, ``size`` the
-sub-transform length (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9),
+sub-transform length (256 for stages 1 to 3, 32 for 4 to 6, 4 for 7 and 8),
 ``lg = log2(size)``, ``q = p mod size`` and ``bit(j) = (q >> j) & 1``.
 
 .. list-table::
@@ -458,7 +472,7 @@ sub-transform length (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9),
      - 1, 4, 7
      - -j = (0, -4096) where bit(lg-1) and bit(lg-2) are both 1
    * - g = 1
-     - 2, 5, 8
+     - 2, 5
      - W8^m with m = bit(lg-1) + 2*bit(lg-2), where bit(lg-3) is 1 and m is
        not 0. W8^1 = (2896, -2896), W8^2 = (0, -4096), W8^3 = (-2896, -2896)
    * - g = 2
@@ -466,26 +480,49 @@ sub-transform length (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9),
      - W_size^e with e = (q mod size/8) * (bit(lg-1) + 2*bit(lg-2) +
        4*bit(lg-3)), where e is not 0
    * - none
-     - 9
-     - no factor
+     - 8
+     - no factor, because stage 8 is the last
 
 A twiddle W_M^e is ``(round(4096*cos(2*pi*e/M)), round(-4096*sin(2*pi*e/M)))``
 with round half to even. Every factor goes through ``cmul``, so -j swaps and
-negates with saturation (note that -(-8192) becomes 8191). The output is the
-DFT scaled by 1/32 (five scaled stages) in bit-reversed order. Output
-position ``p`` holds bin ``bitreverse9(p)``, and the FFT emits positions 0
-to 511 in order. For 256 or 1,024 points the same rules hold with 8 or 10
-stages. Groups of three start at stage 1, a last group of one or two stages
-takes only the factors that exist in it, and the scaled stages are always the
-odd ones.
+negates with saturation (note that -(-8192) becomes 8191). The last group
+has two stages, so it takes only the -j of its first place (after stage 7).
+The output is the DFT scaled by 1/16 (four scaled stages) in bit-reversed
+order. Output position ``p`` holds bin ``bitreverse8(p)``, and the FFT emits
+positions 0 to 255 in order. The same rules give 9 or 10 stages at 512 or
+1,024 points, with the scaled stages always the odd ones.
 
 Pipeline and enable
 ~~~~~~~~~~~~~~~~~~~
 
 The FFT is a single-path delay-feedback pipeline. The delay line of stage
-``s`` is 2**(9-s) deep. Stage 1 keeps it in ``u_delay256_ram`` (28 of 32
-bits used) and stage 2 in ``u_delay128_ram`` (two points a word), and stages
-3 to 9 keep it in registers (64 down to 1 deep, 127 registers of 28 bits).
+``s`` is 2**(8-s) deep, 255 words in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Stage
+     - Depth
+     - Storage
+     - Use
+   * - 1
+     - 128
+     - ``u_delay256_ram`` (2P 256x32)
+     - 128 of 256 words, 28 of 32 bits
+   * - 2
+     - 64
+     - ``u_delay128_ram`` (1P 64x64)
+     - 32 of 64 words, two points a word
+   * - 3 to 8
+     - 32 down to 1
+     - Registers ``delay_q``
+     - 63 registers of 28 bits, 1,764 flops
+
+Stage 1 uses only the lower half of its macro, because the kit's two-port
+macros of at least 28 bits start at 256 words, and the next smaller depth
+(64) is too shallow. The instance names keep their 512-point depths, since
+they name the macro instance and not the depth used.
 
 The FFT advances only in enabled steps, one input and one output a step.
 Every FFT register (pipeline, delay line, commutator, control counters and
@@ -496,9 +533,10 @@ stage, placed beside that stage's column group. Each copy drives the clock
 gates of its stage.
 
 An input given at enabled step ``i`` (counted from reset) leaves at enabled
-step ``i + 511 + P``, where P is the depth of the pipeline registers beyond
-the 511 of the delay lines. The output position counter is reset so that the
-output at step ``i`` has position ``(i - 511 - P) mod 512``, so the record
+step ``i + 255 + P``, where P is the depth of the pipeline registers beyond
+the 255 of the delay lines (see FFT pipeline depth). The output position
+counter is reset so that the output at step ``i`` has position
+``(i - 255 - P) mod 256``, so the record
 boundaries of the output line up with those of the input. The FFT signals
 each output with ``out_valid`` and ``out_position``.
 
@@ -511,8 +549,10 @@ that has not been used, the read for the word that the butterfly uses at
 enabled step ``n`` is issued in enabled step ``n - 2`` and captured at the
 end of step ``n - 1``. No read is issued in a stalled cycle.
 
-In stage 1 one word is written and one read in every enabled step, at
-different addresses, so the two ports never meet on one word. In stage 2
+In stage 1 one word is written and one read in every enabled step. In the
+step whose count is ``c``, the feedback point of step c - 1 is written at
+address ``(c - 1) mod 128`` while the read goes to ``(c + 2) mod 128``, so the
+two ports never meet on one word. In stage 2
 each word holds two consecutive points. A word is read in even enabled steps
 and written in odd ones, and the points to be written wait in registers until
 a whole pair is ready. The wrapper keeps the read enable low during a write,
@@ -524,24 +564,28 @@ Power and spectrum banks
 ------------------------
 
 ``u_power`` squares the even output positions ``p``, which are bins
-``k = bitreverse9(p)`` from 0 to 255, and writes ``re*re + im*im`` (28 bits)
-to ``u_spectrum_ram`` at address ``{bank, k}``. The odd positions are the
-negative frequencies of a real input and are not used.
+``k = bitreverse8(p)`` from 0 to 127, and writes ``re*re + im*im`` (28 bits)
+to ``u_spectrum_ram`` (2P 256x32, two banks of 128 words) at address
+``{bank, k}``, three cycles after the output. The odd positions are the
+negative frequencies of a real input and are not used. Bin 127 (position 254)
+is the last bin of a record written.
 
-A record is complete when output position 511 leaves. At each completion
+A record is complete when output position 255 leaves. At each completion
 that is not discarded, ``u_power`` pops the record's flags, hands the bank to
 ``u_peak`` (``spectrum_ready``) and swaps to the other bank. The swap never
 follows a half-sweep boundary, because the tail of record r leaves the FFT
 while record r + 2 enters. Reset sets the write bank to 0, and a start leaves
 it as it is. At most two records are between the FFT input and its output
-(512 < 511 + P < 1,024), so the record flag queue holds two entries.
+(256 < 255 + P < 512), so the record flag queue holds two entries.
+``spectrum_ready`` is raised three cycles after the completion, one cycle
+after the last bin is written at the earliest.
 
 Peak finder
 -----------
 
 ``u_peak`` reads the handed bank in bin order. A peak is a bin ``k`` from 1 to
-254 with ``P[k] > P[k-1]``, ``P[k] >= P[k+1]`` and ``P[k] > THRESHOLD``.
-Bins 0 and 255 are never peaks, because each lacks a neighbour. Of all peaks,
+126 with ``P[k] > P[k-1]``, ``P[k] >= P[k+1]`` and ``P[k] > THRESHOLD``.
+Bins 0 and 127 are never peaks, because each lacks a neighbour. Of all peaks,
 ``u_peak`` keeps the four with the largest power. At equal power the lower
 bin wins, and the peaks are output in descending power with the lower bin
 first at equal power.
@@ -553,13 +597,14 @@ Each peak is refined by 3-point interpolation.
    num      = P[k+1] - P[k-1]
    den      = 2 * (2*P[k] - P[k-1] - P[k+1])           always above 0
    delta    = trunc(num * 64 / den)                    toward zero, |delta| <= 32
-   position = 64*k + delta                             14 bits, 1/64 bin
+   position = 64*k + delta                             13 bits, 1/64 bin
 
-Per record ``u_peak`` delivers the count (0 to 4), the four positions and
-powers and the record's sweep number, half and flags. It must release the
-bank within 512 cycles of ``spectrum_ready``, because two completions are at
-least 512 enabled steps apart and the writer returns to that bank at the next
-one.
+The largest position is 64*126 + 32 = 8,096, which fits in 13 bits. Per
+record ``u_peak`` delivers the count (0 to 4), the four positions and powers
+and the record's sweep number, half and flags. It reads the bank once in bin
+order and then reads the two neighbours of each peak again for the
+interpolation. It must finish reading before the writer returns to that bank,
+as derived under Peak finder budget.
 
 Pairing
 -------
@@ -594,12 +639,12 @@ Special cases
 Short and long half sweeps
 --------------------------
 
-A half sweep can end with fewer or more than 512 crossings, after an early
+A half sweep can end with fewer or more than 256 crossings, after an early
 marker, a lost reference, a clamp or a large loop error.
 
-* A crossing with record position 512 or more is dropped. It counts in
+* A crossing with record position 256 or more is dropped. It counts in
   ``DROP_EXCESS_COUNT`` and sets the drop flag of its record.
-* A record with fewer than 512 points pushed is completed by fill zeros. The
+* A record with fewer than 256 points pushed is completed by fill zeros. The
   fill of half sweep h is active from the first cycle after both the boundary
   mark of h + 1 has arrived and no point of h remains in the queue, until its
   zeros are given. Each zero counts in ``FILL_COUNT`` and the record gets the
@@ -626,17 +671,20 @@ entries. A boundary sample that arrives while three closed records wait is
 ignored by the resampler, and the fourth entry stays free for the record
 that a stop closes. The open record then goes on through the next half
 sweep with its own sweep number and half. It is flagged invalid, and its
-crossings beyond position 511 are dropped and flag it drop as well. The
+crossings beyond position 255 are dropped and flag it drop as well. The
 tracker is not affected, so the next boundary that finds an entry free
 closes the record as usual. Records wait this long only when half sweeps
-end much faster than the FFT takes 512 items each, as with a run of early
+end much faster than the FFT takes 256 items each, as with a run of early
 markers.
 
 Step clamps
 -----------
 
 A sum below 0 clamps the step to 0 and counts in ``CLAMP_LOW_COUNT``. A sum
-above 2**23 - 1 clamps it to 2**23 - 1 and counts in ``CLAMP_HIGH_COUNT``.
+above 2**24 - 1 clamps it to 2**24 - 1 and counts in ``CLAMP_HIGH_COUNT``.
+The upper limit is one grid step less one unit, so a sample crosses at most
+one grid point. The resonant sweep peaks at about 5.62 million a sample, a
+third of the limit.
 Either clamp on any sample of a half sweep sets the clamp flag of its record.
 The crossing fraction always uses the clamped step.
 
@@ -646,7 +694,7 @@ Stop and restart
 When you clear ``run``, the datapath stops at the next boundary sample. That
 sample (the stop sample) is not processed, except that it supplies ``x[n+1]``
 for the last crossing and closes the record. The half sweep that just ended
-is completed to 512 points by zero fill as usual. If ``run`` is 1 again when
+is completed to 256 points by zero fill as usual. If ``run`` is 1 again when
 the boundary sample arrives, the datapath does not stop.
 
 After a stop the FFT still holds the last record and the last P - 1 outputs
@@ -766,17 +814,90 @@ remains at the macro inputs is fixed by buffers near the pins.
 Sizes and margins
 =================
 
+Record length
+-------------
+
+The architecture keeps the record length whose logic cells (buffers and tie
+cells aside) come nearest 31,000 at the first synthesis. The run recorded as
+Cell counts at three record lengths gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Points
+     - Logic cells
+     - Flops
+     - Macro area (um2)
+   * - 256
+     - 39,216
+     - 8,076
+     - 350,869
+   * - 512
+     - 43,448
+     - 10,006
+     - 405,253
+   * - 1,024
+     - 52,287
+     - 13,828
+     -
+
+The block is therefore built at 256 points (``POINTS_LOG2`` = 8), still 26%
+above 31,000 cells. The report, packet and register formats are the same at
+every length. Against 512 points you give up range and sensitivity, and keep
+the resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 512 points
+     - 256 points
+   * - Bins that can be a peak
+     - 1 to 254
+     - 1 to 126
+   * - Highest beat tone without alias
+     - 255 cycles per half sweep
+     - 127 cycles per half sweep
+   * - Range resolution (one bin, c/2B)
+     - unchanged
+     - unchanged
+   * - Position and pairing units
+     - 1/64 and 1/128 bin
+     - unchanged
+   * - Signal-to-noise ratio per bin
+     - reference
+     - 3 dB lower
+
+The maximum range halves. A bin is still c/2B, because the record still spans
+the whole optical sweep, and 64 times finer positions still come from the
+interpolation. The per-bin signal-to-noise ratio of a target drops by 3 dB,
+because the FFT integrates 256 points of the half sweep instead of 512. A
+beat tone of 128 to 255 cycles per half sweep, valid at 512 points, now
+aliases. A target at bin 200 with Doppler D, for example, appears as a valid
+pair at bin 56 with Doppler -D, at the wrong range and with the sign of the
+Doppler reversed. The front end must therefore filter such tones, as the
+Vireo-RPU integration notes state.
+
+Only the 50 kHz sweep is supported. The requirements let the sweep rate
+double each time the length halves, but this design fixes the half sweep at
+1,200 valid samples and the warp table at a period of 2,400 samples, so the
+scaling is an upper bound that it does not use. With a 100 kHz sweep the
+second boundary of each sweep would fall on the next sweep marker, and the
+reverse half would never be processed.
+
 Record throughput
 -----------------
 
 A sweep of the 50 kHz source lasts 2,400 cycles, so each half sweep is 1,200
-cycles and gives one record of 512 points and one spectrum of 256 bins. The
-FFT steps in 512 of every 1,200 cycles (43%) and stalls in the rest. The
-point rate peaks at 256*pi/1,200 = 0.67 points a cycle at mid sweep, below
-the one point a cycle that the FFT takes, so the queue holds at most one
-point in a normal half sweep. ``u_peak`` has 1,200 cycles per record in
-normal operation and 512 at the least. A sweep makes at most five report
-words in 2,400 cycles.
+cycles and gives one record of 256 points and one spectrum of 128 bins. The
+FFT steps in 256 of every 1,200 cycles (21%) and stalls in the rest. The
+point rate of the resonant sweep peaks at 128*pi/1,200 = 0.34 points a cycle
+at mid sweep, below the one point a cycle that the FFT takes, so the queue
+holds at most one point in a normal half sweep. ``u_peak`` has 1,200 cycles
+per record in normal operation, and the worst case is derived under Peak
+finder budget. A sweep makes at most five report words in 2,400 cycles.
 
 The workload run measures ``record_cycles`` over a window of whole sweeps
 after the loop has settled, as the window's cycles over the number of its
@@ -822,7 +943,7 @@ clock arrival.
      - (8.333 - 4.2 - 0.25) / 1.05 - 0.45
 
 The loop steps that must each close in one cycle are the NCO accumulator
-(a 32-bit add with the carry out of bit 22), the integrator (a 24-bit add
+(a 32-bit add with the carry out of bit 23), the integrator (a 24-bit add
 with saturation) and the step (a 33-bit add with clamp). Each fits in one
 stage of 7.0 ns.
 
@@ -855,16 +976,17 @@ The clock lead adds about 0.8 ns, which the placement does not count on.
      - 1.1 ns
      - 1.9 ns
    * - ``u_spectrum_ram``
-     - 6.6 ns
-     - 0.9 ns
-     - 1.7 ns
+     - 5.3 ns
+     - 2.2 ns
+     - 3.0 ns
    * - ``u_window_ram``
      - 5.0 ns
      - 2.5 ns
      - 3.3 ns
 
 The clock-to-data figures are read from the macros' slow-corner Liberty
-models at a typical load. With 0.9 ns left on the spectrum memory, every
+models at a typical load. The spectrum memory is the same 2P 256x32 macro as
+``u_delay256_ram`` at 256 points. With 1.1 ns left on the warp memory, every
 read-data register is placed within about 30 um of its macro pin.
 
 The macro inputs need up to 0.35 ns of hold on the address and up to 0.41 ns
@@ -883,52 +1005,137 @@ Point queue depth
 -----------------
 
 Only a fill makes points wait. A half sweep with ``m`` pushed points needs
-``F = 512 - m`` fill cycles, which begin about 37 cycles after its closing
-boundary sample. A point of the next half sweep whose crossing sample lies ``c``
+``F = 256 - m`` fill cycles, which begin 37 cycles after its closing boundary
+sample. A point of the next half sweep whose crossing sample lies ``c``
 samples after that boundary reaches the queue ``c + 37`` cycles after it, so
 the points with ``c`` below ``F`` arrive during the fill and must all wait.
-At the start of a half sweep the sweep is slow (grid point ``j`` lies near
-sample ``(1200/pi) * acos(1 - (j + 0.5)/256)``), so:
+How many they are depends on how fast the next half sweep starts.
+
+* Resonant sweep (the requirements' profile). Grid point ``j`` lies near
+  sample ``(1200/pi) * acos(1 - (j + 0.5)/128)``, so the sweep starts slowly.
+* Constant nominal rate. Point ``j`` lies at sample ``(j + 0.5) * 1200/256``,
+  0.21 points a sample.
+* Clamp rate. A step held at 2**24 - 1 from the boundary crosses point ``j``
+  at sample ``j``, one point a sample.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 18 20 20 20
 
    * - Points in the short half sweep
-     - Fill cycles
-     - Points that wait
-   * - 318
-     - 194
-     - 32
-   * - 300
-     - 212
-     - 38
-   * - 235
-     - 277
+     - Fill cycles ``F``
+     - Wait, resonant
+     - Wait, constant rate
+     - Wait, clamp rate
+   * - 192
      - 64
-   * - 234
-     - 278
-     - 65
+     - 2
+     - 14
+     - 64
+   * - 150
+     - 106
+     - 5
+     - 23
+     - 106
+   * - 56
+     - 200
+     - 17
+     - 43
+     - 200
+   * - 0
+     - 256
+     - 28
+     - 55
+     - 256
 
-In the 300-point case 38 points wait, so a queue of 32 entries would drop 6
-of them and flag the next record invalid. The 64 entries hold every
-shortfall up to 277 points, that is every half sweep of 235 points or more,
-with no loss. The 65th point of the next half sweep (``j`` = 64) lies at sample 277.2, so a
-half sweep of 234 points or fewer drops points from the queue. Outside a
-fill the queue holds at most one point.
+With the resonant sweep at most 28 points wait, even behind an empty record,
+and at the constant nominal rate at most 55. The queue keeps 64 entries so
+that a linear sweep, or any profile that puts at most 64 points into the
+first 256 samples of a half sweep, loses no point behind any shortfall. A half
+sweep that starts at the clamp rate fills the queue once the shortfall before
+it exceeds 64 points: the 65th point (``j`` = 64) arrives in cycle 101 after
+the boundary, inside the fill of a record of 191 points or fewer, and is
+dropped. Outside a fill the queue holds at most one point.
+
+Peak finder budget
+------------------
+
+The writer returns to a bank two completions after it hands the bank over.
+The last bin of record ``r`` (bin 127, output position 254) is written to bank
+``b`` in some cycle W. The next write of bank ``b`` is bin 0 of record r + 2
+(output position 0), 2*256 - 254 = 258 enabled steps after position 254. The
+FFT takes at most one step a cycle, so that write falls in cycle W + 258 at the
+earliest, and ``spectrum_ready`` for record ``r`` is raised in cycle W + 1 at
+the earliest, which leaves ``u_peak`` 257 cycles.
+
+The 258 steps run in 258 cycles only if the queue feeds the FFT without a gap
+from the 15th step of record r + 2 to the 16th step of record r + 3. A short
+record r + 2 does that. A record of 15 points, for example, needs 241 fill
+zeros at one a cycle, and about 25 points of the next half sweep queue during
+the fill and follow at one a cycle. In normal operation the same 258 steps
+take about 1,200 cycles.
+
+The cycles of ``u_peak`` below are counted from its RTL, with
+``spectrum_ready`` in cycle S. A read is issued to the macro in the cycle
+given and its data arrives two cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cycle
+     - Action
+   * - S
+     - ``spectrum_ready``. Bank and record information are taken.
+   * - S + 2 to S + 129
+     - Reads of bins 0 to 127, one a cycle
+   * - S + 134, S + 135
+     - Reads of the left and right neighbours of the first peak
+   * - 13 cycles later each
+     - Neighbour reads of the next peak. Each peak takes two fetch cycles,
+       three cycles of wait and eight of division.
+   * - S + 174
+     - Last read, the right neighbour of the fourth peak
+   * - S + 185
+     - ``peak_valid``, and ``u_peak`` is idle again
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Interval from ``spectrum_ready``, worst case
+     - Cycles
+   * - To the first write of the same bank by record r + 2
+     - 257
+   * - To the last read of ``u_peak`` (four peaks)
+     - 174
+   * - Margin
+     - 83
+   * - To the next ``spectrum_ready`` (record r + 1)
+     - 256
+   * - To ``u_peak`` idle
+     - 185
+   * - Margin
+     - 71
+
+``u_peak`` takes a new bank only while it is idle, so the second margin keeps
+it from missing a record. No bank-busy interlock is needed. Any change to the
+sequence of ``u_peak`` must keep its last read within 257 cycles of
+``spectrum_ready``.
 
 FFT pipeline depth
 ------------------
 
-P is the number of registers on the path through the nine stages beyond
-the 511 words of the delay lines. P is 20: the input register of stage 1,
-the commutator output register of each of the nine stages, and two pipeline
-registers in each of the five stages that multiply (2, 3, 5, 6 and 8). An
-input therefore leaves 531 enabled steps after it enters, and the output
-position counter starts at 493, which is -531 modulo 512. The output of
-record r completes at enabled step 512r + 1042, while the 19th point of
-record r + 2 enters, and after a stop the FFT holds the last record and the
-last 19 outputs of the one before.
+P is the number of registers on the path through the eight stages beyond the
+255 words of the delay lines. P is 17: the input register of stage 1, the
+commutator output register of each of the eight stages, and two pipeline
+registers in each of the four stages that multiply by W8 or a twiddle (2, 3,
+5 and 6). The -j of stages 1, 4 and 7 is applied at the delay-line output and
+takes no register. An input therefore leaves 272 enabled steps after it
+enters, and the output position counter starts at 240, which is -272 modulo
+256. The output of record ``r`` completes at enabled step 256r + 527, while
+the 16th point of record r + 2 enters, and after a stop the FFT holds the last
+record and the last 16 outputs of the one before.
 
 Core size
 ---------
@@ -947,44 +1154,53 @@ LEF sizes.
      - Instance
    * - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
-     - 96,267
+     - 96,266.6
      - ``u_delay256_ram``
    * - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 784.48 x 64.36
-     - 50,489
+     - 50,489.1
      - ``u_delay128_ram``
    * - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
-     - 79,720
+     - 79,719.9
      - ``u_warp_ram``
-   * - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 685.49 x 219.77
-     - 150,650
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,266.6
      - ``u_spectrum_ram``
    * - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 236.8 x 118.78
-     - 28,127
+     - 28,127.1
      - ``u_window_ram``
    * - Total
      -
-     - 405,253
+     - 350,869.3
      -
 
-The standard cells are estimated at about 784,000 um2 (about 34,000 cells
-and 7,300 flops, with one tie cell for each flop without reset). That figure
-is an estimate until the first scan-inserted netlist, whose cell area the
-floorplan script uses in its place. With the estimate:
+The floorplan script of the flow computes the core from the cell area of the
+scan-inserted netlist, at 1.6:1 with the long side south:
 
 .. code-block:: text
 
-   core area = (784,000 + 405,253) / 0.52 = 2,287,000 um2
-   width     = sqrt(1.6 * 2,287,000)       = 1,913 um   (south and north)
-   height    = width / 1.6                 = 1,196 um
+   core area = (cell area + 350,869) / 0.52
+   width     = sqrt(1.6 * core area)          (south and north)
+   height    = width / 1.6
 
-The record length is chosen at the first synthesis. The logic cells
-(buffers and ties aside) are counted at 512 points and, by synthesis alone,
-at 256 and 1,024, and the length nearest 31,000 cells is kept. The outline is
-fixed at RTL freeze.
+No placement at 256 points is recorded yet, so the figures below are an
+estimate that the flow replaces. The run recorded as Cell counts at three
+record lengths gives 702,280 um2 of standard cells at 256 points (its total
+of 1,053,149 um2 less the macros). At 512 points the scan-inserted netlist of
+the run recorded as Placement with the supplies of added cells connected came
+to 963,978 um2, 18% above the 818,739 um2 that synthesis gave. At that ratio
+the cells come to about 827,000 um2 at 256 points:
+
+.. code-block:: text
+
+   core area = (827,000 + 350,869) / 0.52 = 2,265,000 um2
+   width     = sqrt(1.6 * 2,265,000)       = 1,904 um
+   height    = 1,904 / 1.6                 = 1,190 um
+
+The outline is fixed at RTL freeze.
 
 Floorplan
 =========
@@ -999,7 +1215,7 @@ hub abuts the south edge and the analog front end lies north.
    | u_delay256_ram (R0, pins S)     | | u_delay128_ram (R0, pins S)    |  |
    |  FFT stage 1                       FFT stage 2          stages 3, 4  |
    | u_window_ram (R0, pins S)                                            |
-   |  window multiply       FFT bit-slice bands, stages 5 to 9            |
+   |  window multiply       FFT bit-slice bands, stages 5 to 8            |
    | u_warp_ram (R0, pins S)                         |u_spectrum_ram (R0) |
    |  tracker, resampler      config decoder         | power, peak, pair  |
    +----------------------------------------------------------------------+
@@ -1007,11 +1223,11 @@ hub abuts the south edge and the analog front end lies north.
 
 * The two FFT delay-line macros form a wall along the north edge, flush with
   it, with their pins facing south. Together with one 40 um channel they take
-  1,527 um of the 1,913 um width, which leaves the north-east corner to
-  stages 3 and 4.
+  1,527 um of a width of about 1,904 um (see Core size), which leaves the
+  north-east corner to stages 3 and 4.
 * ``u_window_ram`` and ``u_warp_ram`` sit flush with the west edge below the
-  wall, and ``u_spectrum_ram`` flush with the east edge, each above the units
-  that read it. The west stack (wall, two channels and both macros) reaches
+  wall, and ``u_spectrum_ram`` (702.83 um wide at 256 points) flush with the
+  east edge, each above the units that read it. The west stack (wall, two channels and both macros) reaches
   527 um down from the north edge.
 * Every macro is placed in R0, which puts its Metal2 pins on its south side.
   A macro is never rotated or mirrored, because its pins can only be reached
@@ -1029,18 +1245,22 @@ Bit-slice placement
 A placement script fixes the FFT's data registers before global placement,
 and the placer builds the butterflies and multipliers around them. The script
 finds them by name. In each stage instance ``u_fft.u_stage<s>`` (s from 1 to
-9) they are ``pipe_q`` (pipeline), ``delay_q`` (register delay line, an array
+8) they are ``pipe_q`` (pipeline), ``delay_q`` (register delay line, an array
 of 28-bit words with index 0 nearest the butterfly input) and ``mux_q``
 (commutator output). Bits 13 to 0 are the real part and bits 27 to 14 the
-imaginary part.
+imaginary part. At 256 points the instances ``u_stage9`` and ``u_stage10``
+pass their input through and hold no register. The script then places 75
+registers (2,100 bits): 63 delay-line words, the eight commutator registers
+and the pipeline registers of stages 2, 3, 5 and 6.
 
 * Each 28-bit register is a column one flop wide and 28 rows high, bit 0 in
   the lowest row. A column is 105.84 um high (28 rows of 3.78 um).
 * The columns of one stage form its column group in delay-line order. A long
   delay line folds into bands of 32 columns, about 540 to 585 um wide with
-  the kit's scan flops. Stage 3 folds into two bands and stage 4 fills one.
+  the kit's scan flops. At 256 points stage 3 fills one band and each later
+  stage takes half as much as the one before.
 * The groups run from stage 1 at the north-west, beside the delay-line
-  macros, to stage 9 beside ``u_power``.
+  macros, to stage 8 beside ``u_power``.
 
 After routing, no scripted register may sit more than 5 um from its scripted
 site. The project's own script measures that on the routed database.
@@ -1065,8 +1285,9 @@ Scan
 ====
 
 Scan is full scan with eight chains, stitched by location after the first
-global placement. At the estimate of 7,300 flops a chain holds about 910
-flops, so one load takes about 36.5 us at the 25 MHz shift clock. No chain
+global placement. The synthesis at 256 points counts 8,076 flops, so a chain
+holds 1,009 or 1,010 flops and one load takes about 40.4 us at the 25 MHz
+shift clock. The stitching in the flow gives the final chain lengths. No chain
 ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
 ``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
@@ -1077,7 +1298,7 @@ Unit interfaces
 ===============
 
 The tables list the ports of each unit as they stand in the RTL, with widths
-for 512 points. Every unit except ``reset_sync`` and ``clock_gate`` has
+for 256 points. Every unit except ``reset_sync`` and ``clock_gate`` has
 ``clk``, the internal reset (``reset_n``, named ``rst_n`` in ``fft``) and
 ``scan_en``, which drives the test enables of its clock gates. ``tracker``,
 ``resampler``, ``fft`` and ``power`` also take ``memory_hold``. Record
@@ -1228,7 +1449,7 @@ tracker (u_tracker)
      - Stream entry and its signal sample
    * - ``stream_crossing``, ``stream_residue``, ``stream_step``
      - out
-     - 1, 23, 23
+     - 1, 24, 24
      - Crossing, residue and step
    * - ``stream_boundary``, ``stream_half``, ``stream_sweep``
      - out
@@ -1293,7 +1514,7 @@ fft (u_fft)
      - Step in the next cycle, real input in the step cycle
    * - ``out_valid``, ``out_position``
      - out
-     - 1, 9
+     - 1, 8
      - Output of this step, position in bit-reversed order
    * - ``out_re``, ``out_im``
      - out
@@ -1318,7 +1539,7 @@ power (u_power)
    * - ``fft_out_valid``, ``fft_out_position``, ``fft_out_re``,
        ``fft_out_im``
      - in
-     - 1, 9, 14, 14
+     - 1, 8, 14, 14
      - FFT output
    * - ``record_done``, ``record_info``
      - in
@@ -1330,15 +1551,15 @@ power (u_power)
      - Finished bank, to ``peak``
    * - ``spectrum_read_enable``, ``spectrum_read_address``
      - in
-     - 1, 9
-     - Bin read from ``peak``
+     - 1, 8
+     - Bin read from ``peak``, {bank, bin}
    * - ``spectrum_read_data``
      - out
      - 28
      - Power, 2 cycles after the read
    * - ``table_request``, ``table_write``, ``table_address``
      - in
-     - 1, 1, 9
+     - 1, 1, 8
      - Spectrum readback
    * - ``table_grant``, ``table_read_data``, ``table_read_valid``
      - out
@@ -1366,8 +1587,8 @@ peak (u_peak)
      - Finished bank
    * - ``spectrum_read_enable``, ``spectrum_read_address``
      - out
-     - 1, 9
-     - Bin read
+     - 1, 8
+     - Bin read, {bank, bin}
    * - ``spectrum_read_data``
      - in
      - 28
@@ -1378,7 +1599,7 @@ peak (u_peak)
      - Peaks of one record
    * - ``peak_position``, ``peak_power``
      - out
-     - 4 x 14, 4 x 28
+     - 4 x 13, 4 x 28
      - Positions and powers, strongest first
 
 pair (u_pair)
