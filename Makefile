@@ -3,56 +3,102 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
 BUILD ?= build/flow
-POINTS_LOG2 ?= 9
+POINTS_LOG2 ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS ?= 8
 $(shell mkdir -p $(BUILD)/logs)
 
-# Flow through placement
+# Content stamps
+# Each input has a stamp that holds its checksum. The stamp is rewritten only when the checksum changes, so a stage
+# runs again when the content of an input changes and not when only its date does.
+STAMPS = $(BUILD)/stamps
+sums = $(foreach file,$(1),$(STAMPS)/$(file).sum)
+
+.PHONY: always
+$(STAMPS)/%.sum: % always
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; echo "stamp: $< changed"; fi
+
+# Record the build settings as a file, so a change of record length counts as a changed input
+$(BUILD)/settings.mk: always
+	@echo "POINTS_LOG2 = $(POINTS_LOG2)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 SETTINGS = flow/settings.tcl constraints/func.sdc
 NETLIST = $(BUILD)/synth/vireo_rpu.v
+ROUTED = $(BUILD)/route/vireo_rpu.odb
+ROUTED_DEF = $(BUILD)/route/vireo_rpu.def
+GDS = $(BUILD)/final/vireo_rpu.gds
 
-.PHONY: synth floorplan place counts picture check_floorplan equivalence clean_flow
+.PHONY: all synth floorplan place clock_tree global_route route fill final gds counts picture check_floorplan \
+    equivalence clean_flow
+
+all: gds picture check_floorplan
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/6_grid.odb
 place: $(BUILD)/10_repair.odb
+clock_tree: $(BUILD)/11_clock_tree.odb
+global_route: $(BUILD)/12_global_route.odb
+route: $(BUILD)/13_detailed_route.odb
+fill: $(BUILD)/14_fill.odb
+final: $(ROUTED)
+gds: $(GDS)
 
-$(NETLIST): $(RTL) constraints/func.sdc tools/synthesis.tcl
+# Synthesis
+$(NETLIST): $(call sums,$(RTL) constraints/func.sdc tools/synthesis.tcl $(BUILD)/settings.mk)
 	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $@ $(BUILD)/synth $(POINTS_LOG2) $(RTL) 2>&1 | tee $(BUILD)/logs/1_synth.log
 
-$(BUILD)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS)
-	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+# Layout stages, each reading the database of the one before
+# Words: stage, database read, script.
+define layout_stage
+$(BUILD)/$(1).odb: $(call sums,$(2) $(3) $(SETTINGS))
+	$$(LAYOUT) $(3) 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
 
-$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb flow/macros.tcl
-	$(LAYOUT) flow/macros.tcl 2>&1 | tee $(BUILD)/logs/3_macros.log
+$(eval $(call layout_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl))
+$(eval $(call layout_stage,3_macros,$(BUILD)/2_floorplan.odb,flow/macros.tcl))
+$(eval $(call layout_stage,4_pins,$(BUILD)/3_macros.odb,flow/pins.tcl))
+$(eval $(call layout_stage,5_scan,$(BUILD)/4_pins.odb,flow/scan_replace.tcl))
+$(eval $(call layout_stage,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
+$(eval $(call layout_stage,7_fft,$(BUILD)/6_grid.odb,flow/place_fft.tcl))
+$(eval $(call layout_stage,8_global,$(BUILD)/7_fft.odb,flow/global_place.tcl))
+$(eval $(call layout_stage,9_stitch,$(BUILD)/8_global.odb,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
+$(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
+$(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/global_route.tcl))
+$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb,flow/detailed_route.tcl))
+$(eval $(call layout_stage,14_fill,$(BUILD)/13_detailed_route.odb,flow/fill.tcl))
 
-$(BUILD)/4_pins.odb: $(BUILD)/3_macros.odb flow/pins.tcl
-	$(LAYOUT) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/4_pins.log
+# Placed layout written beside the placement repair database
+$(BUILD)/vireo_rpu.placed.def $(BUILD)/vireo_rpu.placed.v $(BUILD)/fft_sites.csv: $(BUILD)/10_repair.odb ;
 
-$(BUILD)/5_scan.odb: $(BUILD)/4_pins.odb flow/scan_replace.tcl
-	$(LAYOUT) flow/scan_replace.tcl 2>&1 | tee $(BUILD)/logs/5_scan.log
+# Routed database, DEF and netlist, and the timing of the extracted wires
+$(ROUTED): $(call sums,$(BUILD)/14_fill.odb flow/final.tcl $(SETTINGS))
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/15_final.log
+$(ROUTED_DEF) $(BUILD)/route/vireo_rpu.v: $(ROUTED) ;
 
-$(BUILD)/6_grid.odb: $(BUILD)/5_scan.odb flow/grid.tcl
-	$(LAYOUT) flow/grid.tcl 2>&1 | tee $(BUILD)/logs/6_grid.log
-
-$(BUILD)/7_fft.odb: $(BUILD)/6_grid.odb flow/place_fft.tcl
-	$(LAYOUT) flow/place_fft.tcl 2>&1 | tee $(BUILD)/logs/7_fft.log
-
-$(BUILD)/8_global.odb: $(BUILD)/7_fft.odb flow/global_place.tcl
-	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/8_global.log
-
-$(BUILD)/9_stitch.odb: $(BUILD)/8_global.odb flow/scan_stitch.tcl
-	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/9_stitch.log
-
-$(BUILD)/10_repair.odb: $(BUILD)/9_stitch.odb flow/repair.tcl
-	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/10_repair.log
+# GDS merged from the routed DEF, the kit's cells and the memories' layouts
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+view = $(if $(wildcard $(PLATFORM)/$(1)/$(2).$(1)),$(PLATFORM)/$(1)/$(2).$(1),$(SRAM_VIEWS)/$(1)/$(2).$(1))
+$(GDS): $(call sums,$(ROUTED_DEF) scripts/merge_gds.py)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/merge_gds.py --def $(ROUTED_DEF) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory)) --gds $(call view,gds,$(memory))) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*' \
+	    --out $@ 2>&1 | tee $(BUILD)/logs/16_gds.log
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
@@ -62,7 +108,7 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 # Equivalence of the placed netlist with the RTL
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-equivalence: $(BUILD)/10_repair.odb
+equivalence: $(BUILD)/vireo_rpu.placed.v
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(BUILD)/logs/reference.log 2>&1
 	$(PYTHON) scripts/remove_ports.py $(BUILD)/vireo_rpu.placed.v $(EQUIVALENCE_DIR)/in/net.v scan_out
@@ -70,13 +116,16 @@ equivalence: $(BUILD)/10_repair.odb
 	sed 's|KIT|$(KIT)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 
-# Picture of the placed layout
-picture: $(BUILD)/10_repair.odb
-	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+# Pictures of the placed and routed layouts
+picture: $(BUILD)/vireo_rpu_placed.png $(BUILD)/vireo_rpu_routed.png
+$(BUILD)/vireo_rpu_placed.png: $(call sums,$(BUILD)/vireo_rpu.placed.def scripts/layout_picture.tcl)
+	PICTURE_STAGE=placed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_placed.log
+$(BUILD)/vireo_rpu_routed.png: $(call sums,$(ROUTED_DEF) scripts/layout_picture.tcl)
+	PICTURE_STAGE=routed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
 
 # Logic cell counts at 256, 512 and 1,024 points, one synthesis at a time
 COUNT_LENGTHS = 8 9 10
-counts: $(RTL) constraints/func.sdc tools/synthesis.tcl
+counts: $(call sums,$(RTL) constraints/func.sdc tools/synthesis.tcl)
 	for length in $(COUNT_LENGTHS); do \
 	    mkdir -p $(BUILD)/counts/$$length && \
 	    $(SYNTHESIZE) $(BUILD)/counts/$$length/vireo_rpu.v $(BUILD)/counts/$$length $$length $(RTL) > $(BUILD)/counts/$$length/synth.log 2>&1 || exit 1; \

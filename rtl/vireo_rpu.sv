@@ -1,7 +1,7 @@
 // Vireo range processor
 
 module vireo_rpu #(
-    parameter int POINTS_LOG2 = 9
+    parameter int POINTS_LOG2 = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
