@@ -1,0 +1,44 @@
+# Own sign-off checks
+
+CHECKS_BUILD ?= build/checks
+FINAL_NETLIST ?= $(BUILD)/route/vireo_rpu.v
+ROUTED_DEF ?= $(BUILD)/route/vireo_rpu.def
+FFT_SITES ?= $(BUILD)/fft_sites.csv
+FOURSTATE_CASE ?= tests/cases/workload
+FOURSTATE_CYCLES ?= 12000
+
+# Simulator: kit cell models without their timing blocks, four states, two threads
+SIMULATE = poppy sim --threads 2 --build-threads 2 -nospecify
+
+.PHONY: own_checks scan_shift fourstate check_bitslice utilization
+
+# Run all four, reporting every failure
+own_checks:
+	status=0; \
+	for check in scan_shift fourstate check_bitslice utilization; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Shift through every chain and capture once
+scan_shift:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SIMULATE) --top scan_shift_tb -f" \
+	    --build $(CHECKS_BUILD)/scan_shift $(SCAN_OPTIONS) $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/logs/scan_shift.log
+
+# Run a bench case from X
+fourstate:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/fourstate.py --simulator "$(SIMULATE) --top fourstate_tb -f" \
+	    --build $(CHECKS_BUILD)/fourstate --case $(FOURSTATE_CASE) --cycles $(FOURSTATE_CYCLES) \
+	    $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/logs/fourstate.log
+
+# Measure the scripted registers against their sites
+check_bitslice:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/check_bitslice.py --sites $(FFT_SITES) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_bitslice.log
+
+# Compare the utilization with the starting 52%
+utilization:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/utilization.py $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
