@@ -10,7 +10,7 @@ FLAG_CLAMP = 4
 FLAG_INVALID = 8
 
 
-def record_power(points, log2n=9):
+def record_power(points, log2n):
     re, im = fft_record(points, np.zeros(len(points), dtype=np.int64), log2n)
     bins = 1 << (log2n - 1)
     position = bit_reverse_table(log2n)[:bins]

@@ -2,7 +2,7 @@
 
 from collections import deque
 
-from .fixed import MASK23, MASK32, rhe, saturate, signed
+from .fixed import MASK32, rhe, saturate, signed
 
 POINT_LATENCY = 36
 CORRECTION_LATENCY = 6
@@ -40,7 +40,7 @@ def farrow(y0, y1, y2, y3, fraction):
     return saturate(rhe(h0 * FARROW_GAIN, 14), 14)
 
 
-def window_point(value, position, window, points=512):
+def window_point(value, position, window, points):
     half = points // 2
     address = position if position < half else points - 1 - position
     weight = window[address] & 0xFFFF
@@ -50,10 +50,15 @@ def window_point(value, position, window, points=512):
 class Datapath:
     """Per-cycle state from the sample port to the FFT input."""
 
-    def __init__(self, events, trace=None, points=512):
+    def __init__(self, events, log2n, trace=None):
         self.events = events
         self.trace = trace
-        self.points = points
+        self.points = 1 << log2n
+
+        # one grid step is 2**grid_bits of the 32-bit phase
+        self.grid_bits = 32 - log2n
+        self.grid_mask = (1 << self.grid_bits) - 1
+        self.grid_half = 1 << (self.grid_bits - 1)
         self.epoch = -1
         self.all_records = []
         self.epochs = []
@@ -66,7 +71,7 @@ class Datapath:
         self.running = False
         self.run_index = -1
         self.count = 0
-        self.psi = 1 << 22
+        self.psi = self.grid_half
         self.integrator = 0
         self.correction = 0
         self.pending_corrections = deque()
@@ -225,19 +230,19 @@ class Datapath:
             step = 0
             self.events.add("clamp_low", cycle)
             record.flags |= 4
-        elif total > MASK23:
-            step = MASK23
+        elif total > self.grid_mask:
+            step = self.grid_mask
             self.events.add("clamp_high", cycle)
             record.flags |= 4
         else:
             step = total
 
         # phase accumulator
-        previous = (1 << 22) if boundary else self.psi
-        crossing = (previous & MASK23) + step > MASK23
+        previous = self.grid_half if boundary else self.psi
+        crossing = (previous & self.grid_mask) + step > self.grid_mask
         self.psi = (previous + step) & MASK32
-        residue = self.psi & MASK23
-        phase = (self.psi - (1 << 22)) & MASK32
+        residue = self.psi & self.grid_mask
+        phase = (self.psi - self.grid_half) & MASK32
 
         # detector and loop
         theta = (phase >> 14) & 0xFFF

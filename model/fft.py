@@ -90,8 +90,10 @@ def _factors(log2n):
     return _FACTOR_CACHE[log2n]
 
 
-def fft_record(re, im, log2n=9, exact=False):
+def fft_record(re, im, log2n=None, exact=False):
     """Return the record transform in bit-reversed position order."""
+    if log2n is None:
+        log2n = len(re).bit_length() - 1
     n = 1 << log2n
     kind = np.float64 if exact else np.int64
     x_re = np.array(re, dtype=kind).copy()

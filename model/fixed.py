@@ -1,7 +1,6 @@
 # Integer helpers
 
 MASK32 = (1 << 32) - 1
-MASK23 = (1 << 23) - 1
 
 
 def rhe(value, shift):

@@ -10,7 +10,14 @@ from .backend import Pairing, find_peaks, group_words, readback_word, record_pow
 from .datapath import Datapath
 from .fft import bit_reverse
 
-POINTS = 512
+POINTS_LOG2 = 8
+POINTS = 1 << POINTS_LOG2
+BINS = POINTS // 2
+
+# word addresses and sizes of the tables
+WARP_WORDS = 512
+WINDOW_BASE = 0x200
+SPECTRUM_BASE = 0x400
 
 # FFT pipeline depth beyond the delay lines, bounds the model accepts
 PIPELINE_MIN = 4
@@ -111,6 +118,16 @@ def read_case(directory):
 
 # packet schedule
 
+def is_spectrum(address):
+    return SPECTRUM_BASE <= address < SPECTRUM_BASE + 2 * BINS
+
+
+def outside_tables(address):
+    """Table words beyond the record length, which no case may touch."""
+    return (WINDOW_BASE + BINS <= address < 0x300
+            or SPECTRUM_BASE + 2 * BINS <= address < 0x600)
+
+
 class Operation:
     def __init__(self, kind, address, data, nominal, low, high, index):
         self.kind = kind
@@ -190,13 +207,13 @@ def schedule_packets(case, end):
                 start = max(high, read_end)
                 if low > read_end:
                     start += RANDOM_READY_STALL if case["ready_mode"] == 1 else 0
-                    if any(0x400 <= (address + i) & 0x3FFF < 0x600 for i in range(count)):
+                    if any(is_spectrum((address + i) & 0x3FFF) for i in range(count)):
                         start += TABLE_BUSY_CYCLES
                 factor = RANDOM_READY_FACTOR if case["ready_mode"] == 1 else 1
                 elapsed = 0
                 for i in range(count):
                     word_address = (address + i) & 0x3FFF
-                    if word_address < 0x600:
+                    if word_address < SPECTRUM_BASE + 2 * BINS:
                         elapsed += factor * TABLE_READ_CYCLES
                     else:
                         elapsed += factor * REGISTER_READ_CYCLES
@@ -286,10 +303,10 @@ class Model:
         self.end = len(case["samples"])
         self.events = Events()
         self.trace = [] if trace else None
-        self.datapath = Datapath(self.events, self.trace, POINTS)
+        self.datapath = Datapath(self.events, POINTS_LOG2, self.trace)
         self.config = Config()
-        self.warp = [0] * 512
-        self.window = [0] * 256
+        self.warp = [0] * WARP_WORDS
+        self.window = [0] * BINS
         self.operations = schedule_packets(case, self.end)
         self.reset_cycles = []
         self.groups = []
@@ -299,7 +316,9 @@ class Model:
     def write(self, operation, cycle):
         address = operation.address
         data = operation.data
-        if address < 0x200:
+        if outside_tables(address):
+            raise TimingError(f"write of {address:#x} beyond the tables in use")
+        if address < WINDOW_BASE:
             if operation.harmless and self.warp[address] != data:
                 raise TimingError(f"cut packet changes warp word {address}")
             if self.warp[address] != data:
@@ -307,11 +326,12 @@ class Model:
             self.warp[address] = data
         elif address < 0x300:
             word = data & 0xFFFF
-            if operation.harmless and self.window[address - 0x200] != word:
-                raise TimingError(f"cut packet changes window word {address - 0x200}")
-            if self.window[address - 0x200] != word:
-                self.events.add("window_write", cycle, address - 0x200, operation.high)
-            self.window[address - 0x200] = word
+            offset = address - WINDOW_BASE
+            if operation.harmless and self.window[offset] != word:
+                raise TimingError(f"cut packet changes window word {offset}")
+            if self.window[offset] != word:
+                self.events.add("window_write", cycle, offset, operation.high)
+            self.window[offset] = word
         elif operation.harmless:
             raise TimingError(f"cut packet writes register {address:#x}")
         elif address == 0x1000:
@@ -332,11 +352,13 @@ class Model:
     def read(self, operation, cycle):
         address = operation.address
         config = self.config
-        if address < 0x200:
+        if outside_tables(address):
+            raise TimingError(f"read of {address:#x} beyond the tables in use")
+        if address < WINDOW_BASE:
             operation.value = self.warp[address]
         elif address < 0x300:
-            operation.value = self.window[address - 0x200]
-        elif 0x400 <= address < 0x600 or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
+            operation.value = self.window[address - WINDOW_BASE]
+        elif is_spectrum(address) or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
             operation.deferred = True
         elif address == 0x1000:
             operation.value = config.run
@@ -501,7 +523,7 @@ class Model:
                         and self.config.changes("threshold", early, late + PEAK_CYCLES)):
                     raise TimingError(f"threshold changes while record {index} is searched")
                 threshold = self.config.value_at("threshold", early)
-                record.power = record_power(np.array(record.inputs, dtype=np.int64))
+                record.power = record_power(np.array(record.inputs, dtype=np.int64), POINTS_LOG2)
                 record.peaks = find_peaks(record.power, threshold)
                 window = self.config.value_at("pair", late + PEAK_CYCLES)
                 if (late + PEAK_CYCLES < end
@@ -599,7 +621,7 @@ class Model:
             if value != self.sweep_at(high):
                 raise TimingError(f"SWEEP read at {low} meets a sweep start")
             return value
-        return self.spectrum(number, address - 0x400, low, high)
+        return self.spectrum(number, address - SPECTRUM_BASE, low, high)
 
     def running_at(self, epoch, cycle):
         running = False
@@ -644,8 +666,8 @@ class Model:
             if low - 8 <= cycle <= high + 8:
                 raise TimingError(f"spectrum read at {low} while the FFT steps")
         steps = sum(1 for cycle in epoch["steps"] if cycle < low)
-        bank, bin_number = offset >> 8, offset & 0xFF
-        position = bit_reverse(bin_number, 9)
+        bank, bin_number = offset // BINS, offset % BINS
+        position = bit_reverse(bin_number, POINTS_LOG2)
         records = {record.index: record for record in epoch["records"]}
         values = set()
         for pipeline in (PIPELINE_MIN, PIPELINE_MAX):
@@ -658,7 +680,7 @@ class Model:
                 if record is None:
                     raise TimingError(f"spectrum word {offset:#x} holds data from before the start")
                 if not hasattr(record, "power"):
-                    record.power = record_power(np.array(record.inputs, dtype=np.int64))
+                    record.power = record_power(np.array(record.inputs, dtype=np.int64), POINTS_LOG2)
                 value = int(record.power[bin_number])
                 break
             if value is None:

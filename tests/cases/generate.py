@@ -9,7 +9,8 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.vireo_model import run_case, write_hex, write_outputs  # noqa: E402
+from model.fft import bit_reverse  # noqa: E402
+from model.vireo_model import POINTS, POINTS_LOG2, run_case, write_hex, write_outputs  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -17,7 +18,9 @@ PERIOD = 2400
 HALF = 1200
 FRINGES = 64
 TURN = 1 << 32
-GRID_PER_FRINGE = 512 // FRINGES
+BINS = POINTS // 2
+GRID_BITS = 32 - POINTS_LOG2
+GRID_PER_FRINGE = POINTS // FRINGES
 
 # phase_step: reference step and lock criterion, in radians and grid steps
 PHASE_STEP = 0.2
@@ -62,8 +65,8 @@ def warp_table():
 
 
 def hann_window():
-    position = np.arange(256)
-    values = 0.5 * (1.0 - np.cos(2.0 * np.pi * (position + 0.5) / 512.0))
+    position = np.arange(BINS)
+    values = 0.5 * (1.0 - np.cos(2.0 * np.pi * (position + 0.5) / POINTS))
     return [int(min(65535, round(65536 * value))) for value in values]
 
 
@@ -223,7 +226,7 @@ def phase_error(model, stimulus):
     trace = np.array([entry[:9] for entry in model.trace], dtype=np.int64)
     index = np.searchsorted(stimulus.sample_cycle, trace[:, 0])
     ideal = stimulus.ideal_phase()[index]
-    error = ((trace[:, 4] - ideal + (1 << 31)) % TURN - (1 << 31)) / float(1 << 23)
+    error = ((trace[:, 4] - ideal + (1 << 31)) % TURN - (1 << 31)) / float(1 << GRID_BITS)
     return trace[:, 3], error
 
 
@@ -317,7 +320,7 @@ def dry_run(stimulus, packets, control=None):
         for record in epoch["records"]:
             if record.half == 0:
                 continue
-            first = 512 * record.index + 1022
+            first = POINTS * record.index + 2 * POINTS - 2
             if first + 48 < len(steps):
                 busy.append((steps[first], steps[first + 48] + 1200))
     return model, busy
@@ -341,9 +344,12 @@ def case_workload():
     stimulus.layout()
     stimulus.valid[cycles - 300:] = False
     stimulus.layout()
-    stimulus.add_target(40.3, 1.2, 300)
-    stimulus.add_target(97.6, -2.4, 180)
-    stimulus.add_target(150.2, 0.4, 120)
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    stimulus.add_target(75.2, 0.4, 120)
+
+    # a forward peak with no reverse peak inside the pairing window
+    stimulus.add_target(90.4, 20.0, 150)
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())
@@ -368,15 +374,15 @@ def standard_stimulus(seed, sweeps, phase, valid_tail=600, idle=300, targets=Tru
     stimulus.valid[cycles - idle:] = False
     stimulus.layout()
     if targets:
-        stimulus.add_target(40.3, 1.2, 300)
-        stimulus.add_target(97.6, -2.4, 180)
-        stimulus.add_target(150.2, 0.4, 120)
+        stimulus.add_target(20.3, 1.2, 300)
+        stimulus.add_target(48.6, -2.4, 180)
+        stimulus.add_target(75.2, 0.4, 120)
     return stimulus
 
 
 def case_stalls():
     stimulus = standard_stimulus(202, 9, 2.6)
-    stimulus.add_target(210.5, 3.1, 90)
+    stimulus.add_target(105.5, 3.1, 90)
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())
@@ -387,7 +393,7 @@ def case_stalls():
     for sweep in range(2, 8):
         time = sweep_cycle(stimulus, sweep) + 300
         packets.read(time, WARP + 16 * sweep, 16)
-        packets.read(time + 100, WINDOW + 40 * sweep, 8)
+        packets.read(time + 100, WINDOW + 15 * sweep, 8)
         packets.read(time + 200, CONTROL, 4)
         packets.read(time + 300, COUNTERS, 8)
         packets.read(time + 400, 0x0300 + sweep, 2)
@@ -397,10 +403,11 @@ def case_stalls():
 
 def case_bins():
     stimulus = standard_stimulus(303, 7, 0.0, targets=False)
+    # bins whose powers are written last, bin 127 only as a neighbour of 126
     stimulus.add_target(31.0, 0.0, 200)
     stimulus.add_target(63.0, 0.0, 200)
-    stimulus.add_target(127.0, 0.0, 200)
-    stimulus.add_target(254.3, 0.0, 200)
+    stimulus.add_target(95.0, 0.0, 200)
+    stimulus.add_target(126.3, 0.0, 200)
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())
@@ -413,11 +420,10 @@ def case_bins():
     last = max(record.index for record in epoch["records"])
     full_bank = last & 1
     time = sweep_cycle(stimulus, 6) + 200
-    packets.read(time, SPECTRUM + 256 * full_bank, 256)
-    from model.fft import bit_reverse
-    other = [k for k in range(256) if bit_reverse(k, 9) <= 400]
+    packets.read(time, SPECTRUM + BINS * full_bank, BINS)
+    other = [k for k in range(BINS) if bit_reverse(k, POINTS_LOG2) <= POINTS * 25 // 32]
     for k in other[:16]:
-        packets.read(time + 400, SPECTRUM + 256 * (full_bank ^ 1) + k, 1)
+        packets.read(time + 400, SPECTRUM + BINS * (full_bank ^ 1) + k, 1)
     return write_case("bins", stimulus, packets, control_words(seed=31))
 
 
@@ -475,8 +481,10 @@ def case_fft_stalls():
     stimulus.valid[: len(valid)] = valid
     stimulus.valid[len(valid):] = False
     stimulus.layout()
-    stimulus.add_target(40.3, 1.2, 300)
-    stimulus.add_target(120.7, -0.8, 200)
+
+    # six peaks of equal power, so the last two meet a full peak list
+    for range_bin in (15, 30, 45, 60, 75, 90):
+        stimulus.add_target(float(range_bin), 0.0, 200)
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())
@@ -541,10 +549,10 @@ def case_phase_step():
 def case_short_sweep():
     cycles = 11 * PERIOD + 300
     stimulus = Stimulus(808, cycles, phase=0.6)
-    stimulus.layout(early={3: 666}, missing={6})
-    stimulus.add_target(40.3, 1.2, 300)
-    stimulus.add_target(97.6, -2.4, 180)
-    for sweep in (7,):
+    stimulus.layout(early={3: 666, 4: 60}, missing={7})
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    for sweep in (8,):
         first = stimulus.sweeps[sweep][0]
         stimulus.reference_lost.append((first, first + PERIOD))
     stimulus.build()
@@ -616,35 +624,45 @@ def case_reset_min():
 
 
 def case_tables():
-    stimulus = standard_stimulus(1111, 9, 1.1)
+    # weak noise-free peaks on whole bins, whose neighbours come out nearly equal
+    stimulus = standard_stimulus(1111, 9, 1.1, targets=False)
+    stimulus.signal_noise = 0.0
+    for range_bin, amplitude in ((20, 3), (45, 4), (70, 3), (100, 4)):
+        stimulus.add_target(float(range_bin), 0.0, amplitude)
     stimulus.build()
     packets = Packets()
-    packets.load(0, stimulus.ref_phase())
+    packets.load(0, stimulus.ref_phase(), threshold=0x200)
     packets.write(middle(stimulus, 0, 1), CONTROL, [1])
     warp = warp_table()
     window = hann_window()
 
     # rewrite words far from the sample that reads them, read whole tables while running
-    for sweep, table, size in ((2, WARP, 480), (4, WINDOW, 256)):
+    for sweep, table, size in ((2, WARP, 480), (4, WINDOW, BINS)):
         base = sweep_cycle(stimulus, sweep)
         packets.write(base + 100, WARP + 150, [warp[150] + sweep])
         packets.write(base + 100, WARP + 390, [warp[390] - sweep])
-        packets.write(base + 150, WINDOW + 200, [window[200] - sweep])
+        packets.write(base + 150, WINDOW + 100, [window[100] - sweep])
         packets.read(base + 250, SWEEP, 1)
         packets.read(base + 300, table, size)
     packets.write(sweep_cycle(stimulus, 5) + 100, WARP + 150, [warp[150]])
     packets.write(sweep_cycle(stimulus, 5) + 100, WARP + 390, [warp[390]])
-    packets.write(sweep_cycle(stimulus, 5) + 100, WINDOW + 200, [window[200]])
+    packets.write(sweep_cycle(stimulus, 5) + 100, WINDOW + 100, [window[100]])
 
     # unmapped words, read-only words and counter clears
     packets.write(sweep_cycle(stimulus, 5) + 400, 0x0300, [0x1234])
     packets.write(sweep_cycle(stimulus, 5) + 400, SWEEP, [0x55])
-    packets.read(sweep_cycle(stimulus, 5) + 500, 0x02FE, 4)
+    packets.read(sweep_cycle(stimulus, 5) + 500, WINDOW + BINS - 2, 2)
+    packets.read(sweep_cycle(stimulus, 5) + 500, 0x0300, 2)
     packets.read(sweep_cycle(stimulus, 5) + 500, 0x1006, 2)
     packets.read(sweep_cycle(stimulus, 5) + 500, 0x1010, 1)
     packets.read(sweep_cycle(stimulus, 5) + 500, 0x3FFF, 1)
     packets.noop(sweep_cycle(stimulus, 5) + 600)
     packets.write(sweep_cycle(stimulus, 5) + 600, WARP, [])
+
+    # rewrite the whole window unchanged while the point rate is highest
+    packets.write(middle(stimulus, 5, 1) - 150, WINDOW, window)
+    packets.write(middle(stimulus, 6, 0) - 150, WINDOW, window)
+    packets.write(middle(stimulus, 6, 1) - 150, WINDOW, window)
 
     # spectrum after the stop
     packets.write(middle(stimulus, 7, 0), CONTROL, [0])
@@ -652,13 +670,17 @@ def case_tables():
     epoch = model.datapath.epochs[-1]
     last = max(record.index for record in epoch["records"])
     time = sweep_cycle(stimulus, 8) + 300
-    packets.read(time, SPECTRUM + 256 * (last & 1), 256)
+    packets.read(time, SPECTRUM + BINS * (last & 1), BINS)
     packets.read(time + 300, STATUS, 2)
     return write_case("tables", stimulus, packets, control_words(seed=111))
 
 
 def case_report_full():
     stimulus = standard_stimulus(1212, 12, 3.9)
+
+    # five-word groups for sweeps 1 and 2, so that the held-back queue
+    # rejects the second by one word and takes sweep 3 exactly
+    stimulus.add_target(105.5, 0.0, 150, first=2, last=4)
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())

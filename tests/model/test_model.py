@@ -58,7 +58,7 @@ def check_targets(words, expected, tolerance=0.15):
             assert abs(doppler_found - doppler_wanted) < tolerance, (doppler_found, doppler_wanted)
 
 
-TARGETS = [(40.3, 1.2, 300), (97.6, -2.4, 180), (150.2, 0.4, 120)]
+TARGETS = [(20.3, 1.2, 300), (48.6, -2.4, 180), (75.2, 0.4, 120)]
 
 
 @pytest.fixture(scope="module")
@@ -68,12 +68,14 @@ def clean():
 
 def test_fft_against_numpy():
     random = np.random.default_rng(3)
-    order = bit_reverse_table(9)
+    log2n = vireo_model.POINTS_LOG2
+    points = 1 << log2n
+    order = bit_reverse_table(log2n)
     for trial in range(10):
-        re = random.integers(-3000, 3000, 512)
-        im = random.integers(-3000, 3000, 512)
+        re = random.integers(-3000, 3000, points)
+        im = random.integers(-3000, 3000, points)
         out_re, out_im = fft_record(re, im)
-        reference = np.fft.fft(re + 1j * im)[order] / 32
+        reference = np.fft.fft(re + 1j * im)[order] / (1 << ((log2n + 1) // 2))
         error = np.abs(out_re + 1j * out_im - reference).max()
         print(f"trial {trial}: largest error {error:.2f} LSB")
         assert error < 6
@@ -133,7 +135,7 @@ def test_targets_at_given_bins(clean):
 
 def test_wrong_bin_is_caught(clean):
     model, _ = clean
-    wrong = [(41.3, 1.2, 300)] + TARGETS[1:]
+    wrong = [(21.3, 1.2, 300)] + TARGETS[1:]
     with pytest.raises(AssertionError):
         check_targets(model.reports, wrong)
 
