@@ -1,0 +1,130 @@
+# Unit tests: model self-test and unit benches in Verilator and Poppy
+
+UNIT_BUILD ?= build/unit
+UNIT_LOGS = $(UNIT_BUILD)/logs
+UNIT_RESULTS = $(UNIT_BUILD)/results
+UNIT_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_PYTHON ?= python3
+UNIT_VERILATE = verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+UNIT_LINT = verilator --lint-only -Wall -DFUNCTIONAL tests/unit/back/lint.vlt
+UNIT_FOURSTATE = poppy sim --threads 2 --seed 1 -DFUNCTIONAL
+
+# Run one test: name, text its log must hold, command
+# A run passes only if the command exits with 0 and its log holds the pass text.
+UNIT_RUN = unit_run() { \
+    name=$$1; marker=$$2; shift 2; log=$(UNIT_LOGS)/$$name.log; \
+    printf 'unit: %-26s ' "$$name"; \
+    if "$$@" > "$$log" 2>&1 && grep -q -- "$$marker" "$$log"; then \
+        echo PASS; touch $(UNIT_RESULTS)/$$name.pass; \
+    else \
+        echo "FAIL, see $$log"; tail -n 4 "$$log" | sed 's/^/    /'; \
+    fi; }
+
+# Build a bench: folder, then the build command; a failed build leaves its runs to fail
+UNIT_BUILD_BENCH = unit_build() { \
+    folder=$$1; shift; mkdir -p "$$folder"; echo "unit: build $$folder"; \
+    "$$@" > "$$folder.log" 2>&1 || { echo "unit: build of $$folder FAILED, see $$folder.log"; rm -rf "$$folder"; }; }
+
+# Model
+UNIT_TESTS = model
+
+unit_model:
+	@$(UNIT_RUN); unit_run model " passed" env PYTHONDONTWRITEBYTECODE=1 $(UNIT_PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# FFT at 256, 512 and 1,024 points, and at 256 in the four-state simulator
+FFT_MODELS = $(addprefix $(UNIT_SRAM)/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+FFT_LENGTHS = 8 9 10
+UNIT_TESTS += $(foreach n,$(FFT_LENGTHS),fft_$(n)) fft_8_fourstate
+
+unit_fft:
+	@$(UNIT_BUILD_BENCH); for n in $(FFT_LENGTHS); do \
+	    unit_build $(UNIT_BUILD)/fft_$$n $(UNIT_VERILATE) -Wno-MULTIDRIVEN --top-module tb_fft -GPOINTS_LOG2=$$n \
+	        --Mdir $(UNIT_BUILD)/fft_$$n -o tb_fft -f tests/unit/fft/fft.f $(FFT_MODELS); done
+	@$(UNIT_RUN); for n in $(FFT_LENGTHS); do \
+	    unit_run fft_$$n "tb_fft: PASS" $(UNIT_BUILD)/fft_$$n/tb_fft +vectors=tests/cases/unit/fft/points$$((1 << n)); done
+	@$(UNIT_RUN); { cat tests/unit/fft/fft.f; printf '%s\n' $(FFT_MODELS); } > $(UNIT_BUILD)/fft_fourstate.f; \
+	    unit_run fft_8_fourstate "tb_fft: PASS" $(UNIT_FOURSTATE) -f $(UNIT_BUILD)/fft_fourstate.f --top tb_fft \
+	        --cache $(UNIT_BUILD)/fourstate -GPOINTS_LOG2=8 +vectors=tests/cases/unit/fft/points256
+
+# Front end: five cases at 256 points, one each at 512 and 1,024
+FRONT_SOURCES = tests/unit/front/sg13g2_slgcp_1.sv rtl/clock_gate.sv \
+    rtl/tracker.sv rtl/tracker_nco.sv rtl/tracker_detector.sv rtl/tracker_loop.sv \
+    rtl/resampler.sv rtl/resampler_delay.sv rtl/resampler_window.sv \
+    rtl/divider.sv rtl/farrow.sv rtl/point_queue.sv \
+    rtl/sram_1p_512x32.sv rtl/sram_1p_256x16.sv rtl/sram_1p_512x16.sv \
+    $(addprefix $(UNIT_SRAM)/,RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+    RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+    tests/unit/front/tb_front.sv
+FRONT_CASES = sweep:8 short:8 clamp:8 overrun:8 rounding:8 length_9:9 length_10:10
+UNIT_TESTS += $(foreach c,$(FRONT_CASES),front_$(firstword $(subst :, ,$(c))))
+
+unit_front:
+	@$(UNIT_BUILD_BENCH); for n in 8 9 10; do \
+	    unit_build $(UNIT_BUILD)/front_$$n $(UNIT_VERILATE) --top-module tb_front -GPOINTS_LOG2=$$n \
+	        --Mdir $(UNIT_BUILD)/front_$$n -o tb_front $(FRONT_SOURCES); done
+	@$(UNIT_RUN); for item in $(FRONT_CASES); do \
+	    name=$${item%:*}; n=$${item#*:}; \
+	    unit_run front_$$name "front: PASS" $(UNIT_BUILD)/front_$$n/tb_front +vectors=tests/cases/unit/front/$$name; done
+
+# Back end: lint at every length, two cases at 256 points, one each at 512 and 1,024
+BACK_SOURCES = tests/unit/back/sg13g2_slgcp_1.sv rtl/clock_gate.sv \
+    $(addprefix $(UNIT_SRAM)/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_1024x32_c2_bm_bist.v) \
+    rtl/sram_2p_256x32.sv rtl/sram_2p_512x32.sv rtl/sram_2p_1024x32.sv \
+    rtl/power_flag_fifo.sv rtl/power.sv rtl/peak_list.sv rtl/peak_divider.sv rtl/peak.sv rtl/pair.sv
+BACK_CASES = directed_8:8 random_8:8 length_9:9 length_10:10
+UNIT_TESTS += back_lint $(foreach c,$(BACK_CASES),back_$(firstword $(subst :, ,$(c))))
+
+unit_back:
+	@$(UNIT_RUN); unit_run back_lint "" sh -c 'for n in 8 9 10; do for unit in power peak pair; do \
+	    echo "lint $$unit at POINTS_LOG2=$$n"; \
+	    $(UNIT_LINT) --top-module $$unit -GPOINTS_LOG2=$$n $(BACK_SOURCES) || exit 1; done; done'
+	@$(UNIT_BUILD_BENCH); for n in 8 9 10; do \
+	    unit_build $(UNIT_BUILD)/back_$$n $(UNIT_VERILATE) --top-module back_tb -GPOINTS_LOG2=$$n \
+	        --Mdir $(UNIT_BUILD)/back_$$n -o back_tb tests/unit/back/lint.vlt $(BACK_SOURCES) tests/unit/back/back_tb.sv; done
+	@$(UNIT_RUN); for item in $(BACK_CASES); do \
+	    name=$${item%:*}; n=$${item#*:}; \
+	    unit_run back_$$name "PASSED" $(UNIT_BUILD)/back_$$n/back_tb +case=$$name; done
+
+# Control and top: lint of each unit and the block, then each bench with three seeds
+CONFIG_SOURCES = rtl/clock_gate.sv rtl/config_unit.sv rtl/config_port.sv rtl/config_decoder.sv \
+    rtl/config_registers.sv rtl/config_counter.sv
+REPORT_SOURCES = rtl/clock_gate.sv rtl/report.sv rtl/report_queue.sv
+TOP_MODELS = $(addprefix -v $(UNIT_SRAM)/,RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+TOP_BLOCK = tests/unit/back/lint.vlt $(TOP_MODELS) tests/unit/top/sg13g2_slgcp_1.sv $(sort $(wildcard rtl/*.sv))
+TOP_BENCHES = tb_reset_sync tb_config tb_report tb_top
+TOP_SEEDS = 1 2 3
+tb_reset_sync_SOURCES = rtl/reset_sync.sv tests/unit/top/tb_reset_sync.sv
+tb_config_SOURCES = $(CONFIG_SOURCES) rtl/reset_sync.sv tests/unit/top/sg13g2_slgcp_1.sv \
+    tests/unit/top/table_model.sv tests/unit/top/tb_config.sv
+tb_report_SOURCES = $(REPORT_SOURCES) rtl/reset_sync.sv tests/unit/top/sg13g2_slgcp_1.sv tests/unit/top/tb_report.sv
+tb_top_SOURCES = $(TOP_BLOCK) tests/unit/top/tb_top.sv
+UNIT_TESTS += lint_config_unit lint_report lint_reset_sync lint_vireo_rpu \
+    $(foreach b,$(TOP_BENCHES),$(foreach s,$(TOP_SEEDS),$(b)_$(s)))
+
+unit_top:
+	@$(UNIT_RUN); unit_run lint_config_unit "" $(UNIT_LINT) --top-module config_unit $(CONFIG_SOURCES) tests/unit/top/sg13g2_slgcp_1.sv; \
+	    unit_run lint_report "" $(UNIT_LINT) --top-module report $(REPORT_SOURCES) tests/unit/top/sg13g2_slgcp_1.sv; \
+	    unit_run lint_reset_sync "" $(UNIT_LINT) --top-module reset_sync rtl/reset_sync.sv; \
+	    unit_run lint_vireo_rpu "" $(UNIT_LINT) --top-module vireo_rpu $(TOP_BLOCK)
+	@$(UNIT_BUILD_BENCH); $(foreach b,$(TOP_BENCHES),unit_build $(UNIT_BUILD)/$(b) $(UNIT_VERILATE) --timescale 1ns/1ps \
+	    --top-module $(b) --Mdir $(UNIT_BUILD)/$(b) -o $(b) $($(b)_SOURCES);)
+	@$(UNIT_RUN); for bench in $(TOP_BENCHES); do for seed in $(TOP_SEEDS); do \
+	    unit_run $${bench}_$$seed "$$bench: PASS" $(UNIT_BUILD)/$$bench/$$bench +seed=$$seed; done; done
+
+# Everything, then the count of runs; a run without a result counts as failed
+.PHONY: test unit_start unit_model unit_fft unit_front unit_back unit_top
+test: unit_start
+	@$(MAKE) --no-print-directory unit_model unit_fft unit_front unit_back unit_top
+	@passed=0; failed=0; for name in $(UNIT_TESTS); do \
+	    if [ -f $(UNIT_RESULTS)/$$name.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+unit_start:
+	@rm -rf $(UNIT_RESULTS) && mkdir -p $(UNIT_RESULTS) $(UNIT_LOGS)
+	@echo "unit: $(words $(UNIT_TESTS)) runs, build folder $(UNIT_BUILD)"
