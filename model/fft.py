@@ -90,8 +90,12 @@ def _factors(log2n):
     return _FACTOR_CACHE[log2n]
 
 
-def fft_record(re, im, log2n=None, exact=False):
-    """Return the record transform in bit-reversed position order."""
+def fft_record(re, im, log2n=None, exact=False, probe=None):
+    """Return the record transform in bit-reversed position order.
+
+    A dict given as probe collects each stage's sums and differences, halved
+    where the stage halves, before they saturate.
+    """
     if log2n is None:
         log2n = len(re).bit_length() - 1
     n = 1 << log2n
@@ -108,6 +112,10 @@ def fft_record(re, im, log2n=None, exact=False):
         # butterfly, halving on odd stages
         a_re, a_im, b_re, b_im = x_re[top], x_im[top], x_re[bottom], x_im[bottom]
         u_re, u_im, v_re, v_im = a_re + b_re, a_im + b_im, a_re - b_re, a_im - b_im
+        if probe is not None and not exact:
+            probe[stage] = (u_re, u_im, v_re, v_im)
+            if stage % 2 == 1:
+                probe[stage] = tuple(rhe(value, 1) for value in probe[stage])
         if exact:
             if stage % 2 == 1:
                 u_re, u_im, v_re, v_im = u_re / 2, u_im / 2, v_re / 2, v_im / 2

@@ -9,7 +9,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.fft import bit_reverse  # noqa: E402
+from model.fft import bit_reverse, fft_record  # noqa: E402
 from model.vireo_model import POINTS, POINTS_LOG2, run_case, write_hex, write_outputs  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -21,6 +21,14 @@ TURN = 1 << 32
 BINS = POINTS // 2
 GRID_BITS = 32 - POINTS_LOG2
 GRID_PER_FRINGE = POINTS // FRINGES
+
+# bins: three steps of just over a third of a grid step overshoot the grid by 2
+TIE_STEP = (1 << GRID_BITS) // 3 + 1
+TIE_BIN = 56
+TIE_AMPLITUDE = 256.0
+
+# corrections: step left once the correction holds its upper limit
+SATURATION_MARGIN = 64
 
 # phase_step: reference step and lock criterion, in radians and grid steps
 PHASE_STEP = 0.2
@@ -89,6 +97,8 @@ class Stimulus:
         self.reference_offsets = []
         self.reference_lost = []
         self.reference_bias = []
+        self.reference_fixed = []
+        self.signal_fixed = []
 
     def ref_phase(self):
         """REF_PHASE word of the reference's phase at the forward start."""
@@ -148,6 +158,8 @@ class Stimulus:
         for first, last, value in self.reference_bias:
             reference[first:last] += value
         reference += self.random.normal(0, self.reference_noise, total)
+        for first, last, value in self.reference_fixed:
+            reference[first:last] = value
 
         # signal targets on the resampling grid
         signal = self.random.normal(0, self.signal_noise, total)
@@ -156,6 +168,8 @@ class Stimulus:
             bin_number = np.where(forward, range_bin + doppler_bin, range_bin - doppler_bin)
             phase = np.where(forward, phase_f, phase_r)
             signal += active * amplitude * np.cos(2 * np.pi * bin_number * grid + phase)
+        for first, values in self.signal_fixed:
+            signal[first:first + len(values)] = values
 
         reference = np.clip(np.round(reference), -2048, 2047).astype(np.int64)
         signal = np.clip(np.round(signal), -2048, 2047).astype(np.int64)
@@ -401,13 +415,42 @@ def case_stalls():
                       control_words(ready_mode=1, packet_mode=1, seed=23))
 
 
+def tie_tones():
+    """One half sweep of two tones at bins TIE_BIN and 128 - TIE_BIN, sampled at TIE_STEP."""
+    # Point j falls half way between samples 3j and 3j + 1. With phases of
+    # -pi/2 and +pi/2 the two tones put the imaginary stage-7 sum of bin TIE_BIN
+    # just inside negative full scale, while the partner sum stays near 0, so
+    # that the bin itself does not saturate.
+    time = (np.arange(HALF) - 0.5) / (3 * POINTS)
+    phase = -np.pi / 2
+    values = (TIE_AMPLITUDE * np.cos(2 * np.pi * TIE_BIN * time + phase)
+              + TIE_AMPLITUDE * np.cos(2 * np.pi * (BINS - TIE_BIN) * time - phase))
+    return np.round(values)
+
+
+def stage7_corner(record):
+    """Imaginary stage-7 sums of a record that lie just inside negative full scale."""
+    probe = {}
+    fft_record(np.array(record.inputs, dtype=np.int64), np.zeros(POINTS, dtype=np.int64), POINTS_LOG2,
+               probe=probe)
+    sums = probe[7][1]
+    return int(((sums >= -8191) & (sums <= -8161)).sum())
+
+
 def case_bins():
-    stimulus = standard_stimulus(303, 7, 0.0, targets=False)
+    stimulus = standard_stimulus(303, 10, 0.0, valid_tail=2000, targets=False)
     # bins whose powers are written last, bin 127 only as a neighbour of 126
     stimulus.add_target(31.0, 0.0, 200)
     stimulus.add_target(63.0, 0.0, 200)
     stimulus.add_target(95.0, 0.0, 200)
     stimulus.add_target(126.3, 0.0, 200)
+
+    # two sweeps with no reference and a noise-free signal for the second run
+    for sweep in (8, 9):
+        first = stimulus.sweeps[sweep][0]
+        stimulus.reference_fixed.append((first, first + PERIOD, 0))
+        stimulus.signal_fixed.append((first, tie_tones()))
+        stimulus.signal_fixed.append((first + HALF, tie_tones()))
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase())
@@ -424,16 +467,47 @@ def case_bins():
     other = [k for k in range(BINS) if bit_reverse(k, POINTS_LOG2) <= POINTS * 25 // 32]
     for k in other[:16]:
         packets.read(time + 400, SPECTRUM + BINS * (full_bank ^ 1) + k, 1)
-    return write_case("bins", stimulus, packets, control_words(seed=31))
+
+    # second run on a constant step and a flat window, stopped at the sweep 10 marker
+    # With no reference the step stays exact, and the crossing fraction sits
+    # at 2**13 for about 170 points of each record, where the Farrow products
+    # h1*q fall on rounding ties.
+    time = sweep_cycle(stimulus, 7) + 100
+    packets.write(time, WARP, [TIE_STEP] * 480)
+    packets.write(time, WINDOW, [0xFFFF] * BINS)
+    packets.write(middle(stimulus, 7, 1), CONTROL, [1])
+    packets.write(middle(stimulus, 9, 1), CONTROL, [0])
+
+    # read the whole bank of the reverse record of sweep 8, the last one reported
+    model, _ = dry_run(stimulus, packets)
+    model.outputs()
+    epoch = model.datapath.epochs[-1]
+    reverse_start = sweep_cycle(stimulus, 8) + HALF
+    designed = [record for record in epoch["records"] if record.start_cycle == reverse_start][0]
+    packets.read(sweep_cycle(stimulus, 10) + 200, SPECTRUM + BINS * model.bank_of(epoch, designed.index),
+                 BINS)
+    model, stimulus = write_case("bins", stimulus, packets, control_words(seed=31))
+
+    designed = [record for record in model.datapath.epochs[-1]["records"]
+                if record.start_cycle >= sweep_cycle(stimulus, 8)][:2]
+    corners = [stage7_corner(record) for record in designed]
+    print(f"bins: stage-7 sums just inside negative full scale in sweep 8: {corners}")
+    if len(designed) < 2 or not all(corners):
+        raise SystemExit("bins: the designed records miss the stage-7 corner")
+    return model, stimulus
 
 
 def case_corrections():
-    stimulus = standard_stimulus(404, 9, 4.4)
+    stimulus = standard_stimulus(404, 10, 4.4, valid_tail=2000)
     for sweep in range(2, 8):
         first = stimulus.sweeps[sweep][0]
         sign = 1 if sweep % 2 else -1
         for turn in (first, first + HALF):
             stimulus.reference_bias.append((turn - 100, turn + 100, sign * 1200))
+
+    # a full-scale reference that the stopped NCO never nulls in the forward half of sweep 10
+    first = stimulus.sweeps[10][0]
+    stimulus.reference_fixed.append((first, first + HALF, 2047))
     stimulus.build()
     packets = Packets()
     packets.load(0, stimulus.ref_phase(), kp=1, ki=8)
@@ -451,11 +525,26 @@ def case_corrections():
     packets.read(time, COUNTERS, 8)
     packets.write(time + 100, COUNTERS, [0, 0])
     packets.read(time + 200, COUNTERS, 8)
+
+    # restart on increments just above minus the correction limit
+    # The step stays clamped at 0 until the correction saturates high, and
+    # from then on it is SATURATION_MARGIN, so the clamp count tells the limit.
+    packets.write(time + 600, WARP, [SATURATION_MARGIN - (1 << 23) + 1] * 480)
+    packets.write(middle(stimulus, 9, 1), CONTROL, [1])
+    packets.write(middle(stimulus, 10, 0), CONTROL, [0])
+    packets.read(sweep_cycle(stimulus, 10) + HALF + 200, COUNTERS, 2)
     model, stimulus = write_case("corrections", stimulus, packets, control_words(seed=41))
     trace = np.array([entry[:9] for entry in model.trace], dtype=np.int64)
     near = (trace[:, 3] % HALF < 150) | (trace[:, 3] % HALF > HALF - 150)
+    near &= trace[:, 0] < sweep_cycle(stimulus, 9)
     print(f"corrections: near the turnarounds from {trace[near, 7].min()} to {trace[near, 7].max()}, "
           f"clamps low {len(model.events.get('clamp_low'))} high {len(model.events.get('clamp_high'))}")
+    last = trace[trace[:, 0] >= sweep_cycle(stimulus, 10)]
+    saturated = int((last[:, 7] == (1 << 23) - 1).sum())
+    print(f"corrections: correction at the upper limit for {saturated} samples of sweep 10, "
+          f"steps {last[-1, 8]} at the end")
+    if saturated < 100 or last[-1, 8] != SATURATION_MARGIN:
+        raise SystemExit("corrections: the correction never holds the upper limit")
     return model, stimulus
 
 
