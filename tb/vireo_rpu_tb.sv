@@ -544,10 +544,12 @@ module vireo_rpu_tb;
         else if (report_data !== report_held_data)
           fail($sformatf("report_data changed under a stall: held %h now %h", report_held_data, report_data));
       end
+      // Judge no transfer before the first reset has acted
+      // A random start state may show report_valid high until then.
       report_held = 1'b0;
-      if (report_valid === 1'b1 && report_ready === 1'b1)
+      if (reset_seen && report_valid === 1'b1 && report_ready === 1'b1)
         check_report(report_data);
-      else if (report_valid === 1'b1 && report_ready === 1'b0 && sync2 === 1'b1) begin
+      else if (reset_seen && report_valid === 1'b1 && report_ready === 1'b0 && sync2 === 1'b1) begin
         report_held = 1'b1;
         report_held_data = report_data;
         report_stall_cycles++;
