@@ -1186,21 +1186,36 @@ scan-inserted netlist, at 1.6:1 with the long side south:
    width     = sqrt(1.6 * core area)          (south and north)
    height    = width / 1.6
 
-No placement at 256 points is recorded yet, so the figures below are an
-estimate that the flow replaces. The run recorded as Cell counts at three
-record lengths gives 702,280 um2 of standard cells at 256 points (its total
-of 1,053,149 um2 less the macros). At 512 points the scan-inserted netlist of
-the run recorded as Placement with the supplies of added cells connected came
-to 963,978 um2, 18% above the 818,739 um2 that synthesis gave. At that ratio
-the cells come to about 827,000 um2 at 256 points:
+The first placement at 256 points gave 819,505 um2 of cells in the
+scan-inserted netlist, so the core came to 2,250,048 um2 on the row grid (1,901.76 x
+1,183.14 um) and the die, with a 7.68 um margin on each side, to 1,917.12 x
+1,198.26 um.
 
-.. code-block:: text
+RTL freeze
+----------
 
-   core area = (827,000 + 350,869) / 0.52 = 2,265,000 um2
-   width     = sqrt(1.6 * 2,265,000)       = 1,904 um
-   height    = 1,904 / 1.6                 = 1,190 um
+The RTL is frozen at the commit "Build the block at 256 points" (b471ead).
+Later RTL changes need a reason from a report, a review or a failing test. The
+outline that 52% utilization gives from the frozen scan-inserted netlist is
+fixed with it:
 
-The outline is fixed at RTL freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height (um)
+     - Area (um2)
+   * - Die
+     - 1,917.12 x 1,198.26
+     - 2,297,208
+   * - Core
+     - 1,901.76 x 1,183.14
+     - 2,250,048
+
+The die area, ``die_area_um2 = 2297208``, is the figure that joins the locked
+limits.
+
 
 Floorplan
 =========
@@ -1223,7 +1238,7 @@ hub abuts the south edge and the analog front end lies north.
 
 * The two FFT delay-line macros form a wall along the north edge, flush with
   it, with their pins facing south. Together with one 40 um channel they take
-  1,527 um of a width of about 1,904 um (see Core size), which leaves the
+  1,527 um of the core width of 1,901.76 um (see Core size), which leaves the
   north-east corner to stages 3 and 4.
 * ``u_window_ram`` and ``u_warp_ram`` sit flush with the west edge below the
   wall, and ``u_spectrum_ram`` (702.83 um wide at 256 points) flush with the
