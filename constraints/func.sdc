@@ -48,8 +48,9 @@ set_output_delay {*}$outside -min 0.0 $report_outputs
 # Reset
 # rst_n is asserted asynchronously and reaches only the first synchronizer stage in this mode, so its wire is bounded
 # to a third of the cycle instead of being timed against a clock edge, leaving the synchronizer most of the cycle to settle.
-# The input delay of 0 only gives the bound a start.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# The input delay of 0 only gives the bound a start. It names the clock alone, because a reference pin would add the
+# tree's latency to a bound that ignores clock latency.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 2.8 -ignore_clock_latency -from [get_ports rst_n]
 # A hold check has no meaning on this asynchronous input, because the synchronizer absorbs any edge placement.
 set_false_path -hold -from [get_ports rst_n]
