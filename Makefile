@@ -105,13 +105,14 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 	CHECK_STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	CHECK_STAGE=placed $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_placed.log
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-equivalence: $(BUILD)/vireo_rpu.placed.v
+EQUIVALENCE_NETLIST ?= $(BUILD)/vireo_rpu.placed.v
+equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(BUILD)/logs/reference.log 2>&1
-	$(PYTHON) scripts/remove_ports.py $(BUILD)/vireo_rpu.placed.v $(EQUIVALENCE_DIR)/in/net.v scan_out
+	$(PYTHON) scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
 	sed 's|KIT|$(KIT)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
@@ -134,3 +135,7 @@ counts: $(call sums,$(RTL) constraints/func.sdc tools/synthesis.tcl)
 
 clean_flow:
 	rm -rf $(BUILD)
+
+include tools/checks.mk
+include tools/unit.mk
+include tools/views.mk

@@ -4,7 +4,7 @@ source flow/settings.tcl
 load_checkpoint 2_floorplan
 set block [ord::get_db_block]
 
-# Find the memories by master
+# Find the memories by their instance role
 # Each memory keeps R0, so its pins face south toward the logic that reads it.
 set macro [find_macros $block]
 

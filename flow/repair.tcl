@@ -5,9 +5,13 @@ load_checkpoint 9_stitch
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so the outside sees one known cell at each pin.
+buffer_ports
+
 # Repair slew, capacitance and fanout, then the setup paths
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

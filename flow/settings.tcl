@@ -8,15 +8,16 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
 
-# Memories by master, named after their use
-set macro_roles {
-    RM_IHPSG13_2P_256x32_c2_bm_bist delay256
-    RM_IHPSG13_1P_64x64_c2_bm_bist  delay128
-    RM_IHPSG13_1P_256x16_c2_bm_bist window
-    RM_IHPSG13_1P_512x32_c2_bm_bist warp
-    RM_IHPSG13_2P_512x32_c2_bm_bist spectrum
+# Memories by instance, named after their use
+# Two memories share the 2P 256x32 master at 256 points, so each is found by its wrapper's instance name.
+set macro_roles {delay256 delay128 window warp spectrum}
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
 }
-set sram_masters [dict keys $macro_roles]
 
 # Floorplan
 set utilization 0.52
@@ -24,10 +25,11 @@ set aspect 1.6
 set margin_x 7.68
 set margin_y 7.56
 set macro_channel 40.0
-set macro_halo 4.0
+set macro_halo 8.0
 
 # Placement
 set placement_density 0.60
+set design_margins {-slew_margin 20 -cap_margin 10}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
 # Scan
@@ -39,8 +41,31 @@ set scan_twins {
 }
 set scan_chains 8
 
+# Clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set memory_clock_cell sg13g2_buf_8
+# The placement estimate shows up to 0.2 ns more memory lead than the extracted wires give, so the tree step
+# looks for 0.5 ns to keep the 0.3 ns that the memories' hold needs at the fast corner.
+set memory_lead_aim 0.6
+set memory_lead_accept 0.5
+set memory_lead_least 0.3
+set memory_lead_tries 40
+set setup_margin 0.05
+set hold_margin 0.1
+
 # Routing
 set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set route_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set macro_metal1_keepout 1.0
+set antenna_margin 30
+set route_time_limit 5400
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FFT bit slices
 set slice_bits 28
@@ -54,18 +79,17 @@ proc find_macros {block} {
     set macro {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set master [[$inst getMaster] getName]
-        if {![dict exists $macro_roles $master]} {
-            error "macros: no place is planned for [$inst getName] ($master)"
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {u_([a-z0-9]+)_ram\.u_macro$} $name -> role] || $role ni $macro_roles} {
+            error "macros: no place is planned for $name ([[$inst getMaster] getName])"
         }
-        set role [dict get $macro_roles $master]
         if {[dict exists $macro $role]} {
-            error "macros: two instances of $master"
+            error "macros: two instances take the role $role"
         }
         dict set macro $role $inst
     }
-    if {[dict size $macro] != [dict size $macro_roles]} {
-        error "macros: found [dict keys $macro], expected [dict values $macro_roles]"
+    if {[dict size $macro] != [llength $macro_roles]} {
+        error "macros: found [dict keys $macro], expected $macro_roles"
     }
     return $macro
 }
@@ -110,6 +134,7 @@ proc read_constraints {} {
     if {[regexp -line {^.*(not found|matches nothing|no match).*$} $messages line]} {
         error "constraints: $line"
     }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     source $platform/setRC.tcl
     with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
     if {[string trim $report] ne ""} {
@@ -151,9 +176,9 @@ proc save_checkpoint {name} {
 }
 
 # Time the placed design at both corners
-proc report_placed_timing {stage} {
+proc report_placed_timing {stage {wires placement}} {
     global build
-    estimate_parasitics -placement
+    if {$wires eq "placement"} { estimate_parasitics -placement }
     set setup [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
     set hold [sta::worst_slack -min]
@@ -165,4 +190,156 @@ proc report_placed_timing {stage} {
     close $file
     puts [format "timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $setup $tns $hold]
     return [list $setup $tns $hold]
+}
+
+# Name and place of a database pin, as the timer knows it
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_place {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Rising clock arrival at a pin in ns, midway between early and late, or empty where no clock arrives
+proc pin_arrival {name corner} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { return "" }
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+# Registers on the ports' data paths, found by walking the netlist through logic from each port
+# The walk stops at registers, clock gates and macros, and scan and reset controls are left out, since they reach every flop.
+proc register_like {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}
+}
+
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set seen {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk rst_n scan_en scan_mode}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set input [expr {[$bterm getIoType] eq "INPUT"}]
+                if {$input == [$iterm isOutputSignal]} continue
+                if {[register_like $inst]} {
+                    if {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm GCLK] eq "NULL" && [$mterm getName] in {D SCD Q Q_N}} {
+                        dict set found $inst 1
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[[$other getMTerm] getSigType] in {POWER GROUND}} continue
+                    if {$input != [$other isOutputSignal]} continue
+                    if {[$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Report the built tree: its cells and fanout, the memories' lead and the port registers' spread at both corners
+proc report_clock_tree {stage macro memory_clocks {strict 1}} {
+    global build memory_lead_least
+    set lines {}
+    set buffers 0
+    set widest 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        incr buffers
+        set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    }
+    lappend lines [format "tree: %d driven clock nets, largest fanout %d" $buffers $widest]
+
+    set port_registers [port_registers]
+
+    set misses 0
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival clk $corner]
+        lappend lines [format "%s: mean register clock arrival %.3f ns" $corner $mean]
+        dict for {role pins} $memory_clocks {
+            set inst [dict get $macro $role]
+            foreach pin $pins {
+                set name [iterm_name [lindex $pin 0]]
+                set lead [expr {$mean - [pin_arrival $name $corner]}]
+                lappend lines [format "%s: %-9s %-5s leads the registers by %.3f ns" $corner $role [[[lindex $pin 0] getMTerm] getName] $lead]
+                if {$corner eq "fast" && $lead < $memory_lead_least} { incr misses }
+            }
+        }
+        set worst 0.0
+        set worst_name ""
+        foreach inst $port_registers {
+            set arrival [pin_arrival [iterm_name [$inst findITerm CLK]] $corner]
+            if {$arrival eq ""} continue
+            if {abs($arrival - $mean) > abs($worst)} { set worst [expr {$arrival - $mean}]; set worst_name [$inst getName] }
+        }
+        lappend lines [format "%s: %d port registers, farthest %+.3f ns from the mean (%s)" $corner [llength $port_registers] $worst $worst_name]
+    }
+    set file [open $build/$stage.clock.rpt w]
+    foreach line $lines { puts $file $line; puts "clock tree: $line" }
+    close $file
+    if {$misses} {
+        set text "clock tree: $misses memory clock pins lead by less than $memory_lead_least ns at the fast corner"
+        if {$strict} { error $text }
+        puts "MISS  $text"
+    }
+}
+
+# Count the markers in a router report, which holds one violation header a marker
+proc drc_marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set stream [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Memory clock pins by role, each as {pin net}
+proc memory_clock_pins {macro} {
+    set pins {}
+    dict for {role inst} $macro {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} { dict lappend pins $role [list $iterm [$iterm getNet]] }
+        }
+    }
+    return $pins
+}
+
+# Setup and hold at one corner: worst slack and total negative slack, in ns
+proc corner_timing {corner} {
+    set figures {}
+    foreach delay {max min} {
+        with_output_to_variable text { report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 4 }
+        set worst ""
+        foreach {- slack} [regexp -all -inline -line {^\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        with_output_to_variable text { report_checks -path_delay $delay -corner $corner -group_path_count 100000 -slack_max 0 -format end -digits 4 }
+        set total 0.0
+        foreach {- slack} [regexp -all -inline -line {^\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $text] {
+            set total [expr {$total + $slack}]
+        }
+        if {$worst eq ""} { error "timing: no $delay path found at the $corner corner" }
+        lappend figures $worst $total
+    }
+    return $figures
 }

@@ -1,15 +1,20 @@
-# Placed layout picture
+# Layout picture
 
 source flow/settings.tcl
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+set def [dict get [list placed $build/$design.placed.def routed $build/route/$design.def] $stage]
 
-# Read the views and the placed DEF
+# Read the views and the DEF
 read_layout_views
-read_def $build/vireo_rpu.placed.def
+read_def $def
 
-# Draw cells, macros and the Metal5 straps, without the TopMetal1 stripes
-save_image -resolution 3.0 \
-    -display_option {Layers/Metal5 true} \
-    -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
-    -display_option {Layers/Metal1 false} \
-    $build/vireo_rpu_placed.png
-puts "picture: $build/vireo_rpu_placed.png"
+# Draw cells, macros, signal wires and the Metal5 straps, without the TopMetal1 stripes
+# Fill cells are hidden on the routed layout, so the logic stays visible between them.
+set options [list -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false}]
+if {$stage eq "placed"} {
+    lappend options -display_option {Layers/Metal1 false}
+} else {
+    lappend options -display_option {{Instances/Physical/Fill cell} false}
+}
+save_image -resolution 3.0 {*}$options $build/${design}_$stage.png
+puts "picture: $build/${design}_$stage.png"

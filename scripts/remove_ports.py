@@ -23,6 +23,8 @@ for port in ports:
     if declared != 1:
         raise SystemExit(f"remove_ports: {port} is not declared once as an output")
     body = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\s*\n" % re.escape(port), "", body, flags=re.M)
+    # Leave the port buffers' outputs open
+    body = re.sub(r"\.(X|Y|Q|Q_N)\(\s*%s(\[\d+\])?\s*\)" % re.escape(port), r".\1()", body)
     if re.search(r"\b%s\b" % re.escape(port), body):
         raise SystemExit(f"remove_ports: {port} is still used in {source}")
 open(copy, "w").write(header + body)
