@@ -6,3 +6,6 @@ early_constraints,early sign-off,,,,,,,,early_constraints.rst
 placement_supplies,placement repair,0.476,0.000,-0.683,0.10,not routed,1012352,49499,placement_supplies.rst
 equivalence,equivalence,,,,,,,49499,equivalence.rst
 check_floorplan,floorplan check,,,,,,,,check_floorplan.rst
+placement_256,placement repair,0.614,0.000,-0.651,0.10,not routed,863785,44781,placement_256.rst
+routing_first,routed (flow extraction),1.533,0.000,-0.022,0,0,910470,47788,routing_first.rst
+signoff_first,sign-off,0.776,0.000,0.089,0,0,910399,47781,signoff_first.rst
