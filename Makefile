@@ -139,3 +139,10 @@ clean_flow:
 include tools/checks.mk
 include tools/unit.mk
 include tools/views.mk
+
+# Sign-off from the checkout
+# Builds every result to GDS and the hand-off views, runs the sign-off command on them, then the project's own checks.
+.PHONY: signoff
+signoff: all views
+	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS) --out build/signoff
+	$(MAKE) own_checks
