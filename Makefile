@@ -144,5 +144,5 @@ include tools/views.mk
 # Builds every result to GDS and the hand-off views, runs the sign-off command on them, then the project's own checks.
 .PHONY: signoff
 signoff: all views
-	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS) --out build/signoff
+	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS)
 	$(MAKE) own_checks
