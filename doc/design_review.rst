@@ -232,10 +232,12 @@ taken, the reason is given in the Fix column.
        ``spectrum_ready``. Counted from the RTL, ``u_peak`` makes its last
        read after 174 cycles with four peaks and is idle after 185, which
        leaves 83 cycles. No interlock is added.
-     - ``+case=short_sweep``: a 150-point record and then a 2-point record
-       make the 258 steps run in 258 cycles, in the reference model's run,
-       before a reported record with two peaks. A case with four peaks in
-       that record is planned and not yet run.
+     - ``+case=short_sweep``: a 150-point record and then a one-point
+       record make the 258 steps after the last bin of the reverse record of
+       sweep 1 run in 258 cycles, in the reference model's run at every
+       pipeline depth from 4 to 48. That record holds four peaks, so the
+       search is the longest. The case was run in the bench check of the
+       sign-off command and passed.
    * - RL-2 Step clamp and point index
      - The clamp was left at the 512-point figure. With 2**23 - 1 in one
        place and 2**24 - 1 in another, a step of 9,000,000 is clamped by one
@@ -301,8 +303,13 @@ taken, the reason is given in the Fix column.
      - Low
      - The register map states that 0x500 to 0x5FF is unmapped and reads 0.
        The decoder compares address bits 13 to 8, so no address aliases.
-     - ``+case=tables`` reads 0x400 to 0x47F and ``+case=bins`` up to
-       0x492. A readback of 0x4FF and 0x500 is planned and not yet run.
+     - ``+case=tables`` reads 0x400 to 0x47F, and after the stop 0x27F,
+       0x280, 0x2FF, 0x4FF, 0x500 and 0x5FF. It then writes 0x280 and 0x500,
+       which read back 0 while window word 0 keeps its value. ``+case=bins``
+       reads up to 0x492. Bank 0, bin 0 is 0 in ``tables``, so an alias of
+       0x500 shows only through 0x5FF, which would return the 1 of 0x4FF.
+       The case was run in the bench check of the sign-off command and
+       passed.
    * - RL-8 Sweep rate
      - The requirements let the sweep rate double when the length halves,
        but the half sweep is fixed at 1,200 samples and the warp table at a

@@ -1069,7 +1069,7 @@ earliest, and ``spectrum_ready`` for record ``r`` is raised in cycle W + 1 at
 the earliest, which leaves ``u_peak`` 257 cycles.
 
 The 258 steps run in 258 cycles only if the queue feeds the FFT without a gap
-from the 15th step of record r + 2 to the 16th step of record r + 3. A short
+from the 15th step of record r + 2 to the 17th step of record r + 3. A short
 record r + 2 does that. A record of 15 points, for example, needs 241 fill
 zeros at one a cycle, and about 25 points of the next half sweep queue during
 the fill and follow at one a cycle. In normal operation the same 258 steps

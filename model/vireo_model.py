@@ -23,6 +23,9 @@ SPECTRUM_BASE = 0x400
 PIPELINE_MIN = 4
 PIPELINE_MAX = 48
 
+# pipeline depth of the specification, used only for the peak finder budget figure
+PIPELINE_DEPTH = 17
+
 # completion of a record to its group offered at the report queue
 PEAK_CYCLES = 1200
 
@@ -122,10 +125,8 @@ def is_spectrum(address):
     return SPECTRUM_BASE <= address < SPECTRUM_BASE + 2 * BINS
 
 
-def outside_tables(address):
-    """Table words beyond the record length, which no case may touch."""
-    return (WINDOW_BASE + BINS <= address < 0x300
-            or SPECTRUM_BASE + 2 * BINS <= address < 0x600)
+def is_window(address):
+    return WINDOW_BASE <= address < WINDOW_BASE + BINS
 
 
 class Operation:
@@ -316,15 +317,13 @@ class Model:
     def write(self, operation, cycle):
         address = operation.address
         data = operation.data
-        if outside_tables(address):
-            raise TimingError(f"write of {address:#x} beyond the tables in use")
         if address < WINDOW_BASE:
             if operation.harmless and self.warp[address] != data:
                 raise TimingError(f"cut packet changes warp word {address}")
             if self.warp[address] != data:
                 self.events.add("warp_write", cycle, address, operation.high)
             self.warp[address] = data
-        elif address < 0x300:
+        elif is_window(address):
             word = data & 0xFFFF
             offset = address - WINDOW_BASE
             if operation.harmless and self.window[offset] != word:
@@ -352,11 +351,9 @@ class Model:
     def read(self, operation, cycle):
         address = operation.address
         config = self.config
-        if outside_tables(address):
-            raise TimingError(f"read of {address:#x} beyond the tables in use")
         if address < WINDOW_BASE:
             operation.value = self.warp[address]
-        elif address < 0x300:
+        elif is_window(address):
             operation.value = self.window[address - WINDOW_BASE]
         elif is_spectrum(address) or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
             operation.deferred = True
@@ -474,6 +471,15 @@ class Model:
         if step < 0 or step >= len(steps):
             return None
         return steps[step]
+
+    # cycles from the last bin write of a record to the next write of its bank
+    def bank_reuse_cycles(self, epoch, index, pipeline=PIPELINE_DEPTH):
+        last_bin = POINTS * index + POINTS - 2 + POINTS - 1 + pipeline
+        next_write = POINTS * (index + 2) + POINTS - 1 + pipeline
+        steps = epoch["steps"]
+        if last_bin < 0 or next_write >= len(steps):
+            return None
+        return steps[next_write] - steps[last_bin]
 
     def epoch_end(self, number):
         if number + 1 < len(self.datapath.epochs):

@@ -10,7 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, ROOT)
 
 from model.fft import bit_reverse, fft_record  # noqa: E402
-from model.vireo_model import POINTS, POINTS_LOG2, run_case, write_hex, write_outputs  # noqa: E402
+from model.vireo_model import (PIPELINE_MAX, PIPELINE_MIN, POINTS, POINTS_LOG2, run_case,  # noqa: E402
+                               write_hex, write_outputs)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -641,6 +642,10 @@ def case_short_sweep():
     stimulus.layout(early={3: 666, 4: 60}, missing={7})
     stimulus.add_target(20.3, 1.2, 300)
     stimulus.add_target(48.6, -2.4, 180)
+
+    # four peaks in the record searched while the short records run the FFT flat out
+    stimulus.add_target(75.2, 0.4, 120)
+    stimulus.add_target(100.7, -1.5, 150)
     for sweep in (8,):
         first = stimulus.sweeps[sweep][0]
         stimulus.reference_lost.append((first, first + PERIOD))
@@ -651,7 +656,38 @@ def case_short_sweep():
     stop_sweep = len(stimulus.sweeps) - 2
     packets.write(middle(stimulus, stop_sweep, 0), CONTROL, [0])
     packets.read(middle(stimulus, stop_sweep, 1) + 200, COUNTERS, 8)
-    return write_case("short_sweep", stimulus, packets, control_words(seed=81))
+    model, stimulus = write_case("short_sweep", stimulus, packets, control_words(seed=81))
+    check_bank_reuse(model, "short_sweep")
+    return model, stimulus
+
+
+def check_bank_reuse(model, name):
+    """Stop unless a four-peak record has its bank rewritten after the fewest FFT steps, one a cycle."""
+    shortest = 2 * POINTS - (POINTS - 2)
+    found = []
+    for epoch in model.datapath.epochs:
+        records = {record.index: record for record in epoch["records"]}
+        for index in epoch["reported"]:
+            cycles = model.bank_reuse_cycles(epoch, index)
+            if cycles is None:
+                continue
+            record = records[index]
+            peaks = len(record.peaks)
+            print(f"{name}: record {index} (sweep {record.sweep}, half {record.half}, "
+                  f"{peaks} peaks) bank rewritten {cycles} cycles after its last bin")
+            if cycles != shortest or peaks != 4:
+                continue
+
+            # the figure must not rest on the pipeline depth
+            spread = {model.bank_reuse_cycles(epoch, index, pipeline)
+                      for pipeline in range(PIPELINE_MIN, PIPELINE_MAX + 1)}
+            print(f"{name}: record {index}: {sorted(spread)} cycles for pipeline depths "
+                  f"{PIPELINE_MIN} to {PIPELINE_MAX}")
+            if spread == {shortest}:
+                found.append(index)
+    if not found:
+        raise SystemExit(f"{name}: no four-peak record meets a bank rewrite after {shortest} cycles")
+    return found
 
 
 CASE_RESET_LENGTH = 12
@@ -761,6 +797,20 @@ def case_tables():
     time = sweep_cycle(stimulus, 8) + 300
     packets.read(time, SPECTRUM + BINS * (last & 1), BINS)
     packets.read(time + 300, STATUS, 2)
+
+    # last mapped and first unmapped words of the window and spectrum ranges
+    time += 1600
+    packets.read(time, WINDOW + BINS - 1, 2)
+    packets.read(time, WINDOW + 2 * BINS - 1, 1)
+    packets.read(time, SPECTRUM + 2 * BINS - 1, 2)
+    packets.read(time, SPECTRUM + 4 * BINS - 1, 1)
+
+    # unmapped writes must not alias onto window word 0 or any register
+    packets.write(time + 200, WINDOW + BINS, [0x5A5A])
+    packets.write(time + 200, SPECTRUM + 2 * BINS, [0xA5A5])
+    packets.read(time + 300, WINDOW + BINS, 1)
+    packets.read(time + 300, SPECTRUM + 2 * BINS, 1)
+    packets.read(time + 300, WINDOW, 1)
     return write_case("tables", stimulus, packets, control_words(seed=111))
 
 

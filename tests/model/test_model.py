@@ -148,3 +148,33 @@ def test_command_line_reproduces_workload(tmp_path):
     for name in ("reports.hex", "readbacks.hex", "counts.hex"):
         with open(os.path.join(source, name)) as committed, open(tmp_path / name) as fresh:
             assert committed.read() == fresh.read(), name
+
+
+def test_unmapped_words_read_zero():
+    stimulus = generate.standard_stimulus(7, 3, 1.1, targets=False)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(300, 0x0280, [0x5A5A])
+    packets.write(300, 0x0500, [0xA5A5])
+    for address in (0x027F, 0x0280, 0x02FF, 0x0500, 0x05FF, 0x0200):
+        packets.read(400, address, 1)
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    model = vireo_model.run_case(case)
+    values = {(word >> 32) & 0x3FFF: word & 0xFFFFFFFF for word in model.readbacks}
+    window = generate.hann_window()
+    print({hex(address): hex(value) for address, value in values.items()})
+    assert values == {0x027F: window[127], 0x0280: 0, 0x02FF: 0, 0x0500: 0, 0x05FF: 0,
+                      0x0200: window[0]}
+
+
+def test_bank_reuse_in_steady_sweeps(clean):
+    # without a short record no bank is rewritten within 258 cycles
+    model, _ = clean
+    epoch = model.datapath.epochs[0]
+    cycles = [model.bank_reuse_cycles(epoch, index) for index in epoch["reported"]]
+    cycles = [value for value in cycles if value is not None]
+    print(f"bank rewritten after {min(cycles)} to {max(cycles)} cycles")
+    assert cycles and min(cycles) > 1000
+    with pytest.raises(SystemExit, match="no four-peak record"):
+        generate.check_bank_reuse(model, "clean")
