@@ -12,9 +12,10 @@ SRAM macros and the FFT's registers placed in bit slices by script.
 
 ## Targets and results
 
-The figures come from the whole sign-off run that gave SIGNOFF PASS
-(`signoff run signoff/vireo_rpu.toml`, 29 checks passed) on the layout of
-commit fee31e4, recorded in `runs/signoff_first.rst` and `runs/signoff.csv`.
+The figures come from `make signoff` in a clean checkout of commit a73d5f9,
+which rebuilt the layout and gave SIGNOFF PASS (30 checks passed, both modes,
+every corner) and passed the own checks. The run record is Sign-off from a
+clean checkout in `runs/`, and the main figures are in `runs/signoff.csv`.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -60,7 +61,7 @@ Open and known limits:
 
 ## Using the repository
 
-You need the installed tools named in `tools/README.rst` (synthesis, place and
+You need the installed tools named in the tool notes in `tools/` (synthesis, place and
 route, simulation and equivalence, with OpenROAD and KLayout) and the
 `signoff` command, which is the project's sign-off and is not part of this
 repository. Every tool command line is in `tools/`.
@@ -79,8 +80,11 @@ The build folder is `build/`. CI runs `.ci/run`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan and specification, with floorplan and clocking
-- `doc/interface.rst`: ports, registers, packet and report formats
-- `doc/integration.rst`: pin order, supply straps, clock and reset entry
-- `doc/design_review.rst`: review findings and the test or run for each
-- `runs/`: the run table and the record of each run that decided something
+The documents are in `doc/`:
+
+- Vireo-RPU specification: the plan, with floorplan, clocking and derived budgets
+- Vireo-RPU interface: ports, registers, packet and report formats
+- Vireo-RPU integration notes: pin order, supply straps, clock and reset entry
+- Vireo-RPU design review: review findings and the test or run for each
+
+`runs/` holds the run table and the record of each run that decided something.
