@@ -40,6 +40,15 @@ Own checks
     check_bitslice: worst distance 0.000 um (u_fft.u_stage1.mux_q\[0\]$_DFF_P_)
     utilization: netlist cells and macros over the core 52.37%, +0.37 points from 52%
 
+Stricter antenna deck
+---------------------
+
+The sign-off's antenna check counts a driver that only a higher metal joins.
+A copy of the kit's antenna deck that does not (made in the build folder from
+the kit's deck by the substitution that the sign-off command's closing notes
+give for IHP, not committed) was run once in KLayout on this run's GDS. It took
+12 minutes and reported no marker (``antenna.lyrdb`` with 0 items).
+
 What was not checked
 --------------------
 
