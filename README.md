@@ -28,7 +28,7 @@ clean checkout in `runs/`, and the main figures are in `runs/signoff.csv`.
 | Outline | 1.6:1, long side south | die 1,917.12 x 1,198.26 um (1.600:1) |
 | Starting utilization | 52% | 52.0% (scan-inserted netlist), 56.1% after routing |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 |
-| Static IR drop | 3% per rail | 0.034% (VDD), fed at the chip's strap crossings |
+| Static IR drop | 3% per rail | 0.034% on the worst rail, fed at the chip's strap crossings |
 | Bit slices | scripted registers within 5 um of their sites | 2,100 register bits, worst 0.000 um (own check) |
 | Throughput | 1,200 cycles a record | 1,200 (bench figure record_cycles) |
 | Size | about 31,000 cells | 39,216 logic cells (40,060 synthesized), 47,781 placed |
@@ -51,9 +51,10 @@ Open and known limits:
   still 26% above that estimate.
 - Stage 1 of the FFT keeps the half-used 2P 256x32 memory (review finding
   RL-5), about 46,000 um2 of macro area that a single-port scheme could save.
-- Four mutants survive that change no output (queue count, a list entry
-  behind a closed clock gate, a window read during a write, an unread match
-  index); the draw still passes both bars.
+- Three drawn mutants survive, each shown by reasoning to change no output
+  (a queue count compared against a value it never reaches, a window read
+  during a write whose data no register takes, an unread match index); the
+  draw still passes both bars (28 of 30, 19 of 20).
 - The supply feed points assume the chip's lowest TopMetal2 strap 45 um above
   the south edge; the chip's real strap positions must be fed in before
   integration (integration notes).
@@ -61,8 +62,8 @@ Open and known limits:
 
 ## Using the repository
 
-You need the installed tools named in the tool notes in `tools/` (synthesis, place and
-route, simulation and equivalence, with OpenROAD and KLayout) and the
+You need the installed tools named in the tool notes in `tools/` (synthesis,
+place and route, simulation and equivalence, with OpenROAD and KLayout) and the
 `signoff` command, which is the project's sign-off and is not part of this
 repository. Every tool command line is in `tools/`.
 
