@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_record_cycles"
 max = 1200
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.6:1, die 1,917.12 x 1,198.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 2297209
