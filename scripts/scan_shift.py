@@ -55,6 +55,10 @@ def net_name(text):
     return re.sub(r"\s+", "", text)
 
 
+def text_literal(name):
+    return name.replace("\\", "\\\\").replace('"', '\\"')
+
+
 def reference(name):
     if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name):
         return name
@@ -206,6 +210,11 @@ def main():
             for position, (name, out_parity) in enumerate(members):
                 invert = " ^ 1'b1" if out_parity else ""
                 file.write(f"  captured[{chain}][{position}] = dut.{reference(name)}.Q{invert};\n")
+        file.write("endtask\n\n")
+        file.write("task automatic report_unknown();\n")
+        for chain, (members, parity) in enumerate(chains):
+            for position, (name, out_parity) in enumerate(members):
+                file.write(f"  if ($isunknown(captured[{chain}][{position}])) unknown_seen(\"{text_literal(name)}\");\n")
         file.write("endtask\n\n")
         file.write("task automatic check_reset_levels();\n")
         for net in reset_nets:

@@ -37,12 +37,19 @@ module scan_shift_tb;
 
     int  errors;
     int  resets;
+    int  unknown;
     bit  watching;
 
     task automatic reset_seen(input string net, input logic level);
         resets++;
         if (resets <= 10)
             $display("scan: reset net %s at %b during capture, %0d ns", net, level, $time);
+    endtask
+
+    task automatic unknown_seen(input string flop);
+        unknown++;
+        if (unknown <= 10)
+            $display("scan: %s holds X after capture", flop);
     endtask
 
     `include "scan_chains.svh"
@@ -62,7 +69,6 @@ module scan_shift_tb;
     initial begin
         int capture_scan_mode;
         int checked;
-        int unknown;
         logic expected;
 
         errors = 0;
@@ -111,10 +117,7 @@ module scan_shift_tb;
 
         // Shift the captured state out
         unknown = 0;
-        for (int chain = 0; chain < CHAINS; chain++)
-            for (int position = 0; position < LENGTH[chain]; position++)
-                if ($isunknown(captured[chain][position]))
-                    unknown++;
+        report_unknown();
         $display("scan: %0d flops hold X after capture", unknown);
         checked = 0;
         for (int cycle = 0; cycle < LONGEST; cycle++) begin
@@ -131,10 +134,10 @@ module scan_shift_tb;
         end
         $display("scan: unload of %0d cycles, %0d bits checked at scan_out", LONGEST, checked);
 
-        if (errors == 0 && resets == 0)
+        if (errors == 0 && resets == 0 && unknown == 0)
             $display("SCAN_BENCH PASS");
         else
-            $display("SCAN_BENCH FAIL: %0d wrong bits, %0d reset events", errors, resets);
+            $display("SCAN_BENCH FAIL: %0d wrong bits, %0d reset events, %0d flops holding X", errors, resets, unknown);
         $finish;
     end
 
