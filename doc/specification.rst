@@ -791,6 +791,21 @@ the block whatever the synchronizer flops hold, and it holds every SRAM
 disabled. The tester keeps ``rst_n`` high. ``scan_en`` is high during shift
 only and opens every clock gate through its test enable.
 
+The disabled SRAMs give no defined read data, so the registers that capture
+it keep their contents in every cycle with ``scan_mode`` high and ``scan_en``
+low. Each has a clock gate of its own for this, and no logic is added between
+an SRAM's output and its register. A capture therefore loads no unknown value
+into any flop. These are the read-data registers of the five SRAMs: both FFT
+delay lines, the window, the warp table and the spectrum.
+
+The same rules hold when ``scan_mode`` rises during operation, which a tester
+never does but a test of the hold can. In a cycle with ``scan_mode`` high, a
+window or warp table read waits, as it does through the memory hold. A
+spectrum readback granted in such a cycle finds the SRAM disabled and returns
+the word of the read before. A readback whose read data would be captured in
+such a cycle also returns the word of the read before, because the register
+holds.
+
 Clocking
 ========
 
@@ -1177,8 +1192,8 @@ LEF sizes.
      - 350,869.3
      -
 
-The floorplan script of the flow computes the core from the cell area of the
-scan-inserted netlist, at 1.6:1 with the long side south:
+The outline was computed once, at RTL freeze, from the cell area of the
+scan-inserted netlist at 1.6:1 with the long side south:
 
 .. code-block:: text
 
@@ -1189,7 +1204,9 @@ scan-inserted netlist, at 1.6:1 with the long side south:
 The first placement at 256 points gave 819,505 um2 of cells in the
 scan-inserted netlist, so the core came to 2,250,048 um2 on the row grid (1,901.76 x
 1,183.14 um) and the die, with a 7.68 um margin on each side, to 1,917.12 x
-1,198.26 um.
+1,198.26 um. From then on the floorplan script takes this die as its input
+and derives the core from the margins, so a later netlist change moves the
+utilization it reports and never the outline.
 
 RTL freeze
 ----------
@@ -1214,7 +1231,18 @@ fixed with it:
      - 2,250,048
 
 The die area, ``die_area_um2 = 2297208``, is the figure that joins the locked
-limits.
+limits. It is a goal of at most 2,297,209 um2 there, and the floorplan script
+takes the die above as its input (see Core size).
+
+One RTL change followed the freeze. The project's scan check on the routed
+netlist of commit a73d5f9 found 140 flops holding X after a capture (Vireo-RPU
+run record, Closure at the frozen outline). They were read-data registers of
+the SRAMs whose clock gate the pattern had enabled, loading the undefined
+outputs of the macros that ``scan_mode`` holds disabled. Each read-data register now holds
+its contents in scan capture (see Scan mode), through a clock gate of its own
+whose enable ``scan_mode`` forces low, so the SRAM clock-to-read-data paths
+are unchanged. The bench, mutants, coverage and equivalence were run again on
+the changed RTL.
 
 
 Floorplan
@@ -1316,7 +1344,8 @@ The tables list the ports of each unit as they stand in the RTL, with widths
 for 256 points. Every unit except ``reset_sync`` and ``clock_gate`` has
 ``clk``, the internal reset (``reset_n``, named ``rst_n`` in ``fft``) and
 ``scan_en``, which drives the test enables of its clock gates. ``tracker``,
-``resampler``, ``fft`` and ``power`` also take ``memory_hold``. Record
+``resampler``, ``fft`` and ``power`` also take ``memory_hold``, and
+``scan_mode``, which holds their read-data registers in scan capture. Record
 information is 21 bits, {sweep number [20:5], half [4], flags [3:0]}.
 
 reset_sync (u_reset_sync)

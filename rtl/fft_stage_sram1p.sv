@@ -8,6 +8,7 @@ module fft_stage_sram1p #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     scan_en,
+    input  logic                     scan_mode,
     input  logic                     step_next,
     input  logic [27:0]              data_in,
     output logic [27:0]              data_out,
@@ -28,6 +29,7 @@ module fft_stage_sram1p #(
 
     logic                   step_q;
     logic                   gated_clk;
+    logic                   read_clk;
     logic [POINTS_LOG2-1:0] count_q;
     logic [27:0]            write_q [2:0];
     logic [27:0]            read_q [1:0];
@@ -58,6 +60,15 @@ module fft_stage_sram1p #(
         .enable      (step_q),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    // Hold the read data in scan capture
+    // The memory is held off with scan_mode high, so its output is unknown and the register keeps its shifted value.
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (step_q & ~scan_mode),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
     );
 
     // Count the position of the input point
@@ -94,7 +105,7 @@ module fft_stage_sram1p #(
 
     // Capture the memory output in every step
     // Writes leave the read data unchanged, so the word stays until the next read.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge read_clk) begin
         read_q[0] <= ram_read_data[27:0];
         read_q[1] <= ram_read_data[59:32];
     end

@@ -8,6 +8,7 @@ module fft_stage_sram2p #(
     input  logic                     clk,
     input  logic                     rst_n,
     input  logic                     scan_en,
+    input  logic                     scan_mode,
     input  logic                     step_next,
     input  logic [13:0]              point_in,
     output logic [27:0]              data_out,
@@ -28,6 +29,7 @@ module fft_stage_sram2p #(
 
     logic                   step_q;
     logic                   gated_clk;
+    logic                   read_clk;
     logic [POINTS_LOG2-1:0] count_q;
     logic [13:0]            input_q;
     logic [27:0]            write_q;
@@ -56,6 +58,15 @@ module fft_stage_sram2p #(
         .enable      (step_q),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    // Hold the read data in scan capture
+    // The memory is held off with scan_mode high, so its output is unknown and the register keeps its shifted value.
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (step_q & ~scan_mode),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
     );
 
     // Count the position of the input point
@@ -93,7 +104,7 @@ module fft_stage_sram2p #(
 
     // Capture the memory output in every step
     // The read issued two steps ahead is held by the memory through any stall.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge read_clk) begin
         read_q <= ram_read_data[27:0];
     end
 

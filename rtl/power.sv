@@ -6,6 +6,7 @@ module power #(
     input  logic                   clk,
     input  logic                   reset_n,
     input  logic                   scan_en,
+    input  logic                   scan_mode,
     input  logic                   memory_hold,
     input  logic                   start,
 
@@ -276,9 +277,10 @@ module power #(
     end
 
     // Capture read data straight from the macro
+    // The memory is held off with scan_mode high, so its output is unknown and scan capture keeps the shifted value.
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_issued),
+        .enable      (read_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );

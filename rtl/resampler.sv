@@ -6,6 +6,7 @@ module resampler #(
     input  logic                    clk,
     input  logic                    reset_n,
     input  logic                    scan_en,
+    input  logic                    scan_mode,
     input  logic                    memory_hold,
 
     input  logic                    stream_valid,
@@ -303,9 +304,10 @@ module resampler #(
     end
 
     // Capture read data behind the macro
+    // The memory is held off with scan_mode high, so its output is unknown and scan capture keeps the shifted value.
     clock_gate u_weight_gate (
         .clk         (clk),
-        .enable      (window_issued),
+        .enable      (window_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );
@@ -316,7 +318,7 @@ module resampler #(
 
     clock_gate u_table_gate (
         .clk         (clk),
-        .enable      (table_read_issued),
+        .enable      (table_read_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (table_clk)
     );

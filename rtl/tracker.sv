@@ -6,6 +6,7 @@ module tracker #(
     input  logic                   clk,
     input  logic                   reset_n,
     input  logic                   scan_en,
+    input  logic                   scan_mode,
     input  logic                   memory_hold,
 
     input  logic [23:0]            sample_data,
@@ -257,9 +258,10 @@ module tracker #(
     );
 
     // Capture read data behind the macro
+    // The memory is held off with scan_mode high, so its output is unknown and scan capture keeps the shifted value.
     clock_gate u_next_gate (
         .clk         (clk),
-        .enable      (prefetch_issued),
+        .enable      (prefetch_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (next_clk)
     );
@@ -270,7 +272,7 @@ module tracker #(
 
     clock_gate u_zero_gate (
         .clk         (clk),
-        .enable      (zero_issued),
+        .enable      (zero_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (zero_clk)
     );
@@ -281,7 +283,7 @@ module tracker #(
 
     clock_gate u_table_gate (
         .clk         (clk),
-        .enable      (table_read_issued),
+        .enable      (table_read_issued & ~scan_mode),
         .test_enable (scan_en),
         .gated_clk   (table_clk)
     );

@@ -75,6 +75,7 @@ module back_tb;
         .clk                   (clk),
         .reset_n               (reset_n),
         .scan_en               (1'b0),
+        .scan_mode             (1'b0),
         .memory_hold           (~reset_n),
         .start                 (start),
         .fft_out_valid         (fft_out_valid),

@@ -44,6 +44,7 @@ module tb_fft #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (1'b0),
+        .scan_mode    (1'b0),
         .memory_hold  (1'b0),
         .step_next    (step_next),
         .point_in     (point_in),
