@@ -25,22 +25,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "floorplan: scan-inserted cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: scan-inserted cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the outline at the aspect ratio with the core inside the margins
-# Solve (aspect*h - 2*mx) * (h - 2*my) = core area for the die height h.
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set row_height 3.78
-set site_width 0.48
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, utilization %.1f%%" \
+# Take the outline frozen at RTL freeze
+# The die stays fixed from then on, so a netlist change moves the utilization and never the outline.
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, utilization %.2f%%" \
     $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

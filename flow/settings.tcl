@@ -20,8 +20,9 @@ set sram_masters {
 }
 
 # Floorplan
-set utilization 0.52
-set aspect 1.6
+# The outline was sized at RTL freeze for 52% of the core at 1.6:1 and is held from then on.
+set die_width 1917.12
+set die_height 1198.26
 set margin_x 7.68
 set margin_y 7.56
 set macro_channel 40.0

@@ -26,8 +26,9 @@ proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
 # Check the flow's settings
 puts "check: settings"
-expect {$utilization == 0.52} {utilization setting 52%} {utilization setting is $utilization}
-expect {$aspect == 1.6} {aspect setting 1.6:1} {aspect setting is $aspect}
+expect {$die_width == 1917.12 && $die_height == 1198.26} {outline setting $die_width x $die_height um, as frozen} \
+    {outline setting $die_width x $die_height um, frozen at 1917.12 x 1198.26 um}
+set outline [list $die_width $die_height]
 expect {$signal_layers eq "Metal1-Metal5"} {signals on Metal1 to Metal5} {signal layers are $signal_layers}
 expect {$scan_chains == 8} {eight scan chains} {$scan_chains scan chains}
 expect {$macro_channel >= 40.0} {macro channels of $macro_channel um} {macro channels of $macro_channel um}
@@ -43,8 +44,10 @@ set die_height [um [$die dy]]
 # Check the outline and utilization
 puts "check: outline and utilization"
 set ratio [expr {$die_width / $die_height}]
-expect {abs($ratio - 1.6) <= 0.008} {outline $die_width x $die_height um, [format %.3f $ratio]:1, long side south} \
-    {outline $die_width x $die_height um is [format %.3f $ratio]:1}
+expect {[list $die_width $die_height] eq $outline} {outline $die_width x $die_height um, [format %.3f $ratio]:1, long side south} \
+    {outline $die_width x $die_height um differs from the setting [join $outline { x }] um}
+expect {$die_width * $die_height <= 2297209} {die area [format %.0f [expr {$die_width * $die_height}]] um2 within the frozen goal} \
+    {die area [format %.0f [expr {$die_width * $die_height}]] um2 over the goal of 2297209 um2}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
