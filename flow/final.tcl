@@ -12,7 +12,10 @@ write_verilog $build/route/$design.v
 write_db $build/route/$design.odb
 
 # Time the extracted wires at both corners
+# The timer sees the extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$design.spef
+read_spef $build/route/$design.spef
 set file [open $build/15_final.metrics w]
 puts $file "corner,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns"
 foreach corner {slow fast} {
