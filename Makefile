@@ -117,12 +117,16 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	sed 's|KIT|$(KIT)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 
-# Pictures of the placed and routed layouts
-picture: $(BUILD)/vireo_rpu_placed.png $(BUILD)/vireo_rpu_routed.png
+# Pictures of the placed and routed layouts, and of the routed layout by unit
+picture: $(BUILD)/vireo_rpu_placed.png $(BUILD)/vireo_rpu_routed.png $(BUILD)/vireo_rpu_units.png
 $(BUILD)/vireo_rpu_placed.png: $(call sums,$(BUILD)/vireo_rpu.placed.def scripts/layout_picture.tcl)
 	PICTURE_STAGE=placed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_placed.log
 $(BUILD)/vireo_rpu_routed.png: $(call sums,$(ROUTED_DEF) scripts/layout_picture.tcl)
 	PICTURE_STAGE=routed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
+$(BUILD)/vireo_rpu_units.png: $(call sums,$(ROUTED_DEF) $(BUILD)/fft_sites.csv scripts/unit_picture.py)
+	$(PYTHON) scripts/unit_picture.py --def $(ROUTED_DEF) --sites $(BUILD)/fft_sites.csv \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) \
+	    --out $@ 2>&1 | tee $(BUILD)/logs/picture_units.log
 
 # Logic cell counts at 256, 512 and 1,024 points, one synthesis at a time
 COUNT_LENGTHS = 8 9 10
