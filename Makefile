@@ -37,7 +37,7 @@ ROUTED = $(BUILD)/route/vireo_rpu.odb
 ROUTED_DEF = $(BUILD)/route/vireo_rpu.def
 GDS = $(BUILD)/final/vireo_rpu.gds
 
-.PHONY: all synth floorplan place clock_tree global_route route fill final gds counts picture check_floorplan \
+.PHONY: all synth floorplan place clock_tree global_route route eco fill final gds counts picture check_floorplan \
     equivalence clean_flow
 
 all: gds picture check_floorplan
@@ -48,7 +48,8 @@ place: $(BUILD)/10_repair.odb
 clock_tree: $(BUILD)/11_clock_tree.odb
 global_route: $(BUILD)/12_global_route.odb
 route: $(BUILD)/13_detailed_route.odb
-fill: $(BUILD)/14_fill.odb
+eco: $(BUILD)/14_eco.odb
+fill: $(BUILD)/15_fill.odb
 final: $(ROUTED)
 gds: $(GDS)
 
@@ -76,14 +77,15 @@ $(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
 $(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/global_route.tcl))
 $(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb,flow/detailed_route.tcl))
-$(eval $(call layout_stage,14_fill,$(BUILD)/13_detailed_route.odb,flow/fill.tcl))
+$(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
+$(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 
 # Placed layout written beside the placement repair database
 $(BUILD)/vireo_rpu.placed.def $(BUILD)/vireo_rpu.placed.v $(BUILD)/fft_sites.csv: $(BUILD)/10_repair.odb ;
 
 # Routed database, DEF and netlist, and the timing of the extracted wires
-$(ROUTED): $(call sums,$(BUILD)/14_fill.odb flow/final.tcl $(SETTINGS))
-	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/15_final.log
+$(ROUTED): $(call sums,$(BUILD)/15_fill.odb flow/final.tcl $(SETTINGS))
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/16_final.log
 $(ROUTED_DEF) $(BUILD)/route/vireo_rpu.v: $(ROUTED) ;
 
 # GDS merged from the routed DEF, the kit's cells and the memories' layouts

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set ::clock_tree_built 1
-load_checkpoint 13_detailed_route
+load_checkpoint 14_eco
 
 # Fill the gaps in the rows
 # Decap cells are left out, because they break the kit's Metal1 spacing rule (M1.b).
@@ -10,4 +10,4 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 
-save_checkpoint 14_fill
+save_checkpoint 15_fill

@@ -95,6 +95,10 @@ proc find_macros {block} {
     return $macro
 }
 
+# Read the kit's timing views
+# Sign-off reads the platform's copy of the cell library, an earlier revision that is about 0.24 ns faster on the
+# worst setup path and 0.03 ns on the worst hold path. The flow keeps the kit's slower one, which leaves that as margin
+# and gives the memories the clock lead that the tree step needs.
 proc read_libraries {} {
     global kit sram_masters
     define_corners slow fast
@@ -343,4 +347,165 @@ proc corner_timing {corner} {
         lappend figures $worst $total
     }
     return $figures
+}
+
+# Extraction of the routed wires
+# Sign-off extracts on the platform's rules with the kit's via resistances, then scales the capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one. setRC.tcl leaves the vias at a tenth of the kit's values in the database, so
+# the extraction sets these for its own run only. The ECO, the final timing and the views all extract this way.
+set capacitance_scale {slow 1.12 fast 0.88}
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Post-route ECO
+set eco_modes {func constraints/func.sdc shift constraints/shift.sdc}
+# Hold is repaired to 0.03 ns here rather than to hold_margin. The extracted wires leave little to foresee, and the
+# repair also pads the ends that meet its margin narrowly, so a wider margin adds buffers far beyond the misses.
+set eco_hold_margin 0.03
+
+# Read one mode's constraints into its own scenes, with the checks of read_constraints
+proc read_mode_constraints {mode file} {
+    set_mode $mode
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $file} result]
+    set messages [sta::redirect_string_end]
+    puts $messages
+    if {$failed} {
+        error "constraints $mode: $result"
+    }
+    if {[regexp -line {^.*(not found|matches nothing|no match).*$} $messages line]} {
+        error "constraints $mode: $line"
+    }
+    set_propagated_clock [all_clocks]
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "constraints $mode: check_setup is not clean"
+    }
+    puts "constraints $mode: read, every endpoint timed"
+}
+
+# Extract the routed wires and write one SPEF a corner, named PREFIX_CORNER.spef
+proc extract_corners {prefix} {
+    global platform capacitance_scale via_resistance
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} $via_resistance {
+        dict set kept $layer [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    dict for {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
+    write_spef $prefix.spef
+
+    # Scale the capacitance unit of the header, which scales every capacitance of the file
+    set stream [open $prefix.spef]
+    set text [read $stream]
+    close $stream
+    file delete $prefix.spef
+    set files {}
+    dict for {corner scale} $capacitance_scale {
+        set copy $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $scale PF" copy] != 1} {
+            error "parasitics: [file tail $prefix].spef has no capacitance unit of 1 PF"
+        }
+        dict set files $corner ${prefix}_$corner.spef
+        set stream [open [dict get $files $corner] w]
+        puts -nonewline $stream $copy
+        close $stream
+    }
+    return $files
+}
+
+# Read each scene's parasitics and stop on a net with loads that has none
+# Macro outputs that drive nothing are listed as unannotated too, so only drivers of nets with loads count.
+proc read_corner_parasitics {scenes files} {
+    dict for {scene place} $scenes {
+        read_spef -corner $scene [dict get $files [lindex $place 1]]
+    }
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+        error "parasitics: report_parasitic_annotation gave no count"
+    }
+    set missing 0
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "parasitics: unannotated driver $name is unknown" }
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} continue
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+        if {$missing < 5} { puts "parasitics: $name drives a net with no parasitics" }
+        incr missing
+    }
+    if {$missing} { error "parasitics: $missing drivers of loaded nets have none" }
+    puts "parasitics: read for [dict size $scenes] scenes, $listed unannotated drivers and none with loads"
+}
+
+# Worst slack and total negative slack of setup and hold in ns, and the slew, capacitance and fanout violations, by scene
+proc scene_figures {scenes} {
+    set figures {}
+    dict for {scene place} $scenes {
+        set handle [sta::find_scene $scene]
+        set row {}
+        foreach {check delay} {setup max hold min} {
+            set worst [sta::worst_slack_scene $handle $delay]
+            if {abs($worst) > 1e-6} { error "timing: no $check path in scene $scene" }
+            dict set row ${check}_wns [expr {$worst * 1e9}]
+            dict set row ${check}_tns [expr {[sta::total_negative_slack_scene_cmd $handle $delay] * 1e9}]
+        }
+        foreach {kind option} {slew -max_slew cap -max_capacitance fanout -max_fanout} {
+            with_output_to_variable text { report_check_types $option -violators -scenes $scene }
+            dict set row $kind [regexp -all -line {\(VIOLATED\)\s*$} $text]
+        }
+        dict set figures $scene $row
+    }
+    return $figures
+}
+
+# Worst setup (max) or hold (min) slack over the scenes, in seconds
+proc worst_scene_slack {scenes delay} {
+    tcl::mathfunc::min {*}[lmap scene [dict keys $scenes] { sta::worst_slack_scene [sta::find_scene $scene] $delay }]
+}
+
+# Masters by cell and pins by net, to find what a repair changed
+proc layout_snapshot {} {
+    set cells {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    list $cells $nets
+}
+
+# Cells added, removed, resized and moved, and the nets whose pins changed, since a snapshot
+proc layout_changes {snapshot} {
+    lassign $snapshot cells nets
+    lassign [layout_snapshot] now_cells now_nets
+    set changes [dict create added {} removed {} resized {} moved {} nets {}]
+    dict for {name place} $now_cells {
+        if {![dict exists $cells $name]} {
+            dict lappend changes added $name
+        } elseif {[lindex [dict get $cells $name] 0] ne [lindex $place 0]} {
+            dict lappend changes resized $name
+        } elseif {[dict get $cells $name] ne $place} {
+            dict lappend changes moved $name
+        }
+    }
+    dict for {name place} $cells {
+        if {![dict exists $now_cells $name]} { dict lappend changes removed $name }
+    }
+    dict for {name pins} $now_nets {
+        if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} { dict lappend changes nets $name }
+    }
+    return $changes
 }
