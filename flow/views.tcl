@@ -4,19 +4,52 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 set views $::env(VIEWS_BUILD)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
 set routed $build/route/$design.odb
 file mkdir $views
-
-# Extraction rules by corner
-# The platform's rules hold the nominal model alone, so the kit's maximum and minimum sets, which lie beside the same
-# nominal file, give the slow and fast wires.
-set rules_folder [file dirname $kit]/libs.tech/librelane/openrcx
-set rules [dict create slow $rules_folder/ihp-sg13g2.max.magic.rules fast $rules_folder/ihp-sg13g2.min.magic.rules]
 
 # Libraries of one corner, named as in the flow's settings
 set library_files [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+
+# Write the constraints as read, with each driving cell named by its cell alone
+# write_sdc names the first library that holds the cell, the slow one, so a top that loads the fast libraries alone
+# would stop at that name.
+proc write_constraints {file} {
+    write_sdc $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+    set stream [open $file w]
+    puts -nonewline $stream $text
+    close $stream
+}
+
+# Read the shift constraints in a session of their own
+# They define the clock and the port delays again, which the sign-off budget procs refuse on top of the functional set.
+if {$mode eq "shift"} {
+    read_libraries
+    read_db $routed
+    sta::redirect_string_begin
+    set failed [catch {read_sdc constraints/shift.sdc} result]
+    set messages [sta::redirect_string_end]
+    puts $messages
+    if {$failed} { error "views: shift constraints: $result" }
+    if {[regexp -line {^.*(not found|matches nothing|no match).*$} $messages line]} { error "views: shift constraints: $line" }
+    set_propagated_clock [all_clocks]
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "views: check_setup is not clean in shift mode"
+    }
+    puts "views: shift constraints read, every endpoint timed"
+    write_constraints $views/${design}_shift.sdc
+    puts "views: shift constraints written to $views"
+    exit
+}
+if {$mode ne "func"} { error "views: no mode named $mode" }
 
 if {$corner eq ""} {
     read_libraries
@@ -28,15 +61,12 @@ if {$corner eq ""} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells $fill_cells $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_physical.v
-    write_sdc $views/$design.sdc
+    write_constraints $views/$design.sdc
     puts "views: abstract, netlists and constraints written to $views"
 
-    # Extract and write the wires at each corner
-    foreach name {slow fast} {
-        define_process_corner -ext_model_index 0 $name
-        extract_parasitics -ext_model_file [dict get $rules $name]
-        write_spef $views/${design}_$name.spef
-        puts "views: $name parasitics from [file tail [dict get $rules $name]]"
+    # Extract and write the wires at each corner as sign-off does
+    dict for {name file} [extract_corners $views/$design] {
+        puts "views: $name parasitics in [file tail $file], capacitance scaled by [dict get $capacitance_scale $name]"
     }
     exit
 }
@@ -53,11 +83,14 @@ foreach master $sram_masters {
 read_db $routed
 read_spef -corner $corner $views/${design}_$corner.spef
 
-# Read the constraints without driving cells
+# Read the constraints as written, without driving cells
 # The model would count the clock port's driver into every arc, so the copy of the constraints leaves drivers out.
+# The copy holds its reference pins already and sources nothing, so the first timing update falls inside check_setup
+# and the estimator's notes land in its report. They are dropped from it.
 read_sdc $views/model.sdc
 set_propagated_clock [all_clocks]
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+set report [join [lsearch -all -inline -not -regexp [split $report \n] {^\[INFO }] \n]
 if {[string trim $report] ne ""} {
     puts $report
     error "views: check_setup is not clean"

@@ -1,0 +1,79 @@
+# Constraint views read onto the netlist
+
+set views $::env(VIEWS_BUILD)
+set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+set design vireo_rpu
+set name "check_views_sdc $corner $mode"
+set misses 0
+
+proc stop {text} {
+    global name corner mode
+    puts "$name: $text"
+    puts "CHECK_VIEWS_SDC $corner $mode FAIL"
+    exit 1
+}
+
+proc miss {text} {
+    global name misses
+    puts "$name: $text"
+    incr misses
+}
+
+if {$corner ni {slow fast} || $mode ni {func shift}} {
+    stop "name the corner as VIEWS_CORNER=slow or fast and the mode as VIEWS_MODE=func or shift"
+}
+set constraints $views/[dict get {func vireo_rpu.sdc shift vireo_rpu_shift.sdc} $mode]
+foreach file [list $views/$design.v $constraints] {
+    if {![file exists $file]} { stop "no file $file" }
+}
+
+# Read this corner's libraries alone, as a top timed at one corner would
+source flow/settings.tcl
+set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_library [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set failed [catch {
+    read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+    foreach master $sram_masters {
+        read_liberty $kit/sg13g2_sram/lib/${master}_$memory_corner.lib
+    }
+} result]
+if {$failed} { stop "libraries not read: $result" }
+if {[catch { read_verilog $views/$design.v; link_design $design } result]} { stop "netlist not linked: $result" }
+
+# Read the constraints, failing on any warning
+sta::redirect_string_begin
+set failed [catch {read_sdc $constraints} result]
+set messages [sta::redirect_string_end]
+if {$failed} {
+    foreach line [split $messages \n] {
+        if {[regexp {ERROR} $line]} { puts "$name: $line" }
+    }
+    stop "[file tail $constraints] not read: $result"
+}
+foreach line [split $messages \n] {
+    if {[regexp {WARNING|ERROR|not found|matches nothing} $line]} { miss "reading [file tail $constraints]: $line" }
+}
+set clocks [all_clocks]
+foreach clock $clocks {
+    puts "$name: read [file tail $constraints], clock [get_name $clock] of [format %.3f [get_property $clock period]] ns"
+}
+if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+    miss "the constraints define [llength $clocks] clocks, not clk alone"
+}
+
+# Check every endpoint is timed
+# The first timing update falls inside check_setup, and the estimator's notes that it prints are dropped.
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+set report [lsearch -all -inline -not -regexp [split $report \n] {^\[INFO |^\s*$}]
+if {[llength $report]} {
+    foreach line [lrange $report 0 9] { miss "check_setup: $line" }
+} else {
+    puts "$name: check_setup clean"
+}
+
+if {$misses} {
+    puts "CHECK_VIEWS_SDC $corner $mode FAIL"
+    exit 1
+}
+puts "CHECK_VIEWS_SDC $corner $mode PASS"
