@@ -1,21 +1,35 @@
 # Hand-off views from the routed layout
 
 VIEWS ?= build/views
-VIEW_FILES = $(addprefix $(VIEWS)/vireo_rpu,.lef .v _physical.v .sdc _slow.spef _fast.spef _slow.lib _fast.lib .gds)
-VIEWS_LAYOUT = VIEWS_BUILD=$(abspath $(VIEWS)) laypnr -exit
+VIEW_FILES = $(addprefix $(VIEWS)/vireo_rpu,.lef .v _physical.v .sdc _shift.sdc _slow.spef _fast.spef _slow.lib _fast.lib \
+    _scan_chains.txt .gds)
+VIEWS_LAYOUT = VIEWS_BUILD=$(abspath $(VIEWS)) $(LAYOUT)
+VIEW_CHECKS = check_views_paths check_views_lef check_views_sdc check_views_lib check_views_spef check_pin_table
 
-.PHONY: views
-views: $(VIEW_FILES)
+.PHONY: views $(VIEW_CHECKS)
 
-# Abstract, netlists, constraints as read and parasitics at both corners, in one session
+# Write the views and the pin table, then read them back, reporting every failure
+# The checks run in a make of their own and have no prerequisites, so they never start a layout stage.
+views: $(VIEW_FILES) $(VIEWS)/pin_table.rst
+	status=0; \
+	for check in $(VIEW_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Abstract, netlists, functional constraints as read and parasitics at both corners, in one session
 $(VIEWS)/vireo_rpu.lef $(VIEWS)/vireo_rpu.v $(VIEWS)/vireo_rpu_physical.v $(VIEWS)/vireo_rpu.sdc \
 $(VIEWS)/vireo_rpu_slow.spef $(VIEWS)/vireo_rpu_fast.spef &: $(ROUTED) flow/views.tcl $(SETTINGS)
 	mkdir -p $(VIEWS)/logs
 	$(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/views.log
 
-# Constraints for the timing models, without driving cells
-$(VIEWS)/model.sdc: constraints/func.sdc scripts/views_sdc.py
-	mkdir -p $(VIEWS)
+# Shift constraints as read, in a session of their own
+$(VIEWS)/vireo_rpu_shift.sdc: $(ROUTED) flow/views.tcl flow/settings.tcl constraints/shift.sdc
+	mkdir -p $(VIEWS)/logs
+	VIEWS_MODE=shift $(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/shift_sdc.log
+
+# Constraints for the timing models, as read and without driving cells
+$(VIEWS)/model.sdc: $(VIEWS)/vireo_rpu.sdc scripts/views_sdc.py
 	$(PYTHON) scripts/views_sdc.py $< $@
 
 # Timing models, one corner a session
@@ -25,3 +39,56 @@ $(VIEWS)/vireo_rpu_%.lib: $(VIEWS)/vireo_rpu_%.spef $(VIEWS)/model.sdc $(ROUTED)
 $(VIEWS)/vireo_rpu.gds: $(GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# Scan chain order from the netlist
+$(VIEWS)/vireo_rpu_scan_chains.txt: $(VIEWS)/vireo_rpu.v scripts/scan_order.py scripts/scan_shift.py
+	$(PYTHON) scripts/scan_order.py $< --out $@ 2>&1 | tee $(VIEWS)/logs/scan_order.log
+
+# Pin table from the abstract
+$(VIEWS)/pin_table.rst: $(VIEWS)/vireo_rpu.lef scripts/pin_table.py scripts/check_views_lef.py
+	$(PYTHON) scripts/pin_table.py $< $@
+
+# No view names a file outside the views folder
+check_views_paths:
+	mkdir -p $(VIEWS)/logs
+	$(PYTHON) scripts/check_views_paths.py $(VIEW_FILES) $(VIEWS)/model.sdc 2>&1 | tee $(VIEWS)/logs/check_views_paths.log
+
+# Abstract pins against the netlist's ports and the planned edges
+check_views_lef:
+	mkdir -p $(VIEWS)/logs
+	$(PYTHON) scripts/check_views_lef.py --tech $(PLATFORM)/lef/sg13g2_tech.lef --physical $(VIEWS)/vireo_rpu_physical.v \
+	    $(VIEWS)/vireo_rpu.lef $(VIEWS)/vireo_rpu.v 2>&1 | tee $(VIEWS)/logs/check_views_lef.log
+
+# Constraints of both modes read onto the netlist with one corner's libraries, a session each
+check_views_sdc:
+	mkdir -p $(VIEWS)/logs
+	{ status=0; \
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_LAYOUT) scripts/check_views_sdc.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status; } 2>&1 | tee $(VIEWS)/logs/check_views_sdc.log
+
+# Arcs from clk in both timing models, one corner a session
+check_views_lib:
+	mkdir -p $(VIEWS)/logs
+	{ status=0; \
+	for corner in slow fast; do \
+	    VIEWS_CORNER=$$corner $(VIEWS_LAYOUT) scripts/check_views_lib.tcl || status=1; \
+	done; \
+	exit $$status; } 2>&1 | tee $(VIEWS)/logs/check_views_lib.log
+
+# Parasitics of both corners read onto the netlist, one corner a session
+check_views_spef:
+	mkdir -p $(VIEWS)/logs
+	{ status=0; \
+	for corner in slow fast; do \
+	    VIEWS_CORNER=$$corner $(VIEWS_LAYOUT) scripts/check_views_spef.tcl || status=1; \
+	done; \
+	exit $$status; } 2>&1 | tee $(VIEWS)/logs/check_views_spef.log
+
+# Committed pin table against the one from the views
+check_pin_table:
+	mkdir -p $(VIEWS)/logs
+	$(PYTHON) scripts/pin_table.py --check doc/pin_table.rst $(VIEWS)/vireo_rpu.lef 2>&1 | tee $(VIEWS)/logs/check_pin_table.log
