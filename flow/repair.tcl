@@ -9,6 +9,14 @@ set_dont_use $dont_use_cells
 # Every port that switches gets a buffer of its own, so the outside sees one known cell at each pin.
 buffer_ports
 
+# Buffer scan_mode beside its pin
+# buffer_ports leaves out the ports that the constraints hold constant, and scan_mode runs some 700 um to its first
+# gate. The scan stitching gives scan_en its buffer in the same way.
+set bterm [$block findBTerm scan_mode]
+insert_buffer -net [[$bterm getNet] getName] -buffer_cell $test_input_buffer \
+    -location [list [expr {$margin_x + 2.0}] [ord::dbu_to_microns [[$bterm getBBox] yMin]]] \
+    -buffer_name scan_mode_input -net_name scan_mode_buffered
+
 # Repair slew, capacitance and fanout, then the setup paths
 estimate_parasitics -placement
 repair_design {*}$design_margins

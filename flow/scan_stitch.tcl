@@ -147,7 +147,19 @@ while {[llength $loads] > 8} {
     set loads $drivers
     incr level
 }
-foreach load $loads { [lindex $load 0] connect $scan_enable }
+
+# Drive the tree's top from a buffer beside the pin
+# The port then sees one gate, and the long wire to the top of the tree stays inside the block with its antenna.
+set inst [odb::dbInst_create $block $buffer scan_enable_input]
+set net [odb::dbNet_create $block scan_enable_buffered]
+lappend tree_nets $net
+[$inst findITerm X] connect $net
+foreach load $loads { [lindex $load 0] connect $net }
+[$inst findITerm A] connect $scan_enable
+set pin [[$block findBTerm scan_en] getBBox]
+$inst setLocation [ord::microns_to_dbu [expr {$margin_x + 2.0}]] [$pin yMin]
+$inst setPlacementStatus PLACED
+incr buffers
 foreach net [concat $scan_enable $tree_nets] { $net setDoNotTouch 1 }
 puts "scan: scan_en drives $load_count loads through $buffers buffers in $level levels"
 

@@ -31,6 +31,7 @@ set macro_halo 8.0
 # Placement
 set placement_density 0.60
 set design_margins {-slew_margin 20 -cap_margin 10}
+set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
 # Scan
