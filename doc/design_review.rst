@@ -7,12 +7,21 @@ stated with the case that fails without its fix. Findings DR-1 to DR-11 come
 from the first review and SR-1 to SR-5 from a second one. The first table
 gives the fix that the design now carries, stated at the record length of 256
 points. The second table covers the change of the record length to 256
-points and its review.
+points and its review. The third table holds findings CL-1 to CL-6, which a
+closure pass of the routed block found.
 
-Bench runs are named by their plusarg of the top-level testbench. Flow checks
-are the floorplan check script, the clock-tree report and sign-off hold. The
-table names the run that covers each finding, and the bench results and the
-flow run records say whether it passes.
+The Test or run column names what covers each finding, and gives the result
+where a run record states one. Bench runs are named by their plusarg of the
+top-level testbench, unit runs by their name in ``make test``, checks by their
+make target, and runs of the flow and of sign-off by the title of their run
+record. Where coverage is partial the row says which part is covered, and
+where no test covers a finding the row says so.
+
+The bench results are those of the run recorded as Sign-off from a clean
+checkout, at commit a73d5f9. It ended in SIGNOFF PASS, with the bench check
+and the gate-level simulation of the cases (24 of 24 items) among the checks
+passed. The RTL change of CL-1 came after that run. The 33 runs of ``make
+test`` pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +39,12 @@ flow run records say whether it passes.
      - High
      - Every macro is placed in R0 with its pins facing south, never rotated
        or mirrored.
-     - Floorplan check script (orientation, pin side facing logic). The
-       first global route shows no unreachable macro pin.
+     - ``make check_floorplan`` requires every macro in R0, fixed and flush
+       with a core edge, with all its signal pins on its south side and rows
+       within 30 um below them. It passed in Placement at 256 points and
+       failed on a window memory turned to MX in Floorplan and scan check on
+       bad inputs. ``.ci/run`` runs it after placement. In First routed
+       layout the detailed route ended with 0 markers.
    * - DR-2 Registered ready
      - A registered ``report_ready`` makes a word transfer twice when ready
        rises and skips one when it falls. On the packet side a registered
@@ -41,7 +54,13 @@ flow run records say whether it passes.
      - ``report_ready`` drives the output register's load enable directly.
        The packet port has a two-entry skid buffer, and ``packet_ready``
        falls while fewer than two entries are free.
-     - ``+case=stalls``
+     - ``+case=stalls`` (random ``report_ready`` and packet gaps while
+       readbacks run). The testbench fails on a word that changes or is
+       withdrawn under a stall and compares every report and readback word
+       with the model, so a word taken twice, skipped or overwritten shows as
+       a mismatch. In ``make test``, ``tb_report`` checks every transfer
+       under five ``report_ready`` patterns and ``tb_config`` fails on a skid
+       buffer overflow, each with seeds 1 to 3.
    * - DR-3 Spectrum read too early
      - The FFT adds P = 17 steps to the 255 of its delay lines, so the last
        16 outputs of a record leave during the next record but one. A
@@ -53,7 +72,12 @@ flow run records say whether it passes.
      - ``u_power`` swaps banks on its own record-completion event, which
        starts ``u_peak``. Flags follow the output record count, and the
        specification states P.
-     - ``+case=bins`` (targets at bins 31, 63, 95 and 126.3)
+     - ``+case=bins`` (targets at bins 31, 63, 95 and 126.3, then a readback
+       of the spectrum banks after a stop), compared word for word with the
+       model. The back-end unit runs (``back_directed_8``, ``back_random_8``,
+       ``back_length_9``, ``back_length_10``) compare the peaks of every
+       completed record and read back the bank just handed over while
+       ``u_peak`` scans it.
    * - DR-4 Fraction from the table increment
      - With a correction of +72k on an increment of 500k, the residue over
        the increment exceeds one. Near a turnaround a larger negative
@@ -61,7 +85,12 @@ flow run records say whether it passes.
      - High
      - The fraction is the residue over the actual step. The step is clamped
        to 0 to 2**24 - 1 and both clamps are counted.
-     - ``+case=corrections``
+     - ``+case=corrections``, whose reference offsets of plus and minus 1,200
+       around every turnaround and oversized warp words drive the step into
+       both clamps, compared with the model, clamp counters included. The
+       front-end unit run ``front_clamp`` clamps at both ends and compares
+       every step, clamp event, crossing residue and resampled point with the
+       model cycle by cycle.
    * - DR-5 Throughput figure
      - Five sweeps report at most eight records, because the last records
        stay in the FFT and the last sweep is never paired. The figure was
@@ -71,7 +100,8 @@ flow run records say whether it passes.
        loop settles, with drain sweeps after it, and is exactly 1,200 when
        no record is lost.
      - ``+case=workload`` prints the figure, and the goal
-       ``bench_record_cycles`` holds it to 1,200.
+       ``bench_record_cycles`` holds it to at most 1,200. Sign-off from a
+       clean checkout recorded ``bench_record_cycles=1200``.
    * - DR-6 Delay-line data lost in stalls
      - With steps n and n+1 back to back, a stall, then step n+2, the read
        issued at n+1 lands in the capture register during the stall, and step
@@ -81,7 +111,11 @@ flow run records say whether it passes.
      - Capture registers load only in enabled steps, reads are issued two
        enabled steps ahead and never in a stall, and stage 2 reads on even
        and writes on odd steps.
-     - ``+case=fft_stalls``
+     - ``+case=fft_stalls`` (single, short and long gaps among 15,000 valid
+       samples). The FFT unit runs ``fft_8``, ``fft_9`` and ``fft_10``
+       compare every output with the model under random stalls at 256, 512
+       and 1,024 points, and ``fft_8_fourstate`` repeats the 256-point run in
+       four states.
    * - DR-7 Unknown table words
      - The datapath started on samples as soon as reset ended, so an
        unwritten window or warp word made the bins, the NCO, the FFT enable
@@ -91,7 +125,10 @@ flow run records say whether it passes.
        the first sweep marker after the bit is set.
      - ``+case=runbit``, and the four-state simulation of the routed
        netlist (``make fourstate``), which loads the tables while samples
-       flow and found no unknown control output after reset.
+       flow. On the routed 256-point netlist of Own sign-off checks it found
+       no unknown control output in 12,005 cycles of the workload, and it
+       passed with the ``tables`` and ``runbit`` cases as well. Sign-off from
+       a clean checkout repeated the workload run with 0 unknown cycles.
    * - DR-8 Detector in the reverse half
      - The NCO counts up in both halves, while the reference
        ``A*cos(2*pi*64*nu + phi_r)`` runs backwards in the reverse half and
@@ -107,9 +144,12 @@ flow run records say whether it passes.
        half and subtracts it in the reverse half, with no other negation,
        and ``REF_PHASE`` is written with the reference phase. The loop then
        locks on the grid in both halves.
-     - ``+case=phase_step``, with the lock criterion of the Vireo-RPU
-       specification, section Loop dynamics and lock. Every case uses a
-       physical reference with its own phase.
+     - ``+case=phase_step``. The case generator stops unless the model meets
+       the lock criterion of the Vireo-RPU specification, section Loop
+       dynamics and lock, and the testbench compares every report word with
+       the model's, whose status words carry no flag. Every case uses a
+       physical reference with its own phase. The front-end unit runs compare
+       the NCO phase with the model at several reference phases.
    * - DR-9 Fill without a time slot
      - A short record needs its fill cycles after its boundary, while the
        next half sweep already produces points that have nowhere to wait.
@@ -118,9 +158,12 @@ flow run records say whether it passes.
      - A 64-entry point queue holds new points during a fill. At 256 points
        the resonant sweep needs at most 28 entries, behind an empty record
        (see RL-4). A larger backlog drops, counts and flags points.
-     - ``+case=short_sweep`` (a 150-point half sweep and, 60 samples later,
-       a 2-point one, no point dropped). No case fills the queue, so the
-       drop at a full queue is not exercised.
+     - ``+case=short_sweep`` (a 150-point record and, 60 samples later, a
+       one-point record, no point dropped). The front-end unit run
+       ``front_overrun``, whose sweep markers come closer together than a
+       record lasts in the FFT, fills the queue, and the unit bench compares
+       each point's acceptance or drop and each record's flags with the
+       model. No top-level case fills the queue.
    * - DR-10 SRAM clock lead
      - A 0.4 ns lead built at the slow corner shrinks to about 0.155 ns at
        the fast corner and leaves -0.10 ns of hold slack on the SRAM
@@ -128,20 +171,28 @@ flow run records say whether it passes.
      - Medium
      - The lead is specified at the fast corner, at least 0.3 ns (about
        0.8 ns at slow). Remaining hold is fixed by buffers near the pins.
-     - Clock-tree report of the lead at both corners, sign-off hold at the
-       fast corner.
+     - The clock-tree stage stops unless every memory leads by at least
+       0.3 ns at the fast corner on the placement estimate, and the final
+       stage reports the lead at both corners. First routed layout gives
+       0.407 ns or more at the fast corner, read by the final stage before
+       the fix of CL-4 and so without the extracted wires. Sign-off hold at
+       the fast corner was +0.089 ns in Sign-off from a clean checkout.
    * - DR-11 Cell estimate
      - At 512 points the unit table summed to 32,500 cells against 31,500
        stated, and the tie cells of the 3,556 delay-line flops without reset
        add about 26,000 um2, which moves the drawn core from 52% to about
        54%.
      - Medium
-     - The core is sized from the first scan-inserted netlist. Synthesis
-       shares tie cells among the flops without reset (two remain), and the
-       counts led to the length change (RL-0).
-     - The synthesis counts run records 39,216, 43,448 and 52,287 logic
-       cells at 256, 512 and 1,024 points. The floorplan check script
-       computes utilization from the scan-inserted netlist.
+     - The core is sized from the first scan-inserted netlist at 256 points
+       and frozen with the RTL (CL-2). Synthesis shares tie cells among the
+       flops without reset (two remain), and the counts led to the length
+       change (RL-0).
+     - The run recorded as Cell counts at three record lengths (``make
+       counts``) gives 39,216, 43,448 and 52,287 logic cells at 256, 512 and
+       1,024 points, and two tie cells. At the floorplan stage ``make check_floorplan`` requires
+       the scan-inserted netlist to fill 52% of the core within half a point,
+       and Placement at 256 points gives 52.0%. ``make utilization`` gave
+       52.37% in Sign-off from a clean checkout.
    * - SR-1 Scan capture resets the block
      - Only ``scan_en`` selected ``rst_n`` as the internal reset. A pattern
        that leaves 0 in a synchronizer flop resets the block at capture,
@@ -150,10 +201,13 @@ flow run records say whether it passes.
      - High
      - A ``scan_mode`` pin on the west edge, high through shift and capture,
        selects ``rst_n`` as the internal reset and holds the SRAMs disabled.
-     - The scan-shift simulation of the routed netlist (``make
-       scan_shift``) captures once with ``scan_mode`` high and ``scan_en``
-       low and finds no flop reset; with ``scan_mode`` low the same capture
-       shows 744 reset events.
+     - ``make scan_shift`` captures once with ``scan_mode`` high and
+       ``scan_en`` low and fails on any reset net that leaves 1. It found no
+       event on the 1,112 reset nets of the routed 256-point netlist in Own
+       sign-off checks, and none in Sign-off from a clean checkout. With
+       ``scan_mode`` low the capture gave 744 reset events on the placed
+       512-point netlist. The unit run ``tb_reset_sync`` checks that a
+       capture with zeros in the synchronizer leaves the internal reset high.
    * - SR-2 Reset corrupts the tables
      - An asynchronous reset that falls just before a clock edge changes the
        enable, write and address pins of a macro at different moments inside
@@ -163,7 +217,14 @@ flow run records say whether it passes.
      - Reset assertion is synchronized as well as release. The memory hold
        disables every SRAM one cycle before the internal reset asserts, and
        the minimum reset length counts these cycles.
-     - ``+case=reset``
+     - ``+case=reset`` (resets of 12 cycles during a window table write and
+       during sweeps, with table words read back) and ``+case=reset_min``
+       (three resets of 4 cycles). The unit run ``tb_reset_sync`` checks at
+       several offsets that the memory hold asserts one edge before the
+       internal reset and that a 4-cycle pulse gives 4 cycles of reset, and
+       ``tb_config`` reads the tables back after a table write cut by reset.
+       The simulations have no delays, so they cover the order of hold and
+       reset but not the pin timing inside the setup and hold window.
    * - SR-3 Grid point on the boundary
      - With point 0 at the phase wrap, an NCO 1% of a step ahead at one
        boundary and 1% behind at the next gives a record of 255 points and
@@ -173,7 +234,11 @@ flow run records say whether it passes.
      - The grid points lie half a step inside each boundary. The NCO keeps
        the phase plus 2**23, and the record position is the count of
        crossings.
-     - ``+case=workload`` and ``+case=corrections``
+     - ``+case=workload``, whose generator stops if ordinary loop jitter
+       flags any record, and whose 12 window records must all arrive clean in
+       the testbench. ``+case=corrections`` compares every record with the
+       model while reference offsets of plus and minus 1,200 act at every
+       turnaround.
    * - SR-4 Stale spectrum after a restart
      - After a stop the FFT still holds the last record and the tail of the
        one before. At a restart the first new points push that tail out, and
@@ -182,7 +247,10 @@ flow run records say whether it passes.
      - High
      - At each start ``u_power`` discards the next two completed records,
        and ``u_pair`` drops its held peaks.
-     - ``+case=runbit``
+     - ``+case=runbit`` (two stops and restarts). The back-end unit runs
+       restart the stream several times with old records still in the FFT
+       output, and compare every report word with a model that discards the
+       two records completed after each start and drops the held peaks.
    * - SR-5 Full report queue
      - The hub holds ``report_ready`` low for several sweeps, and samples
        cannot be stalled. Whether a sweep's targets wait, are overwritten or
@@ -191,7 +259,10 @@ flow run records say whether it passes.
      - A group is accepted only if all its words fit. Otherwise the whole
        group is dropped, counted in ``REPORT_LOSS_COUNT`` and flagged in the
        next accepted status word.
-     - ``+case=report_full``
+     - ``+case=report_full`` (``report_ready`` low for five sweeps, groups
+       of 5, 5, 4, 4 and 4 words held back). The unit run ``tb_report`` fails
+       on a group dropped although it fits or accepted although it does not,
+       and checks the loss bit of the next status word.
 
 Record length of 256 points
 ===========================
@@ -219,8 +290,10 @@ taken, the reason is given in the Fix column.
      - The length nearest 31,000 cells is kept, so ``POINTS_LOG2`` defaults
        to 8. Every length-dependent figure of the specification is restated
        for 256 points. The block is still 26% above the planned count.
-     - Synthesis counts run. The bench cases are generated at 256 points. No
-       placement at 256 points is recorded yet.
+     - Cell counts at three record lengths (``make counts``). The bench cases
+       are generated for 256 points, the only length the testbench runs. The
+       block was placed, routed and signed off at 256 points (Placement at
+       256 points, First routed layout, Sign-off from a clean checkout).
    * - RL-1 Peak finder budget
      - The only budget was a steady-state figure. A record of 15 points
        followed by 241 fill zeros and 25 queued points makes the 258 FFT
@@ -236,8 +309,8 @@ taken, the reason is given in the Fix column.
        record make the 258 steps after the last bin of the reverse record of
        sweep 1 run in 258 cycles, in the reference model's run at every
        pipeline depth from 4 to 48. That record holds four peaks, so the
-       search is the longest. The case was run in the bench check of the
-       sign-off command and passed.
+       search is the longest. The case took this form at commit a73d5f9 and
+       passed in Sign-off from a clean checkout.
    * - RL-2 Step clamp and point index
      - The clamp was left at the 512-point figure. With 2**23 - 1 in one
        place and 2**24 - 1 in another, a step of 9,000,000 is clamped by one
@@ -250,9 +323,12 @@ taken, the reason is given in the Fix column.
        position, and where an index is taken from the phase it is the offset
        phase ``psi[31:24]`` minus one. The residue and the divider are 24
        bits wide.
-     - ``+case=corrections`` clamps at both limits and compares the clamp
-       counters with the model. No case aims at a residue just above 2**23
-       at the clamp.
+     - ``+case=corrections`` writes warp words of 0x900000, above 2**23 - 1,
+       clamps at both limits and compares the clamp counters with the model.
+       In the front-end unit runs ``front_clamp``, ``front_overrun`` and
+       ``front_rounding``, steps above 2**23 cross with a residue of 2**23 or
+       more, in ``front_clamp`` also at the upper clamp, and the unit bench
+       compares every crossing residue and every point with the model.
    * - RL-3 What the user gives up
      - Not stated. The maximum range halves (bins 1 to 126), and a target at
        bin 200 with Doppler D appears at bin 56 with Doppler -D. The per-bin
@@ -261,8 +337,9 @@ taken, the reason is given in the Fix column.
      - The specification states the losses under Record length (resolution
        unchanged). The integration notes give the maximum beat frequency,
        127 cycles per half sweep or 12.7 MHz, for the anti-alias filter.
-     - None, a statement. ``+case=bins`` places a target at 126.3, next to
-       the highest bin that can be a peak.
+     - No test. The losses are reasoned in the Vireo-RPU specification,
+       section Record length. ``+case=bins`` places a target at 126.3, next
+       to the highest bin that can be a peak.
    * - RL-4 Point queue reason
      - The depth of 64 was argued from a 300-point half sweep, which is a
        512-point case. At 256 points the resonant sweep leaves at most 28
@@ -273,7 +350,11 @@ taken, the reason is given in the Fix column.
        kept so that a linear sweep, or any that puts at most 64 points into
        the first 256 samples, is held as well. A half sweep starting at the
        clamp rate overflows behind a shortfall above 64 points.
-     - ``+case=short_sweep`` (no point dropped). No case fills the queue.
+     - ``+case=short_sweep`` (no point dropped), and the front-end unit run
+       ``front_overrun``, which fills the queue and drops points as the model
+       does. No top-level case fills the queue. The waits of 28 and 55
+       points are derived in the Vireo-RPU specification, section Point
+       queue depth, and not tested.
    * - RL-5 Stage-1 memory half used
      - Stage 1 keeps the 2P 256x32 (96,267 um2) for a 128-deep line, while
        a 1P 64x64 (50,489 um2) with two points a word, read on even and
@@ -283,19 +364,25 @@ taken, the reason is given in the Fix column.
        write schedule in stage 1, a change to a stage that its unit tests
        and ``fft_stalls`` exercise as built, for about 46,000 um2 of macro
        area. The finding stays open as an area saving.
-     - FFT unit tests and ``+case=fft_stalls`` run the two-port stage 1 as
-       built.
+     - ``+case=fft_stalls`` and the FFT unit runs (``fft_8``, ``fft_9``,
+       ``fft_10``, ``fft_8_fourstate``) run the two-port stage 1 as built.
+       The single-port scheme was neither built nor tested.
    * - RL-6 Floorplan figures
      - The outline, flop total and chain length still used 512-point
        values. At the plan's cell size the 1,910 by 1,190 um outline would
        run at about 55% rather than 52%.
      - Low
-     - The flow computes the outline from the scan-inserted netlist. The
-       specification gives the macro area at 256 points (350,869 um2), the
-       derivation and an estimate of about 1,904 by 1,190 um, and the chain
-       length from the 8,076 flops of synthesis.
-     - Floorplan check script on the placed design at 256 points, not yet
-       run.
+     - The outline was computed once, at RTL freeze, from the scan-inserted
+       netlist of the first placement at 256 points, and the floorplan takes
+       it as input from then on (CL-2). The specification gives the macro
+       area at 256 points (350,869 um2), the derivation, the frozen die of
+       1,917.12 by 1,198.26 um, and the chain length from the 8,076 flops of
+       synthesis.
+     - ``make check_floorplan``, which ``.ci/run`` runs after placement. It
+       passed (``CHECK PASS``, 62 checks) in Placement at 256 points, whose
+       die of 1,917.12 by 1,198.26 um became the frozen outline, with 52.0%
+       from the scan-inserted netlist and eight chains of 1,009 or 1,010
+       flops.
    * - RL-7 Spectrum readback range
      - The range shrinks to 0x400 to 0x4FF, but the response to 0x500 to
        0x5FF was not stated. A decode that kept the 512-point range would
@@ -308,8 +395,8 @@ taken, the reason is given in the Fix column.
        which read back 0 while window word 0 keeps its value. ``+case=bins``
        reads up to 0x492. Bank 0, bin 0 is 0 in ``tables``, so an alias of
        0x500 shows only through 0x5FF, which would return the 1 of 0x4FF.
-       The case was run in the bench check of the sign-off command and
-       passed.
+       The case took this form at commit a73d5f9 and passed in Sign-off from
+       a clean checkout.
    * - RL-8 Sweep rate
      - The requirements let the sweep rate double when the length halves,
        but the half sweep is fixed at 1,200 samples and the warp table at a
@@ -319,4 +406,97 @@ taken, the reason is given in the Fix column.
      - The specification and the interface state that only the 50 kHz
        sweep is supported, and that the scaling in the requirements is an
        upper bound not used here.
-     - None, a statement. Every case uses the 50 kHz sweep.
+     - No test. The limit is stated in the Vireo-RPU specification, section
+       Record length, and in the Vireo-RPU interface, section Sample stream.
+       Every case uses the 50 kHz sweep.
+
+Closure of the routed block
+===========================
+
+A closure pass of the routed block gave findings CL-1 to CL-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CL-1 Unknowns after scan capture
+     - The scan check (``make scan_shift``) on the routed netlist of commit
+       a73d5f9 found 140 flops holding X after capture. They are read-data
+       registers of the SRAMs, which load the outputs of the macros that
+       ``scan_mode`` holds disabled.
+     - High
+     - Each read-data register has its own clock gate, whose enable
+       ``scan_mode`` forces low, so a capture keeps its contents (Vireo-RPU
+       specification, section Scan mode). No logic is added between a macro
+       output and its register.
+     - ``make scan_shift`` now fails on any flop that holds X after capture,
+       and it failed with 140 such flops on the routed netlist of commit
+       a73d5f9. It found none on the rebuilt layout (run record Closure at
+       the frozen outline). The testbench ``tb/scan_hold_tb.sv``, an extra
+       bench of the sign-off configuration, reads the window, warp and
+       spectrum tables back with a one-cycle ``scan_mode`` pulse at each
+       offset. It failed on each of the three table gates without the hold,
+       and the mutant that drops the spectrum gate's hold is caught by it.
+       The FFT delay-line read registers cannot be read back, so only the
+       scan check covers them.
+   * - CL-2 Outline moved with the netlist
+     - The floorplan sized the die from the netlist area, so any netlist
+       change after the freeze moved the outline.
+     - Medium
+     - The floorplan takes the frozen die (1,917.12 x 1,198.26 um) as its
+       input and derives the core from the margins. The locked limits hold
+       ``die_area_um2`` to at most 2,297,209 as a goal.
+     - ``make check_floorplan`` compares the outline with the frozen one and
+       the die area with the goal. The goals check of sign-off holds
+       ``die_area_um2``.
+   * - CL-3 No post-route repair
+     - The flow repaired timing only up to the clock tree, and the
+       deliverables name ECO scripts.
+     - Medium
+     - A post-route ECO stage (``flow/eco.tcl``) between detailed routing
+       and fill times both modes at both corners on the extracted wires,
+       repairs the paths and routes the changes incrementally.
+     - The stage's report in every build (run record Post-route ECO
+       stage). On a damaged copy of the routed block it cleared setup, hold
+       and fanout misses and routed 326 nets again with no router marker. On
+       the present layout it finds nothing to repair. Sign-off slack covers
+       the result.
+   * - CL-4 Final timing without wires
+     - The final stage timed the routed block without its extracted wires,
+       because the timer takes an extraction only once it is read back as
+       SPEF.
+     - Medium
+     - The final stage writes the extraction as SPEF and reads it back before
+       timing, and it extracts as sign-off does (the platform's rules with
+       the kit's via resistances, capacitance scaled by 1.12 and 0.88).
+     - No test beyond a comparison of the flow's final figures with the
+       slack that sign-off reports (run record Post-route ECO stage).
+   * - CL-5 Parasitic views off by a factor of two
+     - The SPEF views came from the kit's maximum and minimum extraction
+       rules, which gave 2.7 and 2.1 times the wire capacitance that sign-off
+       extracts. The slow timing model then gave a minimum period of
+       13.3 ns, so a chip team would have seen a block that misses 120 MHz.
+     - High
+     - The views extract as sign-off does, with the same procedure as the
+       ECO and final stages.
+     - The run record Hand-off views compares the model's clock-to-output
+       arcs with flat timing on the slow SPEF (within 2 ps) and gives the
+       minimum period of 7.966 ns. No check compares the views' extraction
+       with sign-off's.
+   * - CL-6 Antenna room at the test pins
+     - Port buffering leaves out the ports that the constraints hold
+       constant, so ``scan_en`` reached its buffer tree through about 1 mm
+       of wire and ``scan_mode`` its first gate through about 700 um. The
+       abstract gave ``scan_en`` an antenna ratio of 196 against the limit
+       of 200, which left the chip's wire to the pin almost no room.
+     - Medium
+     - The scan stitching drives the tree from a buffer beside the pin, and
+       placement repair gives ``scan_mode`` one. The largest ratios on the two
+       pins fall to 9.9 and 8.8.
+     - No check reads the pins' antenna figures. They were read from the
+       abstract by hand.

@@ -10,3 +10,6 @@ placement_256,placement repair,0.614,0.000,-0.651,0.10,not routed,863785,44781,p
 routing_first,routed (flow extraction),1.533,0.000,-0.022,0,0,910470,47788,routing_first.rst
 signoff_first,sign-off,0.776,0.000,0.089,0,0,910399,47781,signoff_first.rst
 signoff_clean,sign-off from a clean checkout,0.776,0.000,0.089,0,0,910399,47781,signoff_clean.rst
+views,hand-off views,,,,,,,,views.rst
+eco,post-route ECO (flow extraction),0.367,0.000,0.055,0,0,,,eco.rst
+closure,sign-off from a clean checkout,0.681,0.000,0.085,0,0,910223,47762,closure.rst
