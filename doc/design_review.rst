@@ -17,11 +17,11 @@ make target, and runs of the flow and of sign-off by the title of their run
 record. Where coverage is partial the row says which part is covered, and
 where no test covers a finding the row says so.
 
-The bench results are those of the run recorded as Sign-off from a clean
-checkout, at commit a73d5f9. It ended in SIGNOFF PASS, with the bench check
-and the gate-level simulation of the cases (24 of 24 items) among the checks
-passed. The RTL change of CL-1 came after that run. The 33 runs of ``make
-test`` pass.
+The bench results are those of the run recorded as Closure at the frozen
+outline, at commit 0e8f872, which carries the RTL change of CL-1. It ended in
+SIGNOFF PASS, with the bench check and the gate-level simulation of the cases
+(24 of 24 items) among the checks passed. The 33 runs of ``make test`` pass
+(CI run at commit 5fac7e3).
 
 .. list-table::
    :header-rows: 1
