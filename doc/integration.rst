@@ -2,10 +2,15 @@
 Vireo-RPU integration notes
 ===============================
 
-Vireo-RPU is one flat block that abuts the lidar data hub on its south edge,
-with the analog front end to the north. Every functional pin is on the south
-edge and the scan pins are on the west edge. No pin is on the north or east
-edge. The port list and budgets are given in the Vireo-RPU interface.
+Vireo-RPU is one flat block of 1,917.12 x 1,198.26 um that abuts the lidar
+data hub on its south edge, with the analog front end to the north. Every
+functional pin is on the south edge and the scan pins are on the west edge.
+No pin is on the north or east edge. The block runs on one clock, ``clk``, at
+120 MHz in operation and at 25 MHz in scan shift, and holds five SRAM macros.
+The port list and budgets are given in the Vireo-RPU interface.
+
+The figures in these notes come from the release sign-off run of the block
+(run record Release 1.0), unless a section names another source.
 
 Pin order
 =========
@@ -15,6 +20,7 @@ South edge
 
 The pins follow the hub's order from west to east, each bus with its least
 significant bit first. ``clk`` and ``rst_n`` sit at the middle of the edge.
+Every south pin is on Metal2.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +66,8 @@ it.
 West edge
 ---------
 
-The scan pins run from south to north in the order below, each bus with its
-least significant bit first.
+The scan pins run from south to north in the order below, on Metal3. Each
+chain's input and output pins are neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -80,20 +86,134 @@ least significant bit first.
      - 1
      - in
    * - 3
-     - ``scan_in[0]`` to ``scan_in[7]``
-     - 8
-     - in
-   * - 4
-     - ``scan_out[0]`` to ``scan_out[7]``
-     - 8
-     - out
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 7
+     - 16
+     - in, out in turn
 
 Pin positions
 -------------
 
-The position of every pin comes from the placed layout of the block, which
-the pin placement step of the flow writes. These notes give the order only,
-and the abstract view handed over with the block carries the positions.
+The pin placement step of the flow places every pin, and the abstract view
+handed over with the block carries the positions. The Vireo-RPU pin table is
+generated from that abstract and lists the layer and position of every pin.
+
+Supply
+======
+
+Block stripes
+-------------
+
+The block's supply pins are its 50 TopMetal1 stripes, 25 on VDD and 25 on
+VSS. Each stripe is 6 um wide and runs north to south over the height of the
+core, from about 7 um to 1,191 um above the south edge. The stripes alternate
+every 37.8 um, starting with VSS at the west and ending with VDD at the east,
+so each net has a stripe every 75.6 um (20 rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Net
+     - Stripe centres (um from the west edge)
+     - Westmost
+     - Eastmost
+   * - VSS
+     - 25.68 + 75.6 n, n = 0 to 24
+     - 25.68
+     - 1,840.08
+   * - VDD
+     - 63.48 + 75.6 n, n = 0 to 24
+     - 63.48
+     - 1,877.88
+
+Metal1 rails follow the rows, and Metal5 stripes run east to west across the
+block and over the memories, where they meet the memories' supply pins.
+Signals use Metal1 to Metal5 only. The block uses no TopMetal2, which belongs
+to the chip.
+
+Chip straps
+-----------
+
+The chip feeds the block through its TopMetal2 straps, which run east to west
+across the block, VDD and VSS alternating, one strap every 90 um, so each net
+has a strap every 180 um. Each strap is 10 um wide and must connect to every
+stripe of its net that it crosses.
+
+The static drop analysis assumed the lowest strap to be VDD, centred 45 um
+above the south edge. With the block's height of 1,198.26 um, 13 straps then
+cross it:
+
+* VDD at 45, 225, 405, 585, 765, 945 and 1,125 um, 7 straps fed at 25
+  stripes each, 175 feed points
+* VSS at 135, 315, 495, 675, 855 and 1,035 um, 6 straps fed at 25 stripes
+  each, 150 feed points
+
+Static drop
+-----------
+
+The analysis feeds each net only at these crossings, taken as ideal
+supplies. The chip's straps, their vias to TopMetal1 and the bumps are not
+modelled, and the chip carries that share. The block's budget is 3% of the
+supply on each rail, 32.4 mV at the slow corner (Vireo-RPU specification,
+section Power grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Rail
+     - Drop (mV)
+     - Share of 1.2 V
+     - Worst point
+   * - VDD
+     - 0.443
+     - 0.037%
+     - clock root buffer ``clkbuf_0_clk``, (807.12, 11.85) um
+   * - VSS
+     - 0.621
+     - 0.052%
+     - clock root buffer ``clkbuf_0_clk``, (807.12, 14.73) um
+
+These are the drops of the release sign-off run, at its functional workload
+power of 23.8 mW at the typical corner (1.2 V, 25 C).
+
+Running the drop with your straps
+---------------------------------
+
+If your straps lie elsewhere, run the drop again with your feed points. The
+points are the ``sources.VDD`` and ``sources.VSS`` entries of the ``[power]``
+section of ``signoff/vireo_rpu.toml``. Each point is written as
+``["TopMetal1", x, y]`` in um, where x is the centre of a stripe of the net
+and y the centre of a strap of the same net that crosses it. Leave the
+section's ``mode = "func"`` as it is, which takes the power in the functional
+mode. The section names no ``corner``, so the power and drop are taken at the
+typical corner, as in the run above.
+
+For evenly spaced straps with VDD lowest, ``scripts/power_sources.py`` writes
+both lists from the routed DEF. ``--first`` is the centre of the lowest
+strap and ``--pitch`` the spacing between neighbouring straps:
+
+.. code-block:: text
+
+   python3 scripts/power_sources.py build/flow/route/vireo_rpu.def \
+       --height 1198.26 --first 45 --pitch 90
+
+It prints the two entries, which replace those in the file, and reports the
+number of points on each net. With the values above it gives the present
+lists. For any other arrangement write the points by hand, one for each
+crossing. Then run the drop check alone:
+
+.. code-block:: text
+
+   signoff run signoff/vireo_rpu.toml --only ir --out <folder>
+
+The check runs the workload first for the power it needs. It prints one
+line for each rail (``drop/VDD`` and ``drop/VSS``) with the drop in percent
+and mV and the worst cell, and ends with ``SIGNOFF PARTIAL`` because the
+other checks were left out.
+``<folder>/report.json`` holds the figures ``ir_drop_pct`` and
+``ir_drop_mv``, and ``<folder>/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``
+the voltage at every segment and pin.
 
 Clock and reset
 ===============
@@ -102,12 +222,42 @@ Clock and reset
 starts at that pin. You drive it at 120 MHz in operation and at 25 MHz in
 scan shift, and the block has no other clock.
 
+The release sign-off run gives the insertion delay from the ``clk`` pin to the
+clock pins of the 8,076 registers below. The skew is the spread between the
+earliest and the latest of them. Shift mode gives the same figures within
+1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - Slow, 1.08 V, 125 C, maximum RC
+     - 1.971
+     - 1.863
+     - 2.044
+     - 0.181
+   * - Fast, 1.32 V, -40 C, minimum RC
+     - 0.886
+     - 0.836
+     - 0.926
+     - 0.090
+
+The port budgets of the Vireo-RPU interface count from the mean arrival. In
+the same run the port registers lie within 0.059 ns of the mean at the slow
+corner and 0.031 ns at the fast corner. The timing models of the hand-off
+views include the insertion delay in their arcs.
+
 ``rst_n`` enters beside ``clk``. You may assert it at any time, with no
 timing relation to ``clk``, because the block synchronizes both its
-assertion and its release. Hold it low for at least the minimum length given
-in the Vireo-RPU specification, section Reset. In scan shift and capture you
-hold ``scan_mode`` high and ``rst_n`` high, and in operation you hold
-``scan_mode`` low.
+assertion and its release. The synchronizer samples ``rst_n`` on clock edges
+only, so ``clk`` must run while ``rst_n`` is low. Hold it low for at least
+4 cycles of ``clk`` (Vireo-RPU specification, section Reset). The test modes
+below set ``rst_n`` differently.
 
 Front end
 =========
@@ -138,18 +288,255 @@ returns the registers to their reset values, so the sequencer writes
 ``REF_PHASE`` again (it resets to 0), and ``LOOP``, ``THRESHOLD`` and
 ``PAIR_WINDOW`` if it uses other values, and then sets ``CONTROL.run``.
 
-Supply
-======
+Scan test
+=========
 
-The block's supply pins are its TopMetal1 stripes, which run north to south
-over the whole height of the block, VDD and VSS alternating. The block uses
-no TopMetal2, which belongs to the chip.
+Test pins
+---------
 
-The chip's TopMetal2 straps run east to west across the block, VDD and VSS
-alternating, one strap every 90 um, so each net has a strap every 180 um.
-Each strap is 10 um wide. Over the block's height of about 1,190 um (an
-estimate at 256 points, see the Vireo-RPU specification, section Core size),
-13 or 14 straps cross it. The IR analysis of the block feeds each net only where its
-TopMetal2 straps cross its TopMetal1 stripes, at this pitch, so the chip must
-place its straps at this pitch or finer for the block's 3% static drop
-budget to hold.
+The block has full scan in eight chains. ``scan_mode``, ``scan_en`` and
+``rst_n`` set the mode as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pin
+     - Operation
+     - Scan shift
+     - Scan capture
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``rst_n``
+     - functional reset
+     - 1
+     - 1
+   * - ``clk``
+     - 120 MHz
+     - 25 MHz
+     - capture pulses
+   * - other inputs
+     - functional
+     - held steady
+     - from the pattern
+
+``scan_mode`` selects ``rst_n`` itself as the internal reset, past the
+synchronizer, so a capture never resets the block, and it holds every SRAM
+disabled. ``scan_en`` opens every clock gate through its test enable during
+shift. In operation ``scan_in`` is ignored but must not float, and
+``scan_out`` can be left open. The tester ignores the functional outputs
+during shift.
+
+The constraints of the views time operation and shift. No set times a
+capture cycle with ``scan_mode`` high and ``scan_en`` low. Both pins are
+static then, so the paths a capture uses are the functional ones, but this
+was not timed.
+
+Chains
+------
+
+The chains were stitched by location after global placement. In the routed
+netlist they hold 8,076 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Chains
+     - Input and output
+     - Length (flops)
+   * - 0, 2, 4, 6
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,009
+   * - 1, 3, 5, 7
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,010
+
+At the 25 MHz shift clock a full load of 1,010 cycles takes 40.4 us. The
+shift budgets of the scan pins are given in the Vireo-RPU interface.
+
+The order of every chain is in ``vireo_rpu_scan_chains.txt``, which
+``scripts/scan_order.py`` writes from the routed netlist. After three comment
+lines, the line ``chains 8`` gives the count. Each chain then starts with a
+line such as ``chain 0 scan_in[0] scan_out[0] length 1009``, followed by one
+line for each flop in shift order from ``scan_in`` to ``scan_out``, with its
+position (0 next to ``scan_in``) and its instance name. A flop that holds the
+complement of the bit that ``scan_in`` gave it is marked ``inverted``, and a
+chain whose ``scan_out`` gives the complement has ``output inverted`` on its
+header line. In the routed netlist no flop or chain is inverted.
+
+Memories in test
+----------------
+
+In capture the memories are disabled and their read data is undefined. The
+registers that capture the read data of the five SRAMs (both FFT delay
+lines, the window, the warp table and the spectrum) hold their contents in
+every cycle with ``scan_mode`` high and ``scan_en`` low, through a clock gate
+of their own (Vireo-RPU specification, section Scan mode). A capture
+therefore loads no unknown value into any flop.
+
+For ATPG you model each memory as a black box whose outputs are unknown. The
+read-data registers keep their shifted value through capture and are
+observed as usual. Nothing is captured through a memory, so the logic that
+drives the memories' address, data and enable pins is observed only where it
+also reaches a flop, and its other faults are untestable by scan. The memory
+arrays are not tested either, because their BIST ports are tied off inside
+the block.
+
+Memory pins
+===========
+
+Each macro sits behind a wrapper, and every test and control pin is tied
+inside the block. None of them is a block pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Instance
+     - Macro
+     - Ports in use
+   * - ``u_fft.delay256.u_delay256_ram.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - A writes, B reads
+   * - ``u_fft.delay64_words.u_delay128_ram.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - A
+   * - ``u_resampler.g_window.u_window_ram.u_macro``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - A
+   * - ``u_tracker.u_warp_ram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - A
+   * - ``u_power.g_spectrum.u_spectrum_ram.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - A writes, B reads
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, and the same on port B
+     - 0, so BIST is never selected
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``, and the same on
+       port B
+     - all zeros
+   * - ``A_DLY``, ``B_DLY``
+     - 1, as the kit's macro datasheet requires
+   * - ``A_BM``, ``B_BM``
+     - all ones, every bit written
+   * - ``A_REN`` of the two-port macros, and ``A_DOUT`` there
+     - 0, and left open
+   * - ``B_WEN``, ``B_DIN`` of the two-port macros
+     - 0 and all zeros
+
+The enable, write and read pins (``MEN``, ``WEN``, ``REN``) are forced low
+while the memory hold is asserted, from one cycle before the internal reset
+until its release, and whenever ``scan_mode`` is high.
+
+Antennas
+========
+
+Every signal pin of the abstract carries the antenna figures of its net
+inside the block, so your router can check the net with your own wire on it.
+The supply pins carry none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Entry
+     - Gives
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``
+     - metal area and side area on each layer joined to the pin
+   * - ``ANTENNAPARTIALCUTAREA``
+     - via cut area on each cut layer joined to the pin
+   * - ``ANTENNAGATEAREA`` (inputs)
+     - gate area the net reaches, by the layer that joins it
+   * - ``ANTENNAMODEL OXIDE1`` (inputs)
+     - the oxide the ratios refer to
+   * - ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+       ``ANTENNAMAXCUTCAR`` (inputs)
+     - largest cumulative ratios already reached inside the block
+   * - ``ANTENNADIFFAREA`` (outputs)
+     - diffusion area of the output driver
+
+The flow puts a buffer of its own on every port that switches (placement
+repair, ``buffer_ports``), so an output is driven by one buffer and most
+inputs reach one buffer or, where hold repair needed it, one delay buffer
+near the pin. The port buffering leaves out the two test inputs, which the
+constraints hold constant, so the flow gives ``scan_en`` and ``scan_mode``
+one buffer each beside the pin (``sg13g2_buf_4``). ``clk`` drives the root
+buffer of the clock tree, placed about 150 um west of the pin.
+
+The router repairs antennas after global routing and again after detailed
+routing, with diode cells (``sg13g2_antennanp``) and a 30% ratio margin. The
+release sign-off run found no net of the block alone breaking an antenna
+rule of the kit's technology LEF.
+
+In the abstract of the release views, the largest cumulative area ratio that
+an input reaches inside the block is 22.7 (``sample_data[5]``), against the
+kit's limit of 200. ``clk`` reaches 20.5, ``scan_en`` 9.9 and ``scan_mode``
+8.8, so your wire to each pin has most of the limit left. Before the test
+inputs had their buffers, ``scan_en`` reached 196 through about 1 mm of wire
+inside the block (Vireo-RPU design review, CL-6).
+
+Metal fill
+==========
+
+The block carries no metal fill. The gaps in its rows hold filler cells, no
+fill shapes were added on any metal layer, and its DRC ran without the kit's
+density rules. Your fill and density check must cover
+the block's area on every layer. Run them on the merged GDS, with the
+block's layout in it, because the abstract obstructs Metal1 to TopMetal1
+over the whole block and a fill step that reads the abstract would leave the
+block empty.
+
+Hand-off views
+==============
+
+The views are written from the routed database and GDS of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``vireo_rpu.lef``
+     - abstract with 146 signal pins and the VDD and VSS stripes, every
+       layer from Metal1 to TopMetal1 obstructed
+   * - ``vireo_rpu.v``
+     - scan-inserted netlist without filler cells
+   * - ``vireo_rpu_physical.v``
+     - netlist with filler cells and supply connections
+   * - ``vireo_rpu.sdc``
+     - functional constraints as read on the routed block
+   * - ``vireo_rpu_shift.sdc``
+     - scan shift constraints as read on the routed block
+   * - ``vireo_rpu_slow.spef``
+     - parasitics extracted as sign-off does, capacitance scaled by 1.12
+   * - ``vireo_rpu_fast.spef``
+     - the same extraction, capacitance scaled by 0.88
+   * - ``vireo_rpu_slow.lib``
+     - timing model, 1.08 V and 125 C, on the slow parasitics
+   * - ``vireo_rpu_fast.lib``
+     - timing model, 1.32 V and -40 C, on the fast parasitics
+   * - ``vireo_rpu.gds``
+     - merged GDS
+   * - ``vireo_rpu_scan_chains.txt``
+     - scan chain order
+   * - ``pin_table.rst``
+     - the Vireo-RPU pin table
+
+The timing models cover operation only. A top that times scan shift uses
+the netlist with ``vireo_rpu_shift.sdc`` and the parasitics.
