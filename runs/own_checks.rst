@@ -15,8 +15,9 @@ Target                 Input (make variable, default)       Passes when
                        ``build/flow/route/vireo_rpu.v``     the eight chains appears at ``scan_out``
                                                             after exactly the chain's length, no reset
                                                             net leaves 1 during one capture cycle with
-                                                            ``scan_en`` low and ``scan_mode`` high, and
-                                                            the captured state shifts out unchanged
+                                                            ``scan_en`` low and ``scan_mode`` high, no
+                                                            flop holds X after that capture, and the
+                                                            captured state shifts out unchanged
 ``fourstate``          ``FINAL_NETLIST``,                   from X and reset, ``packet_ready`` and
                        ``FOURSTATE_CASE``                   ``report_valid`` are never unknown, nor
                        (``tests/cases/workload``),          ``report_data`` while ``report_valid`` is
@@ -216,10 +217,11 @@ Open points
   vectors load 128 window words, and the 512-point datapath reads 256, so the
   unknown comes from unwritten window words and not from the design. It was
   not run further.
-* The X left in 124 and 140 flops after capture was not traced flop by flop.
-  Every flop is known after the shift, so an unknown can only come from the
-  memories' read data, which no read has set while ``scan_mode`` holds the
-  memories off.
+* The X left in 124 and 140 flops after capture came from the memories' read
+  data. The check has since been made to fail on any flop holding X, which it
+  did on the routed netlist of a73d5f9 with 140, and the read-data registers
+  now hold in capture (run record Closure at the frozen outline, where the
+  rebuilt netlist shows none).
 * ``check_bitslice`` reads the routed DEF, not the database.
 * The simulations are zero-delay. Timing of the shift and capture paths is
   left to the sign-off command's ``shift`` mode.
