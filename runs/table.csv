@@ -13,3 +13,4 @@ signoff_clean,sign-off from a clean checkout,0.776,0.000,0.089,0,0,910399,47781,
 views,hand-off views,,,,,,,,views.rst
 eco,post-route ECO (flow extraction),0.367,0.000,0.055,0,0,,,eco.rst
 closure,sign-off from a clean checkout,0.681,0.000,0.085,0,0,910223,47762,closure.rst
+release,sign-off from a clean checkout (release 1.0),0.627,0.000,0.100,0,0,906278,47645,release.rst
