@@ -1335,7 +1335,9 @@ ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
 ``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
 ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis, and in
-``func`` mode both are 0.
+``func`` mode both are 0. Each of the two enters through a buffer beside its pin, which
+the flow adds because port buffering leaves out ports that the constraints
+hold constant, so the chip's wire to the pin sees one gate.
 
 Unit interfaces
 ===============
