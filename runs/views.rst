@@ -394,6 +394,16 @@ report_data[63] f   3.499       3.672       3.497
 and the longest arc, and ``report_data[63]`` falling differs most from the
 flat figure.
 
+Release views
+-------------
+
+The release run (run record Release 1.0, commit e7ce2f6) wrote the views again
+from its own layout, in which ``scan_en`` and ``scan_mode`` have a buffer
+beside their pins, and all six checks passed there. Its abstract gives the two
+pins largest antenna ratios of 9.9 and 8.8, where the layout above gave 196 and
+75 (Vireo-RPU design review, CL-6). The other figures on this page were not
+taken again from the release views.
+
 Not checked
 -----------
 
