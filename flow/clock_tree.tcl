@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # Hang each memory on the tree ahead of the registers
 # Each memory gets a buffer beside its clock pins, fed from the tree net nearest to it whose arrival at the fast
 # corner leaves the lead with margin. A net is taken only while it drives fewer than eight pins.
-set register_mean [mean_clock_arrival clk fast]
+set register_mean [register_clock_mean clk fast]
 puts [format "clock tree: mean register clock arrival %.3f ns at the fast corner" $register_mean]
 set candidates {}
 foreach net [$block getNets] {
@@ -52,7 +52,7 @@ puts "clock tree: [llength $candidates] tree nets to choose from"
 # Try the tree nets nearest first and keep the first that gives the lead aimed at, measured on the placed wires.
 set memory_buffer_master [$db findMaster $memory_clock_cell]
 proc memory_lead {pins corner} {
-    set mean [mean_clock_arrival clk $corner]
+    set mean [register_clock_mean clk $corner]
     set least ""
     foreach pin $pins {
         set lead [expr {$mean - [pin_arrival [iterm_name [lindex $pin 0]] $corner]}]

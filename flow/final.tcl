@@ -11,21 +11,35 @@ write_def $build/route/$design.def
 write_verilog $build/route/$design.v
 write_db $build/route/$design.odb
 
-# Time the extracted wires at both corners
-# The extraction follows sign-off's, and the timer sees it only once it is read back as SPEF.
-read_corner_parasitics {slow {func slow} fast {func fast}} [extract_corners $build/route/$design]
-set file [open $build/16_final.metrics w]
-puts $file "corner,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns"
+# Make a scene for each mode and corner, as the ECO stage does
+set scenes {slow {func slow} fast {func fast}}
+set_mode func
+set_mode shift
 foreach corner {slow fast} {
-    lassign [corner_timing $corner] setup_wns setup_tns hold_wns hold_tns
-    puts $file [format "%s,%.3f,%.3f,%.3f,%.3f" $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-    puts [format "timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_${corner}_*] { get_name $library }]
+    dict set scenes shift_$corner [list shift $corner]
+}
+
+# Time the extracted wires in every scene
+# The extraction follows sign-off's, and the timer sees it only once it is read back as SPEF.
+read_corner_parasitics $scenes [extract_corners $build/route/$design]
+foreach {mode file} $eco_modes {
+    read_mode_constraints $mode $file
+}
+set figures [scene_figures $scenes]
+set file [open $build/16_final.metrics w]
+puts $file "mode,corner,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns"
+dict for {scene row} $figures {
+    lassign [dict get $scenes $scene] mode corner
+    set values [lmap key {setup_wns setup_tns hold_wns hold_tns} { dict get $row $key }]
+    puts $file [format "%s,%s,%.4f,%.4f,%.4f,%.4f" $mode $corner {*}$values]
+    puts [format "timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $mode $corner {*}$values]
 }
 close $file
 set file [open $build/16_final.timing.rpt w]
-foreach corner {slow fast} {
+foreach scene [dict keys $scenes] {
     foreach delay {max min} {
-        with_output_to_variable paths { report_checks -path_delay $delay -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 }
+        with_output_to_variable paths { report_checks -path_delay $delay -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 }
         puts $file $paths
     }
 }

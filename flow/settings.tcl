@@ -27,9 +27,13 @@ set margin_x 7.68
 set margin_y 7.56
 set macro_channel 40.0
 set macro_halo 8.0
+set spectrum_band 330.0
 
 # Placement
 set placement_density 0.60
+set port_register_limit 4
+set port_register_first_row 2
+set port_register_rows 3
 set design_margins {-slew_margin 20 -cap_margin 10}
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
@@ -72,9 +76,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # FFT bit slices
 set slice_bits 28
 set slice_band 32
-set slice_pitch_factor 1.25
+set slice_pitch_factor 1.1
 set slice_lane_gap 6
-set slice_stage_gap 2
+set slice_stage_gap 1
+set slice_clearance 12.0
 
 proc find_macros {block} {
     global macro_roles
@@ -96,18 +101,26 @@ proc find_macros {block} {
     return $macro
 }
 
-# Read the kit's timing views
-# Sign-off reads the platform's copy of the cell library, an earlier revision that is about 0.24 ns faster on the
-# worst setup path and 0.03 ns on the worst hold path. The flow keeps the kit's slower one, which leaves that as margin
-# and gives the memories the clock lead that the tree step needs.
+# Timing views of each corner, the files that sign-off reads
+# Cells take the platform's library. The memories take the kit's views, which equal the platform's copy of the
+# 64x64 view where it has one, with that copy's output capacitance limit given in the library's unit.
+set corner_libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc liberty_files {corner} {
+    global platform kit sram_masters corner_libraries
+    lassign [dict get $corner_libraries $corner] cells memories
+    set files [list $platform/lib/$cells.lib]
+    foreach master $sram_masters { lappend files $kit/sg13g2_sram/lib/${master}_$memories.lib }
+    return $files
+}
+
 proc read_libraries {} {
-    global kit sram_masters
     define_corners slow fast
-    read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach master $sram_masters {
-        read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-        read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    foreach corner {slow fast} {
+        foreach file [liberty_files $corner] { read_liberty -corner $corner $file }
     }
 }
 
@@ -209,12 +222,28 @@ proc iterm_place {iterm} {
 }
 
 # Rising clock arrival at a pin in ns, midway between early and late, or empty where no clock arrives
-proc pin_arrival {name corner} {
+proc pin_arrival {name corner {clock clk}} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { return "" }
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
     expr {($early + $late) / 2.0}
+}
+
+# Mean rising clock arrival over the registers' clock pins at one corner, in ns
+proc register_clock_mean {clock corner} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+        set arrival [pin_arrival [$inst getName]/CLK $corner $clock]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} { error "clock tree: no register clock pin has an arrival of $clock at the $corner corner" }
+    expr {$sum / $count}
 }
 
 # Registers on the ports' data paths, found by walking the netlist through logic from each port
@@ -280,7 +309,7 @@ proc report_clock_tree {stage macro memory_clocks {strict 1}} {
 
     set misses 0
     foreach corner {slow fast} {
-        set mean [mean_clock_arrival clk $corner]
+        set mean [register_clock_mean clk $corner]
         lappend lines [format "%s: mean register clock arrival %.3f ns" $corner $mean]
         dict for {role pins} $memory_clocks {
             set inst [dict get $macro $role]
@@ -330,30 +359,12 @@ proc memory_clock_pins {macro} {
     return $pins
 }
 
-# Setup and hold at one corner: worst slack and total negative slack, in ns
-proc corner_timing {corner} {
-    set figures {}
-    foreach delay {max min} {
-        with_output_to_variable text { report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 4 }
-        set worst ""
-        foreach {- slack} [regexp -all -inline -line {^\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
-            if {$worst eq "" || $slack < $worst} { set worst $slack }
-        }
-        with_output_to_variable text { report_checks -path_delay $delay -corner $corner -group_path_count 100000 -slack_max 0 -format end -digits 4 }
-        set total 0.0
-        foreach {- slack} [regexp -all -inline -line {^\S+\s+\(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $text] {
-            set total [expr {$total + $slack}]
-        }
-        if {$worst eq ""} { error "timing: no $delay path found at the $corner corner" }
-        lappend figures $worst $total
-    }
-    return $figures
-}
-
 # Extraction of the routed wires
-# Sign-off extracts on the platform's rules with the kit's via resistances, then scales the capacitance by 1.12 at the
-# slow corner and 0.88 at the fast one. setRC.tcl leaves the vias at a tenth of the kit's values in the database, so
-# the extraction sets these for its own run only. The ECO, the final timing and the views all extract this way.
+# Sign-off reads the routed DEF into OpenROAD and extracts it there on the kit's rules with the kit's via resistances,
+# then scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one. The router's own extractor gives
+# about 4% more capacitance on the same DEF and rules, so the ECO, the final timing and the views hand the DEF to
+# OpenROAD (flow/extract.tcl, run by the command in EXTRACT) and read back what it writes.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 fast 0.88}
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
@@ -387,16 +398,17 @@ proc read_mode_constraints {mode file} {
 
 # Extract the routed wires and write one SPEF a corner, named PREFIX_CORNER.spef
 proc extract_corners {prefix} {
-    global platform capacitance_scale via_resistance
-    set tech [ord::get_db_tech]
-    set kept {}
-    dict for {layer ohms} $via_resistance {
-        dict set kept $layer [[$tech findLayer $layer] getResistance]
-        [$tech findLayer $layer] setResistance $ohms
+    global capacitance_scale
+    if {![info exists ::env(EXTRACT)]} { error "parasitics: EXTRACT names no extraction command" }
+    write_def $prefix.extract.def
+    set ::env(EXTRACT_DEF) $prefix.extract.def
+    set ::env(EXTRACT_SPEF) $prefix.spef
+    file delete $prefix.spef
+    if {[catch { exec {*}$::env(EXTRACT) flow/extract.tcl >@ stdout 2>@ stderr } result]} {
+        error "parasitics: extraction failed: $result"
     }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    dict for {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
-    write_spef $prefix.spef
+    file delete $prefix.extract.def
+    if {![file exists $prefix.spef]} { error "parasitics: extraction wrote no [file tail $prefix].spef" }
 
     # Scale the capacitance unit of the header, which scales every capacitance of the file
     set stream [open $prefix.spef]

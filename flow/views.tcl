@@ -8,11 +8,6 @@ set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
 set routed $build/route/$design.odb
 file mkdir $views
 
-# Libraries of one corner, named as in the flow's settings
-set library_files [dict create \
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-
 # Write the constraints as read, with each driving cell named by its cell alone
 # write_sdc names the first library that holds the cell, the slow one, so a top that loads the fast libraries alone
 # would stop at that name.
@@ -73,13 +68,9 @@ if {$corner eq ""} {
 
 # Read the corner's libraries alone
 # The model takes its delays from every corner that is loaded, so each corner is written in a session of its own.
-if {![dict exists $library_files $corner]} { error "views: no corner named $corner" }
-lassign [dict get $library_files $corner] cell_library memory_corner
+if {![dict exists $corner_libraries $corner]} { error "views: no corner named $corner" }
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cell_library.lib
-foreach master $sram_masters {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$memory_corner.lib
-}
+foreach file [liberty_files $corner] { read_liberty -corner $corner $file }
 read_db $routed
 read_spef -corner $corner $views/${design}_$corner.spef
 

@@ -30,13 +30,8 @@ foreach file [list $views/$design.v $constraints] {
 
 # Read this corner's libraries alone, as a top timed at one corner would
 source flow/settings.tcl
-set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set cell_library [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 set failed [catch {
-    read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
-    foreach master $sram_masters {
-        read_liberty $kit/sg13g2_sram/lib/${master}_$memory_corner.lib
-    }
+    foreach file [liberty_files $corner] { read_liberty $file }
 } result]
 if {$failed} { stop "libraries not read: $result" }
 if {[catch { read_verilog $views/$design.v; link_design $design } result]} { stop "netlist not linked: $result" }

@@ -37,14 +37,9 @@ foreach file [list $views/$design.v $views/${design}_$corner.spef] {
 
 # Read the corner's cell and memory libraries and link the netlist
 source flow/settings.tcl
-set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set cell_library [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 define_corners $corner
 quiet "reading libraries" {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cell_library.lib
-    foreach master $sram_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$memory_corner.lib
-    }
+    foreach file [liberty_files $corner] { read_liberty -corner $corner $file }
 }
 if {[catch { read_verilog $views/$design.v; link_design $design } result]} { stop "netlist not linked: $result" }
 puts "$name: [llength [get_nets *]] nets in the netlist, [llength [get_cells *]] instances"
