@@ -67,11 +67,12 @@ endef
 
 $(eval $(call layout_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(eval $(call layout_stage,3_macros,$(BUILD)/2_floorplan.odb,flow/macros.tcl))
-$(eval $(call layout_stage,4_pins,$(BUILD)/3_macros.odb,flow/pins.tcl))
+$(eval $(call layout_stage,4_pins,$(BUILD)/3_macros.odb flow/pin_positions.csv,flow/pins.tcl))
 $(eval $(call layout_stage,5_scan,$(BUILD)/4_pins.odb,flow/scan_replace.tcl))
 $(eval $(call layout_stage,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
 $(eval $(call layout_stage,7_fft,$(BUILD)/6_grid.odb,flow/place_fft.tcl))
-$(eval $(call layout_stage,8_global,$(BUILD)/7_fft.odb,flow/global_place.tcl))
+$(eval $(call layout_stage,7_ports,$(BUILD)/7_fft.odb,flow/place_ports.tcl))
+$(eval $(call layout_stage,8_global,$(BUILD)/7_ports.odb,flow/global_place.tcl))
 $(eval $(call layout_stage,9_stitch,$(BUILD)/8_global.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
@@ -116,7 +117,7 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	$(REFERENCE) --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(BUILD)/logs/reference.log 2>&1
 	$(PYTHON) scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	sed 's|KIT|$(KIT)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	sed -e 's|KIT|$(KIT)|g' -e 's|PLATFORM|$(PLATFORM)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 
 # Pictures of the placed and routed layouts, and of the routed layout by unit

@@ -20,12 +20,11 @@ proc height {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
 proc snap {value} { expr {round($value / 0.005) * 0.005} }
 
 # Place the delay-line wall along the north edge
-# The stage-2 memory sits halfway along the free width, so its logic has room on both sides.
+# The stage-2 memory follows the stage-1 memory across one channel, so the two stages meet at the channel.
 set delay256 [dict get $macro delay256]
 set delay128 [dict get $macro delay128]
-set north_gap [expr {max($macro_channel, ($core_width - [width $delay256] - [width $delay128]) / 2.0)}]
 dict set origin delay256 [list $core_left [expr {$core_top - [height $delay256]}]]
-dict set origin delay128 [list [expr {$core_left + [width $delay256] + $north_gap}] [expr {$core_top - [height $delay128]}]]
+dict set origin delay128 [list [expr {$core_left + [width $delay256] + $macro_channel}] [expr {$core_top - [height $delay128]}]]
 
 # Stack the table memories down the west edge
 set window [dict get $macro window]
@@ -35,10 +34,11 @@ set warp_y [expr {$window_y - $macro_channel - [height $warp]}]
 dict set origin window [list $core_left $window_y]
 dict set origin warp [list $core_left $warp_y]
 
-# Put the spectrum on the east edge, clear of the south edge
-# Its lower edge sits a tenth of the core height up, leaving the south band to power, peak, pair and the report pins.
+# Put the spectrum on the east edge, above the band of the units that write and read it
+# Power, peak, pair and the report register lie between its pins and the report pins, so its lower edge sits one
+# band height above the south edge.
 set spectrum [dict get $macro spectrum]
-dict set origin spectrum [list [expr {$core_right - [width $spectrum]}] [expr {$core_bottom + 0.1 * ($core_top - $core_bottom)}]]
+dict set origin spectrum [list [expr {$core_right - [width $spectrum]}] [expr {$core_bottom + $spectrum_band}]]
 
 dict for {role inst} $macro {
     lassign [dict get $origin $role] x y

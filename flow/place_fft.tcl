@@ -67,14 +67,14 @@ lassign [box [dict get $macro delay128]] d128_left d128_bottom d128_right
 lassign [box [dict get $macro warp]] - - warp_right
 lassign [box [dict get $macro window]] - - window_right
 lassign [box [dict get $macro spectrum]] - - - spectrum_top
-set west [expr {max($warp_right, $window_right) + $macro_channel / 2.0}]
-set east [expr {$core_right - $macro_channel / 2.0}]
+set west [expr {max($warp_right, $window_right) + $slice_clearance}]
+set east [expr {$core_right - 2.0}]
 set lane_height [expr {$slice_bits * $row_height}]
 set lane_step [expr {($slice_bits + $slice_lane_gap) * $row_height}]
 set top [expr {min($d256_bottom, $d128_bottom) - $slice_lane_gap * $row_height}]
 
-# Pack the stage-3-onward bands into lanes that snake, so the last lane runs toward the east
-# Stages 1 and 2 keep their delay lines in memory, so their two columns go in a header lane under their own macro.
+# Pack the stage-3-onward bands into lanes that snake, first lane eastward
+# Stages 1 and 2 keep their delay lines in memory, so their columns go in a header lane under their own macros.
 set capacity [expr {int(($east - $west) / $pitch)}]
 set lanes {}
 set lane {}
@@ -96,32 +96,19 @@ foreach band $bands {
     set previous $stage
 }
 lappend lanes $lane
-set eastward [expr {[llength $lanes] % 2 == 1}]
 
 # Build the site list: stage columns, x of the column's left edge, y of the lane's lowest row
 set sites {}
 set header_y [expr {$top - $lane_height}]
-set header {}
-foreach band $bands {
-    lassign $band stage columns
-    if {$stage == 1} { set centre [expr {($d256_left + $d256_right) / 2.0}] }
-    if {$stage == 2} { set centre [expr {($d128_left + $d128_right) / 2.0}] }
-    if {$stage > 2} continue
-    set x [expr {max($west, $centre - [llength $columns] * $pitch / 2.0)}]
-    foreach column $columns {
-        lappend sites [list $stage $column $x $header_y]
-        set x [expr {$x + $pitch}]
-    }
-}
-# The last lane is pushed against the east end, so stage 9 ends beside the power unit.
 set y [expr {$header_y - $lane_step}]
-set remaining [llength $lanes]
+set eastward 1
 foreach lane $lanes {
-    incr remaining -1
     set x [expr {$eastward ? $west : $east - $pitch}]
-    if {$remaining == 0 && $eastward} { set x [expr {$east - [llength $lane] * $pitch}] }
     foreach slot $lane {
-        if {[llength $slot]} { lappend sites [list {*}$slot $x $y] }
+        if {[llength $slot]} {
+            lappend sites [list {*}$slot $x $y]
+            if {$slot eq {3 {delay_q 0}}} { set stage3_input $x }
+        }
         set x [expr {$eastward ? $x + $pitch : $x - $pitch}]
     }
     set eastward [expr {!$eastward}]
@@ -130,6 +117,22 @@ foreach lane $lanes {
 set lowest [expr {$y + $lane_step}]
 if {$lowest < $spectrum_top + $macro_channel / 2.0} {
     error [format "fft: the lanes reach down to %.1f um, into the spectrum memory's channel (top %.1f um)" $lowest $spectrum_top]
+}
+
+# Put the header columns where the stages meet
+# Stage 1's commutator sits at its memory's east end, next to the channel, and stage 2's columns halfway between it
+# and stage 3's butterfly, within the stage-2 memory's span.
+set header_x [dict create 1 [expr {$d256_right - $slice_clearance - $pitch}]]
+dict set header_x 2 [expr {max($d128_left + $slice_clearance, ([dict get $header_x 1] + $stage3_input) / 2.0)}]
+foreach band $bands {
+    lassign $band stage columns
+    if {$stage > 2} continue
+    set x [dict get $header_x $stage]
+    if {$stage == 1} { set x [expr {$x - ([llength $columns] - 1) * $pitch}] }
+    foreach column $columns {
+        lappend sites [list $stage $column $x $header_y]
+        set x [expr {$x + $pitch}]
+    }
 }
 puts [format "fft: %d lanes of up to %d columns at %.2f um pitch, from y %.1f down to %.1f um" \
     [llength $lanes] $capacity $pitch [expr {$top}] $lowest]

@@ -1,0 +1,100 @@
+# Port register placement
+
+source flow/settings.tcl
+load_checkpoint 7_fft
+set block [ord::get_db_block]
+
+# Find each stream port's registers
+# The walk runs through logic from an input to the registers that load it, and from an output back to the registers
+# that drive it. It stops at registers, clock gates and macros.
+proc port_walk {bterm} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set found {}
+    set seen {}
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || $input == [$iterm isOutputSignal]} continue
+            if {[register_like $inst]} {
+                set master [$inst getMaster]
+                if {![$master isBlock] && [$master findMTerm GCLK] eq "NULL" && [$mterm getName] in {D Q Q_N}} {
+                    dict set found $inst 1
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getSigType] in {POWER GROUND} || $input != [$other isOutputSignal]} continue
+                lappend queue [$other getNet]
+            }
+        }
+    }
+    dict keys $found
+}
+
+set registers_of {}
+set ports_of {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(sample|packet|report)_} $name]} continue
+    set registers [port_walk $bterm]
+    dict set registers_of $name $registers
+    foreach inst $registers { dict lappend ports_of $inst $name }
+}
+
+# Give each register the port with the fewest registers, its data bit
+# A register that only control ports reach, such as a valid or ready, is left to the placer when they reach many.
+set targets {}
+dict for {inst names} $ports_of {
+    set best ""
+    foreach name $names {
+        set count [llength [dict get $registers_of $name]]
+        if {$best eq "" || $count < [lindex $best 1]} { set best [list $name $count] }
+    }
+    lassign $best name count
+    if {$count > $port_register_limit} continue
+    set pin [[$block findBTerm $name] getBBox]
+    lappend targets [list $inst $name [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]]
+}
+
+# Pack the registers into the rows above the port buffers, each as near its pin as the row allows
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set row_height 3.78
+set row_ends {}
+set row_orient {}
+foreach row [$block getRows] { dict set row_orient [[$row getBBox] yMin] [$row getOrient] }
+set placed 0
+set worst 0.0
+foreach target [lsort -real -index 2 $targets] {
+    lassign $target inst name pin_x
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set want [expr {round(($pin_x - $width / 2.0) / 0.48) * 0.48}]
+    set spot ""
+    for {set row $port_register_first_row} {$row < $port_register_first_row + $port_register_rows} {incr row} {
+        set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : 0.0}]
+        set x [expr {max($want, $free)}]
+        if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
+    }
+    lassign $spot row x
+    set y [expr {$core_bottom + $row * $row_height}]
+    dict set row_ends $row [expr {$x + $width}]
+    $inst setOrient [dict get $row_orient [ord::microns_to_dbu $y]]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set distance [expr {hypot($x + $width / 2.0 - $pin_x, $y + $row_height / 2.0)}]
+    set worst [expr {max($worst, $distance)}]
+    incr placed
+}
+puts [format "ports: %d port registers fixed beside their pins, farthest %.1f um from its pin" $placed $worst]
+dict for {name registers} $registers_of {
+    if {[llength $registers] > $port_register_limit} {
+        puts "ports: $name reaches [llength $registers] registers, left to the placer"
+    }
+}
+
+save_checkpoint 7_ports
