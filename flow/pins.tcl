@@ -3,71 +3,97 @@
 source flow/settings.tcl
 load_checkpoint 3_macros
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set track_x 0.48
-set track_y 0.42
+# Read the pin positions of release 1.0
+set positions_file flow/pin_positions.csv
+set stream [open $positions_file]
+set lines [split [read $stream] \n]
+close $stream
 
-proc bus {name width} {
-    set bits {}
-    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
-    return $bits
-}
-
-# Order the south edge as the hub does, west to east, each bus LSB first
-set west_group [concat [bus sample_data 24] sample_valid sample_sweep [bus packet_data 32] packet_valid packet_ready]
-set middle_group {clk rst_n}
-set east_group [concat [bus report_data 64] report_valid report_ready]
-set west_edge [concat scan_mode scan_en [lmap k {0 1 2 3 4 5 6 7} { list "scan_in\[$k\]" "scan_out\[$k\]" }]]
-set west_edge [concat {*}$west_edge]
-
-# Spread each group evenly over its half of the south edge
-proc spread {pins first last layer edge} {
-    global track_x track_y
-    set count [llength $pins]
-    set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]
-    set index 0
-    foreach pin $pins {
-        set at [expr {$first + $index * $step}]
-        if {$edge eq "south"} {
-            set location [list [expr {round($at / $track_x) * $track_x}] 0.0]
-            set size {0.30 0.80}
-        } else {
-            set location [list 0.0 [expr {round($at / $track_y) * $track_y}]]
-            set size {0.80 0.30}
-        }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
-        incr index
+# Keep one row a pin, stopping on a row that cannot be read
+set header {pin edge layer x_um y_um width_um height_um}
+set positions {}
+set header_seen 0
+set number 0
+foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || (!$header_seen && [string index $line 0] eq "#")} continue
+    set fields [split $line ,]
+    if {!$header_seen} {
+        if {$fields ne $header} { error "pins: $positions_file line $number is not the header [join $header ,]" }
+        set header_seen 1
+        continue
     }
-}
-
-set middle [expr {$die_width / 2.0}]
-spread $west_group [expr {$core_left + 20.0}] [expr {$middle - 30.0}] Metal2 south
-spread $middle_group [expr {$middle - 2.4}] [expr {$middle + 2.4}] Metal2 south
-spread $east_group [expr {$middle + 30.0}] [expr {$core_right - 20.0}] Metal2 south
-
-# Put the scan ports on the west edge, below the lowest memory there
-set lowest_macro [ord::dbu_to_microns [$core yMax]]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[[$inst getBBox] xMin] == [$core xMin]} {
-        set lowest_macro [expr {min($lowest_macro, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+    lassign $fields name edge layer x y width height
+    set readable [expr {[llength $fields] == 7 && $name ne "" && $edge in {south west north east}}]
+    foreach value [list $x $y $width $height] {
+        if {![string is double -strict $value]} { set readable 0 }
     }
+    if {!$readable || $width <= 0 || $height <= 0 || [$tech findLayer $layer] eq "NULL"} {
+        error "pins: $positions_file line $number cannot be read: $line"
+    }
+    if {[dict exists $positions $name]} {
+        error "pins: $positions_file line $number gives $name a second row"
+    }
+    dict set positions $name [list $edge $layer $x $y $width $height]
 }
-spread $west_edge [expr {$core_bottom + 20.0}] [expr {$lowest_macro - 20.0}] Metal3 west
+if {!$header_seen || [dict size $positions] == 0} {
+    error "pins: $positions_file holds no pin row"
+}
 
-# Check every port was placed
-set planned [concat $west_group $middle_group $east_group $west_edge]
+# Match every port with exactly one row
+set unmatched 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni $planned} {
-        error "pins: port [$bterm getName] has no planned place"
+    if {![dict exists $positions [$bterm getName]]} {
+        puts "pins: port [$bterm getName] has no row in $positions_file"
+        incr unmatched
     }
 }
-puts "pins: [llength $planned] ports placed, [llength $west_edge] on the west edge"
+foreach name [dict keys $positions] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        puts "pins: row $name in $positions_file names no port"
+        incr unmatched
+    }
+}
+if {$unmatched} { error "pins: $unmatched ports and rows do not match" }
+
+# Place every port at its recorded centre, on its layer and at its size
+dict for {name place} $positions {
+    lassign $place edge layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+}
+
+# Stop on a pin that did not land exactly on its row and edge
+set die [$block getDieArea]
+set moved 0
+dict for {name place} $positions {
+    lassign $place edge layer x y width height
+    set bterm [$block findBTerm $name]
+    set want [lmap value [list [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] \
+        [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] { ord::microns_to_dbu $value }]
+    set pins [$bterm getBPins]
+    set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+    if {[llength $boxes] != 1} {
+        puts "pins: $name has [llength $pins] pins and [llength $boxes] shapes, not one each"
+        incr moved
+        continue
+    }
+    set box [lindex $boxes 0]
+    set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$have ne $want || [[$box getTechLayer] getName] ne $layer} {
+        puts "pins: $name is at $have on [[$box getTechLayer] getName], its row gives $want on $layer"
+        incr moved
+    }
+    set touched [dict create south [expr {[$box yMin] == [$die yMin]}] west [expr {[$box xMin] == [$die xMin]}] \
+        north [expr {[$box yMax] == [$die yMax]}] east [expr {[$box xMax] == [$die xMax]}]]
+    if {![dict get $touched $edge] || [llength [lsearch -all [dict values $touched] 1]] != 1} {
+        puts "pins: $name at $have is not on the $edge edge alone"
+        incr moved
+    }
+}
+if {$moved} { error "pins: $moved ports are not where their rows place them" }
+puts "pins: [dict size $positions] ports placed from $positions_file"
 
 save_checkpoint 4_pins
