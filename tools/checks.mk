@@ -4,18 +4,21 @@ CHECKS_BUILD ?= build/checks
 FINAL_NETLIST ?= $(BUILD)/route/vireo_rpu.v
 ROUTED_DEF ?= $(BUILD)/route/vireo_rpu.def
 FFT_SITES ?= $(BUILD)/fft_sites.csv
+PLACED_DEF ?= $(BUILD)/vireo_rpu.placed.def
 FOURSTATE_CASE ?= tests/cases/workload
 FOURSTATE_CYCLES ?= 12000
 
 # Simulator: kit cell models without their timing blocks, four states, two threads
 SIMULATE = poppy sim --threads 2 --build-threads 2 -nospecify
 
-.PHONY: own_checks scan_shift fourstate check_bitslice utilization
+OWN_CHECKS = scan_shift fourstate check_bitslice utilization check_pins check_pins_placed check_port_registers
 
-# Run all four, reporting every failure
+.PHONY: own_checks $(OWN_CHECKS)
+
+# Run them all, reporting every failure
 own_checks:
 	status=0; \
-	for check in scan_shift fourstate check_bitslice utilization; do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -42,3 +45,21 @@ check_bitslice:
 utilization:
 	mkdir -p $(CHECKS_BUILD)/logs
 	$(PYTHON) scripts/utilization.py $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
+
+# Compare the routed pins with the release 1.0 positions
+check_pins:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/check_pins.py $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins.log
+
+# Compare the placed pins, which exist from the placement repair stage on
+check_pins_placed:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/check_pins.py $(PLACED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins_placed.log
+
+# Measure each stream port's registers from its pin
+check_port_registers:
+	mkdir -p $(CHECKS_BUILD)/logs
+	$(PYTHON) scripts/check_port_registers.py \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) \
+	    $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_port_registers.log

@@ -22,8 +22,8 @@ set macros {
 
 set_thread_count 8
 
-# Read the slow corner, standard cells first and the memories as macros after them
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Read the slow corner, the platform's standard cells first and the memories as macros after them
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
