@@ -31,7 +31,7 @@ $(BUILD)/settings.mk: always
 	@echo "POINTS_LOG2 = $(POINTS_LOG2)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SETTINGS = flow/settings.tcl constraints/func.sdc
+SETTINGS = flow/settings.tcl flow/reset_tree.tcl constraints/func.sdc
 NETLIST = $(BUILD)/synth/vireo_rpu.v
 ROUTED = $(BUILD)/route/vireo_rpu.odb
 ROUTED_DEF = $(BUILD)/route/vireo_rpu.def

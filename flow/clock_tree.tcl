@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 load_checkpoint 10_repair
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -118,6 +119,7 @@ detailed_placement
 check_placement -verbose
 connect_supplies
 
+check_reset_tree
 save_checkpoint 11_clock_tree
 
 # Report the tree

@@ -1,6 +1,7 @@
 # Post-route ECO
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $build/13_detailed_route.odb
@@ -194,4 +195,5 @@ puts $file "seconds,[expr {[clock seconds] - $started}]"
 close $file
 
 connect_supplies
+check_reset_tree
 save_checkpoint 14_eco

@@ -1,6 +1,7 @@
 # Final layout and timing
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 set ::clock_tree_built 1
 load_checkpoint 15_fill
 set block [ord::get_db_block]
@@ -27,6 +28,7 @@ foreach {mode file} $eco_modes {
     read_mode_constraints $mode $file
 }
 set figures [scene_figures $scenes]
+report_reset_tree 16_final $scenes
 set file [open $build/16_final.metrics w]
 puts $file "mode,corner,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns"
 dict for {scene row} $figures {

@@ -1,6 +1,7 @@
 # Global route
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 set ::clock_tree_built 1
 load_checkpoint 11_clock_tree
 set block [ord::get_db_block]
@@ -47,4 +48,5 @@ connect_supplies
 estimate_parasitics -global_routing
 report_placed_timing 12_global_route global_routing
 
+check_reset_tree
 save_checkpoint 12_global_route

@@ -1,9 +1,15 @@
 # Placement repair
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 load_checkpoint 9_stitch
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# Build the reset tree
+# The internal reset drives some 1,500 asynchronous resets. It gets its tree before any repair, which would otherwise
+# grow chains of small buffers on it, and keeps it through every repair that follows.
+build_reset_tree
 
 # Buffer the ports
 # Every port that switches gets a buffer of its own, so the outside sees one known cell at each pin.
@@ -25,6 +31,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+check_reset_tree
 
 # Report the placed design
 lassign [report_placed_timing 10_repair] setup tns hold
