@@ -21,7 +21,7 @@ if {$found == 0} { error "fft: no pipe_q, delay_q or mux_q register found under 
 puts "fft: $found scripted registers in stages [lsort -integer [dict keys $registers]]"
 
 # Order each stage's columns along the data flow
-# The delay line runs from its far end to index 0 beside the butterfly, then the pipeline and commutator registers.
+# The delay line runs from its far end to index 0 beside the butterfly, then the commutator and pipeline registers.
 # A delay line longer than a band folds into bands of 32 columns; the last band takes pipe_q and mux_q.
 set widest 0
 dict for {stage columns} $registers {
@@ -43,7 +43,7 @@ foreach stage [lsort -integer [dict keys $registers]] {
     set line {}
     for {set index [expr {$depth - 1}]} {$index >= 0} {incr index -1} { lappend line [list delay_q $index] }
     set tail {}
-    foreach column {pipe_q mux_q} {
+    foreach column {mux_q pipe_q} {
         if {[dict exists $columns $column]} { lappend tail $column }
     }
     while {[llength $line] > $slice_band} {

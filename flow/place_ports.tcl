@@ -58,12 +58,15 @@ dict for {inst names} $ports_of {
     lassign $best name count
     if {$count > $port_register_limit} continue
     set pin [[$block findBTerm $name] getBBox]
-    lappend targets [list $inst $name [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]]
+    lappend targets [list $inst $name [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
 }
 
 # Pack the registers into the rows above the port buffers, each as near its pin as the row allows
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
 set row_height 3.78
 set row_ends {}
 set row_orient {}
@@ -71,12 +74,12 @@ foreach row [$block getRows] { dict set row_orient [[$row getBBox] yMin] [$row g
 set placed 0
 set worst 0.0
 foreach target [lsort -real -index 2 $targets] {
-    lassign $target inst name pin_x
+    lassign $target inst name pin_x pin_y
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    set want [expr {round(($pin_x - $width / 2.0) / 0.48) * 0.48}]
+    set want [expr {min(max(round(($pin_x - $width / 2.0) / 0.48) * 0.48, $core_left), $core_right - $width)}]
     set spot ""
     for {set row $port_register_first_row} {$row < $port_register_first_row + $port_register_rows} {incr row} {
-        set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : 0.0}]
+        set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : $core_left}]
         set x [expr {max($want, $free)}]
         if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
     }
@@ -86,7 +89,7 @@ foreach target [lsort -real -index 2 $targets] {
     $inst setOrient [dict get $row_orient [ord::microns_to_dbu $y]]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    set distance [expr {hypot($x + $width / 2.0 - $pin_x, $y + $row_height / 2.0)}]
+    set distance [expr {hypot($x + $width / 2.0 - $pin_x, $y + $row_height / 2.0 - $pin_y)}]
     set worst [expr {max($worst, $distance)}]
     incr placed
 }
@@ -96,5 +99,47 @@ dict for {name registers} $registers_of {
         puts "ports: $name reaches [llength $registers] registers, left to the placer"
     }
 }
+
+# Fix each memory's read-data registers in the rows just below its pins
+# The slowest memory leaves about 1.1 ns after its clock-to-data time, so a register that captures straight from a
+# data output sits under that pin wherever the placer puts the rest of its unit.
+set placed 0
+set worst 0.0
+dict for {role inst} [find_macros $block] {
+    set box [$inst getBBox]
+    set top_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $macro_halo - $core_bottom) / $row_height)) - 1}]
+    set row_ends {}
+    set targets {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [iterm_place $iterm] pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![register_like $register] || [$register getPlacementStatus] eq "FIRM"} continue
+            lappend targets [list $register [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+        }
+    }
+    foreach target [lsort -real -index 1 $targets] {
+        lassign $target register pin_x pin_y
+        set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
+        set want [expr {min(max(round(($pin_x - $width / 2.0) / 0.48) * 0.48, $core_left), $core_right - $width)}]
+        set spot ""
+        for {set row $top_row} {$row > $top_row - $read_register_rows} {incr row -1} {
+            set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : $core_left}]
+            set x [expr {max($want, $free)}]
+            if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
+        }
+        lassign $spot row x
+        set y [expr {$core_bottom + $row * $row_height}]
+        dict set row_ends $row [expr {$x + $width}]
+        $register setOrient [dict get $row_orient [ord::microns_to_dbu $y]]
+        $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $register setPlacementStatus FIRM
+        set worst [expr {max($worst, hypot($x + $width / 2.0 - $pin_x, $y + $row_height / 2.0 - $pin_y))}]
+        incr placed
+    }
+    puts "ports: $role memory, [llength $targets] read-data registers fixed below its pins"
+}
+puts [format "ports: %d read-data registers fixed, farthest %.1f um from its memory pin" $placed $worst]
 
 save_checkpoint 7_ports

@@ -34,6 +34,7 @@ set placement_density 0.60
 set port_register_limit 4
 set port_register_first_row 2
 set port_register_rows 3
+set read_register_rows 4
 set design_margins {-slew_margin 20 -cap_margin 10}
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
