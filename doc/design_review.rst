@@ -8,7 +8,9 @@ from the first review and SR-1 to SR-5 from a second one. The first table
 gives the fix that the design now carries, stated at the record length of 256
 points. The second table covers the change of the record length to 256
 points and its review. The third table holds findings CL-1 to CL-6, which a
-closure pass of the routed block found.
+closure pass of the routed block found. The fourth covers the layout re-spin
+of release 1.1: findings LR-1 to LR-5 of a review of the release 1.0 layout,
+and cases RS-1 to RS-5 of the review of the re-spin's plan.
 
 The Test or run column names what covers each finding, and gives the result
 where a run record states one. Bench runs are named by their plusarg of the
@@ -500,3 +502,125 @@ A closure pass of the routed block gave findings CL-1 to CL-6.
        pins fall to 9.9 and 8.8.
      - No check reads the pins' antenna figures. They were read from the
        abstract by hand.
+
+Release 1.1 re-spin
+===================
+
+A review of the release 1.0 build (layout, worst paths and flow) gave
+findings LR-1 to LR-5. The plan of the re-spin that fixes them was reviewed
+once by reading, against the requirements, the specification, the
+constraints and the release 1.0 build, which gave cases RS-1 to RS-5. The RTL,
+the constraints, the outline and every pin's position are those of
+release 1.0. The figures are from the run records Release 1.1 re-spin and
+Flow and sign-off correlation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LR-1 Units off the data flow
+     - The report output register sat at the north edge, about 1,000 um
+       from its pins on the south edge, with the report queue, pair and peak
+       floating between it and the spectrum memory at the south-east. The
+       configuration unit sat about 600 um from the packet pins.
+     - High
+     - Memories placed along the data flow, the spectrum memory raised to
+       open a band for power, peak, pair and report, and every stream port's
+       register fixed beside its pin (specification, sections Floorplan and
+       Port registers).
+     - ``make check_port_registers`` (worst 20.4 um in every stream; fails
+       on release 1.0 with 125 of 126 ports beyond 150 um). Unit centres and
+       the picture in the run record Release 1.1 re-spin.
+   * - LR-2 FFT bands fold back
+     - The second lane was pushed against the east edge, so stage 5's
+       output crossed 1,106 um of die to stage 6 in every enabled step, and
+       stage 1 fed stage 2 across 844 um.
+     - Medium
+     - One eastward lane for stages 3 to 8 at an 18.72 um pitch, the
+       stage-2 memory beside the stage-1 memory and their columns where the
+       stages meet (specification, section Bit-slice placement).
+     - Hops measured by ``scripts/layout_figures.py`` in the run record
+       Release 1.1 re-spin (worst 318 um, stage 3 to 4, with its reason in
+       the specification). ``make check_bitslice`` keeps the sites.
+   * - LR-3 Reset left to repair
+     - The internal reset reached its flops through chains of up to 20
+       repair buffers, 5.3 ns from the synchronizer's multiplexer at the slow
+       corner.
+     - Medium
+     - A scripted buffer tree from the multiplexer, kept dont_touch
+       (specification, section Reset tree).
+     - The clock-tree, global-route and ECO stages stop on a changed tree.
+       The final stage's reset report (5 levels, insertion spread 0.25 ns
+       slow) is in the run record Planned reset tree, with the check seen
+       failing on a hand-made chain and on release 1.0.
+   * - LR-4 Flow and sign-off on different libraries
+     - The flow read the kit's cell library (revision 0.1.4) and sign-off
+       the platform's (0.1.3), so the final stage read 0.32 ns less setup
+       slack than sign-off and the Liberty views came from libraries that
+       sign-off does not read.
+     - Medium
+     - Every step reads the sign-off's cell and memory Liberty files, named
+       in the tool notes.
+     - The correlation table in the run record Flow and sign-off
+       correlation.
+   * - LR-5 Specification does not describe the layout
+     - The Floorplan section placed power, peak and pair under the spectrum
+       memory and the configuration decoder at the south middle, which the
+       layout did not do.
+     - Low
+     - Floorplan text and drawing rewritten from the release 1.1 layout.
+     - No test. The drawing was compared by hand with the unit picture of
+       the run record Release 1.1 re-spin.
+   * - RS-1 ``report_ready`` has no port register
+     - It drives the load enable of the report output register, whose bits
+       lie along the 900 um of report pins, so a 150 um rule always fails
+       for it.
+     - Medium
+     - Named as the one exception of the port-register check, with its
+       reason in the specification (section Port registers). Its input
+       budget holds it.
+     - ``make check_port_registers`` reports it as an exception. Sign-off's
+       slack check times its input budget.
+   * - RS-2 Moving a west-edge memory moves the scan pins
+     - The pin script spread the scan pins below the lowest west-edge
+       memory, so a lower warp memory would have moved ``scan_out[7]`` by
+       about 200 um, away from where the chip routes to it.
+     - Medium
+     - The pin stage places every pin from the positions of release 1.0
+       and stops on any port without a row.
+     - ``make check_pins_placed`` (in CI) and ``make check_pins`` compare
+       every pin with those positions. ``make views`` compares the pin table.
+   * - RS-3 A memory's read register stranded by its unit
+     - With a unit placed away from its memory, the read register would lie
+       hundreds of um from the pins, against about 30 um in the SRAM read
+       budget. In release 1.0 the placer had already left some up to 890 um
+       away.
+     - Medium
+     - The port-register stage fixes every register that captures straight
+       from a memory's data output in the rows below that output.
+     - The farthest of the 240 registers (35.7 um) in the run record
+       Release 1.1 re-spin. Sign-off's setup on the read paths.
+   * - RS-4 The back end does not fit under the spectrum memory
+     - Power, peak, pair and report need about 243,000 um2 at the placement
+       density, while the strip between the memory and the report pins held
+       about 77,500 um2.
+     - Medium
+     - The memory's lower edge is raised to 330 um above the south edge,
+       which opens a band of 226,000 um2 under it and 290,000 um2 across the
+       report pins.
+     - Unit areas, band size and picture in the run record Release 1.1
+       re-spin.
+   * - RS-5 The library alone leaves a gap
+     - Of the 0.32 ns gap, about 0.24 ns came from the library and about
+       0.1 ns from the flow's extraction, which gave 3.8% more capacitance
+       on the same DEF and rules.
+     - Low
+     - The ECO, final and view stages hand the routed DEF to OpenROAD for
+       extraction, as sign-off does.
+     - The correlation table in the run record Flow and sign-off
+       correlation.

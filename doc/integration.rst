@@ -93,8 +93,19 @@ chain's input and output pins are neighbours.
 Pin positions
 -------------
 
-The pin placement step of the flow places every pin, and the abstract view
-handed over with the block carries the positions. The Vireo-RPU pin table is
+Every pin keeps the centre, layer and size it had in release 1.0 (commit
+e7ce2f6), although the memories and units inside the block have moved since.
+The pin step of the flow reads these from ``flow/pin_positions.csv``, which
+``scripts/pin_positions.py`` generated from the routed layout of release 1.0,
+and places each port exactly there. It stops if a port has no row, a row
+names no port, or a pin lands anywhere else. Before, the pin step spread the
+scan pins below the lowest memory on the west edge, so moving that memory
+would have moved them (Vireo-RPU design review, finding RS-2).
+
+You can compare the pins of any placed or routed layout with the same table
+by running ``scripts/check_pins.py`` on its DEF. On the placed and the routed
+release 1.1 layout all 146 pins matched their rows. The abstract view handed
+over with the block carries the positions, and the Vireo-RPU pin table is
 generated from that abstract and lists the layer and position of every pin.
 
 Supply

@@ -1002,7 +1002,12 @@ The clock lead adds about 0.8 ns, which the placement does not count on.
 The clock-to-data figures are read from the macros' slow-corner Liberty
 models at a typical load. The spectrum memory is the same 2P 256x32 macro as
 ``u_delay256_ram`` at 256 points. With 1.1 ns left on the warp memory, every
-read-data register is placed within about 30 um of its macro pin.
+read-data register is placed within about 30 um of its macro pin. The port
+register stage (see Port registers) fixes each register that captures
+straight from a data output in the four rows just below that output, before
+global placement, wherever the rest of its unit goes. In the placement of the
+release 1.1 layout the farthest of the 240 such registers lies 35.7 um from
+its pin.
 
 The macro inputs need up to 0.35 ns of hold on the address and up to 0.41 ns
 on other pins at the fast corner. A driving register gives 0.147 ns of clock
@@ -1249,64 +1254,342 @@ Floorplan
 =========
 
 The outline is a rectangle at 1.6:1 with its long side south. The lidar data
-hub abuts the south edge and the analog front end lies north.
+hub abuts the south edge and the analog front end lies north. The block is
+laid out along its data flow. Samples enter at the south-west and reach the
+table memories on the west edge, the FFT runs east under the two delay-line
+memories on the north edge, and power, peak, pair and report lie in the
+south-east, between the spectrum memory and the report pins.
+
+The drawing follows the routed release 1.1 layout at about 27 um a character
+across and 54 um a line down. In it you find each memory named by its role, as
+in the picture by unit that ``make picture`` draws. A digit marks the FFT
+register columns of that stage (see Bit-slice placement), and the dotted row
+marks the port registers (see Port registers).
 
 .. code-block:: text
 
      north (front end, no pins)
-   +----------------------------------------------------------------------+
-   | u_delay256_ram (R0, pins S)     | | u_delay128_ram (R0, pins S)    |  |
-   |  FFT stage 1                       FFT stage 2          stages 3, 4  |
-   | u_window_ram (R0, pins S)                                            |
-   |  window multiply       FFT bit-slice bands, stages 5 to 8            |
-   | u_warp_ram (R0, pins S)                         |u_spectrum_ram (R0) |
-   |  tracker, resampler      config decoder         | power, peak, pair  |
-   +----------------------------------------------------------------------+
-     scan on west edge       south: samples | packets | clk rst | reports
+   +--------------------------+-+----------------------------+--------------+
+   |  delay256, FFT stage 1   | |  delay128, FFT stage 2     |              |
+   |                          | +----------------------------+              |
+   +--------------------------+                                             |
+   +---------+               1     22  header columns, stages 1 and 2       |
+   |  window |               1     22                                       |
+   +---------+      333333333333333333333333 444444444444 55555556666677 88 |
+   +---------------+333333333333333333333333 444444444444 55555556666677 88 |
+   |  warp         |  FFT lane, stages 3 to 8, data flowing east            |
+   |               |                                                        |
+   +---------------+                        FFT logic           FFT logic   |
+   |                                                                        |
+   |  resampler                                                   power     |
+   |                                                                        |
+   |                                             +--------------------------+
+   |                                      peak   |  spectrum                |
+   |                    tracker                  +--------------------------+
+   |                                                          power         |
+   |                             config                                     |
+   |                                              pair                      |
+   |                                                                        |
+   |                                                    report              |
+   | ......... port registers .........  ......... port registers ......... |
+   +------------------------------------------------------------------------+
+     <-- samples --><---- packets ---->^ <----------- reports ------------>
+     scan pins on the west edge        clk, rst
 
-* The two FFT delay-line macros form a wall along the north edge, flush with
-  it, with their pins facing south. Together with one 40 um channel they take
-  1,527 um of the core width of 1,901.76 um (see Core size), which leaves the
-  north-east corner to stages 3 and 4.
-* ``u_window_ram`` and ``u_warp_ram`` sit flush with the west edge below the
-  wall, and ``u_spectrum_ram`` (702.83 um wide at 256 points) flush with the
-  east edge, each above the units that read it. The west stack (wall, two channels and both macros) reaches
-  527 um down from the north edge.
-* Every macro is placed in R0, which puts its Metal2 pins on its south side.
-  A macro is never rotated or mirrored, because its pins can only be reached
-  from below.
-* Channels between macros are at least 40 um wide.
-* No macro touches the south edge, because the streams, the clock and their
-  port registers need it, and every macro blocks Metal1 to Metal4.
-* Pins are placed as the Vireo-RPU integration notes list them. The 128
-  functional pins lie on the south edge (an average pitch of about 15 um) and
-  the 18 scan pins on the west edge. No pin is on the north or east edge.
+Every memory is placed in R0, which puts its Metal2 pins on its south side,
+and flush with a core edge. The origins are lower-left corners in die
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Memory
+     - Origin (um)
+     - Place
+   * - ``u_delay256_ram``
+     - 7.68, 1,053.73
+     - North-west corner, above FFT stage 1
+   * - ``u_delay128_ram``
+     - 750.51, 1,126.34
+     - North edge, one channel east of ``u_delay256_ram``, above FFT stage 2
+   * - ``u_window_ram``
+     - 7.68, 894.95
+     - West edge, one channel below ``u_delay256_ram``
+   * - ``u_warp_ram``
+     - 7.68, 663.61
+     - West edge, one channel below ``u_window_ram``
+   * - ``u_spectrum_ram``
+     - 1,206.61, 337.56
+     - East edge, with its lower edge 330 um above the south edge of the core
+
+These rules hold for every memory:
+
+* A memory is never rotated or mirrored, because its pins can only be
+  reached from below.
+* Channels between memories are at least 40 um wide, and standard cells keep
+  8 um away from every memory.
+* No memory touches the south edge, because the streams, the clock and their
+  port registers need it, and every memory blocks Metal1 to Metal4.
+
+The two delay-line memories and the channel between them take 1,527 um of the
+core width of 1,901.76 um (see Core size). The stage-2 memory follows the
+stage-1 memory across one channel, and the two FFT stages meet at that
+channel. The west stack (the stage-1, window and warp memories and two
+channels) reaches 527 um down from the north edge.
+
+The spectrum memory is raised to open a band for the back end. Because its
+pins face south, ``u_power``, which writes it, and ``u_peak``, which reads it,
+work from below, with ``u_pair`` and the report register between the memory
+and the report pins. The lower edge of the memory is held 330 um above the
+south edge of the core (``spectrum_band`` in ``flow/settings.tcl``), which
+leaves a band 322 um high inside the halo. The table compares the band with
+the area that the four units need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Area
+     - um2
+   * - Cells of power, peak, pair and report (routed release 1.1 layout)
+     - about 146,000
+   * - The same at the placement density of 0.60
+     - about 243,000
+   * - Band under the memory (703 x 322 um)
+     - 226,000
+   * - Band across the 900 um of report pins (900 x 322 um)
+     - 290,000
+   * - Strip under the memory in release 1.0 (703 x 110 um)
+     - 77,500
+
+The cell area counts every unnamed logic cell with the unit it connects to, as
+``make picture`` does. In release 1.0 the lower edge of the memory lay at
+y 125.88 um, and the placer pushed the four units into the middle of the block,
+away from the report pins (Vireo-RPU design review, finding RS-4).
+
+The placer arranges the units along the data flow. The table gives the
+centre of the cells that carry the unit's instance name in the routed release
+1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Unit
+     - Centre (um)
+     - Place
+   * - ``u_resampler``
+     - 546, 548
+     - West half, around the warp and window memories, from the sample pins
+       up to the FFT header
+   * - ``u_tracker``
+     - 600, 359
+     - North-east of the sample pins, between the resampler and the
+       configuration unit
+   * - ``u_config``
+     - 890, 238
+     - North of the east end of the packet pins
+   * - ``u_fft``
+     - 1,085, 890
+     - Header and lane under the delay-line memories, with the butterflies
+       and multipliers around them
+   * - ``u_power``
+     - 1,539, 390
+     - Under the spectrum memory, with about 30% of its named cells north of
+       it, toward the end of the FFT lane
+   * - ``u_peak``
+     - 1,173, 338
+     - West of the spectrum memory and under it
+   * - ``u_pair``
+     - 1,322, 192
+     - Between the spectrum memory and the report unit
+   * - ``u_report``
+     - 1,473, 104
+     - Along the report pins
+
+Pins are placed as the Vireo-RPU integration notes list them and keep their
+release 1.0 positions (see section Pin positions there). The 128 functional
+pins lie on the south edge and the 18 scan pins on the west edge, below the
+warp memory. No pin is on the north or east edge.
 
 Bit-slice placement
 -------------------
 
-A placement script fixes the FFT's data registers before global placement,
-and the placer builds the butterflies and multipliers around them. The script
-finds them by name. In each stage instance ``u_fft.u_stage<s>`` (s from 1 to
-8) they are ``pipe_q`` (pipeline), ``delay_q`` (register delay line, an array
-of 28-bit words with index 0 nearest the butterfly input) and ``mux_q``
-(commutator output). Bits 13 to 0 are the real part and bits 27 to 14 the
-imaginary part. At 256 points the instances ``u_stage9`` and ``u_stage10``
-pass their input through and hold no register. The script then places 75
-registers (2,100 bits): 63 delay-line words, the eight commutator registers
-and the pipeline registers of stages 2, 3, 5 and 6.
+A placement script (``flow/place_fft.tcl``) fixes the FFT's data registers
+after the power grid and before global placement, and the placer builds the
+butterflies and multipliers around them. The script finds them by name. In
+each stage instance ``u_fft.u_stage<s>`` (s from 1 to 8) they are ``pipe_q``
+(pipeline), ``delay_q`` (register delay line, an array of 28-bit words with
+index 0 nearest the butterfly input) and ``mux_q`` (commutator output). Bits
+13 to 0 are the real part and bits 27 to 14 the imaginary part. At 256 points
+the instances ``u_stage9`` and ``u_stage10`` pass their input through and
+hold no register. The script then places 75 registers (2,100 bits): 63
+delay-line words, the eight commutator registers and the pipeline registers
+of stages 2, 3, 5 and 6.
 
 * Each 28-bit register is a column one flop wide and 28 rows high, bit 0 in
   the lowest row. A column is 105.84 um high (28 rows of 3.78 um).
-* The columns of one stage form its column group in delay-line order. A long
-  delay line folds into bands of 32 columns, about 540 to 585 um wide with
-  the kit's scan flops. At 256 points stage 3 fills one band and each later
-  stage takes half as much as the one before.
-* The groups run from stage 1 at the north-west, beside the delay-line
-  macros, to stage 8 beside ``u_power``.
+* The column pitch is 18.72 um, which is 1.1 times the widest scripted flop
+  (``sg13g2_sdfrbpq_1``, 16.8 um) rounded up to the 0.48 um site.
+* Within a stage the columns run from the far end of the delay line to
+  ``delay_q[0]`` beside the butterfly, followed by ``mux_q`` and ``pipe_q``
+  in the order the data passes them.
+  One empty column separates two stages. A delay line longer than 32 columns
+  would fold into bands of 32, but at 256 points stage 3 fills exactly one.
+* Stages 3 to 8 form one lane that runs east. Its 72 columns and 5 empty
+  columns take 77 of the 78 places between x 436.32 um, 12 um east of the
+  warp memory, and the east edge of the core. The lane covers the rows from
+  y 797.6 to 903.4 um.
+* Stages 1 and 2 keep their delay lines in memory, and their columns lie in a
+  header row one lane step (34 rows, 128.52 um) above the lane, from y 926.1
+  to 1,031.9 um. Column positions are left edges. The ``mux_q`` of stage 1
+  sits at x 679.68 um, near the east end of the stage-1 memory. The
+  ``mux_q`` and ``pipe_q`` of stage 2 sit at x 848.16 and 866.88 um, halfway
+  between that column and the butterfly of stage 3, within the span of the
+  stage-2 memory.
+
+The figures come from the site list of the placement of the release 1.1
+layout. A hop runs from the output register of a stage (``pipe_q`` in stages
+2, 3, 5 and 6, ``mux_q`` in the others) to the register beside the butterfly
+of the next stage, and the table gives the distance between the column
+centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Hop
+     - From
+     - To
+     - Distance (um)
+   * - 1 to 2
+     - ``mux_q`` of stage 1
+     - ``mux_q`` of stage 2
+     - 187
+   * - 2 to 3
+     - ``pipe_q`` of stage 2
+     - ``delay_q[0]`` of stage 3
+     - 197
+   * - 3 to 4
+     - ``pipe_q`` of stage 3
+     - ``delay_q[0]`` of stage 4
+     - 318
+   * - 4 to 5
+     - ``mux_q`` of stage 4
+     - ``delay_q[0]`` of stage 5
+     - 168
+   * - 5 to 6
+     - ``pipe_q`` of stage 5
+     - ``delay_q[0]`` of stage 6
+     - 94
+   * - 6 to 7
+     - ``pipe_q`` of stage 6
+     - ``delay_q[0]`` of stage 7
+     - 56
+   * - 7 to 8
+     - ``mux_q`` of stage 7
+     - ``delay_q[0]`` of stage 8
+     - 37
+
+Only the hop from stage 3 to stage 4 exceeds 300 um. A stage takes its input
+at the butterfly, beside ``delay_q[0]`` at the downstream end of its band.
+Each hop therefore crosses the whole delay line of the next stage. From stage
+3 to stage 4 that is 17 pitches: the empty column and the 16 delay columns
+of stage 4. Ordering a band the other way
+round would shorten the hop, but the wires from the butterfly to ``mux_q``
+would then cross the band instead, and the same 28-bit span would only move
+inside the stage. Measured the same way in the placement of release 1.0,
+whose lanes folded back, the hop from stage 5 to stage 6 was 1,106 um and the
+hop from stage 1 to stage 2 was 865 um.
 
 After routing, no scripted register may sit more than 5 um from its scripted
 site. The project's own script measures that on the routed database.
+
+Port registers
+--------------
+
+The first input register and the last output register of every stream port
+lie within 150 um of the pin, measured in a straight line from the centre of
+the pin to the centre of the register. The registers of a port are those it
+reaches through logic alone, from an input forward to the registers it loads
+and from an output back to the registers that drive it.
+
+A flow stage (``flow/place_ports.tcl``) fixes these registers after the
+bit-slice placement and before global placement. It walks from every
+``sample_*``, ``packet_*`` and ``report_*`` port to its registers and gives
+each register to the port with the fewest registers among those that reach
+it, which is its data bit. The registers are packed into the third to fifth
+rows above the south edge of the core, just above the rows of the port
+buffers, each as near its pin as the rows allow. A port that reaches more
+than four registers is left to the placer.
+
+``report_ready`` is the one exception, listed with its reason in
+``flow/port_register_exceptions.csv`` (Vireo-RPU design review, finding
+RS-1). It drives the load enables of the report output register directly (see
+Reports) and reaches 73 registers: the 64 ``report_data`` registers,
+``report_valid``, and the count, read pointer and ``holding_valid`` of the
+report queue. They spread along the 900 um of report pins, and no place lies
+within 150 um of all of them. The input budget of the port holds it instead
+(3.8 ns of logic and wire, see Timing budget per stage). In the routed release
+1.1 layout its worst path met that budget with 0.61 ns of slack at the slow
+corner.
+
+``scripts/check_port_registers.py`` measures the rule on the routed layout.
+It fails on a port beyond 150 um that has no exception, on a port without a
+register and on any input it cannot read. In the routed release 1.1 layout it
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 26 42
+
+   * - Stream
+     - Ports
+     - Worst distance (um)
+     - Worst port
+   * - Sample
+     - 26
+     - 20.4
+     - ``sample_sweep``
+   * - Packet
+     - 34
+     - 20.4
+     - ``packet_ready``
+   * - Report
+     - 65
+     - 20.4
+     - ``report_data[61]``
+   * - Exception
+     - 1
+     - 900.4
+     - ``report_ready``
+
+On the routed layout of release 1.0 the same check fails. Every stream port
+lies beyond 150 um there, and the worst of the 125 without an exception is
+``report_valid`` at 1,628 um.
+
+Reset tree
+----------
+
+The internal reset leaves ``u_reset_sync`` at the output of its scan bypass
+multiplexer and reaches the asynchronous resets of 1,511 flops. The other
+6,565 flops have no reset in the RTL and their reset pins are tied off. The
+reset must release every flop in the same cycle, so its paths are timed as
+recovery and removal checks at both corners and in both modes.
+
+A script (``flow/reset_tree.tcl``) builds the distribution at the start of
+placement repair, before any repair can grow chains of small buffers on the
+net. It removes every buffer under the multiplexer, splits the sinks by
+halving the longer side of their bounding box until each group holds at most
+eight (the library's fanout limit) within a half perimeter of 150 um, and
+puts one buffer at the centre of what it drives, level by level up to the
+root. Each level takes the smallest buffer that keeps the slew at its loads
+within 0.25 ns on the placement estimate, and the tree is legalized after
+sizing. Its nets and buffers are marked dont_touch, and the clock-tree,
+global-route and post-route ECO stages stop if a repair has changed it. The
+final stage reports its levels, insertion delay, spread, and recovery and
+removal slack.
 
 Power grid
 ==========
