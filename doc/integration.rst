@@ -120,6 +120,13 @@ core, from about 7 um to 1,191 um above the south edge. The stripes alternate
 every 37.8 um, starting with VSS at the west and ending with VDD at the east,
 so each net has a stripe every 75.6 um (20 rows).
 
+VSS also has five short TopMetal1 pieces, 6 um wide and 14 to 17 um long, at
+x 725.78 to 731.78 um and y 1,110.7 to 1,187.6 um. The grid adds them in the
+40 um channel between the two delay-line memories, where no stripe of the
+regular pitch feeds the rows, and the abstract lists them with the pin, which
+is why the Vireo-RPU pin table counts 30 VSS shapes. You need not connect to
+them.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 25 25

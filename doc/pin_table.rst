@@ -180,5 +180,5 @@ north. The table gives the centres of the westmost and the eastmost stripe.
 Pin      Use     Layer      Stripes  Width (um)  West x (um)  East x (um)
 =======  ======  =========  =======  ==========  ===========  ===========
 ``VDD``  power   TopMetal1  25       6.00        63.480       1877.880
-``VSS``  ground  TopMetal1  25       6.00        25.680       1840.080
+``VSS``  ground  TopMetal1  30       6.00        25.680       1840.080
 =======  ======  =========  =======  ==========  ===========  ===========
