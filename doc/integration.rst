@@ -240,7 +240,7 @@ Clock and reset
 starts at that pin. You drive it at 120 MHz in operation and at 25 MHz in
 scan shift, and the block has no other clock.
 
-The release sign-off run gives the insertion delay from the ``clk`` pin to the
+The release 1.1 sign-off run gives the insertion delay from the ``clk`` pin to the
 clock pins of the 8,076 registers below. The skew is the spread between the
 earliest and the latest of them. Shift mode gives the same figures within
 1 ps.
@@ -255,19 +255,19 @@ earliest and the latest of them. Shift mode gives the same figures within
      - Latest (ns)
      - Skew (ns)
    * - Slow, 1.08 V, 125 C, maximum RC
-     - 1.971
-     - 1.863
-     - 2.044
-     - 0.181
+     - 1.955
+     - 1.854
+     - 2.027
+     - 0.174
    * - Fast, 1.32 V, -40 C, minimum RC
-     - 0.886
-     - 0.836
-     - 0.926
-     - 0.090
+     - 0.887
+     - 0.838
+     - 0.933
+     - 0.095
 
 The port budgets of the Vireo-RPU interface count from the mean arrival. In
-the same run the port registers lie within 0.059 ns of the mean at the slow
-corner and 0.031 ns at the fast corner. The timing models of the hand-off
+the same run the port registers lie within 0.069 ns of the mean at the slow
+corner and 0.041 ns at the fast corner. The timing models of the hand-off
 views include the insertion delay in their arcs.
 
 ``rst_n`` enters beside ``clk``. You may assert it at any time, with no

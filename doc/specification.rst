@@ -1380,32 +1380,32 @@ centre of the cells that carry the unit's instance name in the routed release
      - Centre (um)
      - Place
    * - ``u_resampler``
-     - 546, 548
+     - 524, 528
      - West half, around the warp and window memories, from the sample pins
        up to the FFT header
    * - ``u_tracker``
-     - 600, 359
-     - North-east of the sample pins, between the resampler and the
+     - 456, 450
+     - North of the sample pins, between the resampler and the
        configuration unit
    * - ``u_config``
-     - 890, 238
+     - 849, 227
      - North of the east end of the packet pins
    * - ``u_fft``
-     - 1,085, 890
+     - 1,081, 900
      - Header and lane under the delay-line memories, with the butterflies
        and multipliers around them
    * - ``u_power``
-     - 1,539, 390
+     - 1,538, 395
      - Under the spectrum memory, with about 30% of its named cells north of
        it, toward the end of the FFT lane
    * - ``u_peak``
-     - 1,173, 338
+     - 1,162, 315
      - West of the spectrum memory and under it
    * - ``u_pair``
-     - 1,322, 192
+     - 1,269, 170
      - Between the spectrum memory and the report unit
    * - ``u_report``
-     - 1,473, 104
+     - 1,437, 104
      - Along the report pins
 
 Pins are placed as the Vireo-RPU integration notes list them and keep their

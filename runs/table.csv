@@ -14,3 +14,9 @@ views,hand-off views,,,,,,,,views.rst
 eco,post-route ECO (flow extraction),0.367,0.000,0.055,0,0,,,eco.rst
 closure,sign-off from a clean checkout,0.681,0.000,0.085,0,0,910223,47762,closure.rst
 release,sign-off from a clean checkout (release 1.0),0.627,0.000,0.100,0,0,906278,47645,release.rst
+respin_run1,sign-off partial on the first data-flow layout (2c43063),0.526,0.000,0.095,,,901980,46818,respin.rst
+respin_run2,placement repair (stopped: register left of the core edge),,,,,,,,respin.rst
+respin_run3,sign-off partial with read registers fixed and reset tree (7f48f15),0.571,0.000,0.081,0,,908446,47252,respin.rst
+correlation,final stage against sign-off (7f48f15),0.571,0.000,0.081,,,,,correlation.rst
+reset_tree,final stage reset report (7f48f15),,,,,,,,reset_tree.rst
+release_1_1,sign-off from a clean checkout (release 1.1),0.571,0.000,0.081,0,0,908446,47252,release_1_1.rst
