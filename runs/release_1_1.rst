@@ -31,6 +31,10 @@ The own checks passed::
     CHECK_PINS PASS
     CHECK_PORT_REGISTERS PASS
 
+``signoff run signoff/vireo_rpu.toml --release`` on the same build also gave
+SIGNOFF PASS with 30 checks passed, with the note that the kit's extra DRC
+rules are left out of a release run of over 10,000 cells.
+
 The six view checks and the pin-table comparison passed (``make views``).
 ``.ci/run`` passed in a fresh clone of the same commit with an empty home
 folder in 5 minutes 40 seconds.
@@ -98,12 +102,19 @@ Final stage against sign-off
 The gap on shift setup comes from the port budgets' reference register (run
 record Flow and sign-off correlation).
 
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck that does not count a driver joined only by
+a higher metal (made in the build folder by the substitution of the sign-off
+command's closing notes for IHP, not committed) ran once in KLayout on this
+run's GDS. It took 8 minutes 48 seconds and reported no marker.
+
 What was not checked
 --------------------
 
 * DRC ran without the kit's metal density rules, and the block carries no
   fill. DRC and LVS treat the memories as black boxes, and the physical
   netlist of the views was not run through LVS.
-* STRICT_ANTENNA
 * The static drop rests on the assumed strap positions of the integration
   notes. No constraint set times a scan capture cycle.
