@@ -395,8 +395,15 @@ Bits 63:62 give the kind of word. Fields marked 0 are always 0.
      - Forward peak count, 0 to 4
    * - 51:49
      - Reverse peak count, 0 to 4
-   * - 48:46
+   * - 48
      - 0
+   * - 47
+     - Forward peak overflow (ECO 1 build, 0 in release 1.1 builds). The
+       forward record held more than four peaks, so at least one was not
+       reported. 0 when no forward record is held for the sweep.
+   * - 46
+     - Reverse peak overflow (ECO 1 build, 0 in release 1.1 builds), the same
+       for the reverse record.
    * - 45:42
      - Forward record flags
    * - 41:38
@@ -428,6 +435,12 @@ more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
 point was dropped at a full queue, or a half-sweep boundary was ignored
 because three records were waiting). If no forward record was held for the
 sweep, the forward flags are 1000 (binary) and the forward count is 0.
+
+The ECO 1 build (release 1.2) sets the two peak overflow bits as the
+Vireo-RPU specification states under Peak overflow. Release 1.1 builds read 0
+in bits 48:46. Nothing else in the report stream differs between the builds:
+ports, register map, target and readback words, counts, group sizes and word
+timing are the same.
 
 Groups
 ------

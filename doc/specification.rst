@@ -606,6 +606,56 @@ order and then reads the two neighbours of each peak again for the
 interpolation. It must finish reading before the writer returns to that bank,
 as derived under Peak finder budget.
 
+Peak overflow
+-------------
+
+The ECO 1 build (release 1.2) tells the host when a record held more peaks
+than it reports. ``u_peak`` sets an overflow flag when it finds a peak while
+its list already holds four, whether or not the new peak displaces one of
+them, and clears the flag with the count when the next record starts. The
+flag holds, like the count, until then. ``u_pair`` holds the forward record's
+flag with the other fields of that record. The status word carries bit 47,
+the forward record's flag where a forward record of the sweep is held (0
+otherwise, the case of forward flags 1000), and bit 46, the reverse record's
+flag. Bit 48 stays 0. Release 1.1 builds read 0 in both bits.
+
+.. list-table:: Peak overflow cases
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Record
+     - Overflow bit
+   * - Exactly four peaks above ``THRESHOLD``
+     - 0
+   * - Five or more peaks, in rising power along the bins
+     - 1. The weaker peaks are displaced as stronger ones arrive.
+   * - Five or more peaks, in falling power along the bins
+     - 1. The list is full after the fourth peak, and every later peak is
+       weaker, so it displaces none but still counts.
+   * - A fifth peak of exactly the power of the fourth
+     - 1. The listed peak stays ahead (the lower bin wins), and the fifth
+       peak still counts.
+   * - A forward record with overflow, replaced by a later forward record
+       without it, before the reverse record of the later sweep
+     - Bit 47 follows the later forward record (0). The earlier sweep gives
+       no group.
+   * - A reverse record without a held forward record of its sweep
+     - Bit 47 is 0 (forward flags 1000). Bit 46 gives the reverse record's
+       own overflow.
+   * - A record with the invalid flag
+     - The bit is reported as found. No targets are formed, and the flags
+       are reported as usual.
+   * - Stop and restart
+     - A start drops the held forward record, so bit 47 of the first group
+       after it comes only from records of the new run.
+   * - Reset
+     - Both flags clear. The first group after reset carries only flags of
+       records found after it.
+
+Under back-pressure the flags leave or drop with their group, as every
+status word does. The overflow changes no count, position, power, pairing,
+group size or word timing.
+
 Pairing
 -------
 
