@@ -146,6 +146,8 @@ clean_flow:
 include tools/checks.mk
 include tools/unit.mk
 include tools/views.mk
+include eco/eco1.mk
+include tools/eco1.mk
 
 # Sign-off from the checkout
 # Builds every result to GDS and the hand-off views, runs the sign-off command on them, then the project's own checks.
