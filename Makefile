@@ -150,8 +150,13 @@ include eco/eco1.mk
 include tools/eco1.mk
 
 # Sign-off from the checkout
-# Builds every result to GDS and the hand-off views, runs the sign-off command on them, then the project's own checks.
+# Builds release 1.1 and ECO 1 to GDS with their hand-off views, runs the sign-off command on both, then the project's
+# own checks on both databases. Every step runs, and any failure fails the target.
 .PHONY: signoff
-signoff: all views
-	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS)
-	$(MAKE) own_checks
+signoff: all views eco1 eco1_views
+	status=0; \
+	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/vireo_rpu_eco1.toml -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory eco1_checks || status=1; \
+	exit $$status

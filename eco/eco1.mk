@@ -76,3 +76,26 @@ $(ECO1_GDS): $(call sums,$(ECO1_ROUTED_DEF) scripts/merge_gds.py)
 	    $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory)) --gds $(call view,gds,$(memory))) \
 	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*' \
 	    --out $@ 2>&1 | tee $(ECO1_BUILD)/logs/gds.log
+
+# Own checks, the floorplan and scan check and the hand-off views on the ECO database
+# They run in a make of their own on the ECO build folder. The routed files are named old there, so that make never
+# rebuilds the release's stages in that folder.
+ECO1_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_ROUTED) -o $(ECO1_ROUTED_DEF) \
+    -o $(ECO1_BUILD)/route/vireo_rpu.v -o $(ECO1_GDS)
+
+.PHONY: eco1_checks eco1_check_floorplan eco1_views
+
+eco1_checks:
+	status=0; \
+	$(ECO1_SUBMAKE) own_checks CHECKS_BUILD=$(ECO1_BUILD)/checks FFT_SITES=$(BUILD)/fft_sites.csv \
+	    PLACED_DEF=$(ECO1_ROUTED_DEF) || status=1; \
+	$(MAKE) --no-print-directory eco1_check_floorplan || status=1; \
+	exit $$status
+
+eco1_check_floorplan:
+	mkdir -p $(ECO1_BUILD)/checks/logs
+	CHECK_STAGE=placed CHECK_DB=$(abspath $(ECO1_ROUTED)) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | \
+	    tee $(ECO1_BUILD)/checks/logs/check_floorplan.log
+
+eco1_views: $(ECO1_ROUTED) $(ECO1_GDS)
+	$(ECO1_SUBMAKE) views VIEWS=$(ECO1_BUILD)/views

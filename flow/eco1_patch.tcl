@@ -34,16 +34,17 @@ dict for {role name} $existing {
 
 # New cells and their pins
 # Each pin names an existing net by its role, a new net, or the output net of another new cell. The flops carry the
-# register names of the patched synthesis, so that the proofs pair them.
+# register names of the patched synthesis, so that the proofs pair them. Nets never take a cell's name, since the
+# netlist would then declare one name twice.
 set new_cells {
     eco1_peak_test          sg13g2_nand3_1   {A peak_test_a B peak_test_b C peak_test_c Y eco1_peak_test_n}
-    eco1_overflow_set       sg13g2_a21o_1    {A1 count_2 A2 count_low_zero B1 u_peak.u_list.overflow X eco1_overflow_set}
-    eco1_overflow_next      sg13g2_and2_1    {A list_clear_n B eco1_overflow_set X eco1_overflow_next}
-    {u_peak.u_list.overflow$_DFFE_PP0P_} sg13g2_sdfrbpq_1 {D eco1_overflow_next CLK count_clock Q u_peak.u_list.overflow}
+    eco1_overflow_set       sg13g2_a21o_1    {A1 count_2 A2 count_low_zero B1 u_peak.u_list.overflow X eco1_overflow_term}
+    eco1_overflow_next      sg13g2_and2_1    {A list_clear_n B eco1_overflow_term X eco1_overflow_d}
+    {u_peak.u_list.overflow$_DFFE_PP0P_} sg13g2_sdfrbpq_1 {D eco1_overflow_d CLK count_clock Q u_peak.u_list.overflow}
     {u_pair.held_overflow$_DFF_P_} sg13g2_sdfrbpq_1 {D u_peak.u_list.overflow Q u_pair.held_overflow}
-    eco1_forward_overflow   sg13g2_and2_1    {A have_forward B u_pair.held_overflow X eco1_forward_overflow}
-    eco1_word_46            sg13g2_a21o_1    {A1 next_found_n A2 u_peak.u_list.overflow B1 word_46_target X eco1_word_46}
-    eco1_word_47            sg13g2_a21o_1    {A1 next_found_n A2 eco1_forward_overflow B1 word_47_target X eco1_word_47}
+    eco1_forward_overflow   sg13g2_and2_1    {A have_forward B u_pair.held_overflow X eco1_forward_flag}
+    eco1_word_46            sg13g2_a21o_1    {A1 next_found_n A2 u_peak.u_list.overflow B1 word_46_target X eco1_word_46_d}
+    eco1_word_47            sg13g2_a21o_1    {A1 next_found_n A2 eco1_forward_flag B1 word_47_target X eco1_word_47_d}
 }
 
 # Existing pins moved to new nets
@@ -51,8 +52,8 @@ set new_cells {
 # without room on the pin that held the test with room. The status word's bits 47 and 46 take the new terms.
 set rewired {
     _33310_                          A1 eco1_peak_test_n
-    {u_pair.group_word[46]$_DFF_P_}  D  eco1_word_46
-    {u_pair.group_word[47]$_DFF_P_}  D  eco1_word_47
+    {u_pair.group_word[46]$_DFF_P_}  D  eco1_word_46_d
+    {u_pair.group_word[47]$_DFF_P_}  D  eco1_word_47_d
 }
 
 # Find or make a net

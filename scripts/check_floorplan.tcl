@@ -52,6 +52,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + [area [$inst getMaster]]}]
     } else {
@@ -200,13 +201,19 @@ foreach net [$block getNets] {
 }
 expect {[lsort [dict keys $grid_layers]] eq {Metal1 Metal5 TopMetal1}} {grid on [lsort [dict keys $grid_layers]]} \
     {grid on [lsort [dict keys $grid_layers]], planned Metal1, Metal5 and TopMetal1}
+# Walk each routed wire's paths and vias, which a placed database does not have yet
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer {TopMetal1 TopMetal2} {
-        if {[string first $layer [$wire getRawWireData]] >= 0} { incr high }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode in {0 1 2 3 6 7} && [[$decoder getLayer] getName] in {TopMetal1 TopMetal2}} {
+            incr high
+            break
+        }
     }
 }
 expect {$high == 0} {no signal wire above Metal5} {$high signal nets above Metal5}
