@@ -558,3 +558,71 @@ The views are written from the routed database and GDS of the block.
 
 The timing models cover operation only. A top that times scan shift uses
 the netlist with ``vireo_rpu_shift.sdc`` and the parasitics.
+
+ECO 1 (release 1.2)
+===================
+
+ECO 1 adds the peak overflow flags to the status word (bits 47 and 46, as the
+Vireo-RPU interface gives them) and was made on the routed database of
+release 1.1. The chip's floorplan does not change: outline, pins, pin order,
+abstract, pin table and supply stripes are those of release 1.1, and the
+abstract written from the ECO database equals the release's byte for byte.
+The figures below come from the ECO run record (run record ECO 1).
+
+What changes for the chip
+-------------------------
+
+* The GDS, the netlists, the parasitics and the timing models are written
+  again from the ECO database. Replace all of them together. The clock-to-
+  output and setup figures of the timing models move by less than 6 ps.
+* The block holds 8,078 scan flops, two more than release 1.1. The two new
+  flops are the overflow registers ``u_peak.u_list.overflow`` and
+  ``u_pair.held_overflow``.
+* Functional timing, power (23.9 mW at the workload) and the drop are those
+  of release 1.1 within the record's rounding.
+
+Chains in the ECO 1 build
+-------------------------
+
+Each new flop went into a different chain of the shorter length, after the
+chain flop nearest to it, so the chains still differ by one flop at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Chains
+     - Input and output
+     - Length (flops)
+   * - 0, 1, 2, 3, 5, 7
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,010
+   * - 4, 6
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,009
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - New flop
+     - Chain
+     - Place in the chain
+   * - ``u_peak.u_list.overflow``
+     - 2
+     - after ``u_peak.power_centre[25]``, before ``u_peak.power_left[26]``
+   * - ``u_pair.held_overflow``
+     - 0
+     - after ``u_report.u_queue.g_entry[3].data[5]``, before
+       ``u_report.u_queue.g_entry[4].data[5]``
+
+The full order is in ``vireo_rpu_scan_chains.txt`` of the ECO 1 views, in the
+format given under Chains. Test patterns made for release 1.1 do not apply to
+the ECO 1 build, since chains 0 and 2 are one flop longer. A full load still
+takes 1,010 shift cycles.
+
+ECO 1 views
+-----------
+
+``make eco1_views`` writes the same set of files as the release, listed under
+Hand-off views, into ``build/eco1/views`` and reads each back.
