@@ -5,12 +5,17 @@
 ECO1_BUILD ?= build/eco1
 ECO1_SOURCE = $(ECO1_BUILD)/source
 ECO1_PATCHES = eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
-ECO1_COPIED = rtl model tb tests/model
-ECO1_INPUTS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/model/*.py)) design.json $(ECO1_PATCHES) scripts/eco_design.py
+ECO1_COPIED = rtl model tb tests/model tests/cases
+ECO1_INPUTS = $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/model/*.py tests/cases/*.py)) design.json $(ECO1_PATCHES) \
+    scripts/eco_design.py
 
-.PHONY: eco1_source
+.PHONY: eco1_source eco1_test
 
 eco1_source: $(ECO1_SOURCE)/design.json
+
+# Run the model tests of the patched copy
+eco1_test: $(ECO1_SOURCE)/design.json
+	cd $(ECO1_SOURCE) && env PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 # Copy and patch
 $(ECO1_SOURCE)/design.json: $(call sums,$(ECO1_INPUTS))
