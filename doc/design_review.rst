@@ -624,3 +624,81 @@ Flow and sign-off correlation.
        extraction, as sign-off does.
      - The correlation table in the run record Flow and sign-off
        correlation.
+
+ECO 1: peak overflow flags
+==========================
+
+The plan of ECO 1 (two flags in the status word, made as an ECO on the routed
+database of release 1.1) was reviewed once by reading, against the
+requirements, the plan and the release 1.1 RTL, documents and flow scripts.
+The function held in every mode worked through, and the five cases lie in how
+the patch is applied to the database. Bench runs are those of the ECO 1
+bench (``signoff/vireo_rpu_eco1.toml``), whose directed cases are listed in
+the ECO 1 bench cases page of ``tests/cases/eco1``. The figures are from the
+run record ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - EC-1 The patch never widens the count gate's enable
+     - Reverse peaks falling in power fill the list at the fourth, and at
+       the fifth ``room`` is 0. A patch built from registers whose next
+       state changed leaves the count out (it holds at 4 either way), keeps
+       the gate's enable at ``clear | insert & room``, and the new flop is
+       never clocked, so bit 46 stays 0 in the usual crowded scene.
+     - High
+     - The comparison of the two syntheses takes every clock gate as a
+       point of its own, and found exactly the count gate's enable. The
+       patch moves the gate's OR-AND cell onto the peak test without room.
+     - Directed case 3 (falling power, forward and reverse) in the
+       ``fft_stalls`` run. The fault ``eco1_old_enable`` (the old enable
+       planted in the patched RTL) is caught by that run. ``make
+       eco1_proof`` and sign-off's equivalence prove the ECO netlist equal
+       to the patched synthesis, clocks included.
+   * - EC-2 Copying whole cones cannot meet the cell goal
+     - Copying the peak test's fan-in by name duplicates three 28-bit
+       compares and the 16-bit sweep match, about 150 cells against a goal
+       of 100.
+     - High
+     - The patch reads existing nets of equal function, which ``make
+       eco1_nets`` matches by simulation first. The run record names them.
+     - Sign-off's frozen figures: 10 cells added, 0 removed, resized or
+       moved. The cell goal (at most 100 added) passes.
+   * - EC-3 New pins on frozen nets that already drive eight loads
+     - The scan-enable tree's groups hold exactly eight, and reset leaves
+       up to eight, both dont_touch. A ninth load breaks IHP's fanout limit
+       and stops the reset-tree check.
+     - High
+     - Each new pin joins only a net with fewer than eight pins, or goes
+       behind one new buffer fed from a tree net with room. The scan enable
+       of both flops took one new buffer. The reset pin joined a reset leaf
+       with one pin, and the clock a leaf with seven.
+     - Sign-off's electrical check (19 of 19 items) on the ECO database. The
+       reset-tree check in the patch, route and final stages (5 levels, 276
+       buffers). ``make eco1_check_floorplan``: largest scan-enable fanout 8.
+   * - EC-4 Stitching into the nearest chain unbalances the chains
+     - Chains hold 1,009 and 1,010 flops. A new flop in a 1,010 chain, or
+       both in one chain, gives a spread of two.
+     - Medium
+     - Each new flop joins a different 1,009-flop chain, nearest first. The
+       chain-order view is written again.
+     - ``make eco1_check_floorplan`` (chains 1,010 and 1,009, balanced) and
+       the scan-shift simulation of ``make eco1_checks`` through all eight
+       chains. The chain table of the integration notes.
+   * - EC-5 The antenna round legalizes with nothing locked
+     - Lifting the lock before the antenna repair and its legalization lets
+       a diode shift a cell of the start database, which fails the frozen
+       placement and the goal of none moved.
+     - Medium
+     - Every unchanged cell stays locked around every legalization of the
+       ECO script. The route stage stops on an antenna violation instead of
+       repairing, since a diode would need fill space cleared first.
+     - Sign-off's frozen placement (0 changes) and cells_moved 0. The
+       route left 0 antenna violations, so no antenna round ran and its
+       locking was not exercised.
