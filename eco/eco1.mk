@@ -49,7 +49,7 @@ ECO1_GDS = $(ECO1_BUILD)/final/vireo_rpu.gds
 
 .PHONY: eco1 eco1_nets eco1_patch eco1_route eco1_final eco1_gds
 
-eco1: $(ECO1_GDS) eco1_proof
+eco1: $(ECO1_GDS) eco1_proof eco1_picture
 eco1_nets: $(ECO1_BUILD)/nets.rpt
 eco1_patch: $(ECO1_BUILD)/1_patch.odb
 eco1_route: $(ECO1_BUILD)/2_route.odb
@@ -104,3 +104,10 @@ eco1_check_floorplan:
 
 eco1_views: $(ECO1_ROUTED) $(ECO1_GDS)
 	$(ECO1_SUBMAKE) views VIEWS=$(ECO1_BUILD)/views
+
+# Picture of the patch among the cells around it
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_BUILD)/eco1_patch.png
+$(ECO1_BUILD)/eco1_patch.png: $(call sums,$(ECO1_ROUTED_DEF) $(ECO1_BUILD)/1_patch.rpt scripts/eco_picture.py scripts/unit_picture.py)
+	$(PYTHON) scripts/eco_picture.py --def $(ECO1_ROUTED_DEF) --report $(ECO1_BUILD)/1_patch.rpt \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --out $@
