@@ -20,3 +20,4 @@ respin_run3,sign-off partial with read registers fixed and reset tree (7f48f15),
 correlation,final stage against sign-off (7f48f15),0.571,0.000,0.081,,,,,correlation.rst
 reset_tree,final stage reset report (7f48f15),,,,,,,,reset_tree.rst
 release_1_1,sign-off from a clean checkout (release 1.1),0.571,0.000,0.081,0,0,908446,47252,release_1_1.rst
+eco1,ECO 1 sign-off from a clean checkout (release 1.2),0.572,0.000,0.081,0,0,908661,47262,eco1.rst

@@ -14,13 +14,83 @@ The picture is the routed block of release 1.1, drawn by `make picture` with
 wires, supplies and fill hidden. Logic cells that synthesis left without a
 unit name take the colour of the unit they connect to.
 
+## Release 1.2 (ECO 1)
+
+Release 1.2 is commit 62b53c8. `make signoff` in a fresh clone of it, with
+an empty build folder, built release 1.1 and then ECO 1 to GDS with the
+views of both, and gave SIGNOFF PASS for `signoff/vireo_rpu.toml` and for
+`signoff/vireo_rpu_eco1.toml`, and the own checks passed on both databases
+(run record ECO 1 in `runs/`). `.ci/run` passed in a fresh clone of the same
+commit with an empty home folder in 11 minutes. Later commits add the patch
+picture's script and make target, and change documents and records only.
+
+ECO 1 adds two flags to the status word: bit 47 is set when the forward
+record held more than four peaks, and bit 46 the same for the reverse record
+(the Vireo-RPU interface, Status word, and the specification, Peak overflow).
+Nothing else changes at the ports, in the registers or in the word timing.
+The chip keeps its floorplan: the ECO's abstract and pin table equal
+release 1.1's.
+
+The change is made the way a block at integration takes one:
+
+- The release's RTL, model, bench, constraints and scripts are unchanged,
+  so make still builds release 1.1's database. The RTL change
+  (`eco/eco1_rtl.patch`) and the model, bench and model-test change
+  (`eco/eco1_bench.patch`) are applied by make to a copy in
+  `build/eco1/source`, and the patched copy is synthesized with the
+  release's script.
+- The two syntheses are compared at every register and clock gate
+  (`make eco1_compare`): exactly one point differs, the count gate's enable,
+  and two registers are new.
+- The ECO stages (`flow/eco1_*.tcl`, `make eco1`) patch the routed database
+  of release 1.1 with 8 cells that read existing nets of equal function
+  (matched first by `make eco1_nets`), plus one scan-enable buffer and one
+  repair buffer: 10 cells added, none removed, resized or moved. The new
+  flops join the scan, reset and clock trees within eight loads and two
+  different 1,009-flop chains, and the patch is routed incrementally. The
+  ECO netlist is proved equal to the patched synthesis (`make eco1_proof`).
+- `signoff/vireo_rpu_eco1.toml` signs it off with the same locked limits, a
+  [frozen] table from release 1.1's routed DEF (ports, pins, pin order,
+  outline, placement and clock tree kept, the two new flops excepted) and
+  the goals of at most 100 cells added and none moved.
+
+![ECO 1 patch: new flops red, new logic orange, new buffers blue, their nets as lines, existing cells grey](doc/eco1_patch.png)
+
+The picture (`make eco1_picture`) shows the patch between the peak list
+(left) and the pair unit (right), 319 x 120 um of the routed ECO database.
+
+### ECO 1 targets and results
+
+From the `make signoff` run of release 1.2 (run record ECO 1).
+
+| Target | Limit | Measured |
+|---|---|---|
+| Cells added | at most 100 | 10 (8 patch cells, 1 scan-enable buffer, 1 repair buffer) |
+| Cells moved, removed, resized | none | 0, 0, 0 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; the two new flops are the clock tree's only change |
+| Setup, slow corner | slack >= 0 | +0.572 ns func, +28.38 ns shift (release 1.1: +0.571, +28.38) |
+| Hold, fast corner | slack >= 0 | +0.081 ns (release 1.1: +0.081) |
+| Equivalence | ECO netlist equal to the patched synthesis | 8,078 of 8,078 registers, clocks and resets |
+| Electrical | fanout 8, Liberty slew and capacitance | met (19 of 19 items) |
+| Scan chains | differ by one flop at most | 1,010 in chains 0 to 3, 5 and 7, 1,009 in chains 4 and 6 (own checks) |
+| Static IR drop | 3% per rail | 0.042% |
+| DRC and LVS | clean | 0 DRC, LVS clean |
+| Bench | specification's cases, 12 runs | 12 of 12 pass, with a directed test for each overflow case |
+| Mutants and coverage | 85% and 70%, coverage 90% | 28/30 and 19/20; 98.3% lines, 97.9% branches |
+| Power (workload) | not bounded | 23.9 mW |
+
+To build and sign off ECO 1 alone, on a build folder that holds release 1.1:
+`make eco1 eco1_views`, then `signoff run signoff/vireo_rpu_eco1.toml` and
+`make eco1_checks`.
+
 ## Release 1.1
 
 Release 1.1 is commit ba1cd6b. `make signoff` in a fresh clone of it, with an
 empty build folder and an empty home folder, rebuilt the block from the RTL
 and gave SIGNOFF PASS (30 checks, both modes, every corner), the own checks
 passed and the views were rebuilt and read back (run record Release 1.1 in
-`runs/`). Later commits change documents and records only.
+`runs/`). Later commits leave its RTL, constraints and flow scripts as they
+are and add ECO 1 (release 1.2).
 
 Release 1.1 re-lays the block out along its data flow. The RTL, the
 constraints, the outline and every pin's position are those of release 1.0.
@@ -88,6 +158,34 @@ Each with its figure and reason:
 - The scan-mode path of `rst_n` runs about 1 mm from its pin to the
   synchronizer, buffered as any long wire.
 
+ECO 1 adds these:
+
+- The patch names the release netlist's generated net names (such as
+  `_01790_`). They hold as long as make rebuilds release 1.1 the same way,
+  which it does with the thread count pinned. Otherwise `make eco1_nets`
+  stops the build, and the patch must be mapped again.
+- `make eco1_nets` matches the existing nets by random simulation, not by
+  proof. The proof of the whole ECO netlist (`make eco1_proof`, and
+  sign-off's equivalence) comes after.
+- Every scan-enable net near the patch drove eight pins, so the new flops'
+  scan enable is fed from the nearest net with room, 1,219 um away. Shift
+  timing and the slew limit are met.
+- The repair of the changed nets added one buffer (`fanout6386`) for a
+  fanout violation on `u_peak.u_list.count[2]` (seven loads) that the
+  timer's own report did not list. It may not be needed.
+- The route stage stops on an antenna violation instead of repairing it,
+  since a diode would need fill space cleared first. The patch had none, so
+  this path was not exercised.
+- Mutants of the patched design: sign-off's draw passes (28/30, 19/20), but
+  of two more draws one caught 22 of 30, under the bar, with every survivor
+  in release logic. Of six mutants written into the new logic, one (the
+  overflow flag's reset removed) survives and changes no output by
+  reasoning, since every record clears the flag first.
+- The release 1.1 model lacks the specification's rule that a half-sweep
+  boundary is ignored while three closed records wait (Pending records). No
+  release case reaches it. The ECO 1 model has it, and the release model is
+  left unchanged.
+
 ## Targets and results
 
 Every figure below comes from the release run, `make signoff` in a fresh
@@ -132,8 +230,12 @@ line is in `tools/`.
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, SDC of both modes, chain order, pin table), each read back |
 | `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, utilization, pin positions and port-register distances |
-| `make signoff` | Rebuild everything from the checkout and run `signoff` and the own checks |
+| `make eco1` | ECO 1: patched copy and its synthesis, comparison, ECO stages on the release database, GDS, proof and picture |
+| `make eco1_test` | Model tests of the patched copy |
+| `make eco1_views`, `make eco1_checks` | Hand-off views and own checks (with the floorplan and scan check) on the ECO database |
+| `make signoff` | Rebuild release 1.1 and ECO 1 from the checkout and run `signoff` and the own checks on both |
 | `signoff run signoff/vireo_rpu.toml --only lock,design,bench` | Bench on the RTL |
+| `signoff run signoff/vireo_rpu_eco1.toml --only lock,design,bench` | Bench on the patched RTL (after `make eco1_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
 
