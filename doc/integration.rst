@@ -573,8 +573,9 @@ What changes for the chip
 -------------------------
 
 * The GDS, the netlists, the parasitics and the timing models are written
-  again from the ECO database. Replace all of them together. The clock-to-
-  output and setup figures of the timing models move by less than 6 ps.
+  again from the ECO database. Replace all of them together. No figure of
+  the timing models moves by more than 6.3 ps (the clock tree path of the
+  slow model), and none of the fast model by more than 2.0 ps.
 * The block holds 8,078 scan flops, two more than release 1.1. The two new
   flops are the overflow registers ``u_peak.u_list.overflow`` and
   ``u_pair.held_overflow``.
