@@ -9,6 +9,9 @@ FLAG_FILL = 2
 FLAG_CLAMP = 4
 FLAG_INVALID = 8
 
+# peaks the list keeps per record
+PEAK_LIST = 4
+
 
 def record_power(points, log2n):
     re, im = fft_record(points, np.zeros(len(points), dtype=np.int64), log2n)
@@ -17,15 +20,23 @@ def record_power(points, log2n):
     return re[position] * re[position] + im[position] * im[position]
 
 
+def peak_bins(power, threshold):
+    power = [int(p) for p in power]
+    return [k for k in range(1, len(power) - 1)
+            if power[k] > power[k - 1] and power[k] >= power[k + 1] and power[k] > threshold]
+
+
+def peak_overflow(power, threshold):
+    """Overflow flag of a record: a peak was found while the list held four."""
+    return len(peak_bins(power, threshold)) > PEAK_LIST
+
+
 def find_peaks(power, threshold):
     power = [int(p) for p in power]
-    candidates = []
-    for k in range(1, len(power) - 1):
-        if power[k] > power[k - 1] and power[k] >= power[k + 1] and power[k] > threshold:
-            candidates.append(k)
+    candidates = peak_bins(power, threshold)
     candidates.sort(key=lambda k: (-power[k], k))
     peaks = []
-    for k in candidates[:4]:
+    for k in candidates[:PEAK_LIST]:
         numerator = power[k + 1] - power[k - 1]
         denominator = 2 * (2 * power[k] - power[k - 1] - power[k + 1])
         scaled = numerator * 64
@@ -63,10 +74,10 @@ def target_word(number, sweep, target):
 
 
 def status_word(loss, targets, forward_count, reverse_count, forward_flags,
-                reverse_flags, sweep):
+                reverse_flags, sweep, forward_overflow=False, reverse_overflow=False):
     return ((2 << 62) | (int(loss) << 61) | (targets << 55) | (forward_count << 52)
-            | (reverse_count << 49) | (forward_flags << 42) | (reverse_flags << 38)
-            | ((sweep & 0xFFFF) << 16))
+            | (reverse_count << 49) | (int(forward_overflow) << 47) | (int(reverse_overflow) << 46)
+            | (forward_flags << 42) | (reverse_flags << 38) | ((sweep & 0xFFFF) << 16))
 
 
 def readback_word(address, data):
@@ -90,9 +101,10 @@ class Pairing:
             forward = self.held
             self.held = None
         if forward is None:
-            forward_flags, forward_peaks = FLAG_INVALID, []
+            forward_flags, forward_peaks, forward_overflow = FLAG_INVALID, [], False
         else:
             forward_flags, forward_peaks = forward[0].flags, forward[1]
+            forward_overflow = forward[0].overflow
         if (forward_flags | record.flags) & FLAG_INVALID:
             targets = []
         else:
@@ -104,6 +116,8 @@ class Pairing:
             "reverse_count": len(peaks),
             "forward_flags": forward_flags,
             "reverse_flags": record.flags,
+            "forward_overflow": forward_overflow,
+            "reverse_overflow": record.overflow,
         }
 
 
@@ -111,5 +125,6 @@ def group_words(group, loss):
     words = [target_word(i, group["sweep"], t) for i, t in enumerate(group["targets"])]
     words.append(status_word(loss, len(group["targets"]), group["forward_count"],
                              group["reverse_count"], group["forward_flags"],
-                             group["reverse_flags"], group["sweep"]))
+                             group["reverse_flags"], group["sweep"], group["forward_overflow"],
+                             group["reverse_overflow"]))
     return words

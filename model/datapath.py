@@ -7,9 +7,13 @@ from .fixed import MASK32, rhe, saturate, signed
 POINT_LATENCY = 36
 CORRECTION_LATENCY = 6
 QUEUE_DEPTH = 64
+RECORDS_WAITING = 3
 HALF_SAMPLES = 1200
 SWEEP_SAMPLES = 2400
 FARROW_GAIN = 10923
+
+# a record done this close to a boundary sample could be counted either way
+WAITING_MARGIN = 8
 
 
 class Record:
@@ -23,6 +27,7 @@ class Record:
         self.half = half
         self.start_cycle = start_cycle
         self.flags = 0
+        self.overflow = False
         self.pushed = 0
         self.taken_points = 0
         self.taken = 0
@@ -45,6 +50,13 @@ def window_point(value, position, window, points):
     address = position if position < half else points - 1 - position
     weight = window[address] & 0xFFFF
     return saturate(rhe(value * weight, 16), 14), address
+
+
+def done_by(record, cycle):
+    """The record has taken its last item and its closing mark has reached the queue."""
+    if record.done_cycle is None or record.close_cycle is None:
+        return False
+    return max(record.done_cycle, record.close_cycle) <= cycle
 
 
 class Datapath:
@@ -86,6 +98,8 @@ class Datapath:
         self.open_records = deque()
         self.enable_next = False
         self.sweep_starts = []
+        self.closed_inputs = []
+        self.boundary_checks = []
 
     def fill_active(self):
         if not self.open_records:
@@ -162,7 +176,26 @@ class Datapath:
         self.epochs[-1]["starts"].append(cycle)
         self.events.add("start", cycle)
 
+    # records closed at the resampler input and not yet done
+    def records_waiting(self, cycle):
+        self.closed_inputs = [record for record in self.closed_inputs
+                              if not done_by(record, cycle - WAITING_MARGIN)]
+        self.boundary_checks.append((cycle, list(self.closed_inputs)))
+        return sum(1 for record in self.closed_inputs if not done_by(record, cycle))
+
+    def ambiguous_boundaries(self):
+        """Boundary samples whose count of waiting records depends on the cycle of a record_done."""
+        found = []
+        for cycle, records in self.boundary_checks:
+            fewest = sum(1 for record in records if not done_by(record, cycle + WAITING_MARGIN))
+            most = sum(1 for record in records if not done_by(record, cycle - WAITING_MARGIN))
+            if (fewest >= RECORDS_WAITING) != (most >= RECORDS_WAITING):
+                found.append(cycle)
+        return found
+
     def new_record(self, cycle, half):
+        if self.current is not None:
+            self.closed_inputs.append(self.current)
         record = Record(self.epoch, self.record_index, self.run_index, self.sweep, half, cycle)
         self.record_index += 1
         self.all_records.append(record)
@@ -205,6 +238,7 @@ class Datapath:
             if boundary and not run:
                 self.finish_crossing(cycle, signal, window)
                 self.schedule(cycle, ("marker", self.current, None))
+                self.closed_inputs.append(self.current)
                 self.current = None
                 self.running = False
                 self.events.add("stop", cycle)
@@ -214,7 +248,13 @@ class Datapath:
         half = 1 if self.count >= HALF_SAMPLES else 0
         boundary = self.count in (0, HALF_SAMPLES)
         if boundary:
-            self.new_record(cycle, half)
+            # With three closed records waiting the resampler ignores the boundary. The open record goes on
+            # through the next half sweep, flagged invalid, and the tracker is not affected.
+            if self.current is not None and self.records_waiting(cycle) >= RECORDS_WAITING:
+                self.current.flags |= 8
+                self.events.add("ignored_boundary", cycle)
+            else:
+                self.new_record(cycle, half)
         record = self.current
 
         # correction register as seen in this cycle

@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from .backend import Pairing, find_peaks, group_words, readback_word, record_power
+from .backend import Pairing, find_peaks, group_words, peak_overflow, readback_word, record_power
 from .datapath import Datapath
 from .fft import bit_reverse
 
@@ -410,6 +410,9 @@ class Model:
         if pending < len(operations):
             raise TimingError(f"packet word {operations[pending].index} takes effect after the end")
         datapath.close_flags()
+        ambiguous = datapath.ambiguous_boundaries()
+        if ambiguous:
+            raise TimingError(f"boundary at {ambiguous[0]} meets a record done with three records waiting")
         self.check_table_timing()
         self.check_register_timing()
 
@@ -531,6 +534,7 @@ class Model:
                 threshold = self.config.value_at("threshold", early)
                 record.power = record_power(np.array(record.inputs, dtype=np.int64), POINTS_LOG2)
                 record.peaks = find_peaks(record.power, threshold)
+                record.overflow = peak_overflow(record.power, threshold)
                 window = self.config.value_at("pair", late + PEAK_CYCLES)
                 if (late + PEAK_CYCLES < end
                         and self.config.changes("pair", early, late + PEAK_CYCLES)):

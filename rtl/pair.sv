@@ -11,6 +11,7 @@ module pair #(
 
     input  logic                          peak_valid,
     input  logic [2:0]                    peak_count,
+    input  logic                          peak_overflow,
     input  logic [3:0][POINTS_LOG2+4:0]   peak_position,
     input  logic [3:0][27:0]              peak_power,
     input  logic [20:0]                   peak_info,
@@ -47,11 +48,13 @@ module pair #(
     logic [3:0]                      held_flags;
     logic [3:0][POSITION_BITS-1:0]   held_position;
     logic [3:0][7:0]                 held_power;
+    logic                            held_overflow;
 
     logic                            have_forward;
     logic                            pairing_allowed;
     logic [2:0]                      forward_count;
     logic [3:0]                      forward_flags;
+    logic                            forward_overflow;
 
     logic [1:0]                      forward_index;
     logic [POSITION_BITS-1:0]        forward_position;
@@ -120,6 +123,7 @@ module pair #(
     always_ff @(posedge held_clk) begin
         held_sweep <= peak_info[20:5];
         held_flags <= peak_info[3:0];
+        held_overflow <= peak_overflow;
         held_position <= peak_position;
         for (int index = 0; index < 4; index++) begin
             held_power[index] <= peak_power[index][27:20];
@@ -132,6 +136,7 @@ module pair #(
     assign pairing_allowed = have_forward & ~held_flags[3] & ~reverse_flags[3];
     assign forward_count = have_forward ? held_count : 3'd0;
     assign forward_flags = have_forward ? held_flags : 4'b1000;
+    assign forward_overflow = have_forward & held_overflow;
 
     // Measure the forward peak against every reverse peak
     assign forward_position = held_position[forward_index];
@@ -270,7 +275,7 @@ module pair #(
     assign emit_doppler = 16'(emit_forward) - 16'(emit_reverse);
 
     assign target_word = {2'b01, 4'b0000, target_number, reverse_sweep, emit_range, emit_doppler, held_power[next_index]};
-    assign status_word = {2'b10, 1'b0, 3'b000, target_count, forward_count, peak_count, 3'b000, forward_flags, reverse_flags, 6'b000000, reverse_sweep, 16'h0000};
+    assign status_word = {2'b10, 1'b0, 3'b000, target_count, forward_count, peak_count, 1'b0, forward_overflow, peak_overflow, forward_flags, reverse_flags, 6'b000000, reverse_sweep, 16'h0000};
 
     clock_gate u_word_gate (
         .clk         (clk),

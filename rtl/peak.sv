@@ -18,6 +18,7 @@ module peak #(
 
     output logic                          peak_valid,
     output logic [2:0]                    peak_count,
+    output logic                          peak_overflow,
     output logic [3:0][POINTS_LOG2+4:0]   peak_position,
     output logic [3:0][27:0]              peak_power,
     output logic [20:0]                   peak_info
@@ -206,7 +207,8 @@ module peak #(
         .candidate_power (power_centre),
         .entry_bin       (entry_bin),
         .entry_power     (peak_power),
-        .count           (peak_count)
+        .count           (peak_count),
+        .overflow        (peak_overflow)
     );
 
     // Divide for the sub-bin offset

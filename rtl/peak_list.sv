@@ -12,7 +12,8 @@ module peak_list #(
     input  logic [27:0]              candidate_power,
     output logic [3:0][BIN_BITS-1:0] entry_bin,
     output logic [3:0][27:0]         entry_power,
-    output logic [2:0]               count
+    output logic [2:0]               count,
+    output logic                     overflow
 );
 
     logic [3:0]                occupied;
@@ -52,8 +53,9 @@ module peak_list #(
         end
     end
 
-    // Count entries
-    assign count_enable = clear | (insert & room);
+    // Count entries and note a peak beyond the fourth
+    // The gate also runs for an insert into a full list, which leaves the count at 4 and sets the overflow flag.
+    assign count_enable = clear | insert;
 
     clock_gate u_count_gate (
         .clk         (clk),
@@ -69,6 +71,16 @@ module peak_list #(
             count <= 3'd0;
         end else if (count != 3'd4) begin
             count <= count + 3'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            overflow <= 1'b0;
+        end else if (clear) begin
+            overflow <= 1'b0;
+        end else if (count == 3'd4) begin
+            overflow <= 1'b1;
         end
     end
 

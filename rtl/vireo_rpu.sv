@@ -111,6 +111,7 @@ module vireo_rpu #(
     // Peak to pair
     logic                   peak_valid;
     logic [2:0]             peak_count;
+    logic                   peak_overflow;
     logic [3:0][POINTS_LOG2+4:0] peak_position;
     logic [3:0][27:0]       peak_power;
     logic [20:0]            peak_info;
@@ -319,6 +320,7 @@ module vireo_rpu #(
         .spectrum_read_data    (spectrum_read_data),
         .peak_valid            (peak_valid),
         .peak_count            (peak_count),
+        .peak_overflow         (peak_overflow),
         .peak_position         (peak_position),
         .peak_power            (peak_power),
         .peak_info             (peak_info)
@@ -335,6 +337,7 @@ module vireo_rpu #(
         .pair_window      (pair_window),
         .peak_valid       (peak_valid),
         .peak_count       (peak_count),
+        .peak_overflow    (peak_overflow),
         .peak_position    (peak_position),
         .peak_power       (peak_power),
         .peak_info        (peak_info),

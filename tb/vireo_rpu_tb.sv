@@ -10,6 +10,7 @@ module vireo_rpu_tb;
   localparam int REPORT_DEPTH = 1 << 14;
   localparam int READBACK_DEPTH = 1 << 14;
   localparam int CONTROL_DEPTH = 64;
+  localparam int DIRECTED_DEPTH = 64;
   localparam int SWEEP_SLOTS = 1 << 16;
   localparam int SWEEP_LENGTH = 2400;
   localparam int HALF_LENGTH = 1200;
@@ -21,6 +22,7 @@ module vireo_rpu_tb;
   localparam int DEFAULT_RESET_LENGTH = 8;
   localparam int START_CYCLES = 4;
   localparam logic [13:0] CONTROL_ADDRESS = 14'h1000;
+  localparam string CASE_ROOT = "tests/cases/eco1/";
 
   // DUT ports
   logic clk;
@@ -67,6 +69,8 @@ module vireo_rpu_tb;
   logic [64:0] readbacks [READBACK_DEPTH];
   logic [32:0] counts [CONTROL_DEPTH];
   logic [32:0] controls [CONTROL_DEPTH];
+  logic [32:0] directed [DIRECTED_DEPTH];
+  bit directed_seen [DIRECTED_DEPTH];
 
   string case_name;
   string case_path;
@@ -92,7 +96,12 @@ module vireo_rpu_tb;
   int reset_count;
   int initial_reset_length;
   int window_sample_cycles;
+  int directed_total;
   bit loaded;
+  bit case_open;
+  int case_count;
+  int case_errors;
+  string next_case;
 
   // Run state
   int cycle;
@@ -151,19 +160,24 @@ module vireo_rpu_tb;
       finish_run();
   endtask
 
-  task automatic finish_run();
-    if (finished)
+  // End checks and summary of the case that ran
+  task automatic close_case();
+    if (!case_open)
       return;
-    finished = 1'b1;
-    if (error_count == 0 && loaded) begin
+    case_open = 1'b0;
+    if (error_count == case_errors && loaded) begin
       if (report_index != report_total)
         fail($sformatf("%0d of %0d report words received", report_index, report_total));
       if (readback_index != readback_total)
         fail($sformatf("%0d of %0d readback words received", readback_index, readback_total));
       if (packet_index != packet_total)
         fail($sformatf("%0d of %0d packet words accepted", packet_index, packet_total));
+      for (int i = 0; i < directed_total; i++)
+        if (!directed_seen[i])
+          fail($sformatf("directed case %0d (%s): status word %0d was never compared", directed[i][31:24],
+                         directed_name(int'(directed[i][31:24])), directed[i][15:0]));
     end
-    if (window_records != 0 && error_count == 0) begin
+    if (window_records != 0 && error_count == case_errors) begin
       $display("record window: %0d raw-sample cycles, %0d clean records", window_sample_cycles, clean_records);
       if (clean_records == 0)
         fail("no clean record reported in the window");
@@ -178,12 +192,47 @@ module vireo_rpu_tb;
              report_total, readback_index, readback_total, packet_index, packet_total);
     $display("stalls: %0d cycles with a report word waiting, %0d with a packet word waiting", report_stall_cycles,
              packet_stall_cycles);
+    if (directed_total != 0 && error_count == case_errors)
+      $display("case %s: all %0d directed status words compared", case_name, directed_total);
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    close_case();
     if (error_count == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
     $finish;
   endtask
+
+  // Directed overflow cases of a case folder, by the numbers in its directed.hex
+  function automatic string directed_name(input int number);
+    case (number)
+      1: return "exactly four peaks";
+      2: return "five or more peaks in rising power";
+      3: return "five or more peaks in falling power";
+      4: return "a fifth peak of the power of the fourth";
+      5: return "a forward record with overflow replaced by a later one without";
+      6: return "a reverse record without a held forward record";
+      7: return "a record with the invalid flag";
+      8: return "stop and restart";
+      9: return "reset";
+      10: return "a reverse flag held while the next record follows at full rate";
+      default: return "unknown case";
+    endcase
+  endfunction
+
+  // Release case of each run that plays a directed folder after it
+  function automatic string follow_on(input string name);
+    case (name)
+      "fft_stalls": return "overflow_peaks";
+      "short_sweep": return "overflow_pairing";
+      default: return "";
+    endcase
+  endfunction
 
   // Load the case
   task automatic load_case();
@@ -201,8 +250,12 @@ module vireo_rpu_tb;
       counts[i] = {1'b1, 32'd0};
       controls[i] = {1'b1, 32'd0};
     end
+    for (int i = 0; i < DIRECTED_DEPTH; i++) begin
+      directed[i] = {1'b1, 32'd0};
+      directed_seen[i] = 1'b0;
+    end
 
-    case_path = {"tests/cases/", case_name, "/"};
+    case_path = {CASE_ROOT, case_name, "/"};
     $readmemh({case_path, "samples.hex"}, samples);
     $readmemh({case_path, "packets.hex"}, packets);
     $readmemh({case_path, "packet_times.hex"}, packet_times);
@@ -210,6 +263,7 @@ module vireo_rpu_tb;
     $readmemh({case_path, "readbacks.hex"}, readbacks);
     $readmemh({case_path, "counts.hex"}, counts);
     $readmemh({case_path, "case.hex"}, controls);
+    $readmemh({case_path, "directed.hex"}, directed);
 
     for (int i = 0; i < 6; i++)
       if (counts[i][32] !== 1'b0) begin
@@ -253,6 +307,12 @@ module vireo_rpu_tb;
         readback_total = i;
         break;
       end
+    directed_total = DIRECTED_DEPTH;
+    for (int i = 0; i < DIRECTED_DEPTH; i++)
+      if (directed[i][32] === 1'b1) begin
+        directed_total = i;
+        break;
+      end
 
     cycles_to_run = int'(counts[2][31:0]);
     window_first = int'(counts[3][31:0]);
@@ -280,6 +340,9 @@ module vireo_rpu_tb;
       fail($sformatf("case.hex modes out of range (report_ready %0d, packet %0d)", ready_mode, packet_mode));
     if (window_records != 0 && (window_first >= window_last || window_last > cycles_to_run))
       fail($sformatf("record window %0d to %0d lies outside the run", window_first, window_last));
+    for (int i = 0; i < directed_total; i++)
+      if (int'(directed[i][15:0]) >= report_total)
+        fail($sformatf("directed.hex names report word %0d of %0d", directed[i][15:0], report_total));
 
     // Read the resets in traffic, the first on line 5 and more from line 7 on, all of the length on line 6
     reset_count = 0;
@@ -299,7 +362,9 @@ module vireo_rpu_tb;
         if (samples[t][24])
           window_sample_cycles++;
 
-    loaded = (error_count == 0);
+    loaded = (error_count == case_errors);
+    case_open = loaded;
+    case_count++;
     $display("case %s: %0d cycles, %0d packet words, %0d report words, %0d readback words", case_name,
              cycles_to_run, packet_total, report_total, readback_total);
     $display("case %s: report_ready mode %0d, packet mode %0d, seed %0d, %0d resets in traffic", case_name,
@@ -307,6 +372,41 @@ module vireo_rpu_tb;
     if (window_records != 0)
       $display("case %s: record window %0d to %0d, %0d raw-sample cycles, %0d records", case_name,
                window_first, window_last, window_sample_cycles, window_records);
+    if (directed_total != 0)
+      $display("case %s: %0d directed status words", case_name, directed_total);
+  endtask
+
+  // Play a directed folder after the release case, from a reset of its own
+  task automatic open_next_case();
+    $display("case %s ends at cycle %0d, case %s follows", case_name, cycle, next_case);
+    case_name = next_case;
+    case_errors = error_count;
+    next_case = "";
+    packet_index = 0;
+    packet_gap = 0;
+    packet_wait = 0;
+    report_index = 0;
+    readback_index = 0;
+    clean_records = 0;
+    stall_left = 0;
+    report_stall_cycles = 0;
+    packet_stall_cycles = 0;
+    reset_count = 0;
+    window_records = 0;
+    clear_tracking();
+    sample_data <= '0;
+    sample_valid <= 1'b0;
+    sample_sweep <= 1'b0;
+    packet_valid <= 1'b0;
+    loaded = 1'b0;
+    load_case();
+    if (loaded && directed_total == 0)
+      fail($sformatf("case %s has no directed status words", case_name));
+    if (!loaded) begin
+      finish_run();
+      return;
+    end
+    cycle = -initial_reset_length - START_CYCLES - 1;
   endtask
 
   // Reset schedule in bench cycles
@@ -393,6 +493,23 @@ module vireo_rpu_tb;
       clean_records++;
   endtask
 
+  // Report a directed status word that matched the model
+  task automatic check_directed(input logic [63:0] word);
+    for (int i = 0; i < directed_total; i++) begin
+      if (int'(directed[i][15:0]) != report_index)
+        continue;
+      directed_seen[i] = 1'b1;
+      if (word[63:62] != 2'b10 || word[47:46] != directed[i][17:16])
+        fail($sformatf("directed case %0d (%s): report word %0d is %h, expected a status word with bits 47:46 = %b",
+                       directed[i][31:24], directed_name(int'(directed[i][31:24])), report_index, word,
+                       directed[i][17:16]));
+      else
+        $display("directed case %0d (%s): status word %0d of sweep %0d matched, bits 47:46 = %b as expected",
+                 directed[i][31:24], directed_name(int'(directed[i][31:24])), report_index, word[31:16],
+                 word[47:46]);
+    end
+  endtask
+
   // Check one report stream word
   task automatic check_report(input logic [63:0] word);
     if ($isunknown(word)) begin
@@ -409,8 +526,10 @@ module vireo_rpu_tb;
         fail($sformatf("extra report word %0d: got %h", report_index, word));
       else if (word !== reports[report_index][63:0])
         fail($sformatf("report word %0d: expected %h got %h", report_index, reports[report_index][63:0], word));
-      else
+      else begin
         count_window_records(word);
+        check_directed(word);
+      end
       report_index++;
     end else begin
       fail($sformatf("report word of unknown kind: got %h", word));
@@ -498,6 +617,10 @@ module vireo_rpu_tb;
     initial_reset_length = DEFAULT_RESET_LENGTH;
     cycles_to_run = 0;
     window_records = 0;
+    directed_total = 0;
+    case_open = 1'b0;
+    case_count = 0;
+    case_errors = 0;
     clear_tracking();
 
     cycle = 0;
@@ -506,6 +629,7 @@ module vireo_rpu_tb;
       fail("no +case=NAME given");
       finish_run();
     end else begin
+      next_case = follow_on(case_name);
       load_case();
       cycle = -initial_reset_length - START_CYCLES - 1;
       if (!loaded)
@@ -513,13 +637,19 @@ module vireo_rpu_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, armed again for each case of the run
   initial begin
+    int armed;
     #1;
     wait (loaded || finished);
-    #(real'(period_ps) / 1000.0 * real'(cycles_to_run + initial_reset_length + START_CYCLES + WATCHDOG_MARGIN));
-    fail("watchdog: run did not end in time");
-    finish_run();
+    do begin
+      armed = case_count;
+      #(real'(period_ps) / 1000.0 * real'(cycles_to_run + initial_reset_length + START_CYCLES + WATCHDOG_MARGIN));
+    end while (case_count != armed && !finished);
+    if (!finished) begin
+      fail("watchdog: run did not end in time");
+      finish_run();
+    end
   end
 
   // Per-cycle check and drive
@@ -588,7 +718,11 @@ module vireo_rpu_tb;
       // Next cycle
       cycle++;
       if (cycle >= cycles_to_run) begin
-        finish_run();
+        close_case();
+        if (next_case != "" && !finished)
+          open_next_case();
+        else
+          finish_run();
       end else begin
         if (cycle >= 0 && cycle % PROGRESS_STEP == 0)
           $display("cycle %0d: reports %0d/%0d, readbacks %0d/%0d, packets %0d/%0d", cycle, report_index,

@@ -12,7 +12,8 @@ sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
 import generate  # noqa: E402
-from model import vireo_model  # noqa: E402
+from model import backend, vireo_model  # noqa: E402
+from model.datapath import Record  # noqa: E402
 from model.fft import bit_reverse_table, fft_record  # noqa: E402
 
 
@@ -178,3 +179,138 @@ def test_bank_reuse_in_steady_sweeps(clean):
     assert cycles and min(cycles) > 1000
     with pytest.raises(SystemExit, match="no four-peak record"):
         generate.check_bank_reuse(model, "clean")
+
+
+# Peak overflow
+
+THRESHOLD = 1000
+
+
+def spectrum(peaks, floor=10):
+    power = [floor] * 128
+    for k, value in peaks:
+        power[k] = value
+    return power
+
+
+def test_overflow_needs_a_fifth_peak_above_threshold():
+    power = spectrum([(10, 5000), (30, 4000), (50, 3000), (70, 2000), (127, 9000)])
+    assert not backend.peak_overflow(power, THRESHOLD)
+
+    # a local maximum at the threshold itself is no peak
+    power[90] = THRESHOLD
+    assert not backend.peak_overflow(power, THRESHOLD)
+    power[90] = THRESHOLD + 1
+    assert backend.peak_overflow(power, THRESHOLD)
+
+
+def test_overflow_in_any_order():
+    rising = spectrum([(10 + 20 * step, 2000 + 1000 * step) for step in range(5)])
+    falling = spectrum([(10 + 20 * step, 7000 - 1000 * step) for step in range(5)])
+    equal = spectrum([(10, 9000), (30, 8000), (50, 7000), (70, 5000), (90, 5000)])
+    for power in (rising, falling, equal):
+        assert backend.peak_overflow(power, THRESHOLD)
+        assert len(backend.find_peaks(power, THRESHOLD)) == 4
+
+    # at equal power the listed fourth peak stays ahead of the fifth
+    assert [position // 64 for position, _ in backend.find_peaks(equal, THRESHOLD)] == [10, 30, 50, 70]
+
+
+def test_status_word_overflow_bits():
+    plain = backend.status_word(False, 0, 4, 4, 0, 0, 7)
+    assert (plain >> 46) & 7 == 0
+    assert backend.status_word(False, 0, 4, 4, 0, 0, 7, True, False) == plain | (1 << 47)
+    assert backend.status_word(False, 0, 4, 4, 0, 0, 7, False, True) == plain | (1 << 46)
+
+
+def half_record(sweep, half, overflow=False, flags=0):
+    record = Record(0, 0, 0, sweep, half, 0)
+    record.overflow = overflow
+    record.flags = flags
+    return record
+
+
+PEAKS = [(640, 50000)]
+
+
+def overflow_bits(group):
+    return (backend.group_words(group, False)[-1] >> 46) & 3
+
+
+def test_pairing_holds_the_forward_flag():
+    pairing = backend.Pairing()
+    assert pairing.offer(half_record(3, 0, overflow=True), PEAKS, 512) is None
+    assert overflow_bits(pairing.offer(half_record(3, 1), PEAKS, 512)) == 0b10
+
+
+def test_later_forward_record_replaces_the_flag():
+    pairing = backend.Pairing()
+    pairing.offer(half_record(3, 0, overflow=True), PEAKS, 512)
+    pairing.offer(half_record(4, 0), PEAKS, 512)
+    assert overflow_bits(pairing.offer(half_record(4, 1, overflow=True), PEAKS, 512)) == 0b01
+
+
+def test_reverse_record_without_its_forward_record():
+    pairing = backend.Pairing()
+    pairing.offer(half_record(3, 0, overflow=True), PEAKS, 512)
+    group = pairing.offer(half_record(4, 1, overflow=True), PEAKS, 512)
+    assert group["forward_flags"] == backend.FLAG_INVALID and group["forward_count"] == 0
+    assert overflow_bits(group) == 0b01
+
+    # a start drops the held record as well
+    pairing.offer(half_record(5, 0, overflow=True), PEAKS, 512)
+    pairing.clear()
+    assert overflow_bits(pairing.offer(half_record(5, 1), PEAKS, 512)) == 0b00
+
+
+def test_invalid_record_reports_its_flag():
+    pairing = backend.Pairing()
+    pairing.offer(half_record(3, 0, overflow=True, flags=backend.FLAG_INVALID), PEAKS, 512)
+    group = pairing.offer(half_record(3, 1, overflow=True), PEAKS, 512)
+    assert not group["targets"] and overflow_bits(group) == 0b11
+
+
+@pytest.mark.parametrize("name", ["fft_stalls", "overflow_peaks", "overflow_pairing"])
+def test_command_line_reproduces_eco1_cases(tmp_path, name):
+    source = os.path.join(ROOT, "tests", "cases", "eco1", name)
+    for file_name in ("samples.hex", "packets.hex", "packet_times.hex", "case.hex", "counts.hex"):
+        shutil.copy(os.path.join(source, file_name), tmp_path / file_name)
+    assert vireo_model.main(["--case", str(tmp_path)]) == 0
+    for file_name in ("reports.hex", "readbacks.hex", "counts.hex"):
+        with open(os.path.join(source, file_name)) as committed, open(tmp_path / file_name) as fresh:
+            assert committed.read() == fresh.read(), file_name
+
+
+# Boundaries met with three closed records waiting
+
+def early_marker_run(fourth):
+    """A reverse half cut after 60 samples and forward halves of 60, 60 and the given samples."""
+    stimulus = generate.standard_stimulus(7, 5, 1.1, valid_tail=1740, targets=False)
+    stimulus.layout(early={1: 1260, 2: 60, 3: 60, 4: fourth})
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(generate.middle(stimulus, 0, 1), generate.CONTROL, [1])
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    return vireo_model.run_case(case), stimulus
+
+
+def test_fourth_boundary_is_ignored():
+    model, stimulus = early_marker_run(60)
+    ignored = [cycle for cycle, _, _ in model.events.get("ignored_boundary")]
+    assert ignored == [generate.sweep_cycle(stimulus, 5)]
+
+    # the last short forward record runs on, and the next reverse record finds no forward record of its sweep
+    start = generate.sweep_cycle(stimulus, 4)
+    extended = [record for record in model.datapath.all_records if record.start_cycle == start]
+    assert len(extended) == 1 and extended[0].flags & backend.FLAG_INVALID
+    group = [group for group in model.groups if group["sweep"] == extended[0].sweep + 1][0]
+    print(f"sweep {group['sweep']}: forward flags {group['forward_flags']:04b}, count {group['forward_count']}")
+    assert group["forward_flags"] == backend.FLAG_INVALID and group["forward_count"] == 0
+
+
+def test_boundary_near_a_record_done_is_rejected():
+    with pytest.raises(vireo_model.TimingError, match="three records waiting"):
+        early_marker_run(170)
+    model, _ = early_marker_run(190)
+    assert not model.events.get("ignored_boundary")
