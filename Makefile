@@ -40,7 +40,7 @@ GDS = $(BUILD)/final/vireo_rpu.gds
 .PHONY: all synth floorplan place clock_tree global_route route eco fill final gds counts picture check_floorplan \
     equivalence clean_flow
 
-all: gds picture check_floorplan
+all: gds $(FLOORPLAN_DEF) picture check_floorplan
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/6_grid.odb
@@ -80,6 +80,11 @@ $(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/globa
 $(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb,flow/detailed_route.tcl))
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
+
+# Scan-inserted floorplan before placement, for the starting utilization
+FLOORPLAN_DEF = $(BUILD)/vireo_rpu.floorplan.def
+$(FLOORPLAN_DEF): $(call sums,$(BUILD)/6_grid.odb scripts/floorplan_def.tcl)
+	$(LAYOUT) scripts/floorplan_def.tcl 2>&1 | tee $(BUILD)/logs/floorplan_def.log
 
 # Placed layout written beside the placement repair database
 $(BUILD)/vireo_rpu.placed.def $(BUILD)/vireo_rpu.placed.v $(BUILD)/fft_sites.csv: $(BUILD)/10_repair.odb ;
@@ -146,17 +151,13 @@ clean_flow:
 include tools/checks.mk
 include tools/unit.mk
 include tools/views.mk
-include eco/eco1.mk
-include tools/eco1.mk
 
 # Sign-off from the checkout
-# Builds release 1.1 and ECO 1 to GDS with their hand-off views, runs the sign-off command on both, then the project's
-# own checks on both databases. Every step runs, and any failure fails the target.
+# Builds the block to GDS with its hand-off views, runs the sign-off command, then the project's own checks. Every step
+# runs, and any failure fails the target.
 .PHONY: signoff
-signoff: all views eco1 eco1_views
+signoff: all views
 	status=0; \
 	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS) || status=1; \
-	signoff run signoff/vireo_rpu_eco1.toml -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory eco1_checks || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a placed or routed layout."""
+"""Starting utilization at the floorplan and the routed figures."""
 
 import argparse
 import os
@@ -45,23 +45,17 @@ def read_cells():
     return cells
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Utilization of a placed or routed layout")
-    parser.add_argument("def_file")
-    args = parser.parse_args()
-
-    # Read the layout
-    print(f"utilization: layout {args.def_file}")
-    if not os.path.isfile(args.def_file):
-        fail(f"no file {args.def_file}")
-    cells = read_cells()
+def read_layout(path, cells):
+    print(f"utilization: layout {path}")
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
     units = None
     rows = []
     components = []
     declared = None
     statement = ""
     section = None
-    with open(args.def_file) as file:
+    with open(path) as file:
         for line in file:
             words = line.split()
             if section is None:
@@ -84,9 +78,9 @@ def main():
             components.append(match.groups())
             statement = ""
     if units is None or not rows or declared is None:
-        fail("the layout has no UNITS, ROW or COMPONENTS section")
+        fail(f"{path} has no UNITS, ROW or COMPONENTS section")
     if len(components) != declared:
-        fail(f"{declared} components declared, {len(components)} listed")
+        fail(f"{declared} components declared, {len(components)} listed in {path}")
 
     # Take the core as the box of the rows
     boxes = []
@@ -129,13 +123,37 @@ def main():
                         ("layout", "cells added by the layout"), ("filler", "fill, decap and antenna cells")):
         print(f"utilization: {label:<32} {counts[kind]:>7} {areas[kind]:>12,.0f} um2 "
               f"{100.0 * areas[kind] / core_area:6.2f}%")
+    return areas, core_area
 
-    # Compare with the starting utilization
+
+def main():
+    parser = argparse.ArgumentParser(description="Starting utilization at the floorplan, with the routed figures beside it")
+    parser.add_argument("--start", required=True, help="DEF of the scan-inserted floorplan, before placement")
+    parser.add_argument("routed", help="DEF of the routed layout")
+    args = parser.parse_args()
+    cells = read_cells()
+
+    # Measure the starting utilization on the floorplan
+    areas, core_area = read_layout(args.start, cells)
+    if areas["netlist"] == 0.0 or areas["macro"] == 0.0:
+        fail("the floorplan has no netlist cells or no macros")
+    if areas["layout"] > 0.0 or areas["filler"] > 0.0:
+        fail("the floorplan already holds cells added by the layout")
     starting = 100.0 * (areas["macro"] + areas["netlist"]) / core_area
-    total = 100.0 * (areas["macro"] + areas["netlist"] + areas["layout"]) / core_area
-    print(f"utilization: standard cells and macros over the core {total:.2f}%")
-    print(f"utilization: netlist cells and macros over the core {starting:.2f}%, "
-          f"{starting - TARGET_PERCENT:+.2f} points from {TARGET_PERCENT:.0f}%")
+
+    # Report the routed figures beside it
+    # Repair resizes netlist cells in place, so the routed netlist share counts them at their new sizes.
+    routed_areas, routed_core = read_layout(args.routed, cells)
+    if abs(routed_core - core_area) > 0.01:
+        fail(f"routed core {routed_core:,.0f} um2 differs from the floorplan's {core_area:,.0f} um2")
+    netlist_routed = 100.0 * (routed_areas["macro"] + routed_areas["netlist"]) / routed_core
+    total = 100.0 * (routed_areas["macro"] + routed_areas["netlist"] + routed_areas["layout"]) / routed_core
+    print(f"utilization: routed netlist cells at their repaired sizes and macros over the core {netlist_routed:.2f}%")
+    print(f"utilization: routed standard cells and macros over the core {total:.2f}%")
+
+    # Compare the start with the planned 52%
+    print(f"utilization: starting (scan-inserted netlist cells and macros over the core, at the floorplan) "
+          f"{starting:.2f}%, {starting - TARGET_PERCENT:+.2f} points from {TARGET_PERCENT:.0f}%")
     if abs(starting - TARGET_PERCENT) >= 0.5:
         print("UTILIZATION FAIL")
         sys.exit(1)

@@ -1,0 +1,8 @@
+# Floorplan DEF
+
+source flow/settings.tcl
+
+# Write the scan-inserted floorplan with its power grid, before any cell is placed
+read_db $build/6_grid.odb
+write_def $build/vireo_rpu.floorplan.def
+puts "floorplan DEF: $build/vireo_rpu.floorplan.def"
