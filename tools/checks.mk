@@ -41,10 +41,10 @@ check_bitslice:
 	mkdir -p $(CHECKS_BUILD)/logs
 	$(PYTHON) scripts/check_bitslice.py --sites $(FFT_SITES) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_bitslice.log
 
-# Compare the utilization with the starting 52%
+# Compare the starting utilization with 52%, and report the routed figures beside it
 utilization:
 	mkdir -p $(CHECKS_BUILD)/logs
-	$(PYTHON) scripts/utilization.py $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
+	$(PYTHON) scripts/utilization.py --start $(FLOORPLAN_DEF) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
 
 # Compare the routed pins with the release 1.0 positions
 check_pins:
