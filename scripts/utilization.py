@@ -142,13 +142,15 @@ def main():
     starting = 100.0 * (areas["macro"] + areas["netlist"]) / core_area
 
     # Report the routed figures beside it
-    # Repair resizes netlist cells in place, so the routed netlist share counts them at their new sizes.
+    # Repair resizes netlist cells in place, so the routed share counts them at their new sizes. The buffers that the
+    # flow's own scripts add (scan enable, reset tree, memory clocks) carry no source tag and count with them.
     routed_areas, routed_core = read_layout(args.routed, cells)
     if abs(routed_core - core_area) > 0.01:
         fail(f"routed core {routed_core:,.0f} um2 differs from the floorplan's {core_area:,.0f} um2")
     netlist_routed = 100.0 * (routed_areas["macro"] + routed_areas["netlist"]) / routed_core
     total = 100.0 * (routed_areas["macro"] + routed_areas["netlist"] + routed_areas["layout"]) / routed_core
-    print(f"utilization: routed netlist cells at their repaired sizes and macros over the core {netlist_routed:.2f}%")
+    print(f"utilization: routed untagged cells (netlist cells at their repaired sizes, script buffers) and macros "
+          f"over the core {netlist_routed:.2f}%")
     print(f"utilization: routed standard cells and macros over the core {total:.2f}%")
 
     # Compare the start with the planned 52%
