@@ -42,6 +42,8 @@ module power #(
     logic                   completion;
     logic                   keep_record;
     logic [1:0]             discard_count;
+    logic [1:0]             empty_count;
+    logic                   flag_pop;
     logic                   write_bank;
     logic [BIN_BITS-1:0]    output_bin;
     logic                   even_output;
@@ -131,15 +133,27 @@ module power #(
         end
     end
 
+    // Count the two empty records that reset leaves in the FFT
+    // Every other completion, kept or discarded, takes its own flags off the queue. The queue is never cleared at a
+    // start, because the record that a stop closes can finish its fill and push its flags after the next start.
+    assign flag_pop = completion & (empty_count == 2'd0);
+
+    always_ff @(posedge unit_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            empty_count <= 2'd2;
+        end else if (completion && empty_count != 2'd0) begin
+            empty_count <= empty_count - 2'd1;
+        end
+    end
+
     // Queue record flags until the record leaves the FFT
     power_flag_fifo u_flag_fifo (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
-        .clear     (start),
         .push      (record_done),
         .push_info (record_info),
-        .pop       (keep_record & ~start),
+        .pop       (flag_pop),
         .head_info (head_info)
     );
 

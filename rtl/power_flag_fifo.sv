@@ -4,7 +4,6 @@ module power_flag_fifo (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
-    input  logic        clear,
     input  logic        push,
     input  logic [20:0] push_info,
     input  logic        pop,
@@ -20,7 +19,7 @@ module power_flag_fifo (
     logic        control_clk;
 
     // Gate the pointers on queue activity
-    assign control_enable = clear | push | pop;
+    assign control_enable = push | pop;
 
     clock_gate u_control_gate (
         .clk         (clk),
@@ -29,12 +28,9 @@ module power_flag_fifo (
         .gated_clk   (control_clk)
     );
 
-    // Advance pointers, clear drops a coincident push
+    // Advance pointers
     always_ff @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
-            write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
-        end else if (clear) begin
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
         end else begin
@@ -51,7 +47,7 @@ module power_flag_fifo (
     for (genvar index = 0; index < 2; index++) begin : g_entry
         logic [20:0] info_q;
 
-        assign entry_enable[index] = push & ~clear & (write_pointer == index[0]);
+        assign entry_enable[index] = push & (write_pointer == index[0]);
 
         clock_gate u_entry_gate (
             .clk         (clk),
