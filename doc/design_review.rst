@@ -633,9 +633,10 @@ database of release 1.1) was reviewed once by reading, against the
 requirements, the plan and the release 1.1 RTL, documents and flow scripts.
 The function held in every mode worked through, and the five cases lie in how
 the patch is applied to the database. Bench runs are those of the ECO 1
-bench (``signoff/vireo_rpu_eco1.toml``), whose directed cases are listed in
-the ECO 1 bench cases page of ``tests/cases/eco1``. The figures are from the
-run record ECO 1.
+bench of release 1.2 (commit 62b53c8, configuration
+``signoff/vireo_rpu_eco1.toml``, cases in ``tests/cases/eco1``). The figures
+are from the run record ECO 1. Release 1.3 holds the change in the RTL, and
+only the fault of EC-1 carries over to its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +659,10 @@ run record ECO 1.
        patch moves the gate's OR-AND cell onto the peak test without room.
      - Directed case 3 (falling power, forward and reverse) in the
        ``fft_stalls`` run. The fault ``eco1_old_enable`` (the old enable
-       planted in the patched RTL) is caught by that run. ``make
+       planted in the patched RTL) is caught by that run. From release 1.3
+       the fault is ``tests/faults/peak_list_old_enable.patch`` on
+       ``rtl/peak_list.sv``, a ``[[fault]]`` of ``signoff/vireo_rpu.toml``
+       that sign-off's faults check plants. ``make
        eco1_proof`` and sign-off's equivalence prove the ECO netlist equal
        to the patched synthesis, clocks included.
    * - EC-2 Copying whole cones cannot meet the cell goal

@@ -9,8 +9,10 @@ No pin is on the north or east edge. The block runs on one clock, ``clk``, at
 120 MHz in operation and at 25 MHz in scan shift, and holds five SRAM macros.
 The port list and budgets are given in the Vireo-RPU interface.
 
-The figures in these notes come from the release sign-off run of the block
-(run record Release 1.0), unless a section names another source.
+These notes describe release 1.3, which is built from RTL that carries the
+peak overflow flags of the status word. Its layout figures are not recorded
+yet. The figures given here come from the sign-off run of release 1.0 (run
+record Release 1.0), unless a section names another release.
 
 Pin order
 =========
@@ -192,8 +194,8 @@ section Power grid).
      - 0.052%
      - clock root buffer ``clkbuf_0_clk``, (807.12, 14.73) um
 
-These are the drops of the release sign-off run, at its functional workload
-power of 23.8 mW at the typical corner (1.2 V, 25 C).
+These are the drops of the release 1.0 sign-off run, at its functional
+workload power of 23.8 mW at the typical corner (1.2 V, 25 C).
 
 Running the drop with your straps
 ---------------------------------
@@ -359,8 +361,8 @@ was not timed.
 Chains
 ------
 
-The chains were stitched by location after global placement. In the routed
-netlist they hold 8,076 flops:
+The chains are stitched by location after global placement. In the routed
+netlist of release 1.1 they held 8,076 flops:
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +389,13 @@ line for each flop in shift order from ``scan_in`` to ``scan_out``, with its
 position (0 next to ``scan_in``) and its instance name. A flop that holds the
 complement of the bit that ``scan_in`` gave it is marked ``inverted``, and a
 chain whose ``scan_out`` gives the complement has ``output inverted`` on its
-header line. In the routed netlist no flop or chain is inverted.
+header line. In the routed netlist of release 1.1 no flop or chain is
+inverted.
+
+Release 1.3 adds two flops, ``u_peak.u_list.overflow`` and
+``u_pair.held_overflow``, and its chains are stitched anew. Take the chain
+lengths and order from the chain file of the views you integrate, and make
+the test patterns from it.
 
 Memories in test
 ----------------
@@ -498,15 +506,15 @@ buffer of the clock tree, placed about 150 um west of the pin.
 
 The router repairs antennas after global routing and again after detailed
 routing, with diode cells (``sg13g2_antennanp``) and a 30% ratio margin. The
-release sign-off run found no net of the block alone breaking an antenna
+release 1.0 sign-off run found no net of the block alone breaking an antenna
 rule of the kit's technology LEF.
 
-In the abstract of the release views, the largest cumulative area ratio that
-an input reaches inside the block is 22.7 (``sample_data[5]``), against the
-kit's limit of 200. ``clk`` reaches 20.5, ``scan_en`` 9.9 and ``scan_mode``
-8.8, so your wire to each pin has most of the limit left. Before the test
-inputs had their buffers, ``scan_en`` reached 196 through about 1 mm of wire
-inside the block (Vireo-RPU design review, CL-6).
+In the abstract of the release 1.0 views, the largest cumulative area ratio
+that an input reaches inside the block is 22.7 (``sample_data[5]``), against
+the kit's limit of 200. ``clk`` reaches 20.5, ``scan_en`` 9.9 and
+``scan_mode`` 8.8, so your wire to each pin has most of the limit left. Before
+the test inputs had their buffers, ``scan_en`` reached 196 through about 1 mm
+of wire inside the block (Vireo-RPU design review, CL-6).
 
 Metal fill
 ==========
@@ -559,71 +567,12 @@ The views are written from the routed database and GDS of the block.
 The timing models cover operation only. A top that times scan shift uses
 the netlist with ``vireo_rpu_shift.sdc`` and the parasitics.
 
-ECO 1 (release 1.2)
-===================
+Release 1.2
+===========
 
-ECO 1 adds the peak overflow flags to the status word (bits 47 and 46, as the
-Vireo-RPU interface gives them) and was made on the routed database of
-release 1.1. The chip's floorplan does not change: outline, pins, pin order,
-abstract, pin table and supply stripes are those of release 1.1, and the
-abstract written from the ECO database equals the release's byte for byte.
-The figures below come from the ECO run record (run record ECO 1).
-
-What changes for the chip
--------------------------
-
-* The GDS, the netlists, the parasitics and the timing models are written
-  again from the ECO database. Replace all of them together. No figure of
-  the timing models moves by more than 6.3 ps (the clock tree path of the
-  slow model), and none of the fast model by more than 2.0 ps.
-* The block holds 8,078 scan flops, two more than release 1.1. The two new
-  flops are the overflow registers ``u_peak.u_list.overflow`` and
-  ``u_pair.held_overflow``.
-* Functional timing, power (23.9 mW at the workload) and the drop are those
-  of release 1.1 within the record's rounding.
-
-Chains in the ECO 1 build
--------------------------
-
-Each new flop went into a different chain of the shorter length, after the
-chain flop nearest to it, so the chains still differ by one flop at most.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Chains
-     - Input and output
-     - Length (flops)
-   * - 0, 1, 2, 3, 5, 7
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,010
-   * - 4, 6
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,009
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 54
-
-   * - New flop
-     - Chain
-     - Place in the chain
-   * - ``u_peak.u_list.overflow``
-     - 2
-     - after ``u_peak.power_centre[25]``, before ``u_peak.power_left[26]``
-   * - ``u_pair.held_overflow``
-     - 0
-     - after ``u_report.u_queue.g_entry[3].data[5]``, before
-       ``u_report.u_queue.g_entry[4].data[5]``
-
-The full order is in ``vireo_rpu_scan_chains.txt`` of the ECO 1 views, in the
-format given under Chains. Test patterns made for release 1.1 do not apply to
-the ECO 1 build, since chains 0 and 2 are one flop longer. A full load still
-takes 1,010 shift cycles.
-
-ECO 1 views
------------
-
-``make eco1_views`` writes the same set of files as the release, listed under
-Hand-off views, into ``build/eco1/views`` and reads each back.
+Release 1.2 added the peak overflow flags to release 1.1 as an ECO (ECO 1) on
+its routed database. It kept release 1.1's outline, pins, abstract, pin table
+and supply stripes, and placed the two new flops in chains 0 and 2, which
+became one flop longer. Release 1.1 reads 0 in status word bits 47 and 46.
+Release 1.3 has the same flags in its RTL and is laid out again, so its views
+and test patterns replace those of release 1.2.

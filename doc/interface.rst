@@ -99,10 +99,10 @@ Ports
 
 Budgets count from the mean clock arrival at the registers, with a minimum
 delay of 0 ns on every port. Every port is driven by ``sg13g2_buf_4`` and
-every output drives 20 fF. Every input and output is registered at the port,
-except ``report_ready``, which drives the load enable of the report output
-register directly. The order of the pins along the edges is given in the
-Vireo-RPU integration notes.
+every output drives 20 fF. Every port of the three streams is registered at
+the port, except ``report_ready``, which drives the load enable of the report
+output register directly. The order of the pins along the edges is given in
+the Vireo-RPU integration notes.
 
 Sample stream
 =============
@@ -141,8 +141,13 @@ A word is transferred at each rising edge of ``clk`` at which both
 ``packet_valid`` and ``packet_ready`` are high. Once you raise
 ``packet_valid``, keep the word and ``packet_valid`` until it is transferred.
 ``packet_ready`` is registered. Behind the port register a two-entry skid
-buffer holds the words, and ``packet_ready`` falls while fewer than two
-entries are free, counting the word in flight. No transferred word is lost,
+buffer holds the words. ``packet_ready`` is high in a cycle only if the port
+register and the buffer together hold at most one word after the edge that
+starts the cycle. For this count a word is taken as transferred at every edge
+at which ``packet_ready`` was high, even with ``packet_valid`` low. While the
+decoder stalls, the block therefore takes two words and then holds
+``packet_ready`` low, and with one word left in the buffer and none offered,
+``packet_ready`` is high in every second cycle. No transferred word is lost,
 except at a reset as given below.
 
 Packet format
@@ -193,9 +198,10 @@ returns one word every 2 cycles, and a read of a table one word every 5
 cycles plus any cycles in which the table waits for the datapath. The
 decoder takes no further packet word until the last response of a read has
 passed to the report unit, so the packets behind a read wait in the skid
-buffer and ``packet_ready`` falls. While ``report_ready`` is low a response
-waits in the report unit's holding register, and the next read word waits
-with it.
+buffer and ``packet_ready`` falls. While the report output register holds a
+word that has not been transferred, a response waits in the report unit's
+holding register, and the next read word waits with it. An empty output
+register takes the response without ``report_ready``.
 
 Framing
 -------
@@ -345,10 +351,13 @@ Report handshake
 
 A word is transferred at each rising edge of ``clk`` at which both
 ``report_valid`` and ``report_ready`` are high. ``report_data`` and
-``report_valid`` come from the report output register, which loads only in
-cycles in which ``report_ready`` is high. So after a cycle with
-``report_valid`` low, a new word appears only one cycle after
-``report_ready`` was high.
+``report_valid`` come from the report output register. It loads at every
+rising edge at which ``report_ready`` is high or ``report_valid`` is low, so
+an empty register takes the next word without ``report_ready``. While
+``report_valid`` is high and ``report_ready`` is low, ``report_data`` and
+``report_valid`` hold. You can raise ``report_ready`` before a word is
+offered, or wait for ``report_valid`` first. Both keep every word, in order,
+exactly once.
 
 Word formats
 ------------
@@ -398,12 +407,11 @@ Bits 63:62 give the kind of word. Fields marked 0 are always 0.
    * - 48
      - 0
    * - 47
-     - Forward peak overflow (ECO 1 build, 0 in release 1.1 builds). The
-       forward record held more than four peaks, so at least one was not
-       reported. 0 when no forward record is held for the sweep.
+     - Forward peak overflow. The forward record held more than four peaks,
+       so at least one was not reported. 0 when no forward record is held
+       for the sweep.
    * - 46
-     - Reverse peak overflow (ECO 1 build, 0 in release 1.1 builds), the same
-       for the reverse record.
+     - Reverse peak overflow, the same for the reverse record.
    * - 45:42
      - Forward record flags
    * - 41:38
@@ -434,13 +442,9 @@ The four record flags are, from bit 0: drop (a crossing at position 256 or
 more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
 point was dropped at a full queue, or a half-sweep boundary was ignored
 because three records were waiting). If no forward record was held for the
-sweep, the forward flags are 1000 (binary) and the forward count is 0.
-
-The ECO 1 build (release 1.2) sets the two peak overflow bits as the
-Vireo-RPU specification states under Peak overflow. Release 1.1 builds read 0
-in bits 48:46. Nothing else in the report stream differs between the builds:
-ports, register map, target and readback words, counts, group sizes and word
-timing are the same.
+sweep, the forward flags are 1000 (binary) and the forward count is 0. The
+overflow bits are set as the Vireo-RPU specification states under Peak
+overflow.
 
 Groups
 ------

@@ -600,24 +600,24 @@ Each peak is refined by 3-point interpolation.
    position = 64*k + delta                             13 bits, 1/64 bin
 
 The largest position is 64*126 + 32 = 8,096, which fits in 13 bits. Per
-record ``u_peak`` delivers the count (0 to 4), the four positions and powers
-and the record's sweep number, half and flags. It reads the bank once in bin
-order and then reads the two neighbours of each peak again for the
-interpolation. It must finish reading before the writer returns to that bank,
+record ``u_peak`` delivers the count (0 to 4), the four positions and powers,
+the overflow flag (see Peak overflow) and the record's sweep number, half and
+flags. It reads the bank once in bin order and then reads the two neighbours
+of each peak again for the interpolation. It must finish reading before the writer returns to that bank,
 as derived under Peak finder budget.
 
 Peak overflow
 -------------
 
-The ECO 1 build (release 1.2) tells the host when a record held more peaks
-than it reports. ``u_peak`` sets an overflow flag when it finds a peak while
-its list already holds four, whether or not the new peak displaces one of
-them, and clears the flag with the count when the next record starts. The
-flag holds, like the count, until then. ``u_pair`` holds the forward record's
-flag with the other fields of that record. The status word carries bit 47,
-the forward record's flag where a forward record of the sweep is held (0
-otherwise, the case of forward flags 1000), and bit 46, the reverse record's
-flag. Bit 48 stays 0. Release 1.1 builds read 0 in both bits.
+The status word tells the host when a record held more peaks than it
+reports. ``u_peak`` sets an overflow flag when it finds a peak while its list
+already holds four, whether or not the new peak displaces one of them, and
+clears the flag with the count when the next record starts. The flag holds,
+like the count, until then. ``u_pair`` holds the forward record's flag with
+the other fields of that record. The status word carries bit 47, the forward
+record's flag where a forward record of the sweep is held (0 otherwise, the
+case of forward flags 1000), and bit 46, the reverse record's flag. Bit 48
+stays 0.
 
 .. list-table:: Peak overflow cases
    :header-rows: 1
@@ -678,10 +678,11 @@ Reports
 -------
 
 ``u_report`` keeps an eight-word queue for groups and a one-word holding
-register for readback responses. Whenever the output register loads, it
+register for readback responses. The output register loads at every edge at
+which ``report_ready`` is high or the register is empty, and ``report_ready``
+drives that load enable directly. Whenever the output register loads, it
 takes the waiting readback response first and otherwise the head of the
-queue. ``report_ready`` drives the load enable of the output register
-directly. The word formats are given in the Vireo-RPU interface.
+queue. The word formats are given in the Vireo-RPU interface.
 
 Special cases
 =============
@@ -750,8 +751,11 @@ the boundary sample arrives, the datapath does not stop.
 After a stop the FFT still holds the last record and the last P - 1 outputs
 of the record before it, because it advances only when points arrive. At the
 next start ``u_power`` discards the first two records that complete. They
-produce no spectrum, no bank swap and no peaks, and their flags are not
-popped, since the flag queue was cleared. The first record of the new run is
+produce no spectrum, no bank swap and no peaks. Each still takes its own
+flags off the flag queue, which is never cleared, so the queue stays in
+record order even when the record that the stop closed is filled, and pushes
+its flags, after the start (an early marker soon after a stop). The two empty
+records that reset leaves in the FFT have no flags and pop nothing. The first record of the new run is
 the first to be reported, so the last two records before a stop are never
 reported. Reset leaves the FFT in the same position (its output counter
 starts as if two records were inside), so the same rule holds for the first
@@ -817,9 +821,10 @@ active-low reset.
      - ``packet_ready`` rises (the skid buffer is empty). ``report_valid``
        stays low for at least the same two cycles.
 
-A reset clears every control and status register, queue, counter and flag,
-the run bit and the sweep number. It keeps the contents of the five SRAMs, so
-you can set ``run`` again without reloading the tables. The FFT's data
+A reset returns every control register to its reset value (see the register
+map in the Vireo-RPU interface) and clears every status register, queue,
+counter and flag, the run bit and the sweep number. It keeps the contents of
+the five SRAMs, so you can set ``run`` again without reloading the tables. The FFT's data
 registers are not cleared, and the discard rule under Stop and restart keeps
 their contents out of the reports. A
 packet word accepted at the first three edges above is discarded, and a
@@ -1289,15 +1294,29 @@ The die area, ``die_area_um2 = 2297208``, is the figure that joins the locked
 limits. It is a goal of at most 2,297,209 um2 there, and the floorplan script
 takes the die above as its input (see Core size).
 
-One RTL change followed the freeze. The project's scan check on the routed
-netlist of commit a73d5f9 found 140 flops holding X after a capture (Vireo-RPU
-run record, Closure at the frozen outline). They were read-data registers of
-the SRAMs whose clock gate the pattern had enabled, loading the undefined
-outputs of the macros that ``scan_mode`` holds disabled. Each read-data register now holds
-its contents in scan capture (see Scan mode), through a clock gate of its own
-whose enable ``scan_mode`` forces low, so the SRAM clock-to-read-data paths
-are unchanged. The bench, mutants, coverage and equivalence were run again on
-the changed RTL.
+Three RTL changes followed the freeze. In the first, the project's scan check on
+the routed netlist of commit a73d5f9 found 140 flops holding X after a capture
+(Vireo-RPU run record, Closure at the frozen outline). They were read-data
+registers of the SRAMs whose clock gate the pattern had enabled, loading the
+undefined outputs of the macros that ``scan_mode`` holds disabled. Each
+read-data register now holds its contents in scan capture (see Scan mode),
+through a clock gate of its own whose enable ``scan_mode`` forces low, so the
+SRAM clock-to-read-data paths are unchanged. The bench, mutants, coverage and
+equivalence were run again on the changed RTL.
+
+The second change adds the peak overflow flags (see Peak overflow) for
+release 1.3. Release 1.2 had made the same change as an ECO on the routed
+database of release 1.1, and commit 7ceb5b6 takes the ECO's patched RTL into
+the source unchanged. It adds two flops, ``u_peak.u_list.overflow`` and
+``u_pair.held_overflow``.
+
+The third, also in release 1.3, keeps the flag queue of ``u_power`` in record
+order across a quick restart (see Stop and restart). A start used to clear
+the queue, so a record that the stop closed and that finished its fill after
+the start left its flags in the cleared queue, and every later record was
+reported with the sweep number, half and flags of the one before it until the
+next start. The queue is no longer cleared, and a two-bit count skips the two
+empty records after reset.
 
 
 Floorplan
@@ -1623,10 +1642,12 @@ Reset tree
 ----------
 
 The internal reset leaves ``u_reset_sync`` at the output of its scan bypass
-multiplexer and reaches the asynchronous resets of 1,511 flops. The other
-6,565 flops have no reset in the RTL and their reset pins are tied off. The
-reset must release every flop in the same cycle, so its paths are timed as
-recovery and removal checks at both corners and in both modes.
+multiplexer. In release 1.1 it reached the asynchronous resets of 1,511 flops,
+and the other 6,565 flops had no reset in the RTL, so their reset pins were
+tied off. Of the two flops that release 1.3 adds, ``u_peak.u_list.overflow``
+has a reset and ``u_pair.held_overflow`` has none. The reset must release
+every flop in the same cycle, so its paths are timed as recovery and removal
+checks at both corners and in both modes.
 
 A script (``flow/reset_tree.tcl``) builds the distribution at the start of
 placement repair, before any repair can grow chains of small buffers on the
@@ -1661,9 +1682,10 @@ Scan
 ====
 
 Scan is full scan with eight chains, stitched by location after the first
-global placement. The synthesis at 256 points counts 8,076 flops, so a chain
-holds 1,009 or 1,010 flops and one load takes about 40.4 us at the 25 MHz
-shift clock. The stitching in the flow gives the final chain lengths. No chain
+global placement. Synthesis at 256 points counted 8,076 flops in release 1.1,
+and release 1.3 adds the two overflow flops. With either count a chain holds
+1,009 or 1,010 flops and one load takes about 40.4 us at the 25 MHz shift
+clock. The stitching in the flow gives the final chain lengths. No chain
 ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
 ``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
@@ -1972,9 +1994,9 @@ peak (u_peak)
      - in
      - 28
      - Power
-   * - ``peak_valid``, ``peak_count``, ``peak_info``
+   * - ``peak_valid``, ``peak_count``, ``peak_overflow``, ``peak_info``
      - out
-     - 1, 3, 21
+     - 1, 3, 1, 21
      - Peaks of one record
    * - ``peak_position``, ``peak_power``
      - out
@@ -1996,8 +2018,8 @@ pair (u_pair)
      - in
      - 1, 16
      - Start pulse, ``PAIR_WINDOW``
-   * - ``peak_valid``, ``peak_count``, ``peak_position``, ``peak_power``,
-       ``peak_info``
+   * - ``peak_valid``, ``peak_count``, ``peak_overflow``, ``peak_position``,
+       ``peak_power``, ``peak_info``
      - in
      - as ``peak``
      - Peaks of one record

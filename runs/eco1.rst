@@ -1,6 +1,10 @@
 ECO 1
 =====
 
+This record is release 1.2's, commit 62b53c8, and every file it names is in
+that commit. Release 1.3 rolls the change into the RTL and retires the ECO
+build (run record Release 1.3).
+
 ECO 1 adds the peak overflow flags (status word bits 47 and 46) to the routed
 database of release 1.1 without rebuilding it. The RTL change is the patch
 ``eco/eco1_rtl.patch``, and the ECO is the three scripted stages
