@@ -79,7 +79,7 @@
       "+case=short_sweep",
       "+case=reset",
       "+case=reset_min",
-      "+case=tables",
+      "+case=tables +report_ready=wait",
       "+case=report_full"
     ],
     "timescale": "1ns/1ps"

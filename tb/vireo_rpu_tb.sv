@@ -22,7 +22,8 @@ module vireo_rpu_tb;
   localparam int DEFAULT_RESET_LENGTH = 8;
   localparam int START_CYCLES = 4;
   localparam logic [13:0] CONTROL_ADDRESS = 14'h1000;
-  localparam string CASE_ROOT = "tests/cases/eco1/";
+  localparam int READY_WAITS = 3;
+  localparam string CASE_ROOT = "tests/cases/";
 
   // DUT ports
   logic clk;
@@ -144,6 +145,13 @@ module vireo_rpu_tb;
   int report_stall_cycles;
   int packet_stall_cycles;
 
+  // Receiver that waits for report_valid
+  string ready_policy;
+  bit ready_waits;
+  logic valid_before;
+  logic ready_before;
+  int offers_without_ready;
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -192,6 +200,12 @@ module vireo_rpu_tb;
              report_total, readback_index, readback_total, packet_index, packet_total);
     $display("stalls: %0d cycles with a report word waiting, %0d with a packet word waiting", report_stall_cycles,
              packet_stall_cycles);
+    if (ready_mode == READY_WAITS) begin
+      $display("report_ready waits for report_valid: %0d words offered while report_ready was low",
+               offers_without_ready);
+      if (offers_without_ready == 0 && error_count == case_errors)
+        fail("report_ready waits for report_valid, but no word was offered while it was low");
+    end
     if (directed_total != 0 && error_count == case_errors)
       $display("case %s: all %0d directed status words compared", case_name, directed_total);
   endtask
@@ -208,7 +222,7 @@ module vireo_rpu_tb;
     $finish;
   endtask
 
-  // Directed overflow cases of a case folder, by the numbers in its directed.hex
+  // Directed cases of a case folder, by the numbers in its directed.hex
   function automatic string directed_name(input int number);
     case (number)
       1: return "exactly four peaks";
@@ -221,15 +235,18 @@ module vireo_rpu_tb;
       8: return "stop and restart";
       9: return "reset";
       10: return "a reverse flag held while the next record follows at full rate";
+      11: return "a forward record without peaks";
+      12: return "a reverse record without peaks";
       default: return "unknown case";
     endcase
   endfunction
 
-  // Release case of each run that plays a directed folder after it
+  // Case of each run that plays a directed folder after it
   function automatic string follow_on(input string name);
     case (name)
       "fft_stalls": return "overflow_peaks";
       "short_sweep": return "overflow_pairing";
+      "reset": return "corners";
       default: return "";
     endcase
   endfunction
@@ -319,6 +336,15 @@ module vireo_rpu_tb;
     window_last = int'(counts[4][31:0]);
     window_records = int'(counts[5][31:0]);
     ready_mode = int'(controls[0][31:0]);
+
+    // Let the receiver wait for report_valid
+    if (ready_waits) begin
+      if (ready_mode != 0)
+        fail($sformatf("+report_ready=wait needs a case with report_ready mode 0, %s has mode %0d", case_name,
+                       ready_mode));
+      ready_mode = READY_WAITS;
+    end
+
     ready_low_first = int'(controls[1][31:0]);
     ready_low_last = int'(controls[2][31:0]);
     packet_mode = int'(controls[3][31:0]);
@@ -336,7 +362,7 @@ module vireo_rpu_tb;
       fail($sformatf("samples.hex holds %0d lines, the case runs %0d cycles", sample_lines, cycles_to_run));
     if (packet_total != time_total)
       fail($sformatf("packets.hex holds %0d words, packet_times.hex %0d", packet_total, time_total));
-    if (ready_mode > 2 || packet_mode > 1)
+    if (ready_mode > READY_WAITS || packet_mode > 1)
       fail($sformatf("case.hex modes out of range (report_ready %0d, packet %0d)", ready_mode, packet_mode));
     if (window_records != 0 && (window_first >= window_last || window_last > cycles_to_run))
       fail($sformatf("record window %0d to %0d lies outside the run", window_first, window_last));
@@ -391,6 +417,7 @@ module vireo_rpu_tb;
     stall_left = 0;
     report_stall_cycles = 0;
     packet_stall_cycles = 0;
+    offers_without_ready = 0;
     reset_count = 0;
     window_records = 0;
     clear_tracking();
@@ -559,6 +586,7 @@ module vireo_rpu_tb;
         return 1'b1;
       end
       2: return (t >= ready_low_first && t < ready_low_last) ? 1'b0 : 1'b1;
+      READY_WAITS: return report_valid === 1'b1;
       default: return 1'b1;
     endcase
   endfunction
@@ -613,6 +641,9 @@ module vireo_rpu_tb;
     stall_left = 0;
     report_stall_cycles = 0;
     packet_stall_cycles = 0;
+    offers_without_ready = 0;
+    valid_before = 1'b0;
+    ready_before = 1'b0;
     reset_count = 0;
     initial_reset_length = DEFAULT_RESET_LENGTH;
     cycles_to_run = 0;
@@ -624,7 +655,15 @@ module vireo_rpu_tb;
     clear_tracking();
 
     cycle = 0;
-    if (!$value$plusargs("case=%s", case_name)) begin
+
+    // Take the receiver policy, then the case
+    ready_policy = "";
+    void'($value$plusargs("report_ready=%s", ready_policy));
+    ready_waits = (ready_policy == "wait");
+    if (ready_policy != "" && !ready_waits) begin
+      fail($sformatf("+report_ready=%s is unknown, the only policy is wait", ready_policy));
+      finish_run();
+    end else if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "";
       fail("no +case=NAME given");
       finish_run();
@@ -677,6 +716,11 @@ module vireo_rpu_tb;
       // Judge no transfer before the first reset has acted
       // A random start state may show report_valid high until then.
       report_held = 1'b0;
+      // Count words that filled the empty output register while report_ready was low
+      if (reset_seen && sync2 === 1'b1 && report_valid === 1'b1 && valid_before === 1'b0 && ready_before === 1'b0)
+        offers_without_ready++;
+      valid_before = report_valid;
+      ready_before = report_ready;
       if (reset_seen && report_valid === 1'b1 && report_ready === 1'b1)
         check_report(report_data);
       else if (reset_seen && report_valid === 1'b1 && report_ready === 1'b0 && sync2 === 1'b1) begin

@@ -9,6 +9,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
+from model.backend import peak_bins, record_power  # noqa: E402
 from model.fft import bit_reverse, fft_record  # noqa: E402
 from model.vireo_model import (PIPELINE_MAX, PIPELINE_MIN, POINTS, POINTS_LOG2, run_case,  # noqa: E402
                                write_hex, write_outputs)
@@ -296,6 +297,7 @@ def write_case(name, stimulus, packets, control, window=(0, 0), note=""):
     case = build_case(stimulus, packets, control)
     model = run_case(case, window, trace=True)
     write_outputs(model, directory)
+    write_hex(os.path.join(directory, "directed.hex"), [], 8)
     groups = sum(1 for group in model.groups if group.get("accepted"))
     print(f"{name}: {len(words)} cycles, {len(packets.words)} packet words, "
           f"{len(model.reports)} report words in {groups} groups, "
@@ -836,6 +838,489 @@ def case_report_full():
                       note=f"(report_ready low {first}..{last})")
 
 
+# Designed records for the peak overflow cases
+# Crossing j of a half falls on sample 1 + 4j at fraction 0, so FFT input point j is four times that sample.
+
+QUARTER_STEP = 1 << 22
+LAST_CROSSING = 1 + 4 * (POINTS - 1)
+FLAT_WINDOW = 0xFFFF
+DESIGNED_LEAD = 1000
+DESIGNED_TAIL = 600
+
+# directed case numbers, as the testbench names them
+FOUR = 1
+RISING = 2
+FALLING = 3
+EQUAL = 4
+REPLACED = 5
+WITHOUT_FORWARD = 6
+INVALID = 7
+RESTART = 8
+RESET = 9
+FULL_RATE = 10
+
+
+def designed_warp():
+    """Quarter steps up to the 256th crossing of each half, then no step."""
+    last_word = LAST_CROSSING // 5
+    half = [QUARTER_STEP if word <= last_word else 0 for word in range(HALF // 5)]
+    return half + half
+
+
+def tones(*parts):
+    """Sample values of on-bin tones, given as (bin, amplitude)."""
+    position = np.arange(POINTS)
+    values = np.zeros(POINTS)
+    for bin_number, amplitude in parts:
+        values += amplitude * np.cos(2 * np.pi * bin_number * position / POINTS)
+    return np.round(values).astype(np.int64)
+
+
+def twin_tones(offset, bin_number, amplitude):
+    """Samples on every fourth point only, so that bins k and k + 64 come out exactly equal."""
+    values = np.zeros(POINTS, dtype=np.int64)
+    position = np.arange(POINTS // 4)
+    values[::4] = np.round(offset + amplitude * np.cos(2 * np.pi * bin_number * position / (POINTS // 4)))
+    return values
+
+
+class DesignedRun:
+    """Sample stream with a marker at every sweep start, no reference, and designed signal samples."""
+
+    def __init__(self):
+        self.words = []
+        self.designs = {}
+
+    def lead(self, cycles):
+        self.words += [1 << 24] * cycles
+
+    def idle(self, cycles):
+        self.words += [0] * cycles
+
+    def sweep(self, forward=None, reverse=None, length=PERIOD, spacing=4, fill=None, gaps=None):
+        """Add a sweep; spacing 1 puts design point j on sample j instead of 1 + 4j.
+
+        fill gives samples the design leaves free a constant value, and gaps maps a sample of the sweep to the
+        invalid cycles that follow it.
+        """
+        start = len(self.words)
+        signal = np.zeros(length, dtype=np.int64)
+        if fill is not None:
+            signal[:] = fill
+        for design, offset in ((forward, 0), (reverse, HALF)):
+            if design is None:
+                continue
+            for index, value in enumerate(design):
+                sample = offset + index if spacing == 1 else offset + 1 + 4 * index
+                if sample < length:
+                    signal[sample] = value
+        words = [int(word) for word in (signal & 0xFFF) | (1 << 24)]
+        words[0] |= 1 << 25
+        for sample, cycles in sorted((gaps or {}).items(), reverse=True):
+            words[sample + 1:sample + 1] = [0] * cycles
+        self.words += words
+        self.designs[start] = (forward, reverse)
+        return start
+
+    def array(self):
+        return np.array(self.words, dtype=np.int64)
+
+
+def designed_packets(threshold, run_time):
+    packets = Packets()
+    packets.write(0, WARP, designed_warp())
+    packets.write(0, WINDOW, [FLAT_WINDOW] * BINS)
+    packets.registers(0, 0, threshold=threshold)
+    packets.write(run_time, CONTROL, [1])
+    return packets
+
+
+# record designs
+# An on-bin tone of amplitude A gives a bin of 32A. FOUR_TONES has four peaks and a fifth local maximum whose
+# power becomes THRESHOLD, so that it is no peak.
+FOUR_TONES = tones((14, 120), (38, 200), (75, 100), (101, 160), (120, 12))
+FOUR_REVERSE = tones((14, 110), (38, 190), (75, 120), (101, 150))
+RISING_TONES = tones(*[(12 + 18 * step, 60 + 30 * step) for step in range(6)])
+FALLING_TONES = tones(*[(12 + 18 * step, 210 - 30 * step) for step in range(6)])
+FALLING_REVERSE = tones(*[(10 + 17 * step, 200 - 22 * step) for step in range(7)])
+RISING_REVERSE = tones(*[(9 + 20 * step, 50 + 32 * step) for step in range(6)])
+
+# 15 points of a strong tone, whose side lobes give seven peaks
+CUT_REVERSE = tones((64, 2000))
+
+# one strong peak at bin 64 from the offset, and four of one tone that come out as two exact pairs
+EQUAL_TONES = twin_tones(300, 20, 400)
+
+
+def designed_threshold():
+    """Power of the weak fifth tone of FOUR_TONES."""
+    return int(record_power(4 * FOUR_TONES, POINTS_LOG2)[120])
+
+
+# Directed overflow cases
+
+class Directed:
+    def __init__(self, name):
+        self.name = name
+        self.entries = []
+
+    def run(self, run, packets, control):
+        self.case = build_case(run, packets, control)
+        self.case["samples"] = run.array()
+        self.model = run_case(self.case)
+        self.packets = packets
+        self.control = control
+        return self.model
+
+    def record(self, start, half, epoch=None):
+        """The reported record that opened at the sweep start cycle, in the given half."""
+        found = []
+        for number, entry in enumerate(self.model.datapath.epochs):
+            if epoch is not None and number != epoch:
+                continue
+            for record in entry["records"]:
+                if record.half == half and record.start_cycle == start + half * HALF:
+                    found.append(record)
+        if len(found) != 1 or not hasattr(found[0], "power"):
+            raise SystemExit(f"{self.name}: no reported record opens at cycle {start} half {half}")
+        return found[0]
+
+    def peaks(self, record):
+        threshold = self.model.config.value_at("threshold", record.complete[0])
+        power = [int(value) for value in record.power]
+        return [(k, power[k]) for k in peak_bins(power, threshold)]
+
+    def expect(self, record, kind, design=None):
+        """Stop unless the record holds the peaks that its directed case needs."""
+        if design is not None and list(record.inputs) != [4 * int(value) for value in design]:
+            raise SystemExit(f"{self.name}: record {record.index} does not hold its designed points")
+        peaks = self.peaks(record)
+        powers = [power for _, power in peaks]
+        ranked = sorted(peaks, key=lambda peak: (-peak[1], peak[0]))
+        if kind == "four":
+            ok = len(peaks) == 4
+        elif kind == "rising":
+            ok = len(peaks) >= 5 and all(a < b for a, b in zip(powers, powers[1:]))
+        elif kind == "falling":
+            ok = len(peaks) >= 5 and all(a > b for a, b in zip(powers, powers[1:]))
+        elif kind == "equal":
+            # the fifth found ties with the weakest of the four listed before it
+            listed = min(powers[:4])
+            ok = (len(peaks) == 5 and ranked[3][1] == ranked[4][1] and ranked[3][0] < ranked[4][0]
+                  and powers[4] == listed)
+        elif kind == "many":
+            ok = len(peaks) >= 5
+        else:
+            raise ValueError(kind)
+        if not ok or record.overflow != (len(peaks) > 4):
+            raise SystemExit(f"{self.name}: record {record.index} (sweep {record.sweep}, half {record.half}) "
+                             f"should be {kind}, its peaks are {peaks}")
+        print(f"{self.name}: record {record.index} sweep {record.sweep} half {record.half} flags "
+              f"{record.flags:04b}: {len(peaks)} peaks ({kind}), overflow {int(record.overflow)}")
+        return peaks
+
+    def no_group(self, sweep, epoch=0):
+        if any(group["epoch"] == epoch and group["sweep"] == sweep for group in self.model.groups):
+            raise SystemExit(f"{self.name}: sweep {sweep} gives a group")
+
+    def status(self, case, sweep, bits, epoch=0, forward_flags=None):
+        """List the status word of a sweep for the testbench, after checking its overflow bits."""
+        index = 0
+        for group in self.model.groups:
+            if not group.get("accepted"):
+                continue
+            index += len(group["targets"]) + 1
+            if group["epoch"] == epoch and group["sweep"] == sweep:
+                break
+        else:
+            raise SystemExit(f"{self.name}: no group of sweep {sweep} in epoch {epoch}")
+        index -= 1
+        word = self.model.reports[index]
+        found = (word >> 46) & 3
+        if word >> 62 != 2 or found != bits:
+            raise SystemExit(f"{self.name}: status word {index} of sweep {sweep} has overflow bits {found:02b}, "
+                             f"case {case} needs {bits:02b}")
+        if forward_flags is not None and (word >> 42) & 15 != forward_flags:
+            raise SystemExit(f"{self.name}: status word {index} has forward flags {(word >> 42) & 15:04b}")
+        self.entries.append((case, bits, index))
+        print(f"{self.name}: case {case}, status word {index} of sweep {sweep}: {word:016x}, "
+              f"bits 47:46 {bits:02b}")
+
+    def write(self):
+        directory = os.path.join(HERE, self.name)
+        os.makedirs(directory, exist_ok=True)
+        control = list(self.control) + [0] * (8 - len(self.control))
+        write_hex(os.path.join(directory, "samples.hex"), self.case["samples"], 7)
+        write_hex(os.path.join(directory, "packets.hex"), self.packets.words, 8)
+        write_hex(os.path.join(directory, "packet_times.hex"), self.packets.times, 8)
+        write_hex(os.path.join(directory, "case.hex"), control, 8)
+        write_outputs(self.model, directory)
+        write_hex(os.path.join(directory, "directed.hex"),
+                  [(case << 24) | (bits << 16) | index for case, bits, index in self.entries], 8)
+        print(f"{self.name}: {len(self.case['samples'])} cycles, {len(self.packets.words)} packet words, "
+              f"{len(self.model.reports)} report words, {len(self.entries)} directed status words")
+        return self.model
+
+
+def case_overflow_peaks():
+    directed = Directed("overflow_peaks")
+    threshold = designed_threshold()
+    run = DesignedRun()
+    run.lead(DESIGNED_LEAD)
+    sweeps = [
+        run.sweep(FOUR_TONES, FOUR_REVERSE),
+        run.sweep(RISING_TONES, RISING_REVERSE),
+        run.sweep(FALLING_TONES, FALLING_REVERSE),
+        run.sweep(EQUAL_TONES, FOUR_REVERSE),
+        run.sweep(FOUR_REVERSE, FALLING_REVERSE),
+        run.sweep(FOUR_TONES, FOUR_REVERSE),
+    ]
+    run.idle(DESIGNED_TAIL)
+    packets = designed_packets(threshold, DESIGNED_LEAD - 300)
+    directed.run(run, packets, control_words(seed=131))
+
+    # check every designed record before listing the status words
+    kinds = [("four", "four"), ("rising", "rising"), ("falling", "falling"), ("equal", "four"),
+             ("four", "falling")]
+    for start, (forward, reverse) in zip(sweeps, kinds):
+        designs = run.designs[start]
+        directed.expect(directed.record(start, 0), forward, designs[0])
+        directed.expect(directed.record(start, 1), reverse, designs[1])
+    directed.status(FOUR, 0, 0b00)
+    directed.status(RISING, 1, 0b11)
+    directed.status(FALLING, 2, 0b11)
+    directed.status(EQUAL, 3, 0b10)
+    directed.status(FALLING, 4, 0b01)
+    return directed.write()
+
+
+def case_overflow_pairing():
+    directed = Directed("overflow_pairing")
+    threshold = designed_threshold()
+    run = DesignedRun()
+    run.lead(DESIGNED_LEAD)
+
+    # a forward record with overflow, closed by an early marker after its last crossing
+    replaced = run.sweep(FALLING_TONES, length=HALF - 100)
+    later = run.sweep(FOUR_TONES, FALLING_REVERSE)
+
+    # A reverse half cut short and three forward halves of 60 samples. At the fourth marker three closed
+    # records wait for their fill, so the last forward record goes on through the next forward half, and
+    # the reverse record of that sweep finds no forward record of its own. The cut reverse record has
+    # overflow, and the next record reaches the peak finder 256 cycles after it.
+    cut = run.sweep(FOUR_REVERSE, CUT_REVERSE, length=HALF + 60)
+    run.sweep(length=60)
+    run.sweep(length=60)
+    extended = run.sweep(FALLING_TONES, length=60)
+    alone = run.sweep(FALLING_TONES[15:], FALLING_REVERSE)
+
+    # two forward halves of two points, whose fills hold the queue so that the third drops points
+    run.sweep(length=8)
+    run.sweep(length=8)
+    dropped = run.sweep(RISING_TONES, FOUR_REVERSE)
+
+    # stop after a forward half while the forward record before it is held, then restart
+    held = run.sweep(FALLING_TONES, FOUR_REVERSE)
+    stopped = run.sweep(FOUR_TONES, FOUR_REVERSE)
+    restart = run.sweep(FOUR_TONES, RISING_REVERSE)
+
+    # reset while a forward record with overflow is held and was the last one searched
+    before_reset = run.sweep(FALLING_TONES, FOUR_REVERSE)
+    reset_sweep = run.sweep(FOUR_TONES, FOUR_REVERSE)
+    after_reset = run.sweep(FOUR_TONES, FOUR_REVERSE)
+    run.sweep(FOUR_TONES, FOUR_REVERSE)
+    run.idle(DESIGNED_TAIL)
+
+    packets = designed_packets(threshold, DESIGNED_LEAD - 300)
+    packets.write(stopped + HALF // 2, CONTROL, [0])
+    packets.write(stopped + HALF + HALF // 2, CONTROL, [1])
+    reset_cycle = reset_sweep + HALF // 2
+    packets.registers(reset_cycle + 3, 0, threshold=threshold)
+    packets.write(reset_sweep + HALF + HALF // 2, CONTROL, [1])
+    control = control_words(seed=141, reset_cycle=reset_cycle, reset_length=8)
+    model = directed.run(run, packets, control)
+    ignored = [cycle for cycle, _, _ in model.events.get("ignored_boundary")]
+    print(f"overflow_pairing: boundaries ignored at {ignored}")
+    if ignored != [alone]:
+        raise SystemExit("overflow_pairing: the fourth short marker is not the only boundary ignored")
+
+    # check every designed record before listing the status words
+    record = directed.record
+    expect = directed.expect
+    expect(record(replaced, 0), "falling", FALLING_TONES)
+    expect(record(later, 0), "four", FOUR_TONES)
+    expect(record(later, 1), "falling", FALLING_REVERSE)
+    expect(record(cut, 0), "four", FOUR_REVERSE)
+    expect(record(cut, 1), "many")
+    following = [entry for entry in model.datapath.epochs[0]["records"] if entry.index == record(cut, 1).index + 1]
+    gap = following[0].complete[0] - record(cut, 1).complete[0]
+    print(f"overflow_pairing: the record after the cut reverse record completes {gap} cycles after it")
+    if gap > POINTS:
+        raise SystemExit("overflow_pairing: the record after the cut reverse record does not follow at full rate")
+    expect(record(extended, 0), "many")
+    expect(record(alone, 1), "falling", FALLING_REVERSE)
+    expect(record(dropped, 0), "many")
+    expect(record(dropped, 1), "four", FOUR_REVERSE)
+    expect(record(held, 0), "falling", FALLING_TONES)
+    expect(record(restart, 0), "four", FOUR_TONES)
+    expect(record(restart, 1), "rising", RISING_REVERSE)
+    expect(record(before_reset, 0), "falling", FALLING_TONES)
+    expect(record(after_reset, 0, epoch=1), "four", FOUR_TONES)
+    expect(record(after_reset, 1, epoch=1), "four", FOUR_REVERSE)
+    if not record(extended, 0).flags & 8 or not record(dropped, 0).flags & 8:
+        raise SystemExit("overflow_pairing: the extended and the dropping records must be flagged invalid")
+    if len(model.events.get("stop")) != 1 or len(model.datapath.epochs) != 2:
+        raise SystemExit("overflow_pairing: the case needs one stop and one reset")
+    directed.no_group(record(replaced, 0).sweep)
+    directed.no_group(record(held, 0).sweep)
+    directed.no_group(record(before_reset, 0).sweep)
+
+    sweep_of = {start: record(start, 0).sweep for start in (later, dropped, restart)}
+    directed.status(REPLACED, sweep_of[later], 0b01, forward_flags=0)
+    directed.status(FULL_RATE, record(cut, 1).sweep, 0b01)
+    directed.status(WITHOUT_FORWARD, record(alone, 1).sweep, 0b01, forward_flags=8)
+    directed.status(INVALID, sweep_of[dropped], 0b10)
+    directed.status(RESTART, sweep_of[restart], 0b01)
+    directed.status(RESET, 0, 0b00, epoch=1)
+    return directed.write()
+
+
+# Record corners
+
+# Two equal tones on neighbouring bins give the lower bin a right neighbour of equal power, so its
+# interpolated offset is exactly half a bin.
+HALF_BIN_FORWARD = tones((40, 130), (41, 130))
+HALF_BIN_REVERSE = tones((43, 134), (44, 134))
+
+# a strong low tone, whose stage-4 differences fall below negative full scale in both parts
+SATURATING = tones((3, 1800))
+
+# stop, clamped restart and reset
+# The clamped warp word lies above the largest step, so every step clamps.
+CLAMPED_WARP = 1 << 24
+STOP_FILL = 1500
+STOPPED_SAMPLES = 600
+STOPPED_POINTS = 150
+STOP_GAP = 1000
+STOP_LEAD_GAP = 8
+CORNER_RESET_LENGTH = 8
+
+# directed case numbers of the corners folder
+NO_FORWARD_PEAKS = 11
+NO_REVERSE_PEAKS = 12
+
+
+def pops_before(model, cycle):
+    """Flag queue pops of the first epoch before a cycle, the same for every pipeline depth, or None."""
+    epoch = model.datapath.epochs[0]
+    counts = set()
+    for pipeline in (PIPELINE_MIN, PIPELINE_MAX):
+        count = 0
+        for index in range(len(epoch["records"])):
+            done = model.completion_cycle(epoch, index, pipeline)
+            if done is not None and done < cycle:
+                count += 1
+        counts.add(count)
+    return counts.pop() if len(counts) == 1 else None
+
+
+def case_corners():
+    directed = Directed("corners")
+    threshold = designed_threshold()
+    run = DesignedRun()
+    run.lead(DESIGNED_LEAD)
+
+    # invalid cycles right after a boundary sample
+    gapped = run.sweep(FOUR_TONES, FOUR_REVERSE, gaps={HALF: 3})
+
+    # records without peaks, then half-bin offsets and a saturating record
+    no_forward = run.sweep(None, FOUR_REVERSE)
+    no_reverse = run.sweep(FOUR_TONES, None)
+    half_bin = run.sweep(HALF_BIN_FORWARD, HALF_BIN_REVERSE)
+    saturating = run.sweep(SATURATING, FOUR_REVERSE)
+    run.sweep(FOUR_TONES, FOUR_REVERSE)
+
+    # Stop at an early marker after 600 samples, so the stopped record of 150 points is filled. The stop
+    # sample comes alone between invalid cycles, and the fill count is read before the next valid sample.
+    # Every sample that is no design point is large, so the sample history at the restart would differ
+    # from zero if it were kept.
+    stopped = run.sweep(FOUR_TONES, None, length=STOPPED_SAMPLES, fill=STOP_FILL,
+                        gaps={STOPPED_SAMPLES - 1: STOP_LEAD_GAP})
+    halted = run.sweep(fill=STOP_FILL, gaps={0: STOP_GAP})
+
+    # restart on clamped steps, where the start sample crosses and every sample after it
+    clamped = run.sweep(FOUR_TONES, FOUR_REVERSE, spacing=1)
+    run.sweep(FOUR_REVERSE, FOUR_TONES, spacing=1)
+    last_clamped = run.sweep(FOUR_TONES, FOUR_REVERSE, spacing=1)
+
+    # stop at the next marker, read the counters and reset, then three sweeps on the designed table
+    pause = run.sweep()
+    after_reset = run.sweep(FOUR_TONES, FOUR_REVERSE)
+    run.sweep(FOUR_TONES, FOUR_REVERSE)
+    run.sweep(FOUR_TONES, FOUR_REVERSE)
+    run.idle(DESIGNED_TAIL)
+
+    packets = designed_packets(threshold, DESIGNED_LEAD - 300)
+    packets.write(stopped + STOPPED_SAMPLES // 2, CONTROL, [0])
+    packets.read(halted + STOP_GAP // 2, COUNTERS + 4, 1)
+    packets.write(halted + STOP_GAP // 2 + 200, WARP, [CLAMPED_WARP] * (2 * HALF // 5))
+    packets.write(halted + STOP_GAP + HALF, CONTROL, [1])
+    packets.write(last_clamped + HALF + HALF // 2, CONTROL, [0])
+    read_time = pause + 200
+    packets.read(read_time, COUNTERS, 8)
+
+    # reset while stopped, at an odd count of flag queue pops
+    probe, busy = dry_run(run, packets, control_words(seed=151))
+    reset_cycle = quiet(busy, read_time + 400, 50)
+    pops = pops_before(probe, reset_cycle)
+    print(f"corners: reset at cycle {reset_cycle} after {pops} flag queue pops")
+    if pops is None or pops % 2 != 1:
+        raise SystemExit("corners: the reset must follow an odd count of flag queue pops")
+    packets.write(reset_cycle + 3, WARP, designed_warp())
+    packets.registers(reset_cycle + 3, 0, threshold=threshold)
+    packets.write(after_reset - 300, CONTROL, [1])
+    control = control_words(seed=151, reset_cycle=reset_cycle, reset_length=CORNER_RESET_LENGTH)
+    model = directed.run(run, packets, control)
+
+    # check the records before listing the status words
+    record = directed.record
+    expect = directed.expect
+    expect(record(gapped, 0), "four", FOUR_TONES)
+    expect(record(gapped, 1), "four", FOUR_REVERSE)
+    if record(no_forward, 0).peaks or record(no_reverse, 1).peaks:
+        raise SystemExit("corners: a record without tones holds peaks")
+    for half in (0, 1):
+        peaks = record(half_bin, half).peaks
+        if len(peaks) != 1 or peaks[0][0] % 64 != 32:
+            raise SystemExit(f"corners: the half-bin record of half {half} has peaks {peaks}")
+    probe_sums = {}
+    fft_record(np.array(record(saturating, 0).inputs, dtype=np.int64), np.zeros(POINTS, dtype=np.int64),
+               POINTS_LOG2, probe=probe_sums)
+    lowest = [int(probe_sums[4][part].min()) for part in (2, 3)]
+    print(f"corners: stage-4 differences of the saturating record reach {lowest}")
+    if max(lowest) >= -8192:
+        raise SystemExit("corners: the saturating record does not saturate both stage-4 differences")
+    for half in (0, 1):
+        flags = record(clamped, half).flags
+        print(f"corners: clamped record of half {half} has flags {flags:04b}")
+        if flags & 5 != 5:
+            raise SystemExit("corners: the clamped records must be flagged clamp and drop")
+    filled = model.readbacks[0] & 0xFFFF
+    print(f"corners: fill count {filled} read while no sample follows the stop")
+    if model.readbacks[0] >> 32 & 0x3FFF != COUNTERS + 4 or filled != POINTS - STOPPED_POINTS:
+        raise SystemExit("corners: the stopped record is not filled before the fill count is read")
+    counters = [word & 0xFFFF for word in model.readbacks[-8:]]
+    print(f"corners: counters after the clamped run {counters}")
+    if not counters[1] or not counters[2]:
+        raise SystemExit("corners: the clamped run counts no high clamp or no excess drop")
+    expect(record(after_reset, 0, epoch=1), "four", FOUR_TONES)
+
+    directed.status(NO_FORWARD_PEAKS, record(no_forward, 1).sweep, 0b00, forward_flags=0)
+    directed.status(NO_REVERSE_PEAKS, record(no_reverse, 0).sweep, 0b00)
+    directed.status(FOUR, 0, 0b00, epoch=1)
+    return directed.write()
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -849,10 +1334,16 @@ CASES = {
     "reset_min": case_reset_min,
     "tables": case_tables,
     "report_full": case_report_full,
+    "overflow_peaks": case_overflow_peaks,
+    "overflow_pairing": case_overflow_pairing,
+    "corners": case_corners,
 }
 
 
 def main(names):
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        raise SystemExit(f"generate: no case {' '.join(unknown)}; the cases are {' '.join(CASES)}")
     for name in names or CASES:
         CASES[name]()
 

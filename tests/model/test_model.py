@@ -270,9 +270,9 @@ def test_invalid_record_reports_its_flag():
     assert not group["targets"] and overflow_bits(group) == 0b11
 
 
-@pytest.mark.parametrize("name", ["fft_stalls", "overflow_peaks", "overflow_pairing"])
-def test_command_line_reproduces_eco1_cases(tmp_path, name):
-    source = os.path.join(ROOT, "tests", "cases", "eco1", name)
+@pytest.mark.parametrize("name", ["fft_stalls", "corrections", "overflow_peaks", "overflow_pairing", "corners"])
+def test_command_line_reproduces_overflow_cases(tmp_path, name):
+    source = os.path.join(ROOT, "tests", "cases", name)
     for file_name in ("samples.hex", "packets.hex", "packet_times.hex", "case.hex", "counts.hex"):
         shutil.copy(os.path.join(source, file_name), tmp_path / file_name)
     assert vireo_model.main(["--case", str(tmp_path)]) == 0
