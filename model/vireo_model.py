@@ -29,6 +29,9 @@ PIPELINE_DEPTH = 17
 # completion of a record to its group offered at the report queue
 PEAK_CYCLES = 1200
 
+# a start this close to a completion or a group in flight could find it either way
+START_MARGIN = 8
+
 # rst_n low to internal reset, and internal reset release to packet_ready
 RESET_ASSERT = 3
 READY_AFTER_RESET = 2
@@ -510,6 +513,14 @@ class Model:
                     raise TimingError(f"record {index} of epoch {number} completes only for a short pipeline")
                 completions.append((index, early, late))
 
+            # A start abandons a peak search or pairing in progress, and the two completions after it are
+            # discarded, so the outcome must not rest on where a completion falls against the start.
+            for start in epoch["starts"]:
+                for index, early, late in completions:
+                    if early - START_MARGIN <= start <= late + START_MARGIN:
+                        raise TimingError(f"start at {start} meets the completion of record {index} "
+                                          f"in {early}..{late}")
+
             # two completions after every start are discarded
             starts = list(epoch["starts"])
             discard = 0
@@ -547,6 +558,10 @@ class Model:
                 group["epoch"] = number
                 if group["high"] + REPORT_DRAIN >= end:
                     raise TimingError(f"group of sweep {group['sweep']} meets the end or a reset at {end}")
+                for start in epoch["starts"]:
+                    if early - START_MARGIN <= start <= group["high"] + REPORT_DRAIN:
+                        raise TimingError(f"start at {start} meets the group of sweep {group['sweep']} "
+                                          f"in {early}..{group['high']}")
                 self.groups.append(group)
 
         # report queue at group level

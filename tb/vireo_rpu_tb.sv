@@ -241,14 +241,20 @@ module vireo_rpu_tb;
     endcase
   endfunction
 
-  // Case of each run that plays a directed folder after it
+  // Folder that a run plays after its case
   function automatic string follow_on(input string name);
     case (name)
       "fft_stalls": return "overflow_peaks";
+      "runbit": return "restart_early";
       "short_sweep": return "overflow_pairing";
       "reset": return "corners";
       default: return "";
     endcase
+  endfunction
+
+  // Follow-on folders that must list directed status words
+  function automatic bit directed_folder(input string name);
+    return name == "overflow_peaks" || name == "overflow_pairing" || name == "corners";
   endfunction
 
   // Load the case
@@ -402,7 +408,7 @@ module vireo_rpu_tb;
       $display("case %s: %0d directed status words", case_name, directed_total);
   endtask
 
-  // Play a directed folder after the release case, from a reset of its own
+  // Play the follow-on folder after the case, from a reset of its own
   task automatic open_next_case();
     $display("case %s ends at cycle %0d, case %s follows", case_name, cycle, next_case);
     case_name = next_case;
@@ -427,7 +433,7 @@ module vireo_rpu_tb;
     packet_valid <= 1'b0;
     loaded = 1'b0;
     load_case();
-    if (loaded && directed_total == 0)
+    if (loaded && directed_total == 0 && directed_folder(case_name))
       fail($sformatf("case %s has no directed status words", case_name));
     if (!loaded) begin
       finish_run();

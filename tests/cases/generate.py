@@ -838,6 +838,85 @@ def case_report_full():
                       note=f"(report_ready low {first}..{last})")
 
 
+# restart_early: a stop at an early marker, and a marker 28 valid samples later starts again
+RESTART_CUT_SWEEP = 3
+RESTART_CUT = 600
+RESTART_REVERSE = 400
+RESTART_SAMPLES = 28
+RESTART_GAP = 100
+RESTART_SWEEPS = 4
+RESTART_MARGIN = 8
+
+
+def restart_early_stimulus(cut=RESTART_CUT):
+    """Stop at a marker that cuts a reverse half, restart at a marker shortly after; cut=None keeps the forward half
+    before the stopped sweep whole."""
+    stop_sweep = RESTART_CUT_SWEEP + 1
+    early = {}
+    stop = stop_sweep * PERIOD + HALF + RESTART_REVERSE
+    if cut is not None:
+        early[RESTART_CUT_SWEEP] = cut
+        stop -= PERIOD - cut
+    early[stop_sweep] = HALF + RESTART_REVERSE
+    early[stop_sweep + 1] = RESTART_SAMPLES
+    cycles = stop + 1 + RESTART_GAP + RESTART_SAMPLES + RESTART_SWEEPS * PERIOD + 600 + 300
+    stimulus = Stimulus(1313, cycles, phase=2.9)
+
+    # hold the samples off after the stop sample, so that the run bit can be set before the marker
+    stimulus.valid[stop + 1:stop + 1 + RESTART_GAP] = False
+    stimulus.valid[cycles - 300:] = False
+    stimulus.layout(early=early)
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    stimulus.add_target(75.2, 0.4, 120)
+    stimulus.build()
+    stop_cycle = sweep_cycle(stimulus, stop_sweep + 1)
+    if stop_cycle != stop:
+        raise SystemExit("restart_early: the stop sample is not where the gap was placed")
+
+    # clear run inside the cut reverse half, set it again inside the gap
+    packets = Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(middle(stimulus, 0, 1), CONTROL, [1])
+    packets.write(sweep_cycle(stimulus, stop_sweep) + HALF + 40, CONTROL, [0])
+    packets.write(stop_cycle + 10, CONTROL, [1])
+    return stimulus, packets, control_words(seed=131), stop_cycle, sweep_cycle(stimulus, stop_sweep + 2)
+
+
+def case_restart_early():
+    stimulus, packets, control, stop_cycle, marker_cycle = restart_early_stimulus()
+    model, stimulus = write_case("restart_early", stimulus, packets, control)
+
+    # the record that the stop closes must finish its fill after the start pulse
+    epoch = model.datapath.epochs[0]
+    starts = epoch["starts"]
+    stopped = max((record for record in epoch["records"] if record.run == 0), key=lambda record: record.index)
+    valid_between = int(stimulus.valid[stop_cycle + 1:marker_cycle + 1].sum())
+    pulse = marker_cycle + 1
+    print(f"restart_early: stop at {stop_cycle}, marker {valid_between} valid samples and "
+          f"{marker_cycle - stop_cycle} cycles later, start pulse {pulse}, stopped record "
+          f"(sweep {stopped.sweep}, half {stopped.half}, {stopped.pushed} points) done at "
+          f"{stopped.done_cycle}")
+    if (len(starts) != 2 or starts[1] != marker_cycle or stopped.half != 1
+            or stopped.done_cycle is None or stopped.done_cycle < pulse + RESTART_MARGIN
+            or not 20 <= valid_between <= 35):
+        raise SystemExit("restart_early: the stopped record is not done after the start pulse")
+
+    # every group of the new run pairs both halves of one sweep, numbered on from the stop
+    discarded = [index for index in (stopped.index - 1, stopped.index) if index in epoch["reported"]]
+    first = next(number for cycle, number in model.datapath.sweep_starts if cycle == marker_cycle)
+    after = [group for group in model.groups if group["low"] > marker_cycle]
+    numbers = [group["sweep"] for group in after]
+    unpaired = [group["sweep"] for group in after
+                if group["forward_flags"] or group["reverse_flags"] or not group["forward_count"]
+                or not targets_found(group, stimulus.targets)]
+    print(f"restart_early: first sweep number {first} after the start, groups {numbers}, "
+          f"flagged or missing a target {unpaired}, records reported from before the stop {discarded}")
+    if (discarded or unpaired or len(after) < RESTART_SWEEPS - 1
+            or numbers != list(range(first, first + len(after)))):
+        raise SystemExit("restart_early: a group after the start does not pair its own sweep")
+    return model, stimulus
+
 # Designed records for the peak overflow cases
 # Crossing j of a half falls on sample 1 + 4j at fraction 0, so FFT input point j is four times that sample.
 
@@ -1334,6 +1413,7 @@ CASES = {
     "reset_min": case_reset_min,
     "tables": case_tables,
     "report_full": case_report_full,
+    "restart_early": case_restart_early,
     "overflow_peaks": case_overflow_peaks,
     "overflow_pairing": case_overflow_pairing,
     "corners": case_corners,

@@ -314,3 +314,34 @@ def test_boundary_near_a_record_done_is_rejected():
         early_marker_run(170)
     model, _ = early_marker_run(190)
     assert not model.events.get("ignored_boundary")
+
+
+def test_start_meets_a_group_in_flight():
+    # without the cut forward half, the group of the sweep before the stopped one is still searched at the start
+    stimulus, packets, control, _, _ = generate.restart_early_stimulus(cut=None)
+    case = generate.build_case(stimulus, packets, control)
+    with pytest.raises(vireo_model.TimingError, match="meets the group of sweep"):
+        vireo_model.run_case(case)
+
+
+def test_quick_restart_keeps_every_label():
+    stimulus, packets, control, stop, marker = generate.restart_early_stimulus()
+    model = vireo_model.run_case(generate.build_case(stimulus, packets, control))
+    epoch = model.datapath.epochs[0]
+    stopped = max((record for record in epoch["records"] if record.run == 0), key=lambda record: record.index)
+    print(f"stop at {stop}, start at {marker}, stopped record done at {stopped.done_cycle}")
+    assert stopped.done_cycle > marker + 1
+    assert stopped.index not in epoch["reported"] and stopped.index - 1 not in epoch["reported"]
+
+    # the groups of the new run pair both halves of their own sweeps
+    first = [number for cycle, number in model.datapath.sweep_starts if cycle == marker][0]
+    after = [group for group in model.groups if group["low"] > marker]
+    assert [group["sweep"] for group in after] == list(range(first, first + len(after)))
+    assert len(after) >= 3
+    for group in after:
+        assert group["forward_flags"] == 0 and group["reverse_flags"] == 0
+        assert group["forward_count"] == 3 and len(group["targets"]) == 3
+
+    # the committed folder holds the same reports
+    committed = vireo_model.read_hex(os.path.join(ROOT, "tests", "cases", "restart_early", "reports.hex"))
+    assert list(committed) == list(model.reports)
