@@ -10,7 +10,9 @@ points. The second table covers the change of the record length to 256
 points and its review. The third table holds findings CL-1 to CL-6, which a
 closure pass of the routed block found. The fourth covers the layout re-spin
 of release 1.1: findings LR-1 to LR-5 of a review of the release 1.0 layout,
-and cases RS-1 to RS-5 of the review of the re-spin's plan.
+and cases RS-1 to RS-5 of the review of the re-spin's plan. The fifth holds
+cases EC-1 to EC-5 of ECO 1 (release 1.2), and the sixth cases RC-1 to RC-6
+of release 1.3, which rolls ECO 1 into the RTL.
 
 The Test or run column names what covers each finding, and gives the result
 where a run record states one. Bench runs are named by their plusarg of the
@@ -706,3 +708,93 @@ only the fault of EC-1 carries over to its sign-off.
      - Sign-off's frozen placement (0 changes) and cells_moved 0. The
        route left 0 antenna violations, so no antenna round ran and its
        locking was not exercised.
+
+Release 1.3: ECO 1 rolled in
+============================
+
+The plan of release 1.3 (ECO 1 rolled into the RTL, model and bench, and a
+fresh layout at 120 MHz) was reviewed by reading the requirements, the plan
+and the project as it stood: the report unit, the interface page, the bench,
+the ECO 1 patches and configuration, the port-register exceptions and the
+utilization check. Cases RC-1 to RC-5 came from that reading. RC-6 came from
+reading the specification and the interface page against the rolled-in RTL.
+Runs are those of the run records Release 1.3 and Release 1.3 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RC-1 A register at ``report_ready`` repeats or drops a word
+     - Words T0, T1 and T2 leave with ready high. At the edge where ready
+       falls, logic that sees a registered ready still loads T2, so T1 leaves
+       the pins untransferred. After a long stall, the first edge with ready
+       high takes W1 while the logic still sees 0, so W1 goes twice. The only
+       working form drives the pins through a multiplexer selected from the
+       ready register, 900 um from ``report_data[0]``, which breaks the
+       150 um rule at one end or the other.
+     - High
+     - No ready register and no skid register. ``report_ready`` keeps its
+       register-free path and its listed exception, with the pin-order
+       reason.
+     - ``make check_port_registers`` (125 ports within 150 um, worst
+       20.4 um, ``report_ready`` excepted at 900.4 um). The stall runs of the
+       bench (``stalls``, ``report_full``).
+   * - RC-2 The roll-in leaves the utilization window
+     - Release 1.1's routed database read 52.49% against a window that fails
+       at 52.5%, ECO 1's 52.50%, and the patched synthesis is 229 cells
+       larger, so the routed check fails on the roll-in at the frozen outline.
+     - High
+     - The outline stays. The starting utilization, scan-inserted netlist
+       cells and macros over the core, is measured on the floorplan, and the
+       routed figures, which count repair's resized cells at their new sizes,
+       are printed beside it. Nothing is padded or cut.
+     - ``make utilization``: 52.05% at the floorplan, 52.57% and 55.84%
+       routed. Seen to fail on a floorplan with a shrunk core (54.30%).
+   * - RC-3 The rolled-in bench fails the testbench lock
+     - The locked bench equalled release 1.1's, and the roll-in applies the
+       bench patch to ``tb/``, so every CI run would fail the lock check.
+     - Medium
+     - The bench lock is lifted for this release and set again on release
+       1.3's bench before the next speed grade.
+     - Sign-off's lock check in CI (2 of 2 items).
+   * - RC-4 Retiring the ECO 1 configuration drops EC-1's planted fault
+     - The count gate's old enable was the only ``[[fault]]``, in the ECO 1
+       configuration and written against the patched copy's path, so
+       retiring it left nothing to show that the bench catches the miss of
+       EC-1.
+     - Medium
+     - The fault is ``tests/faults/peak_list_old_enable.patch`` on
+       ``rtl/peak_list.sv``, listed in ``signoff/vireo_rpu.toml``. EC-1's row
+       names it.
+     - Sign-off's faults check: caught by the ``fft_stalls`` run (report
+       word 4, bits 47:46 lost).
+   * - RC-5 The interface page's report handshake contradicts the RTL
+     - The page said the output register loads only in cycles with
+       ``report_ready`` high. The RTL loads an empty register without ready.
+       A hub that waits for ``report_valid`` before it raises ready is legal
+       under the RTL and deadlocks under the page.
+     - Medium
+     - The page states the RTL's rule. The same reading corrected the packet
+       handshake (``packet_ready`` high only while at most one word is
+       held), the readback wait, the registered ports and the reset values.
+     - The ``tables`` run with ``+report_ready=wait``: the receiver holds
+       ready low until it sees valid (747 words offered with ready low). It
+       fails on a copy whose register loads only with ready.
+   * - RC-6 A quick restart mislabels every later record
+     - A stop closes a short half sweep, and an early marker starts the next
+       run before that record is filled. The start cleared the power unit's
+       flag queue, the stopped record's flags then entered it, and every
+       later record carried the sweep number, half and flags of the one
+       before it until the next start.
+     - High
+     - The flag queue is no longer cleared. Every completion pops its own
+       flags, and a two-bit count skips the two empty records that reset
+       leaves in the FFT (commit 5d77d30).
+     - The ``runbit`` run plays ``restart_early`` (start pulse 100 cycles
+       before the stopped record is done). It fails on the old unit at
+       report word 8.

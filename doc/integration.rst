@@ -10,9 +10,10 @@ No pin is on the north or east edge. The block runs on one clock, ``clk``, at
 The port list and budgets are given in the Vireo-RPU interface.
 
 These notes describe release 1.3, which is built from RTL that carries the
-peak overflow flags of the status word. Its layout figures are not recorded
-yet. The figures given here come from the sign-off run of release 1.0 (run
-record Release 1.0), unless a section names another release.
+peak overflow flags of the status word. Its pins, abstract and pin table are
+those of releases 1.0 and 1.1. The figures given here come from the sign-off
+run of release 1.0 (run record Release 1.0), unless a section names another
+release. Release 1.3's own figures are in its run record.
 
 Pin order
 =========
@@ -362,21 +363,9 @@ Chains
 ------
 
 The chains are stitched by location after global placement. In the routed
-netlist of release 1.1 they held 8,076 flops:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Chains
-     - Input and output
-     - Length (flops)
-   * - 0, 2, 4, 6
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,009
-   * - 1, 3, 5, 7
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,010
+netlist of release 1.3 they hold 8,080 flops, 1,010 in each chain from
+``scan_in[k]`` to ``scan_out[k]``. Release 1.1 had 8,076, in chains 0, 2, 4
+and 6 of 1,009 and chains 1, 3, 5 and 7 of 1,010.
 
 At the 25 MHz shift clock a full load of 1,010 cycles takes 40.4 us. The
 shift budgets of the scan pins are given in the Vireo-RPU interface.
@@ -389,13 +378,13 @@ line for each flop in shift order from ``scan_in`` to ``scan_out``, with its
 position (0 next to ``scan_in``) and its instance name. A flop that holds the
 complement of the bit that ``scan_in`` gave it is marked ``inverted``, and a
 chain whose ``scan_out`` gives the complement has ``output inverted`` on its
-header line. In the routed netlist of release 1.1 no flop or chain is
+header line. In the routed netlist of release 1.3 no flop or chain is
 inverted.
 
-Release 1.3 adds two flops, ``u_peak.u_list.overflow`` and
-``u_pair.held_overflow``, and its chains are stitched anew. Take the chain
-lengths and order from the chain file of the views you integrate, and make
-the test patterns from it.
+Release 1.3 adds four flops to release 1.1's, ``u_peak.u_list.overflow``,
+``u_pair.held_overflow`` and ``u_power.empty_count[1:0]``, and its chains are
+stitched anew. Take the chain order from the chain file of the views you
+integrate, and make the test patterns from it.
 
 Memories in test
 ----------------

@@ -1644,8 +1644,9 @@ Reset tree
 The internal reset leaves ``u_reset_sync`` at the output of its scan bypass
 multiplexer. In release 1.1 it reached the asynchronous resets of 1,511 flops,
 and the other 6,565 flops had no reset in the RTL, so their reset pins were
-tied off. Of the two flops that release 1.3 adds, ``u_peak.u_list.overflow``
-has a reset and ``u_pair.held_overflow`` has none. The reset must release
+tied off. Of the four flops that release 1.3 adds, ``u_peak.u_list.overflow``
+and ``u_power.empty_count[1:0]`` have a reset and ``u_pair.held_overflow``
+has none, so the reset reaches 1,514 flops. The reset must release
 every flop in the same cycle, so its paths are timed as recovery and removal
 checks at both corners and in both modes.
 
@@ -1683,9 +1684,9 @@ Scan
 
 Scan is full scan with eight chains, stitched by location after the first
 global placement. Synthesis at 256 points counted 8,076 flops in release 1.1,
-and release 1.3 adds the two overflow flops. With either count a chain holds
-1,009 or 1,010 flops and one load takes about 40.4 us at the 25 MHz shift
-clock. The stitching in the flow gives the final chain lengths. No chain
+and release 1.3 adds the two overflow flops and the two-bit count of the
+power unit's flag queue, 8,080 in all. A chain then holds 1,010 flops and one
+load takes about 40.4 us at the 25 MHz shift clock. The stitching in the flow gives the final chain lengths. No chain
 ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
 ``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
