@@ -36,6 +36,7 @@ NETLIST = $(BUILD)/synth/vireo_rpu.v
 ROUTED = $(BUILD)/route/vireo_rpu.odb
 ROUTED_DEF = $(BUILD)/route/vireo_rpu.def
 GDS = $(BUILD)/final/vireo_rpu.gds
+FLOORPLAN_DEF = $(BUILD)/vireo_rpu.floorplan.def
 
 .PHONY: all synth floorplan place clock_tree global_route route eco fill final gds counts picture check_floorplan \
     equivalence clean_flow
@@ -82,7 +83,6 @@ $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shi
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 
 # Scan-inserted floorplan before placement, for the starting utilization
-FLOORPLAN_DEF = $(BUILD)/vireo_rpu.floorplan.def
 $(FLOORPLAN_DEF): $(call sums,$(BUILD)/6_grid.odb scripts/floorplan_def.tcl)
 	$(LAYOUT) scripts/floorplan_def.tcl 2>&1 | tee $(BUILD)/logs/floorplan_def.log
 
