@@ -21,3 +21,5 @@ correlation,final stage against sign-off (7f48f15),0.571,0.000,0.081,,,,,correla
 reset_tree,final stage reset report (7f48f15),,,,,,,,reset_tree.rst
 release_1_1,sign-off from a clean checkout (release 1.1),0.571,0.000,0.081,0,0,908446,47252,release_1_1.rst
 eco1,ECO 1 sign-off from a clean checkout (release 1.2),0.572,0.000,0.081,0,0,908661,47262,eco1.rst
+release_1_3_rollin,final stage of the roll-in alone (7ceb5b6),0.482,0.000,0.080,2,,905513,47025,release_1_3.rst
+release_1_3,sign-off from a clean checkout (release 1.3),0.305,0.000,0.098,2,0,903910,47063,release_1_3.rst
