@@ -753,8 +753,8 @@ Runs are those of the run records Release 1.3 and Release 1.3 bench.
        cells and macros over the core, is measured on the floorplan, and the
        routed figures, which count repair's resized cells at their new sizes,
        are printed beside it. Nothing is padded or cut.
-     - ``make utilization``: 52.05% at the floorplan, 52.57% and 55.84%
-       routed. Seen to fail on a floorplan with a shrunk core (54.30%).
+     - ``make utilization``: 51.94% at the floorplan, 52.48% and 55.77%
+       routed. Seen to fail on a floorplan with a shrunk core (54.19%).
    * - RC-3 The rolled-in bench fails the testbench lock
      - The locked bench equalled release 1.1's, and the roll-in applies the
        bench patch to ``tb/``, so every CI run would fail the lock check.

@@ -10,78 +10,104 @@ SRAM macros and the FFT's registers placed in bit slices by script.
 
 ![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour](doc/vireo_rpu_units.png)
 
-The picture is the routed block of release 1.1, drawn by `make picture` with
+The picture is the routed block of release 1.3, drawn by `make picture` with
 wires, supplies and fill hidden. Logic cells that synthesis left without a
 unit name take the colour of the unit they connect to.
 
+## Release 1.3
+
+Release 1.3 is commit ccc1ac4. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8`, synthesized
+the block, laid it out to GDS, wrote and read back the views, and gave
+SIGNOFF PASS (31 checks, both modes, every corner), and every own check
+passed (run record Release 1.3 in `runs/`, the release run). Every figure
+below comes from that run. `.ci/run` passed in a fresh clone of the same
+commit with an empty home folder in 6 minutes 22 seconds.
+
+Release 1.3 builds from RTL that carries the peak overflow flags of ECO 1,
+and lays the block out afresh at 120 MHz with release 1.1's floorplan
+scripts, pin table, port-register placement, bit slices, reset tree and
+scan. The outline, the pins and the locked limits are unchanged.
+
+- ECO 1's patches are applied to the RTL, model, bench and model tests,
+  which equal release 1.2's patched copies file for file. The ECO build is
+  retired, and the count gate's old enable is a planted fault of
+  `signoff/vireo_rpu.toml` that the bench catches.
+- Reading the documents against the rolled-in RTL found that a quick restart
+  (an early marker soon after a stop) left every later record with the label
+  of the one before it. The power unit's flag queue now keeps record order,
+  and the bench case `restart_early` fails on the old unit (design review,
+  RC-6).
+- The bench reads one case folder, `tests/cases/`, written by one generator.
+  The `tables` run holds `report_ready` low until it sees `report_valid`,
+  which the corrected interface page allows (RC-5), and a directed folder
+  answers the surviving mutants. The three mutant draws now pass the bars
+  (run record Release 1.3 bench).
+- The starting utilization is measured at the floorplan, 51.94%, with the
+  routed figures beside it (RC-2).
+- The interface page states the report and packet handshakes, the readback
+  wait and the reset values as the RTL does them.
+
+### Targets and results
+
+From the release run of release 1.3. The main figures are in
+`runs/signoff.csv`.
+
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), setup | 8.333 ns, slack >= 0 | +0.305 ns (func), +28.34 ns (shift at 40 ns) |
+| Hold, fast corner | slack >= 0 | +0.098 ns (both modes) |
+| Uncertainty, derates | 0.25 ns setup, 0.05 ns hold, 5% OCV | as required (sdc check passes) |
+| Port budgets | samples 3.3 ns, packets 4.2 ns, reports 3.8 ns | met; port registers within 0.133 ns of the mean clock arrival |
+| Port registers | within 150 um of their pins | worst 20.4 um in each stream, `report_ready` excepted (own check) |
+| Clock tree | one tree from the `clk` pin | 2,074 buffers; mean register arrival 1.825 ns slow, 0.833 ns fast |
+| Reset tree | planned, no repair chains | 5 levels, 265 buffers for 1,514 flops; recovery +5.72 ns |
+| Modes | func and scan shift | both timed at slow, typical and fast corners |
+| Scan and clock gating | full scan, gating throughout | 8,080 scan flops in 8 chains of 1,010; no flop holds X after capture (own check) |
+| Outline | frozen at RTL freeze, 1.6:1, long side south | die 1,917.12 x 1,198.26 um (2,297,208 um2) |
+| Pins | release 1.0 positions | 146 of 146 (own check) |
+| Starting utilization | 52% | 51.94% at the floorplan; routed 52.48% (netlist cells at their repaired sizes) and 55.77% with all cells (own check) |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 |
+| Static IR drop | 3% per rail | 0.032% (0.38 mV) on the worst rail, fed at the chip's strap crossings |
+| Bit slices | scripted registers within 5 um of their sites | 2,100 register bits, worst 0.000 um (own check) |
+| Throughput | 1,200 cycles a record | 1,200 (bench figure record_cycles) |
+| Size | about 31,000 cells | 39,844 synthesized, 47,063 placed |
+| DRC and LVS | clean | 0 DRC (862 rules), LVS clean (memories as black boxes) |
+| Power (workload) | not bounded | 23.8 mW at the typical corner |
+| Verification | bench, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 28/30 and 19/20; coverage 98.5% lines, 98.1% branches |
+
+### Closed and open
+
+Closed in release 1.3: the roll-in, RC-1 to RC-6, the three mutant draws
+against the bars, and sign-off of the fresh layout. Open, each with its
+figure and reason:
+
+- One mutant of seed 2's draw survives: `matched` not cleared at a reverse
+  record (`rtl/pair.sv`, line 207). It changes the output only when a start
+  lands inside a pairing in progress, and the model cannot place such a
+  start, so no test was written.
+- Survivors of the three draws that are answered by argument, not by proof
+  (nine, listed in the run record Release 1.3 bench).
+- The model rejects a start within 8 cycles of a record completion or while
+  a group may be in flight, so such starts are not tested.
+- Setup slack fell from +0.571 ns (release 1.1) to +0.305 ns on the fresh
+  layout. The worst paths are the resampler divider's stages and the peak
+  unit's subtraction, whose last XNOR drives 91 fF at a 1.18 ns slew.
+- The final stage reads hold 40 ps worse than sign-off at the `scan_out`
+  ports, for the port-budget reason already given for shift setup.
+- Release 1.1's open items below stand, except those of ECO 1, which are
+  gone with the ECO build.
+
 ## Release 1.2 (ECO 1)
 
-Release 1.2 is commit 62b53c8. `make signoff` in a fresh clone of it, with
-an empty build folder, built release 1.1 and then ECO 1 to GDS with the
-views of both, and gave SIGNOFF PASS for `signoff/vireo_rpu.toml` and for
-`signoff/vireo_rpu_eco1.toml`, and the own checks passed on both databases
-(run record ECO 1 in `runs/`). `.ci/run` passed in a fresh clone of the same
-commit with an empty home folder in 11 minutes. Later commits add the patch
-picture's script and make target, and change documents and records only.
-
-ECO 1 adds two flags to the status word: bit 47 is set when the forward
-record held more than four peaks, and bit 46 the same for the reverse record
-(the Vireo-RPU interface, Status word, and the specification, Peak overflow).
-Nothing else changes at the ports, in the registers or in the word timing.
-The chip keeps its floorplan: the ECO's abstract and pin table equal
-release 1.1's.
-
-The change is made the way a block at integration takes one:
-
-- The release's RTL, model, bench, constraints and scripts are unchanged,
-  so make still builds release 1.1's database. The RTL change
-  (`eco/eco1_rtl.patch`) and the model, bench and model-test change
-  (`eco/eco1_bench.patch`) are applied by make to a copy in
-  `build/eco1/source`, and the patched copy is synthesized with the
-  release's script.
-- The two syntheses are compared at every register and clock gate
-  (`make eco1_compare`): exactly one point differs, the count gate's enable,
-  and two registers are new.
-- The ECO stages (`flow/eco1_*.tcl`, `make eco1`) patch the routed database
-  of release 1.1 with 8 cells that read existing nets of equal function
-  (matched first by `make eco1_nets`), plus one scan-enable buffer and one
-  repair buffer: 10 cells added, none removed, resized or moved. The new
-  flops join the scan, reset and clock trees within eight loads and two
-  different 1,009-flop chains, and the patch is routed incrementally. The
-  ECO netlist is proved equal to the patched synthesis (`make eco1_proof`).
-- `signoff/vireo_rpu_eco1.toml` signs it off with the same locked limits, a
-  [frozen] table from release 1.1's routed DEF (ports, pins, pin order,
-  outline, placement and clock tree kept, the two new flops excepted) and
-  the goals of at most 100 cells added and none moved.
-
-![ECO 1 patch: new flops red, new logic orange, new buffers blue, their nets as lines, existing cells grey](doc/eco1_patch.png)
-
-The picture (`make eco1_picture`) shows the patch between the peak list
-(left) and the pair unit (right), 319 x 120 um of the routed ECO database.
-
-### ECO 1 targets and results
-
-From the `make signoff` run of release 1.2 (run record ECO 1).
-
-| Target | Limit | Measured |
-|---|---|---|
-| Cells added | at most 100 | 10 (8 patch cells, 1 scan-enable buffer, 1 repair buffer) |
-| Cells moved, removed, resized | none | 0, 0, 0 |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; the two new flops are the clock tree's only change |
-| Setup, slow corner | slack >= 0 | +0.572 ns func, +28.38 ns shift (release 1.1: +0.571, +28.38) |
-| Hold, fast corner | slack >= 0 | +0.081 ns (release 1.1: +0.081) |
-| Equivalence | ECO netlist equal to the patched synthesis | 8,078 of 8,078 registers, clocks and resets |
-| Electrical | fanout 8, Liberty slew and capacitance | met (19 of 19 items) |
-| Scan chains | differ by one flop at most | 1,010 in chains 0 to 3, 5 and 7, 1,009 in chains 4 and 6 (own checks) |
-| Static IR drop | 3% per rail | 0.042% |
-| DRC and LVS | clean | 0 DRC, LVS clean |
-| Bench | specification's cases, 12 runs | 12 of 12 pass, with a directed test for each overflow case |
-| Mutants and coverage | 85% and 70%, coverage 90% | 28/30 and 19/20; 98.3% lines, 97.9% branches |
-| Power (workload) | not bounded | 23.9 mW |
-
-To build and sign off ECO 1 alone, on a build folder that holds release 1.1:
-`make eco1 eco1_views`, then `signoff run signoff/vireo_rpu_eco1.toml` and
-`make eco1_checks`.
+Release 1.2 is commit 62b53c8 and builds from it: check it out in a fresh
+clone and run `make signoff`, which builds release 1.1, patches ECO 1 onto
+its routed database, and signs off `signoff/vireo_rpu.toml` and
+`signoff/vireo_rpu_eco1.toml`. Its run gave SIGNOFF PASS for both (run record
+ECO 1), with setup +0.572 ns, hold +0.081 ns and 10 cells added. Rebuilt from
+that commit in a clean clone during release 1.3, it gave the same slack to
+the picosecond. ECO 1 added status bits 47 and 46, the peak overflow flags,
+which release 1.3 carries in its RTL.
 
 ## Release 1.1
 
@@ -89,8 +115,8 @@ Release 1.1 is commit ba1cd6b. `make signoff` in a fresh clone of it, with an
 empty build folder and an empty home folder, rebuilt the block from the RTL
 and gave SIGNOFF PASS (30 checks, both modes, every corner), the own checks
 passed and the views were rebuilt and read back (run record Release 1.1 in
-`runs/`). Later commits leave its RTL, constraints and flow scripts as they
-are and add ECO 1 (release 1.2).
+`runs/`). It builds from its commit with `make signoff`, and from commit
+62b53c8 as the first half of release 1.2's build.
 
 Release 1.1 re-lays the block out along its data flow. The RTL, the
 constraints, the outline and every pin's position are those of release 1.0.
@@ -122,22 +148,16 @@ a fresh clone of it gave SIGNOFF PASS with setup +0.627 ns and hold
 size, the scan capture without unknowns, the post-route ECO stage, the
 sign-off-like extraction of the views and the buffers at the test pins.
 
-## Open items
+## Open items of release 1.1
 
-Each with its figure and reason:
+These stand in release 1.3, each with its figure and reason. Figures are
+release 1.1's unless the item names release 1.3's.
 
-- Cell count: 39,757 synthesized cells against the plan's estimate of about
-  31,000 (28% over) at 256 points, the length nearest the estimate (the
+- Cell count: 39,844 synthesized cells in release 1.3 against the plan's
+  estimate of about 31,000 (29% over) at 256 points, the length nearest the estimate (the
   specification, Record length).
 - Stage 1 of the FFT keeps the half-used two-port 256x32 memory (design review
   RL-5), about 46,000 um2 of macro area that a single-port scheme could save.
-- Mutant survivors: 2 of 30 drawn over all modules and 1 of 20 in
-  control logic survive (28 of 30 and 19 of 20 caught, one set aside). Survivors 13 (a queue count compared with a
-  value it never reaches), 24 (a window read select during a write whose data
-  no register takes) and 105 (an unread match index) change no output by
-  reasoning, not by proof. Survivor 104 (the spectrum read-data hold in
-  capture) is caught only by the extra bench, which the sign-off does not
-  count at a release.
 - DRC ran without the kit's metal density rules, and the block carries no
   fill. DRC and LVS treat the five memories as black boxes. The physical
   netlist of the views was not run through LVS.
@@ -152,68 +172,12 @@ Each with its figure and reason:
   lies at the east end of the packet pins.
 - The FFT hop from stage 3 to stage 4 is 318 um, the length of stage 4's band
   (specification, Bit-slice placement).
-- The final stage's shift-mode setup at the slow corner reads 0.126 ns below
-  sign-off's, because it chooses the port budgets' reference register over
-  both corners at once (run record Flow and sign-off correlation).
+- The final stage's shift-mode setup at the slow corner reads below
+  sign-off's (0.126 ns in release 1.1, 0.050 ns in release 1.3), because it
+  chooses the port budgets' reference register over both corners at once (run
+  record Flow and sign-off correlation).
 - The scan-mode path of `rst_n` runs about 1 mm from its pin to the
   synchronizer, buffered as any long wire.
-
-ECO 1 adds these:
-
-- The patch names the release netlist's generated net names (such as
-  `_01790_`). They hold as long as make rebuilds release 1.1 the same way,
-  which it does with the thread count pinned. Otherwise `make eco1_nets`
-  stops the build, and the patch must be mapped again.
-- `make eco1_nets` matches the existing nets by random simulation, not by
-  proof. The proof of the whole ECO netlist (`make eco1_proof`, and
-  sign-off's equivalence) comes after.
-- Every scan-enable net near the patch drove eight pins, so the new flops'
-  scan enable is fed from the nearest net with room, 1,219 um away. Shift
-  timing and the slew limit are met.
-- The repair of the changed nets added one buffer (`fanout6386`) for a
-  fanout violation on `u_peak.u_list.count[2]` (seven loads) that the
-  timer's own report did not list. It may not be needed.
-- The route stage stops on an antenna violation instead of repairing it,
-  since a diode would need fill space cleared first. The patch had none, so
-  this path was not exercised.
-- Mutants of the patched design: sign-off's draw passes (28/30, 19/20), but
-  of two more draws one caught 22 of 30, under the bar, with every survivor
-  in release logic. Of six mutants written into the new logic, one (the
-  overflow flag's reset removed) survives and changes no output by
-  reasoning, since every record clears the flag first.
-- The release 1.1 model lacks the specification's rule that a half-sweep
-  boundary is ignored while three closed records wait (Pending records). No
-  release case reaches it. The ECO 1 model has it, and the release model is
-  left unchanged.
-
-## Targets and results
-
-Every figure below comes from the release run, `make signoff` in a fresh
-clone of commit ba1cd6b (run record Release 1.1), unless the row names another
-run. The main figures are in `runs/signoff.csv`.
-
-| Target (specification) | Limit | Measured |
-|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), setup | 8.333 ns, slack >= 0 | +0.571 ns (func), +28.38 ns (shift at 40 ns) |
-| Hold, fast corner | slack >= 0 | +0.081 ns (both modes) |
-| Uncertainty, derates | 0.25 ns setup, 0.05 ns hold, 5% OCV | as required (sdc check passes) |
-| Port budgets | samples 3.3 ns, packets 4.2 ns, reports 3.8 ns | met; port registers within 0.069 ns of the mean clock arrival |
-| Port registers | within 150 um of their pins | worst 20.4 um in each stream, `report_ready` excepted (own check) |
-| Clock tree | one tree from the `clk` pin | insertion 1.955 ns slow, 0.887 ns fast; skew 0.174 ns slow |
-| Reset tree | planned, no repair chains | 5 levels, 276 buffers; insertion 1.00 to 1.25 ns slow; recovery +5.84 ns (final stage's report) |
-| Modes | func and scan shift | both timed at slow, typical and fast corners |
-| Scan and clock gating | full scan, gating throughout | 8,076 scan flops in 8 chains; no flop holds X after capture (own check) |
-| Outline | frozen at RTL freeze, 1.6:1, long side south | die 1,917.12 x 1,198.26 um (2,297,208 um2) |
-| Pins | release 1.0 positions | 146 of 146 (own check) |
-| Starting utilization | 52% | 52.49% (netlist cells and macros), 55.97% after routing (own check) |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 |
-| Static IR drop | 3% per rail | 0.042% (0.50 mV) on the worst rail, fed at the chip's strap crossings |
-| Bit slices | scripted registers within 5 um of their sites | 2,100 register bits, worst 0.000 um (own check) |
-| Throughput | 1,200 cycles a record | 1,200 (bench figure record_cycles) |
-| Size | about 31,000 cells | 39,757 synthesized, 47,252 placed |
-| DRC and LVS | clean | 0 DRC (862 rules), LVS clean (memories as black boxes) |
-| Power (workload) | not bounded | 23.9 mW at the typical corner |
-| Verification | bench, mutants, coverage | bench and extra bench pass; mutants 28/30 and 19/20; coverage 98.3% lines, 97.5% branches |
 
 ## Using the repository
 
@@ -229,13 +193,9 @@ line is in `tools/`.
 | `make place` | Synthesis through placement repair, with a database after each stage |
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, SDC of both modes, chain order, pin table), each read back |
-| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, utilization, pin positions and port-register distances |
-| `make eco1` | ECO 1: patched copy and its synthesis, comparison, ECO stages on the release database, GDS, proof and picture |
-| `make eco1_test` | Model tests of the patched copy |
-| `make eco1_views`, `make eco1_checks` | Hand-off views and own checks (with the floorplan and scan check) on the ECO database |
-| `make signoff` | Rebuild release 1.1 and ECO 1 from the checkout and run `signoff` and the own checks on both |
+| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions and port-register distances |
+| `make signoff` | Rebuild the block from the checkout and run `signoff` and the own checks |
 | `signoff run signoff/vireo_rpu.toml --only lock,design,bench` | Bench on the RTL |
-| `signoff run signoff/vireo_rpu_eco1.toml --only lock,design,bench` | Bench on the patched RTL (after `make eco1_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
 
