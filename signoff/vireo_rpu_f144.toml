@@ -1,0 +1,12 @@
+# Vireo-RPU at 144 MHz: the one layout, timed with the functional clock at 6.944 ns
+include = ["signoff/vireo_rpu_f144.limits.toml", "signoff/vireo_rpu_block.toml"]
+
+# The functional constraints take the grade's period as PERIOD; scan shift runs at 25 MHz in both grades
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PERIOD = "6.944" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
