@@ -9,6 +9,10 @@ include tools/tools.mk
 
 BUILD ?= build/flow
 POINTS_LOG2 ?= 8
+# Functional period of the one layout: the 144 MHz grade's, which serves 120 MHz sockets too. The functional
+# constraints read it as PERIOD.
+FLOW_PERIOD ?= 6.944
+export PERIOD := $(FLOW_PERIOD)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS ?= 8
@@ -26,12 +30,12 @@ $(STAMPS)/%.sum: % always
 	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; echo "stamp: $< changed"; fi
 
-# Record the build settings as a file, so a change of record length counts as a changed input
+# Record the build settings as a file, so a change of record length or period counts as a changed input
 $(BUILD)/settings.mk: always
-	@echo "POINTS_LOG2 = $(POINTS_LOG2)" > $@.new
+	@printf 'POINTS_LOG2 = %s\nFLOW_PERIOD = %s\n' "$(POINTS_LOG2)" "$(FLOW_PERIOD)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SETTINGS = flow/settings.tcl flow/reset_tree.tcl constraints/func.sdc
+SETTINGS = flow/settings.tcl flow/reset_tree.tcl constraints/func.sdc $(BUILD)/settings.mk
 NETLIST = $(BUILD)/synth/vireo_rpu.v
 ROUTED = $(BUILD)/route/vireo_rpu.odb
 ROUTED_DEF = $(BUILD)/route/vireo_rpu.def

@@ -1,7 +1,10 @@
 # Functional mode
 
 # Clock
-create_clock -name clk -period 8.333 [get_ports clk]
+# One layout serves two grades: 8.333 ns (120 MHz) and 6.944 ns (144 MHz). Every run names the grade's period as
+# PERIOD in its environment, and a run that names none stops here.
+set period $::env(PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -38,7 +41,8 @@ set_output_delay {*}$outside -max 4.2 [get_ports packet_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports packet_ready]
 
 # Report stream
-# report_ready drives the output register's load enable directly, so about 4.2 ns of the cycle is left for it inside.
+# report_ready selects the output register's next word directly, with no register of its own, so the period less
+# 3.8 ns is left for it inside.
 set_input_delay {*}$outside -max 3.8 [get_ports report_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports report_ready]
 set report_outputs [get_ports {report_data[*] report_valid}]
@@ -47,7 +51,8 @@ set_output_delay {*}$outside -min 0.0 $report_outputs
 
 # Reset
 # rst_n is asserted asynchronously and reaches only the first synchronizer stage in this mode, so its wire is bounded
-# to a third of the cycle instead of being timed against a clock edge, leaving the synchronizer most of the cycle to settle.
+# to 2.8 ns, a third of the 120 MHz cycle, instead of being timed against a clock edge. The bound is the same in both
+# grades: the synchronizer's three stages settle an edge placed anywhere in the cycle.
 # The input delay of 0 only gives the bound a start. It names the clock alone, because a reference pin would add the
 # tree's latency to a bound that ignores clock latency.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
@@ -62,5 +67,5 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0.0 $scan_inputs
 set_output_delay {*}$outside 0.0 $scan_outputs
-set_max_delay 8.333 -from $scan_inputs
-set_max_delay 8.333 -to $scan_outputs
+set_max_delay $period -from $scan_inputs
+set_max_delay $period -to $scan_outputs
