@@ -52,6 +52,11 @@ set_keep_registers
 
 # Read the design
 read_rtl -top vireo_rpu -parameter POINTS_LOG2=$points_log2 {*}$sources
+# The constraints take the functional period from PERIOD. A line the synthesis tool can't run is only a warning,
+# so a missing period is stopped here rather than leaving the clock undefined.
+if {![info exists ::env(PERIOD)] || ![string is double -strict $::env(PERIOD)]} {
+    error "synthesis: PERIOD names no functional period"
+}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Build and write
