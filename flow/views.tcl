@@ -4,7 +4,7 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 set views $::env(VIEWS_BUILD)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
-set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
 set routed $build/route/$design.odb
 file mkdir $views
 
@@ -44,7 +44,19 @@ if {$mode eq "shift"} {
     puts "views: shift constraints written to $views"
     exit
 }
-if {$mode ne "func"} { error "views: no mode named $mode" }
+# Write the functional constraints at one grade's period, in a session of their own
+# One layout serves both grades, so a top reads vireo_rpu.sdc at 120 MHz and vireo_rpu_f144.sdc at 144 MHz.
+if {$mode eq "func"} {
+    set grades {8.333 {} 6.944 _f144}
+    if {![dict exists $grades $::env(PERIOD)]} { error "views: no grade has the period $::env(PERIOD) ns" }
+    read_libraries
+    read_db $routed
+    read_constraints
+    write_constraints $views/${design}[dict get $grades $::env(PERIOD)].sdc
+    puts "views: functional constraints at $::env(PERIOD) ns written to $views"
+    exit
+}
+if {$mode ne ""} { error "views: no mode named $mode" }
 
 if {$corner eq ""} {
     read_libraries
@@ -56,8 +68,7 @@ if {$corner eq ""} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells $fill_cells $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_physical.v
-    write_constraints $views/$design.sdc
-    puts "views: abstract, netlists and constraints written to $views"
+    puts "views: abstract and netlists written to $views"
 
     # Extract and write the wires at each corner as sign-off does
     dict for {name file} [extract_corners $views/$design] {

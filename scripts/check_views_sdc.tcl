@@ -20,10 +20,11 @@ proc miss {text} {
     incr misses
 }
 
-if {$corner ni {slow fast} || $mode ni {func shift}} {
-    stop "name the corner as VIEWS_CORNER=slow or fast and the mode as VIEWS_MODE=func or shift"
+if {$corner ni {slow fast} || $mode ni {func func_f144 shift}} {
+    stop "name the corner as VIEWS_CORNER=slow or fast and the mode as VIEWS_MODE=func, func_f144 or shift"
 }
-set constraints $views/[dict get {func vireo_rpu.sdc shift vireo_rpu_shift.sdc} $mode]
+set constraints $views/[dict get {func vireo_rpu.sdc func_f144 vireo_rpu_f144.sdc shift vireo_rpu_shift.sdc} $mode]
+set period [dict get {func 8.333 func_f144 6.944 shift 40.000} $mode]
 foreach file [list $views/$design.v $constraints] {
     if {![file exists $file]} { stop "no file $file" }
 }
@@ -55,6 +56,8 @@ foreach clock $clocks {
 }
 if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
     miss "the constraints define [llength $clocks] clocks, not clk alone"
+} elseif {abs([get_property [lindex $clocks 0] period] - $period) > 0.0005} {
+    miss "clk has a period of [format %.3f [get_property [lindex $clocks 0] period]] ns, not $period ns"
 }
 
 # Check every endpoint is timed

@@ -129,6 +129,7 @@ def read_layout(path, cells):
 def main():
     parser = argparse.ArgumentParser(description="Starting utilization at the floorplan, with the routed figures beside it")
     parser.add_argument("--start", required=True, help="DEF of the scan-inserted floorplan, before placement")
+    parser.add_argument("--budget", type=float, help="upper bound in percent, in place of the 52%% window")
     parser.add_argument("routed", help="DEF of the routed layout")
     args = parser.parse_args()
     cells = read_cells()
@@ -153,10 +154,15 @@ def main():
           f"over the core {netlist_routed:.2f}%")
     print(f"utilization: routed standard cells and macros over the core {total:.2f}%")
 
-    # Compare the start with the planned 52%
+    # Compare the start with the grade's budget, or with the planned 52%
     print(f"utilization: starting (scan-inserted netlist cells and macros over the core, at the floorplan) "
           f"{starting:.2f}%, {starting - TARGET_PERCENT:+.2f} points from {TARGET_PERCENT:.0f}%")
-    if abs(starting - TARGET_PERCENT) >= 0.5:
+    if args.budget is not None:
+        print(f"utilization: budget {args.budget:.2f}%, {args.budget - starting:+.2f} points left")
+        if starting > args.budget:
+            print("UTILIZATION FAIL")
+            sys.exit(1)
+    elif abs(starting - TARGET_PERCENT) >= 0.5:
         print("UTILIZATION FAIL")
         sys.exit(1)
     print("UTILIZATION PASS")
