@@ -41,10 +41,12 @@ check_bitslice:
 	mkdir -p $(CHECKS_BUILD)/logs
 	$(PYTHON) scripts/check_bitslice.py --sites $(FFT_SITES) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_bitslice.log
 
-# Compare the starting utilization with 52%, and report the routed figures beside it
+# Compare the starting utilization with the grade's budget, and report the routed figures beside it
+# The 144 MHz grade inherits release 1.3's outline, and its start is budgeted at 53.0% (52% was release 1.3's figure).
+UTILIZATION_BUDGET ?= 53.0
 utilization:
 	mkdir -p $(CHECKS_BUILD)/logs
-	$(PYTHON) scripts/utilization.py --start $(FLOORPLAN_DEF) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
+	$(PYTHON) scripts/utilization.py --budget $(UTILIZATION_BUDGET) --start $(FLOORPLAN_DEF) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
 
 # Compare the routed pins with the release 1.0 positions
 check_pins:

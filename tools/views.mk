@@ -1,8 +1,8 @@
 # Hand-off views from the routed layout
 
 VIEWS ?= build/views
-VIEW_FILES = $(addprefix $(VIEWS)/vireo_rpu,.lef .v _physical.v .sdc _shift.sdc _slow.spef _fast.spef _slow.lib _fast.lib \
-    _scan_chains.txt .gds)
+VIEW_FILES = $(addprefix $(VIEWS)/vireo_rpu,.lef .v _physical.v .sdc _f144.sdc _shift.sdc _slow.spef _fast.spef _slow.lib \
+    _fast.lib _scan_chains.txt .gds)
 VIEWS_LAYOUT = VIEWS_BUILD=$(abspath $(VIEWS)) $(LAYOUT)
 VIEW_CHECKS = check_views_paths check_views_lef check_views_sdc check_views_lib check_views_spef check_pin_table
 
@@ -17,19 +17,27 @@ views: $(VIEW_FILES) $(VIEWS)/pin_table.rst
 	done; \
 	exit $$status
 
-# Abstract, netlists, functional constraints as read and parasitics at both corners, in one session
-$(VIEWS)/vireo_rpu.lef $(VIEWS)/vireo_rpu.v $(VIEWS)/vireo_rpu_physical.v $(VIEWS)/vireo_rpu.sdc \
+# Abstract, netlists and parasitics at both corners, in one session
+$(VIEWS)/vireo_rpu.lef $(VIEWS)/vireo_rpu.v $(VIEWS)/vireo_rpu_physical.v \
 $(VIEWS)/vireo_rpu_slow.spef $(VIEWS)/vireo_rpu_fast.spef &: $(ROUTED) flow/views.tcl $(SETTINGS)
 	mkdir -p $(VIEWS)/logs
 	$(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/views.log
+
+# Functional constraints as read, at 120 MHz and at the 144 MHz grade, a session each
+$(VIEWS)/vireo_rpu.sdc: $(ROUTED) flow/views.tcl $(SETTINGS)
+	mkdir -p $(VIEWS)/logs
+	PERIOD=8.333 VIEWS_MODE=func $(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/func_sdc.log
+$(VIEWS)/vireo_rpu_f144.sdc: $(ROUTED) flow/views.tcl $(SETTINGS)
+	mkdir -p $(VIEWS)/logs
+	PERIOD=6.944 VIEWS_MODE=func $(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/func_f144_sdc.log
 
 # Shift constraints as read, in a session of their own
 $(VIEWS)/vireo_rpu_shift.sdc: $(ROUTED) flow/views.tcl flow/settings.tcl constraints/shift.sdc
 	mkdir -p $(VIEWS)/logs
 	VIEWS_MODE=shift $(VIEWS_LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/shift_sdc.log
 
-# Constraints for the timing models, as read and without driving cells
-$(VIEWS)/model.sdc: $(VIEWS)/vireo_rpu.sdc scripts/views_sdc.py
+# Constraints for the timing models, as read at the grade's period and without driving cells
+$(VIEWS)/model.sdc: $(VIEWS)/vireo_rpu_f144.sdc scripts/views_sdc.py
 	$(PYTHON) scripts/views_sdc.py $< $@
 
 # Timing models, one corner a session
@@ -59,12 +67,12 @@ check_views_lef:
 	$(PYTHON) scripts/check_views_lef.py --tech $(PLATFORM)/lef/sg13g2_tech.lef --physical $(VIEWS)/vireo_rpu_physical.v \
 	    $(VIEWS)/vireo_rpu.lef $(VIEWS)/vireo_rpu.v 2>&1 | tee $(VIEWS)/logs/check_views_lef.log
 
-# Constraints of both modes read onto the netlist with one corner's libraries, a session each
+# Constraints of both grades and of shift read onto the netlist with one corner's libraries, a session each
 check_views_sdc:
 	mkdir -p $(VIEWS)/logs
 	{ status=0; \
 	for corner in slow fast; do \
-	    for mode in func shift; do \
+	    for mode in func func_f144 shift; do \
 	        VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_LAYOUT) scripts/check_views_sdc.tcl || status=1; \
 	    done; \
 	done; \
