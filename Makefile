@@ -117,6 +117,13 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 	CHECK_STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	CHECK_STAGE=placed $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_placed.log
 
+# Timing of a grade on any database, by unit and path class
+# GRADE_SPEF is the prefix of PREFIX_slow.spef and PREFIX_fast.spef. Left empty, the wires are estimated from placement.
+.PHONY: grade_timing
+grade_timing:
+	GRADE_DB='$(GRADE_DB)' GRADE_SPEF='$(GRADE_SPEF)' GRADE_CLOCKS='$(GRADE_CLOCKS)' PERIOD='$(PERIOD)' \
+	    GRADE_OUT='$(GRADE_OUT)' $(LAYOUT) scripts/grade_timing.tcl 2>&1 | tee $(BUILD)/logs/grade_timing.log
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence

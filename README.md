@@ -193,6 +193,7 @@ line is in `tools/`.
 | `make place` | Synthesis through placement repair, with a database after each stage |
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, SDC of both modes, chain order, pin table), each read back |
+| `make grade_timing` | Setup and hold of one database at one grade's period, by unit and path class, from `GRADE_DB`, `GRADE_SPEF` (empty for wires estimated from placement), `GRADE_CLOCKS` (`ideal` before the tree, `propagated` after it), `PERIOD` and `GRADE_OUT` |
 | `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions and port-register distances |
 | `make signoff` | Rebuild the block from the checkout and run `signoff` and the own checks |
 | `signoff run signoff/vireo_rpu.toml --only lock,design,bench` | Bench on the RTL |
