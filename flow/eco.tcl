@@ -34,7 +34,7 @@ set misses {}
 dict for {scene row} $before {
     puts [format "eco before %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, slew %d, cap %d, fanout %d" \
         [join [dict get $scenes $scene]] {*}[dict values $row]]
-    if {[dict get $row setup_wns] < 0} { dict set misses setup 1 }
+    if {[dict get $row setup_wns] < $eco_setup_margin} { dict set misses setup 1 }
     if {[dict get $row hold_wns] < 0} { dict set misses hold 1 }
     if {[dict get $row slew] + [dict get $row cap] + [dict get $row fanout] > 0} { dict set misses design 1 }
 }
@@ -49,8 +49,8 @@ if {[dict size $misses] == 0} {
     puts "eco: repairing [join [dict keys $misses] {, }]"
 
     # Repair what misses in any scene
-    # A repair starts only where some scene misses a limit, since the repairs also pad ends that meet their margin. It
-    # then aims at the margins, so that the routed fix keeps some slack.
+    # A repair starts only where some scene misses a limit or the setup margin, since the repairs also pad ends that
+    # meet their margin. It then aims at the margins, so that the routed fix keeps some slack.
     set snapshot [layout_snapshot]
     foreach {layer share} $route_adjustments {
         set_global_routing_layer_adjustment $layer $share
@@ -59,8 +59,8 @@ if {[dict size $misses] == 0} {
     if {[dict exists $misses design]} {
         repair_design {*}$design_margins
     }
-    if {[worst_scene_slack $scenes max] < 0} {
-        repair_timing -setup -setup_margin $setup_margin
+    if {[worst_scene_slack $scenes max] < $eco_setup_margin * 1e-9} {
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     # Hold is timed again after the other repairs, since their sizing and buffering can take hold slack.
     if {[worst_scene_slack $scenes min] < 0} {

@@ -374,6 +374,10 @@ set eco_modes {func constraints/func.sdc shift constraints/shift.sdc}
 # Hold is repaired to 0.03 ns here rather than to hold_margin. The extracted wires leave little to foresee, and the
 # repair also pads the ends that meet its margin narrowly, so a wider margin adds buffers far beyond the misses.
 set eco_hold_margin 0.03
+# Setup is repaired wherever it has less than 0.15 ns (about 2% of the grade's period). Detailed routing detours
+# round the memories, so the routed wires come out longer than the global route's estimate that the earlier
+# repairs saw, and the last repair needs that margin to stay clear of sign-off's reading.
+set eco_setup_margin 0.15
 
 # Read one mode's constraints into its own scenes, with the checks of read_constraints
 proc read_mode_constraints {mode file} {
