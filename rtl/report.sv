@@ -34,8 +34,8 @@ module report (
     logic        head_valid;
     logic [63:0] head_data;
     logic [3:0]  free;
-    logic        pop;
-    logic        load;
+    logic        pop_taken;
+    logic        pop_held;
     logic        group_enable;
     logic        group_clk;
 
@@ -46,6 +46,15 @@ module report (
     logic        take_holding;
     logic        next_valid;
     logic [63:0] next_data;
+
+    // Keep both next states as nets, so that synthesis cannot fold
+    // report_ready back into the data select as a load enable
+    (* keep *) logic        holding_valid_taken;
+    (* keep *) logic        holding_valid_held;
+    (* keep *) logic        report_valid_taken;
+    (* keep *) logic        report_valid_held;
+    (* keep *) logic [63:0] report_data_taken;
+    (* keep *) logic [63:0] report_data_held;
 
     // Accept a group only if every word fits
     // Free entries are counted before this cycle's pop, so a group that
@@ -92,7 +101,9 @@ module report (
         .scan_en    (scan_en),
         .push       (push),
         .push_data  (push_data),
-        .pop        (pop),
+        .pop_taken  (pop_taken),
+        .pop_held   (pop_held),
+        .taken      (report_ready),
         .head_valid (head_valid),
         .head_data  (head_data),
         .free       (free)
@@ -122,33 +133,43 @@ module report (
     assign take_holding = warm & holding_valid;
     assign next_valid = warm & (holding_valid | head_valid);
     assign next_data = holding_valid ? holding_data : head_data;
-    assign pop = load & warm & ~holding_valid & head_valid;
 
+    // Form each next state for ready high and for ready low
+    // The output register loads when it is taken or empty, so with ready low
+    // it loads only while report_valid is low. An empty register loads
+    // without ready, so a receiver may wait for valid.
+    assign pop_taken = warm & ~holding_valid & head_valid;
+    assign pop_held = ~report_valid & pop_taken;
+    assign holding_valid_taken = readback_valid | (holding_valid & ~take_holding);
+    assign holding_valid_held = readback_valid | (holding_valid & ~(~report_valid & take_holding));
+    assign report_valid_taken = next_valid;
+    assign report_valid_held = report_valid | next_valid;
+    assign report_data_taken = next_valid ? next_data : report_data;
+    assign report_data_held = (~report_valid & next_valid) ? next_data : report_data;
+
+    // Select every next state by report_ready last
+    // A registered ready would repeat one word and skip the next at a stall,
+    // so report_ready reaches these registers directly. It only picks one of
+    // two finished next states and enables no clock gate, to keep its path
+    // from the pin short.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             holding_valid <= 1'b0;
             warm <= 1'b0;
         end else begin
-            holding_valid <= readback_valid | (holding_valid & ~(load & take_holding));
+            holding_valid <= report_ready ? holding_valid_taken : holding_valid_held;
             warm <= 1'b1;
         end
     end
 
-    // Load the output register when it is empty or taken
-    // A registered ready would repeat one word and skip the next at a stall,
-    // so report_ready enables this register directly. An empty register
-    // loads without ready, so a receiver may wait for valid.
-    assign load = report_ready | ~report_valid;
-
+    // Load the output register
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             report_valid <= 1'b0;
             report_data <= 64'd0;
-        end else if (load) begin
-            report_valid <= next_valid;
-            if (next_valid) begin
-                report_data <= next_data;
-            end
+        end else begin
+            report_valid <= report_ready ? report_valid_taken : report_valid_held;
+            report_data <= report_ready ? report_data_taken : report_data_held;
         end
     end
 

@@ -8,7 +8,9 @@ module report_queue #(
     input  logic                scan_en,
     input  logic                push,
     input  logic [63:0]         push_data,
-    input  logic                pop,
+    input  logic                pop_taken,
+    input  logic                pop_held,
+    input  logic                taken,
     output logic                head_valid,
     output logic [63:0]         head_data,
     output logic [DEPTH_LOG2:0] free
@@ -20,8 +22,14 @@ module report_queue #(
     logic [DEPTH_LOG2-1:0] read_pointer;
     logic [DEPTH_LOG2:0]   count;
     logic [63:0]           value [DEPTH];
-    logic                  pointer_enable;
     logic                  pointer_clk;
+
+    // Keep both next states as nets, so that synthesis cannot fold taken
+    // back into the adders
+    (* keep *) logic [DEPTH_LOG2-1:0] read_pointer_taken;
+    (* keep *) logic [DEPTH_LOG2-1:0] read_pointer_held;
+    (* keep *) logic [DEPTH_LOG2:0]   count_taken;
+    (* keep *) logic [DEPTH_LOG2:0]   count_held;
 
     // Store each entry behind its own gate
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -49,12 +57,10 @@ module report_queue #(
         assign value[index] = data;
     end
 
-    // Move the pointers
-    assign pointer_enable = push | pop;
-
+    // Move the write pointer on a push
     clock_gate u_pointer_gate (
         .clk         (clk),
-        .enable      (pointer_enable),
+        .enable      (push),
         .test_enable (scan_en),
         .gated_clk   (pointer_clk)
     );
@@ -62,12 +68,28 @@ module report_queue #(
     always_ff @(posedge pointer_clk or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= '0;
+        end else begin
+            write_pointer <= write_pointer + {{(DEPTH_LOG2-1){1'b0}}, push};
+        end
+    end
+
+    // Form the read side for either state of taken
+    assign read_pointer_taken = read_pointer + {{(DEPTH_LOG2-1){1'b0}}, pop_taken};
+    assign read_pointer_held = read_pointer + {{(DEPTH_LOG2-1){1'b0}}, pop_held};
+    assign count_taken = count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop_taken};
+    assign count_held = count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop_held};
+
+    // Select the read side by taken last
+    // taken comes from the report_ready pin, so it only selects between two
+    // finished values and never reaches a clock gate. The read pointer and the
+    // count run on the free clock for that reason.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             read_pointer <= '0;
             count <= '0;
         end else begin
-            write_pointer <= write_pointer + {{(DEPTH_LOG2-1){1'b0}}, push};
-            read_pointer <= read_pointer + {{(DEPTH_LOG2-1){1'b0}}, pop};
-            count <= count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
+            read_pointer <= taken ? read_pointer_taken : read_pointer_held;
+            count <= taken ? count_taken : count_held;
         end
     end
 
