@@ -10,3 +10,7 @@ vars = { PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power comes from the workload run clocked at the grade's period
+[power]
+workload = "case=workload +period_ns=8.333"
