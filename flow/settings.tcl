@@ -60,6 +60,9 @@ set memory_clock_cell sg13g2_buf_8
 set memory_lead_aim 0.6
 set memory_lead_accept 0.5
 set memory_lead_least 0.3
+# The warp table gives data up to 6.52 ns after its clock at the slow corner, so at 6.944 ns its read register
+# needs the memory clock at least 0.5 ns ahead of the registers there.
+set memory_lead_slow_least 0.5
 set memory_lead_tries 40
 set setup_margin 0.05
 set hold_margin 0.1
@@ -293,7 +296,7 @@ proc port_registers {} {
 
 # Report the built tree: its cells and fanout, the memories' lead and the port registers' spread at both corners
 proc report_clock_tree {stage macro memory_clocks {strict 1}} {
-    global build memory_lead_least
+    global build memory_lead_least memory_lead_slow_least
     set lines {}
     set buffers 0
     set widest 0
@@ -319,6 +322,7 @@ proc report_clock_tree {stage macro memory_clocks {strict 1}} {
                 set lead [expr {$mean - [pin_arrival $name $corner]}]
                 lappend lines [format "%s: %-9s %-5s leads the registers by %.3f ns" $corner $role [[[lindex $pin 0] getMTerm] getName] $lead]
                 if {$corner eq "fast" && $lead < $memory_lead_least} { incr misses }
+                if {$corner eq "slow" && $lead < $memory_lead_slow_least} { incr misses }
             }
         }
         set worst 0.0
@@ -334,7 +338,8 @@ proc report_clock_tree {stage macro memory_clocks {strict 1}} {
     foreach line $lines { puts $file $line; puts "clock tree: $line" }
     close $file
     if {$misses} {
-        set text "clock tree: $misses memory clock pins lead by less than $memory_lead_least ns at the fast corner"
+        set text "clock tree: $misses memory clock pins lead by less than $memory_lead_least ns at the fast corner or\
+            $memory_lead_slow_least ns at the slow corner"
         if {$strict} { error $text }
         puts "MISS  $text"
     }
