@@ -11,8 +11,9 @@ points and its review. The third table holds findings CL-1 to CL-6, which a
 closure pass of the routed block found. The fourth covers the layout re-spin
 of release 1.1: findings LR-1 to LR-5 of a review of the release 1.0 layout,
 and cases RS-1 to RS-5 of the review of the re-spin's plan. The fifth holds
-cases EC-1 to EC-5 of ECO 1 (release 1.2), and the sixth cases RC-1 to RC-6
-of release 1.3, which rolls ECO 1 into the RTL.
+cases EC-1 to EC-5 of ECO 1 (release 1.2), the sixth cases RC-1 to RC-6 of
+release 1.3, which rolls ECO 1 into the RTL, and the seventh cases SG-1 to
+SG-5 of release 1.4, the 144 MHz speed grade.
 
 The Test or run column names what covers each finding, and gives the result
 where a run record states one. Bench runs are named by their plusarg of the
@@ -798,3 +799,96 @@ Runs are those of the run records Release 1.3 and Release 1.3 bench.
      - The ``runbit`` run plays ``restart_early`` (start pulse 100 cycles
        before the stopped record is done). It fails on the old unit at
        report word 8.
+
+Release 1.4: the 144 MHz speed grade
+====================================
+
+The plan of release 1.4 (the block of release 1.3 laid out once at 6.944 ns
+and signed off at 144 and 120 MHz) was read once, together with the
+requirements and the two locked limits files, and that reading reported
+cases SG-1 to SG-5. SG-4 was tried on the lock and does not fail. Runs are
+those of the run record Release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1 The ``report_ready`` budget leaves out setup and derate
+     - The first budget, 6.944 - 3.8 - 0.25 = 2.89 ns, leaves out the
+       capture flop's setup through the scan multiplexer (about 0.25 ns) and
+       the 5% late derate. A path of d ns passes only with
+       3.8 + 1.05 d <= 6.444, that is d <= 2.52 ns. A restructured path of
+       2.8 ns would fail by 0.30 ns, and release 1.3's path, timed at
+       6.944 ns, fails by 0.97 ns. A pop also advances the queue's read
+       pointer, its occupancy and the arbiter with this cycle's ready. A
+       pointer that moved a cycle late would load the next word twice.
+     - High
+     - About 2.5 ns is budgeted from the pin to the D pins at the slow
+       corner. ``report_ready`` is the last select of the output
+       multiplexer, and the state that advances on a transfer is held to the
+       same budget and placed with the output register. The pin keeps its
+       register-free path and its listed exception (RC-1).
+     - Sign-off's setup at the slow corner in both configurations. The
+       bench's report stall runs (``stalls``, ``report_full``, and
+       ``tables`` with ``+report_ready=wait``). A proof that the
+       restructured unit equals release 1.3's at its ports
+       (``tests/proofs/report_ready.sh``).
+   * - SG-2 Placed timing with ideal clocks misjudges the grade
+     - At placement every clock pin arrives at 0. The warp table gives its
+       data 6.39 to 6.52 ns after its clock at the slow corner, so its read
+       register reads about -0.3 ns before the tree and passes only with the
+       macros' early clock (0.8 ns in release 1.3). Enable paths into clock
+       gates go the other way. Release 1.3's peak entry gate was clocked
+       0.93 ns early, so a path that reads -0.1 ns at placement ends near
+       -1.0 ns.
+     - High
+     - The placed design is judged after the clock tree, with propagated
+       clocks, as well as at placement. The macros' early clock, at least
+       0.5 ns at the slow corner, is a target of the clock tree at this
+       grade.
+     - The run record Release 1.4 (placed, clock-tree and routed figures
+       for each class of path). Sign-off's setup on the memory read
+       registers.
+   * - SG-3 The starting-utilization window cannot hold the added registers
+     - One point of the core is about 22,500 um2, about 350 scan flops.
+       Release 1.3 reads 51.94% against a window that fails above 52.5%, so
+       about 200 flops fit. The planned stages (a register at five FFT
+       multipliers, a divider stage, the peak steps) come to about 330 flops
+       before the larger cells of a faster synthesis.
+     - Medium
+     - 52% stays release 1.3's figure. The grade's starting utilization is
+       budgeted at no more than 53.0%. Changes that add no register come
+       first, and the run record counts the added registers and area by
+       unit.
+     - ``make utilization`` against 53.0%, seen to fail on a floorplan with
+       a shrunk core (54.19%). The area table of the run record Release 1.4.
+   * - SG-4 One pending row cannot cover two configurations or own-script
+       keys
+     - As reported, a locked row ``NAME:*`` covers one configuration only,
+       and a key of an own script cannot be added. Tried on the lock, the
+       locked row is ``*`` alone. Sign-off's lock check gave LOCK PASS with
+       rows naming ``vireo_rpu_f144:timing``, ``vireo_rpu:mutants:*`` and
+       ``utilization`` in ``tb/pending``.
+     - High as reported, not a fault
+     - None. ``tb/pending`` is the one list of open items.
+     - CI's lock check.
+   * - SG-5 Regenerating the cases takes away what the bench lock protects
+     - A register added in the FFT delays each record by several enabled
+       cycles, which can change the order of a readback response against a
+       target report. A case regenerated from a model that follows the RTL
+       would pass on the locked bench, while a change visible at the ports
+       ships in a grade meant as a drop-in.
+     - Medium
+     - Release 1.3's cases, all but the unit vectors, are locked with the
+       bench, and the new RTL must pass them unchanged. The model's latency
+       constants follow the RTL, and its generator must write the locked
+       cases again byte for byte. A case that cannot pass is listed with its
+       cause.
+     - The lock check in CI. The bench on the RTL and both netlists. The
+       generator run in a scratch copy of the release and compared byte for
+       byte with the locked cases (identical in all 16 case folders).

@@ -6,14 +6,17 @@ Vireo-RPU is one flat block of 1,917.12 x 1,198.26 um that abuts the lidar
 data hub on its south edge, with the analog front end to the north. Every
 functional pin is on the south edge and the scan pins are on the west edge.
 No pin is on the north or east edge. The block runs on one clock, ``clk``, at
-120 MHz in operation and at 25 MHz in scan shift, and holds five SRAM macros.
-The port list and budgets are given in the Vireo-RPU interface.
+144 MHz or 120 MHz in operation, by speed grade, and at 25 MHz in scan shift,
+and holds five SRAM macros. The port list and budgets are given in the
+Vireo-RPU interface.
 
-These notes describe release 1.3, which is built from RTL that carries the
-peak overflow flags of the status word. Its pins, abstract and pin table are
-those of releases 1.0 and 1.1. The figures given here come from the sign-off
-run of release 1.0 (run record Release 1.0), unless a section names another
-release. Release 1.3's own figures are in its run record.
+These notes describe release 1.4, the 144 MHz speed grade of release 1.3 (see
+Release 1.4). Release 1.3 is built from RTL that carries the peak overflow
+flags of the status word, and its pins, abstract and pin table are those of
+releases 1.0 and 1.1. Release 1.4 keeps its pins and pin table. The figures
+given here come from the sign-off run of release 1.0 (run record Release 1.0),
+unless a section names another release. Release 1.3's own figures are in its
+run record.
 
 Pin order
 =========
@@ -198,12 +201,22 @@ section Power grid).
 These are the drops of the release 1.0 sign-off run, at its functional
 workload power of 23.8 mW at the typical corner (1.2 V, 25 C).
 
+Power at 144 MHz
+----------------
+
+The block's power has no bound and rises with the clock. The sign-off runs
+of release 1.4 report the workload power and the static drop at both
+periods, with configuration ``vireo_rpu_f144`` at 6.944 ns and ``vireo_rpu``
+at 8.333 ns, and the README lists both in its targets table. Size the chip's
+supply for the grade you integrate.
+
 Running the drop with your straps
 ---------------------------------
 
 If your straps lie elsewhere, run the drop again with your feed points. The
 points are the ``sources.VDD`` and ``sources.VSS`` entries of the ``[power]``
-section of ``signoff/vireo_rpu.toml``. Each point is written as
+section of ``signoff/vireo_rpu_block.toml``, which the configurations of both
+grades include. Each point is written as
 ``["TopMetal1", x, y]`` in um, where x is the centre of a stripe of the net
 and y the centre of a strap of the same net that crosses it. Leave the
 section's ``mode = "func"`` as it is, which takes the power in the functional
@@ -226,22 +239,49 @@ crossing. Then run the drop check alone:
 
 .. code-block:: text
 
-   signoff run signoff/vireo_rpu.toml --only ir --out <folder>
+   signoff run signoff/vireo_rpu_f144.toml --only ir --out <folder>
 
-The check runs the workload first for the power it needs. It prints one
-line for each rail (``drop/VDD`` and ``drop/VSS``) with the drop in percent
-and mV and the worst cell, and ends with ``SIGNOFF PARTIAL`` because the
-other checks were left out.
-``<folder>/report.json`` holds the figures ``ir_drop_pct`` and
-``ir_drop_mv``, and ``<folder>/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``
-the voltage at every segment and pin.
+This runs the 144 MHz grade, and ``signoff/vireo_rpu.toml`` in its place runs
+the 120 MHz grade. The check runs the workload first for the power it needs.
+It prints one line for each rail (``drop/VDD`` and ``drop/VSS``) with the drop
+in percent and mV and the worst cell, and ends with ``SIGNOFF PARTIAL``
+because the other checks were left out. ``<folder>/report.json`` holds the
+figures ``ir_drop_pct`` and ``ir_drop_mv``, and
+``<folder>/ir/VDD.voltage.csv`` and ``VSS.voltage.csv`` the voltage at every
+segment and pin.
 
 Clock and reset
 ===============
 
 ``clk`` enters at the middle of the south edge, and the block's clock tree
-starts at that pin. You drive it at 120 MHz in operation and at 25 MHz in
-scan shift, and the block has no other clock.
+starts at that pin. The block has no other clock. You drive it in operation
+at the clock of the grade you integrate, and at 25 MHz in scan shift in
+either grade. One layout is signed off at both periods, so the same views
+serve a 144 MHz and a 120 MHz top, and only the functional constraints
+differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Grade
+     - Period in operation
+     - Sweep
+     - Constraints for your top
+   * - 144 MHz
+     - 6.944 ns
+     - 60 kHz
+     - ``vireo_rpu_f144.sdc`` in operation, ``vireo_rpu_shift.sdc`` in
+       scan shift
+   * - 120 MHz
+     - 8.333 ns
+     - 50 kHz
+     - ``vireo_rpu.sdc`` in operation, ``vireo_rpu_shift.sdc`` in scan
+       shift
+
+The two functional files differ only in the period and in the one-cycle
+bounds of the scan ports derived from it. The port budgets and the 2.8 ns
+bound on the ``rst_n`` wire are the same in both.
 
 The release 1.1 sign-off run gives the insertion delay from the ``clk`` pin to the
 clock pins of the 8,076 registers below. The skew is the spread between the
@@ -283,20 +323,22 @@ below set ``rst_n`` differently.
 Front end
 =========
 
-The block takes the 50 kHz sweep only, with half sweeps of 1,200 samples
-(10 us at 120 MHz), and resolves beat tones of up to 127 cycles per half
-sweep, bins 1 to 126 as peaks. That is a maximum beat frequency of 12.7 MHz,
-averaged over the half sweep, and the anti-alias filter of the front end is
-set from it. A tone of 128 cycles per half sweep or more is not rejected by
-the block. It folds back to bin 256 - k with the sign of its Doppler
-reversed and is reported as a valid target at the wrong range.
+The block takes a sweep of 2,400 samples, the 60 kHz sweep at 144 MHz and the
+50 kHz sweep at 120 MHz, with half sweeps of 1,200 samples (8.33 us at 144
+MHz, 10 us at 120 MHz). The 144 MHz grade cannot take the 50 kHz sweep. The
+block resolves beat tones of up to 127 cycles per half sweep, bins 1 to 126 as
+peaks. That is a maximum beat frequency of 15.2 MHz at 144 MHz and 12.7 MHz at
+120 MHz, averaged over the half sweep, and the anti-alias filter of the front
+end is set from it. A tone of 128 cycles per half sweep or more is not
+rejected by the block. It folds back to bin 256 - k with the sign of its
+Doppler reversed and is reported as a valid target at the wrong range.
 
 With the resonant sweep the beat frequency of a target is not constant. The
 optical frequency moves fastest at mid sweep, at pi/2 times its average rate,
-so the tone of bin 127 reaches 127 * (pi/2) / 10 us = 19.9 MHz there and falls
-toward 0 at the turnarounds. A filter corner at 12.7 MHz therefore also
-weakens the highest bins near mid sweep, where the window weights the record
-most.
+so the tone of bin 127 reaches 127 * (pi/2) / 10 us = 19.9 MHz there at
+120 MHz, and 23.9 MHz at 144 MHz, and falls toward 0 at the turnarounds. A
+filter corner at the averaged figure therefore also weakens the highest bins
+near mid sweep, where the window weights the record most.
 
 Reset rule for the sequencer
 ============================
@@ -339,7 +381,7 @@ The block has full scan in eight chains. ``scan_mode``, ``scan_en`` and
      - 1
      - 1
    * - ``clk``
-     - 120 MHz
+     - 144 or 120 MHz, by grade
      - 25 MHz
      - capture pulses
    * - other inputs
@@ -519,7 +561,8 @@ block empty.
 Hand-off views
 ==============
 
-The views are written from the routed database and GDS of the block.
+The views are written from the routed database and GDS of the block. Release
+1.4 hands over one set for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +578,10 @@ The views are written from the routed database and GDS of the block.
    * - ``vireo_rpu_physical.v``
      - netlist with filler cells and supply connections
    * - ``vireo_rpu.sdc``
-     - functional constraints as read on the routed block
+     - functional constraints at 8.333 ns as read on the routed block, for
+       a 120 MHz top
+   * - ``vireo_rpu_f144.sdc``
+     - the same at 6.944 ns, for a 144 MHz top
    * - ``vireo_rpu_shift.sdc``
      - scan shift constraints as read on the routed block
    * - ``vireo_rpu_slow.spef``
@@ -551,10 +597,12 @@ The views are written from the routed database and GDS of the block.
    * - ``vireo_rpu_scan_chains.txt``
      - scan chain order
    * - ``pin_table.rst``
-     - the Vireo-RPU pin table
+     - the Vireo-RPU pin table, unchanged
 
-The timing models cover operation only. A top that times scan shift uses
-the netlist with ``vireo_rpu_shift.sdc`` and the parasitics.
+The timing models cover operation only. One set serves both grades, because
+their arcs do not depend on the period. They are written from the 6.944 ns
+constraints without driving cells. A top that times scan shift uses the
+netlist with ``vireo_rpu_shift.sdc`` and the parasitics.
 
 Release 1.2
 ===========
@@ -565,3 +613,13 @@ and supply stripes, and placed the two new flops in chains 0 and 2, which
 became one flop longer. Release 1.1 reads 0 in status word bits 47 and 46.
 Release 1.3 has the same flags in its RTL and is laid out again, so its views
 and test patterns replace those of release 1.2.
+
+Release 1.4
+===========
+
+Release 1.4 is a speed grade of release 1.3's function on the same outline
+and pins. One layout is built at 6.944 ns and signed off at 144 MHz and at
+120 MHz, so its views replace those of release 1.3 for either grade. The
+handshakes, the latencies in cycles and the pin table are those of release
+1.3. Take the chain order from the chain file of the release 1.4 views, and
+make the test patterns from it.

@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      - south, middle
-     - clock, 8.333 ns in ``func``, 40 ns in ``shift``
+     - clock, 6.944 ns (144 MHz grade) or 8.333 ns (120 MHz grade) in
+       ``func``, 40 ns in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -100,9 +101,43 @@ Ports
 Budgets count from the mean clock arrival at the registers, with a minimum
 delay of 0 ns on every port. Every port is driven by ``sg13g2_buf_4`` and
 every output drives 20 fF. Every port of the three streams is registered at
-the port, except ``report_ready``, which drives the load enable of the report
+the port, except ``report_ready``, which selects the next word of the report
 output register directly. The order of the pins along the edges is given in
 the Vireo-RPU integration notes.
+
+The block comes in two speed grades from one layout, 144 MHz and 120 MHz.
+The budgets above belong to the hub and the sequencer and are the same in
+nanoseconds in both grades. What is left inside the block is the period less
+the budget less the 0.25 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Budget
+     - Inside at 8.333 ns
+     - Inside at 6.944 ns
+   * - ``sample_data``, ``sample_valid``, ``sample_sweep``
+     - 3.3 ns
+     - 4.78 ns
+     - 3.39 ns
+   * - ``packet_data``, ``packet_valid``, ``packet_ready``
+     - 4.2 ns
+     - 3.88 ns
+     - 2.49 ns
+   * - ``report_data``, ``report_valid``, ``report_ready``
+     - 3.8 ns
+     - 4.28 ns
+     - 2.89 ns
+
+That share must also cover the setup of the capturing flop or the clock to
+output of the launching one, and the derate. The logic and wire that remain
+are given in the Vireo-RPU specification, section Timing budget per stage.
+
+Every handshake, latency and reset length on this page is counted in cycles
+of ``clk`` and is the same in both grades. Nothing changes at the ports,
+cycle for cycle, from one grade to the other or against release 1.3.
 
 Sample stream
 =============
@@ -128,8 +163,11 @@ it. The stream has no back-pressure.
        start of a forward half sweep)
 
 A sweep period is 2,400 valid samples, a forward half of 1,200 followed by a
-reverse half of 1,200. This 50 kHz sweep is the only one the block supports.
-Gaps in ``sample_valid`` are allowed anywhere.
+reverse half of 1,200. With one sample a cycle, each grade takes one sweep
+rate, the 60 kHz sweep at 144 MHz and the 50 kHz sweep at 120 MHz. The
+144 MHz grade does not take the 50 kHz sweep, whose period would need more
+words than the warp table holds (Vireo-RPU specification, section Record
+length). Gaps in ``sample_valid`` are allowed anywhere.
 
 Packet stream
 =============

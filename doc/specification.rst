@@ -11,8 +11,9 @@ lidar data hub, resamples the signal onto a uniform optical-frequency grid,
 windows it, transforms each half sweep with a 256-point FFT, finds up to four
 peaks in each power spectrum and pairs forward with reverse peaks into range
 and Doppler reports. It is one flat block (``vireo_rpu``) on IHP SG13G2 with
-one clock, ``clk``, at 120 MHz (8.333 ns) in operation and 25 MHz (40 ns) in
-scan shift.
+one clock, ``clk``. In operation it runs at 144 MHz (6.944 ns) in the 144 MHz
+speed grade and at 120 MHz (8.333 ns) in the 120 MHz grade, and in scan shift
+at 25 MHz (40 ns) in both. One layout serves both grades (see Clocking).
 
 The record length is the top-level parameter ``POINTS_LOG2`` (default 8, legal
 8 to 10). You get N = 2**POINTS_LOG2 points a record and N/2 bins a spectrum.
@@ -679,10 +680,18 @@ Reports
 
 ``u_report`` keeps an eight-word queue for groups and a one-word holding
 register for readback responses. The output register loads at every edge at
-which ``report_ready`` is high or the register is empty, and ``report_ready``
-drives that load enable directly. Whenever the output register loads, it
-takes the waiting readback response first and otherwise the head of the
-queue. The word formats are given in the Vireo-RPU interface.
+which ``report_ready`` is high or the register is empty. Whenever the output
+register loads, it takes the waiting readback response first and otherwise
+the head of the queue. The word formats are given in the Vireo-RPU interface.
+
+``report_ready`` has no register of its own. It is the last select of the
+input multiplexer of the output register and of the state that advances on a
+transfer, which is the queue's read pointer and count and the choice between
+the held readback word and the queue head. No clock gate enable depends on
+it. The unit takes this form so that the path from the pin can meet its
+144 MHz budget (see Timing budget per stage). Against release 1.3, whose
+``report_ready`` drove the load enables, nothing changes at the ports, cycle
+for cycle.
 
 Special cases
 =============
@@ -865,8 +874,33 @@ Clocking
 ========
 
 There is one clock, ``clk``, entering at the middle of the south edge. The
-functional mode ``func`` runs at 8.333 ns and the scan shift mode ``shift``
-at 40 ns, on the same pin. The tree starts at the ``clk`` pin.
+tree starts at the ``clk`` pin. The scan shift mode ``shift`` runs at 40 ns
+(25 MHz) in both grades, and the functional mode ``func`` at the grade's
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Grade
+     - ``func`` period
+     - Sweep (2,400 samples)
+     - Sign-off configuration
+   * - 144 MHz
+     - 6.944 ns
+     - 60 kHz
+     - ``vireo_rpu_f144``
+   * - 120 MHz
+     - 8.333 ns
+     - 50 kHz
+     - ``vireo_rpu``
+
+The layout is built once at 6.944 ns and signed off at both periods, so the
+144 MHz part also serves every 120 MHz socket. The functional constraints
+(``constraints/func.sdc``) take the period from the environment variable
+``PERIOD``. The two grades differ only in the period and in the bounds
+derived from it, the one-cycle bounds of the scan ports. The bound on the
+reset wire, 2.8 ns, is the same in both.
 
 Every register group with an enable is clocked through a clock gate
 (``clock_gate``, built on ``sg13g2_slgcp_1``) whose test enable is
@@ -877,9 +911,12 @@ port registers (sample port, packet port and report output register) sit on
 the main level of the tree and never behind a gate.
 
 The SRAM clock pins take the clock ahead of the registers that drive them, by
-at least 0.3 ns at the fast corner. That lead is about 0.8 ns at the slow
-corner. The clock-tree run reports it at both corners, and any hold that
-remains at the macro inputs is fixed by buffers near the pins.
+at least 0.3 ns at the fast corner, which the hold of the macro inputs needs.
+In release 1.3 that lead was about 0.8 ns at the slow corner. At 144 MHz the
+read register of the warp memory passes only with the lead, so the lead is
+also a target of the clock tree at the slow corner, at least 0.5 ns (see SRAM
+read and hold budgets). The clock-tree run reports it at both corners, and
+any hold that remains at the macro inputs is fixed by buffers near the pins.
 
 Sizes and margins
 =================
@@ -950,119 +987,173 @@ pair at bin 56 with Doppler -D, at the wrong range and with the sign of the
 Doppler reversed. The front end must therefore filter such tones, as the
 Vireo-RPU integration notes state.
 
-Only the 50 kHz sweep is supported. The requirements let the sweep rate
-double each time the length halves, but this design fixes the half sweep at
-1,200 valid samples and the warp table at a period of 2,400 samples, so the
-scaling is an upper bound that it does not use. With a 100 kHz sweep the
-second boundary of each sweep would fall on the next sweep marker, and the
-reverse half would never be processed.
+The sweep period is fixed at 2,400 samples, and the hub delivers one sample a
+cycle, so each grade supports one sweep rate, its clock over 2,400. The 120
+MHz grade takes the 50 kHz sweep and the 144 MHz grade the 60 kHz sweep. The
+design fixes the half sweep at 1,200 valid samples, and the warp table covers
+the period with 480 of its 512 words, one word per five samples. A 50 kHz
+sweep at 144 MHz would need 2,880 samples a period, more than the 2,560 that
+the table can cover, so the 144 MHz grade does not support it. The
+requirements let the sweep rate double each time the length halves, but that
+scaling is an upper bound that the design does not use. With a sweep of twice
+the rate the second boundary of each sweep would fall on the next sweep
+marker, and the reverse half would never be processed.
 
 Record throughput
 -----------------
 
-A sweep of the 50 kHz source lasts 2,400 cycles, so each half sweep is 1,200
-cycles and gives one record of 256 points and one spectrum of 128 bins. The
-FFT steps in 256 of every 1,200 cycles (21%) and stalls in the rest. The
-point rate of the resonant sweep peaks at 128*pi/1,200 = 0.34 points a cycle
-at mid sweep, below the one point a cycle that the FFT takes, so the queue
-holds at most one point in a normal half sweep. ``u_peak`` has 1,200 cycles
-per record in normal operation, and the worst case is derived under Peak
-finder budget. A sweep makes at most five report words in 2,400 cycles.
+A sweep lasts 2,400 cycles in both grades, the 50 kHz sweep at 120 MHz and the
+60 kHz sweep at 144 MHz. Each half sweep is 1,200 cycles and gives one record
+of 256 points and one spectrum of 128 bins. The FFT steps in 256 of every
+1,200 cycles (21%) and stalls in the rest. The point rate of the resonant
+sweep peaks at 128*pi/1,200 = 0.34 points a cycle at mid sweep, below the one
+point a cycle that the FFT takes, so the queue holds at most one point in a
+normal half sweep. ``u_peak`` has 1,200 cycles per record in normal operation,
+and the worst case is derived under Peak finder budget. A sweep makes at most
+five report words in 2,400 cycles.
 
 The workload run measures ``record_cycles`` over a window of whole sweeps
 after the loop has settled, as the window's cycles over the number of its
 records that are reported with no drop, fill, clamp or invalid flag. Further
 sweeps are fed after the window so that its records drain. The figure is
-exactly 1,200 when no record is lost, and the locked goal holds it to 1,200.
+exactly 1,200 when no record is lost, and the locked goal holds it to 1,200
+in both grades.
 
 Timing budget per stage
 -----------------------
 
-Within one cycle of 8.333 ns at the slow corner, a register-to-register path
-gives up 0.25 ns of setup uncertainty, 0.25 ns of setup through the scan
-multiplexer, 5% derate and 0.45 ns of clock to output. About 7.0 ns remain
-for logic and wire. A 14 by 14 multiply takes most of that, so each multiply
-has its own stage and its rounding and saturation the next. The port paths
-follow from the budgets in the Vireo-RPU interface, counted from the mean
-clock arrival.
+Within one cycle at the slow corner, a register-to-register path gives up
+0.25 ns of setup uncertainty, 0.25 ns of setup through the scan multiplexer,
+5% derate and 0.45 ns of clock to output. About 7.0 ns remain for logic and
+wire at 8.333 ns, and about 5.7 ns at 6.944 ns. A 14 by 14 multiply takes
+most of that, so each multiply has its own stage and its rounding and
+saturation the next. The port paths follow from the budgets in the Vireo-RPU
+interface, counted from the mean clock arrival. Those budgets are set in
+nanoseconds and are the same in both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 26 10 22 10 22
 
    * - Path
-     - Logic and wire
+     - 8.333 ns
+     - Derivation
+     - 6.944 ns
      - Derivation
    * - Register to register
      - 7.0 ns
      - (8.333 - 0.25 - 0.25) / 1.05 - 0.45
+     - 5.7 ns
+     - (6.944 - 0.25 - 0.25) / 1.05 - 0.45
    * - ``sample_*`` pin to port register
      - 4.3 ns
      - (8.333 - 3.3 - 0.25 - 0.25) / 1.05
+     - 3.0 ns
+     - (6.944 - 3.3 - 0.25 - 0.25) / 1.05
    * - ``packet_data``, ``packet_valid`` to port register
      - 3.5 ns
      - (8.333 - 4.2 - 0.25 - 0.25) / 1.05
-   * - ``report_ready`` to report load enables
+     - 2.1 ns
+     - (6.944 - 4.2 - 0.25 - 0.25) / 1.05
+   * - ``report_ready`` to the D pins of the report unit
      - 3.8 ns
      - (8.333 - 3.8 - 0.25 - 0.25) / 1.05
+     - 2.5 ns
+     - (6.944 - 3.8 - 0.25 - 0.25) / 1.05
    * - Report output register to ``report_*`` pins
      - 3.6 ns
      - (8.333 - 3.8 - 0.25) / 1.05 - 0.45
+     - 2.3 ns
+     - (6.944 - 3.8 - 0.25) / 1.05 - 0.45
    * - ``packet_ready`` register to pin
      - 3.2 ns
      - (8.333 - 4.2 - 0.25) / 1.05 - 0.45
+     - 1.9 ns
+     - (6.944 - 4.2 - 0.25) / 1.05 - 0.45
+
+The ``report_ready`` row covers every register that the pin selects for,
+the report output register and the state that advances on a transfer (see
+Reports). It is the one stream port without a port register (see Port
+registers), so its logic and wire spread along the 900 um of report pins.
 
 The loop steps that must each close in one cycle are the NCO accumulator
 (a 32-bit add with the carry out of bit 23), the integrator (a 24-bit add
-with saturation) and the step (a 33-bit add with clamp). Each fits in one
-stage of 7.0 ns.
+with saturation) and the step (a 33-bit add with clamp). Each must fit in one
+stage, 5.7 ns at 144 MHz.
 
 SRAM read and hold budgets
 --------------------------
 
 A read-data register captures straight from the macro pin. The budget left
-for the wire and the capturing flop is the register-to-register figure of
-7.46 ns (before clock to output) less the macro's slow clock-to-data time.
-The clock lead adds about 0.8 ns, which the placement does not count on.
+for the wire and the capturing flop is the register-to-register figure before
+clock to output, less the macro's slow clock-to-data time. That figure is
+7.46 ns at 8.333 ns and 6.14 ns at 6.944 ns
+(``(6.944 - 0.25 - 0.25) / 1.05``). The clock lead of the macros (see
+Clocking) adds to the budget. At 120 MHz the placement does not count on it.
+At 144 MHz the warp memory is short without it, so the lead is a target of
+the clock tree, at least 0.5 ns at the slow corner, and the table gives the
+budget at that minimum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 26 26
+   :widths: 20 16 16 16 16 16
 
    * - Macro
      - Clock to data, slow
-     - Left without lead
-     - Left with 0.8 ns lead
+     - Left at 8.333 ns, no lead
+     - Left at 8.333 ns, 0.8 ns lead
+     - Left at 6.944 ns, no lead
+     - Left at 6.944 ns, 0.5 ns lead
    * - ``u_delay256_ram``
      - 5.3 ns
      - 2.2 ns
      - 3.0 ns
+     - 0.8 ns
+     - 1.3 ns
    * - ``u_delay128_ram``
      - 5.2 ns
      - 2.3 ns
      - 3.1 ns
+     - 0.9 ns
+     - 1.4 ns
    * - ``u_warp_ram``
      - 6.4 ns
      - 1.1 ns
      - 1.9 ns
+     - -0.3 ns
+     - 0.2 ns
    * - ``u_spectrum_ram``
      - 5.3 ns
      - 2.2 ns
      - 3.0 ns
+     - 0.8 ns
+     - 1.3 ns
    * - ``u_window_ram``
      - 5.0 ns
      - 2.5 ns
      - 3.3 ns
+     - 1.1 ns
+     - 1.6 ns
 
 The clock-to-data figures are read from the macros' slow-corner Liberty
-models at a typical load. The spectrum memory is the same 2P 256x32 macro as
-``u_delay256_ram`` at 256 points. With 1.1 ns left on the warp memory, every
-read-data register is placed within about 30 um of its macro pin. The port
-register stage (see Port registers) fixes each register that captures
-straight from a data output in the four rows just below that output, before
-global placement, wherever the rest of its unit goes. In the placement of the
-release 1.1 layout the farthest of the 240 such registers lies 35.7 um from
-its pin.
+models at a typical load. The 0.8 ns lead is the slow-corner figure of
+release 1.3. The spectrum memory is the same 2P 256x32 macro as
+``u_delay256_ram`` at 256 points.
+
+The warp memory gives its read data 6.39 to 6.52 ns after its clock at the
+slow corner. At 6.944 ns its read register therefore fails by about 0.3 ns
+while every clock pin arrives at the same time, as at placement, and passes
+only because the macro takes the clock early. With the minimum lead of 0.5 ns
+it keeps 0.1 to 0.2 ns. The first layout at 6.944 ns gave a lead of 1.20 to
+1.34 ns at the slow corner and 0.49 to 0.59 ns at the fast corner (the flow's
+clock report on the routed layout).
+
+With so little left on the warp memory, every read-data register is placed
+within about 30 um of its macro pin. The port register stage (see Port
+registers) fixes each register that captures straight from a data output in
+the four rows just below that output, before global placement, wherever the
+rest of its unit goes. In the placement of the release 1.1 layout the
+farthest of the 240 such registers lies 35.7 um from its pin.
 
 The macro inputs need up to 0.35 ns of hold on the address and up to 0.41 ns
 on other pins at the fast corner. A driving register gives 0.147 ns of clock
@@ -1071,10 +1162,13 @@ the hold slack is ``0.147 + L - hold - 0.05``. A lead of 0.3 ns at the fast
 corner gives 0.05 ns on the address and -0.01 ns on the worst pin, which the
 buffers near the pins close. A lead built to 0.4 ns at the slow corner would
 shrink to about 0.155 ns at the fast corner (buffer delay ratio 0.38) and
-leave -0.10 ns, so the lead is specified at the fast corner. At the slow
-corner the 0.8 ns lead still leaves about 6.5 ns
+leave -0.10 ns, so the lead that hold needs is specified at the fast corner.
+The slow-corner target of 0.5 ns at 144 MHz is for the read paths and comes
+on top of it. At 8.333 ns the 0.8 ns lead still leaves about 6.5 ns
 (``(8.333 - 0.8 - 0.25) / 1.05 - 0.45``) for logic and wire into the macro
-inputs, whose setup is negative in the Liberty models.
+inputs, whose setup is negative in the Liberty models. At 6.944 ns the
+1.34 ns lead of the first layout at that period leaves about 4.6 ns
+(``(6.944 - 1.34 - 0.25) / 1.05 - 0.45``).
 
 Point queue depth
 -----------------
@@ -1216,8 +1310,8 @@ Core size
 ---------
 
 Utilization is the area of the scan-inserted standard cells plus the macro
-area, over the core area, and starts at 52%. The macro areas come from their
-LEF sizes.
+area, over the core area, and starts at 52% (release 1.3, see below for the
+144 MHz grade). The macro areas come from their LEF sizes.
 
 .. list-table::
    :header-rows: 1
@@ -1267,6 +1361,15 @@ scan-inserted netlist, so the core came to 2,250,048 um2 on the row grid (1,901.
 1,198.26 um. From then on the floorplan script takes this die as its input
 and derives the core from the margins, so a later netlist change moves the
 utilization it reports and never the outline.
+
+The 52% stays release 1.3's figure, 51.94% at the floorplan. The 144 MHz grade
+keeps the outline, pins, macros and their positions, port registers, bit
+slices, reset tree and eight scan chains of release 1.3, so it is a drop-in
+for release 1.3. Its starting utilization, measured at the floorplan as
+before, is budgeted at no more than 53.0%, and ``make utilization`` holds it
+to that budget. One point of the core is about 22,500 um2, the area of about
+350 scan flops, so the budget leaves the area of about 370 scan flops over
+release 1.3.
 
 RTL freeze
 ----------
@@ -1595,12 +1698,12 @@ than four registers is left to the placer.
 
 ``report_ready`` is the one exception, listed with its reason in
 ``flow/port_register_exceptions.csv`` (Vireo-RPU design review, finding
-RS-1). It drives the load enables of the report output register directly (see
+RS-1). It selects the next state of the report output register directly (see
 Reports) and reaches 73 registers: the 64 ``report_data`` registers,
 ``report_valid``, and the count, read pointer and ``holding_valid`` of the
-report queue. They spread along the 900 um of report pins, and no place lies
-within 150 um of all of them. The input budget of the port holds it instead
-(3.8 ns of logic and wire, see Timing budget per stage). In the routed release
+report queue. They spread along the 900 um of report
+pins, and no place lies within 150 um of all of them. The input budget of the
+port holds it instead (see Timing budget per stage). In the routed release
 1.1 layout its worst path met that budget with 0.61 ns of slack at the slow
 corner.
 
