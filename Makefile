@@ -156,6 +156,15 @@ counts: $(call sums,$(RTL) constraints/func.sdc tools/synthesis.tcl)
 	done
 	$(PYTHON) scripts/cell_counts.py $(foreach n,$(COUNT_LENGTHS),$(BUILD)/counts/$(n)/vireo_rpu.v) | tee $(BUILD)/counts/cell_counts.csv
 
+# Cell area, cells and flops by unit of the synthesized netlist against another, such as a previous release's
+AREA_BEFORE ?=
+.PHONY: area_by_unit
+area_by_unit: $(NETLIST)
+	@test -n "$(AREA_BEFORE)" || { echo "area_by_unit: name the netlist to compare with as AREA_BEFORE"; exit 1; }
+	$(PYTHON) scripts/area_by_unit.py --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) $(AREA_BEFORE) $(NETLIST) \
+	    2>&1 | tee $(BUILD)/logs/area_by_unit.log
+
 clean_flow:
 	rm -rf $(BUILD)
 
