@@ -173,11 +173,17 @@ include tools/unit.mk
 include tools/views.mk
 
 # Sign-off from the checkout
-# Builds the block to GDS with its hand-off views, runs the sign-off command, then the project's own checks. Every step
-# runs, and any failure fails the target.
+# Builds the block to GDS with its hand-off views, signs the one layout off at both grades' periods, then runs the
+# project's own checks. The two sign-off runs go side by side, each with its own log, and every step runs; any failure
+# fails the target.
+SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu
 .PHONY: signoff
 signoff: all views
-	status=0; \
-	signoff run signoff/vireo_rpu.toml -j $(FLOW_THREADS) || status=1; \
+	status=0; pids=""; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$name.toml -j $(FLOW_THREADS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
