@@ -207,8 +207,31 @@ Power at 144 MHz
 The block's power has no bound and rises with the clock. The sign-off runs
 of release 1.4 report the workload power and the static drop at both
 periods, with configuration ``vireo_rpu_f144`` at 6.944 ns and ``vireo_rpu``
-at 8.333 ns, and the README lists both in its targets table. Size the chip's
-supply for the grade you integrate.
+at 8.333 ns (run record Release 1.4). Size the chip's supply for the grade
+you integrate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 20 20
+
+   * - Grade
+     - Power
+     - Internal, switching, leakage
+     - Drop, VDD
+     - Drop, VSS
+   * - 144 MHz
+     - 28.24 mW
+     - 20.94, 7.29, 0.012 mW
+     - 0.436 mV (0.036%)
+     - 0.461 mV (0.038%)
+   * - 120 MHz
+     - 23.54 mW
+     - 17.45, 6.08, 0.012 mW
+     - 0.363 mV (0.030%)
+     - 0.384 mV (0.032%)
+
+Power is the workload run at the typical corner (1.2 V, 25 C), and both
+drops peak at the clock root buffer ``clkbuf_0_clk`` near (1073, 47) um.
 
 Running the drop with your straps
 ---------------------------------

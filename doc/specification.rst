@@ -1144,9 +1144,9 @@ The warp memory gives its read data 6.39 to 6.52 ns after its clock at the
 slow corner. At 6.944 ns its read register therefore fails by about 0.3 ns
 while every clock pin arrives at the same time, as at placement, and passes
 only because the macro takes the clock early. With the minimum lead of 0.5 ns
-it keeps 0.1 to 0.2 ns. The first layout at 6.944 ns gave a lead of 1.20 to
-1.34 ns at the slow corner and 0.49 to 0.59 ns at the fast corner (the flow's
-clock report on the routed layout).
+it keeps 0.1 to 0.2 ns. The release 1.4 layout gives a lead of 1.30 to
+1.43 ns at the slow corner and 0.53 to 0.63 ns at the fast corner (the flow's
+clock report on the routed layout, run record Release 1.4).
 
 With so little left on the warp memory, every read-data register is placed
 within about 30 um of its macro pin. The port register stage (see Port
@@ -1167,8 +1167,8 @@ The slow-corner target of 0.5 ns at 144 MHz is for the read paths and comes
 on top of it. At 8.333 ns the 0.8 ns lead still leaves about 6.5 ns
 (``(8.333 - 0.8 - 0.25) / 1.05 - 0.45``) for logic and wire into the macro
 inputs, whose setup is negative in the Liberty models. At 6.944 ns the
-1.34 ns lead of the first layout at that period leaves about 4.6 ns
-(``(6.944 - 1.34 - 0.25) / 1.05 - 0.45``).
+1.30 ns lead of the release 1.4 layout leaves about 4.7 ns
+(``(6.944 - 1.30 - 0.25) / 1.05 - 0.45``).
 
 Point queue depth
 -----------------

@@ -23,3 +23,6 @@ release_1_1,sign-off from a clean checkout (release 1.1),0.571,0.000,0.081,0,0,9
 eco1,ECO 1 sign-off from a clean checkout (release 1.2),0.572,0.000,0.081,0,0,908661,47262,eco1.rst
 release_1_3_rollin,final stage of the roll-in alone (7ceb5b6),0.482,0.000,0.080,2,,905513,47025,release_1_3.rst
 release_1_3,sign-off from a clean checkout (release 1.3),0.305,0.000,0.098,2,0,903910,47063,release_1_3.rst
+release_1_4_first,final stage of the first 144 MHz layout (2463ffb),0.045,0.000,0.082,,,,,release_1_4.rst
+release_1_4,sign-off at 6.944 ns from a clean checkout (release 1.4),0.171,0.000,0.082,7,0,913683,48051,release_1_4.rst
+release_1_4_120,sign-off at 8.333 ns from a clean checkout (release 1.4),0.906,0.000,0.082,7,0,913683,48051,release_1_4.rst
