@@ -5,18 +5,117 @@ signal and one reference-interferometer sample every cycle from the lidar data
 hub, resamples the signal onto a uniform optical-frequency grid, windows it,
 transforms each 1,200-sample half sweep with a 256-point FFT, finds up to four
 peaks in each power spectrum and pairs forward with reverse peaks into range
-and Doppler reports. It is one flat block on IHP SG13G2 at 120 MHz, with five
-SRAM macros and the FFT's registers placed in bit slices by script.
+and Doppler reports. It is one flat block on IHP SG13G2, with five SRAM
+macros and the FFT's registers placed in bit slices by script. One layout
+serves two speed grades: 144 MHz (6.944 ns) and 120 MHz (8.333 ns).
 
 ![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour](doc/vireo_rpu_units.png)
 
-The picture is the routed block of release 1.3, drawn by `make picture` with
+The picture is the routed block of release 1.4, drawn by `make picture` with
 wires, supplies and fill hidden. Logic cells that synthesis left without a
 unit name take the colour of the unit they connect to.
 
+## Release 1.4: the 144 MHz speed grade
+
+Release 1.4 is commit f2627de. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8`, synthesized
+the block at 6.944 ns, laid it out once to GDS, wrote and read back the
+views, and gave SIGNOFF PASS for both `signoff/vireo_rpu_f144.toml`
+(144 MHz) and `signoff/vireo_rpu.toml` (120 MHz), 31 checks each, and every
+own check passed (run record Release 1.4 in `runs/`, the release run). Every
+figure below comes from that run. `.ci/run` passed in a fresh clone of the
+same commit with an empty home folder.
+
+Release 1.4 has release 1.3's function at the ports, cycle for cycle, on the
+same outline, pins, macros, port registers, bit slices, reset tree and eight
+scan chains, so it is a drop-in for either grade. A top at 144 MHz reads
+`vireo_rpu_f144.sdc`, one at 120 MHz `vireo_rpu.sdc`; the other views are
+shared (integration notes, Hand-off views).
+
+- The functional constraints take the period from `PERIOD`. Synthesized for
+  6.944 ns, release 1.3's RTL closed without a pipeline change: release 1.3's
+  netlist, timed at 6.944 ns, has 654 failing endpoints (worst -1.085 ns),
+  the fresh one none after the clock tree. No register was added, so every
+  latency, the model's constants and the locked cases stay as they were. The
+  generator writes the locked cases again byte for byte.
+- `report_ready` only selects between two finished next states of each
+  register it affects, and reaches no clock gate. Its path inside the block is
+  1.82 ns (budget about 2.5 ns), and a proof shows the unit equal to release
+  1.3's (design review, SG-1).
+- The memories' clock lead is a target of the clock tree at the slow corner
+  (at least 0.5 ns, measured 1.30 to 1.43 ns), and placed timing is judged
+  after the tree as well as before it (SG-2).
+- The post-route ECO repairs setup below 0.15 ns, because detours round the
+  spectrum memory make routed wires longer than global routing foresees.
+- The starting utilization is held to the grade's budget of 53.0%: 52.41%
+  (SG-3).
+
+### Targets and results
+
+From the release run of release 1.4, beside release 1.3's. The main figures
+of both configurations are in `runs/signoff.csv`.
+
+| Target (specification) | Limit | Release 1.4 (144 MHz grade) | Release 1.3 (120 MHz) |
+|---|---|---|---|
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.171 ns | -1.085 ns (654 endpoints, timed by `make grade_timing`) |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +0.906 ns (the reset wire's fixed bound), +1.560 ns register paths | +0.305 ns |
+| Setup, scan shift | 40 ns | +28.365 ns | +28.344 ns |
+| Hold, fast corner | slack >= 0 | +0.082 ns (both modes, both grades) | +0.098 ns |
+| Uncertainty, derates | 0.25 ns setup, 0.05 ns hold, 5% OCV | as required at both periods (sdc check passes) | as required |
+| Port budgets | samples 3.3 ns, packets 4.2 ns, reports 3.8 ns | met at both periods; `report_ready` 1.82 ns inside, +0.350 ns at 144 MHz | met at 120 MHz |
+| Port registers | within 150 um of their pins | worst 20.4 um in each stream, `report_ready` excepted | the same |
+| Clock tree | one tree from the `clk` pin | 2,232 buffers; mean register arrival 1.904 ns slow, 0.843 ns fast | 2,074; 1.825 and 0.833 ns |
+| Memory clock lead | at least 0.5 ns slow (grade), 0.3 ns fast | 1.30 to 1.43 ns slow, 0.53 to 0.63 ns fast | 1.10 to 1.25 ns slow |
+| Clock gate lead | short trees under gates | 213 gates, worst 0.885 ns, median 0.508 ns; worst enable +0.385 ns | worst 0.955 ns, median 0.495 ns |
+| Reset tree | planned, no repair chains | 5 levels, 293 buffers for 1,514 flops | 5 levels, 265 buffers |
+| Scan and clock gating | full scan, gating throughout | 8,080 scan flops in 8 chains of 1,010 (own check) | the same |
+| Outline and pins | release 1.3's | die 1,917.12 x 1,198.26 um; 146 of 146 pins (own check) | the same |
+| Starting utilization | 53.0% budget (grade), 52% (release 1.3) | 52.41% at the floorplan; routed 52.99% and 56.20% | 51.94%; 52.48% and 55.77% |
+| Static IR drop | 3% per rail | 0.038% at 144 MHz, 0.032% at 120 MHz | 0.032% |
+| Bit slices | within 5 um of their sites | 2,100 register bits, worst 0.000 um | the same |
+| Throughput | 1,200 cycles a record | 1,200 | 1,200 |
+| Size | about 31,000 cells | 40,936 synthesized, 48,051 placed | 39,844 and 47,063 |
+| DRC and LVS | clean | 0 DRC, LVS clean (memories as black boxes), both runs | the same |
+| Power (workload, typical) | not bounded | 28.24 mW at 144 MHz, 23.54 mW at 120 MHz | 23.82 mW |
+| Verification | bench, mutants, coverage | 12 runs pass on RTL and both netlists in both configurations; mutants 28/30 and 19/20; coverage 98.49% lines, 98.11% branches | 28/30, 19/20; 98.48% and 98.06% |
+
+### Closed and open
+
+Closed in release 1.4: the grade's timing at 6.944 ns and 8.333 ns on one
+layout, SG-1 to SG-5, the lock of release 1.3's bench and cases, and sign-off
+of both configurations. `tb/pending` lists no open row. Open, each with its
+figure and reason:
+
+- The report unit's select form lasts only because synthesis keeps the two
+  next states as nets (`keep` attributes). `tests/proofs/report_ready.sh`
+  checks the RTL, and `make grade_timing` reports the netlist's 73 endpoints
+  without a gate, but no check fails on a netlist that folds the select back.
+  The proof takes release 1.3's unit from the git history (commit 3f5452c) and
+  is not part of CI.
+- `holding_data` in the report unit loads on every `readback_valid`, even
+  while a word is held. It relies on the configuration decoder obeying
+  `readback_ready`, and no assertion checks that.
+- The worst paths at 6.944 ns (+0.171 to +0.233 ns) are the tracker's step
+  clamp inside the correction loop and the resampler divider's stages. The
+  power unit's sum still crosses the spectrum memory in the cycle before its
+  register, mended by the ECO's sizing rather than by placement.
+- Only the default mutant draw was run on the new RTL. Its survivors are
+  release 1.3's three, answered by argument.
+- The 120 MHz grade's worst path is the reset wire's fixed 2.8 ns bound
+  (+0.906 ns), which the grade shares.
+- Release 1.3's open items below stand, as do release 1.1's.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.4 builds from f2627de, release 1.3 from
+ccc1ac4, release 1.2 from 62b53c8, release 1.1 from ba1cd6b and release 1.0
+from e7ce2f6.
+
 ## Release 1.3
 
-Release 1.3 is commit ccc1ac4. `make signoff` in a fresh clone of it, with an
+Release 1.3 is commit ccc1ac4 and builds from it with `make signoff` in a
+fresh clone. `make signoff` in a fresh clone of it, with an
 empty build folder, an empty home folder and `FLOW_THREADS=8`, synthesized
 the block, laid it out to GDS, wrote and read back the views, and gave
 SIGNOFF PASS (31 checks, both modes, every corner), and every own check
@@ -192,11 +291,13 @@ line is in `tools/`.
 | `make test` | Model tests and unit benches (the test command) |
 | `make place` | Synthesis through placement repair, with a database after each stage |
 | `make all` | The whole flow to the routed database and GDS, with pictures |
-| `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, SDC of both modes, chain order, pin table), each read back |
+| `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, functional SDC at both periods and shift SDC, chain order, pin table), each read back |
 | `make grade_timing` | Setup and hold of one database at one grade's period, by unit and path class, from `GRADE_DB`, `GRADE_SPEF` (empty for wires estimated from placement), `GRADE_CLOCKS` (`ideal` before the tree, `propagated` after it), `PERIOD` and `GRADE_OUT` |
 | `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions and port-register distances |
-| `make signoff` | Rebuild the block from the checkout and run `signoff` and the own checks |
-| `signoff run signoff/vireo_rpu.toml --only lock,design,bench` | Bench on the RTL |
+| `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
+| `make signoff` | Rebuild the block from the checkout, run `signoff` for both grades and the own checks |
+| `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
+| `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
 
 The build folder is `build/`. CI runs `.ci/run`.
 
