@@ -6,34 +6,15 @@ import collections
 import re
 import sys
 
-UNITS = ["reset_sync", "config", "tracker", "resampler", "fft", "power", "peak", "pair", "report"]
-NEIGHBOUR_PINS = 24
+from unit_picture import UNITS as UNIT_COLOURS, assign_logic, read_masters
+
+UNITS = [name for name, _ in UNIT_COLOURS]
 
 
 def fail(message):
     print(f"area_by_unit: {message}")
     print("AREA_BY_UNIT FAIL")
     sys.exit(1)
-
-
-# Read cell sizes and classes from the LEFs
-def read_masters(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        with open(path) as file:
-            for line in file:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                    masters[name] = {"class": "", "area": None}
-                elif name and words[:1] == ["CLASS"]:
-                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[:1] == ["SIZE"]:
-                    masters[name]["area"] = float(words[1]) * float(words[3])
-                elif name and words[:2] == ["END", name]:
-                    name = None
-    return masters
 
 
 # Read the cell instances and their nets from a flat netlist
@@ -58,30 +39,13 @@ def read_netlist(path):
     return cells, list(nets.values())
 
 
-# Give each unnamed logic cell the unit most of its neighbours belong to, spreading out from the named registers
-def assign_logic(unit_of, unnamed, nets):
-    nets = [net for net in nets if len(net) <= NEIGHBOUR_PINS and any(cell in unnamed for cell in net)]
-    while True:
-        votes = collections.defaultdict(collections.Counter)
-        for net in nets:
-            known = [unit_of[cell] for cell in net if cell in unit_of]
-            if known:
-                for cell in net:
-                    if cell in unnamed and cell not in unit_of:
-                        votes[cell].update(known)
-        if not votes:
-            return
-        for cell, count in votes.items():
-            unit_of[cell] = max(sorted(count), key=count.get)
-
-
 # Sum cells, registers and area by unit for one netlist
 def tally(path, masters):
     cells, nets = read_netlist(path)
     unit_of = {}
     unnamed = set()
     for name, master in cells.items():
-        if master not in masters or masters[master]["area"] is None:
+        if master not in masters or masters[master]["size"] is None:
             fail(f"no LEF size for {master} of {name}")
         if masters[master]["class"].startswith("BLOCK"):
             continue
@@ -100,7 +64,8 @@ def tally(path, masters):
         row = rows[unit_of.get(name, "none")]
         row[0] += 1
         row[1] += int(master.startswith("sg13g2_dfr") or master.startswith("sg13g2_sdfr"))
-        row[2] += masters[master]["area"]
+        width, height = masters[master]["size"]
+        row[2] += width * height
     print(f"area_by_unit: {path}: {len(cells)} instances, {len(unnamed) - sum(1 for c in unnamed if c in unit_of)} "
           f"unnamed cells left without a unit")
     return rows
