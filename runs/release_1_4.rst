@@ -127,6 +127,24 @@ Output port            74         +1.732              +1.615              +1.552
 Register               17,496     +0.238              +0.257              +0.171
 =====================  =========  ==================  ==================  ==================
 
+The leads of the 213 clock gates over their registers (section 6 of the
+report on the routed database): 3 below 0.3 ns, 61 from 0.3 to 0.5 ns, 129
+from 0.5 to 0.7 ns and 20 above. The gates whose enables have the least
+slack:
+
+=============================================  =====  =========  ============
+Gate                                           Lead   Registers  Enable slack
+=============================================  =====  =========  ============
+``u_peak.u_list.u_entry_gate``                 0.692  140        +0.385
+``u_peak.u_list.u_count_gate``                 0.347  4          +0.663
+``u_tracker.u_nco.u_stage1_gate``              0.818  69         +1.600
+``u_tracker.u_held_gate``                      0.539  32         +1.640
+``u_report.u_holding_gate``                    0.841  64         +1.687
+=============================================  =====  =========  ============
+
+Leads and slacks are in ns at the slow corner. Every other enable has more
+than 1.9 ns.
+
 Placement misjudged the memory reads by 1.2 to 1.3 ns, the tree's lead. The
 worst gate enable, the peak list's entry gate, fell from +0.811 ns at the
 tree to +0.385 ns routed. The tree clocks that gate 0.69 ns ahead of its 140
