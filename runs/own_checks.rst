@@ -225,3 +225,197 @@ Open points
 * ``check_bitslice`` reads the routed DEF, not the database.
 * The simulations are zero-delay. Timing of the shift and capture paths is
   left to the sign-off command's ``shift`` mode.
+
+The report ready select in the netlists
+---------------------------------------
+
+``report_ready`` has no register of its own. In the RTL it is the last
+select of the next state of five registers, and it reaches no clock gate
+(Vireo-RPU design review, SG-1). ``make check_report_ready`` holds the
+synthesized netlist (``NETLIST``, ``build/flow/synth/vireo_rpu.v``) and the
+final netlist (``FINAL_NETLIST``, ``build/flow/route/vireo_rpu.v``) to the same
+structure. It is one of the own checks, so ``make signoff`` runs it. The
+script reads the pin directions and functions of the standard cells from the
+kit's typical Liberty file at run time (``LIBERTY_TYPICAL``).
+
+=================================  ====  ==============================================
+Register                           Bits  Next states (``keep`` nets)
+=================================  ====  ==============================================
+``u_report.report_data``           64    ``report_data_taken``, ``report_data_held``
+``u_report.report_valid``          1     ``report_valid_taken``, ``report_valid_held``
+``u_report.holding_valid``         1     ``holding_valid_taken``, ``holding_valid_held``
+``u_report.u_queue.read_pointer``  3     ``read_pointer_taken``, ``read_pointer_held``
+``u_report.u_queue.count``         4     ``count_taken``, ``count_held``
+=================================  ====  ==============================================
+
+The flops are found by the instance names that synthesis gives them and scan
+replacement keeps, for example ``u_report.report_data[0]$_DFF_PP0_`` (a
+``sg13g2_dfrbpq`` in the synthesized netlist, a ``sg13g2_sdfrbpq`` in the final
+one). The next states keep their RTL names in both netlists, for example
+``u_report.report_data_taken[0]``.
+
+What the netlists hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps most selects to AND-OR-invert gates, not to multiplexer
+cells. Every bit is reached by ``report_ready`` or its complement, and the
+gates between that and the bit's D pin read nothing but the bit's two next
+states:
+
+===================  ================================================  ====
+Select form          Cells from the select tree to D                   Bits
+===================  ================================================  ====
+AND-OR-invert        ``sg13g2_a22oi_1``, then an inverter              65
+Multiplexer          ``sg13g2_mux2_1``, ``report_ready`` on S          3
+AND-OR with nor2b    ``sg13g2_nor2b_1`` into ``sg13g2_a21o_1``         4
+AND-OR with and2     ``sg13g2_and2_1`` into ``sg13g2_a21o_1``          1
+===================  ================================================  ====
+
+The select tree from the port is buffers and inverters only. Synthesis
+builds it with 7 buffers and 83 inverters. The final netlist has 10 buffers
+and 79 inverters in it, among them the input buffer (``input34``), five
+fanout buffers of repair and one inverting rebuffer. In the final netlist the
+port buffer is the port's only load. One next state (``report_valid_taken``)
+reaches its gate through a repair buffer.
+
+What the check accepts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check passes a netlist only when all of the following hold:
+
+* Every cell that reads the cone of ``report_ready`` is a buffer or an
+  inverter (a one-input cell whose Liberty function is ``A`` or ``!A``) or a
+  select gate of the families ``sg13g2_mux2``, ``sg13g2_a22oi``,
+  ``sg13g2_a21o``, ``sg13g2_nor2b`` and ``sg13g2_and2``, any drive strength.
+  A multiplexer takes the cone on S only.
+* The cone ends at the D pins of the 73 flops above and nowhere else. Another
+  flop, another pin of these flops, a clock gate (its enable or any other
+  pin), a latch, a memory, an output port, a constant or a second driver on a
+  cone net fails the check.
+* Every one of the 73 flops is present and its D pin is reached.
+* The cells between the port and each D pin hold one or two select gates, and
+  their other inputs are exactly that bit's ``_taken`` and ``_held`` nets,
+  directly or through buffers and inverters.
+* D equals ``report_ready ? taken : held`` for all eight values of the three,
+  evaluated from the cells' Liberty functions.
+* The CLK pin of each of the 73 flops is driven from the ``clk`` port through
+  buffers only, so no clock gate lies on it.
+* Every cell of the cone lies on the way to one of the 73 D pins.
+
+A netlist or Liberty file that is missing or holds anything the reader does
+not parse fails the check as well. The reader takes one flat module of
+declarations, assignments and instances connected by name. The script prints
+these rules when it starts, and each finding on a line of its own.
+
+Results
+~~~~~~~
+
+Both netlists came from a build of commit 202aac2, whose RTL, constraints
+and layout scripts equal release 1.4's. The synthesized netlist has 40,936
+cells and 5 memories, the count of the release run. They were copied into
+``build/flow`` and checked with:
+
+.. code-block:: sh
+
+   make check_report_ready
+
+=====================================  ==================  ==================
+Figure                                 Synthesized         Final
+=====================================  ==================  ==================
+Instances (fill included when placed)  40,941              134,505
+Nets in the cone                       169                 168
+Buffers and inverters                  7 and 83            10 and 79
+Select gates                           78                  78
+Register bits selected last            73 of 73            73 of 73
+Verdict                                PASS                PASS
+=====================================  ==================  ==================
+
+The final netlist's part of the log::
+
+    check_report_ready: reading build/flow/route/vireo_rpu.v
+    check_report_ready: module vireo_rpu: 134505 instances, 48363 connected nets
+    check_report_ready: cone of report_ready: 168 nets, 10 buffers, 79 inverters, 78 select gates, 73 register D pins
+    check_report_ready: u_report.report_data: 64 of 64 bits selected last by report_ready
+    check_report_ready: u_report.report_valid: 1 of 1 bits selected last by report_ready
+    check_report_ready: u_report.holding_valid: 1 of 1 bits selected last by report_ready
+    check_report_ready: u_report.u_queue.read_pointer: 3 of 3 bits selected last by report_ready
+    check_report_ready: u_report.u_queue.count: 4 of 4 bits selected last by report_ready
+    check_report_ready: selects by gates: a21o and and2 1, a21o and nor2b 4, a22oi 65, mux2 3
+    check_report_ready: build/flow/route/vireo_rpu.v: PASS
+    CHECK_REPORT_READY PASS
+
+Bad inputs
+~~~~~~~~~~
+
+``make check_report_ready_fault`` writes faulty copies of the final netlist
+to ``build/checks/report_ready_fault``, checks each, and passes only if the
+check passes on the netlist as it is and fails on every copy with the
+finding expected of it. The faults are edits made by ``sed`` or ``head``,
+listed in the make include of the own checks:
+
+==================  ==========================================================
+Fault               Change to the final netlist
+==================  ==========================================================
+``buffer_nand``     a new buffer on ``report_ready`` drives a NAND input
+``mux_input``       a new multiplexer takes ``report_ready`` on A0
+``clock_gate``      a new clock gate takes ``report_ready`` as its enable
+``other_flop``      a new multiplexer selected by ``report_ready`` feeds a new
+                    flop
+``lost_register``   the flop of ``u_queue.count[3]`` is renamed
+``swapped_states``  the nets ``holding_valid_taken`` and ``holding_valid_held``
+                    trade names, so ready high picks the held state
+``truncated``       the netlist ends after 100,000 lines
+==================  ==========================================================
+
+::
+
+    check_report_ready_fault: good: CHECK_REPORT_READY PASS
+    check_report_ready_fault: buffer_nand: failed with 'reaches fault_nand (sg13g2_nand2_1) pin A, a cell the select may not use'
+    check_report_ready_fault: mux_input: failed with 'reaches multiplexer fault_mux (sg13g2_mux2_1) on A0, not S'
+    check_report_ready_fault: clock_gate: failed with 'reaches the clock gate fault_gate (sg13g2_slgcp_1), enable GATE'
+    check_report_ready_fault: other_flop: failed with 'reaches fault_flop (sg13g2_dfrbpq_1) pin D, a flop of none of the five registers'
+    check_report_ready_fault: lost_register: failed with 'no flop for u_report.u_queue.count[3]'
+    check_report_ready_fault: swapped_states: failed with 'D of u_report.holding_valid is not report_ready ? taken : held'
+    check_report_ready_fault: truncated: failed with 'unexpected end of file'
+    check_report_ready_fault: PASS
+
+The first of them in full, where the new buffer is reported as well because
+it reaches no register::
+
+    check_report_ready:   report_ready reaches fault_nand (sg13g2_nand2_1) pin A, a cell the select may not use
+    check_report_ready: cone of report_ready: 169 nets, 11 buffers, 79 inverters, 78 select gates, 73 register D pins
+    check_report_ready:   fault_buffer (sg13g2_buf_1) reads the cone of report_ready but reaches no register
+    ...
+    check_report_ready: build/checks/report_ready_fault/buffer_nand.v: FAIL, 2 findings
+    CHECK_REPORT_READY FAIL
+
+Three more faults were made by hand in copies of the synthesized netlist in
+``build/checks/try`` and failed as expected. The a22oi gate of
+``report_data[0]`` was made to read ``u_report.report_valid`` instead of its
+held state, a buffer from ``report_ready`` was made to drive the
+``report_valid`` output, and the CLK pin of ``holding_valid`` was moved to
+the holding word's clock gate::
+
+    check_report_ready:   the select of u_report.report_data[0] reads u_report.report_valid, not u_report.report_data_taken[0] or u_report.report_data_held[0]
+    check_report_ready:   report_ready reaches the output port report_valid
+    check_report_ready:   u_report.holding_valid$_DFF_PP0_ is clocked from u_report.u_holding_gate.u_cell (sg13g2_slgcp_1), not from clk through buffers
+
+``make check_report_ready NETLIST=build/checks/try/none.v`` failed with
+``no netlist build/checks/try/none.v``, and so did an empty file (``no
+module``), a netlist with an ``always`` block (``unparsed text``) and a
+Liberty file cut short (``ends inside values``).
+
+Open points
+~~~~~~~~~~~
+
+* The families of select gates are the ones these two netlists use. A
+  synthesis that maps a select to another gate (an OAI gate, for example)
+  fails the check until the gate is read in the netlist and added to the
+  list in the script.
+* The check finds the flops and the next states by name. A step that renames
+  them makes the check fail, not pass.
+* Only the pins of the cone are checked, not its timing. The path from the
+  pin is timed by ``make grade_timing`` and by sign-off.
+* The check has not yet run inside ``make signoff``. It ran by its make
+  target on copied netlists, as above. CI stops at placement and does not
+  run it.

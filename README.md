@@ -88,10 +88,13 @@ figure and reason:
 
 - The report unit's select form lasts only because synthesis keeps the two
   next states as nets (`keep` attributes). `tests/proofs/report_ready.sh`
-  checks the RTL, and `make grade_timing` reports the netlist's 73 endpoints
-  without a gate, but no check fails on a netlist that folds the select back.
-  The proof takes release 1.3's unit from the git history (commit 3f5452c) and
-  is not part of CI.
+  checks the RTL. The own check `check_report_ready` now fails on a
+  synthesized or final netlist in which `report_ready` reaches anything but
+  the selects of those 73 register bits, and it passed on the netlists of a
+  build of this RTL, but it has not run in a release run. It accepts only the
+  select gates that these netlists use (own checks record, The report ready
+  select in the netlists). The proof takes release 1.3's unit from the git
+  history (commit 3f5452c) and is not part of CI.
 - `holding_data` in the report unit loads on every `readback_valid`, even
   while a word is held. It relies on the configuration decoder obeying
   `readback_ready`, and no assertion checks that.
@@ -293,7 +296,8 @@ line is in `tools/`.
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, functional SDC at both periods and shift SDC, chain order, pin table), each read back |
 | `make grade_timing` | Setup and hold of one database at one grade's period, by unit and path class, from `GRADE_DB`, `GRADE_SPEF` (empty for wires estimated from placement), `GRADE_CLOCKS` (`ideal` before the tree, `propagated` after it), `PERIOD` and `GRADE_OUT` |
-| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions and port-register distances |
+| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions, port-register distances and `report_ready`'s select in the synthesized and final netlists |
+| `make check_report_ready_fault` | The `report_ready` check on faulty copies of the final netlist, each of which must fail |
 | `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
 | `make signoff` | Rebuild the block from the checkout, run `signoff` for both grades and the own checks |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
