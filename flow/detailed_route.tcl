@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 load_checkpoint 12_global_route
 set block [ord::get_db_block]
 
+# Place decap in the row gaps
+# Decap placed after routing broke the kit's Metal1 spacing rule (M1.b), so it goes in ahead of the router, which
+# then works round it. The drop of the grid, fed along its top stripes, guides where it goes first.
+analyze_power_grid -net VDD -corner slow -source_type STRAPS
+insert_decap -target_cap $decap_target -cells $decap_cells
+connect_supplies
+check_placement -verbose
+
 # Route on Metal1 to Metal5
 # TopMetal1 carries only the grid, so signals stop at Metal5.
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -4,8 +4,7 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 load_checkpoint 14_eco
 
-# Fill the gaps in the rows
-# Decap cells are left out, because they break the kit's Metal1 spacing rule (M1.b).
+# Fill the gaps that the decap left
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose

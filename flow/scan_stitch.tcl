@@ -1,7 +1,7 @@
 # Scan stitching
 
 source flow/settings.tcl
-load_checkpoint 8_global
+load_checkpoint 8_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 

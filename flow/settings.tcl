@@ -39,6 +39,27 @@ set design_margins {-slew_margin 20 -cap_margin 10}
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
+# Spare cells
+# Islands on a square grid, each with gates for small fixes, a scan flop with reset and its own tie cells.
+set spare_pitch 150.0
+set spare_reach 150.0
+set spare_edge 20.0
+set spare_clearance 12.0
+set spare_tie_cell sg13g2_tielo
+set spare_mix {
+    inverter0 sg13g2_inv_2
+    inverter1 sg13g2_inv_2
+    nand2     sg13g2_nand2_1
+    nor2      sg13g2_nor2_1
+    and2      sg13g2_and2_1
+    or2       sg13g2_or2_1
+    aoi21     sg13g2_a21oi_1
+    oai21     sg13g2_o21ai_1
+    mux2      sg13g2_mux2_1
+    xor2      sg13g2_xor2_1
+    flop      sg13g2_sdfrbpq_1
+}
+
 # Scan
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -75,6 +96,9 @@ set antenna_cell sg13g2_antennanp
 set macro_metal1_keepout 1.0
 set antenna_margin 30
 set route_time_limit 5400
+# Decap target in pF, and each decap cell's capacitance in pF
+set decap_target 400.0
+set decap_cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.0185}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FFT bit slices

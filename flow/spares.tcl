@@ -1,0 +1,247 @@
+# Spare cells
+
+source flow/settings.tcl
+source flow/reset_tree.tcl
+load_checkpoint 8_global
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+# Collect the places that islands keep clear of
+# Memories with their halos, and the bit slices and port registers, which are placed by script and stay put.
+set clear {}
+set halo [ord::microns_to_dbu [expr {$macro_halo + $spare_clearance}]]
+foreach inst [dict values [find_macros $block]] {
+    set box [$inst getBBox]
+    lappend clear [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set reach [ord::microns_to_dbu $spare_clearance]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend clear [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+puts "spares: [llength $clear] areas to keep clear of"
+
+proc spare_spot_free {x y clear} {
+    foreach box $clear {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+    }
+    return 1
+}
+
+# Lay the islands on a square grid
+# A grid point in a kept area moves to the nearest free point within a quarter pitch, or is dropped.
+set pitch [ord::microns_to_dbu $spare_pitch]
+set edge [ord::microns_to_dbu $spare_edge]
+set step [ord::microns_to_dbu 6.0]
+set offsets {}
+for {set dy 0} {$dy <= $pitch / 4} {incr dy $step} {
+    for {set dx 0} {$dx <= $pitch / 4} {incr dx $step} {
+        foreach sx {1 -1} {
+            foreach sy {1 -1} {
+                lappend offsets [list [expr {$dx + $dy}] [expr {$sx * $dx}] [expr {$sy * $dy}]]
+            }
+        }
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+set islands {}
+set dropped 0
+set columns [expr {int(([$core dx] - 2 * $edge) / $pitch) + 1}]
+set rows [expr {int(([$core dy] - 2 * $edge) / $pitch) + 1}]
+set x_start [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+set y_start [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch) / 2}]
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$x_start + $column * $pitch}]
+        set y [expr {$y_start + $row * $pitch}]
+        set spot ""
+        foreach offset $offsets {
+            lassign $offset - dx dy
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            if {$px < [$core xMin] + $edge || $px > [$core xMax] - $edge} continue
+            if {$py < [$core yMin] + $edge || $py > [$core yMax] - $edge} continue
+            if {[spare_spot_free $px $py $clear]} {
+                set spot [list $px $py]
+                break
+            }
+        }
+        if {$spot eq ""} {
+            incr dropped
+            continue
+        }
+        lappend islands [list $row $column {*}$spot]
+    }
+}
+puts "spares: grid of $columns by $rows at [format %.0f $spare_pitch] um, [llength $islands] islands, $dropped points dropped"
+
+# Add islands where logic is out of reach
+# Logic in the channels beside the memories can lie farther than the reach from every grid island. An island is
+# added at the free point within reach of the farthest such cell that brings the most cells into reach, until
+# every logic cell is within reach.
+# A cell with no free point within the reach is left as it is, and the farthest cell is reported.
+set reach [ord::microns_to_dbu $spare_reach]
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set nearest [lmap cell $cells { expr {1 << 40} }]
+proc spare_reach_update {cells nearest x y} {
+    set updated {}
+    foreach cell $cells distance $nearest {
+        lassign $cell cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        lappend updated [expr {$d < $distance ? $d : $distance}]
+    }
+    return $updated
+}
+foreach island $islands {
+    set nearest [spare_reach_update $cells $nearest [lindex $island 2] [lindex $island 3]]
+}
+set wide_offsets {}
+set wide_step $step
+for {set dy 0} {$dy <= $reach} {incr dy $wide_step} {
+    for {set dx 0} {$dx <= $reach - $dy} {incr dx $wide_step} {
+        foreach sx {1 -1} {
+            foreach sy {1 -1} {
+                lappend wide_offsets [list [expr {$dx + $dy}] [expr {$sx * $dx}] [expr {$sy * $dy}]]
+            }
+        }
+    }
+}
+set wide_offsets [lsort -integer -index 0 $wide_offsets]
+set added 0
+set unplaced 0
+while 1 {
+    set worst 0
+    set index -1
+    set i 0
+    foreach distance $nearest {
+        if {$distance > $worst} {
+            set worst $distance
+            set index $i
+        }
+        incr i
+    }
+    if {$worst <= $reach} break
+    lassign [lindex $cells $index] x y
+    set uncovered {}
+    foreach cell $cells distance $nearest {
+        if {$distance > $reach} { lappend uncovered $cell }
+    }
+    set spot ""
+    set best 0
+    foreach offset $wide_offsets {
+        lassign $offset - dx dy
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        if {![spare_spot_free $px $py $clear]} continue
+        set covered 0
+        foreach cell $uncovered {
+            lassign $cell cx cy
+            if {abs($cx - $px) + abs($cy - $py) <= $reach} { incr covered }
+        }
+        if {$covered > $best} {
+            set best $covered
+            set spot [list $px $py]
+        }
+    }
+    if {$spot eq ""} {
+        lset nearest $index [expr {-$worst}]
+        incr unplaced
+        continue
+    }
+    lappend islands [list -1 -1 {*}$spot]
+    set nearest [spare_reach_update $cells $nearest {*}$spot]
+    incr added
+}
+set farthest [tcl::mathfunc::max {*}[lmap distance $nearest { expr {abs($distance)} }]]
+puts [format "spares: %d islands added for reach, %d in all, %d cells with no free place nearby, farthest cell %.1f um" \
+    $added [llength $islands] $unplaced [ord::dbu_to_microns $farthest]]
+
+# Find the nets that the spare flops join
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+lassign [reset_tree_root $block] reset_net
+puts "spares: flops join [$clock_net getName], [$reset_net getName] and [$scan_enable getName]"
+
+# Make each island
+# Cells go in two rows about the island's centre, and every input is tied through the island's own tie cells, at
+# most eight pins to each, within the library's fanout limit. Gates stay dont_touch through every repair, but the
+# flop does not, because a dont_touch flop stops the clock tree builder. The flop's scan input reads its own output
+# until the chains are stitched, as every other flop's does.
+set row_height [ord::microns_to_dbu 3.78]
+set file [open $build/spares.csv w]
+puts $file "island,row,column,x_um,y_um"
+set created 0
+set tie_nets {}
+set index 0
+foreach island $islands {
+    lassign $island row column x y
+    set prefix [format "spare_%02d" $index]
+    puts $file [format "%d,%d,%d,%.2f,%.2f" $index $row $column [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set ties {}
+    set tied 0
+    set left [expr {$x - [ord::microns_to_dbu 12.0]}]
+    set place_x $left
+    set place_y $y
+    foreach {kind master} $spare_mix {
+        set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+        if {$place_x > $x + [ord::microns_to_dbu 12.0]} {
+            set place_x $left
+            set place_y [expr {$place_y + $row_height}]
+        }
+        $inst setLocation $place_x $place_y
+        $inst setPlacementStatus PLACED
+        set place_x [expr {$place_x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 0.48]}]
+        incr created
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND CLOCK RESET}} continue
+            if {[$mterm getIoType] ne "INPUT"} continue
+            set pin [$mterm getName]
+            if {$kind eq "flop" && $pin ne "D"} continue
+            if {$tied % 8 == 0} {
+                set tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${prefix}_tie[expr {$tied / 8}]]
+                set net [odb::dbNet_create $block ${prefix}_low[expr {$tied / 8}]]
+                [$tie findITerm L_LO] connect $net
+                $tie setLocation $place_x $place_y
+                $tie setPlacementStatus PLACED
+                $tie setDoNotTouch 1
+                lappend tie_nets $net
+                set place_x [expr {$place_x + [[$tie getMaster] getWidth] + [ord::microns_to_dbu 0.48]}]
+                incr created
+            }
+            $iterm connect $net
+            incr tied
+        }
+        if {$kind eq "flop"} {
+            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm RESET_B] connect $reset_net
+            [$inst findITerm SCE] connect $scan_enable
+            set output [odb::dbNet_create $block ${prefix}_flop_q]
+            [$inst findITerm Q] connect $output
+            [$inst findITerm SCD] connect $output
+        } else {
+            $inst setDoNotTouch 1
+        }
+    }
+    incr index
+}
+close $file
+foreach net $tie_nets { $net setDoNotTouch 1 }
+puts "spares: $created cells in [llength $islands] islands"
+
+# Legalize the islands among the placed cells
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+save_checkpoint 8_spares
