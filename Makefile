@@ -166,6 +166,22 @@ area_by_unit: $(NETLIST)
 	    $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) $(AREA_BEFORE) $(NETLIST) \
 	    2>&1 | tee $(BUILD)/logs/area_by_unit.log
 
+# Supply capacitance of the decap, fill and idle logic cells, simulated with the kit's models
+DECAP_BUILD ?= build/decap
+DECAP_CAPACITANCE = $(DECAP_BUILD)/capacitance.csv
+$(DECAP_CAPACITANCE): $(call sums,scripts/decap_capacitance.py)
+	mkdir -p $(DECAP_BUILD)
+	$(PYTHON) scripts/decap_capacitance.py --work $(DECAP_BUILD)/spice --csv $@ 2>&1 | tee $(DECAP_BUILD)/capacitance.log
+
+# Local droop of a routed layout from the sign-off's per-instance power at the flow's period
+DROOP_DEF ?= $(ROUTED_DEF)
+DROOP_POWER ?= build/signoff/vireo_rpu_f144/power/instances.tsv
+.PHONY: decap_capacitance decap_droop
+decap_capacitance: $(DECAP_CAPACITANCE)
+decap_droop: $(DECAP_CAPACITANCE)
+	$(PYTHON) scripts/decap_droop.py $(DROOP_DEF) --power $(DROOP_POWER) --period $(FLOW_PERIOD) \
+	    --capacitance $(DECAP_CAPACITANCE) --csv $(DECAP_BUILD)/droop.csv 2>&1 | tee $(DECAP_BUILD)/droop.log
+
 clean_flow:
 	rm -rf $(BUILD)
 

@@ -1782,6 +1782,209 @@ stripes. The static drop from those points to every cell must stay within 3%
 of the supply on each rail, 32.4 mV at the slow corner's 1.08 V. That figure
 is the block's whole share, and the chip's straps and bumps carry their own.
 
+Decoupling capacitance
+======================
+
+Decap cells (``sg13g2_decap_8``, and ``sg13g2_decap_4`` where a gap is too
+narrow for it) are placed in the row gaps before detailed routing, and fill
+cells take the gaps that remain. Decap cells added after routing break the
+kit's Metal1 spacing rule (M1.b), which is why release 1.4 carries none.
+
+Charge a cycle
+--------------
+
+The amount of decap follows from the charge that the block draws from VDD in
+each cycle. The workload draws 28.24 mW at 144 MHz at the typical corner
+(Vireo-RPU run record, Release 1.4), all but 0.012 mW of it internal and
+switching power:
+
+.. code-block:: text
+
+   Cs = P / (VDD**2 * f) = 28.24 mW / ((1.2 V)**2 * 144 MHz) = 136 pF switched
+   Q  = Cs * VDD                                             = 163 pC a cycle
+
+The standard cells draw 157.0 pC of it and the memories 6.4 pC. At 120 MHz
+the workload draws 23.54 mW, which is again 163 pC a cycle, so one amount
+serves both grades.
+
+If the capacitance ``C`` between the rails near a cell alone supplies that
+charge, the supply there falls by ``dV = Q / C``. Holding ``dV`` to 10% of
+VDD (0.12 V) for the standard cells' 157.0 pC takes 1,308 pF between the
+rails, about ten times the switched capacitance.
+
+Cell capacitance
+----------------
+
+The table gives the small-signal capacitance between VDD and VSS of the decap
+cells, with a fill cell beside them, and their leakage from the kit's Liberty.
+``make decap_capacitance`` finds the capacitance with ngspice from the kit's
+CDL netlists and transistor models, read at run time. Each cell is driven at
+the corner's supply with a small AC signal on VDD, and the capacitance is the
+imaginary part of the supply current at 1 MHz over the angular frequency. At
+144 MHz the figure is the same within 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 11 11 11 11 10 10
+
+   * - Cell
+     - Size (um)
+     - Typical (fF)
+     - Slow (fF)
+     - Fast (fF)
+     - Typical (pW)
+     - Slow (pW)
+     - Fast (pW)
+   * - ``sg13g2_decap_4``
+     - 1.92 x 3.78
+     - 17.9
+     - 17.1
+     - 18.6
+     - 395.6
+     - 98.6
+     - 1,468.6
+   * - ``sg13g2_decap_8``
+     - 3.36 x 3.78
+     - 35.5
+     - 33.8
+     - 36.9
+     - 791.2
+     - 197.3
+     - 2,937.2
+   * - ``sg13g2_fill_8``
+     - 3.84 x 3.78
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The typical corner is 1.2 V and 25 C with the typical models, the slow corner
+1.08 V and 125 C with the slow models, and the fast corner 1.32 V and -40 C
+with the fast models, as in the Liberty files. A decap cell is an nMOS and a
+pMOS transistor 1 um long, each with its gate on the opposite rail, so its
+capacitance is nearly all gate oxide. ``sg13g2_decap_8`` gives 2.79 fF/um2
+against 2.47 fF/um2 for ``sg13g2_decap_4``, so it is used wherever it fits. The
+simulated supply current of each decap cell agrees with its Liberty leakage
+within 2%. That leakage is gate current, which follows the supply more than
+the temperature, so it is lowest at the slow corner.
+
+Logic that does not switch in a cycle also holds charge between the rails,
+through the gates and junctions of its conducting transistors. The same
+simulation of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_a22oi_1``,
+``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, with their inputs held low and high
+(the flop with its clock held), gives 0.41 to 0.79 fF per um2 of cell area.
+The estimate below takes the lowest, 0.41 fF/um2 (``sg13g2_inv_1`` with its
+input high), for every logic cell. On release 1.4's 913,683 um2 of logic that
+is 373 pF, so 935 pF of decap holds the whole block to 10%.
+
+Local droop
+-----------
+
+``make decap_droop`` estimates the droop of a routed layout. It divides the
+rows into tiles 50 um square and gives each tile the charge of its cells a
+cycle, from the per-instance power of the sign-off's power check (internal
+plus switching power over VDD x f), and the capacitance of its decap cells and
+idle logic. A tile's droop is ``dV = Q / C`` of that tile. The memories' charge
+is left out, because no decap cell can lie on a memory. The estimate also
+packs every gap with decap cells, to give the most that each tile can hold.
+The table gives the estimate on release 1.4's routed layout with the
+per-instance power of its 144 MHz sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Droop, % of VDD
+     - Release 1.4, no decap
+     - Release 1.4, every gap filled
+     - Layout with decap
+   * - Whole block (all charge over all capacitance)
+     - 35.1
+     - 4.6
+     - pending the routed layout
+   * - Tile, 99th percentile
+     - 471
+     - 37.1
+     - pending the routed layout
+   * - Worst tile
+     - 1,507
+     - 44.5
+     - pending the routed layout
+
+The worst tiles of release 1.4 are nearly empty ones that hold a lone
+clock-tree buffer. The worst, at x 1,457.7 um and y 607.6 um, holds one
+``sg13g2_buf_4`` that draws 0.107 pC against 6 fF. Decap in the same tile
+mends them. Dense tiles cannot be mended locally. The FFT lane, which has no
+gaps, and the densest logic, which has few, stay at up to 44.5% with every gap
+filled, and 57% of the charge is drawn in tiles that stay above 10%. Their
+charge must come from decap in the tiles around them and from the grid.
+
+Decap target
+------------
+
+The layout carries 1,000 pF of decap. That holds the whole block to about 10%
+of VDD together with the idle logic, and it covers the 979 pF that the tiles
+need for 10% each, of which 640 pF fits in the tiles' own gaps and the rest
+goes to their neighbours. In ``sg13g2_decap_8`` it is about 28,200 cells and
+358,000 um2, 38% of the 936,671 um2 that release 1.4's logic leaves free in
+the rows (50.6% of the row area). The rest of the gaps keep fill cells and
+room for later repairs. A 5% target would take 2,243 pF for the whole block,
+87% of the free area, and is not sought.
+
+The decap step gives ``insert_decap`` a target of 1000 and each decap cell's
+typical capacitance (0.03547 for ``sg13g2_decap_8``, 0.01792 for
+``sg13g2_decap_4``), in pF. That is the capacitance unit of a session once the
+kit's Liberty is read, and before that it is the farad. The command needs a
+static IR analysis of VDD first, and it places decap in the order of that drop
+rather than of the charge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Routed layout
+   * - Decap capacitance
+     - 1,000 pF
+     - pending the routed layout
+   * - Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
+     - about 28,200 as ``sg13g2_decap_8``
+     - pending the routed layout
+   * - Droop, whole block
+     - 10% of VDD or less
+     - pending the routed layout
+   * - Droop, 99th percentile and worst tile
+     - reported
+     - pending the routed layout
+
+1,000 pF of ``sg13g2_decap_8`` leaks 22.3 uW at the typical corner, 5.8 uW at
+the slow corner and 79.7 uW at the fast corner, under 0.1% of the workload's
+power at the typical corner. The sign-off's power check reads the decap
+cells' leakage from the Liberty, so the layout's power figures include it.
+
+What the figures leave out
+--------------------------
+
+No dynamic drop analysis is run. The only analysis of the supply is the static
+drop (see Power grid), and the droop above is an estimate, not a waveform.
+
+* Each tile is assumed to supply the charge of a whole cycle from its own
+  capacitance. The estimate ignores the charge that the grid delivers during
+  the cycle, the inductance of the grid, bumps and package, the timing of the
+  current within the cycle, which peaks after the clock edge, and the tiles
+  around it.
+* The capacitance of idle nets' wires, of the rails themselves and of the
+  cells' own layout is not counted, because the CDL netlists hold the
+  transistors only. The memories' internal capacitance and any decap of the
+  chip are not counted either.
+* The idle logic is counted at the lowest figure of the cells simulated, for
+  every logic cell, including those that switch in the cycle.
+* The capacitance is the small-signal figure at the supply of each corner.
+  The charge comes from one workload at the typical corner.
+
 Scan
 ====
 

@@ -284,10 +284,10 @@ release 1.1's unless the item names release 1.3's.
 ## Using the repository
 
 You need the installed tools named in the tool notes in `tools/` (synthesis,
-place and route, simulation and equivalence, with OpenROAD and KLayout) and the
-`signoff` command, which is the project's sign-off and is not part of this
-repository. Only its SIGNOFF PASS counts as signed off. Every tool command
-line is in `tools/`.
+place and route, simulation and equivalence, with OpenROAD, KLayout and, for
+the decap estimate, ngspice) and the `signoff` command, which is the project's
+sign-off and is not part of this repository. Only its SIGNOFF PASS counts as
+signed off. Every tool command line is in `tools/`.
 
 | Command | What it does |
 |---|---|
@@ -299,6 +299,8 @@ line is in `tools/`.
 | `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions, port-register distances and `report_ready`'s select in the synthesized and final netlists |
 | `make check_report_ready_fault` | The `report_ready` check on faulty copies of the final netlist, each of which must fail |
 | `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
+| `make decap_capacitance` | Supply capacitance of the decap, fill and held logic cells by ngspice with the kit's models, and their Liberty leakage |
+| `make decap_droop` | Local droop estimate of the routed layout by 50 um tile, from `DROOP_DEF` and the sign-off's per-instance power `DROOP_POWER`, with the decap for 5% and 10% |
 | `make signoff` | Rebuild the block from the checkout, run `signoff` for both grades and the own checks |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
 | `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
