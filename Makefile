@@ -118,6 +118,37 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 	CHECK_STAGE=floorplan $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	CHECK_STAGE=placed $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_placed.log
 
+# Spare cell faults planted in copies of a placed database, each with the finding that the check must give
+SPARE_FAULT_DB ?= $(BUILD)/10_repair.odb
+SPARE_FAULT_BUILD = $(abspath $(BUILD))/spare_fault
+SPARE_FAULTS = flop_removed reset_tied halo_entered tie_removed used_moved
+finding_flop_removed = spare_05 has no flop
+finding_reset_tied = spare_05_flop: RESET_B tied off by fault_reset_tie
+finding_halo_entered = spare_05 lies in the halo
+finding_tie_removed = spare_05_or2: A is open
+finding_used_moved = spare_05_nand2 lies outside spare_05
+SPARE_CHECK = CHECK_STAGE=placed $(LAYOUT) scripts/check_floorplan.tcl
+.PHONY: check_spares_fault
+check_spares_fault:
+	rm -rf $(SPARE_FAULT_BUILD) && mkdir -p $(SPARE_FAULT_BUILD)
+	CHECK_DB=$(abspath $(SPARE_FAULT_DB)) $(SPARE_CHECK) > $(SPARE_FAULT_BUILD)/good.log 2>&1 \
+	    || { grep '^MISS' $(SPARE_FAULT_BUILD)/good.log; echo "check_spares_fault: the good database fails"; exit 1; }
+	@echo "check_spares_fault: good: $$(tail -n 1 $(SPARE_FAULT_BUILD)/good.log)"
+	@status=0; \
+	$(foreach fault,$(SPARE_FAULTS), \
+	    if ! SPARE_FAULT=$(fault) SPARE_FAULT_DB=$(abspath $(SPARE_FAULT_DB)) SPARE_FAULT_OUT=$(SPARE_FAULT_BUILD)/$(fault).odb \
+	        $(LAYOUT) scripts/spare_fault.tcl > $(SPARE_FAULT_BUILD)/$(fault).plant.log 2>&1; then \
+	        echo "check_spares_fault: $(fault): could not be planted"; status=1; \
+	    elif CHECK_DB=$(SPARE_FAULT_BUILD)/$(fault).odb $(SPARE_CHECK) > $(SPARE_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "check_spares_fault: $(fault): the check passed"; status=1; \
+	    elif ! grep -qF '$(finding_$(fault))' $(SPARE_FAULT_BUILD)/$(fault).log; then \
+	        echo "check_spares_fault: $(fault): failed without the expected finding"; status=1; \
+	    else \
+	        echo "check_spares_fault: $(fault): failed with '$(finding_$(fault))'"; \
+	    fi;) \
+	echo "check_spares_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Timing of a grade on any database, by unit and path class
 # GRADE_SPEF is the prefix of PREFIX_slow.spef and PREFIX_fast.spef. Left empty, the wires are estimated from placement.
 .PHONY: grade_timing

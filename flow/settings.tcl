@@ -46,6 +46,11 @@ set spare_reach 150.0
 set spare_edge 20.0
 set spare_clearance 12.0
 set spare_tie_cell sg13g2_tielo
+set spare_islands_least 80
+set spare_islands_most 110
+# The check measures reach to the centre of an island's placed cells, which legalization puts up to about half the
+# island's width (29 um) from its planned spot.
+set spare_reach_margin 15.0
 set spare_mix {
     inverter0 sg13g2_inv_2
     inverter1 sg13g2_inv_2

@@ -8,27 +8,45 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 
 # Collect the places that islands keep clear of
-# Memories with their halos, and the bit slices and port registers, which are placed by script and stay put.
+# Memories with their halos, where the rows are cut, and the bit-slice columns with a margin, since those are
+# placed by script and stay put.
 set clear {}
-set halo [ord::microns_to_dbu [expr {$macro_halo + $spare_clearance}]]
+set halo [ord::microns_to_dbu $macro_halo]
 foreach inst [dict values [find_macros $block]] {
     set box [$inst getBBox]
     lappend clear [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set reach [ord::microns_to_dbu $spare_clearance]
+set columns {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ne "FIRM" || ![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q)} [$inst getName]]} continue
     set box [$inst getBBox]
-    lappend clear [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    set key [$box xMin]
+    if {[dict exists $columns $key]} {
+        lassign [dict get $columns $key] x0 y0 x1 y1
+        dict set columns $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
-puts "spares: [llength $clear] areas to keep clear of"
+set margin [ord::microns_to_dbu $spare_clearance]
+foreach box [dict values $columns] {
+    lassign $box x0 y0 x1 y1
+    lappend clear [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+puts "spares: [llength $clear] areas to keep clear of, [dict size $columns] of them bit-slice columns"
 
+# Test an island's footprint about a spot
+# The cells go in rows from 12 um left of the spot to a little past 12 um right of it, two or three rows up.
 proc spare_spot_free {x y clear} {
+    set left [expr {$x - [ord::microns_to_dbu 14.0]}]
+    set right [expr {$x + [ord::microns_to_dbu 22.0]}]
+    set bottom [expr {$y - [ord::microns_to_dbu 2.0]}]
+    set top [expr {$y + [ord::microns_to_dbu 12.0]}]
     foreach box $clear {
         lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+        if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} { return 0 }
     }
     return 1
 }
@@ -142,6 +160,8 @@ while 1 {
         lassign $offset - dx dy
         set px [expr {$x + $dx}]
         set py [expr {$y + $dy}]
+        if {$px < [$core xMin] + $edge || $px > [$core xMax] - $edge} continue
+        if {$py < [$core yMin] + $edge || $py > [$core yMax] - $edge} continue
         if {![spare_spot_free $px $py $clear]} continue
         set covered 0
         foreach cell $uncovered {

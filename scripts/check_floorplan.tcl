@@ -52,7 +52,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + [area [$inst getMaster]]}]
     } else {
@@ -312,6 +312,8 @@ proc driver_port {net} {
 
 if {$stage eq "placed"} {
     set chained {}
+    set chain_places {}
+    set chain_ends {}
     set lengths {}
     for {set k 0} {$k < 8} {incr k} {
         set net [[$block findBTerm "scan_in\[$k\]"] getNet]
@@ -324,6 +326,7 @@ if {$stage eq "placed"} {
             }
             if {$next eq "" || [dict exists $chained $next]} break
             dict set chained $next $k
+            dict set chain_places $next [list $k $length]
             incr length
             set last $next
             set net [[$next findITerm Q] getNet]
@@ -334,6 +337,7 @@ if {$stage eq "placed"} {
             if {[driver_port [[$last findITerm D] getNet]] eq "rst_n"} { miss "chain $k ends on the reset synchronizer's first stage" }
         }
         expect {$ends_at_port} {chain $k: $length flops from scan_in\[$k\] to scan_out\[$k\]} {chain $k: $length flops, does not reach scan_out\[$k\]}
+        dict set chain_ends $k [list $length $ends_at_port]
         lappend lengths $length
     }
     expect {[dict size $chained] == [dict size $scan_flops]} {every scan flop is on a chain} \
@@ -343,6 +347,7 @@ if {$stage eq "placed"} {
     # Every net from scan_en to the scan enable pins drives at most eight loads
     set worst 0
     set reached 0
+    set enabled {}
     set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
     while {[llength $nets]} {
         lassign [lindex $nets 0] net parity
@@ -359,6 +364,7 @@ if {$stage eq "placed"} {
                 }
             } elseif {[[$iterm getMTerm] getName] in {SCE} && $parity == 0} {
                 incr reached
+                dict set enabled $inst 1
             }
         }
         set worst [expr {max($worst, $fanout)}]
@@ -366,6 +372,481 @@ if {$stage eq "placed"} {
     expect {$worst <= 8} {scan_en buffer tree, largest fanout $worst} {scan_en tree has a net with fanout $worst}
     expect {$reached >= [dict size $scan_flops]} {scan_en reaches $reached scan enable pins through buffers} \
         {scan_en reaches $reached scan enable pins, fewer than the [dict size $scan_flops] scan flops}
+}
+
+# Check the spare cells against their plan
+# Tie cells are told by their lack of inputs, since the kit's LEF gives them the plain core class.
+set tie_masters {}
+proc tie_cell {inst} {
+    global tie_masters
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $tie_masters $name]} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { incr inputs } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+        }
+        dict set tie_masters $name [expr {![$master isBlock] && $inputs == 0 && $outputs > 0}]
+    }
+    dict get $tie_masters $name
+}
+
+# Trace a net back to its source through buffers, and through inverters where allowed
+proc trace_source {net inverters} {
+    set parity 0
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list $net $parity port [$bterm getName]] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [list $net $parity open ""] }
+        set inst [$driver getInst]
+        set inverts [repeater $inst]
+        if {$inverts < 0 || ($inverts && !$inverters)} { return [list $net $parity cell $inst] }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} { return [list $net $parity open [$inst getName]] }
+        set net [$input getNet]
+        set parity [expr {$parity ^ $inverts}]
+    }
+}
+
+# Tell what holds a spare's input: own, another island's tie, open or logic
+proc tie_source {net island} {
+    if {$net eq "NULL"} { return open }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] ? "logic" : "open"}] }
+    set inst [$driver getInst]
+    if {![tie_cell $inst]} { return logic }
+    if {[regexp "^spare_${island}_tie\[0-9\]+\$" [$inst getName]]} { return own }
+    return "tie [$inst getName]"
+}
+
+# Pass when a list of faults is empty, else name the first few
+proc expect_none {faults good bad} {
+    if {[llength $faults] == 0} {
+        pass $good
+        return
+    }
+    miss "$bad ([llength $faults])"
+    foreach fault [lrange $faults 0 4] { puts "      $fault" }
+    if {[llength $faults] > 5} { puts "      and [expr {[llength $faults] - 5}] more" }
+}
+
+if {$stage eq "placed"} {
+    puts "check: spare cells"
+    set per_um [$block getDbUnitsPerMicron]
+
+    # Read the plan
+    set plan {}
+    set plan_file $build/spares.csv
+    if {[file exists $plan_file]} {
+        set file [open $plan_file]
+        gets $file
+        while {[gets $file line] >= 0} {
+            if {[string trim $line] eq ""} continue
+            lassign [split $line ,] index row column x y
+            dict set plan [format %02d $index] [list $row $column $x $y]
+        }
+        close $file
+    } else {
+        miss "no island plan at $plan_file"
+    }
+
+    # Sort the cells into islands and logic
+    set islands {}
+    set logic {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> island role]} {
+            dict set islands $island $role $inst
+            continue
+        }
+        if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+        if {[tie_cell $inst]} continue
+        lappend logic $inst
+    }
+    set count [dict size $islands]
+    expect {$count >= $spare_islands_least && $count <= $spare_islands_most} \
+        {$count islands, within $spare_islands_least to $spare_islands_most} \
+        {$count islands, outside $spare_islands_least to $spare_islands_most}
+    set missing [lmap island [dict keys $plan] { expr {[dict exists $islands $island] ? [continue] : "spare_$island"} }]
+    set unplanned [lmap island [dict keys $islands] { expr {[dict exists $plan $island] ? [continue] : "spare_$island"} }]
+    expect {[llength $missing] == 0} {all [dict size $plan] islands of the plan placed} \
+        {[llength $missing] islands of the plan not in the layout, such as [lrange $missing 0 4]}
+    expect {[llength $unplanned] == 0} {no island outside the plan} \
+        {[llength $unplanned] islands not in the plan, such as [lrange $unplanned 0 4]}
+    if {$count == 0} { miss "no spare cells to check" }
+}
+
+if {$stage eq "placed" && $count > 0} {
+    # Count the spare cells by master
+    set types {}
+    set spare_area 0.0
+    dict for {island cells} $islands {
+        foreach inst [dict values $cells] {
+            set master [$inst getMaster]
+            dict incr types [$master getName]
+            set spare_area [expr {$spare_area + [area $master]}]
+        }
+    }
+    set spare_count [tcl::mathop::+ {*}[dict values $types]]
+    set logic_area 0.0
+    foreach inst $logic { set logic_area [expr {$logic_area + [area [$inst getMaster]]}] }
+    puts [format "      %d spare cells, %.2f%% of the %d placed logic cells, %.0f um2, %.2f%% of their area" \
+        $spare_count [expr {100.0 * $spare_count / [llength $logic]}] [llength $logic] $spare_area \
+        [expr {100.0 * $spare_area / $logic_area}]]
+    foreach name [lsort [dict keys $types]] {
+        set master [[ord::get_db] findMaster $name]
+        puts [format "      %-20s %5d %9.1f um2" $name [dict get $types $name] [expr {[dict get $types $name] * [area $master]}]]
+    }
+
+    # Check each island's mix
+    set least [expr {[llength $spare_mix] / 2 + 1}]
+    set faults {}
+    dict for {island cells} $islands {
+        foreach {kind master} $spare_mix {
+            if {![dict exists $cells $kind]} {
+                lappend faults "spare_$island has no $kind"
+            } elseif {[[[dict get $cells $kind] getMaster] getName] ne $master} {
+                lappend faults "spare_${island}_$kind is [[[dict get $cells $kind] getMaster] getName], planned $master"
+            }
+        }
+        set ties 0
+        dict for {role inst} $cells {
+            if {[regexp {^tie[0-9]+$} $role]} {
+                incr ties
+                if {[[$inst getMaster] getName] ne $spare_tie_cell} {
+                    lappend faults "spare_${island}_$role is [[$inst getMaster] getName], planned $spare_tie_cell"
+                }
+            } elseif {![dict exists $spare_mix $role]} {
+                lappend faults "spare_${island}_$role is no part of the mix"
+            }
+            if {![$inst isPlaced]} { lappend faults "spare_${island}_$role is not placed" }
+        }
+        if {$ties == 0} { lappend faults "spare_$island has no tie cell" }
+        if {[dict size $cells] < $least} { lappend faults "spare_$island has [dict size $cells] cells, fewer than $least" }
+    }
+    expect_none $faults "every island holds its [expr {[llength $spare_mix] / 2}] kinds, tie cells and $least cells or more" \
+        "faults in the islands' mix"
+
+    # Measure each island's box and centre
+    set boxes {}
+    set centres {}
+    dict for {island cells} $islands {
+        set box [[lindex [dict values $cells] 0] getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach inst [dict values $cells] {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        dict set boxes $island [list $x0 $y0 $x1 $y1]
+        dict set centres $island [list [expr {($x0 + $x1) / 2.0 / $per_um}] [expr {($y0 + $y1) / 2.0 / $per_um}]]
+    }
+
+    # Report how far legalization took each island from its spot
+    set offsets {}
+    dict for {island place} $plan {
+        if {![dict exists $centres $island]} continue
+        lassign $place - - x y
+        lassign [dict get $centres $island] cx cy
+        lappend offsets [list $island [expr {abs($cx - $x) + abs($cy - $y)}]]
+    }
+    if {[llength $offsets]} {
+        set offsets [lsort -real -index 1 $offsets]
+        set far [lmap entry $offsets { expr {[lindex $entry 1] > $spare_reach_margin ? [format "spare_%s %.1f um" {*}$entry] : [continue]} }]
+        puts [format "      island centres lie %.1f to %.1f um from their planned spots, %d over %.0f um%s" \
+            [lindex $offsets 0 1] [lindex $offsets end 1] [llength $far] $spare_reach_margin \
+            [expr {[llength $far] ? " ([join [lreverse $far] {, }])" : ""}]]
+    }
+
+    # Check the grid's pitch
+    set grid {}
+    dict for {island place} $plan {
+        if {[lindex $place 0] >= 0 && [dict exists $centres $island]} { lappend grid $island }
+    }
+    set spacing {}
+    foreach island $grid {
+        lassign [dict get $centres $island] x y
+        set nearest Inf
+        foreach other $grid {
+            if {$other eq $island} continue
+            lassign [dict get $centres $other] ox oy
+            set nearest [expr {min($nearest, hypot($ox - $x, $oy - $y))}]
+        }
+        lappend spacing $nearest
+    }
+    if {[llength $spacing] < 2} {
+        miss "[llength $spacing] grid islands, too few to measure the pitch"
+    } else {
+        set spacing [lsort -real $spacing]
+        set median [lindex $spacing [expr {[llength $spacing] / 2}]]
+        expect {abs($median - $spare_pitch) <= 0.1 * $spare_pitch} \
+            {[llength $grid] grid islands, median spacing [format %.1f $median] um against a pitch of $spare_pitch um} \
+            {[llength $grid] grid islands, median spacing [format %.1f $median] um, more than 10% off the pitch of $spare_pitch um}
+    }
+
+    # Keep every spare cell out of the memory halos and the bit-slice columns
+    # A column is the box of the scripted FFT registers that share its left edge.
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q)} [$inst getName]]} continue
+        set box [$inst getBBox]
+        set key [$box xMin]
+        if {[dict exists $columns $key]} {
+            lassign [dict get $columns $key] x0 y0 x1 y1
+            dict set columns $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set halo_dbu [expr {round($macro_halo * $per_um)}]
+    set halo_faults {}
+    set column_faults {}
+    dict for {island cells} $islands {
+        set in_halo {}
+        set in_column {}
+        dict for {role inst} $cells {
+            set box [$inst getBBox]
+            foreach macro $macros {
+                set keep [$macro getBBox]
+                if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
+                    [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
+                    lappend in_halo "[$inst getName] in the halo of [$macro getName]"
+                }
+            }
+            foreach column [dict values $columns] {
+                lassign $column x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend in_column [$inst getName]
+                    break
+                }
+            }
+        }
+        if {[llength $in_halo]} { lappend halo_faults "spare_$island lies in the halo: [lindex $in_halo 0]" }
+        if {[llength $in_column]} {
+            lappend column_faults "spare_$island has [llength $in_column] cells in a bit-slice column, such as [lindex $in_column 0]"
+        }
+    }
+    expect_none $halo_faults "no spare cell within $macro_halo um of a memory" "islands in a memory halo"
+    expect_none $column_faults "no spare cell in the [dict size $columns] bit-slice columns" "islands in bit-slice columns"
+
+    # Measure the reach from every logic cell to its nearest island
+    set points [dict values $centres]
+    set distances {}
+    set farthest -1.0
+    set farthest_cell ""
+    foreach inst $logic {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $per_um}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $per_um}]
+        set nearest Inf
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        lappend distances $nearest
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    set distances [lsort -real $distances]
+    set percentile [lindex $distances [expr {int(ceil(0.99 * [llength $distances])) - 1}]]
+    set limit [expr {$spare_reach + $spare_reach_margin}]
+    expect {$farthest <= $limit} \
+        {[llength $logic] logic cells within [format %.0f $limit] um of an island, farthest $farthest_cell at [format %.1f $farthest] um, 99% within [format %.1f $percentile] um} \
+        {$farthest_cell lies [format %.1f $farthest] um from the nearest island, over [format %.0f $limit] um (99% within [format %.1f $percentile] um)}
+
+    # Find the reset root of the other flops
+    set roots {}
+    set tied 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [trace_source [$iterm getNet] 0] net - stop driver
+        if {$stop eq "cell" && [tie_cell $driver]} {
+            incr tied
+            continue
+        }
+        dict incr roots [$net getName]
+    }
+    set reset_root ""
+    set reset_sinks 0
+    dict for {name sinks} $roots {
+        if {$sinks > $reset_sinks} {
+            set reset_root $name
+            set reset_sinks $sinks
+        }
+    }
+    expect {$reset_root ne ""} {reset root $reset_root, which $reset_sinks other flops share ($tied more tied off)} \
+        {no reset root among the other flops}
+    if {[dict size $roots] > 1} {
+        puts "      other reset roots: [join [lmap {name sinks} $roots { expr {$name eq $reset_root ? [continue] : "$name ($sinks)"} }] {, }]"
+    }
+
+    # Check the spare flops
+    set faults {}
+    set used {}
+    set trees {clock 0 reset 0 enable 0 chain 0 tied 0}
+    set flops 0
+    dict for {island cells} $islands {
+        if {![dict exists $cells flop]} continue
+        set flop [dict get $cells flop]
+        incr flops
+        set name [$flop getName]
+        set pins {}
+        foreach pin {CLK RESET_B SCE SCD D Q} {
+            set iterm [$flop findITerm $pin]
+            dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        }
+        if {"NULL" in [dict values $pins]} {
+            lappend faults "$name has open pins ([join [lmap {pin net} $pins { expr {$net eq "NULL" ? $pin : [continue]} }] {, }])"
+            continue
+        }
+
+        # Clock, through buffers and inverter pairs to the port
+        lassign [trace_source [dict get $pins CLK] 1] net parity stop driver
+        if {$stop eq "port" && $driver eq "clk" && $parity == 0} {
+            dict incr trees clock
+        } elseif {$stop eq "cell" && [tie_cell $driver]} {
+            lappend faults "$name: CLK tied off by [$driver getName]"
+        } else {
+            lappend faults "$name: CLK traces back to net [$net getName], not the clk port"
+        }
+
+        # Reset, through buffers to the root
+        lassign [trace_source [dict get $pins RESET_B] 0] net - stop driver
+        if {$stop eq "cell" && [tie_cell $driver]} {
+            lappend faults "$name: RESET_B tied off by [$driver getName]"
+        } elseif {[$net getName] eq $reset_root} {
+            dict incr trees reset
+        } else {
+            lappend faults "$name: RESET_B traces back to net [$net getName], not the reset root $reset_root"
+        }
+
+        # Scan enable and chain
+        if {[dict exists $enabled $flop]} {
+            dict incr trees enable
+        } else {
+            lappend faults "$name: SCE is off the scan_en tree"
+        }
+        if {![dict exists $chain_places $flop]} {
+            lappend faults "$name is on no scan chain"
+        } else {
+            lassign [dict get $chain_places $flop] k position
+            lassign [dict get $chain_ends $k] length ends
+            if {$position < $length - 1 || $ends} {
+                dict incr trees chain
+            } else {
+                lappend faults "$name ends chain $k short of scan_out\[$k\]"
+            }
+        }
+
+        # Data input, tied unless an edit took the flop
+        set source [tie_source [dict get $pins D] $island]
+        if {$source eq "own"} {
+            dict incr trees tied
+        } elseif {$source eq "logic"} {
+            lappend used $flop
+        } else {
+            lappend faults "$name: D is [expr {$source eq "open" ? "open" : "on the $source of another island"}]"
+        }
+    }
+    puts [format "      %d spare flops: %d on the clock tree, %d on the reset tree, %d on the scan enable tree, %d on chains, %d with D tied" \
+        $flops {*}[dict values $trees]]
+    expect_none $faults "every spare flop on the clock, reset and scan enable trees and on a chain, with only D tied" \
+        "faults in the spare flops"
+
+    # Check the spare gates and tie cells
+    set faults {}
+    dict for {island cells} $islands {
+        dict for {role inst} $cells {
+            set name [$inst getName]
+            if {$role eq "flop"} continue
+            if {[regexp {^tie[0-9]+$} $role]} {
+                if {![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+                set output ""
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+                }
+                if {$output eq "" || $output eq "NULL"} {
+                    lappend faults "$name drives no net"
+                    continue
+                }
+                set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                if {[llength $loads] > 8} { lappend faults "$name drives [llength $loads] pins, over eight" }
+                foreach iterm $loads {
+                    if {![string match spare_${island}_* [[$iterm getInst] getName]]} {
+                        lappend faults "$name ties [[$iterm getInst] getName], outside its island"
+                    }
+                }
+                continue
+            }
+            set driving 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set driving 1 }
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set source [tie_source [$iterm getNet] $island]
+                if {$source eq "open"} {
+                    lappend faults "$name: $pin is open"
+                } elseif {$source ne "own" && !$driving} {
+                    lappend faults "$name: $pin is on [expr {$source eq "logic" ? "net [[$iterm getNet] getName]" : "the $source of another island"}] while its output is open"
+                }
+            }
+            if {$driving} {
+                lappend used $inst
+            } elseif {![$inst isDoNotTouch]} {
+                lappend faults "$name is not dont_touch"
+            }
+        }
+    }
+    expect_none $faults "every unused spare gate tied to its own island's tie cells and its outputs open, gates and ties dont_touch" \
+        "faults in the spare gates and tie cells"
+
+    # Hold each used spare to its island
+    # The plan keeps no cell's place, so a used cell must lie within the box of its island's unused cells, grown by
+    # the reach margin.
+    set faults {}
+    set grow [expr {round($spare_reach_margin * $per_um)}]
+    foreach inst $used {
+        regexp {^spare_([0-9]+)_} [$inst getName] -> island
+        set others [lmap other [dict values [dict get $islands $island]] { expr {$other in $used ? [continue] : $other} }]
+        if {[llength $others] == 0} {
+            lappend faults "[$inst getName]: every cell of spare_$island is used"
+            continue
+        }
+        set box [[lindex $others 0] getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach other $others {
+            set box [$other getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $x0 - $grow || [$box xMax] > $x1 + $grow || [$box yMin] < $y0 - $grow || [$box yMax] > $y1 + $grow} {
+            lappend faults "[$inst getName] lies outside spare_$island"
+        }
+    }
+    if {[llength $used]} {
+        puts "      [llength $used] spares used: [join [lsort [lmap inst $used { $inst getName }]] {, }]"
+    }
+    expect_none $faults "every used spare ([llength $used]) in place in its island" "used spares away from their islands"
 }
 
 puts "check: $checks checks, $misses missed"

@@ -1,0 +1,80 @@
+# Spare cell faults
+
+source flow/settings.tcl
+set fault $::env(SPARE_FAULT)
+set prefix spare_05
+if {[info exists ::env(SPARE_FAULT_ISLAND)]} { set prefix spare_$::env(SPARE_FAULT_ISLAND) }
+read_db $::env(SPARE_FAULT_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "spare fault: $fault in $prefix of $::env(SPARE_FAULT_DB)"
+
+proc spare_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "spare fault: no cell $name" }
+    return $inst
+}
+
+# Remove a cell
+# Its dont_touch marks and those of its nets are lifted first, since the database refuses to remove the cell otherwise.
+proc remove_cell {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+    odb::dbInst_destroy $inst
+}
+
+switch $fault {
+    flop_removed {
+        # Remove the island's flop
+        remove_cell [spare_cell ${prefix}_flop]
+    }
+    reset_tied {
+        # Hold the flop's reset off with a tie cell of its own
+        # The reset nets are dont_touch, which the database enforces on connect and disconnect.
+        set flop [spare_cell ${prefix}_flop]
+        set iterm [$flop findITerm RESET_B]
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] fault_reset_tie]
+        set net [odb::dbNet_create $block fault_reset_high]
+        [$tie findITerm L_HI] connect $net
+        $iterm connect $net
+        $tie setLocation {*}[$flop getLocation]
+        $tie setPlacementStatus PLACED
+        connect_supplies
+    }
+    halo_entered {
+        # Move the island into the halo under the delay line memory
+        set box [[dict get [find_macros $block] delay256] getBBox]
+        set x [expr {[$box xMin] + [ord::microns_to_dbu 20.0]}]
+        set y [expr {[$box yMin] - [ord::microns_to_dbu 3.78]}]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![string match ${prefix}_* [$inst getName]]} continue
+            $inst setLocation $x $y
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+            incr moved
+        }
+        if {$moved == 0} { error "spare fault: no cell in $prefix" }
+    }
+    tie_removed {
+        # Remove a tie cell, which leaves its gates' inputs open
+        remove_cell [spare_cell ${prefix}_tie1]
+    }
+    used_moved {
+        # Take the NAND2 into use and move it 100 um east
+        set gate [spare_cell ${prefix}_nand2]
+        $gate setDoNotTouch 0
+        [$gate findITerm Y] connect [odb::dbNet_create $block fault_used]
+        lassign [$gate getLocation] x y
+        $gate setLocation [expr {$x + [ord::microns_to_dbu 100.0]}] $y
+    }
+    default {
+        error "spare fault: no fault named $fault"
+    }
+}
+
+write_db $::env(SPARE_FAULT_OUT)
+puts "spare fault: written to $::env(SPARE_FAULT_OUT)"
