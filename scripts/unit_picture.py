@@ -25,6 +25,7 @@ UNITS = [
 ]
 ROLES = {"delay256", "delay128", "window", "warp", "spectrum"}
 OTHER_COLOUR = "#b4b4b4"
+SPARE_COLOUR = "#000000"
 MACRO_COLOUR = "#4d4d4d"
 DIE_COLOUR = "#f4f4f0"
 TEXT_COLOUR = "#1a1a1a"
@@ -136,7 +137,7 @@ def assign_logic(unit_of, unnamed, nets):
     while True:
         votes = collections.defaultdict(collections.Counter)
         for net in nets:
-            known = [unit_of[cell] for cell in net if cell in unit_of]
+            known = [unit_of[cell] for cell in net if cell in unit_of and unit_of[cell] != "spare"]
             if not known:
                 continue
             for cell in net:
@@ -214,7 +215,9 @@ def main():
                 fail(f"macro {name} ({master}) has no role name")
             macros[match.group(1)] = name
             continue
-        if name.startswith("u_"):
+        if re.match(r"spare_\d+_", name):
+            unit_of[name] = "spare"
+        elif name.startswith("u_"):
             unit = name.split(".", 1)[0][2:]
             if unit not in unit_names:
                 fail(f"{name} belongs to {unit}, which has no colour")
@@ -223,11 +226,12 @@ def main():
             unnamed.add(name)
     if set(macros) != ROLES:
         fail(f"macros found for {', '.join(sorted(macros))}, expected {', '.join(sorted(ROLES))}")
-    named = len(unit_of)
+    spares = sum(1 for unit in unit_of.values() if unit == "spare")
+    named = len(unit_of) - spares
     rounds = assign_logic(unit_of, unnamed, nets)
     left = sum(1 for name in unnamed if name not in unit_of)
     print(f"unit_picture: {named} cells named by unit, {len(unnamed) - left} unnamed logic cells given a unit "
-          f"in {rounds} rounds, {left} left without, {hidden} fill, decap and antenna cells hidden")
+          f"in {rounds} rounds, {left} left without, {spares} spare cells, {hidden} fill, decap and antenna cells hidden")
     print(f"unit_picture: macros {', '.join(f'{role} {macros[role]}' for role in sorted(macros))}")
 
     # Set the scale from the die width, and lay out the text in pixels
@@ -242,9 +246,10 @@ def main():
     layout.dbu = 0.01
     top = layout.create_cell("picture")
     colours = {}
-    keys = ["die", "other"] + unit_names + [f"stage{stage}" for stage in stages] + ["macro", "plate", "label", "text"]
-    palette = dict(UNITS, die=DIE_COLOUR, other=OTHER_COLOUR, macro=MACRO_COLOUR, plate=DIE_COLOUR, label="#ffffff",
-                   text=TEXT_COLOUR)
+    keys = ["die", "other"] + unit_names + [f"stage{stage}" for stage in stages] + ["spare", "macro", "plate", "label",
+                                                                                     "text"]
+    palette = dict(UNITS, die=DIE_COLOUR, other=OTHER_COLOUR, spare=SPARE_COLOUR, macro=MACRO_COLOUR, plate=DIE_COLOUR,
+                   label="#ffffff", text=TEXT_COLOUR)
     for index, stage in enumerate(stages):
         palette[f"stage{stage}"] = mix(LANE_FIRST, LANE_LAST, index / max(1, len(stages) - 1))
     for number, key in enumerate(keys, 1):
@@ -284,6 +289,23 @@ def main():
             key = unit_of.get(name, "other")
         box(key, x, y, x + width, y + height)
 
+    # Frame each spare island, which is too small to see by its cells alone
+    islands = collections.defaultdict(list)
+    for name, (master, x, y, orient) in cells.items():
+        match = re.match(r"(spare_\d+)_", name)
+        if match:
+            width, height = masters[master]["size"]
+            islands[match.group(1)].append((x, y, x + width, y + height))
+    edge = 3 * um_per_pixel
+    for boxes in islands.values():
+        left, bottom = min(b[0] for b in boxes) - 2 * edge, min(b[1] for b in boxes) - 2 * edge
+        right, top_edge = max(b[2] for b in boxes) + 2 * edge, max(b[3] for b in boxes) + 2 * edge
+        for edges in ((left, bottom, right, bottom + edge), (left, top_edge - edge, right, top_edge),
+                      (left, bottom, left + edge, top_edge), (right - edge, bottom, right, top_edge)):
+            box("spare", *edges)
+    if islands:
+        print(f"unit_picture: {len(islands)} spare islands framed")
+
     # Draw the macros with their role names
     for role, name in sorted(macros.items()):
         master, x, y, orient = cells[name]
@@ -304,6 +326,8 @@ def main():
     # Draw the legend below the die, three entries a row
     entries = [(f"u_{unit}", unit) for unit in unit_names]
     entries += [("FFT lanes by stage", "lanes"), ("clock tree and buffers", "other"), ("memory macro", "macro")]
+    if islands:
+        entries.append(("spare island", "spare"))
     columns = 3
     column_width = (die_right - die_left) / columns
     row_height = 1.6 * line_height
