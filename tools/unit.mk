@@ -116,10 +116,53 @@ unit_top:
 	@$(UNIT_RUN); for bench in $(TOP_BENCHES); do for seed in $(TOP_SEEDS); do \
 	    unit_run $${bench}_$$seed "$$bench: PASS" $(UNIT_BUILD)/$$bench/$$bench +seed=$$seed; done; done
 
+# Holding register assertion, bound into the report unit under the top-level testbench
+# The sign-off bench may not reach inside the block, so the assertion runs here, in Verilator and in Poppy. A failed
+# assertion stops a Verilator run at once and makes a Poppy run exit with 1. HOLDING_SOURCE names a patched copy.
+HOLDING_SOURCE ?= .
+HOLDING_BUILD ?= build/holding
+HOLDING_CASES = stalls tables:wait bins reset
+HOLDING_FILES = $(TOP_MODELS) tests/unit/top/sg13g2_slgcp_1.sv $(sort $(wildcard $(HOLDING_SOURCE)/rtl/*.sv)) \
+    $(HOLDING_SOURCE)/tb/vireo_rpu_tb.sv $(HOLDING_SOURCE)/tb/report_holding_check.sv
+UNIT_TESTS += holding
+
+.PHONY: holding_check unit_holding
+holding_check:
+	@rm -rf $(HOLDING_BUILD) && mkdir -p $(HOLDING_BUILD)
+	@echo "holding: build the testbench from $(HOLDING_SOURCE)"
+	@printf '%s\n' $(HOLDING_FILES) > $(HOLDING_BUILD)/files.f
+	@$(UNIT_VERILATE) --timescale 1ns/1ps --top-module vireo_rpu_tb --Mdir $(HOLDING_BUILD)/verilator -o bench \
+	    tests/unit/back/lint.vlt $(HOLDING_FILES) > $(HOLDING_BUILD)/build.log 2>&1 || \
+	    { echo "holding: build FAILED, see $(HOLDING_BUILD)/build.log"; exit 1; }
+	@failed=0; for item in $(HOLDING_CASES); do \
+	    name=$${item%%:*}; arguments="+case=$$name"; \
+	    if [ "$$item" != "$$name" ]; then arguments="$$arguments +report_ready=$${item#*:}"; fi; \
+	    for simulator in verilator poppy; do \
+	        log=$(HOLDING_BUILD)/$$simulator.$$name.log; \
+	        if [ $$simulator = verilator ]; then \
+	            command="$(HOLDING_BUILD)/verilator/bench $$arguments"; \
+	        else \
+	            command="$(UNIT_FOURSTATE) --timescale 1ns/1ps --cache $(HOLDING_BUILD)/poppy -f $(HOLDING_BUILD)/files.f \
+	                --top vireo_rpu_tb $$arguments"; \
+	        fi; \
+	        if $$command > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	            echo "holding: $$simulator $$arguments PASS"; \
+	        else \
+	            echo "holding: $$simulator $$arguments FAIL, see $$log"; failed=$$((failed + 1)); \
+	            grep -h -m 3 'holding_data\|BENCH FAIL' $$log | sed 's/^/    /'; \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "holding: $$failed runs FAILED"; exit 1; fi; \
+	echo "holding: PASS"
+
+unit_holding:
+	@$(UNIT_RUN); unit_run holding "holding: PASS" $(MAKE) --no-print-directory holding_check
+
 # Everything, then the count of runs; a run without a result counts as failed
 .PHONY: test unit_start unit_model unit_fft unit_front unit_back unit_top
 test: unit_start
-	@$(MAKE) --no-print-directory unit_model unit_fft unit_front unit_back unit_top
+	@$(MAKE) --no-print-directory unit_model unit_fft unit_front unit_back unit_top unit_holding
 	@passed=0; failed=0; for name in $(UNIT_TESTS); do \
 	    if [ -f $(UNIT_RESULTS)/$$name.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
