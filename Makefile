@@ -219,6 +219,7 @@ clean_flow:
 include tools/checks.mk
 include tools/unit.mk
 include tools/views.mk
+include eco/eco2.mk
 
 # Sign-off from the checkout
 # Builds the block to GDS with its hand-off views, signs the one layout off at both grades' periods, then runs the

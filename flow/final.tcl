@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/reset_tree.tcl
 set ::clock_tree_built 1
-load_checkpoint 15_fill
+load_checkpoint [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "15_fill"}]
 set block [ord::get_db_block]
 
 # Write the routed layout before extraction, which drops the router's patches

@@ -1,0 +1,168 @@
+# ECO 2 netlist edit
+
+source flow/settings.tcl
+set ::clock_tree_built 1
+read_libraries
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name in the base database" }
+    return $net
+}
+
+proc find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the base database" }
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Find the nets that the edit reads
+# write_bank is the power unit's bank register. The index decode (address[3:0] == 4) and the register read
+# select (in_register with no table read waiting) already steer STATUS bits 0 and 1 into the read-back word, and
+# bit 2 of the holding register's next state is the read-back multiplexer's output for that bit.
+set holding [find_inst $block {u_report.holding_data[2]$_DFF_PP0_}]
+set bank_flop [find_inst $block {u_power.write_bank$_DFFE_PP0P_}]
+set bank_net [[$bank_flop findITerm Q] getNet]
+set index_net [find_net $block $eco_index_net]
+set select_net [find_net $block $eco_select_net]
+set bit_pin [$holding findITerm D]
+set bit_net [$bit_pin getNet]
+foreach {role net} [list write_bank $bank_net index $index_net select $select_net bit $bit_net] {
+    puts "eco: reads $role on [$net getName]"
+}
+
+# Choose the islands
+# The gates go in the island nearest to the holding register and the two decode nets' drivers, and the first
+# inverter of the pair in the island nearest to the bank register, so that the long wire carries the bank from
+# the power unit to the read-back multiplexer.
+proc island_distance {block island places} {
+    set inst [$block findInst ${island}_nand2]
+    lassign [centre $inst] x y
+    set sum 0
+    foreach place $places {
+        lassign $place px py
+        incr sum [expr {abs($x - $px) + abs($y - $py)}]
+    }
+    return $sum
+}
+set islands [lsort -unique [lmap inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_nand2$} [$inst getName] -> island]} continue
+    set island
+}]]
+if {[llength $islands] == 0} { error "eco: the base database has no spare islands" }
+set gate_places [list [centre $holding] [centre [[$index_net getFirstOutput] getInst]] \
+    [centre [[$select_net getFirstOutput] getInst]]]
+set gate_island [lindex [lsort -integer -index 1 [lmap island $islands {
+    list $island [island_distance $block $island $gate_places]
+}]] 0 0]
+set bank_island [lindex [lsort -integer -index 1 [lmap island $islands {
+    list $island [island_distance $block $island [list [centre $bank_flop]]]
+}]] 0 0]
+puts "eco: gates from $gate_island, first inverter from $bank_island"
+set first_inverter [find_inst $block ${bank_island}_inverter0]
+if {$bank_island eq $gate_island} {
+    set second_inverter [find_inst $block ${gate_island}_inverter1]
+} else {
+    set second_inverter [find_inst $block ${gate_island}_inverter0]
+}
+set nand [find_inst $block ${gate_island}_nand2]
+set nor [find_inst $block ${gate_island}_nor2]
+set or [find_inst $block ${gate_island}_or2]
+
+# Connect the spares
+# Each reconnected input leaves a tie net, whose old wire now ends on a pin of another net, so it is routed again
+# with the rest.
+set edited [dict create]
+proc mark {net} {
+    global edited
+    dict set edited [$net getName] $net
+}
+proc new_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    mark $net
+    return $net
+}
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        mark $old
+        $old setDoNotTouch 0
+        $iterm disconnect
+    }
+    $iterm connect $net
+    mark $net
+}
+foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+    $inst setDoNotTouch 0
+}
+set read_bank [new_net $block eco2_read_bank]
+set write_bank_copy [new_net $block eco2_write_bank]
+set select_low [new_net $block eco2_status_select_n]
+set status_bank [new_net $block eco2_status_bank]
+set next_bit [new_net $block eco2_readback_bit2]
+attach $first_inverter A $bank_net
+attach $first_inverter Y $read_bank
+attach $second_inverter A $read_bank
+attach $second_inverter Y $write_bank_copy
+attach $nand A $index_net
+attach $nand B $select_net
+attach $nand Y $select_low
+attach $nor A $select_low
+attach $nor B $write_bank_copy
+attach $nor Y $status_bank
+attach $or A $bit_net
+attach $or B $status_bank
+attach $or X $next_bit
+attach $holding D $next_bit
+foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+    $inst setDoNotTouch 1
+}
+foreach net [dict values $edited] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+# Remove the old wires of every edited net
+foreach net [dict values $edited] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Report the edit
+set file [open $build/1_patch.rpt w]
+puts $file "cell,master,island,x_um,y_um"
+foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+    lassign [centre $inst] x y
+    regexp {^(spare_\d+)_} [$inst getName] -> island
+    puts $file [format "%s,%s,%s,%.2f,%.2f" [$inst getName] [[$inst getMaster] getName] $island \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts $file ""
+puts $file "net,pins,kind"
+foreach name [lsort [dict keys $edited]] {
+    set net [dict get $edited $name]
+    set pins [lmap iterm [$net getITerms] { iterm_name $iterm }]
+    if {[string match eco2_* $name]} {
+        set kind new
+    } elseif {[string match spare_* $name]} {
+        set kind tie
+    } else {
+        set kind existing
+    }
+    puts $file "$name,[join $pins { }],$kind"
+}
+close $file
+set file [open $build/edited_nets.txt w]
+puts $file [join [lsort [dict keys $edited]] \n]
+close $file
+puts "eco: [dict size $edited] nets edited, listed in $build/1_patch.rpt"
+
+connect_supplies
+write_db $build/1_patch.odb

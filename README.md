@@ -304,6 +304,11 @@ signed off. Every tool command line is in `tools/`.
 | `make signoff` | Rebuild the block from the checkout, run `signoff` for both grades and the own checks |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
 | `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
+| `make holding_check` | The report unit's holding register assertion (`tb/report_holding_check.sv`), bound under the top-level testbench, on four cases in both simulators (part of `make test`) |
+| `make eco2_source` | ECO 2's patched copy of the RTL, model, testbench, cases and interface page in `build/eco2/source`, its `design.json`, and the faults rewritten for it |
+| `make eco2_test` | The copy's model tests, its cases written again by its generator, and the holding register assertion on the copy |
+| `make eco2_synth` | Synthesis of the copy's RTL into `build/eco2/synth/vireo_rpu.v` |
+| `signoff run signoff/vireo_rpu_f144_eco2.toml --only lock,design,bench` | ECO 2's testbench on the copy's RTL (after `make eco2_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
 
