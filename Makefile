@@ -222,17 +222,22 @@ include tools/views.mk
 include eco/eco2.mk
 
 # Sign-off from the checkout
-# Builds the block to GDS with its hand-off views, signs the one layout off at both grades' periods, then runs the
-# project's own checks. The two sign-off runs go side by side, each with its own log, and every step runs; any failure
-# fails the target.
+# Builds the base layout to GDS with its views, makes ECO 2 on its routed database with the ECO's views, and signs
+# off both databases at both grades' periods: the base's two runs side by side, then the ECO's two. The own checks
+# then run on both databases. Every step runs, each run has its own log, and any failure fails the target.
 SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu
+SIGNOFF_THREADS ?= 7
 .PHONY: signoff
-signoff: all views
-	status=0; pids=""; \
-	for name in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$name.toml -j $(FLOW_THREADS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+signoff: all views eco2_source eco2_synth eco2 eco2_views
+	status=0; \
+	for configs in "$(SIGNOFF_CONFIGS)" "$(ECO2_CONFIGS)"; do \
+	    pids=""; \
+	    for name in $$configs; do \
+	        signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in $(SIGNOFF_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
+	for name in $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory eco2_checks || status=1; \
 	exit $$status
