@@ -892,3 +892,80 @@ those of the run record Release 1.4.
      - The lock check in CI. The bench on the RTL and both netlists. The
        generator run in a scratch copy of the release and compared byte for
        byte with the locked cases (identical in all 16 case folders).
+
+Release 1.5: spare cells, decap and ECO 2
+=========================================
+
+The plan of release 1.5 (release 1.4's RTL laid out again with spare cells
+and decap, and ECO 2 made in metal alone on that base) was read together with
+the requirements and the sign-off command's documentation of the frozen
+check, ECOs and spares. That reading reported cases MO-1 to MO-4, and all
+four were fixed in the plan. Runs are those of the run record Release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MO-1 ``STATUS`` bit 2 as first planned has no reset value
+     - The plan read the handed bank, ``u_power``'s ``spectrum_bank``. That
+       register loads only at a kept completion and has no reset, so after
+       power-up the bit is unknown until the first hand-over, and after a
+       reset it keeps a bank from before the reset, which may hold parts of
+       two records. A reset value needs a new flop, which in metal alone
+       means a spare flop on the reset tree (MO-2).
+     - High
+     - The bit is the complement of ``write_bank``, which resets to 0 and
+       changes at the same completions as ``spectrum_bank``, so after the
+       first hand-over the two agree. It reads 1 from reset and has a
+       meaning once a spectrum has been handed since the last reset. No new
+       state is needed.
+     - ECO 2's cases ``status_bank`` (after ``bins``) and ``status_reset``
+       (after ``reset_min``), which fail on the base with 5 and 3 errors and
+       pass on the ECO. ``runbit``'s third ``STATUS`` read, which changes to
+       5. The four-state run on the ECO's final netlist.
+   * - MO-2 A spare flop with its reset tied cannot be a control register
+     - A control register must reset. A spare flop whose reset pin is tied
+       inactive starts unknown, and joining it to a reset net later needs a
+       net with fewer than eight pins nearby, or a buffer, which is a new
+       cell.
+     - High
+     - Every spare flop joins the reset tree, as it joins the clock tree,
+       before each tree is built, and is stitched into the chains. Only its
+       D input is tied.
+     - The floorplan and scan check (98 spare flops on the clock tree, the
+       reset tree, the scan enable tree and the chains, with only D tied,
+       seen to fail on a spare flop whose reset was tied off). The reset tree
+       check and the scan shift run on the base.
+   * - MO-3 The rerouted-net goal leaves out the tie nets
+     - An AND2 and an OR2 from one island, joining the bank, the decode and
+       bit 2 of the read-back multiplexer, make five nets. The four
+       reconnected inputs also leave the island's tie nets, whose old wiring
+       ends on pins that now belong to other nets and must be cut, so 6 to 9
+       nets are rerouted against a goal of 5, and a correct ECO fails its own
+       sign-off.
+     - High
+     - The goal is counted from the netlist edit, each tie net that loses a
+       pin included, before the ECO routes. The edit changes 12 nets: five
+       new ones, four existing ones that gain or lose a pin, and three tie
+       nets.
+     - ``make eco2_goal``, which holds the count to both ECO
+       configurations' goal before routing (seen to fail on a goal of 11).
+       The frozen check's ``nets_rerouted`` in both ECO configurations.
+   * - MO-4 The spares' pitch, reach and count disagree
+     - On a square grid of pitch p the farthest point is p away in routed
+       wire. A 150 to 200 um pitch gives 150 to 200 um, not the planned
+       100 um, and 45 to 80 islands of at least 12 cells (540 to 960 cells)
+       in about 1.8 mm2 of standard-cell area.
+     - Medium
+     - A pitch of about 150 um, with every logic cell within about 150 um of
+       wire of an island. The memories cut channels that the grid does not
+       reach, so 18 islands are added there to the grid's 80: 98 islands of
+       14 cells, 2.8% of the placed cells.
+     - The floorplan and scan check (island count, mix, median pitch
+       147 um, farthest logic cell 155 um from an island's centre) and the
+       run record's table of spares.

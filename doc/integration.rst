@@ -428,11 +428,11 @@ Chains
 ------
 
 The chains are stitched by location after global placement. In the routed
-netlist of release 1.3 they hold 8,080 flops, 1,010 in each chain from
-``scan_in[k]`` to ``scan_out[k]``. Release 1.1 had 8,076, in chains 0, 2, 4
-and 6 of 1,009 and chains 1, 3, 5 and 7 of 1,010.
+netlist of release 1.5 they hold 8,178 flops, the 98 spare flops included,
+1,022 or 1,023 in each chain from ``scan_in[k]`` to ``scan_out[k]``. Release
+1.3 had 8,080, 1,010 in each chain, and release 1.1 8,076.
 
-At the 25 MHz shift clock a full load of 1,010 cycles takes 40.4 us. The
+At the 25 MHz shift clock a full load of 1,023 cycles takes 40.9 us. The
 shift budgets of the scan pins are given in the Vireo-RPU interface.
 
 The order of every chain is in ``vireo_rpu_scan_chains.txt``, which
@@ -585,7 +585,8 @@ Hand-off views
 ==============
 
 The views are written from the routed database and GDS of the block. Release
-1.4 hands over one set for both grades.
+1.4 hands over one set for both grades. Release 1.5 hands over the views of
+the ECO 2 database, which is its base layout with ECO 2 made in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -646,3 +647,50 @@ and pins. One layout is built at 6.944 ns and signed off at 144 MHz and at
 handshakes, the latencies in cycles and the pin table are those of release
 1.3. Take the chain order from the chain file of the release 1.4 views, and
 make the test patterns from it.
+
+Release 1.5
+===========
+
+Release 1.5 lays release 1.4's RTL out again with spare cells and decap, and
+then makes ECO 2 (``STATUS`` bit 2, ``read_bank``) on that base in metal
+alone. The ECO's database is the one handed over, with its own views. The
+outline, pins, pin table, memory positions and supply stripes are those of
+release 1.4. The chains are 12 or 13 flops longer, so take the chain order from
+the chain file of the release 1.5 views and make the test patterns from it.
+
+Spare cells
+-----------
+
+The block carries 98 islands of spare cells: 80 on a 150 um grid over the
+standard-cell area and 18 more in the channels beside the memories, so that
+every logic cell lies within about 150 um of routed wire of an island. Each
+island holds two inverters, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2,
+a scan flop with reset and three tie-low cells. The picture by unit in
+``runs/`` frames each island, and ``spares.csv`` in the build folder lists
+their planned centres.
+
+To make a fix in metal alone:
+
+#. Pick the spares in the islands nearest the nets that the fix reads, and
+   connect their inputs and outputs in the routed database. Each input taken
+   from a tie net leaves that tie net with one pin less.
+#. Use a pair of spare inverters as a repeater on a wire longer than about
+   500 um. No buffer can be added.
+#. Use a spare flop as a register. It is already on the clock tree, the reset
+   tree and a scan chain, with only its D input tied, so connect D and Q.
+#. Route only the nets whose pins changed, the tie nets included, on Metal1 to
+   Metal4, with every other net held. ``flow/eco2_route.tcl`` does this for
+   ECO 2. Metal5, TopVia1 and TopMetal1 keep their masks, and an antenna is
+   mended by a change of layer, never by a diode.
+
+After ECO 2, ``spare_19`` (inverter, NAND2, NOR2, OR2) and ``spare_41``
+(inverter) are used. The floorplan and scan check reports the spares that a
+database uses.
+
+Decap
+-----
+
+About 1,000 pF of decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fills part
+of the row gaps, placed before detailed routing. The specification derives it
+from the workload's charge a cycle. Its leakage is in the power figures.
+

@@ -1749,7 +1749,8 @@ multiplexer. In release 1.1 it reached the asynchronous resets of 1,511 flops,
 and the other 6,565 flops had no reset in the RTL, so their reset pins were
 tied off. Of the four flops that release 1.3 adds, ``u_peak.u_list.overflow``
 and ``u_power.empty_count[1:0]`` have a reset and ``u_pair.held_overflow``
-has none, so the reset reaches 1,514 flops. The reset must release
+has none, so the reset reaches 1,514 flops, and the 98 spare flops of release
+1.5 (see Spare cells) bring it to 1,612. The reset must release
 every flop in the same cycle, so its paths are timed as recovery and removal
 checks at both corners and in both modes.
 
@@ -1985,14 +1986,110 @@ drop (see Power grid), and the droop above is an estimate, not a waveform.
 * The capacitance is the small-signal figure at the supply of each corner.
   The charge comes from one workload at the typical corner.
 
+Spare cells
+===========
+
+Spare cells let a late fix be made in metal alone. They are placed in islands
+after global placement, so the starting utilization at the floorplan (52.41%)
+is that of release 1.4, and they stay through every repair and legalization.
+
+Each island holds a mix from which common fixes can be built, with its inputs
+tied low through the island's own tie cells and its outputs left open. A tie
+cell drives eight pins at most, the library's fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Spare
+     - Cell
+     - In each island
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - NAND2, NOR2, AND2, OR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - MUX2, XOR2
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - Tie low
+     - ``sg13g2_tielo``
+     - 3
+
+An island is 14 cells and 183 um2. The gates and tie cells are dont_touch. A
+dont_touch flop stops the clock tree builder, so the spare flop is kept by
+being an ordinary sink instead: its clock pin joins ``clk`` and its reset pin
+joins the internal reset before either tree is built, its scan enable joins
+``scan_en``, and the chain stitching takes it like any other flop. Only its D
+input is tied. An ECO can therefore use it as a control register that resets,
+without touching either tree or the chains. A pair of spare inverters serves
+as a repeater on a long new wire, since no buffer can be added.
+
+The islands lie on a square grid of 150 um over the standard-cell area. A grid
+point in a memory halo or over a bit-slice column moves to a free point within
+a quarter of the pitch, or is dropped. On a square grid of pitch p the
+farthest point is p away in routed (Manhattan) wire, but the memories cut
+channels in which logic lies farther than that from every grid island, so
+islands are added where logic would lie more than 150 um from one. Release
+1.5 has 98 islands, 80 on the grid and 18 added for reach: 1,372 cells and
+17,959 um2, 2.8% of the placed cells and 2.0% of their area. The farthest
+logic cell lies 155 um from the centre of its nearest island. The spares
+stage writes the plan (``spares.csv`` in the build folder), and the floorplan
+and scan check holds the placed islands to it.
+
+ECO 2
+=====
+
+ECO 2 is the first change made in metal alone on the spares. ``STATUS`` bit 2
+(``read_bank``) reads the complement of the power unit's ``write_bank``, the
+bank of the last spectrum handed to the peak finder once one has been handed
+since reset. The interface page, as ECO 2 patches it, describes the bit.
+
+The edit needs no new state. It reads three nets that the synthesized netlist
+already holds and one flop output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Function
+   * - ``u_power.write_bank``
+     - the power unit's bank register
+   * - ``_04242_``
+     - ``address[3:0] == 4``, the ``STATUS`` index decode
+   * - ``_03423_``
+     - ``in_register`` with no table read waiting, the register read select
+   * - the D net of ``u_report.holding_data[2]``
+     - bit 2 of the read-back word, which is 0 whenever ``STATUS`` is read
+
+Five spares make the new term. The first inverter of a pair, in the island
+nearest the bank register, drives the long wire to the island nearest the
+holding register, where the second inverter, a NAND2, a NOR2 and an OR2 give
+``bit2 = old_bit2 | (index & select & ~write_bank)``. The edit script counts
+the nets that it changes, each tie net that loses a pin included, and the
+sign-off configurations of ECO 2 hold the rerouted nets to that count. The new
+wires use Metal1 to Metal4, so Metal5, TopVia1 and TopMetal1 keep their masks,
+and every other net keeps its wires. The run record of release 1.5 gives the
+spares used, the nets, the wire and its slack.
+
 Scan
 ====
 
 Scan is full scan with eight chains, stitched by location after the first
 global placement. Synthesis at 256 points counted 8,076 flops in release 1.1,
 and release 1.3 adds the two overflow flops and the two-bit count of the
-power unit's flag queue, 8,080 in all. A chain then holds 1,010 flops and one
-load takes about 40.4 us at the 25 MHz shift clock. The stitching in the flow gives the final chain lengths. No chain
+power unit's flag queue, 8,080 in all. The 98 spare flops of release 1.5 make
+8,178, so a chain holds 1,022 or 1,023 flops and one load takes about 40.9 us
+at the 25 MHz shift clock. The stitching in the flow gives the final chain
+lengths. No chain
 ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
 ``scan_out`` tied low, so that the RTL and the netlist agree on ports. In
