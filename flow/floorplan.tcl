@@ -48,4 +48,17 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
 
+# Keep the report unit's next-state nets through every repair
+# report_ready selects between these kept nets last, and a repair that rebuilds the logic behind one of them
+# drops its name, so the select can no longer be checked on the final netlist.
+set kept 0
+foreach net [$block getNets] {
+    if {[regexp {^u_report\.(u_queue\.)?[a-z_]+_(taken|held)(\\?\[\d+\\?\])?$} [$net getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+if {$kept != 146} { error "floorplan: $kept next-state nets of the report unit found, not 146" }
+puts "floorplan: $kept next-state nets of the report unit kept"
+
 save_checkpoint 2_floorplan
