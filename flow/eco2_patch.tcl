@@ -80,6 +80,8 @@ set or [find_inst $block ${gate_island}_or2]
 # Each reconnected input leaves a tie net, whose old wire now ends on a pin of another net, so it is routed again
 # with the rest.
 set edited [dict create]
+set cut [dict create]
+set added [dict create]
 proc mark {net} {
     global edited
     dict set edited [$net getName] $net
@@ -94,11 +96,13 @@ proc attach {inst pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         mark $old
+        dict set ::cut [$old getName] $old
         $old setDoNotTouch 0
         $iterm disconnect
     }
     $iterm connect $net
     mark $net
+    dict lappend ::added [$net getName] [iterm_name $iterm]
 }
 foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
     $inst setDoNotTouch 0
@@ -129,11 +133,33 @@ foreach net [dict values $edited] {
     if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 
-# Remove the old wires of every edited net
-foreach net [dict values $edited] {
+# Remove the old wires of the nets that lose a pin
+# Their wires end on pins that now belong to other nets, so they are routed again whole. Nets that only gain a pin
+# keep their wires, and the router adds a branch to each new pin. A wire that is cut must lie below Metal5, whose
+# mask stays as it is.
+set frozen_shapes {Metal5 Via4 TopVia1 TopMetal1}
+foreach net [dict values $cut] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        foreach name $frozen_shapes {
+            if {[string match ${name}* $layer]} { error "eco: [$net getName] loses a pin but has wire on $layer" }
+        }
+    }
+    odb::dbWire_destroy $wire
 }
+set extended [lmap name [lsort [dict keys $edited]] {
+    expr {[dict exists $cut $name] || [string match eco2_* $name] ? [continue] : $name}
+}]
 
 # Report the edit
 set file [open $build/1_patch.rpt w]
@@ -153,14 +179,21 @@ foreach name [lsort [dict keys $edited]] {
         set kind new
     } elseif {[string match spare_* $name]} {
         set kind tie
+    } elseif {$name in $extended} {
+        set kind extended
     } else {
-        set kind existing
+        set kind cut
     }
     puts $file "$name,[join $pins { }],$kind"
 }
 close $file
 set file [open $build/edited_nets.txt w]
 puts $file [join [lsort [dict keys $edited]] \n]
+close $file
+set file [open $build/extended_nets.txt w]
+foreach name $extended {
+    puts $file [list $name {*}[dict get $added $name]]
+}
 close $file
 puts "eco: [dict size $edited] nets edited, listed in $build/1_patch.rpt"
 
