@@ -79,9 +79,9 @@ ECO2_ROUTED_DEF = $(ECO2_BUILD)/route/vireo_rpu.def
 ECO2_GDS = $(ECO2_BUILD)/final/vireo_rpu.gds
 ECO2_CONFIGS = vireo_rpu_f144_eco2 vireo_rpu_eco2
 
-.PHONY: eco2 eco2_patch eco2_route eco2_final eco2_gds eco2_goal eco2_timing
+.PHONY: eco2 eco2_patch eco2_route eco2_final eco2_gds eco2_goal eco2_timing eco2_layers
 
-eco2: $(ECO2_GDS) eco2_picture eco2_timing
+eco2: $(ECO2_GDS) eco2_picture eco2_timing eco2_layers
 eco2_patch: $(ECO2_BUILD)/1_patch.odb
 eco2_route: $(ECO2_BUILD)/2_route.odb
 eco2_final: $(ECO2_ROUTED)
@@ -112,6 +112,10 @@ eco2_timing: $(ECO2_ROUTED)
 	for period in 6.944 8.333; do \
 	    PERIOD=$$period $(ECO2_LAYOUT) flow/eco2_timing.tcl 2>&1 | tee $(ECO2_BUILD)/logs/timing_$$period.log || exit 1; \
 	done
+
+# List the layers whose wiring differs from the base's
+eco2_layers: $(ECO2_ROUTED)
+	$(PYTHON) scripts/def_layer_diff.py $(ROUTED_DEF) $(ECO2_ROUTED_DEF) 2>&1 | tee $(ECO2_BUILD)/logs/layers.log
 
 # Merge the GDS as the base's
 $(ECO2_GDS): $(call sums,$(ECO2_ROUTED_DEF) scripts/merge_gds.py)

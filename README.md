@@ -88,13 +88,10 @@ figure and reason:
 
 - The report unit's select form lasts only because synthesis keeps the two
   next states as nets (`keep` attributes). `tests/proofs/report_ready.sh`
-  checks the RTL. The own check `check_report_ready` now fails on a
-  synthesized or final netlist in which `report_ready` reaches anything but
-  the selects of those 73 register bits, and it passed on the netlists of a
-  build of this RTL, but it has not run in a release run. It accepts only the
-  select gates that these netlists use (own checks record, The report ready
-  select in the netlists). The proof takes release 1.3's unit from the git
-  history (commit 3f5452c) and is not part of CI.
+  checks the RTL, and `make grade_timing` reports the netlist's 73 endpoints
+  without a gate, but no check fails on a netlist that folds the select back.
+  The proof takes release 1.3's unit from the git history (commit 3f5452c) and
+  is not part of CI.
 - `holding_data` in the report unit loads on every `readback_valid`, even
   while a word is held. It relies on the configuration decoder obeying
   `readback_ready`, and no assertion checks that.
