@@ -1806,11 +1806,14 @@ switching power:
 
 The standard cells draw 157.0 pC of it and the memories 6.4 pC. At 120 MHz
 the workload draws 23.54 mW, which is again 163 pC a cycle, so one amount
-serves both grades.
+serves both grades. Release 1.5's spare flops, which are clock-tree sinks,
+and its larger clock tree raise the workload to 30.07 mW at 144 MHz, and the
+standard cells then draw 167.4 pC a cycle (Vireo-RPU run record, Release
+1.5).
 
 If the capacitance ``C`` between the rails near a cell alone supplies that
 charge, the supply there falls by ``dV = Q / C``. Holding ``dV`` to 10% of
-VDD (0.12 V) for the standard cells' 157.0 pC takes 1,308 pF between the
+VDD (0.12 V) for the standard cells' 167.4 pC takes 1,395 pF between the
 rails, about ten times the switched capacitance.
 
 Cell capacitance
@@ -1925,16 +1928,17 @@ charge must come from decap in the tiles around them and from the grid.
 Decap target
 ------------
 
-The layout carries 1,000 pF of decap. That holds the whole block to about 10%
-of VDD together with the idle logic, and it covers the 979 pF that the tiles
-need for 10% each, of which 640 pF fits in the tiles' own gaps and the rest
-goes to their neighbours. In ``sg13g2_decap_8`` it is about 28,200 cells and
-358,000 um2, 38% of the 936,671 um2 that release 1.4's logic leaves free in
-the rows (50.6% of the row area). The rest of the gaps keep fill cells and
-room for later repairs. A 5% target would take 2,243 pF for the whole block,
-87% of the free area, and is not sought.
+The layout carries 1,060 pF of decap. That holds the whole block below 10%
+of VDD together with the idle logic, and it covers the 1,052 pF that the
+tiles of release 1.5's layout need for 10% each (979 pF on release 1.4's).
+Part of that fits in the tiles' own gaps, and the rest goes to their
+neighbours. In ``sg13g2_decap_8`` it is about 30,000 cells and 380,000 um2,
+about 42% of the 913,000 um2 that the logic leaves free in the rows. The rest
+of the gaps keep fill cells and room for later repairs. A 5% target would
+take about 2,400 pF for the whole block, over 95% of the free area, and is not
+sought.
 
-The decap step gives ``insert_decap`` a target of 1000 and each decap cell's
+The decap step gives ``insert_decap`` a target of 1060 and each decap cell's
 typical capacitance (0.03547 for ``sg13g2_decap_8``, 0.01792 for
 ``sg13g2_decap_4``), in pF. That is the capacitance unit of a session once the
 kit's Liberty is read, and before that it is the farad. The command needs a
@@ -1949,10 +1953,10 @@ rather than of the charge.
      - Target
      - Routed layout
    * - Decap capacitance
-     - 1,000 pF
+     - 1,060 pF
      - pending the routed layout
    * - Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
-     - about 28,200 as ``sg13g2_decap_8``
+     - about 30,000 as ``sg13g2_decap_8``
      - pending the routed layout
    * - Droop, whole block
      - 10% of VDD or less
@@ -1961,8 +1965,8 @@ rather than of the charge.
      - reported
      - pending the routed layout
 
-1,000 pF of ``sg13g2_decap_8`` leaks 22.3 uW at the typical corner, 5.8 uW at
-the slow corner and 79.7 uW at the fast corner, under 0.1% of the workload's
+1,060 pF of ``sg13g2_decap_8`` leaks 23.6 uW at the typical corner, 6.2 uW at
+the slow corner and 84.5 uW at the fast corner, under 0.1% of the workload's
 power at the typical corner. The sign-off's power check reads the decap
 cells' leakage from the Liberty, so the layout's power figures include it.
 

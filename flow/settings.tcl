@@ -102,7 +102,7 @@ set macro_metal1_keepout 1.0
 set antenna_margin 30
 set route_time_limit 5400
 # Decap target in pF, and each decap cell's capacitance in pF at the typical corner
-set decap_target 1000.0
+set decap_target 1060.0
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
