@@ -1894,7 +1894,9 @@ idle logic. A tile's droop is ``dV = Q / C`` of that tile. The memories' charge
 is left out, because no decap cell can lie on a memory. The estimate also
 packs every gap with decap cells, to give the most that each tile can hold.
 The table gives the estimate on release 1.4's routed layout with the
-per-instance power of its 144 MHz sign-off.
+per-instance power of its 144 MHz sign-off, and on release 1.5's base layout
+with that of its 144 MHz sign-off run with ``--record`` (run record Release
+1.5).
 
 .. list-table::
    :header-rows: 1
@@ -1903,19 +1905,19 @@ per-instance power of its 144 MHz sign-off.
    * - Droop, % of VDD
      - Release 1.4, no decap
      - Release 1.4, every gap filled
-     - Layout with decap
+     - Release 1.5, 1,059 pF
    * - Whole block (all charge over all capacitance)
      - 35.1
      - 4.6
-     - pending the routed layout
+     - 9.7
    * - Tile, 99th percentile
      - 471
      - 37.1
-     - pending the routed layout
+     - 203
    * - Worst tile
      - 1,507
      - 44.5
-     - pending the routed layout
+     - 1,233
 
 The worst tiles of release 1.4 are nearly empty ones that hold a lone
 clock-tree buffer. The worst, at x 1,457.7 um and y 607.6 um, holds one
@@ -1924,6 +1926,13 @@ mends them. Dense tiles cannot be mended locally. The FFT lane, which has no
 gaps, and the densest logic, which has few, stay at up to 44.5% with every gap
 filled, and 57% of the charge is drawn in tiles that stay above 10%. Their
 charge must come from decap in the tiles around them and from the grid.
+
+On release 1.5 the whole block is held to 9.7%, but the tiles are not. The
+decap step places decap in the order of the static drop, not of each tile's
+charge, so sparse tiles with a lone clock buffer and no gap filled stay as
+they were (the worst, at x 1,707.7 um and y 257.6 um, draws 0.088 pC against
+6 fF), and the dense tiles keep the figures of a filled release 1.4. Placing
+decap by each tile's charge is not done.
 
 Decap target
 ------------
@@ -1954,19 +1963,19 @@ rather than of the charge.
      - Routed layout
    * - Decap capacitance
      - 1,060 pF
-     - pending the routed layout
+     - 1,059 pF
    * - Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
      - about 30,000 as ``sg13g2_decap_8``
-     - pending the routed layout
+     - 28,210 and 3,270, 382,022 um2
    * - Droop, whole block
      - 10% of VDD or less
-     - pending the routed layout
+     - 9.7%
    * - Droop, 99th percentile and worst tile
      - reported
-     - pending the routed layout
+     - 203% and 1,233%
 
-1,060 pF of ``sg13g2_decap_8`` leaks 23.6 uW at the typical corner, 6.2 uW at
-the slow corner and 84.5 uW at the fast corner, under 0.1% of the workload's
+The decap placed leaks 23.6 uW at the typical corner, 5.9 uW at the slow
+corner and 87.7 uW at the fast corner, under 0.1% of the workload's
 power at the typical corner. The sign-off's power check reads the decap
 cells' leakage from the Liberty, so the layout's power figures include it.
 
