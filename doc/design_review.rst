@@ -967,5 +967,5 @@ four were fixed in the plan. Runs are those of the run record Release 1.5.
        reach, so 18 islands are added there to the grid's 80: 98 islands of
        14 cells, 2.8% of the placed cells.
      - The floorplan and scan check (island count, mix, median pitch
-       147 um, farthest logic cell 155 um from an island's centre) and the
+       147 um, farthest logic cell 153.5 um from an island's centre) and the
        run record's table of spares.

@@ -2052,8 +2052,8 @@ farthest point is p away in routed (Manhattan) wire, but the memories cut
 channels in which logic lies farther than that from every grid island, so
 islands are added where logic would lie more than 150 um from one. Release
 1.5 has 98 islands, 80 on the grid and 18 added for reach: 1,372 cells and
-17,959 um2, 2.8% of the placed cells and 2.0% of their area. The farthest
-logic cell lies 155 um from the centre of its nearest island. The spares
+17,959 um2, 2.8% of the placed cells and 1.9% of their area. The farthest
+logic cell lies 153.5 um from the centre of its nearest island. The spares
 stage writes the plan (``spares.csv`` in the build folder), and the floorplan
 and scan check holds the placed islands to it.
 
