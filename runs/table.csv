@@ -26,3 +26,8 @@ release_1_3,sign-off from a clean checkout (release 1.3),0.305,0.000,0.098,2,0,9
 release_1_4_first,final stage of the first 144 MHz layout (2463ffb),0.045,0.000,0.082,,,,,release_1_4.rst
 release_1_4,sign-off at 6.944 ns from a clean checkout (release 1.4),0.171,0.000,0.082,7,0,913683,48051,release_1_4.rst
 release_1_4_120,sign-off at 8.333 ns from a clean checkout (release 1.4),0.906,0.000,0.082,7,0,913683,48051,release_1_4.rst
+release_1_5_first,final stage of the first layout with 100 spare islands and 400 pF of decap (549ea3f),0.191,0.000,0.077,,,,,release_1_5.rst
+release_1_5,sign-off at 6.944 ns from a clean checkout (release 1.5 base),0.270,0.000,0.083,4,0,937212,49656,release_1_5.rst
+release_1_5_120,sign-off at 8.333 ns from a clean checkout (release 1.5 base),1.659,0.000,0.083,4,0,937212,49656,release_1_5.rst
+release_1_5_eco2,sign-off at 6.944 ns from a clean checkout (release 1.5 ECO 2),0.270,0.000,0.083,,0,937212,49656,release_1_5.rst
+release_1_5_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.5 ECO 2),1.659,0.000,0.083,,0,937212,49656,release_1_5.rst

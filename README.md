@@ -9,11 +9,121 @@ and Doppler reports. It is one flat block on IHP SG13G2, with five SRAM
 macros and the FFT's registers placed in bit slices by script. One layout
 serves two speed grades: 144 MHz (6.944 ns) and 120 MHz (8.333 ns).
 
-![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour](doc/vireo_rpu_units.png)
+![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour, spare islands framed](doc/vireo_rpu_units.png)
 
-The picture is the routed block of release 1.4, drawn by `make picture` with
-wires, supplies and fill hidden. Logic cells that synthesis left without a
-unit name take the colour of the unit they connect to.
+The picture is the routed base of release 1.5, drawn by `make picture` with
+wires, supplies, fill and decap hidden. Logic cells that synthesis left
+without a unit name take the colour of the unit they connect to, and each of
+the 98 spare islands is framed in black.
+
+## Release 1.5: spare cells, decap and ECO 2 in metal alone
+
+Release 1.5 is commit 63f143c. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8` (24 December
+2026, 75 minutes, exit status 0), synthesized
+release 1.4's RTL at 6.944 ns, laid the base out to GDS with spare cells and
+decap, made ECO 2 in metal alone on the base's routed database, wrote and
+read back the ECO's views, and gave SIGNOFF PASS for all four
+configurations: `vireo_rpu_f144` and `vireo_rpu` (the base at 144 and
+120 MHz) and `vireo_rpu_f144-eco2` and `vireo_rpu-eco2` (the ECO), 31 checks
+each for the base and 32 for the ECO, which adds the frozen check. Every own
+check passed on both databases (run record Release 1.5 in `runs/`, the
+release run). Every figure below comes from that run.
+
+The base has release 1.4's RTL, so its function at the ports is release
+1.4's, cycle for cycle, on the same outline, pins, macros, port registers,
+bit slices and reset tree. ECO 2's database is the one handed off, with its
+own views (integration notes, Release 1.5).
+
+- 98 islands of spare cells (80 on a 150 um grid, 18 added in the channels
+  beside the memories) hold two inverters, NAND2, NOR2, AND2, OR2, AOI21,
+  OAI21, MUX2, XOR2 and a scan flop with reset each, tied through their own
+  tie cells: 1,372 cells, 2.8% of the placed cells. Every logic cell lies
+  within 153.5 um of an island. The spare flops are on the clock and reset
+  trees and in the chains (design review, MO-2 and MO-4).
+- 1,059 pF of decap sits in the row gaps, placed before detailed routing, so
+  DRC (M1.b included) passes. The specification derives it from the
+  workload's charge a cycle and gives the droop that it leaves.
+- ECO 2: `STATUS` bit 2 reads the complement of the power unit's
+  `write_bank`, the bank of the last spectrum handed to the peak finder
+  (MO-1). It is a patch in `eco/` on a copy of the RTL, model, testbench,
+  cases and interface page, and a metal-only edit on the base's routed
+  database: five spares, no cell added, removed, moved or resized, 12 nets
+  rerouted against a goal of 12 counted from the edit (MO-3), new wires on
+  Metal1 to Metal4, and Metal5, TopVia1 and TopMetal1 unchanged.
+- `report_ready`'s select is now checked on the synthesized and final
+  netlists, and an assertion bound from outside the RTL shows that the
+  holding register never loads while it holds a word.
+
+![ECO 2: the five spares used (red) in their islands (grey), the edited nets' wires by layer, and the registers at both ends](doc/eco2_patch.png)
+
+### Targets and results
+
+From the release run of release 1.5, beside release 1.4's. The main figures
+of all four configurations are in `runs/signoff.csv`.
+
+| Target (specification) | Limit | Release 1.5 base | Release 1.5 ECO 2 | Release 1.4 |
+|---|---|---|---|---|
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.270 ns | +0.270 ns | +0.171 ns |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +1.659 ns | +1.659 ns | +0.906 ns |
+| Setup, scan shift | 40 ns | +28.273 ns | +28.273 ns | +28.365 ns |
+| Hold, fast corner | slack >= 0 | +0.083 ns | +0.083 ns | +0.082 ns |
+| New wire of ECO 2 | meets 6.944 ns with spares alone | | 454.9 um; +4.672 ns (+6.061 ns at 120 MHz) | |
+| Frozen (ECO) | no cell added, removed, moved or resized; nets rerouted at most 12 | | 0, 0, 0, 0; 12 | |
+| Layers changed (ECO) | Metal5, TopVia1, TopMetal1 unchanged | | Metal1 to Metal4, Via1 to Via3 on the 12 nets | |
+| Spare islands | about 150 um pitch, every logic cell within about 150 um | 98 islands, median 147.4 um apart, farthest cell 153.5 um | 5 spares used | none |
+| Decap | derived from the charge a cycle | 1,059 pF, 31,480 cells; whole block 9.7% droop | the same | none |
+| Port registers | within 150 um of their pins | worst 20.4 um in each stream, `report_ready` excepted | the same | the same |
+| Clock tree | one tree from the `clk` pin | 2,308 buffers | the same | 2,232 |
+| Reset tree | planned, no repair chains | 5 levels, 337 buffers for 1,612 flops | the same | 5 levels, 293 buffers for 1,514 |
+| Scan | eight balanced chains | 8,178 flops, chains of 1,022 and 1,023 (own check) | the same | 8 of 1,010 |
+| Outline and pins | release 1.4's | die 1,917.12 x 1,198.26 um; 146 of 146 pins (own check) | the same | the same |
+| Starting utilization | 53.0% budget | 52.41% at the floorplan; routed 57.25% | the same | 52.41%; 56.20% |
+| Static IR drop | 3% per rail | VDD 0.065% at 144 MHz, 0.054% at 120 MHz (VSS 0.049% and 0.041%) | the same | 0.038% |
+| Throughput | 1,200 cycles a record | 1,200 | 1,200 | 1,200 |
+| Size | about 31,000 cells | 40,936 synthesized, 49,656 placed | 40,906 synthesized | 40,936 and 48,051 |
+| DRC and LVS | clean | 0 DRC markers of 862 rules, M1.b included; LVS 0 opens, 0 shorts, 137,250 instances compared | the same | clean |
+| Power (workload, typical) | not bounded | 30.07 mW at 144 MHz, 25.07 mW at 120 MHz (decap leakage 0.024 mW) | 30.07 and 25.07 mW | 28.24 and 23.54 mW |
+
+### Closed and open
+
+Closed in release 1.5: spare cells and decap in the layout, ECO 2 in metal
+alone, MO-1 to MO-4, the netlist check of `report_ready`'s select and the
+holding register assertion, and sign-off of all four configurations.
+`tb/pending` lists no open row. Open, each with its figure and reason:
+
+- Decap is placed in the order of the static drop, not of each tile's
+  charge. The whole block reads 9.7% by the specification's tile estimate,
+  but the 99th-percentile tile 203% and the worst, a sparse tile with one
+  clock buffer, 1,233%. No dynamic drop analysis is run.
+- The reach of 150 um took 98 islands, not the plan's 80, and 2.8% of the
+  placed cells, not 2%.
+- The holding register assertion runs on the RTL under the top-level
+  testbench (`make holding_check`, part of `make test`), not on the netlists,
+  and the sign-off bench cannot carry it because it may not reach inside the
+  block.
+- ECO 2's testbench is a patched copy of the locked testbench (its case
+  folder and two follow-on cases), which the lock does not cover, and the
+  existing case `runbit` changes in one word on the ECO.
+- The `report_ready` check accepts only the select gates that these
+  netlists use, and the layout keeps the 146 next-state nets dont_touch so
+  that repair cannot rename them.
+- Sign-off's equivalence check of the routed netlists rests 481 of 25,437
+  compare points (480 on the ECO), the FFT's stage 2 multiplier terms, on
+  20,000 random cycles, not on a proof. The project's own proof covers the
+  placed netlist only.
+- Release 1.4's other open items stand: the worst paths at 6.944 ns, the
+  power unit's sum crossing the spectrum memory, only the default mutant
+  draw, and release 1.3's and 1.1's items.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.5 builds from 63f143c, release 1.4 from
+f2627de, release 1.3 from ccc1ac4, release 1.2 from 62b53c8, release 1.1 from
+ba1cd6b and release 1.0 from e7ce2f6. The ECO's interface page is
+`build/eco2/source/doc/interface.rst`, which `make eco2_source` writes from
+`doc/interface.rst` and the patches in `eco/`.
 
 ## Release 1.4: the 144 MHz speed grade
 
@@ -298,13 +408,17 @@ signed off. Every tool command line is in `tools/`.
 | `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
 | `make decap_capacitance` | Supply capacitance of the decap, fill and held logic cells by ngspice with the kit's models, and their Liberty leakage |
 | `make decap_droop` | Local droop estimate of the routed layout by 50 um tile, from `DROOP_DEF` and the sign-off's per-instance power `DROOP_POWER`, with the decap for 5% and 10% |
-| `make signoff` | Rebuild the block from the checkout, run `signoff` for both grades and the own checks |
+| `make signoff` | Rebuild the base and ECO 2 from the checkout, run `signoff` for all four configurations and the own checks on both databases |
+| `make check_floorplan` | Floorplan and scan check at the floorplan and after placement, spare islands included |
+| `make check_spares_fault` | The spare island check on faulty copies of the placed database, each of which must fail |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
 | `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
 | `make holding_check` | The report unit's holding register assertion (`tb/report_holding_check.sv`), bound under the top-level testbench, on four cases in both simulators (part of `make test`) |
 | `make eco2_source` | ECO 2's patched copy of the RTL, model, testbench, cases and interface page in `build/eco2/source`, its `design.json`, and the faults rewritten for it |
 | `make eco2_test` | The copy's model tests, its cases written again by its generator, and the holding register assertion on the copy |
 | `make eco2_synth` | Synthesis of the copy's RTL into `build/eco2/synth/vireo_rpu.v` |
+| `make eco2` | ECO 2 on the base's routed database: netlist edit, the count of edited nets against the goal (`eco2_goal`), the route of the edited nets, the final stage, GDS, path timing at both periods (`eco2_timing`), changed layers (`eco2_layers`) and picture |
+| `make eco2_views eco2_checks` | The ECO's hand-off views, read back, and the own checks and floorplan and scan check on its database |
 | `signoff run signoff/vireo_rpu_f144_eco2.toml --only lock,design,bench` | ECO 2's testbench on the copy's RTL (after `make eco2_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
