@@ -108,7 +108,7 @@ Reset tree                                 5 levels, 293 buffers,      5 levels,
 Scan chains                                8 of 1,010                  6 of 1,022, 2 of 1,023
 Starting utilization (floorplan)           52.41%                      52.41%
 Routed utilization (cells, macros)         56.20%                      57.25%
-Wire length (sign-off)                     2,248,380 um                2,281,250 um
+Wire length (sign-off)                     2,248,380 um                2,281,245 um
 Power at 6.944 ns, workload, typical       28.24 mW                    30.07 mW
 Split at 6.944 ns: internal, switching,    20.94, 7.29, 0.012;         22.34, 7.70, 0.036;
 leakage; clock, sequential, logic, macros  8.16, 14.68, 4.29, 1.10     9.33, 15.29, 4.35, 1.10
@@ -261,6 +261,13 @@ and on the ECO's database, where it finds the five used spares in place).
 The view checks passed on both sets of views (LEF, both timing models, the
 constraints of both grades and of shift at both corners, parasitics at both
 corners, paths), and so did the pin table.
+
+``.ci/run`` passed in a fresh clone of commit 936dfc9 (documents, pictures
+and records after 63f143c) with an empty home folder in 8 minutes 48 seconds:
+the unit tests, the bench on the RTL with mutants and coverage, the ECO's
+bench on its patched copy, the flow through global placement with the
+equivalence proof, the early sign-off at both grades and the floorplan and
+scan check.
 
 The own checks on the ECO run in a second make with the ECO's build folder,
 where the ECO's own rules for the synthesized netlist, routed database, DEF

@@ -28,7 +28,9 @@ configurations: `vireo_rpu_f144` and `vireo_rpu` (the base at 144 and
 120 MHz) and `vireo_rpu_f144-eco2` and `vireo_rpu-eco2` (the ECO), 31 checks
 each for the base and 32 for the ECO, which adds the frozen check. Every own
 check passed on both databases (run record Release 1.5 in `runs/`, the
-release run). Every figure below comes from that run.
+release run). Every figure below comes from that run. `.ci/run` passed in a
+fresh clone of commit 936dfc9, which changes only documents, pictures and
+records after 63f143c, with an empty home folder, in 8 minutes 48 seconds.
 
 The base has release 1.4's RTL, so its function at the ports is release
 1.4's, cycle for cycle, on the same outline, pins, macros, port registers,
