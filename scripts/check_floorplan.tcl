@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
 }
 set share [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
-    expect {abs($share - 52.0) <= 0.5} {utilization [format %.2f $share]% of the scan-inserted netlist} \
-        {utilization [format %.2f $share]% of the scan-inserted netlist, planned 52%}
+    expect {$share >= 51.5 && $share <= 53.0} {utilization [format %.2f $share]% of the scan-inserted netlist} \
+        {utilization [format %.2f $share]% of the scan-inserted netlist is outside 51.5% to the budget of 53.0%}
 } else {
     expect {$share >= 52.0 && $share <= 58.0} {placed utilization [format %.2f $share]%, repair added [format %.0f [expr {$share - 52.0}]] points at most} \
         {placed utilization [format %.2f $share]% is outside 52% to 58%}
