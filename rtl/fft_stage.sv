@@ -26,6 +26,10 @@ module fft_stage #(
     localparam int DEPTH = 1 << DEPTH_LOG2;
     localparam logic [POINTS_LOG2-1:0] MUX_OFFSET = POINTS_LOG2'(DEPTH + 1);
     localparam logic [POINTS_LOG2-1:0] AHEAD_OFFSET = POINTS_LOG2'(DEPTH - 1);
+    localparam bit RING = DEPTH >= 16;
+    localparam int LINE_WORDS = 2;
+    localparam int LINES = RING ? (DEPTH - 2) / LINE_WORDS : 2;
+    localparam int SELECT_BITS = $clog2(LINES);
 
     // Stages past the record length pass data through and leave these unused,
     // and only the multiplying stages use pipe_q.
@@ -86,14 +90,67 @@ module fft_stage #(
             .difference (difference)
         );
 
-        // Shift the delay line
         assign feedback = second_half ? difference : data_in;
 
-        always_ff @(posedge gated_clk) begin
-            for (int index = 0; index < DEPTH - 1; index++) begin
-                delay_q[index] <= delay_q[index+1];
+        if (RING) begin : ring
+            // The words between the ends of the line form short lines that take turns, so a step clocks the two
+            // end words and one short line rather than the whole line. delay_q[DEPTH-1] takes the feedback, the
+            // selected line shifts it in at its tail, and delay_q[0] takes the word leaving its head.
+            logic [SELECT_BITS-1:0] select_q;
+            logic [LINES-1:0]       line_select;
+            logic [LINES-1:0]       line_clk;
+            logic [27:0]            line_head;
+
+            // Step the line select round the lines
+            always_ff @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    select_q <= '0;
+                end else if (select_q == SELECT_BITS'(LINES - 1)) begin
+                    select_q <= '0;
+                end else begin
+                    select_q <= select_q + 1'b1;
+                end
             end
-            delay_q[DEPTH-1] <= feedback;
+
+            // Decode the select for the line gates and the head multiplexer
+            always_comb begin
+                line_head = '0;
+                for (int line = 0; line < LINES; line++) begin
+                    line_select[line] = select_q == SELECT_BITS'(line);
+                    line_head |= {28{line_select[line]}} & delay_q[line+1];
+                end
+            end
+
+            // Shift the selected line through its own gate
+            for (genvar line = 0; line < LINES; line++) begin : line_gate
+                clock_gate u_clock_gate (
+                    .clk         (gated_clk),
+                    .enable      (line_select[line]),
+                    .test_enable (scan_en),
+                    .gated_clk   (line_clk[line])
+                );
+
+                always_ff @(posedge line_clk[line]) begin
+                    for (int word = 0; word < LINE_WORDS - 1; word++) begin
+                        delay_q[line+1+word*LINES] <= delay_q[line+1+(word+1)*LINES];
+                    end
+                    delay_q[line+1+(LINE_WORDS-1)*LINES] <= delay_q[DEPTH-1];
+                end
+            end
+
+            // Load the butterfly's word from the selected head and take the feedback
+            always_ff @(posedge gated_clk) begin
+                delay_q[0]       <= line_head;
+                delay_q[DEPTH-1] <= feedback;
+            end
+        end else begin : shift
+            // Shift the delay line
+            always_ff @(posedge gated_clk) begin
+                for (int index = 0; index < DEPTH - 1; index++) begin
+                    delay_q[index] <= delay_q[index+1];
+                end
+                delay_q[DEPTH-1] <= feedback;
+            end
         end
 
         // Apply -j on the way out of the delay line
