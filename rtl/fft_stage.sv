@@ -26,7 +26,7 @@ module fft_stage #(
     localparam int DEPTH = 1 << DEPTH_LOG2;
     localparam logic [POINTS_LOG2-1:0] MUX_OFFSET = POINTS_LOG2'(DEPTH + 1);
     localparam logic [POINTS_LOG2-1:0] AHEAD_OFFSET = POINTS_LOG2'(DEPTH - 1);
-    localparam bit RING = DEPTH >= 16;
+    localparam bit RING = DEPTH >= 8;
     localparam int LINE_WORDS = 2;
     localparam int LINES = RING ? (DEPTH - 2) / LINE_WORDS : 2;
     localparam int SELECT_BITS = $clog2(LINES);
