@@ -6,12 +6,6 @@ read_libraries
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
-proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: no net $name in the base database" }
-    return $net
-}
-
 proc find_inst {block name} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco: no instance $name in the base database" }
@@ -24,14 +18,15 @@ proc centre {inst} {
 }
 
 # Find the nets that the edit reads
-# write_bank is the power unit's bank register. The index decode (address[3:0] == 4) and the register read
-# select (in_register with no table read waiting) already steer STATUS bits 0 and 1 into the read-back word, and
-# bit 2 of the holding register's next state is the read-back multiplexer's output for that bit.
-set holding [find_inst $block {u_report.holding_data[2]$_DFF_PP0_}]
-set bank_flop [find_inst $block {u_power.write_bank$_DFFE_PP0P_}]
+# write_bank is the power unit's bank register, and bit 2 of the holding register's next state is the read-back
+# multiplexer's output for that bit. The index decode (address[3:0] == 4) and the register read select (in_register
+# with no table read waiting) are found by their function in the read-back cone of STATUS bits 0 and 1, because
+# synthesis numbers its nets afresh on every change of the RTL.
+source flow/eco2_query.tcl
+set holding [find_register $block {u_report.holding_data[2]}]
+set bank_flop [find_register $block u_power.write_bank]
 set bank_net [[$bank_flop findITerm Q] getNet]
-set index_net [find_net $block $eco_index_net]
-set select_net [find_net $block $eco_select_net]
+lassign [query_status_nets $block] index_net select_net
 set bit_pin [$holding findITerm D]
 set bit_net [$bit_pin getNet]
 foreach {role net} [list write_bank $bank_net index $index_net select $select_net bit $bit_net] {

@@ -107,10 +107,6 @@ set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO 2
-# Existing nets of the synthesized netlist that the edit reads: the STATUS index decode (address[3:0] == 4) and the
-# register read select (in_register with no table read waiting). Sign-off's equivalence check proves the result.
-set eco_index_net _04242_
-set eco_select_net _03423_
 set eco_layers Metal1-Metal4
 
 # FFT bit slices
