@@ -126,7 +126,7 @@ $(ECO2_GDS): $(call sums,$(ECO2_ROUTED_DEF) scripts/merge_gds.py)
 	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*' \
 	    --out $@ 2>&1 | tee $(ECO2_BUILD)/logs/gds.log
 
-# Own checks, the floorplan and scan check and the hand-off views on the ECO's database
+# Own checks, the floorplan and scan check, the query faults and the hand-off views on the ECO's database
 # They run in a make of their own on the ECO build folder. The routed files are named old there, so that make never
 # rebuilds the base's stages in that folder.
 ECO2_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) -o $(ECO2_ROUTED) -o $(ECO2_ROUTED_DEF) \
@@ -139,6 +139,7 @@ eco2_checks:
 	$(ECO2_SUBMAKE) own_checks CHECKS_BUILD=$(ECO2_BUILD)/checks FFT_SITES=$(BUILD)/fft_sites.csv \
 	    PLACED_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) NETLIST=$(ECO2_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory eco2_check_floorplan || status=1; \
+	$(MAKE) --no-print-directory eco2_query_fault || status=1; \
 	exit $$status
 
 eco2_check_floorplan:
@@ -157,3 +158,36 @@ $(ECO2_BUILD)/eco2_patch.png: $(call sums,$(ECO2_ROUTED_DEF) $(ECO2_BUILD)/1_pat
 	    --mark 'u_report.holding_data\[2\]$$_DFF_PP0_' --mark 'u_power.write_bank$$_DFFE_PP0P_' \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) \
 	    --out $@ 2>&1 | tee $(ECO2_BUILD)/logs/picture.log
+
+# Query faults planted in copies of the base's routed database, each with the message that the patch must stop on
+ECO2_FAULT_BUILD = $(abspath $(ECO2_BUILD))/query_fault
+ECO2_QUERY_FAULTS = index_doubled index_removed select_doubled select_removed
+stop_index_doubled = eco: 2 nets in the STATUS read-back cone are the index decode
+stop_index_removed = eco: no net in the STATUS read-back cone is the index decode
+stop_select_doubled = eco: 2 nets in the STATUS read-back cone are the register read select
+stop_select_removed = eco: no net in the STATUS read-back cone is the register read select
+ECO2_FAULT_PATCH = ECO_START=$(ECO2_FAULT_BUILD)/$(1).odb FLOW_BUILD=$(ECO2_FAULT_BUILD)/$(1) $(LAYOUT) flow/eco2_patch.tcl
+
+.PHONY: eco2_query_fault
+eco2_query_fault: $(ROUTED)
+	rm -rf $(ECO2_FAULT_BUILD) && mkdir -p $(ECO2_FAULT_BUILD)/good
+	ECO_START=$(abspath $(ROUTED)) FLOW_BUILD=$(ECO2_FAULT_BUILD)/good $(LAYOUT) flow/eco2_patch.tcl \
+	    > $(ECO2_FAULT_BUILD)/good.log 2>&1 \
+	    || { tail -n 3 $(ECO2_FAULT_BUILD)/good.log; echo "eco2_query_fault: the patch fails on the base"; exit 1; }
+	@echo "eco2_query_fault: good: $$(grep '^eco: reads \(index\|select\)' $(ECO2_FAULT_BUILD)/good.log | tr '\n' ' ')"
+	@status=0; \
+	$(foreach fault,$(ECO2_QUERY_FAULTS), \
+	    mkdir -p $(ECO2_FAULT_BUILD)/$(fault); \
+	    if ! ECO2_FAULT=$(fault) ECO2_FAULT_DB=$(abspath $(ROUTED)) ECO2_FAULT_OUT=$(ECO2_FAULT_BUILD)/$(fault).odb \
+	        FLOW_BUILD=$(ECO2_FAULT_BUILD)/$(fault) $(LAYOUT) scripts/eco2_fault.tcl \
+	        > $(ECO2_FAULT_BUILD)/$(fault).plant.log 2>&1; then \
+	        echo "eco2_query_fault: $(fault): could not be planted"; status=1; \
+	    elif $(call ECO2_FAULT_PATCH,$(fault)) > $(ECO2_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "eco2_query_fault: $(fault): the patch went through"; status=1; \
+	    elif ! grep -qF '$(stop_$(fault))' $(ECO2_FAULT_BUILD)/$(fault).log; then \
+	        echo "eco2_query_fault: $(fault): the patch stopped without the expected message"; status=1; \
+	    else \
+	        echo "eco2_query_fault: $(fault): stopped with '$$(grep -F '$(stop_$(fault))' $(ECO2_FAULT_BUILD)/$(fault).log | head -n 1)'"; \
+	    fi;) \
+	echo "eco2_query_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status

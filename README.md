@@ -420,7 +420,8 @@ signed off. Every tool command line is in `tools/`.
 | `make eco2_test` | The copy's model tests, its cases written again by its generator, and the holding register assertion on the copy |
 | `make eco2_synth` | Synthesis of the copy's RTL into `build/eco2/synth/vireo_rpu.v` |
 | `make eco2` | ECO 2 on the base's routed database: netlist edit, the count of edited nets against the goal (`eco2_goal`), the route of the edited nets, the final stage, GDS, path timing at both periods (`eco2_timing`), changed layers (`eco2_layers`) and picture |
-| `make eco2_views eco2_checks` | The ECO's hand-off views, read back, and the own checks and floorplan and scan check on its database |
+| `make eco2_views eco2_checks` | The ECO's hand-off views, read back, and the own checks, floorplan and scan check and query faults on its database |
+| `make eco2_query_fault` | The ECO's net query on faulty copies of the base's routed database, on each of which the patch must stop with its message |
 | `signoff run signoff/vireo_rpu_f144_eco2.toml --only lock,design,bench` | ECO 2's testbench on the copy's RTL (after `make eco2_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
