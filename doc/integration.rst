@@ -671,6 +671,11 @@ their planned centres.
 
 To make a fix in metal alone:
 
+#. Find the nets that the fix reads by their function over the registers
+   that feed them, never by the numbers that synthesis gives them, because
+   these change whenever the RTL is synthesized again.
+   ``flow/eco2_query.tcl`` does this for ECO 2 and stops if no net or more
+   than one net has the function.
 #. Pick the spares in the islands nearest the nets that the fix reads, and
    connect their inputs and outputs in the routed database. Each input taken
    from a tie net leaves that tie net with one pin less.

@@ -2065,23 +2065,69 @@ ECO 2 is the first change made in metal alone on the spares. ``STATUS`` bit 2
 bank of the last spectrum handed to the peak finder once one has been handed
 since reset. The interface page, as ECO 2 patches it, describes the bit.
 
-The edit needs no new state. It reads three nets that the synthesized netlist
-already holds and one flop output:
+The edit needs no new state. It reads the bank register, two decode nets
+that the synthesized netlist already holds and the next state of bit 2 of the
+holding register:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 40 36
 
    * - Net
      - Function
+     - Found as
    * - ``u_power.write_bank``
      - the power unit's bank register
-   * - ``_04242_``
+     - the Q net of the register
+   * - index decode
      - ``address[3:0] == 4``, the ``STATUS`` index decode
-   * - ``_03423_``
-     - ``in_register`` with no table read waiting, the register read select
-   * - the D net of ``u_report.holding_data[2]``
+     - the one net of that function over ``address[3:0]``
+   * - register read select
+     - ``in_register`` (``address[13:4] == 10'h100``) with no table read
+       waiting
+     - the one net of that function over ``address[13:4]`` and ``waiting``
+   * - next state of ``u_report.holding_data[2]``
      - bit 2 of the read-back word, which is 0 whenever ``STATUS`` is read
+     - the D net of the register
+
+Synthesis numbers its nets afresh whenever the RTL changes, so the patch
+finds the two decode nets by their function instead of their names. It
+collects the combinational fan-in cones of the D pins of
+``u_report.holding_data[0]`` and ``holding_data[1]``, the ``STATUS`` bits that
+the read-back word already carries, and evaluates every net in them over all
+values of the decoder's registers that the table names (16 values for the
+index decode, 2,048 for the select). Each cell's function is taken from its
+Liberty view. A net whose cone reaches any other register, a memory or a port
+is not a candidate. Both cones are searched because on release 1.5 only bit 0
+reads the select in this polarity, and bit 1 reads its complement. The patch
+stops with an error if no net or more than one net has the function. It never
+takes a complement or picks among candidates, because an inverter would be one
+more spare and a choice among equal nets would be a guess. Registers are found by their RTL
+names, without the flop type that synthesis appends. On release 1.5 the query
+gives ``_04242_`` for the index decode and ``_03423_`` for the select. The
+equivalence check of sign-off proves the edited netlist equal to the synthesis
+of the ECO's RTL.
+
+``make eco2_query_fault`` plants four faults, each in a copy of the base's
+routed database, and passes only when the patch goes through on the base and
+stops with the expected message on every fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Fault
+     - Change to the copy, and the message the patch stops on
+   * - ``index_doubled``
+     - a buffered copy of the index decode takes over one of its loads in the
+       cone of bit 0: 2 nets are the index decode
+   * - ``index_removed``
+     - the index decode's driver reads ``write_bank`` in place of its first
+       input: no net is the index decode
+   * - ``select_doubled``
+     - the same for the select: 2 nets are the register read select
+   * - ``select_removed``
+     - the same for the select: no net is the register read select
 
 Five spares make the new term. The first inverter of a pair, in the island
 nearest the bank register, drives the long wire to the island nearest the
