@@ -113,6 +113,25 @@ proc net_table {net} {
     return $value
 }
 
+# Join nets that are buffered copies of one signal
+# Placement repair splits a net's loads over buffers, so the signal and its copies share one function. Each is
+# traced back through buffers to the net that logic drives, and that net stands for them all.
+proc join_buffer_copies {nets} {
+    set sources [dict create]
+    foreach net $nets {
+        set source $net
+        while {1} {
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set input [[$driver getInst] findITerm A]
+            if {[$input getNet] eq "NULL"} break
+            set source [$input getNet]
+        }
+        dict set sources [$source getName] $source
+    }
+    dict values $sources
+}
+
 # Find the one net of a cone whose function over the registers is exactly the wanted truth table
 # The registers are listed least significant first, and wanted is the set of their values, each read as an
 # integer, for which the net is 1.
@@ -138,6 +157,7 @@ proc query_net {cone registers wanted role} {
         if {$name in [lmap register $registers { $register getName }]} continue
         if {[net_table $net] eq $target} { lappend found $net }
     }
+    set found [join_buffer_copies $found]
     set names [lmap net $found { $net getName }]
     if {[llength $found] == 0} { error "eco: no net in the STATUS read-back cone is the $role" }
     if {[llength $found] > 1} {
