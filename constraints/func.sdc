@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low in operation, so the scan data pins and the clock gates' test enable carry no path here.
 set_case_analysis 0 [get_ports scan_en]
+# The spare flops' clock gates hold GATE low through tie cells, so in operation those flops stand still. The gates
+# are timed open, as an ECO that takes a spare flop leaves its gate, so that the gated branches stay built, balanced
+# and timed. The gates exist from the spares stage on.
+set spare_gates [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_gates]} { set_case_analysis 1 $spare_gates }
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -51,6 +51,15 @@ set spare_islands_most 110
 # The check measures reach to the centre of an island's placed cells, which legalization puts up to about half the
 # island's width (29 um) from its planned spot.
 set spare_reach_margin 15.0
+# The spare flops take their clock through latch clock gates, each serving a group of up to eight neighbouring
+# islands, the clock tree's leaf fanout. The islands are halved along the longer side of their box, in proportion to
+# the gates that each half needs, until every group holds eight or fewer, so 98 islands take 13 gates. A group's gate
+# goes to the free spot nearest the centre of its islands, with its tie-low on GATE and a tie-high beside it.
+set spare_gate_cell sg13g2_slgcp_1
+set spare_gate_high_cell sg13g2_tiehi
+set spare_gate_group 8
+# An open gate's tie-high lies within this distance of its gate, so the reconnection stays a short wire.
+set spare_gate_tie_reach 10.0
 set spare_mix {
     inverter0 sg13g2_inv_2
     inverter1 sg13g2_inv_2

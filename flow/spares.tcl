@@ -190,18 +190,19 @@ puts [format "spares: %d islands added for reach, %d in all, %d cells with no fr
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 lassign [reset_tree_root $block] reset_net
-puts "spares: flops join [$clock_net getName], [$reset_net getName] and [$scan_enable getName]"
+puts "spares: flops join [$reset_net getName] and [$scan_enable getName], and gates of [$clock_net getName]"
 
 # Make each island
 # Cells go in two rows about the island's centre, and every input is tied through the island's own tie cells, at
 # most eight pins to each, within the library's fanout limit. Gates stay dont_touch through every repair, but the
 # flop does not, because a dont_touch flop stops the clock tree builder. The flop's scan input reads its own output
-# until the chains are stitched, as every other flop's does.
+# until the chains are stitched, as every other flop's does. Its clock pin waits for the island's group gate.
 set row_height [ord::microns_to_dbu 3.78]
 set file [open $build/spares.csv w]
 puts $file "island,row,column,x_um,y_um"
 set created 0
 set tie_nets {}
+set spare_flops {}
 set index 0
 foreach island $islands {
     lassign $island row column x y
@@ -243,7 +244,7 @@ foreach island $islands {
             incr tied
         }
         if {$kind eq "flop"} {
-            [$inst findITerm CLK] connect $clock_net
+            dict set spare_flops $index $inst
             [$inst findITerm RESET_B] connect $reset_net
             [$inst findITerm SCE] connect $scan_enable
             set output [odb::dbNet_create $block ${prefix}_flop_q]
@@ -256,8 +257,89 @@ foreach island $islands {
     incr index
 }
 close $file
-foreach net $tie_nets { $net setDoNotTouch 1 }
 puts "spares: $created cells in [llength $islands] islands"
+
+# Group the islands for the clock gates
+# Each box of islands is halved across its longer side, and the halves take shares of the islands in proportion to
+# the gates they need, so no group exceeds the limit and the gate count stays the least.
+proc spare_groups {members most} {
+    set count [llength $members]
+    set gates [expr {($count + $most - 1) / $most}]
+    if {$gates <= 1} { return [list $members] }
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
+    set lower [expr {round(double($count) * ($gates / 2) / $gates)}]
+    concat [spare_groups [lrange $sorted 0 [expr {$lower - 1}]] $most] [spare_groups [lrange $sorted $lower end] $most]
+}
+set members {}
+set index 0
+foreach island $islands {
+    lappend members [list $index [lindex $island 2] [lindex $island 3]]
+    incr index
+}
+set groups [spare_groups $members $spare_gate_group]
+
+# Make each group's gate
+# The gate stands at the free spot nearest the centre of its islands, between a tie-low that holds GATE off and a
+# tie-high whose net is left for an ECO that opens the gate. SCE takes scan_en, so the flops still shift. The ties
+# and their nets are dont_touch, but the gate is not, because the scan stitching moves every scan enable pin onto
+# its buffer tree.
+set gate_master [$db findMaster $spare_gate_cell]
+set low_master [$db findMaster $spare_tie_cell]
+set high_master [$db findMaster $spare_gate_high_cell]
+set file [open $build/spare_gates.csv w]
+puts $file "gate,x_um,y_um,islands"
+set gate_index 0
+foreach group $groups {
+    set name [format "spare_gate_%02d" $gate_index]
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / double([llength $group]))}]
+    set spot ""
+    foreach offset $wide_offsets {
+        lassign $offset - dx dy
+        if {[spare_spot_free [expr {$x + $dx}] [expr {$y + $dy}] $clear]} {
+            set spot [list [expr {$x + $dx}] [expr {$y + $dy}]]
+            break
+        }
+    }
+    if {$spot eq ""} { error "spares: no free spot within reach of the centre of $name's group" }
+    lassign $spot x y
+
+    set gate [odb::dbInst_create $block $gate_master $name]
+    set low [odb::dbInst_create $block $low_master ${name}_tielo]
+    set high [odb::dbInst_create $block $high_master ${name}_tiehi]
+    set place_x [expr {$x - [$low_master getWidth] - [ord::microns_to_dbu 0.48]}]
+    foreach inst [list $low $gate $high] {
+        $inst setLocation $place_x $y
+        $inst setPlacementStatus PLACED
+        set place_x [expr {$place_x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 0.48]}]
+        incr created
+    }
+    set low_net [odb::dbNet_create $block ${name}_low]
+    set high_net [odb::dbNet_create $block ${name}_high]
+    set clock [odb::dbNet_create $block ${name}_clock]
+    $clock setSigType CLOCK
+    [$low findITerm L_LO] connect $low_net
+    [$high findITerm L_HI] connect $high_net
+    lappend tie_nets $low_net $high_net
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GATE] connect $low_net
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $clock
+    foreach member $group {
+        [[dict get $spare_flops [lindex $member 0]] findITerm CLK] connect $clock
+    }
+    foreach inst [list $low $high] { $inst setDoNotTouch 1 }
+    set served [lmap member $group { format spare_%02d [lindex $member 0] }]
+    puts $file [format "%s,%.2f,%.2f,%s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [join $served " "]]
+    incr gate_index
+}
+close $file
+foreach net $tie_nets { $net setDoNotTouch 1 }
+set sizes [lmap group $groups { llength $group }]
+puts "spares: $gate_index spare gates serve groups of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] islands"
 
 # Legalize the islands among the placed cells
 detailed_placement
