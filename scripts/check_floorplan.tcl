@@ -695,10 +695,19 @@ if {$stage eq "placed" && $count > 0} {
         puts "      other reset roots: [join [lmap {name sinks} $roots { expr {$name eq $reset_root ? [continue] : "$name ($sinks)"} }] {, }]"
     }
 
+    # Collect the spare clock gates with their tie cells
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_gate_([0-9]+)(?:_(tielo|tiehi))?$} [$inst getName] -> number role]} {
+            dict set gates $number [expr {$role eq "" ? "gate" : $role}] $inst
+        }
+    }
+    set gate_flops {}
+
     # Check the spare flops
     set faults {}
     set used {}
-    set trees {clock 0 reset 0 enable 0 chain 0 tied 0}
+    set trees {gated 0 reset 0 enable 0 chain 0 tied 0}
     set flops 0
     dict for {island cells} $islands {
         if {![dict exists $cells flop]} continue
@@ -715,14 +724,18 @@ if {$stage eq "placed" && $count > 0} {
             continue
         }
 
-        # Clock, through buffers and inverter pairs to the port
+        # Clock, through buffers and inverter pairs to a spare gate's output
         lassign [trace_source [dict get $pins CLK] 1] net parity stop driver
-        if {$stop eq "port" && $driver eq "clk" && $parity == 0} {
-            dict incr trees clock
+        if {$stop eq "cell" && $parity == 0 && [regexp {^spare_gate_([0-9]+)$} [$driver getName] -> number]
+            && [[$driver getMaster] getName] eq $spare_gate_cell} {
+            dict incr trees gated
+            dict lappend gate_flops $number $flop
+        } elseif {$stop eq "port" && $driver eq "clk"} {
+            lappend faults "$name: CLK comes from the free-running clock, not a spare gate"
         } elseif {$stop eq "cell" && [tie_cell $driver]} {
             lappend faults "$name: CLK tied off by [$driver getName]"
         } else {
-            lappend faults "$name: CLK traces back to net [$net getName], not the clk port"
+            lappend faults "$name: CLK traces back to net [$net getName], not a spare gate"
         }
 
         # Reset, through buffers to the root
@@ -763,10 +776,114 @@ if {$stage eq "placed" && $count > 0} {
             lappend faults "$name: D is [expr {$source eq "open" ? "open" : "on the $source of another island"}]"
         }
     }
-    puts [format "      %d spare flops: %d on the clock tree, %d on the reset tree, %d on the scan enable tree, %d on chains, %d with D tied" \
+    puts [format "      %d spare flops: %d behind spare gates, %d on the reset tree, %d on the scan enable tree, %d on chains, %d with D tied" \
         $flops {*}[dict values $trees]]
-    expect_none $faults "every spare flop on the clock, reset and scan enable trees and on a chain, with only D tied" \
+    expect_none $faults "every spare flop behind a spare gate, on the reset and scan enable trees and on a chain, with only D tied" \
         "faults in the spare flops"
+
+    # Check the spare gates
+    # A gate's clock comes from clk, SCE from the scan_en tree and GATE from its own tie-low, which drives nothing
+    # else. Its own tie-high lies beside it on a net with no load, or on GATE alone once an ECO has taken one of its
+    # flops. No more than a leaf's fanout of spare flops, and nothing else, hangs under a gate.
+    set faults {}
+    set tie_reach [expr {round($spare_gate_tie_reach * $per_um)}]
+    set sizes {}
+    dict for {number cells} $gates {
+        set name spare_gate_$number
+        set missing [lmap {role cell} [list gate $name tielo ${name}_tielo tiehi ${name}_tiehi] {
+            expr {[dict exists $cells $role] ? [continue] : $cell}
+        }]
+        if {[llength $missing]} {
+            lappend faults "spare gate $number has no [join $missing {, }]"
+            continue
+        }
+        set gate [dict get $cells gate]
+        set low [dict get $cells tielo]
+        set high [dict get $cells tiehi]
+        foreach {inst master} [list $gate $spare_gate_cell $low $spare_tie_cell $high $spare_gate_high_cell] {
+            if {[[$inst getMaster] getName] ne $master} { lappend faults "[$inst getName] is [[$inst getMaster] getName], planned $master" }
+        }
+        foreach inst [list $low $high] {
+            if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] is not dont_touch" }
+        }
+        set pins {}
+        foreach pin {CLK GATE SCE GCLK} {
+            set iterm [$gate findITerm $pin]
+            dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        }
+        set low_net [[$low findITerm L_LO] getNet]
+        set high_net [[$high findITerm L_HI] getNet]
+        if {"NULL" in [concat [dict values $pins] $low_net $high_net]} {
+            lappend faults "$name or its ties have open pins"
+            continue
+        }
+        lassign [trace_source [dict get $pins CLK] 1] net parity stop driver
+        if {!($stop eq "port" && $driver eq "clk" && $parity == 0)} {
+            lappend faults "$name: CLK traces back to net [$net getName], not the clk port"
+        }
+        if {![dict exists $enabled $gate]} { lappend faults "$name: SCE is off the scan_en tree" }
+
+        # GATE held low by its own tie, or opened onto its own high tie for a used flop
+        set flops_here [expr {[dict exists $gate_flops $number] ? [dict get $gate_flops $number] : {}}]
+        set in_use [llength [lmap flop $flops_here { expr {$flop in $used ? $flop : [continue]} }]]
+        set gate_net [dict get $pins GATE]
+        if {$gate_net eq $low_net} {
+            if {$in_use} { lappend faults "$name: GATE tied low while $in_use of its flops are in use" }
+        } elseif {$gate_net eq $high_net} {
+            if {!$in_use} { lappend faults "$name: GATE tied high with no spare flop in use" }
+        } else {
+            set driver [$gate_net getFirstOutput]
+            set source [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]
+            lappend faults "$name: GATE is on net [$gate_net getName] from $source, not its own tie-low"
+        }
+        foreach net [list $low_net $high_net] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || $iterm eq [$gate findITerm GATE]} continue
+                lappend faults "$name: [$net getName] also ties [iterm_name $iterm]"
+            }
+        }
+        set box [$gate getBBox]
+        set other [$high getBBox]
+        set gap [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax], 0) + max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax], 0)}]
+        if {$gap > $tie_reach} {
+            lappend faults [format "%s_tiehi lies %.1f um from its gate, over %.0f um" $name [um $gap] $spare_gate_tie_reach]
+        }
+
+        # Count what hangs under the gate
+        set sinks [through_buffers [dict get $pins GCLK]]
+        set others [lmap iterm $sinks { expr {[$iterm getInst] in $flops_here ? [continue] : [iterm_name $iterm]} }]
+        if {[llength $others]} { lappend faults "$name clocks [llength $others] pins besides spare flops, such as [lindex $others 0]" }
+        if {[llength $flops_here] == 0} {
+            lappend faults "$name clocks no spare flop"
+        } elseif {[llength $flops_here] > $spare_gate_group} {
+            lappend faults "$name clocks [llength $flops_here] spare flops, over $spare_gate_group"
+        }
+        lappend sizes [llength $flops_here]
+
+        # Hold the gate near the centre of its islands
+        if {[llength $flops_here]} {
+            set x 0.0
+            set y 0.0
+            foreach flop $flops_here {
+                regexp {^spare_([0-9]+)_} [$flop getName] -> island
+                lassign [dict get $centres $island] cx cy
+                set x [expr {$x + $cx / [llength $flops_here]}]
+                set y [expr {$y + $cy / [llength $flops_here]}]
+            }
+            set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+            if {$distance > $spare_reach} {
+                lappend faults [format "%s lies %.1f um from the centre of its islands, over %.0f um" $name $distance $spare_reach]
+            }
+        }
+    }
+    set least [expr {($count + $spare_gate_group - 1) / $spare_gate_group}]
+    expect {[dict size $gates] == $least} {[dict size $gates] spare gates for $count islands, the least at $spare_gate_group a gate} \
+        {[dict size $gates] spare gates for $count islands, where $spare_gate_group a gate needs $least}
+    if {[llength $sizes]} {
+        puts "      spare gates clock [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] spare flops each"
+    }
+    expect_none $faults "every spare gate on clk and scan_en, GATE on its own tie-low with a tie-high beside it, $spare_gate_group spare flops at most behind it" \
+        "faults in the spare gates"
 
     # Check the spare gates and tie cells
     set faults {}

@@ -25,6 +25,28 @@ proc remove_cell {inst} {
     odb::dbInst_destroy $inst
 }
 
+# Find the spare gate that clocks an island's flop, through the tree's buffers under it
+proc spare_gate_of {prefix} {
+    set net [[[spare_cell ${prefix}_flop] findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match spare_gate_* [$inst getName]]} { return $inst }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    error "spare fault: ${prefix}_flop has no spare gate"
+}
+
+# Move a pin onto another net, lifting dont_touch from both nets first
+proc move_pin {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+}
+
 switch $fault {
     flop_removed {
         # Remove the island's flop
@@ -70,6 +92,58 @@ switch $fault {
         [$gate findITerm Y] connect [odb::dbNet_create $block fault_used]
         lassign [$gate getLocation] x y
         $gate setLocation [expr {$x + [ord::microns_to_dbu 100.0]}] $y
+    }
+    gate_opened {
+        # Open the island's spare gate onto its tie-high with no flop in use
+        set gate [spare_gate_of $prefix]
+        set high [spare_cell [$gate getName]_tiehi]
+        move_pin [$gate findITerm GATE] [[$high findITerm L_HI] getNet]
+    }
+    flop_ungated {
+        # Put the island's flop back on the free-running clock that its gate reads
+        set gate [spare_gate_of $prefix]
+        move_pin [[spare_cell ${prefix}_flop] findITerm CLK] [[$gate findITerm CLK] getNet]
+    }
+    gate_scan_tied {
+        # Hold the spare gate's test enable low with a tie cell of its own, so its flops no longer shift
+        set gate [spare_gate_of $prefix]
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] fault_scan_tie]
+        set net [odb::dbNet_create $block fault_scan_low]
+        [$tie findITerm L_LO] connect $net
+        move_pin [$gate findITerm SCE] $net
+        $tie setLocation {*}[$gate getLocation]
+        $tie setPlacementStatus PLACED
+        connect_supplies
+    }
+    group_overfull {
+        # Move flops of other groups under the island's gate until it clocks one more than its limit
+        set gate [spare_gate_of $prefix]
+        set clock [[$gate findITerm GCLK] getNet]
+        set flops [lmap iterm [$clock getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[llength $flops] + $moved > $spare_gate_group} break
+            if {![regexp {^spare_[0-9]+_flop$} [$inst getName]]} continue
+            set iterm [$inst findITerm CLK]
+            if {[$iterm getNet] eq $clock} continue
+            move_pin $iterm $clock
+            incr moved
+        }
+        puts "spare fault: [$gate getName] clocks [expr {[llength $flops] + $moved}] flops"
+    }
+    branch_early {
+        # Feed the island's spare gate from the net under the tree's root, which a built tree reaches first
+        set gate [spare_gate_of $prefix]
+        set top NULL
+        foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+            set root [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$root getMaster] getName]]} {
+                set top [[$root findITerm X] getNet]
+            }
+        }
+        if {$top eq "NULL"} { error "spare fault: clk drives no tree buffer" }
+        move_pin [$gate findITerm CLK] $top
+        puts "spare fault: [$gate getName] now reads [$top getName]"
     }
     default {
         error "spare fault: no fault named $fault"
