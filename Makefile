@@ -154,6 +154,35 @@ check_spares_fault:
 	echo "check_spares_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Clock arrival and scan shift timing of the spare flops on the routed database with its extracted wires
+# SPARE_CLOCK_DB names another database, and an empty SPARE_CLOCK_SPEF estimates its wires from placement.
+.PHONY: spare_clock
+spare_clock: $(ROUTED)
+	SPARE_CLOCK_DB='$(or $(SPARE_CLOCK_DB),$(ROUTED))' SPARE_CLOCK_SPEF='$(if $(SPARE_CLOCK_DB),$(SPARE_CLOCK_SPEF),$(BUILD)/route/vireo_rpu)' \
+	    $(LAYOUT) scripts/spare_clock.tcl 2>&1 | tee $(BUILD)/logs/spare_clock.log
+
+# The spare clock report on the built tree, with the estimated wires, and on a copy of it whose spare gate reads the
+# net under the tree's root, which it must fail
+SPARE_CLOCK_FAULT_DB ?= $(BUILD)/11_clock_tree.odb
+.PHONY: check_spare_clock_fault
+check_spare_clock_fault:
+	rm -rf $(SPARE_FAULT_BUILD)/clock && mkdir -p $(SPARE_FAULT_BUILD)/clock
+	SPARE_CLOCK_DB=$(abspath $(SPARE_CLOCK_FAULT_DB)) SPARE_CLOCK_SPEF= $(LAYOUT) scripts/spare_clock.tcl \
+	    > $(SPARE_FAULT_BUILD)/clock/good.log 2>&1 \
+	    || { grep 'MISS' $(SPARE_FAULT_BUILD)/clock/good.log; echo "check_spare_clock_fault: the good database fails"; exit 1; }
+	@echo "check_spare_clock_fault: good: $$(tail -n 1 $(SPARE_FAULT_BUILD)/clock/good.log)"
+	SPARE_FAULT=branch_early SPARE_FAULT_DB=$(abspath $(SPARE_CLOCK_FAULT_DB)) SPARE_FAULT_OUT=$(SPARE_FAULT_BUILD)/clock/branch_early.odb \
+	    $(LAYOUT) scripts/spare_fault.tcl > $(SPARE_FAULT_BUILD)/clock/branch_early.plant.log 2>&1 \
+	    || { echo "check_spare_clock_fault: branch_early: could not be planted"; exit 1; }
+	@if SPARE_CLOCK_DB=$(SPARE_FAULT_BUILD)/clock/branch_early.odb SPARE_CLOCK_SPEF= $(LAYOUT) scripts/spare_clock.tcl \
+	    > $(SPARE_FAULT_BUILD)/clock/branch_early.log 2>&1; then \
+	    echo "check_spare_clock_fault: branch_early: the report passed"; exit 1; \
+	elif ! grep -q 'MISS .*spare flops arrive over' $(SPARE_FAULT_BUILD)/clock/branch_early.log; then \
+	    echo "check_spare_clock_fault: branch_early: failed without the expected finding"; exit 1; \
+	fi
+	@echo "check_spare_clock_fault: branch_early: failed with '$$(grep -m 1 'MISS' $(SPARE_FAULT_BUILD)/clock/branch_early.log | sed 's/^spare clock: //')'"
+	@echo "check_spare_clock_fault: PASS"
+
 # Timing of a grade on any database, by unit and path class
 # GRADE_SPEF is the prefix of PREFIX_slow.spef and PREFIX_fast.spef. Left empty, the wires are estimated from placement.
 .PHONY: grade_timing
