@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Scan enable is high through shift, so every flop loads its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The spare flops' clock gates hold GATE low through tie cells and open through SCE here. The sign-off timer stops
+# the clock at a gate whose GATE is constant 0 whatever its SCE, which would leave the spare flops unclocked, so GATE
+# is set to 1, the state that scan_en gives the gate's latch.
+set spare_gates [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_gates]} { set_case_analysis 1 $spare_gates }
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
