@@ -665,7 +665,8 @@ The block carries 98 islands of spare cells: 80 on a 150 um grid over the
 standard-cell area and 18 more in the channels beside the memories, so that
 every logic cell lies within about 150 um of routed wire of an island. Each
 island holds two inverters, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2,
-a scan flop with reset and three tie-low cells. The picture by unit in
+a scan flop with reset and three tie-low cells. The spare flops are clocked
+through 13 spare clock gates, each with its own tie-low and tie-high. The picture by unit in
 ``runs/`` frames each island, and ``spares.csv`` in the build folder lists
 their planned centres.
 
@@ -676,12 +677,42 @@ To make a fix in metal alone:
    from a tie net leaves that tie net with one pin less.
 #. Use a pair of spare inverters as a repeater on a wire longer than about
    500 um. No buffer can be added.
-#. Use a spare flop as a register. It is already on the clock tree, the reset
-   tree and a scan chain, with only its D input tied, so connect D and Q.
+#. Use a spare flop as a register. It is already on the reset tree and a scan
+   chain, with only its D input tied, so connect D and Q, and open its spare
+   clock gate as described below.
 #. Route only the nets whose pins changed, the tie nets included, on Metal1 to
    Metal4, with every other net held. ``flow/eco2_route.tcl`` does this for
    ECO 2. Metal5, TopVia1 and TopMetal1 keep their masks, and an antenna is
    mended by a change of layer, never by a diode.
+
+The spare flops stand still in operation, because each takes its clock
+through a spare clock gate (``spare_gate_NN``) whose ``GATE`` pin is tied low.
+One gate serves a group of up to eight neighbouring islands, and
+``spare_gates.csv`` in the build folder gives each gate's place and islands.
+To open the gate of the flop that you use:
+
+#. Disconnect ``GATE`` of ``spare_gate_NN`` from ``spare_gate_NN_low``, the
+   net of its tie-low ``spare_gate_NN_tielo``.
+#. Connect it to ``spare_gate_NN_high``, the net of the tie-high
+   ``spare_gate_NN_tiehi`` that stands beside the gate. Route both nets again
+   with the ECO's other nets. The tie-low then drives no pin and stays in
+   place.
+
+The gated branch under each gate is already built and balanced with the rest
+of the clock tree, and the constraints of both modes time every spare gate open,
+so the sign-off of the base has already timed the branch that you open. Note
+that an open gate clocks every flop of its group. The unused ones keep their
+tied D inputs and add about 6 uW each at 144 MHz to the power. In scan shift,
+``scan_en`` opens every gate through ``SCE``, so the chains are unchanged by
+the ECO.
+
+``make spare_clock`` reports each spare flop's clock arrival against the
+registers' mean at both corners, and the scan shift setup and hold into and
+out of every spare flop, on the routed database and its extracted wires. Give
+another database as ``SPARE_CLOCK_DB`` and its SPEF prefix as
+``SPARE_CLOCK_SPEF`` (``PREFIX_slow.spef`` and ``PREFIX_fast.spef``). The
+report fails where a spare flop's clock arrives more than 0.15 ns from the
+mean or a shift path has negative slack.
 
 After ECO 2, ``spare_19`` (inverter, NAND2, NOR2, OR2) and ``spare_41``
 (inverter) are used. The floorplan and scan check reports the spares that a

@@ -2038,12 +2038,13 @@ cell drives eight pins at most, the library's fanout limit.
 
 An island is 14 cells and 183 um2. The gates and tie cells are dont_touch. A
 dont_touch flop stops the clock tree builder, so the spare flop is kept by
-being an ordinary sink instead: its clock pin joins ``clk`` and its reset pin
-joins the internal reset before either tree is built, its scan enable joins
-``scan_en``, and the chain stitching takes it like any other flop. Only its D
-input is tied. An ECO can therefore use it as a control register that resets,
-without touching either tree or the chains. A pair of spare inverters serves
-as a repeater on a long new wire, since no buffer can be added.
+being an ordinary sink instead: its clock pin joins a spare clock gate and its
+reset pin joins the internal reset before either tree is built, its scan
+enable joins ``scan_en``, and the chain stitching takes it like any other
+flop. Only its D input is tied. An ECO can therefore use it as a control
+register that resets, without touching either tree or the chains. A pair of
+spare inverters serves as a repeater on a long new wire, since no buffer can
+be added.
 
 The islands lie on a square grid of 150 um over the standard-cell area. A grid
 point in a memory halo or over a bit-slice column moves to a free point within
@@ -2056,6 +2057,68 @@ islands are added where logic would lie more than 150 um from one. Release
 logic cell lies 153.5 um from the centre of its nearest island. The spares
 stage writes the plan (``spares.csv`` in the build folder), and the floorplan
 and scan check holds the placed islands to it.
+
+Spare clock gates
+-----------------
+
+A spare flop clocked every cycle draws about 6.4 uW at 144 MHz for nothing, so
+the spare flops take their clock through latch clock gates
+(``sg13g2_slgcp_1``, the cell of the RTL's own clock gates). A gate's clock
+pin costs about as much as a flop's, so one gate serves a group of
+neighbouring islands, up to eight, which is the leaf fanout of the clock tree.
+The groups are found by halving the set of islands across the longer side of
+its bounding box, with each half taking a share of the islands in proportion
+to the gates that it needs, until every group holds eight islands or fewer.
+This gives the least number of gates, ``ceil(islands / 8)``. Each gate is
+placed at the free spot nearest the centre of its group's islands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Pin
+     - Net
+     - Purpose
+   * - ``CLK``
+     - ``clk``, through the tree
+     - the free-running clock
+   * - ``GATE``
+     - ``spare_gate_NN_low``
+     - held low by the gate's own ``sg13g2_tielo``
+   * - ``SCE``
+     - ``scan_en``, through its tree
+     - opens the gate in scan shift, so the spare flops stay on the chains
+   * - ``GCLK``
+     - ``spare_gate_NN_clock``
+     - the group's spare flops, through buffers of the tree
+
+Beside each gate stands a ``sg13g2_tiehi`` on a net of its own
+(``spare_gate_NN_high``) with no load, which an ECO uses to open the gate. The
+tie cells and their nets are dont_touch. The gate is not, because the scan
+stitching moves every scan enable pin onto its tree. The 98 islands
+take 13 gates with groups of 7 or 8. The spares stage lists each gate with its
+place and islands (``spare_gates.csv`` in the build folder).
+
+The clock tree builder balances each gated branch with the rest of the tree,
+so that a spare flop taken into use meets timing with its gate open. The
+constraints of both modes set ``GATE`` of the spare gates to 1 by case
+analysis, so the branches are timed open, and the tied ``GATE`` is left to the
+power analysis and simulation. In shift mode ``SCE`` opens the gates as well,
+but the sign-off timer stops the clock at a gate whose ``GATE`` is constant 0,
+whatever ``SCE`` is, so the case analysis is needed there too.
+
+The figures that follow come from one build of this layout with ``make all``,
+then ``make spare_clock`` and the power check of the 144 MHz sign-off. The
+tree put 122 buffers under the 13 gates. On the extracted wires the spare
+flops' clocks arrived between 0.124 ns before and 0.047 ns after the
+registers' mean at the slow corner (the registers themselves span -0.113 to
++0.055 ns), and between 0.056 ns before and 0.016 ns after it at the fast
+corner. A spare flop's clock must arrive within the tree's skew limit (0.15
+ns) of the registers' mean at both corners. The workload at 144 MHz fell from
+30.073 mW in release 1.5's sign-off to 29.165 mW. The spare flops drew 0.016
+mW in place of 0.626 mW, and the gates and their branches 0.028 mW in place of
+about 0.565 mW, which is the spare flops' share by pin count of the leaf
+buffers that drove them in release 1.5.
 
 ECO 2
 =====
