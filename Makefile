@@ -121,12 +121,17 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 # Spare cell faults planted in copies of a placed database, each with the finding that the check must give
 SPARE_FAULT_DB ?= $(BUILD)/10_repair.odb
 SPARE_FAULT_BUILD = $(abspath $(BUILD))/spare_fault
-SPARE_FAULTS = flop_removed reset_tied halo_entered tie_removed used_moved
+SPARE_FAULTS = flop_removed reset_tied halo_entered tie_removed used_moved gate_opened flop_ungated gate_scan_tied \
+    group_overfull
 finding_flop_removed = spare_05 has no flop
 finding_reset_tied = spare_05_flop: RESET_B tied off by fault_reset_tie
 finding_halo_entered = spare_05 lies in the halo
 finding_tie_removed = spare_05_or2: A is open
 finding_used_moved = spare_05_nand2 lies outside spare_05
+finding_gate_opened = GATE tied high with no spare flop in use
+finding_flop_ungated = spare_05_flop: CLK comes from the free-running clock, not a spare gate
+finding_gate_scan_tied = SCE is off the scan_en tree
+finding_group_overfull = spare flops, over 8
 SPARE_CHECK = CHECK_STAGE=placed $(LAYOUT) scripts/check_floorplan.tcl
 .PHONY: check_spares_fault
 check_spares_fault:
@@ -148,6 +153,35 @@ check_spares_fault:
 	    fi;) \
 	echo "check_spares_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Clock arrival and scan shift timing of the spare flops on the routed database with its extracted wires
+# SPARE_CLOCK_DB names another database, and an empty SPARE_CLOCK_SPEF estimates its wires from placement.
+.PHONY: spare_clock
+spare_clock: $(ROUTED)
+	SPARE_CLOCK_DB='$(or $(SPARE_CLOCK_DB),$(ROUTED))' SPARE_CLOCK_SPEF='$(if $(SPARE_CLOCK_DB),$(SPARE_CLOCK_SPEF),$(BUILD)/route/vireo_rpu)' \
+	    $(LAYOUT) scripts/spare_clock.tcl 2>&1 | tee $(BUILD)/logs/spare_clock.log
+
+# The spare clock report on the built tree, with the estimated wires, and on a copy of it whose spare gate reads the
+# net under the tree's root, which it must fail
+SPARE_CLOCK_FAULT_DB ?= $(BUILD)/11_clock_tree.odb
+.PHONY: check_spare_clock_fault
+check_spare_clock_fault:
+	rm -rf $(SPARE_FAULT_BUILD)/clock && mkdir -p $(SPARE_FAULT_BUILD)/clock
+	SPARE_CLOCK_DB=$(abspath $(SPARE_CLOCK_FAULT_DB)) SPARE_CLOCK_SPEF= $(LAYOUT) scripts/spare_clock.tcl \
+	    > $(SPARE_FAULT_BUILD)/clock/good.log 2>&1 \
+	    || { grep 'MISS' $(SPARE_FAULT_BUILD)/clock/good.log; echo "check_spare_clock_fault: the good database fails"; exit 1; }
+	@echo "check_spare_clock_fault: good: $$(tail -n 1 $(SPARE_FAULT_BUILD)/clock/good.log)"
+	SPARE_FAULT=branch_early SPARE_FAULT_DB=$(abspath $(SPARE_CLOCK_FAULT_DB)) SPARE_FAULT_OUT=$(SPARE_FAULT_BUILD)/clock/branch_early.odb \
+	    $(LAYOUT) scripts/spare_fault.tcl > $(SPARE_FAULT_BUILD)/clock/branch_early.plant.log 2>&1 \
+	    || { echo "check_spare_clock_fault: branch_early: could not be planted"; exit 1; }
+	@if SPARE_CLOCK_DB=$(SPARE_FAULT_BUILD)/clock/branch_early.odb SPARE_CLOCK_SPEF= $(LAYOUT) scripts/spare_clock.tcl \
+	    > $(SPARE_FAULT_BUILD)/clock/branch_early.log 2>&1; then \
+	    echo "check_spare_clock_fault: branch_early: the report passed"; exit 1; \
+	elif ! grep -q 'MISS .*spare flops arrive over' $(SPARE_FAULT_BUILD)/clock/branch_early.log; then \
+	    echo "check_spare_clock_fault: branch_early: failed without the expected finding"; exit 1; \
+	fi
+	@echo "check_spare_clock_fault: branch_early: failed with '$$(grep -m 1 'MISS' $(SPARE_FAULT_BUILD)/clock/branch_early.log | sed 's/^spare clock: //')'"
+	@echo "check_spare_clock_fault: PASS"
 
 # Timing of a grade on any database, by unit and path class
 # GRADE_SPEF is the prefix of PREFIX_slow.spef and PREFIX_fast.spef. Left empty, the wires are estimated from placement.
