@@ -213,6 +213,70 @@ decap_droop: $(DECAP_CAPACITANCE)
 	$(PYTHON) scripts/decap_droop.py $(DROOP_DEF) --power $(DROOP_POWER) --period $(FLOW_PERIOD) \
 	    --capacitance $(DECAP_CAPACITANCE) --csv $(DECAP_BUILD)/droop.csv 2>&1 | tee $(DECAP_BUILD)/droop.log
 
+# Power of a sign-off run by class, unit and register group, with the clock edges that the workload gates off
+POWER_TABLE ?= build/signoff/vireo_rpu_f144/power/instances.tsv
+POWER_ACTIVITY ?= build/signoff/vireo_rpu_f144/activity/activity.tcl
+POWER_REPORT ?= $(patsubst %/power/instances.tsv,%/report.json,$(POWER_TABLE))
+POWER_NETLIST ?= $(BUILD)/route/vireo_rpu.v
+POWER_LIBERTY ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_BUILD ?= build/power
+POWER_CSV ?= $(POWER_BUILD)/breakdown.csv
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --liberty $(POWER_LIBERTY)
+.PHONY: power_breakdown check_power_breakdown_fault
+power_breakdown:
+	mkdir -p $(POWER_BUILD)
+	$(POWER_BREAKDOWN) $(POWER_TABLE) --activity $(POWER_ACTIVITY) --netlist $(POWER_NETLIST) \
+	    $(if $(POWER_REPORT),--report $(POWER_REPORT)) --csv $(POWER_CSV) 2>&1 | tee $(basename $(POWER_CSV)).log
+
+# Bad inputs in the hand-made case, each with the finding that the script must fail with
+POWER_CASE = tests/cases/power_breakdown
+POWER_FAULTS = missing_table unparsed_line missing_column empty_table not_summed unparsed_activity missing_clock_pin \
+    report_mismatch
+inputs_missing_table = $(POWER_CASE)/absent.tsv $(POWER_CASE)/activity.tcl
+finding_missing_table = no power table $(POWER_CASE)/absent.tsv
+inputs_unparsed_line = $(POWER_CASE)/unparsed_line.tsv $(POWER_CASE)/activity.tcl
+finding_unparsed_line = unparsed_line.tsv line 10 is unparsed
+inputs_missing_column = $(POWER_CASE)/missing_column.tsv $(POWER_CASE)/activity.tcl
+finding_missing_column = lacks the column leakage_w
+inputs_empty_table = $(POWER_CASE)/empty.tsv $(POWER_CASE)/activity.tcl
+finding_empty_table = empty.tsv holds no instance
+inputs_not_summed = $(POWER_CASE)/not_summed.tsv $(POWER_CASE)/activity.tcl
+finding_not_summed = line 6: _1_ total 3e-06 W is not the sum of its parts
+inputs_unparsed_activity = $(POWER_CASE)/instances.tsv $(POWER_CASE)/activity_unparsed.tcl
+finding_unparsed_activity = activity_unparsed.tcl line 2 is unparsed
+inputs_missing_clock_pin = $(POWER_CASE)/instances.tsv $(POWER_CASE)/activity_no_clock_pin.tcl
+finding_missing_clock_pin = no activity for the clock pin u_unit.data_q[1]
+inputs_report_mismatch = $(POWER_CASE)/instances.tsv $(POWER_CASE)/activity.tcl $(POWER_CASE)/report_clock_mismatch.json
+finding_report_mismatch = clock_power_mw is 0.100000 mW in
+# Findings of the good case, which must all be printed
+POWER_CASE_FINDINGS = 'the classes add up to the table'"'"'s total: 16 instances, 0.236 mW' \
+    '1 of the 2 others can hold their own value through D' '2.5 of 4 edges a cycle reach them, 37.5% gated off' \
+    'clock_power_mw 0.108 mW in the sign-off report equals'
+POWER_FAULT_BUILD = $(POWER_BUILD)/fault
+check_power_breakdown_fault:
+	rm -rf $(POWER_FAULT_BUILD) && mkdir -p $(POWER_FAULT_BUILD)
+	$(POWER_BREAKDOWN) $(POWER_CASE)/instances.tsv --activity $(POWER_CASE)/activity.tcl --netlist $(POWER_CASE)/netlist.v \
+	    --report $(POWER_CASE)/report.json --csv $(POWER_FAULT_BUILD)/good.csv > $(POWER_FAULT_BUILD)/good.log 2>&1 \
+	    || { tail -n 3 $(POWER_FAULT_BUILD)/good.log; echo "check_power_breakdown_fault: the good case fails"; exit 1; }
+	@status=0; \
+	for finding in $(POWER_CASE_FINDINGS); do \
+	    if grep -qF "$$finding" $(POWER_FAULT_BUILD)/good.log; then echo "check_power_breakdown_fault: good: $$finding"; \
+	    else echo "check_power_breakdown_fault: good: missing '$$finding'"; status=1; fi; \
+	done; \
+	$(foreach fault,$(POWER_FAULTS), \
+	    set -- $(inputs_$(fault)); \
+	    if $(POWER_BREAKDOWN) $$1 --activity $$2 --netlist $(POWER_CASE)/netlist.v $${3:+--report $$3} \
+	        --csv $(POWER_FAULT_BUILD)/$(fault).csv > $(POWER_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "check_power_breakdown_fault: $(fault): the script passed"; status=1; \
+	    elif grep -qF '$(finding_$(fault))' $(POWER_FAULT_BUILD)/$(fault).log; then \
+	        echo "check_power_breakdown_fault: $(fault): failed with '$(finding_$(fault))'"; \
+	    else \
+	        echo "check_power_breakdown_fault: $(fault): failed without the expected finding"; \
+	        tail -n 2 $(POWER_FAULT_BUILD)/$(fault).log; status=1; \
+	    fi;) \
+	echo "check_power_breakdown_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 clean_flow:
 	rm -rf $(BUILD)
 
