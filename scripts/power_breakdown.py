@@ -505,6 +505,11 @@ def unit_of(name):
     return parts[0]
 
 
+# Name the register of a flop: its name without the synthesis suffix and without any index
+def register_group(name):
+    return re.sub(r"\[\d+\]", "", re.sub(r"\$_\w+_$", "", name))
+
+
 # Find whether a net depends on a flop's Q through combinational cells
 def q_dependence(instances, driver, functions):
     known = {}
@@ -666,10 +671,10 @@ def main():
     say("the clock buffers of the tree carry no unit name, so those under each unit's own clock gates are given "
         "beside it")
 
-    # Group the flops by register, their name without the synthesis suffix and without any index
+    # Group the flops by register
     groups = collections.defaultdict(list)
     for name in members["flops"]:
-        groups[re.sub(r"\[\d+\]", "", re.sub(r"\$_\w+_$", "", name))].append(name)
+        groups[register_group(name)].append(name)
     ranked = sorted(groups, key=lambda group: (-tally(groups[group], power)[4], group))
     print()
     print(f"{'register group':<56}{'flops':>7}{'total mW':>10}{'uW/flop':>9}{'clock':>8}")
@@ -712,12 +717,21 @@ def main():
     for name in feedback:
         feedback_units[unit_of(name)].append(name)
     print()
-    print(f"{'feedback multiplexer flops':<30}{'flops':>7}{'total mW':>10}")
+    print(f"{'feedback multiplexer flops':<30}{'flops':>7}{'total mW':>10}  registers")
     feedback_rows = []
     for unit in sorted(feedback_units, key=lambda unit: -tally(feedback_units[unit], power)[4]) + ["all"]:
-        values = tally(feedback if unit == "all" else feedback_units[unit], power)
-        print(f"{unit:<30}{values[0]:>7,}{megawatts(values[4]):>10.3f}")
+        names = feedback if unit == "all" else feedback_units[unit]
+        values = tally(names, power)
+        registers = collections.Counter(register_group(name) for name in names)
+        listed = "" if unit == "all" else ", ".join(
+            f"{register.split('.', 1)[1]} {count}" for register, count in sorted(registers.items(), key=lambda item: (
+                -item[1], item[0])))
+        print(f"{unit:<30}{values[0]:>7,}{megawatts(values[4]):>10.3f}  {listed}")
         feedback_rows.append((unit, values))
+        if unit != "all":
+            for register in sorted(registers):
+                feedback_rows.append((register, tally([name for name in names if register_group(name) == register],
+                                                      power)))
     say(f"{len(full_rate)} flops are clocked on every edge "
         f"({sum(1 for name in full_rate if kind[name] == 'spare flops')} of them spares), and {len(feedback)} of the "
         f"{len(candidates)} others can hold their own value through D")
