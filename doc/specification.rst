@@ -2111,6 +2111,447 @@ ends on the first synchronizer flop. The scan ports (``scan_mode``,
 the flow adds because port buffering leaves out ports that the constraints
 hold constant, so the chip's wire to the pin sees one gate.
 
+Power
+=====
+
+The block's power is the figure of the sign-off's power check at the typical
+corner (1.2 V and 25 C with the typical models). No limit bounds it. The
+check runs the locked testbench's ``workload`` case on the final netlist at
+the grade's period: ten sweeps at one sample a cycle with three targets,
+27,300 cycles. It takes the toggle rate and duty of every pin from that run,
+clock pins included, so the cycles in which a clock gate is closed count. All
+179,373 pins of release 1.5 are annotated. Each instance's internal,
+switching and leakage power then follows from the Liberty and the extracted
+parasitics, without glitches. The check writes the power of every instance to
+``power/instances.tsv`` in its run folder and the rates that it used to
+``activity/activity.tcl``.
+
+Breakdown
+---------
+
+``make power_breakdown`` reads that table together with the activity file and
+the routed netlist. It prints the power by class, by unit and FFT stage and by
+register group, the flops that take every clock edge although they can hold
+their value, and the share of the flops' clock edges that the workload gates
+off, and it writes the figures to a CSV file. The inputs are make variables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Variable
+     - Default
+     - Content
+   * - ``POWER_TABLE``
+     - ``build/signoff/vireo_rpu_f144/power/instances.tsv``
+     - Per-instance power of a sign-off run
+   * - ``POWER_ACTIVITY``
+     - ``build/signoff/vireo_rpu_f144/activity/activity.tcl``
+     - Pin toggle rates of the same run
+   * - ``POWER_NETLIST``
+     - ``build/flow/route/vireo_rpu.v``
+     - Routed netlist of the same layout, for the connections
+   * - ``POWER_REPORT``
+     - ``report.json`` of the same run
+     - Sign-off's own power figures, to compare with (empty to skip)
+   * - ``POWER_LIBERTY``
+     - the kit's typical standard-cell Liberty
+     - Pin directions, cell functions and the clock gate cell
+   * - ``POWER_CSV``
+     - ``build/power/breakdown.csv``
+     - Figures written, with the report beside it as ``.log``
+
+Every instance falls in exactly one class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Instances
+   * - Flops
+     - Sequential cells of the Liberty other than clock gates, with the spare
+       flops (``spare_NN_flop``) as a class of their own
+   * - Clock buffers, ungated tree
+     - Buffers and inverters that the clock reaches from the ``clk`` port
+       before any clock gate, the five ``memory_clock_buffer_*`` included
+   * - Clock buffers under gates
+     - Buffers below the output of a clock gate
+   * - Clock gates
+     - Cells that the Liberty marks as clock gates (``sg13g2_slgcp_1``)
+   * - Macros
+     - The five SRAMs
+   * - Decap, tie, antenna, fill
+     - By cell
+   * - Logic
+     - Every other cell, with the repair buffers and the reset and scan
+       enable trees
+
+The script checks that the classes add up to the table's total, and that the
+sign-off's clock, sequential, macro and combinational figures each equal a
+sum of its classes. It fails with a message on a missing input, an empty
+table, a line that it cannot parse, a missing column, a total that is not the
+sum of its three parts, a table that does not match the netlist, a flop clock
+pin without a rate or a figure of the report that the classes do not give.
+``make check_power_breakdown_fault`` shows these failures on hand-made inputs.
+
+Release 1.5 at 144 MHz
+----------------------
+
+The figures are those of ``make power_breakdown`` on the 144 MHz sign-off of
+release 1.5's release run (Vireo-RPU run record, Release 1.5), with that
+run's routed netlist. Sign-off's own figures agree with them: clock 9.327 mW
+(the tree and the gates), sequential 15.294 mW (the flops and spare flops),
+macros 1.104 mW and combinational 4.348 mW (logic, decap and tie).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Cells
+     - Power (mW)
+     - Share
+   * - Flops
+     - 8,080
+     - 14.669
+     - 48.8%
+   * - Spare flops
+     - 98
+     - 0.626
+     - 2.1%
+   * - Clock buffers, ungated tree
+     - 243
+     - 3.833
+     - 12.7%
+   * - Clock buffers under gates
+     - 2,065
+     - 4.708
+     - 15.7%
+   * - Clock gates
+     - 213
+     - 0.787
+     - 2.6%
+   * - Logic
+     - 36,912
+     - 4.324
+     - 14.4%
+   * - Macros
+     - 5
+     - 1.104
+     - 3.7%
+   * - Decap
+     - 31,480
+     - 0.024
+     - 0.1%
+   * - Tie, antenna and fill
+     - 58,154
+     - 0.000
+     - 0.0%
+   * - Total
+     - 137,250
+     - 30.073
+     - 100%
+
+The clock draws most of the power. Of the flops' 14.669 mW, 13.668 mW is
+internal power, and a flop's power follows the share of clock edges that
+reach it: 6 to 10 uW for a flop clocked on nine edges in ten or more, 1.8 to
+2.0 uW at a fifth of the edges and 0.5 uW for a flop that is almost never
+clocked (see the register groups below). The tree and the gates add 9.33 mW, and logic
+switching 2.81 mW. The five memory clock buffers draw 0.064 mW of the ungated
+tree.
+
+Synthesis leaves the combinational cells and the clock tree without unit
+names. A unit's figure therefore holds its flops, clock gates and memories,
+and the clock buffers below the unit's own clock gates are given beside it.
+The cells without a unit name draw 13.514 mW: the clock tree 8.541 mW, logic
+4.324 mW, the spare flops 0.626 mW and the decap 0.024 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 15 15 15 20
+
+   * - Unit
+     - Flops
+     - Flops (mW)
+     - Memories (mW)
+     - Unit (mW)
+     - Buffers under its gates (mW)
+   * - ``u_fft``
+     - 2,756
+     - 5.121
+     - 0.695
+     - 5.869
+     - 471, 1.175
+   * - FFT stage 1
+     - 107
+     - 0.189
+     -
+     - 0.199
+     - 28, 0.066
+   * - FFT stage 2
+     - 252
+     - 0.420
+     -
+     - 0.431
+     - 58, 0.138
+   * - FFT stage 3
+     - 1,109
+     - 1.982
+     -
+     - 1.987
+     - 173, 0.445
+   * - FFT stage 4
+     - 482
+     - 0.906
+     -
+     - 0.911
+     - 72, 0.187
+   * - FFT stage 5
+     - 333
+     - 0.631
+     -
+     - 0.636
+     - 54, 0.134
+   * - FFT stage 6
+     - 319
+     - 0.628
+     -
+     - 0.633
+     - 63, 0.146
+   * - FFT stage 7
+     - 87
+     - 0.190
+     -
+     - 0.195
+     - 14, 0.037
+   * - FFT stage 8
+     - 58
+     - 0.122
+     -
+     - 0.128
+     - 9, 0.022
+   * - ``u_resampler``
+     - 2,888
+     - 5.479
+     - 0.092
+     - 6.083
+     - 820, 1.931
+   * - ``u_tracker``
+     - 507
+     - 3.072
+     - 0.221
+     - 3.384
+     - 155, 1.452
+   * - ``u_report``
+     - 655
+     - 0.452
+     -
+     - 0.475
+     - 279, 0.001
+   * - ``u_power``
+     - 242
+     - 0.176
+     - 0.096
+     - 0.301
+     - 82, 0.102
+   * - ``u_config``
+     - 385
+     - 0.250
+     -
+     - 0.291
+     - 79, 0.005
+   * - ``u_peak``
+     - 381
+     - 0.095
+     -
+     - 0.123
+     - 106, 0.041
+   * - ``u_reset_sync``
+     - 3
+     - 0.021
+     -
+     - 0.021
+     -
+   * - ``u_pair``
+     - 263
+     - 0.004
+     -
+     - 0.013
+     - 73, 0.001
+
+Beside its eight stages, ``u_fft`` holds the two delay-line memories
+(0.695 mW) with their tie cells, and the FFT's position counter and valid
+flag (9 flops, 0.053 mW). The ten register groups that draw most are these. A group is a register's flops, named without
+the synthesis suffix and without any index, so the copies of a generate loop
+form one group. The clock column is the mean share of the edges of ``clk``
+that reach the group's clock pins. The CSV file lists the largest 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Register group
+     - Flops
+     - Power (mW)
+     - Per flop (uW)
+     - Clock
+   * - ``u_fft.u_stage3.delay_q``
+     - 896
+     - 1.575
+     - 1.76
+     - 19.2%
+   * - ``u_fft.u_stage4.delay_q``
+     - 448
+     - 0.834
+     - 1.86
+     - 19.2%
+   * - ``u_resampler.u_farrow.u_sample_delay.g_stage.value``
+     - 288
+     - 0.578
+     - 2.01
+     - 19.2%
+   * - ``u_resampler.u_queue.g_entry.value``
+     - 896
+     - 0.477
+     - 0.53
+     - 0.3%
+   * - ``u_resampler.u_point_delay.g_stage.value``
+     - 224
+     - 0.434
+     - 1.94
+     - 19.2%
+   * - ``u_fft.u_stage5.delay_q``
+     - 224
+     - 0.417
+     - 1.86
+     - 19.2%
+   * - ``u_report.report_data``
+     - 64
+     - 0.388
+     - 6.06
+     - 100%
+   * - ``u_resampler.point_valid``
+     - 34
+     - 0.326
+     - 9.58
+     - 90.7%
+   * - ``u_resampler.u_divider.g_stage.g_carry.remainder``
+     - 144
+     - 0.291
+     - 2.02
+     - 19.2%
+   * - ``u_resampler.u_divider.g_stage.g_carry.divisor_held``
+     - 144
+     - 0.277
+     - 1.92
+     - 19.2%
+
+These ten groups hold 3,362 flops and draw 5.60 mW, and the largest 20 draw
+7.73 mW, 52.7% of the flops' power.
+
+Flops clocked on every edge
+---------------------------
+
+312 flops take every edge of ``clk`` on the workload: the 98 spare flops and
+214 others, on the ungated tree or under gates that the workload never
+closes. Of those 214, 125 have a feedback multiplexer in D, that is, some
+value of the other inputs of their D cone makes D equal to the flop's own Q,
+so the flop holds its value through logic while it is clocked. None of them
+takes D from a ``sg13g2_mux2_1`` with Q on a data input, because synthesis
+builds the feedback from other gates. The script therefore decides each flop
+from the Liberty functions of the cells in its D cone. A cone of up to 16
+inputs is evaluated for every input value (118 flops). A larger cone is first
+cut at the nets that do not depend on Q, and if the cut cone never follows Q
+the flop does not hold (3 flops). Otherwise a value at which the whole cone
+holds is sought among 65,536 random ones (93 flops found one), and a flop
+decided in none of these ways fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - Unit
+     - Flops
+     - Power (mW)
+     - Registers
+   * - ``u_report``
+     - 73
+     - 0.442
+     - ``report_data`` 64, ``u_queue.count`` 4, ``u_queue.read_pointer`` 3,
+       ``holding_valid``, ``report_valid``
+   * - ``u_tracker``
+     - 44
+     - 0.272
+     - ``sweep_number`` 16, ``count`` 12, ``word`` 9, ``group_slot`` 3,
+       ``half``, ``running``, ``sweep_started``, ``zero_pending``
+   * - ``u_fft``
+     - 8
+     - 0.042
+     - ``position_q`` 8
+   * - All
+     - 125
+     - 0.756
+     -
+
+Clock edges gated off
+---------------------
+
+For each flop, the share of edges gated off is one less the toggle rate at
+its clock pin over that of ``clk``, and the block's share is the mean over
+the flops. On the workload 1,627.5 of the 8,080 flops' edges a cycle reach a
+clock pin, so 79.9% of them are gated off. With the 98 spare flops, which
+take every edge, it is 78.9% of 8,178.
+
+The two grades
+--------------
+
+The 120 MHz figures are ``make power_breakdown`` on the 120 MHz sign-off of
+the same release run. The workload's activity in each cycle is the same at
+both periods, so every dynamic figure scales with the clock and the run's
+energy agrees within 0.03%. Only the leakage stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 144 MHz
+     - 120 MHz
+   * - Total (mW)
+     - 30.073
+     - 25.067
+   * - Internal, switching, leakage (mW)
+     - 22.336, 7.700, 0.036
+     - 18.613, 6.417, 0.036
+   * - Flops and spare flops (mW)
+     - 15.294
+     - 12.746
+   * - Clock tree and gates (mW)
+     - 9.327
+     - 7.773
+   * - Logic (mW)
+     - 4.324
+     - 3.604
+   * - Macros (mW)
+     - 1.104
+     - 0.920
+   * - Feedback multiplexer flops (mW)
+     - 0.756
+     - 0.630
+   * - Clock edges gated off
+     - 79.9%
+     - 79.9%
+   * - Energy of the workload run (nJ)
+     - 5,703.6
+     - 5,705.0
+
+Levers
+------
+
+The levers that lower the block's power, derived from the figures above,
+follow.
+
 Unit interfaces
 ===============
 
