@@ -410,6 +410,8 @@ signed off. Every tool command line is in `tools/`.
 | `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
 | `make decap_capacitance` | Supply capacitance of the decap, fill and held logic cells by ngspice with the kit's models, and their Liberty leakage |
 | `make decap_droop` | Local droop estimate of the routed layout by 50 um tile, from `DROOP_DEF` and the sign-off's per-instance power `DROOP_POWER`, with the decap for 5% and 10% |
+| `make power_breakdown` | Power of a sign-off run by class, unit, FFT stage and register group, the full-rate flops with a feedback multiplexer and the clock edges gated off, from `POWER_TABLE`, `POWER_ACTIVITY`, `POWER_NETLIST` and `POWER_REPORT` (144 MHz sign-off by default), into `POWER_CSV` |
+| `make check_power_breakdown_fault` | The power breakdown on hand-made bad inputs, each of which must fail with its finding |
 | `make signoff` | Rebuild the base and ECO 2 from the checkout, run `signoff` for all four configurations and the own checks on both databases |
 | `make check_floorplan` | Floorplan and scan check at the floorplan and after placement, spare islands included |
 | `make check_spares_fault` | The spare island check on faulty copies of the placed database, each of which must fail |
