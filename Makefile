@@ -216,7 +216,7 @@ decap_droop: $(DECAP_CAPACITANCE)
 # Power of a sign-off run by class, unit and register group, with the clock edges that the workload gates off
 POWER_TABLE ?= build/signoff/vireo_rpu_f144/power/instances.tsv
 POWER_ACTIVITY ?= build/signoff/vireo_rpu_f144/activity/activity.tcl
-POWER_REPORT ?= $(patsubst %/power/instances.tsv,%/report.json,$(POWER_TABLE))
+POWER_REPORT ?= $(patsubst %/power/instances.tsv,%/report.json,$(filter %/power/instances.tsv,$(POWER_TABLE)))
 POWER_NETLIST ?= $(BUILD)/route/vireo_rpu.v
 POWER_LIBERTY ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_BUILD ?= build/power
