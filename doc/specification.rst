@@ -2117,14 +2117,14 @@ Power
 The block's power is the figure of the sign-off's power check at the typical
 corner (1.2 V and 25 C with the typical models). No limit bounds it. The
 check runs the locked testbench's ``workload`` case on the final netlist at
-the grade's period: ten sweeps at one sample a cycle with three targets,
-27,300 cycles. It takes the toggle rate and duty of every pin from that run,
-clock pins included, so the cycles in which a clock gate is closed count. All
-179,373 pins of release 1.5 are annotated. Each instance's internal,
-switching and leakage power then follows from the Liberty and the extracted
-parasitics, without glitches. The check writes the power of every instance to
-``power/instances.tsv`` in its run folder and the rates that it used to
-``activity/activity.tcl``.
+the grade's period. The case holds ten sweeps at one sample a cycle with
+three targets, 27,300 cycles. The check takes the toggle rate and duty of
+every pin from that run, clock pins included, so the cycles in which a clock
+gate is closed count. All 179,373 pins of release 1.5 are annotated. Each
+instance's internal, switching and leakage power then follows from the
+Liberty and the extracted parasitics, without glitches. The check writes the
+power of every instance to ``power/instances.tsv`` in its run folder and the
+rates that it used to ``activity/activity.tcl``.
 
 Breakdown
 ---------
@@ -2257,9 +2257,9 @@ The clock draws most of the power. Of the flops' 14.669 mW, 13.668 mW is
 internal power, and a flop's power follows the share of clock edges that
 reach it: 6 to 10 uW for a flop clocked on nine edges in ten or more, 1.8 to
 2.0 uW at a fifth of the edges and 0.5 uW for a flop that is almost never
-clocked (see the register groups below). The tree and the gates add 9.33 mW, and logic
-switching 2.81 mW. The five memory clock buffers draw 0.064 mW of the ungated
-tree.
+clocked (see the register groups below). The tree and the gates add 9.33 mW,
+and logic switching 2.81 mW. The five memory clock buffers draw 0.064 mW of
+the ungated tree.
 
 Synthesis leaves the combinational cells and the clock tree without unit
 names. A unit's figure therefore holds its flops, clock gates and memories,
@@ -2382,10 +2382,13 @@ The cells without a unit name draw 13.514 mW: the clock tree 8.541 mW, logic
 
 Beside its eight stages, ``u_fft`` holds the two delay-line memories
 (0.695 mW) with their tie cells, and the FFT's position counter and valid
-flag (9 flops, 0.053 mW). The ten register groups that draw most are these. A group is a register's flops, named without
-the synthesis suffix and without any index, so the copies of a generate loop
-form one group. The clock column is the mean share of the edges of ``clk``
-that reach the group's clock pins. The CSV file lists the largest 20.
+flag (9 flops, 0.053 mW).
+
+A register group is a register's flops, named without the synthesis suffix
+and without any index, so the copies of a generate loop form one group. The
+clock column is the mean share of the edges of ``clk`` that reach the group's
+clock pins. The table gives the ten groups that draw most, and the CSV file
+the largest 20.
 
 .. list-table::
    :header-rows: 1
