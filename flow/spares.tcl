@@ -286,6 +286,14 @@ set groups [spare_groups $members $spare_gate_group]
 # tie-high whose net is left for an ECO that opens the gate. SCE takes scan_en, so the flops still shift. The ties
 # and their nets are dont_touch, but the gate is not, because the scan stitching moves every scan enable pin onto
 # its buffer tree.
+proc spare_row {block y} {
+    set best ""
+    foreach row [$block getRows] {
+        set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $row $distance] }
+    }
+    lindex $best 0
+}
 set gate_master [$db findMaster $spare_gate_cell]
 set low_master [$db findMaster $spare_tie_cell]
 set high_master [$db findMaster $spare_gate_high_cell]
@@ -307,13 +315,22 @@ foreach group $groups {
     if {$spot eq ""} { error "spares: no free spot within reach of the centre of $name's group" }
     lassign $spot x y
 
+    # Snap the spot to a row and hold the three cells there
+    # Legalization otherwise pushes a tie up to 18 um from its gate, so the cells are placed on a row's sites and
+    # fixed, and the logic around them moves instead.
+    set row [spare_row $block $y]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x y
+    set x [expr {$row_x + round(double($x - $row_x) / $site) * $site}]
+
     set gate [odb::dbInst_create $block $gate_master $name]
     set low [odb::dbInst_create $block $low_master ${name}_tielo]
     set high [odb::dbInst_create $block $high_master ${name}_tiehi]
     set place_x [expr {$x - [$low_master getWidth] - [ord::microns_to_dbu 0.48]}]
     foreach inst [list $low $gate $high] {
+        $inst setOrient [$row getOrient]
         $inst setLocation $place_x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         set place_x [expr {$place_x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 0.48]}]
         incr created
     }
