@@ -213,7 +213,8 @@ proc build_reset_tree {} {
     puts "reset tree: [llength $buffers] buffers taken out"
 
     # Plan the levels from the leaves up
-    # Each buffer stands at the centre of what it drives. One more buffer beside the root's driver feeds the top group,
+    # Each buffer stands at the load nearest the centre of what it drives, so that it lies among placed logic and
+    # never in a gap between the bit-slice bands, which the spare islands do not reach. One more buffer beside the root's driver feeds the top group,
     # so that the mux cell drives a short wire only and the long wire to the top has a strong driver of its own.
     set nodes [lmap iterm $sinks { list $iterm {*}[iterm_place $iterm] }]
     set plan {}
@@ -225,7 +226,12 @@ proc build_reset_tree {} {
         foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap node $group { lindex $node 2 }]] / double([llength $group]))}]
-            lappend places [reset_tree_spot $block $x $y]
+            set nearest ""
+            foreach node $group {
+                set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance {*}[lrange $node 1 2]] }
+            }
+            lappend places [reset_tree_spot $block {*}[lrange $nearest 1 2]]
         }
         lappend plan [list $groups $places]
         set index -1
