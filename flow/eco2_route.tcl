@@ -122,6 +122,9 @@ proc move_pin {iterm net} {
     $iterm connect $net
     $inst setDoNotTouch $kept
 }
+# A tap on a lower layer counts as nearer by this much a layer. A new pin that joins its net on Metal4 sees the
+# net's long upper wires before it reaches the net's antenna diodes, which broke the antenna rule on Metal4.
+set eco_tap_layer_cost [ord::microns_to_dbu 50.0]
 set tech [ord::get_db_tech]
 set moved {}
 set index 0
@@ -135,10 +138,22 @@ dict for {name pins} $branches {
         if {$layer ni {Metal2 Metal3 Metal4}} continue
         if {max($x1 - $x0, $y1 - $y0) < [ord::microns_to_dbu 2.0]} continue
         set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        set distance [expr {$distance + [lsearch {Metal2 Metal3 Metal4} $layer] * $eco_tap_layer_cost}]
         if {$tap eq "" || $distance < [lindex $tap 1]} { set tap [list $shape $distance] }
     }
     if {$tap eq ""} { error "eco: $name has no wire on Metal2 to Metal4 to branch from" }
     lassign [lindex $tap 0] layer x0 y0 x1 y1
+
+    # Keep the branch off the segment's ends, where the old wire's vias stand
+    # A branch via dropped onto one of them is a cut short within the net.
+    set inset [ord::microns_to_dbu 0.5]
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set x0 [expr {$x0 + $inset}]
+        set x1 [expr {$x1 - $inset}]
+    } else {
+        set y0 [expr {$y0 + $inset}]
+        set y1 [expr {$y1 - $inset}]
+    }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
