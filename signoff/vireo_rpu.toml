@@ -14,3 +14,8 @@ sdc = ["constraints/shift.sdc"]
 # Power comes from the workload run clocked at the grade's period
 [power]
 workload = "case=workload +period_ns=8.333"
+
+# Workload power at the typical corner, the power recovery target of the 120 MHz grade (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 22.5
