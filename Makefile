@@ -325,13 +325,15 @@ include eco/eco2.mk
 # then run on both databases. Every step runs, each run has its own log, and any failure fails the target.
 SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu
 SIGNOFF_THREADS ?= 7
+# Extra options for every sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff: all views eco2_source eco2_synth eco2 eco2_views
 	status=0; \
 	for configs in "$(SIGNOFF_CONFIGS)" "$(ECO2_CONFIGS)"; do \
 	    pids=""; \
 	    for name in $$configs; do \
-	        signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+	        signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
 	    done; \
 	    for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \

@@ -518,7 +518,7 @@ The FFT is a single-path delay-feedback pipeline. The delay line of stage
    * - 3 to 8
      - 32 down to 1
      - Registers ``delay_q``
-     - 63 registers of 28 bits, 1,764 flops
+     - 63 registers of 28 bits, 1,764 flops (see Register delay lines)
 
 Stage 1 uses only the lower half of its macro, because the kit's two-port
 macros of at least 28 bits start at 256 words, and the next smaller depth
@@ -560,6 +560,58 @@ a whole pair is ready. The wrapper keeps the read enable low during a write,
 so a write leaves the macro's read data unchanged. A word read in even step
 ``c`` is therefore captured at the end of step c + 1 and used in steps c + 2
 and c + 3, even though the capture register loads in every enabled step.
+
+Register delay lines
+~~~~~~~~~~~~~~~~~~~~
+
+Stages 6 to 8 shift their whole delay line in every enabled step. Stages 3,
+4 and 5 keep the same delay but clock only part of their line in a step.
+``delay_q[0]``, the word beside the butterfly, and ``delay_q[D-1]``, the word
+that takes the feedback, are clocked in every enabled step as before. The
+D - 2 words between them form (D - 2)/2 lines of two words, each behind a
+clock gate of its own under the stage's gate. A select counter steps round
+the lines once an enabled step, and the selected line shifts
+``delay_q[D-1]`` in at its tail while ``delay_q[0]`` loads the word leaving
+its head. A word that enters a line leaves it (D - 2)/2 line steps, that is
+D - 2 enabled steps, later, so ``delay_q[0]`` holds the feedback of enabled
+step n - D + 1 after step n, as the shifting line gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 16 22 24
+
+   * - Stage
+     - Depth D
+     - Lines
+     - Select bits
+     - Words clocked a step
+     - Head multiplexer
+   * - 3
+     - 32
+     - 15
+     - 4
+     - 4 of 32
+     - 15 to 1, 28 bits
+   * - 4
+     - 16
+     - 7
+     - 3
+     - 4 of 16
+     - 7 to 1, 28 bits
+   * - 5
+     - 8
+     - 3
+     - 2
+     - 4 of 8
+     - 3 to 1, 28 bits
+
+Line ``l`` holds ``delay_q[1+l]`` at its head and ``delay_q[1+l+L]`` at its
+tail, where L is the stage's number of lines. The butterfly still reads
+``delay_q[0]`` alone, so its path is unchanged, and the head multiplexer's
+path starts and ends at registers of the same stage. The select decodes once
+for the line gates and the multiplexer. Register names stay
+``delay_q[index][bit]``, so the bit-slice script places every word in its
+column as before (see Bit-slice placement).
 
 Power and spectrum banks
 ------------------------
@@ -2661,8 +2713,92 @@ energy agrees within 0.03%. Only the leakage stays.
 Levers
 ------
 
-The levers that lower the block's power, derived from the figures above,
-follow.
+The power recovery release lowers the workload power to at most 27.0 mW at
+144 MHz and 22.5 mW at 120 MHz, on the base and on ECO 2, with the function at
+the ports, the outline, the pins, the macros and every other target held.
+From release 1.5's 30.07 mW that is 3.07 mW at 144 MHz. The breakdown above
+points at four levers. Each was estimated from it before layout, and the
+estimate sets whether a lever is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Lever
+     - Estimate from the breakdown
+     - Area
+     - Path
+   * - Delay lines of stages 3 to 5 in two-word lines
+     - The three lines draw 1.58, 0.83 and 0.42 mW at about 1.8 uW a flop.
+       Clocking 4 of D words a step saves 28/32, 12/16 and 4/8 of that,
+       2.3 mW, less the gates, the select counters and the head
+       multiplexers
+     - about 9,000 um2, 0.40 points of the core
+     - the head multiplexer ends at ``delay_q[0]``, and the butterfly path is
+       unchanged
+   * - Spare flops behind gates
+     - 98 spare flops at 6.4 uW draw 0.63 mW, and about 100 leaf buffers of
+       the ungated tree serve them alone
+     - 13 gates and 26 ties, about 700 um2
+     - the branches are timed open, so a spare flop taken by an ECO meets
+       timing
+   * - Enable groups
+     - 125 flops hold through D and take every edge (0.76 mW). The 73 that
+       ``report_ready`` selects for stay on the free-running clock, and of the
+       52 left only ``sweep_number`` (16 flops) changes less often than its
+       load, so about 0.1 mW is in reach
+     - one gate a group
+     - a new enable path to each gate
+   * - Ungated tree
+     - 243 buffers draw 3.83 mW, 44 uW for each ``sg13g2_buf_16`` near the
+       root. With the spare flops gated, about a third of its leaves go
+     - none
+     - a gate moved up the tree costs its enable the added lead
+
+A full ring of single words in stages 3 and 4 (30 to 1 and 14 to 1
+multiplexers) came to 53.04% at the floorplan, over the 53.0% budget, so the
+words form two-word lines, which halve the multiplexers and clock one word
+more a step. The delay lines and the spare gates are built. The enable groups
+and a rebuilt ungated tree are not: their estimated gain is small against
+the margin that the first two leave, and each needs a layout turn and new
+enable paths (design review, PR-1 and PR-4). No clock gate is moved up the
+tree, so every gate stays beside its registers.
+
+The gains measured on flow builds of the release's commits, each with
+sign-off's power check at 144 MHz, were as follows. The release's own
+figures are in the run record, Release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step
+     - Power (mW)
+     - Change (mW)
+     - Utilization at the floorplan
+   * - Release 1.5
+     - 30.07
+     -
+     - 52.41%
+   * - Two-word lines in stages 3 and 4
+     - 28.65
+     - -1.42
+     - 52.75%
+   * - Two-word lines in stage 5
+     - 28.10
+     - -0.55
+     - 52.82%
+   * - Spare flops behind 13 gates
+     - 26.32
+     - -1.78
+     - 52.82% (the spares follow the floorplan)
+
+Stage 3's flops fell from 1.98 to 0.81 mW, stage 4's from 0.91 to 0.39 mW and
+stage 5's from 0.63 to 0.47 mW. The spare flops fell from 0.63 to 0.02 mW,
+and the ungated tree from 243 buffers and 3.83 mW to 154 buffers and
+3.18 mW. The gated lines leave a floor: each tail word's D follows
+``delay_q[D-1]`` in every step, so a gated tail flop still draws about
+0.5 uW against 0.1 uW for a head.
 
 Unit interfaces
 ===============
