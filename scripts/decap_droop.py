@@ -12,8 +12,9 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 
 
 def fail(message):
-    print(f"decap_droop: {message}")
-    print("DECAP_DROOP FAIL")
+    name = os.path.splitext(os.path.basename(sys.argv[0]))[0]
+    print(f"{name}: {message}")
+    print(f"{name.upper()} FAIL")
     sys.exit(1)
 
 
@@ -128,6 +129,29 @@ def read_capacitance(path, corner):
     return decap, min(idle)
 
 
+# Turn DEF rows into (y, left, right, height) in database units
+def read_rows(rows, masters, units):
+    segments = []
+    for row in rows:
+        match = re.match(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\b",
+                         row)
+        if not match or masters.get(match.group(1), {}).get("size") is None:
+            fail(f"unparsed row or unknown site: {row}")
+        site, x, y, count, step = match.groups()
+        site_width, site_height = masters[site]["size"]
+        segments.append((int(y), int(x), int(x) + (int(count) - 1) * int(step) + round(site_width * units),
+                         round(site_height * units)))
+    return segments
+
+
+def spacer(master):
+    return master.startswith("sg13g2_decap_") or master.startswith("sg13g2_fill_")
+
+
+def chargeless(master):
+    return spacer(master) or master.startswith("sg13g2_antenna")
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[max(0, math.ceil(share / 100.0 * len(ordered)) - 1)]
@@ -162,24 +186,17 @@ def main():
           f"{args.corner} corner")
 
     # Match the layout with the power table
+    # Decap, fill and antenna cells draw no switching charge, so the power table of another route of the same
+    # placement may name other ones.
     names = {component[0] for component in components}
-    missing = [name for name in names if name not in power]
-    extra = [name for name in power if name not in names]
+    missing = [name for name, master, *_ in components if name not in power and not chargeless(master)]
+    extra = [name for name, (cell, *_) in power.items() if name not in names and not chargeless(cell)]
     if missing or extra:
         fail(f"{len(missing)} instances of the layout not in the power table (first {sorted(missing)[:3]}), "
              f"{len(extra)} of the table not in the layout (first {sorted(extra)[:3]})")
 
     # Lay the tiles over the box of the rows
-    row_segments = []
-    for row in rows:
-        match = re.match(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\b",
-                         row)
-        if not match or masters.get(match.group(1), {}).get("size") is None:
-            fail(f"unparsed row or unknown site: {row}")
-        site, x, y, count, step = match.groups()
-        site_width, site_height = masters[site]["size"]
-        row_segments.append((int(y), int(x), int(x) + (int(count) - 1) * int(step) + round(site_width * units),
-                             round(site_height * units)))
+    row_segments = read_rows(rows, masters, units)
     origin_x = min(segment[1] for segment in row_segments) / units
     origin_y = min(segment[0] for segment in row_segments) / units
     columns = math.ceil((max(segment[2] for segment in row_segments) / units - origin_x) / args.tile)
@@ -216,10 +233,12 @@ def main():
     for name, master, x, y, orientation in components:
         if master not in masters or masters[master]["size"] is None:
             fail(f"no LEF size for {master} ({name})")
-        cell, internal, switching, _ = power[name]
-        if cell != master:
-            fail(f"{name} is {master} in the layout but {cell} in the power table")
-        charge = (internal + switching) / (args.supply * frequency)
+        charge = 0.0
+        if not spacer(master) and name in power:
+            cell, internal, switching, _ = power[name]
+            if cell != master:
+                fail(f"{name} is {master} in the layout but {cell} in the power table")
+            charge = (internal + switching) / (args.supply * frequency)
         width, height = masters[master]["size"]
         kind_class = masters[master]["class"]
         if kind_class.startswith("BLOCK"):
@@ -314,6 +333,10 @@ def main():
     print(droop_row("decap alone", "droop_decap", total["decap"]))
     print(droop_row("every gap filled with decap, and idle logic", "droop_full",
                     total["decap"] + total["idle"] + total["room"]))
+    for target in (float(value) for value in args.targets.split(",") if value):
+        above = [tile for tile in drawing if tile["droop"] > target]
+        print(f"decap_droop: {len(above)} of {len(drawing)} tiles drawing charge droop more than {target:g}% with "
+              f"their decap and idle logic")
     worst_key = max(tiles, key=lambda key: (tiles[key]["droop"], tiles[key]["charge"]))
     worst = tiles[worst_key]
     print(f"decap_droop: worst tile at ({origin_x + worst_key[0] * args.tile:.2f}, "
