@@ -207,11 +207,22 @@ $(DECAP_CAPACITANCE): $(call sums,scripts/decap_capacitance.py)
 # Local droop of a routed layout from the sign-off's per-instance power at the flow's period
 DROOP_DEF ?= $(ROUTED_DEF)
 DROOP_POWER ?= build/signoff/vireo_rpu_f144/power/instances.tsv
-.PHONY: decap_capacitance decap_droop
+.PHONY: decap_capacitance decap_droop decap_tiles
 decap_capacitance: $(DECAP_CAPACITANCE)
 decap_droop: $(DECAP_CAPACITANCE)
 	$(PYTHON) scripts/decap_droop.py $(DROOP_DEF) --power $(DROOP_POWER) --period $(FLOW_PERIOD) \
 	    --capacitance $(DECAP_CAPACITANCE) --csv $(DECAP_BUILD)/droop.csv 2>&1 | tee $(DECAP_BUILD)/droop.log
+
+# Charge table of the decap tiles, which the decap step reads, from a sign-off's per-instance power and routed DEF
+# Name the run in TILES_RUN, since the table's first line records it.
+TILES_DEF ?= $(DROOP_DEF)
+TILES_POWER ?= $(DROOP_POWER)
+TILES_RUN ?=
+decap_tiles: $(DECAP_CAPACITANCE)
+	@test -n "$(TILES_RUN)" || { echo "decap_tiles: name the run of TILES_POWER and TILES_DEF as TILES_RUN"; exit 1; }
+	$(PYTHON) scripts/decap_tiles.py $(TILES_DEF) --power $(TILES_POWER) --run "$(TILES_RUN)" \
+	    --period $(FLOW_PERIOD) --capacitance $(DECAP_CAPACITANCE) --out flow/decap_tiles.csv \
+	    2>&1 | tee $(DECAP_BUILD)/tiles.log
 
 clean_flow:
 	rm -rf $(BUILD)
