@@ -83,7 +83,7 @@ $(eval $(call layout_stage,9_stitch,$(BUILD)/8_spares.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
 $(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/global_route.tcl))
-$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb,flow/detailed_route.tcl))
+$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb flow/decap_tiles.csv,flow/detailed_route.tcl))
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 

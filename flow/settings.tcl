@@ -101,9 +101,15 @@ set antenna_cell sg13g2_antennanp
 set macro_metal1_keepout 1.0
 set antenna_margin 30
 set route_time_limit 5400
-# Decap target in pF, and each decap cell's capacitance in pF at the typical corner
-set decap_target 1060.0
-set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+# Decap
+# The tile table holds each tile's charge a cycle in pC and idle logic in pF, from the last sign-off. The target
+# follows from the droop limit as a share of the supply, and a tile's shortfall may go to tiles up to the reach
+# away. Each cell's capacitance is in pF at the typical corner, wide cell first.
+set decap_table [expr {[info exists ::env(DECAP_TABLE)] ? $::env(DECAP_TABLE) : "flow/decap_tiles.csv"}]
+set decap_droop_limit 0.10
+set decap_supply 1.2
+set decap_spill_reach 3
+set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO 2
