@@ -224,6 +224,30 @@ decap_tiles: $(DECAP_CAPACITANCE)
 	    --period $(FLOW_PERIOD) --capacitance $(DECAP_CAPACITANCE) --out flow/decap_tiles.csv \
 	    2>&1 | tee $(DECAP_BUILD)/tiles.log
 
+# Bad tile tables, and a missing one, that the decap step must refuse with the message each case expects
+# The step runs in a folder of its own that holds only the global route's database, so that a table that got through
+# could not overwrite the build's detailed route.
+TABLE_CHECK = $(abspath $(DECAP_BUILD))/table_check
+.PHONY: decap_table_check
+decap_table_check: $(BUILD)/12_global_route.odb
+	rm -rf $(TABLE_CHECK) && mkdir -p $(TABLE_CHECK)/logs
+	ln -s $(abspath $(BUILD))/12_global_route.odb $(TABLE_CHECK)/12_global_route.odb
+	status=0; \
+	for table in $(TABLE_CHECK)/missing.csv $(sort $(wildcard tests/cases/decap_tiles/*.csv)); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$table 2>/dev/null); expect=$${expect:-no tile table}; \
+	    log=$(TABLE_CHECK)/logs/$$(basename $$table .csv).log; \
+	    if DECAP_TABLE=$$table FLOW_BUILD=$(TABLE_CHECK) $(LAYOUT) flow/detailed_route.tcl > $$log 2>&1; then \
+	        echo "FAIL  $$table was accepted"; status=1; \
+	    elif grep -q "decap: .*$$expect" $$log; then \
+	        echo "PASS  $$table refused: $$(grep -m1 -o "decap: .*$$expect.*" $$log)"; \
+	    else \
+	        echo "FAIL  $$table stopped without '$$expect' (see $$log)"; status=1; \
+	    fi; \
+	done; \
+	if [ -e $(TABLE_CHECK)/13_detailed_route.odb ]; then echo "FAIL  a bad table reached the router"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "DECAP_TABLE_CHECK PASS"; else echo "DECAP_TABLE_CHECK FAIL"; fi; \
+	exit $$status
+
 clean_flow:
 	rm -rf $(BUILD)
 
