@@ -1893,31 +1893,44 @@ plus switching power over VDD x f), and the capacitance of its decap cells and
 idle logic. A tile's droop is ``dV = Q / C`` of that tile. The memories' charge
 is left out, because no decap cell can lie on a memory. The estimate also
 packs every gap with decap cells, to give the most that each tile can hold.
-The table gives the estimate on release 1.4's routed layout with the
+The estimate accepts a power table from another route of the same placement,
+because decap, fill and antenna cells draw no switching charge and may differ
+by name. The table gives the estimate on release 1.4's routed layout with the
 per-instance power of its 144 MHz sign-off, and on release 1.5's base layout
 with that of its 144 MHz sign-off run with ``--record`` (run record Release
-1.5).
+1.5). The last column is release 1.5's placement with decap placed by tile
+charge (see Placement by tile charge), estimated with the same release 1.5
+power table, since the logic cells and their places are the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Droop, % of VDD
      - Release 1.4, no decap
      - Release 1.4, every gap filled
      - Release 1.5, 1,059 pF
+     - Release 1.5 placement, 1,035 pF by tile charge
    * - Whole block (all charge over all capacitance)
      - 35.1
      - 4.6
      - 9.7
+     - 9.84
    * - Tile, 99th percentile
      - 471
      - 37.1
      - 203
+     - 36.8
    * - Worst tile
      - 1,507
      - 44.5
      - 1,233
+     - 56.3
+   * - Tiles over 10%, of the 717 that draw charge
+     - not counted
+     - not counted
+     - 367
+     - 215
 
 The worst tiles of release 1.4 are nearly empty ones that hold a lone
 clock-tree buffer. The worst, at x 1,457.7 um and y 607.6 um, holds one
@@ -1927,32 +1940,98 @@ gaps, and the densest logic, which has few, stay at up to 44.5% with every gap
 filled, and 57% of the charge is drawn in tiles that stay above 10%. Their
 charge must come from decap in the tiles around them and from the grid.
 
-On release 1.5 the whole block is held to 9.7%, but the tiles are not. The
-decap step places decap in the order of the static drop, not of each tile's
-charge, so sparse tiles with a lone clock buffer and no gap filled stay as
-they were (the worst, at x 1,707.7 um and y 257.6 um, draws 0.088 pC against
-6 fF), and the dense tiles keep the figures of a filled release 1.4. Placing
-decap by each tile's charge is not done.
+Release 1.5 placed its decap in the order of the static drop, so sparse tiles
+with a lone clock buffer and no gap filled stayed as they were. The worst, at
+x 1,707.7 um and y 257.6 um, drew 0.088 pC against 6 fF (1,233%). With decap
+placed by tile charge it holds 21 decap cells, 0.745 pF, and reads 9.7%. Every
+tile whose own gaps can hold its share now ends at or below 10%. The 215 tiles
+still above 10% are exactly those that stay above it with every gap filled, and
+they draw 58.8% of the charge. The worst of them, at x 557.7 um and y 457.6 um,
+draws 1.731 pC against 1.918 pF of decap and 0.645 pF of idle logic, with no
+gap left. The decap that their shortfall places in the tiles around them is
+not credited by the estimate, which counts a tile's own capacitance alone.
 
 Decap target
 ------------
 
-The layout carries 1,060 pF of decap. That holds the whole block below 10%
-of VDD together with the idle logic, and it covers the 1,052 pF that the
-tiles of release 1.5's layout need for 10% each (979 pF on release 1.4's).
-Part of that fits in the tiles' own gaps, and the rest goes to their
-neighbours. In ``sg13g2_decap_8`` it is about 30,000 cells and 380,000 um2,
-about 42% of the 913,000 um2 that the logic leaves free in the rows. The rest
-of the gaps keep fill cells and room for later repairs. A 5% target would
-take about 2,400 pF for the whole block, over 95% of the free area, and is not
-sought.
+The target is not typed. The decap step takes it from a table of the charge a
+cycle and idle logic capacitance of each 50 um tile, counted as ``make
+decap_droop`` counts them, and applies the method of Charge a cycle to the
+table's sums. On release 1.5's sign-off:
 
-The decap step gives ``insert_decap`` a target of 1060 and each decap cell's
-typical capacitance (0.03547 for ``sg13g2_decap_8``, 0.01792 for
-``sg13g2_decap_4``), in pF. That is the capacitance unit of a session once the
-kit's Liberty is read, and before that it is the farad. The command needs a
-static IR analysis of VDD first, and it places decap in the order of that drop
-rather than of the charge.
+.. code-block:: text
+
+   C  = Q / (0.10 * VDD) = 167.43 pC / 0.12 V      = 1,395.3 pF between the rails
+   Cd = C - Cidle        = 1,395.3 pF - 382.72 pF  = 1,012.5 pF of decap
+
+This is where the method changed. Release 1.5 typed a target of 1,060 pF,
+rounded up to cover the 1,052 pF that its tiles need for 10% each. The derived
+target is the least that holds the whole block to 10%, and it falls with the
+charge when the power falls. The per-tile need now enters through the shares
+(see Placement by tile charge), so the step places more than the target where
+the gaps allow. In ``sg13g2_decap_8`` the target is about 28,500 cells and
+362,000 um2, about 40% of the 913,000 um2 that the logic leaves free in the
+rows. The rest of the gaps keep fill cells and room for later repairs. A 5%
+target would take about 2,400 pF for the whole block, over 95% of the free
+area, and is not sought.
+
+The table is ``flow/decap_tiles.csv``, a generated file. Its first line names
+the script, the run and the checksums of the power table and DEF that it was
+made from. The committed table comes from release 1.5's 144 MHz sign-off and
+routed base. The decap step stops if the table is missing, if a line does not
+parse, or if its tiles are not exactly the tiles that this layout's rows touch
+(``make decap_table_check`` runs the step on bad tables and a missing one).
+The decap settings in ``flow/settings.tcl`` give the droop limit (0.10), the
+supply (1.2 V), the spill reach (three tiles) and each decap cell's typical
+capacitance (0.03547 pF for ``sg13g2_decap_8``, 0.01792 pF for
+``sg13g2_decap_4``).
+
+When the design or its power changes, you regenerate the table from the new
+layout's sign-off and route again:
+
+.. code-block:: sh
+
+   make decap_tiles TILES_RUN="release N, 144 MHz sign-off vireo_rpu_f144"
+   make all
+
+``TILES_POWER`` and ``TILES_DEF`` default to ``build/signoff/vireo_rpu_f144/power/instances.tsv``
+and the routed DEF of ``build/flow``. The logic is placed before the decap, so
+the new table fits the layout that it was made from, and the build starts
+again at the detailed route.
+
+Placement by tile charge
+------------------------
+
+The decap step places the decap cells itself, after global routing and before
+detailed routing. Each tile's share is its part of the capacitance between the
+rails, in proportion to its charge, less the tile's own idle logic and never
+below zero. The shares add up to 1,052.1 pF, more than the target, because a
+tile whose idle logic exceeds its part gives no surplus to the others. A trial
+on release 1.5's placement with a share of the target itself, in proportion to
+the charge, left the whole block at 10.04% and 290 tiles over 10%, against
+9.88% and 271 for the share less idle logic (both with each tile rounded to
+the nearest cell, not up).
+
+The step works in this order:
+
+1. It lists the free sites of every row between the placed cells and packs
+   each gap with ``sg13g2_decap_8``, and one ``sg13g2_decap_4`` where four to
+   six sites remain. Each slot belongs to the tile that holds its centre.
+2. Tiles take slots in their own gaps, the tile with the most charge first,
+   until the share is met, so each tile's decap rounds up to the next cell.
+   The first slot of every gap is taken before the second, to spread the
+   cells over the tile's rows.
+3. In the same order, a tile that is still short takes the free slots of the
+   tiles up to three tiles (150 um) away, nearest first.
+4. The slots taken become placed instances in their row's orientation. The
+   supplies are connected and the placement is checked (``check_placement``)
+   before the router starts.
+
+Three tiles is the shortest reach that meets the target on release 1.5's
+placement. Trials with the cells rounded to the nearest placed 986.1 pF (97.4%)
+at two tiles, 1,029.3 pF at three, 1,048.9 pF at four and 1,054.6 pF at six,
+with 50, 24, 8 and 0 tiles left short. The table gives the build of release
+1.5's placement with the step as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1962,22 +2041,31 @@ rather than of the charge.
      - Target
      - Routed layout
    * - Decap capacitance
-     - 1,060 pF
-     - 1,059 pF
+     - 1,012.5 pF, derived
+     - 1,035.2 pF (102.2%)
+   * - In the tiles' own gaps, and in their neighbours'
+     - shares of 1,052.1 pF
+     - 677.5 pF and 357.7 pF
    * - Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
-     - about 30,000 as ``sg13g2_decap_8``
-     - 28,210 and 3,270, 382,022 um2
+     - about 28,500 as ``sg13g2_decap_8``
+     - 26,300 and 5,713, 375,494 um2
+   * - Tiles short of their share after the spill
+     - reported
+     - 24 of 809, by 26.8 pF in all
+   * - Router markers after detailed routing
+     - 0
+     - 0
    * - Droop, whole block
      - 10% of VDD or less
-     - 9.7%
+     - 9.84%
    * - Droop, 99th percentile and worst tile
      - reported
-     - 203% and 1,233%
+     - 36.8% and 56.3%
 
-The decap placed leaks 23.6 uW at the typical corner, 5.9 uW at the slow
-corner and 87.7 uW at the fast corner, under 0.1% of the workload's
-power at the typical corner. The sign-off's power check reads the decap
-cells' leakage from the Liberty, so the layout's power figures include it.
+The decap placed leaks 23.1 uW at the typical corner, 5.8 uW at the slow
+corner and 85.6 uW at the fast corner, under 0.1% of the workload's power at
+the typical corner. The sign-off's power check reads the decap cells' leakage
+from the Liberty, so the layout's power figures include it.
 
 What the figures leave out
 --------------------------
@@ -1998,6 +2086,9 @@ drop (see Power grid), and the droop above is an estimate, not a waveform.
   every logic cell, including those that switch in the cycle.
 * The capacitance is the small-signal figure at the supply of each corner.
   The charge comes from one workload at the typical corner.
+* The decap step places by the charge of the sign-off that made its table. A
+  change of the design or its power takes effect in the decap only once the
+  table is made again from the new layout's sign-off.
 
 Spare cells
 ===========
