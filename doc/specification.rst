@@ -2031,7 +2031,9 @@ Three tiles is the shortest reach that meets the target on release 1.5's
 placement. Trials with the cells rounded to the nearest placed 986.1 pF (97.4%)
 at two tiles, 1,029.3 pF at three, 1,048.9 pF at four and 1,054.6 pF at six,
 with 50, 24, 8 and 0 tiles left short. The table gives the build of release
-1.5's placement with the step as it stands.
+1.5's placement with the step as it stands, and the DRC check of sign-off
+(``--only drc``) on its GDS. That check leaves the memories' insides and the
+density unchecked.
 
 .. list-table::
    :header-rows: 1
@@ -2055,6 +2057,9 @@ with 50, 24, 8 and 0 tiles left short. The table gives the build of release
    * - Router markers after detailed routing
      - 0
      - 0
+   * - DRC of the GDS, the kit's deck run by sign-off
+     - clean, M1.b included
+     - 0 markers of 862 rules
    * - Droop, whole block
      - 10% of VDD or less
      - 9.84%
