@@ -83,7 +83,7 @@ $(eval $(call layout_stage,9_stitch,$(BUILD)/8_spares.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
 $(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/global_route.tcl))
-$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb,flow/detailed_route.tcl))
+$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb flow/decap_tiles.csv,flow/detailed_route.tcl))
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 
@@ -241,7 +241,7 @@ $(DECAP_CAPACITANCE): $(call sums,scripts/decap_capacitance.py)
 # Local droop of a routed layout from the sign-off's per-instance power at the flow's period
 DROOP_DEF ?= $(ROUTED_DEF)
 DROOP_POWER ?= build/signoff/vireo_rpu_f144/power/instances.tsv
-.PHONY: decap_capacitance decap_droop
+.PHONY: decap_capacitance decap_droop decap_tiles
 decap_capacitance: $(DECAP_CAPACITANCE)
 decap_droop: $(DECAP_CAPACITANCE)
 	$(PYTHON) scripts/decap_droop.py $(DROOP_DEF) --power $(DROOP_POWER) --period $(FLOW_PERIOD) \
@@ -309,6 +309,41 @@ check_power_breakdown_fault:
 	        tail -n 2 $(POWER_FAULT_BUILD)/$(fault).log; status=1; \
 	    fi;) \
 	echo "check_power_breakdown_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Charge table of the decap tiles, which the decap step reads, from a sign-off's per-instance power and routed DEF
+# Name the run in TILES_RUN, since the table's first line records it.
+TILES_DEF ?= $(DROOP_DEF)
+TILES_POWER ?= $(DROOP_POWER)
+TILES_RUN ?=
+decap_tiles: $(DECAP_CAPACITANCE)
+	@test -n "$(TILES_RUN)" || { echo "decap_tiles: name the run of TILES_POWER and TILES_DEF as TILES_RUN"; exit 1; }
+	$(PYTHON) scripts/decap_tiles.py $(TILES_DEF) --power $(TILES_POWER) --run "$(TILES_RUN)" \
+	    --period $(FLOW_PERIOD) --capacitance $(DECAP_CAPACITANCE) --out flow/decap_tiles.csv \
+	    2>&1 | tee $(DECAP_BUILD)/tiles.log
+
+# Bad tile tables, and a missing one, that the decap step must refuse with the message each case expects
+# The step runs in a folder of its own that holds only the global route's database, so that a table that got through
+# could not overwrite the build's detailed route.
+TABLE_CHECK = $(abspath $(DECAP_BUILD))/table_check
+.PHONY: decap_table_check
+decap_table_check: $(BUILD)/12_global_route.odb
+	rm -rf $(TABLE_CHECK) && mkdir -p $(TABLE_CHECK)/logs
+	ln -s $(abspath $(BUILD))/12_global_route.odb $(TABLE_CHECK)/12_global_route.odb
+	status=0; \
+	for table in $(TABLE_CHECK)/missing.csv $(sort $(wildcard tests/cases/decap_tiles/*.csv)); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$table 2>/dev/null); expect=$${expect:-no tile table}; \
+	    log=$(TABLE_CHECK)/logs/$$(basename $$table .csv).log; \
+	    if DECAP_TABLE=$$table FLOW_BUILD=$(TABLE_CHECK) $(LAYOUT) flow/detailed_route.tcl > $$log 2>&1; then \
+	        echo "FAIL  $$table was accepted"; status=1; \
+	    elif grep -q "decap: .*$$expect" $$log; then \
+	        echo "PASS  $$table refused: $$(grep -m1 -o "decap: .*$$expect.*" $$log)"; \
+	    else \
+	        echo "FAIL  $$table stopped without '$$expect' (see $$log)"; status=1; \
+	    fi; \
+	done; \
+	if [ -e $(TABLE_CHECK)/13_detailed_route.odb ]; then echo "FAIL  a bad table reached the router"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "DECAP_TABLE_CHECK PASS"; else echo "DECAP_TABLE_CHECK FAIL"; fi; \
 	exit $$status
 
 clean_flow:
