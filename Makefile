@@ -190,6 +190,18 @@ grade_timing:
 	GRADE_DB='$(GRADE_DB)' GRADE_SPEF='$(GRADE_SPEF)' GRADE_CLOCKS='$(GRADE_CLOCKS)' PERIOD='$(PERIOD)' \
 	    GRADE_OUT='$(GRADE_OUT)' $(LAYOUT) scripts/grade_timing.tcl 2>&1 | tee $(BUILD)/logs/grade_timing.log
 
+# Lead of each clock gate over its registers at both corners, its enable slack and the tree's buffers by part
+# GATE_LEADS_DB names another database, with GATE_LEADS_SPEF the prefix of its PREFIX_slow.spef and PREFIX_fast.spef.
+GATE_LEADS_DB ?=
+GATE_LEADS_SPEF ?=
+GATE_LEADS_OUT ?= $(BUILD)/gate_leads
+.PHONY: gate_leads
+gate_leads: $(if $(GATE_LEADS_DB),,$(ROUTED))
+	GATE_LEADS_DB='$(or $(GATE_LEADS_DB),$(ROUTED))' \
+	    GATE_LEADS_SPEF='$(if $(GATE_LEADS_DB),$(GATE_LEADS_SPEF),$(BUILD)/route/vireo_rpu)' \
+	    GATE_LEADS_OUT='$(abspath $(GATE_LEADS_OUT))' PERIOD='$(PERIOD)' \
+	    $(LAYOUT) scripts/gate_leads.tcl 2>&1 | tee $(BUILD)/logs/gate_leads.log
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
