@@ -202,6 +202,54 @@ gate_leads: $(if $(GATE_LEADS_DB),,$(ROUTED))
 	    GATE_LEADS_OUT='$(abspath $(GATE_LEADS_OUT))' PERIOD='$(PERIOD)' \
 	    $(LAYOUT) scripts/gate_leads.tcl 2>&1 | tee $(BUILD)/logs/gate_leads.log
 
+# The gate lead report on a good database and on faulted inputs, each of which it must stop on with the expected message
+# A missing database or SPEF is named directly. The other faults are planted in copies of the database, one with the
+# peak list's entry gate's GCLK open and one with that gate renamed as a spare gate, which loses its enable check.
+GATE_LEADS_FAULT_DB ?= $(ROUTED)
+GATE_LEADS_FAULT_SPEF ?= $(BUILD)/route/vireo_rpu
+GATE_LEADS_FAULT_GATE = u_peak.u_list.u_entry_gate.u_cell
+GATE_LEADS_FAULT_BUILD = $(abspath $(BUILD))/gate_leads_fault
+GATE_LEADS_FAULTS = database_missing spef_missing gclk_open gate_as_spare
+finding_database_missing = GATE_LEADS_DB $(GATE_LEADS_FAULT_BUILD)/none.odb does not exist
+finding_spef_missing = GATE_LEADS_SPEF names $(GATE_LEADS_FAULT_BUILD)/none_slow.spef, which does not exist
+finding_gclk_open = $(GATE_LEADS_FAULT_GATE) drives no net from GCLK, so its registers can't be found
+finding_gate_as_spare = the enable of spare_gate_99 has no timing check at GATE
+GATE_LEADS_PLANTED = gclk_open gate_as_spare
+fault_db_database_missing = $(GATE_LEADS_FAULT_BUILD)/none.odb
+fault_db_spef_missing = $(abspath $(GATE_LEADS_FAULT_DB))
+fault_db_gclk_open = $(GATE_LEADS_FAULT_BUILD)/gclk_open.odb
+fault_db_gate_as_spare = $(GATE_LEADS_FAULT_BUILD)/gate_as_spare.odb
+fault_spef_spef_missing = $(GATE_LEADS_FAULT_BUILD)/none
+fault_spef_gate_as_spare = $(GATE_LEADS_FAULT_BUILD)/gate_as_spare
+GATE_LEADS_RUN = PERIOD='$(PERIOD)' $(LAYOUT) scripts/gate_leads.tcl
+.PHONY: check_gate_leads_fault
+check_gate_leads_fault:
+	rm -rf $(GATE_LEADS_FAULT_BUILD) && mkdir -p $(GATE_LEADS_FAULT_BUILD)
+	GATE_LEADS_DB=$(abspath $(GATE_LEADS_FAULT_DB)) GATE_LEADS_SPEF=$(abspath $(GATE_LEADS_FAULT_SPEF)) \
+	    GATE_LEADS_OUT=$(GATE_LEADS_FAULT_BUILD)/good $(GATE_LEADS_RUN) > $(GATE_LEADS_FAULT_BUILD)/good.log 2>&1 \
+	    || { tail -n 3 $(GATE_LEADS_FAULT_BUILD)/good.log; echo "check_gate_leads_fault: the good database fails"; exit 1; }
+	@echo "check_gate_leads_fault: good: $$(grep -c . $(GATE_LEADS_FAULT_BUILD)/good.csv) lines in good.csv"
+	@status=0; \
+	$(foreach fault,$(GATE_LEADS_FAULTS), \
+	    if $(if $(filter $(fault),$(GATE_LEADS_PLANTED)),!,false &&) GATE_LEADS_FAULT=$(fault) \
+	        GATE_LEADS_FAULT_GATE=$(GATE_LEADS_FAULT_GATE) GATE_LEADS_FAULT_DB=$(abspath $(GATE_LEADS_FAULT_DB)) \
+	        GATE_LEADS_FAULT_SPEF=$(abspath $(GATE_LEADS_FAULT_SPEF)) GATE_LEADS_FAULT_OUT=$(GATE_LEADS_FAULT_BUILD)/$(fault) \
+	        $(LAYOUT) scripts/gate_leads_fault.tcl > $(GATE_LEADS_FAULT_BUILD)/$(fault).plant.log 2>&1; then \
+	        echo "check_gate_leads_fault: $(fault): could not be planted"; status=1; \
+	    elif GATE_LEADS_DB=$(fault_db_$(fault)) GATE_LEADS_SPEF=$(or $(fault_spef_$(fault)),$(abspath $(GATE_LEADS_FAULT_SPEF))) \
+	        GATE_LEADS_OUT=$(GATE_LEADS_FAULT_BUILD)/$(fault) \
+	        $(GATE_LEADS_RUN) > $(GATE_LEADS_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "check_gate_leads_fault: $(fault): the report passed"; status=1; \
+	    elif ! grep -qF "gate leads: $(finding_$(fault))" $(GATE_LEADS_FAULT_BUILD)/$(fault).log; then \
+	        echo "check_gate_leads_fault: $(fault): failed without the expected message"; status=1; \
+	    elif [ -e $(GATE_LEADS_FAULT_BUILD)/$(fault).csv ]; then \
+	        echo "check_gate_leads_fault: $(fault): failed but wrote $(fault).csv"; status=1; \
+	    else \
+	        echo "check_gate_leads_fault: $(fault): failed with '$(finding_$(fault))'"; \
+	    fi;) \
+	echo "check_gate_leads_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
