@@ -969,3 +969,91 @@ four were fixed in the plan. Runs are those of the run record Release 1.5.
      - The floorplan and scan check (island count, mix, median pitch
        147 um, farthest logic cell 153.5 um from an island's centre) and the
        run record's table of spares.
+
+Release 1.6: power recovery at 144 MHz
+======================================
+
+The plan of release 1.6 (the same function at the ports with less power on
+the same outline, pins, macros, port registers, bit slices, reset tree,
+chains, spares and decap, and ECO 2 made again) was read together with the
+requirements, release 1.5's run record, specification and flow scripts, and
+the power breakdown of release 1.5's 144 MHz sign-off. That reading reported
+cases PR-1 to PR-5, and all five were fixed in the plan. Runs are those of the
+run record Release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PR-1 The enable-group lever gates the registers that ``report_ready``
+       selects for
+     - ``report_data`` (64 bits) loads ``report_ready ? report_data_taken :
+       report_data_held`` on the free-running clock, the widest group that
+       holds its value through D. Gated, its enable depends on the pin, so
+       the ``report_ready`` check (every selected register clocked by
+       ``clk``) fails, the port-register rule breaks, and a gate lead like
+       ``u_holding_gate``'s 0.841 ns leaves the 1.82 ns pin path about
+       -0.1 ns at 6.944 ns.
+     - High
+     - Port registers and the 73 registers that ``report_ready`` selects for
+       stay on the free-running clock, and the lever's gain is counted
+       without them. The lever is not built in this release (specification,
+       Power, Levers), so no register moves behind a new gate.
+     - The ``report_ready`` check on the synthesized and final netlists of
+       the base and the ECO, and the port-register check, in the release
+       run. The specification's lever table.
+   * - PR-2 The ring's read multiplexer lands on the butterfly path
+     - Stage 3's band is 32 columns, about 600 um. A word at the far end read
+       through a 32 to 1 multiplexer into the butterfly adds about 580 um of
+       wire, three gate levels and 31 loads on each feedback bit, about
+       0.6 ns, on a stage with about 0.3 ns of slack.
+     - High
+     - ``delay_q[0]`` stays a register beside the butterfly and loads from
+       the lines' heads through the multiplexer, so the butterfly path is
+       unchanged and the multiplexer's path ends at a register.
+     - Setup at 6.944 ns on the routed base, with the worst stage 3 to 5
+       paths in the run record. The locked testbench on the RTL and both
+       netlists.
+   * - PR-3 ECO 2 names nets by their synthesized number
+     - The ECO settings named ``_04242_`` (the ``STATUS`` index decode) and
+       ``_03423_`` (the register read select). Changed RTL moves the
+       numbers, so the patch stops on a missing net or connects a NAND2 to
+       another signal with the same number, which only the equivalence check
+       at the end of sign-off catches.
+     - High
+     - The patch finds both nets by their function over the decoder's
+       registers in the read-back cone of ``STATUS`` bits 0 and 1, joins
+       buffered copies of one signal, and stops on none or on two different
+       signals. The spares are chosen by distance on the new placement.
+     - ECO 2 rebuilt on the new base by ``make signoff`` (index ``_03632_``,
+       select ``_03585_``). ``make eco2_query_fault``, which plants four
+       query faults and sees the patch stop on each. Equivalence of the
+       ECO's netlist to the patched copy, and the ECO's bench case for
+       ``STATUS`` bit 2.
+   * - PR-4 Moving clock gates up the tree takes the block's worst path
+     - The peak list's entry gate leads its 140 registers by 0.692 ns and
+       its enable was the worst path at 6.944 ns (+0.270 ns). Its slack
+       falls one for one with the lead, and one buffer level up adds about
+       0.2 to 0.3 ns.
+     - High
+     - No gate moves up the tree. The entry gate and every other gate stay
+       beside their registers.
+     - ``make gate_leads``: every gate's lead and enable slack, and the five
+       least-slack enables, in the run record. Setup at both grades.
+   * - PR-5 One-hot ring pointers overrun the utilization budget
+     - With 0.59 points left under 53.0%, the stage 3 and 4 multiplexers,
+       48 word gates and 48 one-hot pointer flops make at least 14,309 um2,
+       53.05% at the floorplan.
+     - Medium
+     - Each line select is a small counter decoded once for the gates and the
+       multiplexer. A full ring of single words with such counters still
+       came to 53.04%, so the words form two-word lines, which halve the
+       multiplexers: 52.82% with stages 3 to 5.
+     - Utilization at the floorplan against 53.0% in the floorplan and scan
+       check and ``make utilization``. The area of each lever in the
+       specification and the run record.
