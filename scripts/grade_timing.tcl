@@ -309,6 +309,7 @@ if {$clocks eq "ideal"} {
 } else {
     set rows {}
     set strays 0
+    set spare_gates 0
     foreach gate $gates {
         set name [iterm_name [$gate findITerm CLK]]
         set arrival [pin_arrival $name slow]
@@ -336,6 +337,13 @@ if {$clocks eq "ideal"} {
             }
         }
         set enable [get_property [sta::find_pin [iterm_name [$gate findITerm GATE]]] slack_max]
+        set tie [[$gate findITerm GATE] getNet]
+        if {$tie ne "NULL" && [set tie [$tie getFirstOutput]] ne "NULL"} { set tie [[[$tie getInst] getMaster] getName] }
+        if {[string match spare_gate_* [plain [$gate getName]]] && $tie eq $spare_tie_cell
+            && (![string is double -strict $enable] || abs($enable) >= 1e9)} {
+            incr spare_gates
+            continue
+        }
         if {![string is double -strict $enable] || abs($enable) >= 1e9} {
             error "grade timing: the enable of [plain [$gate getName]] has no setup slack"
         }
@@ -370,6 +378,7 @@ if {$clocks eq "ideal"} {
     }
     line "" [format "gates %d, worst lead %.3f ns (%s), median lead %.3f ns" [llength $rows] {*}[lindex $leads end] $median]
     if {$strays} { line "$strays gated clock pins reach cells that are neither buffers nor registers, and are left out" }
+    if {$spare_gates} { line "$spare_gates spare gates, whose GATE is tied low and held at 1 by case analysis, have no enable path and are left out" }
 }
 
 # Read hold in a session of its own, then write the report
