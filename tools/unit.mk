@@ -48,6 +48,38 @@ unit_fft:
 	    unit_run fft_8_fourstate "tb_fft: PASS" $(UNIT_FOURSTATE) -f $(UNIT_BUILD)/fft_fourstate.f --top tb_fft \
 	        --cache $(UNIT_BUILD)/fourstate -GPOINTS_LOG2=8 +vectors=tests/cases/unit/fft/points256
 
+# FFT delay-line stages against a shift line: 256, 512 and 1,024 points from random starts, 256 in four states
+# The fault run patches a copy of the stage, and passes only when the four-state run of the copy fails in stage 4
+# and in no other stage.
+STAGE_SOURCES = tests/unit/fft/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/fft_pkg.sv rtl/fft_butterfly.sv \
+    rtl/fft_w8_multiply.sv rtl/fft_twiddle_rom.sv rtl/fft_twiddle_multiply.sv rtl/fft_stage.sv \
+    tests/unit/fft/tb_fft_stage.sv
+STAGE_FAULT = tests/cases/fft_stage/select_never_reset.patch
+UNIT_TESTS += $(foreach n,$(FFT_LENGTHS),fft_stage_$(n)) fft_stage_8_fourstate fft_stage_fault
+
+unit_fft_stage:
+	@$(UNIT_BUILD_BENCH); for n in $(FFT_LENGTHS); do \
+	    unit_build $(UNIT_BUILD)/fft_stage_$$n $(UNIT_VERILATE) --top-module tb_fft_stage -GPOINTS_LOG2=$$n \
+	        --Mdir $(UNIT_BUILD)/fft_stage_$$n -o tb_fft_stage $(STAGE_SOURCES); done
+	@$(UNIT_RUN); for n in $(FFT_LENGTHS); do \
+	    unit_run fft_stage_$$n "tb_fft_stage: PASS" $(UNIT_BUILD)/fft_stage_$$n/tb_fft_stage \
+	        +verilator+rand+reset+2 +verilator+seed+$$n +seed=$$n; done
+	@$(UNIT_RUN); printf '%s\n' $(STAGE_SOURCES) > $(UNIT_BUILD)/fft_stage_fourstate.f; \
+	    unit_run fft_stage_8_fourstate "tb_fft_stage: PASS" $(UNIT_FOURSTATE) -f $(UNIT_BUILD)/fft_stage_fourstate.f \
+	        --top tb_fft_stage --cache $(UNIT_BUILD)/fft_stage_fourstate/cache -GPOINTS_LOG2=8
+	@$(UNIT_RUN); unit_run fft_stage_fault "fft_stage_fault: PASS" sh -c '\
+	    copy=$$1; rm -rf "$$copy" && mkdir -p "$$copy" || exit 1; \
+	    cp --parents $(STAGE_SOURCES) "$$copy"/ && patch -p1 -d "$$copy" < $(STAGE_FAULT) || exit 1; \
+	    printf "%s\n" $(STAGE_SOURCES) > "$$copy/files.f"; \
+	    echo "fft_stage_fault: four-state run of the copy with $(STAGE_FAULT)"; \
+	    if (cd "$$copy" && $(UNIT_FOURSTATE) -f files.f --top tb_fft_stage --cache cache -GPOINTS_LOG2=8 \
+	        > run.log 2>&1); then echo "fft_stage_fault: the patched copy passed"; exit 1; fi; \
+	    grep -m 3 "ERROR stage" "$$copy/run.log"; \
+	    grep -q "ERROR stage 4 " "$$copy/run.log" || { echo "fft_stage_fault: no mismatch in stage 4"; exit 1; }; \
+	    if grep "ERROR stage" "$$copy/run.log" | grep -vq "ERROR stage 4 "; then \
+	        echo "fft_stage_fault: a stage other than 4 failed"; exit 1; fi; \
+	    echo "fft_stage_fault: PASS"' sh $(UNIT_BUILD)/fft_stage_fault
+
 # Front end: five cases at 256 points, one each at 512 and 1,024
 FRONT_SOURCES = tests/unit/front/sg13g2_slgcp_1.sv rtl/clock_gate.sv \
     rtl/tracker.sv rtl/tracker_nco.sv rtl/tracker_detector.sv rtl/tracker_loop.sv \
@@ -160,9 +192,9 @@ unit_holding:
 	@$(UNIT_RUN); unit_run holding "holding: PASS" $(MAKE) --no-print-directory holding_check
 
 # Everything, then the count of runs; a run without a result counts as failed
-.PHONY: test unit_start unit_model unit_fft unit_front unit_back unit_top
+.PHONY: test unit_start unit_model unit_fft unit_fft_stage unit_front unit_back unit_top
 test: unit_start
-	@$(MAKE) --no-print-directory unit_model unit_fft unit_front unit_back unit_top unit_holding
+	@$(MAKE) --no-print-directory unit_model unit_fft unit_fft_stage unit_front unit_back unit_top unit_holding
 	@passed=0; failed=0; for name in $(UNIT_TESTS); do \
 	    if [ -f $(UNIT_RESULTS)/$$name.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
