@@ -6,10 +6,20 @@ set block [ord::get_db_block]
 
 # Find the scripted registers by name
 # Each bit is one flop named u_fft.u_stage<s>.<pipe_q|delay_q|mux_q>[index][bit], index only on the delay line.
+# In a stage of two-word lines, delay_q holds only the end words, delay_q[1] being the one that takes the feedback,
+# and line l of L holds its words in active.ring.line_gate[l].<head_q|tail_q>[bit]. They take the delay line's
+# indexes 2L + 1, 1 + l and 1 + l + L.
 set registers {}
+set line_words {}
 set found 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_fft\.u_stage([0-9]+)\.active\.ring\.line_gate\[([0-9]+)\]\.(head_q|tail_q)\[([0-9]+)\]} $name -> \
+            stage line kind bit]} {
+        lappend line_words [list $stage $line $kind $bit $inst]
+        incr found
+        continue
+    }
     if {![regexp {^u_fft\.u_stage([0-9]+)\.(pipe_q|delay_q|mux_q)((?:\[[0-9]+\])+)} $name -> stage kind indexes]} continue
     set indexes [regexp -all -inline {[0-9]+} $indexes]
     set bit [lindex $indexes end]
@@ -17,6 +27,24 @@ foreach inst [$block getInsts] {
     dict set registers $stage $column $bit $inst
     incr found
 }
+set lines {}
+foreach word $line_words {
+    lassign $word stage line
+    if {![dict exists $lines $stage] || [dict get $lines $stage] <= $line} { dict set lines $stage [expr {$line + 1}] }
+}
+dict for {stage count} $lines {
+    set columns [dict get $registers $stage]
+    if {![dict exists $columns "delay_q 1"]} { error "fft: stage $stage has two-word lines but no delay_q\[1\]" }
+    dict set columns "delay_q [expr {2 * $count + 1}]" [dict get $columns "delay_q 1"]
+    dict unset columns "delay_q 1"
+    dict set registers $stage $columns
+}
+foreach word $line_words {
+    lassign $word stage line kind bit inst
+    set index [expr {$kind eq "head_q" ? 1 + $line : 1 + $line + [dict get $lines $stage]}]
+    dict set registers $stage "delay_q $index" $bit $inst
+}
+dict for {stage count} $lines { puts "fft: stage $stage holds $count two-word lines" }
 if {$found == 0} { error "fft: no pipe_q, delay_q or mux_q register found under u_fft.u_stage*" }
 puts "fft: $found scripted registers in stages [lsort -integer [dict keys $registers]]"
 

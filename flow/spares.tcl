@@ -19,7 +19,7 @@ foreach inst [dict values [find_macros $block]] {
 }
 set columns {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" || ![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q)} [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "FIRM" || ![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)} [$inst getName]]} continue
     set box [$inst getBBox]
     set key [$box xMin]
     if {[dict exists $columns $key]} {

@@ -27,8 +27,8 @@ module fft_stage #(
     localparam logic [POINTS_LOG2-1:0] MUX_OFFSET = POINTS_LOG2'(DEPTH + 1);
     localparam logic [POINTS_LOG2-1:0] AHEAD_OFFSET = POINTS_LOG2'(DEPTH - 1);
     localparam bit RING = DEPTH >= 8;
-    localparam int LINE_WORDS = 2;
-    localparam int LINES = RING ? (DEPTH - 2) / LINE_WORDS : 2;
+    localparam int LINES = RING ? (DEPTH - 2) / 2 : 2;
+    localparam int WORDS = RING ? 2 : DEPTH;
     localparam int SELECT_BITS = $clog2(LINES);
 
     // Stages past the record length pass data through and leave these unused,
@@ -38,7 +38,7 @@ module fft_stage #(
     logic                   step_q;
     logic                   gated_clk;
     logic [POINTS_LOG2-1:0] count_q;
-    logic [27:0]            delay_q [DEPTH-1:0];
+    logic [27:0]            delay_q [WORDS-1:0];
     logic [27:0]            mux_q;
     logic [27:0]            pipe_q;
     /* verilator lint_on UNDRIVEN */
@@ -93,13 +93,16 @@ module fft_stage #(
         assign feedback = second_half ? difference : data_in;
 
         if (RING) begin : ring
-            // The words between the ends of the line form short lines that take turns, so a step clocks the two
-            // end words and one short line rather than the whole line. delay_q[DEPTH-1] takes the feedback, the
-            // selected line shifts it in at its tail, and delay_q[0] takes the word leaving its head.
-            logic [SELECT_BITS-1:0] select_q;
-            logic [LINES-1:0]       line_select;
-            logic [LINES-1:0]       line_clk;
-            logic [27:0]            line_head;
+            // The words between the ends of the line form two-word lines that take turns, so a step clocks the
+            // two end words and one line rather than the whole line. delay_q holds only the end words here:
+            // delay_q[1] takes the feedback, the selected line shifts it in at its tail, and delay_q[0] takes the
+            // word leaving its head. Each line holds its words in registers of its own, so that every register is
+            // written under one clock.
+            logic [SELECT_BITS-1:0]   select_q;
+            logic [LINES-1:0]         line_select;
+            logic [LINES-1:0]         line_clk;
+            wire  [LINES-1:0][27:0]   line_heads;
+            logic [27:0]              line_head;
 
             // Step the line select round the lines
             always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -117,12 +120,15 @@ module fft_stage #(
                 line_head = '0;
                 for (int line = 0; line < LINES; line++) begin
                     line_select[line] = select_q == SELECT_BITS'(line);
-                    line_head |= {28{line_select[line]}} & delay_q[line+1];
+                    line_head |= {28{line_select[line]}} & line_heads[line];
                 end
             end
 
             // Shift the selected line through its own gate
             for (genvar line = 0; line < LINES; line++) begin : line_gate
+                logic [27:0] head_q;
+                logic [27:0] tail_q;
+
                 clock_gate u_clock_gate (
                     .clk         (gated_clk),
                     .enable      (line_select[line]),
@@ -131,17 +137,17 @@ module fft_stage #(
                 );
 
                 always_ff @(posedge line_clk[line]) begin
-                    for (int word = 0; word < LINE_WORDS - 1; word++) begin
-                        delay_q[line+1+word*LINES] <= delay_q[line+1+(word+1)*LINES];
-                    end
-                    delay_q[line+1+(LINE_WORDS-1)*LINES] <= delay_q[DEPTH-1];
+                    head_q <= tail_q;
+                    tail_q <= delay_q[1];
                 end
+
+                assign line_heads[line] = head_q;
             end
 
             // Load the butterfly's word from the selected head and take the feedback
             always_ff @(posedge gated_clk) begin
-                delay_q[0]       <= line_head;
-                delay_q[DEPTH-1] <= feedback;
+                delay_q[0] <= line_head;
+                delay_q[1] <= feedback;
             end
         end else begin : shift
             // Shift the delay line

@@ -597,7 +597,7 @@ if {$stage eq "placed" && $count > 0} {
     # A column is the box of the scripted FFT registers that share its left edge.
     set columns {}
     foreach inst [$block getInsts] {
-        if {![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q)} [$inst getName]]} continue
+        if {![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)} [$inst getName]]} continue
         set box [$inst getBBox]
         set key [$box xMin]
         if {[dict exists $columns $key]} {

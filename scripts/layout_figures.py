@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-SLICE = re.compile(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q)((?:\[\d+\])*)")
+SLICE = re.compile(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)((?:\[\d+\])*)")
 
 
 def fail(message):
@@ -77,7 +77,12 @@ def hops(sites):
             if not match:
                 fail(f"unparsed site {row['instance']}")
             stage, kind, indexes = int(match.group(1)), match.group(2), re.findall(r"\d+", match.group(3))
-            key = kind if kind != "delay_q" else f"delay_q{indexes[0]}"
+            if kind == "delay_q":
+                key = f"delay_q{indexes[0]}"
+            elif kind == "active.ring.line_gate":
+                key = "line"
+            else:
+                key = kind
             columns[(stage, key)].append((float(row["x_um"]), float(row["y_um"])))
     centre = {key: (sum(p[0] for p in pts) / len(pts), sum(p[1] for p in pts) / len(pts)) for key, pts in columns.items()}
     stages = sorted({stage for stage, _ in centre})
