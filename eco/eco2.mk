@@ -87,20 +87,35 @@ eco2_route: $(ECO2_BUILD)/2_route.odb
 eco2_final: $(ECO2_ROUTED)
 eco2_gds: $(ECO2_GDS)
 
-# Edit the netlist with spare cells
-$(ECO2_BUILD)/1_patch.odb $(ECO2_BUILD)/edited_nets.txt $(ECO2_BUILD)/1_patch.rpt &: \
-    $(call sums,$(ROUTED) flow/eco2_patch.tcl $(SETTINGS))
+# Edit the netlist with spare cells, hold the count of edited nets to the goal, and route the edited nets
+# Where the route is not clean, the edit is made again with the gates' island left out, up to three tries, since the
+# router cannot move the nets that it holds around a crowded island.
+ECO2_GOAL = $(PYTHON) scripts/eco_goal.py --nets $(ECO2_BUILD)/edited_nets.txt \
+    $(foreach name,$(ECO2_CONFIGS),signoff/$(name).toml)
+$(ECO2_BUILD)/1_patch.odb $(ECO2_BUILD)/edited_nets.txt $(ECO2_BUILD)/1_patch.rpt $(ECO2_BUILD)/2_route.odb &: \
+    $(call sums,$(ROUTED) flow/eco2_patch.tcl flow/eco2_route.tcl $(SETTINGS) \
+    $(foreach name,$(ECO2_CONFIGS),signoff/$(name).toml))
 	mkdir -p $(ECO2_BUILD)/logs
-	$(ECO2_LAYOUT) flow/eco2_patch.tcl 2>&1 | tee $(ECO2_BUILD)/logs/1_patch.log
+	avoid=""; \
+	for attempt in 1 2 3; do \
+	    ECO2_AVOID_ISLANDS="$$avoid" $(ECO2_LAYOUT) flow/eco2_patch.tcl 2>&1 | tee $(ECO2_BUILD)/logs/1_patch.log || exit 1; \
+	    $(ECO2_GOAL) 2>&1 | tee $(ECO2_BUILD)/logs/goal.log || exit 1; \
+	    if $(ECO2_LAYOUT) flow/eco2_route.tcl > $(ECO2_BUILD)/logs/2_route.log 2>&1; then \
+	        cat $(ECO2_BUILD)/logs/2_route.log; exit 0; \
+	    fi; \
+	    cat $(ECO2_BUILD)/logs/2_route.log; \
+	    grep -q "the routed edit is not clean" $(ECO2_BUILD)/logs/2_route.log || exit 1; \
+	    island=$$(sed -n 's/^eco: gates from \(spare_[0-9]*\),.*/\1/p' $(ECO2_BUILD)/logs/1_patch.log); \
+	    test -n "$$island" || exit 1; \
+	    cp $(ECO2_BUILD)/logs/2_route.log $(ECO2_BUILD)/logs/2_route_try$$attempt.log; \
+	    echo "eco2: try $$attempt does not route clean through $$island, so the edit is made again without it"; \
+	    avoid="$$avoid $$island"; \
+	done; \
+	rm -f $(ECO2_BUILD)/2_route.odb; exit 1
 
-# Hold the count of edited nets to the goal of both configurations before routing
+# Hold the count of edited nets to the goal of both configurations
 eco2_goal: $(ECO2_BUILD)/edited_nets.txt
-	$(PYTHON) scripts/eco_goal.py --nets $(ECO2_BUILD)/edited_nets.txt \
-	    $(foreach name,$(ECO2_CONFIGS),signoff/$(name).toml) 2>&1 | tee $(ECO2_BUILD)/logs/goal.log
-
-# Route the edited nets
-$(ECO2_BUILD)/2_route.odb: $(call sums,$(ECO2_BUILD)/1_patch.odb flow/eco2_route.tcl $(SETTINGS)) | eco2_goal
-	$(ECO2_LAYOUT) flow/eco2_route.tcl 2>&1 | tee $(ECO2_BUILD)/logs/2_route.log
+	$(ECO2_GOAL) 2>&1 | tee $(ECO2_BUILD)/logs/goal.log
 
 # Write and time the routed ECO as the base's final stage does
 $(ECO2_ROUTED): $(call sums,$(ECO2_BUILD)/2_route.odb flow/final.tcl $(SETTINGS))

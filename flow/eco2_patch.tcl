@@ -52,6 +52,13 @@ set islands [lsort -unique [lmap inst [$block getInsts] {
     set island
 }]]
 if {[llength $islands] == 0} { error "eco: the base database has no spare islands" }
+
+# Leave out the islands through which an earlier try of the edit did not route clean
+set avoided [expr {[info exists ::env(ECO2_AVOID_ISLANDS)] ? [string trim $::env(ECO2_AVOID_ISLANDS)] : ""}]
+if {[llength $avoided]} {
+    puts "eco: islands left out after a route that was not clean: [join $avoided {, }]"
+    set islands [lmap island $islands { expr {$island in $avoided ? [continue] : $island} }]
+}
 set gate_places [list [centre $holding] [centre [[$index_net getFirstOutput] getInst]] \
     [centre [[$select_net getFirstOutput] getInst]]]
 set gate_island [lindex [lsort -integer -index 1 [lmap island $islands {
