@@ -566,14 +566,15 @@ Register delay lines
 
 Stages 6 to 8 shift their whole delay line in every enabled step. Stages 3,
 4 and 5 keep the same delay but clock only part of their line in a step.
-``delay_q[0]``, the word beside the butterfly, and ``delay_q[D-1]``, the word
-that takes the feedback, are clocked in every enabled step as before. The
-D - 2 words between them form (D - 2)/2 lines of two words, each behind a
-clock gate of its own under the stage's gate. A select counter steps round
-the lines once an enabled step, and the selected line shifts
-``delay_q[D-1]`` in at its tail while ``delay_q[0]`` loads the word leaving
-its head. A word that enters a line leaves it (D - 2)/2 line steps, that is
-D - 2 enabled steps, later, so ``delay_q[0]`` holds the feedback of enabled
+Two end words are clocked in every enabled step: ``delay_q[0]`` beside the
+butterfly and ``delay_q[1]``, which takes the feedback (in these stages
+``delay_q`` holds only these two). The D - 2 words between them form
+L = (D - 2)/2 lines of two words, ``head_q`` and ``tail_q``, each line behind
+a clock gate of its own under the stage's gate. A select counter steps round
+the lines once an enabled step, and the selected line shifts ``delay_q[1]``
+into ``tail_q`` and ``tail_q`` into ``head_q``, while ``delay_q[0]`` loads the
+selected ``head_q``. A word that enters a line leaves it L line steps later,
+that is D - 2 enabled steps, so ``delay_q[0]`` holds the feedback of enabled
 step n - D + 1 after step n, as the shifting line gives.
 
 .. list-table::
@@ -582,7 +583,7 @@ step n - D + 1 after step n, as the shifting line gives.
 
    * - Stage
      - Depth D
-     - Lines
+     - Lines L
      - Select bits
      - Words clocked a step
      - Head multiplexer
@@ -605,13 +606,15 @@ step n - D + 1 after step n, as the shifting line gives.
      - 4 of 8
      - 3 to 1, 28 bits
 
-Line ``l`` holds ``delay_q[1+l]`` at its head and ``delay_q[1+l+L]`` at its
-tail, where L is the stage's number of lines. The butterfly still reads
-``delay_q[0]`` alone, so its path is unchanged, and the head multiplexer's
-path starts and ends at registers of the same stage. The select decodes once
-for the line gates and the multiplexer. Register names stay
-``delay_q[index][bit]``, so the bit-slice script places every word in its
-column as before (see Bit-slice placement).
+The butterfly still reads ``delay_q[0]`` alone, so its path is unchanged, and
+the head multiplexer's path starts and ends at registers of the same stage.
+The select decodes once for the line gates and the multiplexer. Every
+register is written under one clock: a line's words live in its own generate
+block (``active.ring.line_gate[l].head_q`` and ``tail_q``), because an array
+written under several clocks is kept as a memory by the sign-off's RTL
+reading. For the bit-slice script, line l's words take the delay line's
+indexes 1 + l and 1 + l + L and ``delay_q[1]`` takes 2L + 1, so every word
+keeps the column it had (see Bit-slice placement).
 
 Power and spectrum banks
 ------------------------
