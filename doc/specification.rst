@@ -2863,6 +2863,13 @@ the margin that the first two leave, and each needs a layout turn and new
 enable paths (design review, PR-1 and PR-4). No clock gate is moved up the
 tree, so every gate stays beside its registers.
 
+A gate of its own for ``sweep_number``, opened at a sweep step only, was
+tried on a flow build: 25.99 mW against 26.32 mW, with the control gate's
+branch below it shorter as well. It is not kept. On that layout the read-back
+bit that ECO 2 rewires (the D net of ``holding_data[2]``) ran 250 um with a
+Metal5 segment, which an edit in metal alone may not cut, so ECO 2 could not
+be made again on it.
+
 The gains measured on flow builds of the release's commits, each with
 sign-off's power check at 144 MHz, were as follows. The release's own
 figures are in the run record, Release 1.6.
