@@ -74,6 +74,27 @@ if {$bank_island eq $gate_island} {
 } else {
     set second_inverter [find_inst $block ${gate_island}_inverter0]
 }
+# Read the select through the gates' island's free inverter where its net has no room
+# A NAND2 input on a select net that already drives as many pins as the fanout limit allows would break the limit.
+# The inverter then reads the complement of the select, whichever net with room carries it, so the NAND2 still
+# gets the select.
+proc net_loads {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+set select_inverter ""
+if {[net_loads $select_net] >= $eco_fanout_limit} {
+    set roomy [lmap net [query_select_complements $block] {
+        expr {[net_loads $net] < $eco_fanout_limit ? [list $net [net_loads $net]] : [continue]}
+    }]
+    if {![llength $roomy]} {
+        error "eco: [$select_net getName] drives [net_loads $select_net] pins and no complement of the select has room"
+    }
+    set complement [lindex [lsort -integer -index 1 $roomy] 0 0]
+    if {$bank_island eq $gate_island} { error "eco: $gate_island has no free inverter for the select" }
+    set select_inverter [find_inst $block ${gate_island}_inverter1]
+    puts "eco: [$select_net getName] drives [net_loads $select_net] pins, so the select is read from\
+        [$complement getName] ([net_loads $complement] pins) through [$select_inverter getName]"
+}
 set nand [find_inst $block ${gate_island}_nand2]
 set nor [find_inst $block ${gate_island}_nor2]
 set or [find_inst $block ${gate_island}_or2]
@@ -106,7 +127,9 @@ proc attach {inst pin net} {
     mark $net
     dict lappend ::added [$net getName] [iterm_name $iterm]
 }
-foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+set used [list $first_inverter $second_inverter $nand $nor $or]
+if {$select_inverter ne ""} { lappend used $select_inverter }
+foreach inst $used {
     $inst setDoNotTouch 0
 }
 set read_bank [new_net $block eco2_read_bank]
@@ -119,7 +142,14 @@ attach $first_inverter Y $read_bank
 attach $second_inverter A $read_bank
 attach $second_inverter Y $write_bank_copy
 attach $nand A $index_net
-attach $nand B $select_net
+if {$select_inverter eq ""} {
+    attach $nand B $select_net
+} else {
+    set select_copy [new_net $block eco2_select]
+    attach $select_inverter A $complement
+    attach $select_inverter Y $select_copy
+    attach $nand B $select_copy
+}
 attach $nand Y $select_low
 attach $nor A $select_low
 attach $nor B $write_bank_copy
@@ -128,7 +158,7 @@ attach $or A $bit_net
 attach $or B $status_bank
 attach $or X $next_bit
 attach $holding D $next_bit
-foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+foreach inst $used {
     $inst setDoNotTouch 1
 }
 foreach net [dict values $edited] {
@@ -166,7 +196,7 @@ set extended [lmap name [lsort [dict keys $edited]] {
 # Report the edit
 set file [open $build/1_patch.rpt w]
 puts $file "cell,master,island,x_um,y_um"
-foreach inst [list $first_inverter $second_inverter $nand $nor $or] {
+foreach inst $used {
     lassign [centre $inst] x y
     regexp {^(spare_\d+)_} [$inst getName] -> island
     puts $file [format "%s,%s,%s,%.2f,%.2f" [$inst getName] [[$inst getMaster] getName] $island \

@@ -135,7 +135,7 @@ proc join_buffer_copies {nets} {
 # Find the one net of a cone whose function over the registers is exactly the wanted truth table
 # The registers are listed least significant first, and wanted is the set of their values, each read as an
 # integer, for which the net is 1.
-proc query_net {cone registers wanted role} {
+proc query_net {cone registers wanted role {all 0}} {
     global eco_tables eco_mask
     set count [llength $registers]
     set size [expr {1 << $count}]
@@ -158,6 +158,7 @@ proc query_net {cone registers wanted role} {
         if {[net_table $net] eq $target} { lappend found $net }
     }
     set found [join_buffer_copies $found]
+    if {$all} { return $found }
     set names [lmap net $found { $net getName }]
     if {[llength $found] == 0} { error "eco: no net in the STATUS read-back cone is the $role" }
     if {[llength $found] > 1} {
@@ -172,6 +173,21 @@ proc query_net {cone registers wanted role} {
 # already carries. The index decode is address[3:0] == 4 over the decoder's address register. The select is
 # in_register (address[13:4] == 10'h100) with no table read waiting, over address[13:4] and waiting. On release
 # 1.5 only bit 0 reads the select in this polarity, and bit 1 reads its complement, so the cones are joined.
+proc status_cone {block} {
+    set cone [fanin_cone [[find_register $block {u_report.holding_data[0]}] findITerm D]]
+    dict merge $cone [fanin_cone [[find_register $block {u_report.holding_data[1]}] findITerm D]]
+}
+
+# Find every net of the cone that is the complement of the register read select
+# Each is a signal of its own with the same function, so any of them serves.
+proc query_select_complements {block} {
+    set high [lmap bit {4 5 6 7 8 9 10 11 12 13} { register_net $block "u_config.u_decoder.address\[$bit\]" }]
+    lappend high [register_net $block u_config.u_decoder.waiting]
+    set wanted {}
+    for {set value 0} {$value < 2048} {incr value} { if {$value != 0x100} { lappend wanted $value } }
+    query_net [status_cone $block] $high $wanted "complement of the register read select" 1
+}
+
 proc query_status_nets {block} {
     set cone [fanin_cone [[find_register $block {u_report.holding_data[0]}] findITerm D]]
     set cone [dict merge $cone [fanin_cone [[find_register $block {u_report.holding_data[1]}] findITerm D]]]

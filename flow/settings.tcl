@@ -123,6 +123,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO 2
 set eco_layers Metal1-Metal4
+# The library's fanout limit, which sign-off's electrical check holds every pin to
+set eco_fanout_limit 8
 
 # FFT bit slices
 set slice_bits 28
