@@ -2322,7 +2322,7 @@ gives ``_04242_`` for the index decode and ``_03423_`` for the select. The
 equivalence check of sign-off proves the edited netlist equal to the synthesis
 of the ECO's RTL.
 
-``make eco2_query_fault`` plants four faults, each in a copy of the base's
+``make eco2_query_fault`` plants three faults, each in a copy of the base's
 routed database, and passes only when the patch goes through on the base and
 stops with the expected message on every fault:
 
@@ -2333,19 +2333,36 @@ stops with the expected message on every fault:
    * - Fault
      - Change to the copy, and the message the patch stops on
    * - ``index_doubled``
-     - a buffered copy of the index decode takes over one of its loads in the
-       cone of bit 0: 2 nets are the index decode
+     - a twin of the index decode's driver, on the same inputs, takes over one
+       of the decode's loads in the read-back cone: 2 nets are the index
+       decode
    * - ``index_removed``
      - the index decode's driver reads ``write_bank`` in place of its first
        input: no net is the index decode
-   * - ``select_doubled``
-     - the same for the select: 2 nets are the register read select
    * - ``select_removed``
      - the same for the select: no net is the register read select
 
-Five spares make the new term. The first inverter of a pair, in the island
-nearest the bank register, drives the long wire to the island nearest the
-holding register, where the second inverter, a NAND2, a NOR2 and an OR2 give
+A buffered copy of a net is the same signal, so the query joins it to the net
+that logic drives. The select of release 1.6's base has one load in the
+read-back cone, so a twin cannot take a load while the select keeps one, and
+no doubled fault is planted for it. The query for both nets is one procedure.
+
+Where the select's net already drives as many pins as the fanout limit (8)
+allows, the patch reads the select through the free inverter of the gates'
+island, from a net of the cone that carries the select's complement. Several
+such nets may exist, each a signal of its own with the same function, and the
+patch takes the one that drives the fewest pins. The edit then changes one net
+more, and the ECO configurations' goal follows the edit's count (13 on release
+1.6's base, 12 on release 1.5's).
+
+If the edit does not route clean through the gates' island, it is made again
+with that island left out, up to three tries (release 1.6's base routes on the
+second, through ``spare_40``).
+
+Five spares make the new term, six where the select is read through an
+inverter. The first inverter of a pair, in the island nearest the bank
+register, drives the long wire to the island nearest the holding register,
+where the second inverter, a NAND2, a NOR2 and an OR2 give
 ``bit2 = old_bit2 | (index & select & ~write_bank)``. The edit script counts
 the nets that it changes, each tie net that loses a pin included, and the
 sign-off configurations of ECO 2 hold the rerouted nets to that count. The new

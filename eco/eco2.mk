@@ -176,10 +176,9 @@ $(ECO2_BUILD)/eco2_patch.png: $(call sums,$(ECO2_ROUTED_DEF) $(ECO2_BUILD)/1_pat
 
 # Query faults planted in copies of the base's routed database, each with the message that the patch must stop on
 ECO2_FAULT_BUILD = $(abspath $(ECO2_BUILD))/query_fault
-ECO2_QUERY_FAULTS = index_doubled index_removed select_doubled select_removed
+ECO2_QUERY_FAULTS = index_doubled index_removed select_removed
 stop_index_doubled = eco: 2 nets in the STATUS read-back cone are the index decode
 stop_index_removed = eco: no net in the STATUS read-back cone is the index decode
-stop_select_doubled = eco: 2 nets in the STATUS read-back cone are the register read select
 stop_select_removed = eco: no net in the STATUS read-back cone is the register read select
 ECO2_FAULT_PATCH = ECO_START=$(ECO2_FAULT_BUILD)/$(1).odb FLOW_BUILD=$(ECO2_FAULT_BUILD)/$(1) $(LAYOUT) flow/eco2_patch.tcl
 

@@ -21,9 +21,12 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
-# Give a net a buffered copy that takes over one of its loads in the read-back cone of holding_data[0]
+# Give a net a second driver of the same function that takes over one of its loads in the STATUS read-back cone,
+# while the net keeps the others
+# The copy's driver is a twin of the net's own driver on the same inputs, so the query sees two signals of one
+# function. A buffered copy would not do, since the query joins buffered copies of one signal.
 proc double_net {block net} {
-    set cone [fanin_cone [[find_register $block {u_report.holding_data[0]}] findITerm D]]
+    set cone [status_cone $block]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -33,14 +36,22 @@ proc double_net {block net} {
             }
         }
     }
-    if {[llength $loads] == 0} { error "eco2 fault: [$net getName] has no load in the cone of holding_data\[0\]" }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco2_fault_buffer]
+    if {[llength $loads] < 2} { error "eco2 fault: [$net getName] has fewer than two loads in the STATUS read-back cone" }
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    set twin [odb::dbInst_create $block [$driver getMaster] eco2_fault_twin]
     set copy [odb::dbNet_create $block eco2_fault_copy]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $copy
-    set driver [[$net getFirstOutput] getInst]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
+    foreach iterm [$driver getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[$mterm getName] eq [[$output getMTerm] getName]} { [$twin findITerm [$mterm getName]] connect $copy }
+        } else {
+            [$twin findITerm [$mterm getName]] connect [$iterm getNet]
+        }
+    }
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
     move_pin [lindex $loads 0] $copy
     puts "eco2 fault: [iterm_name [lindex $loads 0]] moved from [$net getName] to eco2_fault_copy"
 }
