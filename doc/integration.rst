@@ -661,12 +661,13 @@ the chain file of the release 1.5 views and make the test patterns from it.
 Spare cells
 -----------
 
-The block carries 98 islands of spare cells: 80 on a 150 um grid over the
-standard-cell area and 18 more in the channels beside the memories, so that
+In release 1.6 the block carries 96 islands of spare cells: 80 on a 150 um
+grid over the standard-cell area and 16 more in the channels beside the
+memories (18 in release 1.5), so that
 every logic cell lies within about 150 um of routed wire of an island. Each
 island holds two inverters, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2,
 a scan flop with reset and three tie-low cells. The spare flops are clocked
-through 13 spare clock gates, each with its own tie-low and tie-high. The picture by unit in
+through 12 spare clock gates, each with its own tie-low and tie-high. The picture by unit in
 ``runs/`` frames each island, and ``spares.csv`` in the build folder lists
 their planned centres.
 
@@ -719,14 +720,40 @@ another database as ``SPARE_CLOCK_DB`` and its SPEF prefix as
 report fails where a spare flop's clock arrives more than 0.15 ns from the
 mean or a shift path has negative slack.
 
-After ECO 2, ``spare_19`` (inverter, NAND2, NOR2, OR2) and ``spare_41``
-(inverter) are used. The floorplan and scan check reports the spares that a
+After ECO 2 of release 1.6, ``spare_40`` (inverter, NAND2, NOR2, OR2) and
+``spare_20`` (inverter) are used (in release 1.5, ``spare_19`` and
+``spare_41``). The floorplan and scan check reports the spares that a
 database uses.
 
 Decap
 -----
 
-About 1,000 pF of decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fills part
-of the row gaps, placed before detailed routing. The specification derives it
-from the workload's charge a cycle. Its leakage is in the power figures.
+About 860 pF of decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fills part
+of the row gaps, placed before detailed routing in the order of each tile's
+charge. The specification derives it from the workload's charge a cycle (in
+release 1.5, 1,059 pF placed by the static drop). Its leakage is in the power
+figures.
+
+Release 1.6
+===========
+
+Release 1.6 has release 1.5's function at the ports, cycle for cycle, on the
+same outline, pins, pin table, memory positions, port registers, bit slices,
+reset tree, chains and supply stripes, with less power. Its views replace
+those of release 1.5 for either grade, and ECO 2's database is again the one
+handed over, with its own views.
+
+* The delay lines of FFT stages 3 to 5 clock four words a step in place of
+  the whole line, and the spare flops stand still behind 12 spare clock
+  gates (specification, Register delay lines and Spare clock gates). Size the
+  chip's supply from the power table above, which gives release 1.6's
+  figures.
+* The block holds 96 islands of spare cells, two fewer than release 1.5, and
+  every logic cell lies within about 150 um of one. ECO 2 uses the spares
+  named above.
+* The chains are 1,022 or 1,023 flops long with the spare flops, as in release
+  1.5, but their order changes with the new placement, so take the chain
+  order from the chain file of the release 1.6 views and make the test
+  patterns from it.
+
 

@@ -2205,7 +2205,10 @@ channels in which logic lies farther than that from every grid island, so
 islands are added where logic would lie more than 150 um from one. Release
 1.5 has 98 islands, 80 on the grid and 18 added for reach: 1,372 cells and
 17,959 um2, 2.8% of the placed cells and 1.9% of their area. The farthest
-logic cell lies 153.5 um from the centre of its nearest island. The spares
+logic cell lies 153.5 um from the centre of its nearest island. Release 1.6,
+whose placement differs, has 96 islands, 80 on the grid and 16 added, 1,344
+cells. The island count follows the placement, so a layout's own count is the
+one that the floorplan and scan check reports. The spares
 stage writes the plan (``spares.csv`` in the build folder), and the floorplan
 and scan check holds the placed islands to it.
 
@@ -2246,8 +2249,9 @@ placed at the free spot nearest the centre of its group's islands.
 Beside each gate stands a ``sg13g2_tiehi`` on a net of its own
 (``spare_gate_NN_high``) with no load, which an ECO uses to open the gate. The
 tie cells and their nets are dont_touch. The gate is not, because the scan
-stitching moves every scan enable pin onto its tree. The 98 islands
-take 13 gates with groups of 7 or 8. The spares stage lists each gate with its
+stitching moves every scan enable pin onto its tree. Release 1.5's 98
+islands would take 13 gates with groups of 7 or 8, and release 1.6's 96 take
+12 gates of 8. The spares stage lists each gate with its
 place and islands (``spare_gates.csv`` in the build folder).
 
 The clock tree builder balances each gated branch with the rest of the tree,
@@ -2258,7 +2262,7 @@ power analysis and simulation. In shift mode ``SCE`` opens the gates as well,
 but the sign-off timer stops the clock at a gate whose ``GATE`` is constant 0,
 whatever ``SCE`` is, so the case analysis is needed there too.
 
-The figures that follow come from one build of this layout with ``make all``,
+The figures that follow come from one build of release 1.5's layout with the gates added, with ``make all``,
 then ``make spare_clock`` and the power check of the 144 MHz sign-off. The
 tree put 122 buffers under the 13 gates. On the extracted wires the spare
 flops' clocks arrived between 0.124 ns before and 0.047 ns after the
@@ -2378,7 +2382,8 @@ global placement. Synthesis at 256 points counted 8,076 flops in release 1.1,
 and release 1.3 adds the two overflow flops and the two-bit count of the
 power unit's flag queue, 8,080 in all. The 98 spare flops of release 1.5 make
 8,178, so a chain holds 1,022 or 1,023 flops and one load takes about 40.9 us
-at the 25 MHz shift clock. The stitching in the flow gives the final chain
+at the 25 MHz shift clock. Release 1.6 adds the nine flops of the line selects
+and has 96 spare flops, 8,185 in all. The stitching in the flow gives the final chain
 lengths. No chain
 ends on the first synchronizer flop. The scan ports (``scan_mode``,
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) exist in the RTL with
