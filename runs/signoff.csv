@@ -14,19 +14,19 @@ vireo_rpu,synth_cells,41778
 vireo_rpu,timed_endpoints,36018
 vireo_rpu,wire_length_um,2.55956e+06
 vireo_rpu-eco2,bench_record_cycles,1200
-vireo_rpu-eco2,cell_area_um2,937212
+vireo_rpu-eco2,cell_area_um2,947677
 vireo_rpu-eco2,core_area_um2,2.25005e+06
 vireo_rpu-eco2,die_area_um2,2.29721e+06
-vireo_rpu-eco2,excepted_endpoints,1831
-vireo_rpu-eco2,exceptions,10
-vireo_rpu-eco2,hold_slack_ns,0.083214
+vireo_rpu-eco2,excepted_endpoints,1838
+vireo_rpu-eco2,exceptions,12
+vireo_rpu-eco2,hold_slack_ns,0.078009
 vireo_rpu-eco2,max_delays_ns,51.133
 vireo_rpu-eco2,period_ns,8.333
-vireo_rpu-eco2,power_mw,25.0667
-vireo_rpu-eco2,setup_slack_ns,1.65919
-vireo_rpu-eco2,synth_cells,40906
-vireo_rpu-eco2,timed_endpoints,35888
-vireo_rpu-eco2,wire_length_um,2.2821e+06
+vireo_rpu-eco2,power_mw,22.0163
+vireo_rpu-eco2,setup_slack_ns,1.54993
+vireo_rpu-eco2,synth_cells,41704
+vireo_rpu-eco2,timed_endpoints,36018
+vireo_rpu-eco2,wire_length_um,2.56058e+06
 vireo_rpu_f144,bench_record_cycles,1200
 vireo_rpu_f144,cell_area_um2,947677
 vireo_rpu_f144,core_area_um2,2.25005e+06
@@ -42,16 +42,16 @@ vireo_rpu_f144,synth_cells,41778
 vireo_rpu_f144,timed_endpoints,36018
 vireo_rpu_f144,wire_length_um,2.55956e+06
 vireo_rpu_f144-eco2,bench_record_cycles,1200
-vireo_rpu_f144-eco2,cell_area_um2,937212
+vireo_rpu_f144-eco2,cell_area_um2,947677
 vireo_rpu_f144-eco2,core_area_um2,2.25005e+06
 vireo_rpu_f144-eco2,die_area_um2,2.29721e+06
-vireo_rpu_f144-eco2,excepted_endpoints,1831
-vireo_rpu_f144-eco2,exceptions,10
-vireo_rpu_f144-eco2,hold_slack_ns,0.083214
+vireo_rpu_f144-eco2,excepted_endpoints,1838
+vireo_rpu_f144-eco2,exceptions,12
+vireo_rpu_f144-eco2,hold_slack_ns,0.078009
 vireo_rpu_f144-eco2,max_delays_ns,49.744
 vireo_rpu_f144-eco2,period_ns,6.944
-vireo_rpu_f144-eco2,power_mw,30.0735
-vireo_rpu_f144-eco2,setup_slack_ns,0.270189
-vireo_rpu_f144-eco2,synth_cells,40906
-vireo_rpu_f144-eco2,timed_endpoints,35888
-vireo_rpu_f144-eco2,wire_length_um,2.2821e+06
+vireo_rpu_f144-eco2,power_mw,26.4137
+vireo_rpu_f144-eco2,setup_slack_ns,0.160929
+vireo_rpu_f144-eco2,synth_cells,41704
+vireo_rpu_f144-eco2,timed_endpoints,36018
+vireo_rpu_f144-eco2,wire_length_um,2.56058e+06
