@@ -204,11 +204,12 @@ workload power of 23.8 mW at the typical corner (1.2 V, 25 C).
 Power at 144 MHz
 ----------------
 
-The block's power has no bound and rises with the clock. The sign-off runs
-of release 1.4 report the workload power and the static drop at both
-periods, with configuration ``vireo_rpu_f144`` at 6.944 ns and ``vireo_rpu``
-at 8.333 ns (run record Release 1.4). Size the chip's supply for the grade
-you integrate.
+The block's workload power is bounded at 27.0 mW at 144 MHz and 22.5 mW at
+120 MHz since release 1.6. The sign-off runs of release 1.6 report the
+workload power and the static drop at both periods, with configuration
+``vireo_rpu_f144`` at 6.944 ns and ``vireo_rpu`` at 8.333 ns, on the base and
+on ECO 2's database alike (run record Release 1.6). Size the chip's supply for
+the grade you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -220,18 +221,20 @@ you integrate.
      - Drop, VDD
      - Drop, VSS
    * - 144 MHz
-     - 28.24 mW
-     - 20.94, 7.29, 0.012 mW
-     - 0.436 mV (0.036%)
-     - 0.461 mV (0.038%)
+     - 26.41 mW
+     - 19.07, 7.31, 0.032 mW
+     - 0.766 mV (0.064%)
+     - 0.424 mV (0.035%)
    * - 120 MHz
-     - 23.54 mW
-     - 17.45, 6.08, 0.012 mW
-     - 0.363 mV (0.030%)
-     - 0.384 mV (0.032%)
+     - 22.02 mW
+     - 15.89, 6.10, 0.032 mW
+     - 0.639 mV (0.053%)
+     - 0.353 mV (0.029%)
 
-Power is the workload run at the typical corner (1.2 V, 25 C), and both
-drops peak at the clock root buffer ``clkbuf_0_clk`` near (1073, 47) um.
+Release 1.5 drew 30.07 and 25.07 mW, and release 1.4 28.24 and 23.54 mW.
+Power is the workload run at the typical corner (1.2 V, 25 C). The VDD drop
+peaks at the clock leaf buffer ``clkbuf_leaf_1__00506_`` near (549, 540) um
+and the VSS drop at ``clkbuf_leaf_21_clk`` near (1875, 839) um.
 
 Running the drop with your straps
 ---------------------------------
@@ -751,9 +754,8 @@ handed over, with its own views.
 * The block holds 96 islands of spare cells, two fewer than release 1.5, and
   every logic cell lies within about 150 um of one. ECO 2 uses the spares
   named above.
-* The chains are 1,022 or 1,023 flops long with the spare flops, as in release
-  1.5, but their order changes with the new placement, so take the chain
-  order from the chain file of the release 1.6 views and make the test
-  patterns from it.
+* The chains hold 8,185 flops, seven of 1,023 and one of 1,024, and their
+  order changes with the new placement, so take the chain order from the
+  chain file of the release 1.6 views and make the test patterns from it.
 
 

@@ -31,3 +31,7 @@ release_1_5,sign-off at 6.944 ns from a clean checkout (release 1.5 base),0.270,
 release_1_5_120,sign-off at 8.333 ns from a clean checkout (release 1.5 base),1.659,0.000,0.083,4,0,937212,49656,release_1_5.rst
 release_1_5_eco2,sign-off at 6.944 ns from a clean checkout (release 1.5 ECO 2),0.270,0.000,0.083,,0,937212,49656,release_1_5.rst
 release_1_5_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.5 ECO 2),1.659,0.000,0.083,,0,937212,49656,release_1_5.rst
+release_1_6,sign-off at 6.944 ns from a clean checkout (release 1.6 base),0.161,0.000,0.078,25,0,947677,50490,release_1_6.rst
+release_1_6_120,sign-off at 8.333 ns from a clean checkout (release 1.6 base),1.550,0.000,0.078,25,0,947677,50490,release_1_6.rst
+release_1_6_eco2,sign-off at 6.944 ns from a clean checkout (release 1.6 ECO 2),0.161,0.000,0.078,,0,947677,50490,release_1_6.rst
+release_1_6_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.6 ECO 2),1.550,0.000,0.078,,0,947677,50490,release_1_6.rst
