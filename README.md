@@ -11,10 +11,111 @@ serves two speed grades: 144 MHz (6.944 ns) and 120 MHz (8.333 ns).
 
 ![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour, spare islands framed](doc/vireo_rpu_units.png)
 
-The picture is the routed base of release 1.5, drawn by `make picture` with
+The picture is the routed base of release 1.6, drawn by `make picture` with
 wires, supplies, fill and decap hidden. Logic cells that synthesis left
 without a unit name take the colour of the unit they connect to, and each of
-the 98 spare islands is framed in black.
+the 96 spare islands is framed in black.
+
+## Release 1.6: power recovery at 144 MHz
+
+Release 1.6 is commit 91c6303. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8` (24 December 2026,
+74 minutes, exit status 0), synthesized the RTL at 6.944 ns, laid the
+base out to GDS, made ECO 2 again in metal alone on the base's routed
+database, wrote and read back the views, and gave SIGNOFF PASS for all four configurations: `vireo_rpu_f144` and `vireo_rpu` (31 checks each) and `vireo_rpu_f144-eco2` and `vireo_rpu-eco2` (32 each, frozen included). Every own check
+passed on both databases (run record Release 1.6 in `runs/`, the release run).
+Every figure below comes from that run, unless it names another.
+
+The block has release 1.5's function at the ports, cycle for cycle, on the
+same outline, pins, macros, port registers, bit slices, reset tree and eight
+chains, and draws 3.66 mW (12.2%) less at 144 MHz. The specification's Power section
+derives each lever from release 1.5's breakdown and gives its measured gain.
+
+- The delay lines of FFT stages 3, 4 and 5 are split into two-word lines that
+  take turns behind clock gates of their own, so a step clocks four words in
+  place of 32, 16 or 8. `delay_q[0]` stays a register beside the butterfly,
+  and the line select is a small counter decoded at the gates and the head
+  multiplexer (design review, PR-2 and PR-5). 52.82% at the floorplan
+  against 53.0%.
+- The spare flops stand still behind 12 spare clock gates, each for up to
+  eight neighbouring islands, with its enable tied low through its own tie
+  cell and a tie-high beside it, and its test enable on `scan_en`. The
+  integration notes say how an ECO opens a gate in metal.
+- Decap is derived from the new charge a cycle (827 pF target, 856 pF placed)
+  and placed in the order of each 50 um tile's charge.
+- ECO 2 finds the nets it reads by their function over the decoder's
+  registers, never by the numbers synthesis gives them (PR-3). On this base
+  the select's net already drives eight pins, so the select is read from its
+  complement through a spare inverter, and the edit changes 13 nets against
+  a goal of 13.
+- No clock gate moves up the tree (PR-4), and the registers that
+  `report_ready` selects for stay on the free-running clock (PR-1).
+
+![ECO 2: the six spares used (red) in their islands (grey), the edited nets' wires by layer, and the registers at both ends](doc/eco2_patch.png)
+
+### Targets and results
+
+From the release run of release 1.6, beside release 1.5's. The main figures
+of all four configurations are in `runs/signoff.csv`.
+
+| Target (specification) | Limit | Release 1.6 base | Release 1.6 ECO 2 | Release 1.5 base |
+|---|---|---|---|---|
+| Power at 144 MHz (workload, typical) | at most 27.0 mW | 26.41 mW | 26.41 mW | 30.07 mW |
+| Power at 120 MHz (workload, typical) | at most 22.5 mW | 22.02 mW | 22.02 mW | 25.07 mW |
+| Power split at 144 MHz: clock, sequential, logic, macros | | 8.00, 12.83, 4.48, 1.10 mW | the same | 9.33, 15.29, 4.35, 1.10 mW |
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.161 ns | +0.161 ns | +0.270 ns |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +1.550 ns | +1.550 ns | +1.659 ns |
+| Setup, scan shift | 40 ns | +28.300 ns | the same | +28.273 ns |
+| Hold, fast corner | slack >= 0 | +0.078 ns | +0.078 ns | +0.083 ns |
+| ECO 2 | metal alone, nets rerouted at most the edit's count | | 6 spares, 0 cells added, removed, moved or resized; 13 nets rerouted against 13; new wire 2,442 um, +0.719 ns at 6.944 ns | 12 of 12 |
+| Clock tree | one tree from the `clk` pin | 2,400 buffers: 179 ungated, 2,221 under gates | the same | 2,308: 243 and 2,065 |
+| Clock gates | gates beside their registers | 250 (25 line gates, 12 spare gates); entry gate lead 0.770 ns, enable +0.468 ns | the same | 213; 0.700 ns, +0.270 ns |
+| Memory clock lead | at least 0.5 ns slow, 0.3 ns fast | 1.20 to 1.59 ns slow, 0.50 to 0.67 ns fast | the same | 1.32 to 1.34 ns, 0.55 to 0.56 ns |
+| Spare islands | about 150 um pitch, every logic cell within about 150 um | 96 islands, 1,344 cells, 12 gates | 6 spares used | 98 islands, 1,372 cells |
+| Decap | whole block's droop within 10% | 856 pF; whole block 9.81%, 99th-percentile tile 79%, worst tile 889% | the same | 1,059 pF; 9.7%, 203%, 1,233% |
+| Reset tree | planned, no repair chains | 5 levels, 349 buffers for 1,619 flops | the same | 5 levels, 337 buffers for 1,612 |
+| Scan | eight balanced chains | 8,185 flops, seven chains of 1,023 and one of 1,024 | the same | 8,178 flops, 1,022 and 1,023 |
+| Starting utilization | 53.0% budget | 52.82% at the floorplan; routed 57.71% | the same | 52.41%; 57.25% |
+| Static IR drop | 3% per rail | VDD 0.064% at 144 MHz, 0.053% at 120 MHz (VSS 0.035% and 0.029%) | the same | 0.065%, 0.054% |
+| Size | about 31,000 cells | 41,778 synthesized, 50,490 placed | 41,704 synthesized | 40,936 and 49,656 |
+| Wire length | | 2,559,557 um | 2,560,582 um | 2,281,245 um |
+| DRC and LVS | clean | 0 markers of 862 rules, M1.b included; LVS 0 opens, 0 shorts, 136,678 instances | the same, 136,678 instances | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutants 28/30 and 19/20 (draws 2 and 3 in `runs/bench_1_6.rst`); coverage 98.51% lines, 98.12% branches | the same | 28/30, 19/20; 98.49%, 98.11% |
+
+### Closed and open
+
+Closed in release 1.6: the power targets at both grades on the base and the
+ECO, PR-1 to PR-5, ECO 2 made again by query, decap placed by tile charge,
+and sign-off of all four configurations. `tb/pending` lists no open row.
+Open, each with its figure and reason:
+
+- Two levers are not built: a gate for enable groups (a gate for the
+  tracker's `sweep_number` was tried and saved 0.32 mW, but on that layout
+  ECO 2's read-back bit ran on Metal5, so it is not kept) and a rebuilt
+  ungated tree. Both are in the specification's Power section.
+- The decap tile table comes from the sign-off of an earlier flow build of
+  this release, so it lags the final placement by one layout. The whole block
+  holds 9.81%, but the worst tile reads 889% by the tile estimate, a tile with
+  no decap that drew little charge in the earlier build. No dynamic drop
+  analysis is run.
+- ECO 2 routes clean only on its second try (through `spare_40`, after
+  `spare_32`), and the patch would stop on a base whose read-back bit net
+  uses Metal5. The select's doubled-net fault cannot be planted on this base.
+- Mutant survivor 107 (stage 4's line select without reset) is caught only
+  by the four-state unit bench, and argued in two states.
+- Release 1.5's open items stand: the holding register assertion on the RTL
+  only, the ECO's bench as a patched copy of the locked testbench, the
+  `report_ready` check's accepted gates, and sign-off's equivalence of the
+  routed netlists resting 480 of 25,464 compare points on random cycles.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.6 builds from 91c6303, release 1.5 from 63f143c,
+release 1.4 from f2627de, release 1.3 from ccc1ac4, release 1.2 from 62b53c8,
+release 1.1 from ba1cd6b and release 1.0 from e7ce2f6. The ECO's interface
+page is `build/eco2/source/doc/interface.rst`, which `make eco2_source` writes
+from `doc/interface.rst` and the patches in `eco/`.
 
 ## Release 1.5: spare cells, decap and ECO 2 in metal alone
 
@@ -56,8 +157,6 @@ own views (integration notes, Release 1.5).
 - `report_ready`'s select is now checked on the synthesized and final
   netlists, and an assertion bound from outside the RTL shows that the
   holding register never loads while it holds a word.
-
-![ECO 2: the five spares used (red) in their islands (grey), the edited nets' wires by layer, and the registers at both ends](doc/eco2_patch.png)
 
 ### Targets and results
 
