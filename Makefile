@@ -412,27 +412,21 @@ clean_flow:
 include tools/checks.mk
 include tools/unit.mk
 include tools/views.mk
-include eco/eco2.mk
 
 # Sign-off from the checkout
-# Builds the base layout to GDS with its views, makes ECO 2 on its routed database with the ECO's views, and signs
-# off both databases at both grades' periods: the base's two runs side by side, then the ECO's two. The own checks
-# then run on both databases. Every step runs, each run has its own log, and any failure fails the target.
+# Builds the base layout to GDS with its views and signs it off at both grades' periods, side by side. The own checks
+# then run on its database. Every step runs, each run has its own log, and any failure fails the target.
 SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu
 SIGNOFF_THREADS ?= 7
 # Extra options for every sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
-signoff: all views eco2_source eco2_synth eco2 eco2_views
-	status=0; \
-	for configs in "$(SIGNOFF_CONFIGS)" "$(ECO2_CONFIGS)"; do \
-	    pids=""; \
-	    for name in $$configs; do \
-	        signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
+signoff: all views
+	status=0; pids=""; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for name in $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory eco2_checks || status=1; \
 	exit $$status

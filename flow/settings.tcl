@@ -121,11 +121,6 @@ set decap_spill_reach 3
 set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO 2
-set eco_layers Metal1-Metal4
-# The library's fanout limit, which sign-off's electrical check holds every pin to
-set eco_fanout_limit 8
-
 # FFT bit slices
 set slice_bits 28
 set slice_band 32

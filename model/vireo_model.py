@@ -640,13 +640,28 @@ class Model:
                 first, last = self.case["ready_low"]
                 if high >= first and low <= last + REPORT_DRAIN:
                     raise TimingError("STATUS read while report_ready is held low")
-            return int(running)
+            return int(running) | (self.read_bank(epoch, low, high) << 2)
         if address == 0x1005:
             value = self.sweep_at(low)
             if value != self.sweep_at(high):
                 raise TimingError(f"SWEEP read at {low} meets a sweep start")
             return value
         return self.spectrum(number, address - SPECTRUM_BASE, low, high)
+
+    # STATUS bit 2, the bank of the last spectrum handed to the peak finder, 1 before the first
+    # Only kept completions count, so a start and the two completions that it discards leave the bit.
+    def read_bank(self, epoch, low, high):
+        records = {record.index: record for record in epoch["records"]}
+        last = None
+        for index in epoch["reported"]:
+            early, late = records[index].complete
+            if early - START_MARGIN <= high and late + START_MARGIN >= low:
+                raise TimingError(f"STATUS read at {low} meets the completion of record {index}")
+            if late < low:
+                last = index
+        if last is None:
+            return 1
+        return self.bank_of(epoch, last)
 
     def running_at(self, epoch, cycle):
         running = False

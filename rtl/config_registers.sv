@@ -21,6 +21,7 @@ module config_registers (
 
     input  logic        running,
     input  logic        queue_full,
+    input  logic        read_bank,
     input  logic [15:0] sweep_number,
 
     output logic        run,
@@ -170,7 +171,7 @@ module config_registers (
             INDEX_LOOP:        register_read_data[7:0] = {ki_shift, kp_shift};
             INDEX_THRESHOLD:   register_read_data[27:0] = threshold;
             INDEX_PAIR_WINDOW: register_read_data[15:0] = pair_window;
-            INDEX_STATUS:      register_read_data[1:0] = {queue_full, running};
+            INDEX_STATUS:      register_read_data[2:0] = {read_bank, queue_full, running};
             INDEX_SWEEP:       register_read_data[15:0] = sweep_number;
             INDEX_REFERENCE_PHASE: register_read_data[11:0] = reference_phase;
             4'h8,

@@ -45,6 +45,7 @@ module config_unit #(
 
     input  logic                   running,
     input  logic                   queue_full,
+    input  logic                   read_bank,
     input  logic [15:0]            sweep_number,
 
     output logic                   run,
@@ -131,6 +132,7 @@ module config_unit #(
         .framing_error       (framing_error),
         .running             (running),
         .queue_full          (queue_full),
+        .read_bank           (read_bank),
         .sweep_number        (sweep_number),
         .run                 (run),
         .kp_shift            (kp_shift),

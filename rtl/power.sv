@@ -20,6 +20,7 @@ module power #(
 
     output logic                   spectrum_ready,
     output logic                   spectrum_bank,
+    output logic                   read_bank,
     output logic [20:0]            spectrum_info,
     input  logic                   spectrum_read_enable,
     input  logic [POINTS_LOG2-1:0] spectrum_read_address,
@@ -220,6 +221,9 @@ module power #(
         sum_power <= {1'b0, square_re} + {1'b0, square_im};
         sum_address <= square_address;
     end
+
+    // Show the bank not being written
+    assign read_bank = ~write_bank;
 
     // Hold bank and flags of the finished record
     clock_gate u_ready_gate (

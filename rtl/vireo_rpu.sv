@@ -103,6 +103,7 @@ module vireo_rpu #(
     // Power to peak
     logic                   spectrum_ready;
     logic                   spectrum_bank;
+    logic                   read_bank;
     logic [20:0]            spectrum_info;
     logic                   spectrum_read_enable;
     logic [POINTS_LOG2-1:0] spectrum_read_address;
@@ -169,6 +170,7 @@ module vireo_rpu #(
         .report_loss               (report_loss),
         .running                   (running),
         .queue_full                (queue_full),
+        .read_bank                 (read_bank),
         .sweep_number              (sweep_number),
         .run                       (run),
         .kp_shift                  (kp_shift),
@@ -291,6 +293,7 @@ module vireo_rpu #(
         .record_info           (record_info),
         .spectrum_ready        (spectrum_ready),
         .spectrum_bank         (spectrum_bank),
+        .read_bank             (read_bank),
         .spectrum_info         (spectrum_info),
         .spectrum_read_enable  (spectrum_read_enable),
         .spectrum_read_address (spectrum_read_address),

@@ -248,6 +248,8 @@ module vireo_rpu_tb;
       "runbit": return "restart_early";
       "short_sweep": return "overflow_pairing";
       "reset": return "corners";
+      "bins": return "status_bank";
+      "reset_min": return "status_reset";
       default: return "";
     endcase
   endfunction

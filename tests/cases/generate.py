@@ -11,8 +11,8 @@ sys.path.insert(0, ROOT)
 
 from model.backend import peak_bins, record_power  # noqa: E402
 from model.fft import bit_reverse, fft_record  # noqa: E402
-from model.vireo_model import (PIPELINE_MAX, PIPELINE_MIN, POINTS, POINTS_LOG2, run_case,  # noqa: E402
-                               write_hex, write_outputs)
+from model.vireo_model import (PIPELINE_MAX, PIPELINE_MIN, POINTS, POINTS_LOG2, read_case,  # noqa: E402
+                               run_case, write_hex, write_outputs)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -1400,6 +1400,166 @@ def case_corners():
     return directed.write()
 
 
+# STATUS bit 2: the bank of the last spectrum handed to the peak finder, 1 from reset
+READ_BANK = 4
+STATUS_RESET_LENGTH = 4
+
+
+def status_reads(model):
+    """STATUS reads of a case in packet order, with their windows and values."""
+    return [operation for operation in model.operations if operation.kind == "read" and operation.address == STATUS]
+
+
+def handed(epoch, cycle):
+    """Records of the epoch handed to the peak finder before the cycle, in order."""
+    records = {record.index: record for record in epoch["records"]}
+    return [records[index] for index in epoch["reported"] if records[index].complete[1] < cycle]
+
+
+def discarded_after(model, epoch, start):
+    """Latest cycles of the two completions that a start discards."""
+    indices = [index for index in range(-2, len(epoch["records"]))
+               if index not in epoch["reported"]
+               and (model.completion_cycle(epoch, index, PIPELINE_MIN) or -1) > start]
+    return [model.completion_cycle(epoch, index, PIPELINE_MAX) for index in indices[:2]]
+
+
+def read_handed_bank(stimulus, packets, stop):
+    """Read STATUS and then the whole bank of the last record handed before the stop."""
+    model, _ = dry_run(stimulus, packets)
+    model.outputs()
+    epoch = model.datapath.epochs[-1]
+    last = handed(epoch, stop)[-1]
+    packets.read(stop + 600, STATUS, 1)
+    packets.read(stop + 700, SPECTRUM + BINS * model.bank_of(epoch, last.index), BINS)
+
+
+def case_status_bank():
+    stimulus = standard_stimulus(1414, 9, 4.0)
+    stimulus.build()
+    packets = Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(middle(stimulus, 0, 1), CONTROL, [1])
+
+    # read STATUS in the middle of four half sweeps while records are handed
+    for sweep in (2, 3):
+        for half in (0, 1):
+            packets.read(middle(stimulus, sweep, half), STATUS, 1)
+
+    # stop at the marker of sweep 4, then read STATUS and the bank that it names
+    packets.write(middle(stimulus, 3, 1) + 100, CONTROL, [0])
+    stops = (sweep_cycle(stimulus, 4), sweep_cycle(stimulus, 7) + HALF)
+    read_handed_bank(stimulus, packets, stops[0])
+
+    # restart at the marker of sweep 6, read STATUS after the start, after the two completions that it discards,
+    # and after the first kept one
+    packets.write(middle(stimulus, 5, 0), CONTROL, [1])
+    packets.read(sweep_cycle(stimulus, 6) + 100, STATUS, 1)
+    packets.read(middle(stimulus, 6, 1), STATUS, 1)
+    packets.read(middle(stimulus, 7, 0), STATUS, 1)
+
+    # stop again at the reverse boundary of sweep 7
+    packets.write(middle(stimulus, 7, 0) + 100, CONTROL, [0])
+    read_handed_bank(stimulus, packets, stops[1])
+    model, stimulus = write_case("status_bank", stimulus, packets, control_words(seed=141))
+
+    # check that each read names the bank of the last record handed before it, 1 before the first
+    epoch = model.datapath.epochs[-1]
+    reads = status_reads(model)
+    for operation in reads:
+        before = handed(epoch, operation.low)
+        named = model.bank_of(epoch, before[-1].index) if before else 1
+        print(f"status_bank: STATUS read at {operation.low}..{operation.high} is {operation.value:#x}, "
+              f"{len(before)} records handed before it")
+        if operation.value & READ_BANK != READ_BANK * named:
+            raise SystemExit("status_bank: STATUS bit 2 does not name the bank of the last record handed")
+    running = reads[:4]
+    first_stop, after_start, between, after_kept, second_stop = reads[4:]
+
+    # check that the named bank returns the power of that record
+    spectra = [operation for operation in model.operations
+               if operation.kind == "read" and SPECTRUM <= operation.address < SPECTRUM + 2 * BINS]
+    for stop, operation, words in ((stops[0], first_stop, spectra[:BINS]), (stops[1], second_stop, spectra[BINS:])):
+        last = handed(epoch, operation.low)[-1]
+        bank = model.bank_of(epoch, last.index)
+        banks = {(word.address - SPECTRUM) // BINS for word in words}
+        print(f"status_bank: stop at {stop}, bank {bank} holds record {last.index} (sweep {last.sweep}, "
+              f"half {last.half}), peaks at bins {[position // 64 for position, _ in last.peaks]}")
+        if (operation.value != READ_BANK * bank or banks != {bank}
+                or [word.value for word in words] != [int(value) for value in last.power]):
+            raise SystemExit("status_bank: the bank that STATUS names does not hold the last record handed")
+
+    # check that neither the start nor the two completions that it discards move the bit
+    start = epoch["starts"][1]
+    discarded = discarded_after(model, epoch, start)
+    kept = [record for record in handed(epoch, model.end) if record.complete[0] > start][0]
+    print(f"status_bank: start at {start}, discarded completions by {discarded}, first kept completion "
+          f"{kept.complete[0]}..{kept.complete[1]}")
+    if (len(discarded) != 2 or after_start.low <= start or between.low <= max(discarded)
+            or between.high >= kept.complete[0] or after_kept.low <= kept.complete[1]):
+        raise SystemExit("status_bank: the reads around the restart are not where they were placed")
+    if (after_start.value & READ_BANK != first_stop.value & READ_BANK or between.value != after_start.value
+            or after_kept.value & READ_BANK == between.value & READ_BANK):
+        raise SystemExit("status_bank: STATUS bit 2 changes at the start or misses the first kept record")
+
+    # the release RTL reads 0 in bit 2, so some read while running must expect 1
+    if not all(operation.value & 1 for operation in running) or not any(
+            operation.value & READ_BANK for operation in running):
+        raise SystemExit("status_bank: no STATUS read while running expects bit 2 set")
+    return model, stimulus
+
+
+def case_status_reset():
+    stimulus = standard_stimulus(1515, 7, 0.3)
+    stimulus.build()
+    packets = Packets()
+
+    # read STATUS first of all, in the first cycles that packet_ready allows
+    packets.read(0, STATUS, 1)
+    packets.load(0, stimulus.ref_phase())
+    packets.write(middle(stimulus, 0, 1), CONTROL, [1])
+
+    # reset while sweeps run, once an odd number of records has been handed
+    model, busy = dry_run(stimulus, packets)
+    model.outputs()
+    epoch = model.datapath.epochs[0]
+    reset = quiet(busy, sweep_cycle(stimulus, 3), 50)
+    while len(handed(epoch, reset - 400)) % 2 == 0:
+        reset = quiet(busy, reset + 200, 50)
+
+    # read STATUS before the reset and in the first cycle after it, then after the first two records of a new run
+    packets.read(reset - 400, STATUS, 1)
+    packets.read(reset + 3, STATUS, 1)
+    packets.registers(reset + 3, stimulus.ref_phase())
+    packets.write(middle(stimulus, 4, 0), CONTROL, [1])
+    packets.read(middle(stimulus, 6, 0), STATUS, 1)
+    packets.read(middle(stimulus, 6, 1), STATUS, 1)
+    control = control_words(seed=151, reset_cycle=reset, reset_length=STATUS_RESET_LENGTH)
+    model, stimulus = write_case("status_reset", stimulus, packets, control)
+
+    # check the values against the records handed in each epoch
+    reads = status_reads(model)
+    values = [operation.value for operation in reads]
+    for operation in reads:
+        print(f"status_reset: STATUS read at {operation.low}..{operation.high} is {operation.value:#x}")
+    after = [len(handed(model.datapath.epochs[1], operation.low)) for operation in reads[3:]]
+    print(f"status_reset: reset at {reset} for {STATUS_RESET_LENGTH} cycles, "
+          f"{len(handed(model.datapath.epochs[0], reset))} records handed before it, "
+          f"{after} handed after it before the last two reads")
+    if values[:3] != [READ_BANK, 1, READ_BANK]:
+        raise SystemExit("status_reset: STATUS does not read 4 from reset after an odd count of records handed")
+    if after != [1, 2] or values[3:] != [1, 1 | READ_BANK]:
+        raise SystemExit("status_reset: STATUS bit 2 misses the first records handed after the reset")
+
+    # the bench plays this folder after reset_min, which must leave the writer in bank 1
+    before = run_case(read_case(os.path.join(HERE, "reset_min")))
+    count = len(before.datapath.epochs[-1]["reported"])
+    print(f"status_reset: reset_min hands {count} records after its last reset")
+    if count % 2 == 0:
+        raise SystemExit("status_reset: reset_min leaves the writer in bank 0")
+    return model, stimulus
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1417,6 +1577,8 @@ CASES = {
     "overflow_peaks": case_overflow_peaks,
     "overflow_pairing": case_overflow_pairing,
     "corners": case_corners,
+    "status_bank": case_status_bank,
+    "status_reset": case_status_reset,
 }
 
 
