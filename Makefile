@@ -13,7 +13,9 @@ POINTS_LOG2 ?= 8
 # constraints read it as PERIOD.
 FLOW_PERIOD ?= 6.944
 export PERIOD := $(FLOW_PERIOD)
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# Each size's top is its own file, and the 512-point top is derived from the base's
+TOP ?= vireo_rpu
+RTL ?= $(sort $(filter-out rtl/vireo_rpu%.sv,$(wildcard rtl/*.sv)) rtl/$(TOP).sv)
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS ?= 8
 $(shell mkdir -p $(BUILD)/logs)
@@ -408,6 +410,13 @@ decap_table_check: $(BUILD)/12_global_route.odb
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# The 512-point top, written from the base's with its name and record length changed
+.PHONY: derived check_derived
+derived:
+	$(PYTHON) scripts/derive_top.py rtl/vireo_rpu.sv rtl/vireo_rpu_p512.sv
+check_derived:
+	$(PYTHON) scripts/derive_top.py --check rtl/vireo_rpu.sv rtl/vireo_rpu_p512.sv
 
 include tools/checks.mk
 include tools/unit.mk

@@ -18,6 +18,10 @@ module fft #(
 
     localparam bit LONG = POINTS_LOG2 == 10;
 
+    // Stage whose input takes a register of its own, because the register stages run in two lanes from 512 points
+    // and this stage starts the second
+    localparam int HOP_STAGE = (POINTS_LOG2 >= 9) ? 4 : 0;
+
     // Steps from a stage's input register to its output register
     function automatic int stage_latency(input int stage);
         int latency;
@@ -26,6 +30,9 @@ module fft #(
             latency = (1 << (POINTS_LOG2 - stage)) + 1;
             if (stage < POINTS_LOG2 && (stage - 1) % 3 != 0) begin
                 latency = latency + 2;
+            end
+            if (stage + 1 == HOP_STAGE) begin
+                latency = latency + 1;
             end
         end
         return latency;
@@ -172,7 +179,12 @@ module fft #(
         .data_out  (stage_data[3])
     );
 
-    fft_stage #(.POINTS_LOG2(POINTS_LOG2), .STAGE(4), .COUNT_START(count_start(4))) u_stage4 (
+    fft_stage #(
+        .POINTS_LOG2    (POINTS_LOG2),
+        .STAGE          (4),
+        .COUNT_START    (count_start(4)),
+        .INPUT_REGISTER (HOP_STAGE == 4)
+    ) u_stage4 (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),

@@ -3,7 +3,8 @@
 module fft_stage #(
     parameter int                     POINTS_LOG2 = 9,
     parameter int                     STAGE = 3,
-    parameter logic [POINTS_LOG2-1:0] COUNT_START = '0
+    parameter logic [POINTS_LOG2-1:0] COUNT_START = '0,
+    parameter bit                     INPUT_REGISTER = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -52,6 +53,7 @@ module fft_stage #(
         logic [27:0]            difference;
         logic [27:0]            feedback;
         logic [27:0]            delayed;
+        logic [27:0]            stage_in;
 
         // Register this stage's copy of the step enable
         always_ff @(posedge clk or negedge rst_n) begin
@@ -80,17 +82,32 @@ module fft_stage #(
 
         assign second_half = count_q[DEPTH_LOG2];
 
+        // Take the input through a register of its own where the previous stage ends in another lane
+        // The hop from the previous stage's output register then carries no logic, and COUNT_START already
+        // counts the extra step.
+        if (INPUT_REGISTER) begin : hop
+            logic [27:0] input_q;
+
+            always_ff @(posedge gated_clk) begin
+                input_q <= data_in;
+            end
+
+            assign stage_in = input_q;
+        end else begin : no_hop
+            assign stage_in = data_in;
+        end
+
         // Combine the delayed point with the input point
         fft_butterfly #(
             .SCALE (SCALE)
         ) u_butterfly (
             .top        (delay_q[0]),
-            .bottom     (data_in),
+            .bottom     (stage_in),
             .sum        (sum),
             .difference (difference)
         );
 
-        assign feedback = second_half ? difference : data_in;
+        assign feedback = second_half ? difference : stage_in;
 
         if (RING) begin : ring
             // The words between the ends of the line form two-word lines that take turns, so a step clocks the

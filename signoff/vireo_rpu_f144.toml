@@ -1,5 +1,5 @@
 # Vireo-RPU at 144 MHz: the one layout, timed with the functional clock at 6.944 ns
-include = ["signoff/vireo_rpu_f144.limits.toml", "signoff/vireo_rpu_block.toml"]
+include = ["signoff/vireo_rpu_f144.limits.toml", "signoff/vireo_rpu_common.toml", "signoff/vireo_rpu_block.toml"]
 
 # The functional constraints take the grade's period as PERIOD; scan shift runs at 25 MHz in both grades
 [[mode]]
