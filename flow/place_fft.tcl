@@ -7,8 +7,7 @@ set block [ord::get_db_block]
 # Find the scripted registers by name
 # Each bit is one flop named u_fft.u_stage<s>.<pipe_q|delay_q|mux_q>[index][bit], index only on the delay line.
 # In a stage of two-word lines, delay_q holds only the end words, delay_q[1] being the one that takes the feedback,
-# and line l of L holds its words in active.ring.line_gate[l].<head_q|tail_q>[bit]. They take the delay line's
-# indexes 2L + 1, 1 + l and 1 + l + L.
+# and line l of L holds its words in active.ring.line_gate[l].<head_q|tail_q>[bit].
 set registers {}
 set line_words {}
 set found 0
@@ -32,21 +31,38 @@ foreach word $line_words {
     lassign $word stage line
     if {![dict exists $lines $stage] || [dict get $lines $stage] <= $line} { dict set lines $stage [expr {$line + 1}] }
 }
-dict for {stage count} $lines {
-    set columns [dict get $registers $stage]
-    if {![dict exists $columns "delay_q 1"]} { error "fft: stage $stage has two-word lines but no delay_q\[1\]" }
-    dict set columns "delay_q [expr {2 * $count + 1}]" [dict get $columns "delay_q 1"]
-    dict unset columns "delay_q 1"
-    dict set registers $stage $columns
+if {$found == 0} { error "fft: no pipe_q, delay_q or mux_q register found under u_fft.u_stage*" }
+
+# Take the record length from the stages found
+# Stage s of 2^n points delays by 2^(n - s) words, and a delay of 8 or more is held as (delay - 2) / 2 two-word lines.
+set points_log2 [tcl::mathfunc::max {*}[dict keys $registers]]
+foreach stage [lsort -integer [dict keys $registers]] {
+    set depth [expr {1 << ($points_log2 - $stage)}]
+    set expected [expr {$depth >= 8 ? ($depth - 2) / 2 : 0}]
+    set count [expr {[dict exists $lines $stage] ? [dict get $lines $stage] : 0}]
+    if {$stage > 2 && $count != $expected} {
+        error "fft: stage $stage of a 2^$points_log2-point FFT should hold $expected two-word lines, found $count"
+    }
+    if {$count} {
+        if {![dict exists $registers $stage "delay_q 1"]} {
+            error "fft: stage $stage has two-word lines but no delay_q\[1\]"
+        }
+        puts "fft: stage $stage holds $count two-word lines"
+    }
 }
+puts "fft: $found scripted registers in stages [lsort -integer [dict keys $registers]] of a 2^$points_log2-point FFT"
+
+# Pair each line's tail with its head
+# Line l takes the delay line's indexes 3 + 2l (tail) and 2 + 2l (head), so every shift from tail to head is one
+# column long and the head multiplexer spreads along the heads. delay_q[0] and delay_q[1] keep indexes 0 and 1,
+# beside the butterfly. The multiplexer's path into delay_q[0] ends at a register with most of a cycle spare, while
+# the butterfly path from delay_q[0] is the stage's tightest, so the multiplexer takes the long wire. delay_q[1]
+# sits there too, because it takes the feedback from the butterfly and drives every tail anyway.
 foreach word $line_words {
     lassign $word stage line kind bit inst
-    set index [expr {$kind eq "head_q" ? 1 + $line : 1 + $line + [dict get $lines $stage]}]
+    set index [expr {2 * $line + ($kind eq "head_q" ? 2 : 3)}]
     dict set registers $stage "delay_q $index" $bit $inst
 }
-dict for {stage count} $lines { puts "fft: stage $stage holds $count two-word lines" }
-if {$found == 0} { error "fft: no pipe_q, delay_q or mux_q register found under u_fft.u_stage*" }
-puts "fft: $found scripted registers in stages [lsort -integer [dict keys $registers]]"
 
 # Order each stage's columns along the data flow
 # The delay line runs from its far end to index 0 beside the butterfly, then the commutator and pipeline registers.
@@ -75,6 +91,9 @@ foreach stage [lsort -integer [dict keys $registers]] {
         if {[dict exists $columns $column]} { lappend tail $column }
     }
     while {[llength $line] > $slice_band} {
+        if {[dict exists $lines $stage] && [lindex $line $slice_band 1] % 2 == 0 && [lindex $line $slice_band 1] >= 2} {
+            error "fft: stage $stage folds between a tail and its head at delay_q index [lindex $line $slice_band 1]"
+        }
         lappend bands [list $stage [lrange $line 0 [expr {$slice_band - 1}]]]
         set line [lrange $line $slice_band end]
     }
