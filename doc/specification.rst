@@ -612,9 +612,10 @@ The select decodes once for the line gates and the multiplexer. Every
 register is written under one clock: a line's words live in its own generate
 block (``active.ring.line_gate[l].head_q`` and ``tail_q``), because an array
 written under several clocks is kept as a memory by the sign-off's RTL
-reading. For the bit-slice script, line l's words take the delay line's
-indexes 1 + l and 1 + l + L and ``delay_q[1]`` takes 2L + 1, so every word
-keeps the column it had (see Bit-slice placement).
+reading. For the bit-slice script, line l's tail and head take the delay
+line's indexes 3 + 2l and 2 + 2l and ``delay_q[1]`` keeps index 1, so each
+tail stands in the column beside its head and the two end words stand beside
+the butterfly (see Bit-slice placement).
 
 Power and spectrum banks
 ------------------------
@@ -1662,8 +1663,18 @@ of stages 2, 3, 5 and 6.
 * Within a stage the columns run from the far end of the delay line to
   ``delay_q[0]`` beside the butterfly, followed by ``mux_q`` and ``pipe_q``
   in the order the data passes them.
+  In a stage of two-word lines the lines come first, each tail column beside
+  its head column, then ``delay_q[1]`` and ``delay_q[0]``. No shift from a
+  tail to its head is longer than one pitch, and the head multiplexer is
+  placed along the heads. Its path into ``delay_q[0]`` takes the long wire,
+  because it ends at a register with most of a cycle spare, while the
+  butterfly path from ``delay_q[0]`` is the stage's tightest.
   One empty column separates two stages. A delay line longer than 32 columns
   would fold into bands of 32, but at 256 points stage 3 fills exactly one.
+  A fold never falls between a tail and its head, and the script stops if a
+  band width would put one there. The script takes the record length from
+  the highest stage it finds and stops if a ring stage holds another number
+  of lines than (D - 2)/2.
 * Stages 3 to 8 form one lane that runs east. Its 72 columns and 5 empty
   columns take 77 of the 78 places between x 436.32 um, 12 um east of the
   warp memory, and the east edge of the core. The lane covers the rows from
