@@ -35,3 +35,5 @@ release_1_6,sign-off at 6.944 ns from a clean checkout (release 1.6 base),0.161,
 release_1_6_120,sign-off at 8.333 ns from a clean checkout (release 1.6 base),1.550,0.000,0.078,25,0,947677,50490,release_1_6.rst
 release_1_6_eco2,sign-off at 6.944 ns from a clean checkout (release 1.6 ECO 2),0.161,0.000,0.078,,0,947677,50490,release_1_6.rst
 release_1_6_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.6 ECO 2),1.550,0.000,0.078,,0,947677,50490,release_1_6.rst
+line_pairs_before,flow to GDS at 6.944 ns on 8d691b1 (release 1.7 base before the paired columns),0.160,0.000,0.064,14,0,,,line_pairs.rst
+line_pairs,flow to GDS at 6.944 ns with each line's tail beside its head (release 1.7 base),0.196,0.000,0.077,0,0,,,line_pairs.rst
