@@ -7,14 +7,28 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-BUILD ?= build/flow
-POINTS_LOG2 ?= 8
-# Functional period of the one layout: the 144 MHz grade's, which serves 120 MHz sockets too. The functional
-# constraints read it as PERIOD.
-FLOW_PERIOD ?= 6.944
-export PERIOD := $(FLOW_PERIOD)
-# Each size's top is its own file, and the 512-point top is derived from the base's
+# Size of the build
+# The base (256 points) is laid out at the 144 MHz grade's period, which serves 120 MHz sockets too. The 512-point
+# derivative is laid out at 120 MHz. The functional constraints read the period as PERIOD, and the layout scripts
+# read the top as FLOW_DESIGN. Each size's top is its own file, and the 512-point top is derived from the base's.
 TOP ?= vireo_rpu
+ifeq ($(TOP),vireo_rpu)
+POINTS_LOG2 ?= 8
+FLOW_PERIOD ?= 6.944
+BUILD ?= build/flow
+PIN_TABLE = flow/pin_positions.csv
+else ifeq ($(TOP),vireo_rpu_p512)
+POINTS_LOG2 ?= 9
+FLOW_PERIOD ?= 8.333
+BUILD ?= build/p512
+MEMORIES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+    RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+PIN_TABLE = $(BUILD)/pin_positions.csv
+else
+$(error TOP is $(TOP), which names no size: use vireo_rpu or vireo_rpu_p512)
+endif
+export PERIOD := $(FLOW_PERIOD)
+export FLOW_DESIGN := $(TOP)
 RTL ?= $(sort $(filter-out rtl/vireo_rpu%.sv,$(wildcard rtl/*.sv)) rtl/$(TOP).sv)
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS ?= 8
@@ -34,15 +48,17 @@ $(STAMPS)/%.sum: % always
 
 # Record the build settings as a file, so a change of record length or period counts as a changed input
 $(BUILD)/settings.mk: always
-	@printf 'POINTS_LOG2 = %s\nFLOW_PERIOD = %s\n' "$(POINTS_LOG2)" "$(FLOW_PERIOD)" > $@.new
+	@printf 'TOP = %s\nPOINTS_LOG2 = %s\nFLOW_PERIOD = %s\n' "$(TOP)" "$(POINTS_LOG2)" "$(FLOW_PERIOD)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SETTINGS = flow/settings.tcl flow/reset_tree.tcl constraints/func.sdc $(BUILD)/settings.mk
-NETLIST = $(BUILD)/synth/vireo_rpu.v
-ROUTED = $(BUILD)/route/vireo_rpu.odb
-ROUTED_DEF = $(BUILD)/route/vireo_rpu.def
-GDS = $(BUILD)/final/vireo_rpu.gds
-FLOORPLAN_DEF = $(BUILD)/vireo_rpu.floorplan.def
+NETLIST = $(BUILD)/synth/$(TOP).v
+ROUTED = $(BUILD)/route/$(TOP).odb
+ROUTED_DEF = $(BUILD)/route/$(TOP).def
+GDS = $(BUILD)/final/$(TOP).gds
+FLOORPLAN_DEF = $(BUILD)/$(TOP).floorplan.def
+PLACED_DEF = $(BUILD)/$(TOP).placed.def
+PLACED_NETLIST = $(BUILD)/$(TOP).placed.v
 
 .PHONY: all synth floorplan place clock_tree global_route route eco fill final gds counts picture check_floorplan \
     equivalence clean_flow
@@ -74,7 +90,7 @@ endef
 
 $(eval $(call layout_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(eval $(call layout_stage,3_macros,$(BUILD)/2_floorplan.odb,flow/macros.tcl))
-$(eval $(call layout_stage,4_pins,$(BUILD)/3_macros.odb flow/pin_positions.csv,flow/pins.tcl))
+$(eval $(call layout_stage,4_pins,$(BUILD)/3_macros.odb $(PIN_TABLE),flow/pins.tcl))
 $(eval $(call layout_stage,5_scan,$(BUILD)/4_pins.odb,flow/scan_replace.tcl))
 $(eval $(call layout_stage,6_grid,$(BUILD)/5_scan.odb,flow/grid.tcl))
 $(eval $(call layout_stage,7_fft,$(BUILD)/6_grid.odb,flow/place_fft.tcl))
@@ -93,13 +109,17 @@ $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 $(FLOORPLAN_DEF): $(call sums,$(BUILD)/6_grid.odb scripts/floorplan_def.tcl)
 	$(LAYOUT) scripts/floorplan_def.tcl 2>&1 | tee $(BUILD)/logs/floorplan_def.log
 
+# Pin table of the derivative, spread along its outline
+$(BUILD)/pin_positions.csv: $(call sums,flow/settings.tcl scripts/pin_plan.tcl $(BUILD)/settings.mk)
+	$(LAYOUT) scripts/pin_plan.tcl 2>&1 | tee $(BUILD)/logs/pin_plan.log
+
 # Placed layout written beside the placement repair database
-$(BUILD)/vireo_rpu.placed.def $(BUILD)/vireo_rpu.placed.v $(BUILD)/fft_sites.csv: $(BUILD)/10_repair.odb ;
+$(PLACED_DEF) $(PLACED_NETLIST) $(BUILD)/fft_sites.csv: $(BUILD)/10_repair.odb ;
 
 # Routed database, DEF and netlist, and the timing of the extracted wires
 $(ROUTED): $(call sums,$(BUILD)/15_fill.odb flow/final.tcl $(SETTINGS))
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/16_final.log
-$(ROUTED_DEF) $(BUILD)/route/vireo_rpu.v: $(ROUTED) ;
+$(ROUTED_DEF) $(BUILD)/route/$(TOP).v: $(ROUTED) ;
 
 # GDS merged from the routed DEF, the kit's cells and the memories' layouts
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -160,7 +180,7 @@ check_spares_fault:
 # SPARE_CLOCK_DB names another database, and an empty SPARE_CLOCK_SPEF estimates its wires from placement.
 .PHONY: spare_clock
 spare_clock: $(ROUTED)
-	SPARE_CLOCK_DB='$(or $(SPARE_CLOCK_DB),$(ROUTED))' SPARE_CLOCK_SPEF='$(if $(SPARE_CLOCK_DB),$(SPARE_CLOCK_SPEF),$(BUILD)/route/vireo_rpu)' \
+	SPARE_CLOCK_DB='$(or $(SPARE_CLOCK_DB),$(ROUTED))' SPARE_CLOCK_SPEF='$(if $(SPARE_CLOCK_DB),$(SPARE_CLOCK_SPEF),$(BUILD)/route/$(TOP))' \
 	    $(LAYOUT) scripts/spare_clock.tcl 2>&1 | tee $(BUILD)/logs/spare_clock.log
 
 # The spare clock report on the built tree, with the estimated wires, and on a copy of it whose spare gate reads the
@@ -200,7 +220,7 @@ GATE_LEADS_OUT ?= $(BUILD)/gate_leads
 .PHONY: gate_leads
 gate_leads: $(if $(GATE_LEADS_DB),,$(ROUTED))
 	GATE_LEADS_DB='$(or $(GATE_LEADS_DB),$(ROUTED))' \
-	    GATE_LEADS_SPEF='$(if $(GATE_LEADS_DB),$(GATE_LEADS_SPEF),$(BUILD)/route/vireo_rpu)' \
+	    GATE_LEADS_SPEF='$(if $(GATE_LEADS_DB),$(GATE_LEADS_SPEF),$(BUILD)/route/$(TOP))' \
 	    GATE_LEADS_OUT='$(abspath $(GATE_LEADS_OUT))' PERIOD='$(PERIOD)' \
 	    $(LAYOUT) scripts/gate_leads.tcl 2>&1 | tee $(BUILD)/logs/gate_leads.log
 
@@ -208,7 +228,7 @@ gate_leads: $(if $(GATE_LEADS_DB),,$(ROUTED))
 # A missing database or SPEF is named directly. The other faults are planted in copies of the database, one with the
 # peak list's entry gate's GCLK open and one with that gate renamed as a spare gate, which loses its enable check.
 GATE_LEADS_FAULT_DB ?= $(ROUTED)
-GATE_LEADS_FAULT_SPEF ?= $(BUILD)/route/vireo_rpu
+GATE_LEADS_FAULT_SPEF ?= $(BUILD)/route/$(TOP)
 GATE_LEADS_FAULT_GATE = u_peak.u_list.u_entry_gate.u_cell
 GATE_LEADS_FAULT_BUILD = $(abspath $(BUILD))/gate_leads_fault
 GATE_LEADS_FAULTS = database_missing spef_missing gclk_open gate_as_spare
@@ -255,22 +275,23 @@ check_gate_leads_fault:
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-EQUIVALENCE_NETLIST ?= $(BUILD)/vireo_rpu.placed.v
+EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
 equivalence: $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(BUILD)/logs/reference.log 2>&1
 	$(PYTHON) scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	sed -e 's|KIT|$(KIT)|g' -e 's|PLATFORM|$(PLATFORM)|g' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	sed -e 's|KIT|$(KIT)|g' -e 's|PLATFORM|$(PLATFORM)|g' -e 's|TOP|$(TOP)|g' -e 's|THREADS|$(FLOW_THREADS)|g' \
+	    $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 
 # Pictures of the placed and routed layouts, and of the routed layout by unit
-picture: $(BUILD)/vireo_rpu_placed.png $(BUILD)/vireo_rpu_routed.png $(BUILD)/vireo_rpu_units.png
-$(BUILD)/vireo_rpu_placed.png: $(call sums,$(BUILD)/vireo_rpu.placed.def scripts/layout_picture.tcl)
+picture: $(BUILD)/$(TOP)_placed.png $(BUILD)/$(TOP)_routed.png $(BUILD)/$(TOP)_units.png
+$(BUILD)/$(TOP)_placed.png: $(call sums,$(PLACED_DEF) scripts/layout_picture.tcl)
 	PICTURE_STAGE=placed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_placed.log
-$(BUILD)/vireo_rpu_routed.png: $(call sums,$(ROUTED_DEF) scripts/layout_picture.tcl)
+$(BUILD)/$(TOP)_routed.png: $(call sums,$(ROUTED_DEF) scripts/layout_picture.tcl)
 	PICTURE_STAGE=routed $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
-$(BUILD)/vireo_rpu_units.png: $(call sums,$(ROUTED_DEF) $(BUILD)/fft_sites.csv scripts/unit_picture.py)
+$(BUILD)/$(TOP)_units.png: $(call sums,$(ROUTED_DEF) $(BUILD)/fft_sites.csv scripts/unit_picture.py)
 	$(PYTHON) scripts/unit_picture.py --def $(ROUTED_DEF) --sites $(BUILD)/fft_sites.csv \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),--lef $(call view,lef,$(memory))) \
 	    --out $@ 2>&1 | tee $(BUILD)/logs/picture_units.log
@@ -280,9 +301,9 @@ COUNT_LENGTHS = 8 9 10
 counts: $(call sums,$(RTL) constraints/func.sdc tools/synthesis.tcl)
 	for length in $(COUNT_LENGTHS); do \
 	    mkdir -p $(BUILD)/counts/$$length && \
-	    $(SYNTHESIZE) $(BUILD)/counts/$$length/vireo_rpu.v $(BUILD)/counts/$$length $$length $(RTL) > $(BUILD)/counts/$$length/synth.log 2>&1 || exit 1; \
+	    $(SYNTHESIZE) $(BUILD)/counts/$$length/$(TOP).v $(BUILD)/counts/$$length $$length $(RTL) > $(BUILD)/counts/$$length/synth.log 2>&1 || exit 1; \
 	done
-	$(PYTHON) scripts/cell_counts.py $(foreach n,$(COUNT_LENGTHS),$(BUILD)/counts/$(n)/vireo_rpu.v) | tee $(BUILD)/counts/cell_counts.csv
+	$(PYTHON) scripts/cell_counts.py $(foreach n,$(COUNT_LENGTHS),$(BUILD)/counts/$(n)/$(TOP).v) | tee $(BUILD)/counts/cell_counts.csv
 
 # Cell area, cells and flops by unit of the synthesized netlist against another, such as a previous release's
 AREA_BEFORE ?=
@@ -313,7 +334,7 @@ decap_droop: $(DECAP_CAPACITANCE)
 POWER_TABLE ?= build/signoff/vireo_rpu_f144/power/instances.tsv
 POWER_ACTIVITY ?= build/signoff/vireo_rpu_f144/activity/activity.tcl
 POWER_REPORT ?= $(patsubst %/power/instances.tsv,%/report.json,$(filter %/power/instances.tsv,$(POWER_TABLE)))
-POWER_NETLIST ?= $(BUILD)/route/vireo_rpu.v
+POWER_NETLIST ?= $(BUILD)/route/$(TOP).v
 POWER_LIBERTY ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_BUILD ?= build/power
 POWER_CSV ?= $(POWER_BUILD)/breakdown.csv

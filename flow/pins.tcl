@@ -5,8 +5,8 @@ load_checkpoint 3_macros
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Read the pin positions of release 1.0
-set positions_file flow/pin_positions.csv
+# Read the pin positions, release 1.0's at 256 points
+set positions_file $pin_table
 set stream [open $positions_file]
 set lines [split [read $stream] \n]
 close $stream

@@ -1,12 +1,22 @@
 # Flow settings
 
-# Paths
+# Paths and design
+# The top names the size: vireo_rpu at 256 points, vireo_rpu_p512 at 512. Settings that differ between them are
+# tables keyed by the top, read through size_setting.
 set build $::env(FLOW_BUILD)
-set design vireo_rpu
+if {![info exists ::env(FLOW_DESIGN)]} { error "settings: FLOW_DESIGN names no top" }
+set design $::env(FLOW_DESIGN)
+if {$design ni {vireo_rpu vireo_rpu_p512}} { error "settings: FLOW_DESIGN is $design, which names no size" }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
+
+proc size_setting {table} {
+    global design
+    if {![dict exists $table $design]} { error "settings: no value for $design in {$table}" }
+    dict get $table $design
+}
 
 # Memories by instance, named after their use
 # Two memories share the 2P 256x32 master at 256 points, so each is found by its wrapper's instance name.
@@ -20,14 +30,27 @@ set sram_masters {
 }
 
 # Floorplan
-# The outline was sized at RTL freeze for 52% of the core at 1.6:1 and is held from then on.
-set die_width 1917.12
-set die_height 1198.26
+# The base's outline was sized at RTL freeze for 52% of the core at 1.6:1 and is held from then on. The
+# derivative's was sized the same way from its first scan-inserted netlist (make outline).
+lassign [size_setting {
+    vireo_rpu      {1917.12 1198.26}
+}] die_width die_height
 set margin_x 7.68
 set margin_y 7.56
 set macro_channel 40.0
 set macro_halo 8.0
-set spectrum_band 330.0
+set spectrum_band [size_setting {
+    vireo_rpu      330.0
+}]
+
+# Pins
+# The base keeps release 1.0's pin table. The derivative's is spread along its own south edge by
+# scripts/pin_plan.tcl into the build, from the corner and centre gaps below and the scan pins' span on the west edge.
+set pin_table [size_setting [list vireo_rpu flow/pin_positions.csv vireo_rpu_p512 $build/pin_positions.csv]]
+set pin_corner_gap 27.84
+set pin_centre_gap 30.0
+set pin_clock_offset 2.4
+set scan_pin_span {27.72 643.44}
 
 # Placement
 set placement_density 0.60
@@ -46,8 +69,9 @@ set spare_reach 150.0
 set spare_edge 20.0
 set spare_clearance 12.0
 set spare_tie_cell sg13g2_tielo
-set spare_islands_least 80
-set spare_islands_most 110
+lassign [size_setting {
+    vireo_rpu      {80 110}
+}] spare_islands_least spare_islands_most
 # The check measures reach to the centre of an island's placed cells, which legalization puts up to about half the
 # island's width (29 um) from its planned spot.
 set spare_reach_margin 15.0

@@ -26,8 +26,12 @@ proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
 # Check the flow's settings
 puts "check: settings"
-expect {$die_width == 1917.12 && $die_height == 1198.26} {outline setting $die_width x $die_height um, as frozen} \
-    {outline setting $die_width x $die_height um, frozen at 1917.12 x 1198.26 um}
+# The base's outline and die-area goal were frozen at RTL freeze
+lassign [size_setting {
+    vireo_rpu      {1917.12 1198.26 2297209}
+}] planned_width planned_height area_goal
+expect {$die_width == $planned_width && $die_height == $planned_height} {outline setting $die_width x $die_height um, as planned} \
+    {outline setting $die_width x $die_height um, planned at $planned_width x $planned_height um}
 set outline [list $die_width $die_height]
 expect {$signal_layers eq "Metal1-Metal5"} {signals on Metal1 to Metal5} {signal layers are $signal_layers}
 expect {$scan_chains == 8} {eight scan chains} {$scan_chains scan chains}
@@ -46,8 +50,8 @@ puts "check: outline and utilization"
 set ratio [expr {$die_width / $die_height}]
 expect {[list $die_width $die_height] eq $outline} {outline $die_width x $die_height um, [format %.3f $ratio]:1, long side south} \
     {outline $die_width x $die_height um differs from the setting [join $outline { x }] um}
-expect {$die_width * $die_height <= 2297209} {die area [format %.0f [expr {$die_width * $die_height}]] um2 within the frozen goal} \
-    {die area [format %.0f [expr {$die_width * $die_height}]] um2 over the goal of 2297209 um2}
+expect {$die_width * $die_height <= $area_goal} {die area [format %.0f [expr {$die_width * $die_height}]] um2 within the goal} \
+    {die area [format %.0f [expr {$die_width * $die_height}]] um2 over the goal of $area_goal um2}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0

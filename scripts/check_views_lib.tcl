@@ -2,7 +2,7 @@
 
 set views $::env(VIEWS_BUILD)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
-set design vireo_rpu
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : ""}]
 set name "check_views_lib $corner"
 set misses 0
 
@@ -25,7 +25,7 @@ proc miss {text} {
     incr misses
 }
 
-if {$corner ni {slow fast}} { stop "name the corner as VIEWS_CORNER=slow or fast" }
+if {$corner ni {slow fast} || $design eq ""} { stop "name the corner as VIEWS_CORNER=slow or fast and the top as FLOW_DESIGN" }
 
 # Read the netlist's ports from its module header
 set netlist $views/$design.v

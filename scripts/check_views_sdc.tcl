@@ -3,7 +3,7 @@
 set views $::env(VIEWS_BUILD)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
-set design vireo_rpu
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : ""}]
 set name "check_views_sdc $corner $mode"
 set misses 0
 
@@ -20,10 +20,10 @@ proc miss {text} {
     incr misses
 }
 
-if {$corner ni {slow fast} || $mode ni {func func_f144 shift}} {
-    stop "name the corner as VIEWS_CORNER=slow or fast and the mode as VIEWS_MODE=func, func_f144 or shift"
+if {$corner ni {slow fast} || $mode ni {func func_f144 shift} || $design eq ""} {
+    stop "name the corner as VIEWS_CORNER=slow or fast, the mode as VIEWS_MODE=func, func_f144 or shift and the top as FLOW_DESIGN"
 }
-set constraints $views/[dict get {func vireo_rpu.sdc func_f144 vireo_rpu_f144.sdc shift vireo_rpu_shift.sdc} $mode]
+set constraints $views/$design[dict get {func .sdc func_f144 _f144.sdc shift _shift.sdc} $mode]
 set period [dict get {func 8.333 func_f144 6.944 shift 40.000} $mode]
 foreach file [list $views/$design.v $constraints] {
     if {![file exists $file]} { stop "no file $file" }

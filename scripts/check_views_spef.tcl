@@ -2,7 +2,7 @@
 
 set views $::env(VIEWS_BUILD)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
-set design vireo_rpu
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : ""}]
 set name "check_views_spef $corner"
 set misses 0
 
@@ -30,7 +30,7 @@ proc quiet {label script} {
     if {$failed} { stop "$label: $result" }
 }
 
-if {$corner ni {slow fast}} { stop "name the corner as VIEWS_CORNER=slow or fast" }
+if {$corner ni {slow fast} || $design eq ""} { stop "name the corner as VIEWS_CORNER=slow or fast and the top as FLOW_DESIGN" }
 foreach file [list $views/$design.v $views/${design}_$corner.spef] {
     if {![file exists $file]} { stop "no file $file" }
 }

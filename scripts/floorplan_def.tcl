@@ -4,5 +4,5 @@ source flow/settings.tcl
 
 # Write the scan-inserted floorplan with its power grid, before any cell is placed
 read_db $build/6_grid.odb
-write_def $build/vireo_rpu.floorplan.def
-puts "floorplan DEF: $build/vireo_rpu.floorplan.def"
+write_def $build/$design.floorplan.def
+puts "floorplan DEF: $build/$design.floorplan.def"
