@@ -1,10 +1,8 @@
 # Own sign-off checks
 
-CHECKS_BUILD ?= build/checks
-FINAL_NETLIST ?= $(BUILD)/route/vireo_rpu.v
-ROUTED_DEF ?= $(BUILD)/route/vireo_rpu.def
+CHECKS_BUILD ?= $(if $(filter vireo_rpu,$(TOP)),build/checks,build/checks_p512)
+FINAL_NETLIST ?= $(BUILD)/route/$(TOP).v
 FFT_SITES ?= $(BUILD)/fft_sites.csv
-PLACED_DEF ?= $(BUILD)/vireo_rpu.placed.def
 FOURSTATE_CASE ?= tests/cases/workload
 FOURSTATE_CYCLES ?= 12000
 LIBERTY_TYPICAL ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -45,20 +43,21 @@ check_bitslice:
 
 # Compare the starting utilization with the grade's budget, and report the routed figures beside it
 # The 144 MHz grade inherits release 1.3's outline, and its start is budgeted at 53.0% (52% was release 1.3's figure).
-UTILIZATION_BUDGET ?= 53.0
+# The derivative's outline is sized for 52%, and its start is held to that figure's window.
+UTILIZATION_BUDGET ?= $(if $(filter vireo_rpu,$(TOP)),53.0)
 utilization:
 	mkdir -p $(CHECKS_BUILD)/logs
-	$(PYTHON) scripts/utilization.py --budget $(UTILIZATION_BUDGET) --start $(FLOORPLAN_DEF) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
+	$(PYTHON) scripts/utilization.py $(if $(UTILIZATION_BUDGET),--budget $(UTILIZATION_BUDGET)) --start $(FLOORPLAN_DEF) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/utilization.log
 
-# Compare the routed pins with the release 1.0 positions
+# Compare the routed pins with the size's pin table, release 1.0's positions at 256 points
 check_pins:
 	mkdir -p $(CHECKS_BUILD)/logs
-	$(PYTHON) scripts/check_pins.py $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins.log
+	$(PYTHON) scripts/check_pins.py --positions $(PIN_TABLE) $(ROUTED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins.log
 
 # Compare the placed pins, which exist from the placement repair stage on
 check_pins_placed:
 	mkdir -p $(CHECKS_BUILD)/logs
-	$(PYTHON) scripts/check_pins.py $(PLACED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins_placed.log
+	$(PYTHON) scripts/check_pins.py --positions $(PIN_TABLE) $(PLACED_DEF) 2>&1 | tee $(CHECKS_BUILD)/logs/check_pins_placed.log
 
 # Measure each stream port's registers from its pin
 check_port_registers:

@@ -1,9 +1,9 @@
-# Synthesis of vireo_rpu
+# Synthesis of the block
 
 # Read the run's settings
-# Words: netlist, report folder, record length, then the sources.
-lassign $argv netlist reports points_log2
-set sources [lrange $argv 3 end]
+# Words: top, netlist, report folder, record length, then the sources.
+lassign $argv top netlist reports points_log2
+set sources [lrange $argv 4 end]
 file mkdir $reports
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,7 +20,7 @@ set macros {
     RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Read the slow corner, the platform's standard cells first and the memories as macros after them
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -51,7 +51,7 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
-read_rtl -top vireo_rpu -parameter POINTS_LOG2=$points_log2 {*}$sources
+read_rtl -top $top -parameter POINTS_LOG2=$points_log2 {*}$sources
 # The constraints take the functional period from PERIOD. A line the synthesis tool can't run is only a warning,
 # so a missing period is stopped here rather than leaving the clock undefined.
 if {![info exists ::env(PERIOD)] || ![string is double -strict $::env(PERIOD)]} {

@@ -135,14 +135,15 @@ tb_config_SOURCES = $(CONFIG_SOURCES) rtl/reset_sync.sv tests/unit/top/sg13g2_sl
     tests/unit/top/table_model.sv tests/unit/top/tb_config.sv
 tb_report_SOURCES = $(REPORT_SOURCES) rtl/reset_sync.sv tests/unit/top/sg13g2_slgcp_1.sv tests/unit/top/tb_report.sv
 tb_top_SOURCES = $(TOP_BLOCK) tests/unit/top/tb_top.sv
-UNIT_TESTS += lint_config_unit lint_report lint_reset_sync lint_vireo_rpu \
+UNIT_TESTS += lint_config_unit lint_report lint_reset_sync lint_vireo_rpu lint_vireo_rpu_p512 \
     $(foreach b,$(TOP_BENCHES),$(foreach s,$(TOP_SEEDS),$(b)_$(s)))
 
 unit_top:
 	@$(UNIT_RUN); unit_run lint_config_unit "" $(UNIT_LINT) --top-module config_unit $(CONFIG_SOURCES) tests/unit/top/sg13g2_slgcp_1.sv; \
 	    unit_run lint_report "" $(UNIT_LINT) --top-module report $(REPORT_SOURCES) tests/unit/top/sg13g2_slgcp_1.sv; \
 	    unit_run lint_reset_sync "" $(UNIT_LINT) --top-module reset_sync rtl/reset_sync.sv; \
-	    unit_run lint_vireo_rpu "" $(UNIT_LINT) --top-module vireo_rpu $(TOP_BLOCK)
+	    unit_run lint_vireo_rpu "" $(UNIT_LINT) --top-module vireo_rpu $(TOP_BLOCK); \
+	    unit_run lint_vireo_rpu_p512 "" $(UNIT_LINT) --top-module vireo_rpu_p512 $(TOP_BLOCK)
 	@$(UNIT_BUILD_BENCH); $(foreach b,$(TOP_BENCHES),unit_build $(UNIT_BUILD)/$(b) $(UNIT_VERILATE) --timescale 1ns/1ps \
 	    --top-module $(b) --Mdir $(UNIT_BUILD)/$(b) -o $(b) $($(b)_SOURCES);)
 	@$(UNIT_RUN); for bench in $(TOP_BENCHES); do for seed in $(TOP_SEEDS); do \
