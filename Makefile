@@ -105,6 +105,11 @@ $(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb flow/d
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 
+# Outline at 52% and 1.6:1 from the synthesized netlist's scan-inserted cells and macros
+.PHONY: outline
+outline: $(NETLIST)
+	$(LAYOUT) scripts/outline.tcl 2>&1 | tee $(BUILD)/logs/outline.log
+
 # Scan-inserted floorplan before placement, for the starting utilization
 $(FLOORPLAN_DEF): $(call sums,$(BUILD)/6_grid.odb scripts/floorplan_def.tcl)
 	$(LAYOUT) scripts/floorplan_def.tcl 2>&1 | tee $(BUILD)/logs/floorplan_def.log

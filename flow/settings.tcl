@@ -34,6 +34,7 @@ set sram_masters {
 # derivative's was sized the same way from its first scan-inserted netlist (make outline).
 lassign [size_setting {
     vireo_rpu      {1917.12 1198.26}
+    vireo_rpu_p512 {2092.80 1307.88}
 }] die_width die_height
 set margin_x 7.68
 set margin_y 7.56
@@ -41,6 +42,7 @@ set macro_channel 40.0
 set macro_halo 8.0
 set spectrum_band [size_setting {
     vireo_rpu      330.0
+    vireo_rpu_p512 330.0
 }]
 
 # Pins
@@ -63,7 +65,8 @@ set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
 # Spare cells
-# Islands on a square grid, each with gates for small fixes, a scan flop with reset and its own tie cells.
+# Islands on a square grid, each with gates for small fixes, a scan flop with reset and its own tie cells. The
+# derivative's core is 1.19 times the base's, so its island counts are the base's scaled by that.
 set spare_pitch 150.0
 set spare_reach 150.0
 set spare_edge 20.0
@@ -71,6 +74,7 @@ set spare_clearance 12.0
 set spare_tie_cell sg13g2_tielo
 lassign [size_setting {
     vireo_rpu      {80 110}
+    vireo_rpu_p512 {95 131}
 }] spare_islands_least spare_islands_most
 # The check measures reach to the centre of an island's placed cells, which legalization puts up to about half the
 # island's width (29 um) from its planned spot.
@@ -152,6 +156,12 @@ set slice_pitch_factor 1.1
 set slice_lane_gap 6
 set slice_stage_gap 1
 set slice_clearance 12.0
+# Lanes of the stage-3-onward columns, each given by its stages and running east. The derivative needs two, since
+# its 144 columns do not fit one lane of about 88. The base leaves the packing to the bit-slice script.
+set slice_lanes [size_setting {
+    vireo_rpu      {}
+    vireo_rpu_p512 {{3} {4 5 6 7 8 9}}
+}]
 
 proc find_macros {block} {
     global macro_roles

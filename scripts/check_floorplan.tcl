@@ -26,9 +26,11 @@ proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
 # Check the flow's settings
 puts "check: settings"
-# The base's outline and die-area goal were frozen at RTL freeze
+# The base's outline and die-area goal were frozen at RTL freeze, the derivative's derived from its first
+# scan-inserted netlist
 lassign [size_setting {
     vireo_rpu      {1917.12 1198.26 2297209}
+    vireo_rpu_p512 {2092.80 1307.88 2737132}
 }] planned_width planned_height area_goal
 expect {$die_width == $planned_width && $die_height == $planned_height} {outline setting $die_width x $die_height um, as planned} \
     {outline setting $die_width x $die_height um, planned at $planned_width x $planned_height um}
@@ -48,7 +50,7 @@ set die_height [um [$die dy]]
 # Check the outline and utilization
 puts "check: outline and utilization"
 set ratio [expr {$die_width / $die_height}]
-expect {[list $die_width $die_height] eq $outline} {outline $die_width x $die_height um, [format %.3f $ratio]:1, long side south} \
+expect {$die_width == [lindex $outline 0] && $die_height == [lindex $outline 1]} {outline $die_width x $die_height um, [format %.3f $ratio]:1, long side south} \
     {outline $die_width x $die_height um differs from the setting [join $outline { x }] um}
 expect {$die_width * $die_height <= $area_goal} {die area [format %.0f [expr {$die_width * $die_height}]] um2 within the goal} \
     {die area [format %.0f [expr {$die_width * $die_height}]] um2 over the goal of $area_goal um2}
