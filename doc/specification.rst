@@ -1476,6 +1476,79 @@ reported with the sweep number, half and flags of the one before it until the
 next start. The queue is no longer cleared, and a two-bit count skips the two
 empty records after reset.
 
+Derivative outline
+------------------
+
+The 512-point derivative (``vireo_rpu_p512``) is sized by the same measure as
+the base, scan-inserted standard cells plus macros over the core, at 52% and
+1.6:1. Its memories add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Instance
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,266.6
+     - ``u_delay256_ram``
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 50,489.1
+     - ``u_delay128_ram``
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 79,719.9
+     - ``u_warp_ram``
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650.1
+     - ``u_spectrum_ram``
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - 28,127.1
+     - ``u_window_ram``
+   * - Total
+     -
+     - 405,252.9
+     -
+
+The core is then snapped to the row and site grid. The row count is taken
+down to a whole number, the die adds the margins of 7.68 um (west and east)
+and 7.56 um (south and north), and the die width is 1.6 times the die height
+on the 0.48 um site grid. This rule gives the base's outline from its 819,505
+um2 of cells. ``make outline TOP=vireo_rpu_p512`` prints the derivation from
+the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Value
+   * - Scan-inserted standard cells (10,052 scan flops)
+     - 987,643 um2
+   * - Core at 52%, (987,643 + 405,253) / 0.52
+     - 2,678,646 um2, 2,070.23 x 1,293.89 um at 1.6:1
+   * - Rows, 1,293.89 / 3.78 = 342.3
+     - 342, a core height of 1,292.76 um
+   * - Die height, 1,292.76 + 2 x 7.56
+     - 1,307.88 um
+   * - Die width, 1.6 x 1,307.88 = 2,092.61 on the site grid
+     - 4,360 sites, 2,092.80 um
+   * - Core
+     - 2,077.44 x 1,292.76 um, 2,685,631 um2
+   * - Die
+     - 2,092.80 x 1,307.88 um (1.600:1), 2,737,131 um2
+   * - Starting utilization
+     - 51.86%
+
+The die area becomes the derivative's ``die_area_um2`` goal of at most
+2,737,132 um2 when its RTL is frozen.
+
 
 Floorplan
 =========
@@ -1639,6 +1712,71 @@ Pins are placed as the Vireo-RPU integration notes list them and keep their
 release 1.0 positions (see section Pin positions there). The 128 functional
 pins lie on the south edge and the 18 scan pins on the west edge, below the
 warp memory. No pin is on the north or east edge.
+
+Derivative floorplan
+--------------------
+
+The derivative keeps the base's plan on its larger outline (see Derivative
+outline). The memories are found and placed by the same rules, so each one is
+flush with the core edge it borders and every channel is 40 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Memory
+     - Origin (um)
+     - Place
+   * - ``u_delay256_ram``
+     - 7.68, 1,163.35
+     - North-west corner
+   * - ``u_delay128_ram``
+     - 750.51, 1,235.96
+     - North edge, one channel east of ``u_delay256_ram``
+   * - ``u_window_ram``
+     - 7.68, 1,004.57
+     - West edge, one channel below ``u_delay256_ram``
+   * - ``u_warp_ram``
+     - 7.68, 773.23
+     - West edge, one channel below ``u_window_ram``
+   * - ``u_spectrum_ram``
+     - 1,399.63, 337.56
+     - East edge, with its lower edge 330 um above the south edge of the core
+
+The derivative's pin table is written by ``scripts/pin_plan.tcl`` from the
+outline. Samples and packets are spread evenly from 27.84 um to 30 um west of
+the middle of the south edge, reports from 30 um east of the middle to 27.84
+um from the east end, and ``clk`` and ``rst_n`` sit 2.4 um either side of the
+middle. Every centre lies on a Metal2 track. The 18 scan pins keep the base's
+span on the west edge, 27.72 to 643.44 um, which is below the warp memory.
+Applied to the base's outline, the same rule gives 109 of release 1.0's 146
+pins exactly, and each of the other 37 one track (0.48 um south, 0.42 um west)
+west or south of its recorded place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - First centre (um)
+     - Last centre (um)
+   * - ``sample_data[0]`` to ``packet_ready``
+     - 27.84
+     - 1,016.64
+   * - ``clk``, ``rst_n``
+     - 1,044.00
+     - 1,048.80
+   * - ``report_data[0]`` to ``report_ready``
+     - 1,076.64
+     - 2,064.96
+   * - ``scan_mode`` to ``scan_out[7]`` (west)
+     - 27.72
+     - 643.44
+
+The FFT's 144 column places from stage 3 onward need two lanes at this width.
+Both run east, stage 3 in the first and stages 4 to 9 in the second
+(``slice_lanes`` in ``flow/settings.tcl``), so that stage 9 ends beside
+``u_power``.
 
 Bit-slice placement
 -------------------

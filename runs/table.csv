@@ -35,3 +35,4 @@ release_1_6,sign-off at 6.944 ns from a clean checkout (release 1.6 base),0.161,
 release_1_6_120,sign-off at 8.333 ns from a clean checkout (release 1.6 base),1.550,0.000,0.078,25,0,947677,50490,release_1_6.rst
 release_1_6_eco2,sign-off at 6.944 ns from a clean checkout (release 1.6 ECO 2),0.161,0.000,0.078,,0,947677,50490,release_1_6.rst
 release_1_6_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.6 ECO 2),1.550,0.000,0.078,,0,947677,50490,release_1_6.rst
+placement_512,placement repair (512 points),-0.143,-0.143,-0.656,0.10,not routed,1073002,54172,placement_512.rst
