@@ -501,6 +501,8 @@ signed off. Every tool command line is in `tools/`.
 |---|---|
 | `make test` | Model tests and unit benches (the test command) |
 | `make place` | Synthesis through placement repair, with a database after each stage |
+| `make place TOP=vireo_rpu_p512` | The same for the 512-point derivative at 8.333 ns, in `build/p512`; the flow and check targets take `TOP` |
+| `make outline TOP=vireo_rpu_p512` | The outline at 52% and 1.6:1 from the synthesized netlist, as the specification derives it |
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, functional SDC at both periods and shift SDC, chain order, pin table), each read back |
 | `make grade_timing` | Setup and hold of one database at one grade's period, by unit and path class, from `GRADE_DB`, `GRADE_SPEF` (empty for wires estimated from placement), `GRADE_CLOCKS` (`ideal` before the tree, `propagated` after it), `PERIOD` and `GRADE_OUT` |
