@@ -3,6 +3,7 @@
 import argparse
 import collections
 import csv
+import os
 import re
 import struct
 import sys
@@ -345,7 +346,8 @@ def main():
         text("text", label, x + 2 * swatch + char_width, y + swatch / 2)
     rows = (len(entries) + columns - 1) // columns
     caption = legend_top - rows * row_height - 1.2 * line_height
-    text("text", f"Routed vireo_rpu, die {die_right - die_left:.1f} x {die_top - die_bottom:.1f} \u00b5m, "
+    design = os.path.splitext(os.path.basename(args.def_file))[0]
+    text("text", f"Routed {design}, die {die_right - die_left:.1f} x {die_top - die_bottom:.1f} \u00b5m, "
          f"{len(cells) - hidden:,} cells", die_left, caption)
     caption -= 1.3 * line_height
     text("text", "Logic cells without a unit name take the unit they connect to", die_left, caption)
