@@ -31,7 +31,8 @@ this flow. The synthesized netlist, the placed DEF and the placed netlist are
 equal byte for byte. Synthesis now takes its thread count from
 ``FLOW_THREADS`` as well, and gives the same netlist at four threads as at
 eight. ``make check_floorplan`` at the base passes 50 and 76 checks, as on
-main.
+main, and ``make equivalence`` proves its placed netlist equal to the RTL with
+the job that now takes the top and thread count from make.
 
 Cell counts
 -----------
@@ -143,6 +144,10 @@ second, both running east.
 
 What failed on the way
 ----------------------
+
+The pin plan stops on a pin off the die or closer than 1.44 um to the one
+before it. Given a centre gap of 1,040 um it stopped on ``sample_data[1]``
+with exit status 1 and wrote no table.
 
 The first floorplan check missed the outline, because it compared the outline
 as text and the setting reads 2092.80 against the database's 2092.8. It now
