@@ -1,12 +1,22 @@
 # Flow settings
 
-# Paths
+# Paths and design
+# The top names the size: vireo_rpu at 256 points, vireo_rpu_p512 at 512. Settings that differ between them are
+# tables keyed by the top, read through size_setting.
 set build $::env(FLOW_BUILD)
-set design vireo_rpu
+if {![info exists ::env(FLOW_DESIGN)]} { error "settings: FLOW_DESIGN names no top" }
+set design $::env(FLOW_DESIGN)
+if {$design ni {vireo_rpu vireo_rpu_p512}} { error "settings: FLOW_DESIGN is $design, which names no size" }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
+
+proc size_setting {table} {
+    global design
+    if {![dict exists $table $design]} { error "settings: no value for $design in {$table}" }
+    dict get $table $design
+}
 
 # Memories by instance, named after their use
 # Two memories share the 2P 256x32 master at 256 points, so each is found by its wrapper's instance name.
@@ -20,14 +30,29 @@ set sram_masters {
 }
 
 # Floorplan
-# The outline was sized at RTL freeze for 52% of the core at 1.6:1 and is held from then on.
-set die_width 1917.12
-set die_height 1198.26
+# The base's outline was sized at RTL freeze for 52% of the core at 1.6:1 and is held from then on. The
+# derivative's was sized the same way from its first scan-inserted netlist (make outline).
+lassign [size_setting {
+    vireo_rpu      {1917.12 1198.26}
+    vireo_rpu_p512 {2092.80 1307.88}
+}] die_width die_height
 set margin_x 7.68
 set margin_y 7.56
 set macro_channel 40.0
 set macro_halo 8.0
-set spectrum_band 330.0
+set spectrum_band [size_setting {
+    vireo_rpu      330.0
+    vireo_rpu_p512 330.0
+}]
+
+# Pins
+# The base keeps release 1.0's pin table. The derivative's is spread along its own south edge by
+# scripts/pin_plan.tcl into the build, from the corner and centre gaps below and the scan pins' span on the west edge.
+set pin_table [size_setting [list vireo_rpu flow/pin_positions.csv vireo_rpu_p512 $build/pin_positions.csv]]
+set pin_corner_gap 27.84
+set pin_centre_gap 30.0
+set pin_clock_offset 2.4
+set scan_pin_span {27.72 643.44}
 
 # Placement
 set placement_density 0.60
@@ -40,14 +65,17 @@ set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
 # Spare cells
-# Islands on a square grid, each with gates for small fixes, a scan flop with reset and its own tie cells.
+# Islands on a square grid, each with gates for small fixes, a scan flop with reset and its own tie cells. The
+# derivative's core is 1.19 times the base's, so its island counts are the base's scaled by that.
 set spare_pitch 150.0
 set spare_reach 150.0
 set spare_edge 20.0
 set spare_clearance 12.0
 set spare_tie_cell sg13g2_tielo
-set spare_islands_least 80
-set spare_islands_most 110
+lassign [size_setting {
+    vireo_rpu      {80 110}
+    vireo_rpu_p512 {95 131}
+}] spare_islands_least spare_islands_most
 # The check measures reach to the centre of an island's placed cells, which legalization puts up to about half the
 # island's width (29 um) from its planned spot.
 set spare_reach_margin 15.0
@@ -128,6 +156,12 @@ set slice_pitch_factor 1.1
 set slice_lane_gap 6
 set slice_stage_gap 1
 set slice_clearance 12.0
+# Lanes of the stage-3-onward columns, each given by its stages and running east. The derivative needs two, since
+# its 144 columns do not fit one lane of about 88. The base leaves the packing to the bit-slice script.
+set slice_lanes [size_setting {
+    vireo_rpu      {}
+    vireo_rpu_p512 {{3} {4 5 6 7 8 9}}
+}]
 
 proc find_macros {block} {
     global macro_roles
