@@ -449,19 +449,31 @@ include tools/unit.mk
 include tools/views.mk
 
 # Sign-off from the checkout
-# Builds the base layout to GDS with its views and signs it off at both grades' periods, side by side. The own checks
-# then run on its database. Every step runs, each run has its own log, and any failure fails the target.
-SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu
-SIGNOFF_THREADS ?= 7
+# Builds the base and the derivative to GDS with their views, signs off the base at both grades' periods and the
+# derivative at 120 MHz, all three side by side, then runs the own checks on both databases. Every step runs, each run
+# has its own log, and any failure fails the target.
+SIGNOFF_SIZES = vireo_rpu vireo_rpu_p512
+SIGNOFF_CONFIGS = vireo_rpu_f144 vireo_rpu vireo_rpu_p512
+SIGNOFF_THREADS ?= 5
 # Extra options for every sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS = build/logs
 .PHONY: signoff
-signoff: all views
-	status=0; pids=""; \
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	for size in $(SIGNOFF_SIZES); do \
+	    $(MAKE) --no-print-directory TOP=$$size all views || status=1; \
+	done; \
+	pids=""; \
 	for name in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(BUILD)/logs/signoff_$$name.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in $(SIGNOFF_CONFIGS); do echo "== signoff $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
+	for name in $(SIGNOFF_CONFIGS); do echo "== signoff $$name"; cat $(SIGNOFF_LOGS)/signoff_$$name.log; done; \
+	for size in $(SIGNOFF_SIZES); do \
+	    echo "== own checks $$size"; \
+	    $(MAKE) --no-print-directory TOP=$$size own_checks || status=1; \
+	done; \
 	exit $$status
