@@ -10,9 +10,11 @@ from .backend import Pairing, find_peaks, group_words, peak_overflow, readback_w
 from .datapath import Datapath
 from .fft import bit_reverse
 
+# record length of the base, and the lengths that the model runs
 POINTS_LOG2 = 8
 POINTS = 1 << POINTS_LOG2
 BINS = POINTS // 2
+LENGTHS_LOG2 = (8, 9)
 
 # word addresses and sizes of the tables
 WARP_WORDS = 512
@@ -47,8 +49,8 @@ REPORT_DRAIN = 16
 REGISTER_READ_CYCLES = 3
 TABLE_READ_CYCLES = 8
 
-# a spectrum read may first wait for a whole peak search
-TABLE_BUSY_CYCLES = 320
+# a spectrum read may first wait for a whole peak search, one read a bin and the neighbour reads
+PEAK_READ_MARGIN = 192
 
 # random report_ready is high about two cycles in three, with stalls of up to 256 cycles
 RANDOM_READY_FACTOR = 4
@@ -124,12 +126,12 @@ def read_case(directory):
 
 # packet schedule
 
-def is_spectrum(address):
-    return SPECTRUM_BASE <= address < SPECTRUM_BASE + 2 * BINS
+def is_spectrum(address, bins):
+    return SPECTRUM_BASE <= address < SPECTRUM_BASE + 2 * bins
 
 
-def is_window(address):
-    return WINDOW_BASE <= address < WINDOW_BASE + BINS
+def is_window(address, bins):
+    return WINDOW_BASE <= address < WINDOW_BASE + bins
 
 
 class Operation:
@@ -163,7 +165,7 @@ def packet_of_words(words):
     return owner
 
 
-def schedule_packets(case, end):
+def schedule_packets(case, end, bins=BINS):
     words = case["packets"]
     times = case["packet_times"]
     resets = case["resets"]
@@ -211,13 +213,13 @@ def schedule_packets(case, end):
                 start = max(high, read_end)
                 if low > read_end:
                     start += RANDOM_READY_STALL if case["ready_mode"] == 1 else 0
-                    if any(is_spectrum((address + i) & 0x3FFF) for i in range(count)):
-                        start += TABLE_BUSY_CYCLES
+                    if any(is_spectrum((address + i) & 0x3FFF, bins) for i in range(count)):
+                        start += bins + PEAK_READ_MARGIN
                 factor = RANDOM_READY_FACTOR if case["ready_mode"] == 1 else 1
                 elapsed = 0
                 for i in range(count):
                     word_address = (address + i) & 0x3FFF
-                    if word_address < SPECTRUM_BASE + 2 * BINS:
+                    if word_address < SPECTRUM_BASE + 2 * bins:
                         elapsed += factor * TABLE_READ_CYCLES
                     else:
                         elapsed += factor * REGISTER_READ_CYCLES
@@ -302,16 +304,21 @@ class Config:
 # whole-case simulation
 
 class Model:
-    def __init__(self, case, trace=False):
+    def __init__(self, case, trace=False, points_log2=POINTS_LOG2):
+        if points_log2 not in LENGTHS_LOG2:
+            raise ValueError(f"record length 2**{points_log2} is not one the model runs")
+        self.log2n = points_log2
+        self.points = 1 << points_log2
+        self.bins = self.points // 2
         self.case = case
         self.end = len(case["samples"])
         self.events = Events()
         self.trace = [] if trace else None
-        self.datapath = Datapath(self.events, POINTS_LOG2, self.trace)
+        self.datapath = Datapath(self.events, points_log2, self.trace)
         self.config = Config()
         self.warp = [0] * WARP_WORDS
-        self.window = [0] * BINS
-        self.operations = schedule_packets(case, self.end)
+        self.window = [0] * self.bins
+        self.operations = schedule_packets(case, self.end, self.bins)
         self.reset_cycles = []
         self.groups = []
         self.reports = []
@@ -326,7 +333,7 @@ class Model:
             if self.warp[address] != data:
                 self.events.add("warp_write", cycle, address, operation.high)
             self.warp[address] = data
-        elif is_window(address):
+        elif is_window(address, self.bins):
             word = data & 0xFFFF
             offset = address - WINDOW_BASE
             if operation.harmless and self.window[offset] != word:
@@ -356,9 +363,9 @@ class Model:
         config = self.config
         if address < WINDOW_BASE:
             operation.value = self.warp[address]
-        elif is_window(address):
+        elif is_window(address, self.bins):
             operation.value = self.window[address - WINDOW_BASE]
-        elif is_spectrum(address) or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
+        elif is_spectrum(address, self.bins) or address in (0x1004, 0x1005) or address in COUNTER_NAMES:
             operation.deferred = True
         elif address == 0x1000:
             operation.value = config.run
@@ -472,7 +479,7 @@ class Model:
     # record completions and reports
 
     def completion_cycle(self, epoch, index, pipeline):
-        step = POINTS * index + 2 * POINTS - 2 + pipeline
+        step = self.points * index + 2 * self.points - 2 + pipeline
         steps = epoch["steps"]
         if step < 0 or step >= len(steps):
             return None
@@ -480,8 +487,9 @@ class Model:
 
     # cycles from the last bin write of a record to the next write of its bank
     def bank_reuse_cycles(self, epoch, index, pipeline=PIPELINE_DEPTH):
-        last_bin = POINTS * index + POINTS - 2 + POINTS - 1 + pipeline
-        next_write = POINTS * (index + 2) + POINTS - 1 + pipeline
+        points = self.points
+        last_bin = points * index + points - 2 + points - 1 + pipeline
+        next_write = points * (index + 2) + points - 1 + pipeline
         steps = epoch["steps"]
         if last_bin < 0 or next_write >= len(steps):
             return None
@@ -543,7 +551,7 @@ class Model:
                         and self.config.changes("threshold", early, late + PEAK_CYCLES)):
                     raise TimingError(f"threshold changes while record {index} is searched")
                 threshold = self.config.value_at("threshold", early)
-                record.power = record_power(np.array(record.inputs, dtype=np.int64), POINTS_LOG2)
+                record.power = record_power(np.array(record.inputs, dtype=np.int64), self.log2n)
                 record.peaks = find_peaks(record.power, threshold)
                 record.overflow = peak_overflow(record.power, threshold)
                 window = self.config.value_at("pair", late + PEAK_CYCLES)
@@ -700,35 +708,35 @@ class Model:
                 value += 1
         return min(value, 0xFFFF)
 
+    # A word returns the power written to it last before the read. Record x writes output position p at enabled
+    # step points*x + points - 1 + P + p, so a read that may meet that write for some depth P is refused.
     def spectrum(self, number, offset, low, high):
         epoch = self.datapath.epochs[number]
-        for cycle in epoch["steps"]:
-            if low - 8 <= cycle <= high + 8:
-                raise TimingError(f"spectrum read at {low} while the FFT steps")
-        steps = sum(1 for cycle in epoch["steps"] if cycle < low)
-        bank, bin_number = offset // BINS, offset % BINS
-        position = bit_reverse(bin_number, POINTS_LOG2)
-        records = {record.index: record for record in epoch["records"]}
-        values = set()
-        for pipeline in (PIPELINE_MIN, PIPELINE_MAX):
-            last = (steps - 1 - (POINTS - 1) - pipeline - position) // POINTS
-            value = None
-            for index in range(last, -3, -1):
-                if self.bank_of(epoch, index) != bank:
-                    continue
-                record = records.get(index)
-                if record is None:
-                    raise TimingError(f"spectrum word {offset:#x} holds data from before the start")
-                if not hasattr(record, "power"):
-                    record.power = record_power(np.array(record.inputs, dtype=np.int64), POINTS_LOG2)
-                value = int(record.power[bin_number])
+        steps = epoch["steps"]
+        bank, bin_number = offset // self.bins, offset % self.bins
+        position = bit_reverse(bin_number, self.log2n)
+        last = None
+        for index in range(-2, len(epoch["records"])):
+            if self.bank_of(epoch, index) != bank:
+                continue
+            first_step = self.points * index + self.points - 1 + PIPELINE_MIN + position
+            last_step = first_step + PIPELINE_MAX - PIPELINE_MIN
+            if last_step < 0:
+                continue
+            if first_step >= len(steps) or steps[max(first_step, 0)] > high + 8:
                 break
-            if value is None:
-                raise TimingError(f"spectrum word {offset:#x} was not written in this epoch")
-            values.add(value)
-        if len(values) != 1:
-            raise TimingError(f"spectrum word {offset:#x} depends on the pipeline depth")
-        return values.pop()
+            if last_step >= len(steps) or steps[last_step] >= low - 8:
+                raise TimingError(f"spectrum word {offset:#x} read in {low}..{high} meets its write by "
+                                  f"record {index}")
+            last = index
+        if last is None:
+            raise TimingError(f"spectrum word {offset:#x} was not written in this epoch")
+        record = {record.index: record for record in epoch["records"]}.get(last)
+        if record is None:
+            raise TimingError(f"spectrum word {offset:#x} holds data from before the start")
+        if not hasattr(record, "power"):
+            record.power = record_power(np.array(record.inputs, dtype=np.int64), self.log2n)
+        return int(record.power[bin_number])
 
     def bank_of(self, epoch, index):
         # the writer swaps banks after each record that is not discarded
@@ -751,8 +759,8 @@ class Model:
         return count
 
 
-def run_case(case, window=(0, 0), trace=False):
-    model = Model(case, trace)
+def run_case(case, window=(0, 0), trace=False, points_log2=POINTS_LOG2):
+    model = Model(case, trace, points_log2)
     model.simulate()
     model.outputs()
     model.counts = [len(model.reports), len(model.readbacks), model.end, window[0], window[1],
@@ -769,6 +777,8 @@ def write_outputs(model, directory):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Vireo-RPU reference model")
     parser.add_argument("--case", required=True, help="case folder with samples, packets and case.hex")
+    parser.add_argument("--points", type=int, default=POINTS, choices=[1 << n for n in LENGTHS_LOG2],
+                        help=f"record length (default {POINTS})")
     parser.add_argument("--window", nargs=2, type=int, metavar=("FIRST", "LAST"),
                         help="record_cycles window in sample cycles (default: kept from counts.hex)")
     arguments = parser.parse_args(argv)
@@ -780,8 +790,9 @@ def main(argv=None):
         if len(previous) >= 5:
             window = (previous[3], previous[4])
     case = read_case(arguments.case)
-    print(f"model: {arguments.case}: {len(case['samples'])} cycles, {len(case['packets'])} packet words")
-    model = run_case(case, window)
+    print(f"model: {arguments.case}: {arguments.points} points, {len(case['samples'])} cycles, "
+          f"{len(case['packets'])} packet words")
+    model = run_case(case, window, points_log2=arguments.points.bit_length() - 1)
     write_outputs(model, arguments.case)
     print(f"model: {len(model.reports)} report words, {len(model.readbacks)} readback words, "
           f"window records {model.counts[5]}")

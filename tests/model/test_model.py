@@ -401,3 +401,25 @@ def test_command_line_reproduces_status_cases(tmp_path, name):
     for file_name in ("reports.hex", "readbacks.hex", "counts.hex"):
         with open(os.path.join(source, file_name)) as committed, open(tmp_path / file_name) as fresh:
             assert committed.read() == fresh.read(), file_name
+
+
+# 512 points
+
+def test_fft_512_against_numpy():
+    random = np.random.default_rng(5)
+    order = bit_reverse_table(9)
+    re = random.integers(-3000, 3000, 512)
+    im = random.integers(-3000, 3000, 512)
+    out_re, out_im = fft_record(re, im)
+    reference = np.fft.fft(re + 1j * im)[order] / (1 << 5)
+    error = np.abs(out_re + 1j * out_im - reference).max()
+    print(f"largest error {error:.2f} LSB")
+    assert error < 8
+
+
+def test_length_outside_the_model_is_refused():
+    case = {"samples": np.zeros(10, dtype=np.int64), "packets": [], "packet_times": [], "ready_mode": 0,
+            "ready_low": (0, 0), "packet_mode": 0, "seed": 1, "resets": []}
+    with pytest.raises(ValueError, match="not one the model runs"):
+        vireo_model.Model(case, points_log2=10)
+
