@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench case generator
 
+import argparse
 import os
 import sys
 
@@ -9,25 +10,25 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.backend import peak_bins, record_power  # noqa: E402
+from model.backend import FLAG_DROP, peak_bins, record_power  # noqa: E402
 from model.fft import bit_reverse, fft_record  # noqa: E402
-from model.vireo_model import (PIPELINE_MAX, PIPELINE_MIN, POINTS, POINTS_LOG2, read_case,  # noqa: E402
-                               run_case, write_hex, write_outputs)
+from model.vireo_model import (LENGTHS_LOG2, PIPELINE_MAX, PIPELINE_MIN, POINTS_LOG2,  # noqa: E402
+                               read_case, run_case, write_hex, write_outputs)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+BASE_LOG2 = POINTS_LOG2
 
 PERIOD = 2400
 HALF = 1200
 FRINGES = 64
 TURN = 1 << 32
-BINS = POINTS // 2
-GRID_BITS = 32 - POINTS_LOG2
-GRID_PER_FRINGE = POINTS // FRINGES
 
-# bins: three steps of just over a third of a grid step overshoot the grid by 2
-TIE_STEP = (1 << GRID_BITS) // 3 + 1
+# bins: tie tones, with the amplitude that puts a stage-7 sum just inside negative full scale at each length
 TIE_BIN = 56
-TIE_AMPLITUDE = 256.0
+TIE_AMPLITUDE = {256: 256.0, 512: 331.0}
+
+# short_sweep: a half sweep of this many points or fewer drops points of the next one (resonant profile)
+QUEUE_LIMIT = {256: -1, 512: 234}
 
 # corrections: step left once the correction holds its upper limit
 SATURATION_MARGIN = 64
@@ -50,6 +51,29 @@ STATUS = 0x1004
 SWEEP = 0x1005
 REF_PHASE = 0x1006
 COUNTERS = 0x1008
+
+
+# record length
+
+def configure(points_log2):
+    """Set the record length of the cases to write, the figures that follow it and their folder."""
+    global POINTS_LOG2, POINTS, BINS, GRID_BITS, GRID_PER_FRINGE, TIE_STEP, OUTPUT
+    POINTS_LOG2 = points_log2
+    POINTS = 1 << points_log2
+    BINS = POINTS // 2
+    GRID_BITS = 32 - points_log2
+    GRID_PER_FRINGE = POINTS // FRINGES
+
+    # bins: three steps of just over a third of a grid step overshoot the grid by 2
+    TIE_STEP = (1 << GRID_BITS) // 3 + 1
+
+    # the base's cases stay in this folder, every other length writes a folder of its own
+    OUTPUT = HERE if points_log2 == BASE_LOG2 else os.path.join(HERE, f"p{POINTS}")
+    configure_designs()
+
+
+def run_model(case, window=(0, 0), trace=False):
+    return run_case(case, window, trace, POINTS_LOG2)
 
 
 # tables
@@ -286,7 +310,7 @@ def targets_found(group, targets, tolerance=0.25):
 # case output
 
 def write_case(name, stimulus, packets, control, window=(0, 0), note=""):
-    directory = os.path.join(HERE, name)
+    directory = os.path.join(OUTPUT, name)
     os.makedirs(directory, exist_ok=True)
     words = stimulus.build() if not hasattr(stimulus, "words") else stimulus.words
     write_hex(os.path.join(directory, "samples.hex"), words, 7)
@@ -295,7 +319,7 @@ def write_case(name, stimulus, packets, control, window=(0, 0), note=""):
     control = list(control) + [0] * (8 - len(control))
     write_hex(os.path.join(directory, "case.hex"), control, 8)
     case = build_case(stimulus, packets, control)
-    model = run_case(case, window, trace=True)
+    model = run_model(case, window, trace=True)
     write_outputs(model, directory)
     write_hex(os.path.join(directory, "directed.hex"), [], 8)
     groups = sum(1 for group in model.groups if group.get("accepted"))
@@ -329,7 +353,7 @@ def build_case(stimulus, packets, control):
 def dry_run(stimulus, packets, control=None):
     """Model run used only to place resets, stalls and reads between groups."""
     from model.vireo_model import Model
-    model = Model(build_case(stimulus, packets, control or control_words()))
+    model = Model(build_case(stimulus, packets, control or control_words()), points_log2=POINTS_LOG2)
     model.simulate()
     busy = []
     for epoch in model.datapath.epochs:
@@ -426,8 +450,9 @@ def tie_tones():
     # that the bin itself does not saturate.
     time = (np.arange(HALF) - 0.5) / (3 * POINTS)
     phase = -np.pi / 2
-    values = (TIE_AMPLITUDE * np.cos(2 * np.pi * TIE_BIN * time + phase)
-              + TIE_AMPLITUDE * np.cos(2 * np.pi * (BINS - TIE_BIN) * time - phase))
+    amplitude = TIE_AMPLITUDE[POINTS]
+    values = (amplitude * np.cos(2 * np.pi * TIE_BIN * time + phase)
+              + amplitude * np.cos(2 * np.pi * (BINS - TIE_BIN) * time - phase))
     return np.round(values)
 
 
@@ -441,7 +466,8 @@ def stage7_corner(record):
 
 
 def case_bins():
-    stimulus = standard_stimulus(303, 10, 0.0, valid_tail=2000, targets=False)
+    # leave room after the samples for the last bank read, 8 cycles a word
+    stimulus = standard_stimulus(303, 10, 0.0, valid_tail=2000, idle=300 + 8 * (BINS - 128), targets=False)
     # bins whose powers are written last, bin 127 only as a neighbour of 126
     stimulus.add_target(31.0, 0.0, 200)
     stimulus.add_target(63.0, 0.0, 200)
@@ -660,7 +686,24 @@ def case_short_sweep():
     packets.read(middle(stimulus, stop_sweep, 1) + 200, COUNTERS, 8)
     model, stimulus = write_case("short_sweep", stimulus, packets, control_words(seed=81))
     check_bank_reuse(model, "short_sweep")
+    check_queue_limit(model, "short_sweep")
     return model, stimulus
+
+
+def check_queue_limit(model, name):
+    """Stop unless the queue drops points exactly behind the records that the length's limit names."""
+    records = model.datapath.all_records
+    short = [record for record in records if record.closed and record.pushed <= QUEUE_LIMIT[POINTS]]
+    expected = [records[records.index(record) + 1].index for record in short]
+    invalid = [record.index for record in records if record.flags & 8]
+    dropped = len(model.events.get("drop_queue"))
+    for record in short:
+        print(f"{name}: record {record.index} (sweep {record.sweep}, half {record.half}) closed with "
+              f"{record.pushed} points")
+    print(f"{name}: {dropped} points dropped at the full queue, records flagged invalid {invalid}")
+    if invalid != expected or bool(dropped) != bool(expected):
+        raise SystemExit(f"{name}: the queue drops points behind other records than those of "
+                         f"{QUEUE_LIMIT[POINTS]} points or fewer")
 
 
 def check_bank_reuse(model, name):
@@ -918,10 +961,12 @@ def case_restart_early():
     return model, stimulus
 
 # Designed records for the peak overflow cases
-# Crossing j of a half falls on sample 1 + 4j at fraction 0, so FFT input point j is four times that sample.
+# A step of 2**22 puts crossing j of a half on sample FIRST_CROSSING + SPACING*j at fraction 0, so FFT input point j is
+# four times that sample. At 256 points that is sample 1 + 4j. At 512 points the step is half a grid step, the boundary
+# sample itself crosses, and point j lies on sample 2j. The table's last word of steps then ends on a 513th crossing,
+# which is dropped, so every designed record at 512 points carries the drop flag.
 
-QUARTER_STEP = 1 << 22
-LAST_CROSSING = 1 + 4 * (POINTS - 1)
+DESIGN_STEP = 1 << 22
 FLAT_WINDOW = 0xFFFF
 DESIGNED_LEAD = 1000
 DESIGNED_TAIL = 600
@@ -939,10 +984,48 @@ RESET = 9
 FULL_RATE = 10
 
 
+def configure_designs():
+    """Set the designed records and the figures of the designed runs for the record length."""
+    global SPACING, FIRST_CROSSING, LAST_CROSSING, DESIGNED_FLAGS, STOPPED_POINTS, FOUR_TONES, FOUR_REVERSE
+    global RISING_TONES, FALLING_TONES, FALLING_REVERSE, RISING_REVERSE, CUT_REVERSE, EQUAL_TONES
+    global HALF_BIN_FORWARD, HALF_BIN_REVERSE, SATURATING
+    SPACING = (1 << GRID_BITS) // DESIGN_STEP
+    FIRST_CROSSING = (-(SPACING // 2) - 1) % SPACING
+    LAST_CROSSING = FIRST_CROSSING + SPACING * (POINTS - 1)
+    crossings = (5 * (LAST_CROSSING // 5 + 1) - 1 - FIRST_CROSSING) // SPACING + 1
+    DESIGNED_FLAGS = FLAG_DROP if crossings > POINTS else 0
+    STOPPED_POINTS = STOPPED_SAMPLES // SPACING
+
+    # An on-bin tone of amplitude A gives a bin of 32A. FOUR_TONES has four peaks and a fifth local maximum whose
+    # power becomes THRESHOLD, so that it is no peak.
+    FOUR_TONES = tones((14, 120), (38, 200), (75, 100), (101, 160), (120, 12))
+    FOUR_REVERSE = tones((14, 110), (38, 190), (75, 120), (101, 150))
+    RISING_TONES = tones(*[(12 + 18 * step, 60 + 30 * step) for step in range(6)])
+    FALLING_TONES = tones(*[(12 + 18 * step, 210 - 30 * step) for step in range(6)])
+    FALLING_REVERSE = tones(*[(10 + 17 * step, 200 - 22 * step) for step in range(7)])
+    RISING_REVERSE = tones(*[(9 + 20 * step, 50 + 32 * step) for step in range(6)])
+
+    # 15 points of a strong tone at 256 points (30 at 512), whose side lobes give seven peaks or more
+    CUT_REVERSE = tones((64, 2000))
+
+    # one strong peak at bin 64 from the offset, and four of one tone that come out as two exact pairs
+    EQUAL_TONES = twin_tones(300, 20, 400)
+
+    # Two equal tones on neighbouring bins give the lower bin a right neighbour of equal power, so its
+    # interpolated offset is exactly half a bin. The amplitudes are ones at which the rounded samples keep the
+    # two powers exactly equal.
+    HALF_BIN_FORWARD = tones((40, 130), (41, 130))
+    amplitude = 134 if POINTS == 256 else 130
+    HALF_BIN_REVERSE = tones((43, amplitude), (44, amplitude))
+
+    # a strong low tone, whose stage-4 differences fall below negative full scale in both parts
+    SATURATING = tones((3, 1800))
+
+
 def designed_warp():
-    """Quarter steps up to the 256th crossing of each half, then no step."""
+    """Steps up to the last designed crossing of each half, then no step."""
     last_word = LAST_CROSSING // 5
-    half = [QUARTER_STEP if word <= last_word else 0 for word in range(HALF // 5)]
+    half = [DESIGN_STEP if word <= last_word else 0 for word in range(HALF // 5)]
     return half + half
 
 
@@ -969,6 +1052,7 @@ class DesignedRun:
     def __init__(self):
         self.words = []
         self.designs = {}
+        self.reverse_starts = {}
 
     def lead(self, cycles):
         self.words += [1 << 24] * cycles
@@ -976,8 +1060,8 @@ class DesignedRun:
     def idle(self, cycles):
         self.words += [0] * cycles
 
-    def sweep(self, forward=None, reverse=None, length=PERIOD, spacing=4, fill=None, gaps=None):
-        """Add a sweep; spacing 1 puts design point j on sample j instead of 1 + 4j.
+    def sweep(self, forward=None, reverse=None, length=PERIOD, spacing=None, fill=None, gaps=None):
+        """Add a sweep; spacing 1 puts design point j on sample j instead of FIRST_CROSSING + SPACING*j.
 
         fill gives samples the design leaves free a constant value, and gaps maps a sample of the sweep to the
         invalid cycles that follow it.
@@ -990,7 +1074,7 @@ class DesignedRun:
             if design is None:
                 continue
             for index, value in enumerate(design):
-                sample = offset + index if spacing == 1 else offset + 1 + 4 * index
+                sample = offset + index if spacing == 1 else offset + FIRST_CROSSING + SPACING * index
                 if sample < length:
                     signal[sample] = value
         words = [int(word) for word in (signal & 0xFFF) | (1 << 24)]
@@ -999,6 +1083,8 @@ class DesignedRun:
             words[sample + 1:sample + 1] = [0] * cycles
         self.words += words
         self.designs[start] = (forward, reverse)
+        self.reverse_starts[start] = start + HALF + sum(cycles for sample, cycles in (gaps or {}).items()
+                                                        if sample < HALF)
         return start
 
     def array(self):
@@ -1014,23 +1100,6 @@ def designed_packets(threshold, run_time):
     return packets
 
 
-# record designs
-# An on-bin tone of amplitude A gives a bin of 32A. FOUR_TONES has four peaks and a fifth local maximum whose
-# power becomes THRESHOLD, so that it is no peak.
-FOUR_TONES = tones((14, 120), (38, 200), (75, 100), (101, 160), (120, 12))
-FOUR_REVERSE = tones((14, 110), (38, 190), (75, 120), (101, 150))
-RISING_TONES = tones(*[(12 + 18 * step, 60 + 30 * step) for step in range(6)])
-FALLING_TONES = tones(*[(12 + 18 * step, 210 - 30 * step) for step in range(6)])
-FALLING_REVERSE = tones(*[(10 + 17 * step, 200 - 22 * step) for step in range(7)])
-RISING_REVERSE = tones(*[(9 + 20 * step, 50 + 32 * step) for step in range(6)])
-
-# 15 points of a strong tone, whose side lobes give seven peaks
-CUT_REVERSE = tones((64, 2000))
-
-# one strong peak at bin 64 from the offset, and four of one tone that come out as two exact pairs
-EQUAL_TONES = twin_tones(300, 20, 400)
-
-
 def designed_threshold():
     """Power of the weak fifth tone of FOUR_TONES."""
     return int(record_power(4 * FOUR_TONES, POINTS_LOG2)[120])
@@ -1044,9 +1113,10 @@ class Directed:
         self.entries = []
 
     def run(self, run, packets, control):
+        self.designed = run
         self.case = build_case(run, packets, control)
         self.case["samples"] = run.array()
-        self.model = run_case(self.case)
+        self.model = run_model(self.case)
         self.packets = packets
         self.control = control
         return self.model
@@ -1054,11 +1124,12 @@ class Directed:
     def record(self, start, half, epoch=None):
         """The reported record that opened at the sweep start cycle, in the given half."""
         found = []
+        opening = self.designed.reverse_starts[start] if half else start
         for number, entry in enumerate(self.model.datapath.epochs):
             if epoch is not None and number != epoch:
                 continue
             for record in entry["records"]:
-                if record.half == half and record.start_cycle == start + half * HALF:
+                if record.half == half and record.start_cycle == opening:
                     found.append(record)
         if len(found) != 1 or not hasattr(found[0], "power"):
             raise SystemExit(f"{self.name}: no reported record opens at cycle {start} half {half}")
@@ -1126,7 +1197,7 @@ class Directed:
               f"bits 47:46 {bits:02b}")
 
     def write(self):
-        directory = os.path.join(HERE, self.name)
+        directory = os.path.join(OUTPUT, self.name)
         os.makedirs(directory, exist_ok=True)
         control = list(self.control) + [0] * (8 - len(self.control))
         write_hex(os.path.join(directory, "samples.hex"), self.case["samples"], 7)
@@ -1173,6 +1244,11 @@ def case_overflow_peaks():
     return directed.write()
 
 
+# Invalid cycles after the reverse boundary of a sweep that follows short records. At 512 points the fill of the
+# forward record still runs there, and without the gap the queue would drop points of the reverse record.
+REVERSE_GAP = {256: 0, 512: 800}
+
+
 def case_overflow_pairing():
     directed = Directed("overflow_pairing")
     threshold = designed_threshold()
@@ -1191,12 +1267,12 @@ def case_overflow_pairing():
     run.sweep(length=60)
     run.sweep(length=60)
     extended = run.sweep(FALLING_TONES, length=60)
-    alone = run.sweep(FALLING_TONES[15:], FALLING_REVERSE)
+    alone = run.sweep(FALLING_TONES[15:], FALLING_REVERSE, gaps={HALF: REVERSE_GAP[POINTS]})
 
     # two forward halves of two points, whose fills hold the queue so that the third drops points
     run.sweep(length=8)
     run.sweep(length=8)
-    dropped = run.sweep(RISING_TONES, FOUR_REVERSE)
+    dropped = run.sweep(RISING_TONES, FOUR_REVERSE, gaps={HALF: REVERSE_GAP[POINTS]})
 
     # stop after a forward half while the forward record before it is held, then restart
     held = run.sweep(FALLING_TONES, FOUR_REVERSE)
@@ -1255,7 +1331,7 @@ def case_overflow_pairing():
     directed.no_group(record(before_reset, 0).sweep)
 
     sweep_of = {start: record(start, 0).sweep for start in (later, dropped, restart)}
-    directed.status(REPLACED, sweep_of[later], 0b01, forward_flags=0)
+    directed.status(REPLACED, sweep_of[later], 0b01, forward_flags=DESIGNED_FLAGS)
     directed.status(FULL_RATE, record(cut, 1).sweep, 0b01)
     directed.status(WITHOUT_FORWARD, record(alone, 1).sweep, 0b01, forward_flags=8)
     directed.status(INVALID, sweep_of[dropped], 0b10)
@@ -1266,20 +1342,11 @@ def case_overflow_pairing():
 
 # Record corners
 
-# Two equal tones on neighbouring bins give the lower bin a right neighbour of equal power, so its
-# interpolated offset is exactly half a bin.
-HALF_BIN_FORWARD = tones((40, 130), (41, 130))
-HALF_BIN_REVERSE = tones((43, 134), (44, 134))
-
-# a strong low tone, whose stage-4 differences fall below negative full scale in both parts
-SATURATING = tones((3, 1800))
-
 # stop, clamped restart and reset
 # The clamped warp word lies above the largest step, so every step clamps.
 CLAMPED_WARP = 1 << 24
 STOP_FILL = 1500
 STOPPED_SAMPLES = 600
-STOPPED_POINTS = 150
 STOP_GAP = 1000
 STOP_LEAD_GAP = 8
 CORNER_RESET_LENGTH = 8
@@ -1394,7 +1461,7 @@ def case_corners():
         raise SystemExit("corners: the clamped run counts no high clamp or no excess drop")
     expect(record(after_reset, 0, epoch=1), "four", FOUR_TONES)
 
-    directed.status(NO_FORWARD_PEAKS, record(no_forward, 1).sweep, 0b00, forward_flags=0)
+    directed.status(NO_FORWARD_PEAKS, record(no_forward, 1).sweep, 0b00, forward_flags=DESIGNED_FLAGS)
     directed.status(NO_REVERSE_PEAKS, record(no_reverse, 0).sweep, 0b00)
     directed.status(FOUR, 0, 0b00, epoch=1)
     return directed.write()
@@ -1434,6 +1501,68 @@ def read_handed_bank(stimulus, packets, stop):
     packets.read(stop + 700, SPECTRUM + BINS * model.bank_of(epoch, last.index), BINS)
 
 
+# Reads of the first bank handed while the datapath runs, at 512 points. The first bins are read right after the
+# hand-over. Later, three pairs of neighbouring bins are read, in each of which record r + 2 has
+# already written the upper bin (an early output position) and not yet the lower one.
+RUNNING_FIRST_BINS = 48
+RUNNING_LATER_READS = ((23, 2), (47, 2), (63, 2))
+RUNNING_MARGIN = 16
+
+
+def running_bank_reads(stimulus, packets):
+    """Reads of the bank of the first record handed, placed by a dry run, and the record that rewrites it."""
+    model, _ = dry_run(stimulus, packets)
+    model.outputs()
+    epoch = model.datapath.epochs[0]
+    steps = epoch["steps"]
+    handed = epoch["reported"][0]
+    bank = model.bank_of(epoch, handed)
+    rewriting = [index for index in epoch["reported"]
+                 if index > handed and model.bank_of(epoch, index) == bank][0]
+
+    # cycles in which record r + 2 may write a bin, over the pipeline depths
+    def rewrite(bin_number):
+        step = POINTS * rewriting + POINTS - 1 + bit_reverse(bin_number, POINTS_LOG2)
+        return steps[step + PIPELINE_MIN], steps[step + PIPELINE_MAX]
+
+    later_bins = [first + offset for first, count in RUNNING_LATER_READS for offset in range(count)]
+    early = [bin_number for bin_number in later_bins if bit_reverse(bin_number, POINTS_LOG2) < POINTS // 2]
+    first_read = model.completion_cycle(epoch, handed, PIPELINE_MAX) + RUNNING_MARGIN
+    later_read = max(rewrite(bin_number)[1] for bin_number in early) + RUNNING_MARGIN
+    reads = [(first_read, SPECTRUM + BINS * bank, RUNNING_FIRST_BINS)]
+    reads += [(later_read, SPECTRUM + BINS * bank + first, count) for first, count in RUNNING_LATER_READS]
+    print(f"status_bank: record {handed} handed to bank {bank} by {first_read - RUNNING_MARGIN}, rewritten by "
+          f"record {rewriting} from {rewrite(0)[0]}, reads at {first_read} and {later_read}")
+    return {"reads": reads, "handed": handed, "rewriting": rewriting, "bank": bank, "early": early}
+
+
+def check_running_reads(model, running):
+    """Stop unless each running read gives the record that the rule names, and the two records differ there."""
+    epoch = model.datapath.epochs[0]
+    records = {record.index: record for record in epoch["records"]}
+    handed, rewriting = records[running["handed"]], records[running["rewriting"]]
+    base = SPECTRUM + BINS * running["bank"]
+    last = running["reads"][-1][0]
+    words = [operation for operation in model.operations
+             if operation.kind == "read" and base <= operation.address < base + BINS
+             and operation.low <= last + RUNNING_MARGIN]
+    later = []
+    for operation in words:
+        bin_number = operation.address - base
+        record = rewriting if operation.low >= last and bin_number in running["early"] else handed
+        if operation.value != int(record.power[bin_number]):
+            raise SystemExit(f"status_bank: running read of bin {bin_number} is not the power of record "
+                             f"{record.index}")
+        if record is rewriting:
+            later.append(bin_number)
+    differ = [operation.address - base for operation in words
+              if handed.power[operation.address - base] != rewriting.power[operation.address - base]]
+    print(f"status_bank: {len(words)} running reads, record {rewriting.index} in bins {later}, the two records "
+          f"differ in {len(differ)} of them")
+    if len(words) != RUNNING_FIRST_BINS + 6 or len(later) != 3 or not set(later) <= set(differ):
+        raise SystemExit("status_bank: the running reads do not show the rule for reads while running")
+
+
 def case_status_bank():
     stimulus = standard_stimulus(1414, 9, 4.0)
     stimulus.build()
@@ -1441,10 +1570,14 @@ def case_status_bank():
     packets.load(0, stimulus.ref_phase())
     packets.write(middle(stimulus, 0, 1), CONTROL, [1])
 
-    # read STATUS in the middle of four half sweeps while records are handed
-    for sweep in (2, 3):
-        for half in (0, 1):
-            packets.read(middle(stimulus, sweep, half), STATUS, 1)
+    # read STATUS in the middle of four half sweeps while records are handed, and the handed bank at 512 points
+    reads = [(middle(stimulus, sweep, half), STATUS, 1) for sweep in (2, 3) for half in (0, 1)]
+    running = None
+    if POINTS > 256:
+        running = running_bank_reads(stimulus, packets)
+        reads += running["reads"]
+    for time, address, count in sorted(reads):
+        packets.read(time, address, count)
 
     # stop at the marker of sweep 4, then read STATUS and the bank that it names
     packets.write(middle(stimulus, 3, 1) + 100, CONTROL, [0])
@@ -1462,6 +1595,8 @@ def case_status_bank():
     packets.write(middle(stimulus, 7, 0) + 100, CONTROL, [0])
     read_handed_bank(stimulus, packets, stops[1])
     model, stimulus = write_case("status_bank", stimulus, packets, control_words(seed=141))
+    if running:
+        check_running_reads(model, running)
 
     # check that each read names the bank of the last record handed before it, 1 before the first
     epoch = model.datapath.epochs[-1]
@@ -1477,8 +1612,8 @@ def case_status_bank():
     first_stop, after_start, between, after_kept, second_stop = reads[4:]
 
     # check that the named bank returns the power of that record
-    spectra = [operation for operation in model.operations
-               if operation.kind == "read" and SPECTRUM <= operation.address < SPECTRUM + 2 * BINS]
+    spectra = [operation for operation in model.operations if operation.kind == "read"
+               and SPECTRUM <= operation.address < SPECTRUM + 2 * BINS and operation.low > stops[0]]
     for stop, operation, words in ((stops[0], first_stop, spectra[:BINS]), (stops[1], second_stop, spectra[BINS:])):
         last = handed(epoch, operation.low)[-1]
         bank = model.bank_of(epoch, last.index)
@@ -1552,7 +1687,7 @@ def case_status_reset():
         raise SystemExit("status_reset: STATUS bit 2 misses the first records handed after the reset")
 
     # the bench plays this folder after reset_min, which must leave the writer in bank 1
-    before = run_case(read_case(os.path.join(HERE, "reset_min")))
+    before = run_model(read_case(os.path.join(OUTPUT, "reset_min")))
     count = len(before.datapath.epochs[-1]["reported"])
     print(f"status_reset: reset_min hands {count} records after its last reset")
     if count % 2 == 0:
@@ -1582,13 +1717,24 @@ CASES = {
 }
 
 
-def main(names):
-    unknown = [name for name in names if name not in CASES]
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the bench cases with the reference model")
+    parser.add_argument("--points", type=int, action="append", choices=[1 << n for n in LENGTHS_LOG2],
+                        help="record length to write (default: every length)")
+    parser.add_argument("names", nargs="*", help=f"cases to write (default: all): {' '.join(CASES)}")
+    arguments = parser.parse_args(argv)
+    unknown = [name for name in arguments.names if name not in CASES]
     if unknown:
         raise SystemExit(f"generate: no case {' '.join(unknown)}; the cases are {' '.join(CASES)}")
-    for name in names or CASES:
-        CASES[name]()
+    for points in arguments.points or [1 << n for n in LENGTHS_LOG2]:
+        configure(points.bit_length() - 1)
+        print(f"generate: {points}-point cases in {os.path.relpath(OUTPUT, ROOT)}")
+        os.makedirs(OUTPUT, exist_ok=True)
+        for name in arguments.names or CASES:
+            CASES[name]()
 
+
+configure(BASE_LOG2)
 
 if __name__ == "__main__":
     main(sys.argv[1:])

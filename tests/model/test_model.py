@@ -405,6 +405,13 @@ def test_command_line_reproduces_status_cases(tmp_path, name):
 
 # 512 points
 
+@pytest.fixture
+def points_512():
+    generate.configure(9)
+    yield
+    generate.configure(vireo_model.POINTS_LOG2)
+
+
 def test_fft_512_against_numpy():
     random = np.random.default_rng(5)
     order = bit_reverse_table(9)
@@ -423,3 +430,33 @@ def test_length_outside_the_model_is_refused():
     with pytest.raises(ValueError, match="not one the model runs"):
         vireo_model.Model(case, points_log2=10)
 
+
+def running_run(points, reads):
+    """A 512-point run with reads of the first handed bank at the given times after its hand-over."""
+    stimulus = generate.standard_stimulus(7, 5, 1.1)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(generate.middle(stimulus, 0, 1), generate.CONTROL, [1])
+    running = generate.running_bank_reads(stimulus, packets)
+    handover = running["reads"][0][0]
+    for offset, bin_number, count in reads:
+        packets.read(handover + offset, generate.SPECTRUM + 256 * running["bank"] + bin_number, count)
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    return vireo_model.run_case(case, points_log2=points), running
+
+
+def test_read_while_running_keeps_the_bins_not_yet_rewritten(points_512):
+    model, running = running_run(9, [(0, 0, 16), (1400, 63, 2)])
+    epoch = model.datapath.epochs[0]
+    records = {record.index: record for record in epoch["records"]}
+    handed, rewriting = records[running["handed"]], records[running["rewriting"]]
+    values = [operation.value for operation in model.operations if operation.kind == "read"]
+    print(f"bins 0 to 15: {values[:16]}, bins 63 and 64: {values[16:]}")
+    assert values[:16] == [int(value) for value in handed.power[:16]]
+    assert values[16:] == [int(handed.power[63]), int(rewriting.power[64])]
+
+
+def test_read_that_meets_the_rewrite_is_refused(points_512):
+    with pytest.raises(vireo_model.TimingError, match="meets its write by record"):
+        running_run(9, [(1000, 0, 1)])
