@@ -16,6 +16,13 @@ vars = { PERIOD = "8.333" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan-mode read hold, on the derivative's own workload case
+[[extra_bench]]
+top = "scan_hold_tb"
+files = ["tb/scan_hold_tb.sv"]
+defines = ["VIREO_P512"]
+plusargs = ["+case=workload"]
+
 # Power comes from the workload run at 120 MHz
 [power]
 workload = "case=workload +period_ns=8.333"

@@ -17,7 +17,13 @@ module scan_hold_tb;
   localparam int OFFSET_MARGIN = 3;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int PROGRESS_STEP = 2000;
+`ifdef VIREO_P512
+  localparam int BINS = 256;
+  localparam string CASE_ROOT = "tests/cases/p512/";
+`else
   localparam int BINS = 128;
+  localparam string CASE_ROOT = "tests/cases/";
+`endif
 
   // Sweep number 1 runs from line 4,800 to 7,199 of the workload, with its reverse half from line 6,000.
   // Clearing run in the middle of that half stops the datapath at the marker on line 7,200, after the
@@ -49,7 +55,11 @@ module scan_hold_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+`ifdef VIREO_P512
+  vireo_rpu_p512 dut (
+`else
   vireo_rpu dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .sample_data(sample_data),
@@ -303,10 +313,10 @@ module scan_hold_tb;
     for (int i = 0; i < REPORT_DEPTH; i++)
       reports[i] = {1'b1, 64'd0};
 
-    $readmemh({"tests/cases/", case_name, "/samples.hex"}, samples);
-    $readmemh({"tests/cases/", case_name, "/packets.hex"}, packets);
-    $readmemh({"tests/cases/", case_name, "/packet_times.hex"}, packet_times);
-    $readmemh({"tests/cases/", case_name, "/reports.hex"}, reports);
+    $readmemh({CASE_ROOT, case_name, "/samples.hex"}, samples);
+    $readmemh({CASE_ROOT, case_name, "/packets.hex"}, packets);
+    $readmemh({CASE_ROOT, case_name, "/packet_times.hex"}, packet_times);
+    $readmemh({CASE_ROOT, case_name, "/reports.hex"}, reports);
 
     sample_lines = 0;
     while (sample_lines < SAMPLE_DEPTH && samples[sample_lines][26] === 1'b0)

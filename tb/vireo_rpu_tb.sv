@@ -23,7 +23,11 @@ module vireo_rpu_tb;
   localparam int START_CYCLES = 4;
   localparam logic [13:0] CONTROL_ADDRESS = 14'h1000;
   localparam int READY_WAITS = 3;
+`ifdef VIREO_P512
+  localparam string CASE_ROOT = "tests/cases/p512/";
+`else
   localparam string CASE_ROOT = "tests/cases/";
+`endif
 
   // DUT ports
   logic clk;
@@ -42,7 +46,11 @@ module vireo_rpu_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+`ifdef VIREO_P512
+  vireo_rpu_p512 dut (
+`else
   vireo_rpu dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .sample_data(sample_data),
