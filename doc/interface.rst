@@ -256,11 +256,12 @@ Register map
 
 Addresses are word addresses. Unused bits of a register read as 0 and are
 ignored on write. A read of an unmapped address returns 0, and a write to an
-unmapped or read-only address is ignored. The map is given for 256 points.
-The window and spectrum ranges hold 128 and 256 words, so the upper half of
-each 512-point range is unmapped, and a read of 0x0500 returns 0 rather than
-any bin. The tables in SRAM keep their
-contents through a reset and are unknown after power-up.
+unmapped or read-only address is ignored. The map is given for 256 points
+(``vireo_rpu``). There the window and spectrum ranges hold 128 and 256 words,
+so the upper half of each 512-point range is unmapped, and a read of 0x0500
+returns 0 rather than any bin. The 512-point derivative uses both ranges in
+full, as Sizes gives. The tables in SRAM keep their contents through a reset
+and are unknown after power-up.
 
 .. list-table::
    :header-rows: 1
@@ -382,15 +383,104 @@ writing. Once a spectrum has been handed to the peak finder since the last
 reset, it is the bank of the last spectrum handed, and a ``SPECTRUM`` read of
 that bank returns the power of that record until the writer returns to the
 bank. That happens when the next record is handed, and ``read_bank`` changes
-at the same time. The bit reads 1 from reset and has no meaning until a
-spectrum has been handed. The first status word after a start shows that one
-has. A start leaves the bit as it is, because the two records that a start
-discards are never handed.
+at the same time. At 512 points a read of the whole bank lasts longer than
+that, as Spectrum reads while running gives. The bit reads 1 from reset and
+has no meaning until a spectrum has been handed. The first status word after
+a start shows that one has. A start leaves the bit as it is, because the two
+records that a start discards are never handed.
 
 Set the tables, ``LOOP``, ``THRESHOLD``, ``PAIR_WINDOW`` and ``REF_PHASE``
 before you set ``run``. The use of ``REF_PHASE`` is given in the Vireo-RPU
 specification, section Phase detector. The datapath starts at the first sweep marker after ``run`` is set,
 and stops at the first half-sweep boundary after ``run`` is cleared.
+
+Sizes
+=====
+
+The derivative ``vireo_rpu_p512`` has the ports, streams, word formats and
+registers of this page at 512 points a record. What you see differently at
+its ports and registers is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``vireo_rpu`` (256 points)
+     - ``vireo_rpu_p512`` (512 points)
+   * - ``WINDOW``
+     - 0x0200 to 0x027F, 128 words, 0x0280 to 0x02FF unmapped
+     - 0x0200 to 0x02FF, 256 words
+   * - ``SPECTRUM``
+     - 0x0400 to 0x04FF, 0x400 + 128*bank + bin (bin 0 to 127), 0x0500 to
+       0x05FF unmapped
+     - 0x0400 to 0x05FF, 0x400 + 256*bank + bin (bin 0 to 255)
+   * - ``CLAMP_HIGH_COUNT``
+     - step clamped at 2**24 - 1
+     - step clamped at 2**23 - 1
+   * - ``DROP_EXCESS_COUNT``, drop flag
+     - crossing at record position 256 or more
+     - crossing at record position 512 or more
+   * - Range and Doppler (1/128 bin)
+     - up to 16,192, and -8,064 to 8,064
+     - up to 32,576, and -16,256 to 16,256
+   * - A half sweep that drops points of the next record at the full point
+       queue (resonant sweep)
+     - none
+     - 234 points or fewer
+   * - A whole ``SPECTRUM`` bank read while the datapath runs
+     - returns the handed record in every bin
+     - see Spectrum reads while running
+
+A half sweep of 234 points or fewer (after an early marker, a lost reference
+or a stop) makes more than 64 points of the next half sweep wait behind its
+fill at 512 points. The points that find the queue full are dropped and
+counted in ``DROP_QUEUE_COUNT``, and the next record is flagged invalid,
+counted once in ``INVALID_COUNT`` and gives no target. The Vireo-RPU
+specification derives the limit (The 512-point derivative, Point queue
+depth).
+
+Spectrum reads while running
+----------------------------
+
+A ``SPECTRUM`` word returns the power written to it last before the word is
+read. When record r is handed to the peak finder (``STATUS.read_bank``
+changes), its bank keeps record r until record r + 2 writes it again. Record
+r + 2 writes bin k in the enabled FFT step N + 1 + p after the completion of
+record r, where N is the record length and p the bin's output position, and
+the power reaches the memory three cycles after that step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Length
+     - Output position p of bin k
+     - Step of the rewrite after the completion of record r
+   * - 256 points
+     - bitreverse8(k)
+     - 257 + p
+   * - 512 points
+     - 2*bitreverse8(k)
+     - 513 + 2*bitreverse8(k)
+
+A read of bin k made before that write returns record r's power, and one made
+after it returns record r + 2's. A read in the cycle of the write returns
+undefined data. The steps follow the resampled points, about 1,200 cycles
+for the 513 steps to bin 0 at the sweep's nominal rate.
+
+At 256 points a read of the whole bank requested at the hand-over ends about
+770 cycles later, before record r + 2 writes bin 0, so every bin returns
+record r. At 512 points the same read takes at least 1,280 cycles after the
+peak finder's 256 bin reads, and it is still under way while record r + 2
+rewrites the bank. With the resonant sweep at 1,200 cycles a record and
+``report_ready`` high, a read of the whole bank requested at the hand-over
+returns record r in bins 0 to 191 and in the 38 odd or late bins above them,
+and record r + 2's power in 26 bins: the even bins from 192 to 254 except
+194, 198, 202, 206, 214 and 222. A bin with a large output position (an odd
+bin) is rewritten late and keeps its record. To read a whole record at 512
+points, stop the datapath first. The bank then keeps the last record handed
+until the first record of the next run is handed.
 
 Report stream
 =============
@@ -488,7 +578,7 @@ Bits 63:62 give the kind of word. Fields marked 0 are always 0.
      - Data, as given in the register map
 
 The four record flags are, from bit 0: drop (a crossing at position 256 or
-more), fill (zeros were filled), clamp (a step was clamped) and invalid (a
+more, 512 or more in the derivative), fill (zeros were filled), clamp (a step was clamped) and invalid (a
 point was dropped at a full queue, or a half-sweep boundary was ignored
 because three records were waiting). If no forward record was held for the
 sweep, the forward flags are 1000 (binary) and the forward count is 0. The
@@ -525,7 +615,8 @@ Where requests meet
      - Undefined data, because the macro has no collision handling. A
        readback of the bank that holds the last reported record returns its
        power until the next record completes, since that bank is not
-       written in between.
+       written in between. At 512 points a read of the whole bank outlasts
+       that, as Spectrum reads while running gives.
    * - A write to ``LOOP``, ``THRESHOLD``, ``PAIR_WINDOW`` or ``REF_PHASE``
        while the datapath runs
      - The new value takes effect in the next cycle. Each computation then

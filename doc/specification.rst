@@ -19,10 +19,13 @@ The record length is the top-level parameter ``POINTS_LOG2`` (default 8, legal
 8 to 10). You get N = 2**POINTS_LOG2 points a record and N/2 bins a spectrum.
 The block is built at N = 256, a 128-bin spectrum per half sweep, and this
 document gives every figure for that length. The rules themselves scale with
-the parameter, and the other lengths exist only for the cell counts of the
-sizing rule (see Record length under Sizes and margins). The ports, registers
-and word formats are given in the Vireo-RPU interface, which you use together
-with this document.
+the parameter. The same RTL is also built at N = 512 as a derivative block,
+``vireo_rpu_p512``, whose top differs from ``vireo_rpu`` only in its name and
+``POINTS_LOG2`` = 9. The section The 512-point derivative gives every figure
+that differs there. The 1,024-point length exists only for the cell counts of
+the sizing rule (see Record length under Sizes and margins). The ports,
+registers and word formats are given in the Vireo-RPU interface, which you
+use together with this document.
 
 The data flow runs through eight units.
 
@@ -1476,6 +1479,248 @@ reported with the sweep number, half and flags of the one before it until the
 next start. The queue is no longer cleared, and a two-bit count skips the two
 empty records after reset.
 
+
+The 512-point derivative
+========================
+
+``vireo_rpu_p512`` is the same RTL at ``POINTS_LOG2`` = 9. It keeps the base's
+ports, clock, modes, reset, scan ports, word formats, registers and every rule
+of Normal operation and Special cases. Only the figures below change. Its
+testbench is the base's, compiled with the define ``VIREO_P512``, which
+selects the top and the case folder ``tests/cases/p512/``.
+
+Record and spectrum
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 256 points (``vireo_rpu``)
+     - 512 points (``vireo_rpu_p512``)
+   * - Points a record, bins a spectrum
+     - 256, 128
+     - 512, 256
+   * - NCO point index, grid step
+     - bits 31:24, 2**24
+     - bits 31:23, 2**23
+   * - Step clamp
+     - 0 to 2**24 - 1
+     - 0 to 2**23 - 1
+   * - Crossing dropped at record position
+     - 256 or more
+     - 512 or more
+   * - Window table (``WINDOW``)
+     - 0x200 to 0x27F, 128 words
+     - 0x200 to 0x2FF, 256 words
+   * - Spectrum (``SPECTRUM``)
+     - 0x400 to 0x4FF, 0x400 + 128*bank + bin
+     - 0x400 to 0x5FF, 0x400 + 256*bank + bin
+   * - FFT stages, scaled stages, output scale
+     - 8, 1 3 5 7, 1/16
+     - 9, 1 3 5 7 9, 1/32
+   * - Output position of bin k
+     - bitreverse8(k)
+     - bitreverse9(k), so 2*bitreverse8(k) for k below 256
+   * - Last bin written (output position)
+     - 127 (254)
+     - 255 (510)
+   * - Peak bins
+     - 1 to 126
+     - 1 to 254
+   * - Peak position (1/64 bin)
+     - 13 bits, up to 8,096
+     - 14 bits, up to 16,288
+   * - Point queue
+     - 64 entries
+     - 64 entries
+   * - Pipeline depth P
+     - 17
+     - 21
+   * - Record throughput
+     - 1,200 cycles a record
+     - 1,200 cycles a record
+
+The throughput stays at one record a half sweep. The FFT steps in 512 of
+every 1,200 cycles (43%), and the point rate of the resonant sweep peaks at
+256*pi/1,200 = 0.67 points a cycle, still below one, so outside a fill the
+queue holds at most one point. The report, packet and register formats are
+unchanged. Range and Doppler keep their 16-bit fields in 1/128 bin, which
+hold the largest range (32,576) and Doppler (-16,256 to 16,256) at 512
+points.
+
+Memories
+--------
+
+The five macros are the same at both lengths. At 512 points the delay-line,
+window and spectrum memories are used in full, and the spectrum memory is the
+two-port 512x32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Instance
+     - Macro
+     - Use at 256 points
+     - Use at 512 points
+   * - ``u_delay256_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - FFT stage 1, 128 of 256 words
+     - FFT stage 1, 256 of 256 words
+   * - ``u_delay128_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FFT stage 2, 64 points in 32 of 64 words
+     - FFT stage 2, 128 points in 64 words
+   * - ``u_warp_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Warp table, 480 of 512 words
+     - Warp table, 480 of 512 words
+   * - ``u_spectrum_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist at 256 points,
+       RM_IHPSG13_2P_512x32_c2_bm_bist at 512 points
+     - Two banks of 128 bins
+     - Two banks of 256 bins
+   * - ``u_window_ram``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - First half of the window, 128 of 256 words
+     - First half of the window, 256 of 256 words
+
+FFT
+---
+
+The nine stages follow the rules of Algorithm at ``N`` = 512, in groups of
+three (stages 1 to 3, 4 to 6 and 7 to 9). Stage 9 is the last and takes no
+factor, and the output is the DFT scaled by 1/32. The delay line of stage
+``s`` is 2**(9-s) deep, 511 words in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Stage
+     - Depth
+     - Storage
+     - Lines of two words
+   * - 1
+     - 256
+     - ``u_delay256_ram``
+     -
+   * - 2
+     - 128
+     - ``u_delay128_ram``
+     -
+   * - 3 to 6
+     - 64, 32, 16, 8
+     - Registers, as Register delay lines gives
+     - 31, 15, 7 and 3 lines, 56 line gates
+   * - 7 to 9
+     - 4, 2, 1
+     - Registers that shift
+     -
+
+Stages 3 to 9 hold 127 words of 28 bits (3,556 flops). P is 21: the input
+register of stage 1, the commutator output register of each of the nine
+stages, two pipeline registers in each of the five stages that multiply
+(2, 3, 5, 6 and 8), and the input register of stage 4, which takes the output
+of stage 3 in a register of its own because the register stages are placed
+in two lanes from 512 points. An input therefore leaves 532 enabled steps
+after it enters, and the output position counter starts at 492, which is
+-532 modulo 512. The output of record ``r`` completes at enabled step
+512r + 1043, while the 20th point of record r + 2 enters. After a stop the
+FFT holds the last record and the last 20 outputs of the one before. At most
+two records lie between the FFT input and its output (512 < 511 + 21 <
+1,024), so the record flag queue of ``u_power`` keeps its two entries.
+
+Peak finder budget
+------------------
+
+The last bin of record ``r`` (bin 255, output position 510) is written in
+cycle W, and the first write of its bank by record r + 2 (bin 0, position 0)
+comes 2*512 - 510 = 514 enabled steps later, so ``u_peak`` has at least 513
+cycles from ``spectrum_ready``. Its sequence is the base's with 128 more bin
+reads: bins 0 to 255 are read in cycles S + 2 to S + 257, the neighbours of
+the four peaks follow 13 cycles apart, the last read is in S + 302, and
+``peak_valid`` follows in S + 313. The margins are 211 cycles to the rewrite
+and 199 to the next ``spectrum_ready``, which comes 512 cycles after S at the
+earliest.
+
+Point queue depth
+-----------------
+
+The queue keeps its 64 entries at 512 points. By the method of Point queue
+depth, a half sweep with ``m`` pushed points needs ``F = 512 - m`` fill
+cycles, and grid point ``j`` of the next half sweep lies near sample
+``(1200/pi) * acos(1 - (j + 0.5)/256)`` on the resonant sweep and
+``(j + 0.5) * 1200/512`` at the constant nominal rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Points in the short half sweep
+     - Fill cycles ``F``
+     - Wait, resonant
+     - Wait, constant rate
+     - Wait, clamp rate
+   * - 384
+     - 128
+     - 14
+     - 55
+     - 128
+   * - 300
+     - 212
+     - 38
+     - 90
+     - 212
+   * - 235
+     - 277
+     - 64
+     - 118
+     - 277
+   * - 234
+     - 278
+     - 65
+     - 119
+     - 278
+   * - 150
+     - 362
+     - 107
+     - 154
+     - 362
+   * - 3
+     - 509
+     - 196
+     - 217
+     - 509
+   * - 0
+     - 512
+     - 198
+     - 218
+     - 512
+
+This is a limit of the derivative that the base does not have. On the
+resonant sweep a half sweep of 234 points or fewer makes more than 64 points
+of the next half sweep wait, so the queue drops points of that record. Each
+is counted in ``DROP_QUEUE_COUNT``, the record is flagged invalid, counted
+once in ``INVALID_COUNT`` and completed by fill zeros, and its sweep gives no
+target. Later records are not affected. At the constant nominal rate the
+limit is a half sweep of about 360 points, and at the clamp rate 447. A queue
+deep enough for an empty record (about 200 entries) was not built, because it
+would cost more area than the case is worth. The case ``p512/short_sweep``
+cuts a forward half to 299 points and leaves a record of 3 points behind it,
+whose fill drops 235 points of the next record.
+
+Spectrum reads while running
+----------------------------
+
+A ``SPECTRUM`` word returns the power written to it last before the read. At
+256 points a read of the whole handed bank ends before record r + 2 rewrites
+it, but at 512 points it does not: the read takes at least 1,280 cycles after
+the peak finder's own reads, while record r + 2 starts to rewrite the bank
+about 1,200 cycles after the hand-over. The Vireo-RPU interface (Spectrum
+reads while running) states which bins keep their record.
 
 Floorplan
 =========

@@ -520,6 +520,7 @@ signed off. Every tool command line is in `tools/`.
 | `make check_floorplan` | Floorplan and scan check at the floorplan and after placement, spare islands included |
 | `make check_spares_fault` | The spare island check on faulty copies of the placed database, each of which must fail |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
+| `signoff run signoff/vireo_rpu_p512.toml --only lock,design,bench` | The same bench on the 512-point derivative's RTL and its cases in `tests/cases/p512` |
 | `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
 | `make holding_check` | The report unit's holding register assertion (`tb/report_holding_check.sv`), bound under the top-level testbench, on four cases in both simulators (part of `make test`) |
 | `make eco2_source` | ECO 2's patched copy of the RTL, model, testbench, cases and interface page in `build/eco2/source`, its `design.json`, and the faults rewritten for it |
