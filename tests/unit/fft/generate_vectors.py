@@ -23,9 +23,11 @@ from model.fft import fft_record  # noqa: E402
 
 def pipeline_depth(log2n):
     # One input register, one commutator register per stage, two multiply registers
-    # per W8 or twiddle stage (every stage below the last that does not start a group)
+    # per W8 or twiddle stage (every stage below the last that does not start a group),
+    # and from 512 points the input register of stage 4, where the FFT changes lanes
     multiplies = sum(1 for stage in range(1, log2n) if (stage - 1) % 3 != 0)
-    return 1 + log2n + 2 * multiplies
+    hop = 1 if log2n >= 9 else 0
+    return 1 + log2n + 2 * multiplies + hop
 
 
 def records(log2n, count, rng):

@@ -151,7 +151,7 @@ module tb_top;
         expect_read(14'h01E8, warp, 32'hFFFF_FFFF);
         expect_read(14'h0200, masked, 32'hFFFF_FFFF);
         expect_read(14'h0400, unknown, 32'd0);
-        expect_read(14'h1000, '{32'd0, 32'h35, 32'h0010000, 32'h0200, 32'd0, 32'd0, 32'd0, 32'd0}, 32'hFFFF_FFFF);
+        expect_read(14'h1000, '{32'd0, 32'h35, 32'h0010000, 32'h0200, 32'h4, 32'd0, 32'd0, 32'd0}, 32'hFFFF_FFFF);
         limit = 0;
         while (((transmit.size() != 0) || (expected.size() != 0)) && (limit < 20000)) begin
             @(posedge clk);
