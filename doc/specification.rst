@@ -2672,101 +2672,18 @@ buffers that drove them in release 1.5.
 ECO 2
 =====
 
-ECO 2 is the first change made in metal alone on the spares. ``STATUS`` bit 2
-(``read_bank``) reads the complement of the power unit's ``write_bank``, the
-bank of the last spectrum handed to the peak finder once one has been handed
-since reset. The interface page, as ECO 2 patches it, describes the bit.
+ECO 2 added ``STATUS`` bit 2 (``read_bank``), the complement of the power
+unit's ``write_bank``, once a spectrum has been handed since reset. Releases
+1.5 and 1.6 made it in metal alone on the spares of the routed base. From
+release 1.7 the bit is in the RTL, the model, the testbench and the cases, and
+the interface page describes it with the rest of ``STATUS``. The ECO's query,
+patch and route stages, its two sign-off configurations and its planted
+faults are built from release 1.6's commit only, and its run records stay as
+they were.
 
-The edit needs no new state. It reads the bank register, two decode nets
-that the synthesized netlist already holds and the next state of bit 2 of the
-holding register:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Net
-     - Function
-     - Found as
-   * - ``u_power.write_bank``
-     - the power unit's bank register
-     - the Q net of the register
-   * - index decode
-     - ``address[3:0] == 4``, the ``STATUS`` index decode
-     - the one net of that function over ``address[3:0]``
-   * - register read select
-     - ``in_register`` (``address[13:4] == 10'h100``) with no table read
-       waiting
-     - the one net of that function over ``address[13:4]`` and ``waiting``
-   * - next state of ``u_report.holding_data[2]``
-     - bit 2 of the read-back word, which is 0 whenever ``STATUS`` is read
-     - the D net of the register
-
-Synthesis numbers its nets afresh whenever the RTL changes, so the patch
-finds the two decode nets by their function instead of their names. It
-collects the combinational fan-in cones of the D pins of
-``u_report.holding_data[0]`` and ``holding_data[1]``, the ``STATUS`` bits that
-the read-back word already carries, and evaluates every net in them over all
-values of the decoder's registers that the table names (16 values for the
-index decode, 2,048 for the select). Each cell's function is taken from its
-Liberty view. A net whose cone reaches any other register, a memory or a port
-is not a candidate. Both cones are searched because on release 1.5 only bit 0
-reads the select in this polarity, and bit 1 reads its complement. The patch
-stops with an error if no net or more than one net has the function. It never
-takes a complement or picks among candidates, because an inverter would be one
-more spare and a choice among equal nets would be a guess. Registers are found by their RTL
-names, without the flop type that synthesis appends. On release 1.5 the query
-gives ``_04242_`` for the index decode and ``_03423_`` for the select. The
-equivalence check of sign-off proves the edited netlist equal to the synthesis
-of the ECO's RTL.
-
-``make eco2_query_fault`` plants three faults, each in a copy of the base's
-routed database, and passes only when the patch goes through on the base and
-stops with the expected message on every fault:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Fault
-     - Change to the copy, and the message the patch stops on
-   * - ``index_doubled``
-     - a twin of the index decode's driver, on the same inputs, takes over one
-       of the decode's loads in the read-back cone: 2 nets are the index
-       decode
-   * - ``index_removed``
-     - the index decode's driver reads ``write_bank`` in place of its first
-       input: no net is the index decode
-   * - ``select_removed``
-     - the same for the select: no net is the register read select
-
-A buffered copy of a net is the same signal, so the query joins it to the net
-that logic drives. The select of release 1.6's base has one load in the
-read-back cone, so a twin cannot take a load while the select keeps one, and
-no doubled fault is planted for it. The query for both nets is one procedure.
-
-Where the select's net already drives as many pins as the fanout limit (8)
-allows, the patch reads the select through the free inverter of the gates'
-island, from a net of the cone that carries the select's complement. Several
-such nets may exist, each a signal of its own with the same function, and the
-patch takes the one that drives the fewest pins. The edit then changes one net
-more, and the ECO configurations' goal follows the edit's count (13 on release
-1.6's base, 12 on release 1.5's).
-
-If the edit does not route clean through the gates' island, it is made again
-with that island left out, up to three tries (release 1.6's base routes on the
-second, through ``spare_40``).
-
-Five spares make the new term, six where the select is read through an
-inverter. The first inverter of a pair, in the island nearest the bank
-register, drives the long wire to the island nearest the holding register,
-where the second inverter, a NAND2, a NOR2 and an OR2 give
-``bit2 = old_bit2 | (index & select & ~write_bank)``. The edit script counts
-the nets that it changes, each tie net that loses a pin included, and the
-sign-off configurations of ECO 2 hold the rerouted nets to that count. The new
-wires use Metal1 to Metal4, so Metal5, TopVia1 and TopMetal1 keep their masks,
-and every other net keeps its wires. The run record of release 1.5 gives the
-spares used, the nets, the wire and its slack.
+The spare islands and the spare clock gates stay in both sizes for the next
+change in metal. The integration notes say how such a change opens a spare
+gate.
 
 Scan
 ====
