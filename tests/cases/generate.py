@@ -1716,6 +1716,11 @@ CASES = {
     "status_reset": case_status_reset,
 }
 
+# Follow-on folders written by modules of their own
+import queue_entries  # noqa: E402
+
+queue_entries.register(CASES, sys.modules[__name__])
+
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the bench cases with the reference model")
