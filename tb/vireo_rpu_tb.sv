@@ -258,6 +258,7 @@ module vireo_rpu_tb;
       "reset": return "corners";
       "bins": return "status_bank";
       "reset_min": return "status_reset";
+      "corrections": return "queue_entries";
       default: return "";
     endcase
   endfunction
