@@ -11,8 +11,8 @@ NAME = "queue_entries"
 # A weight of 3 * 2**13 puts every product 4*d*w of an odd design value d on a rounding tie.
 TIE_WEIGHT = 0x6000
 
-# A short forward half leaves a fill during which about 62 points queue: at 256 points 26 samples give 7
-# points and 249 fill zeros, at 512 points 780 samples give 390 points and 122 fill zeros.
+# A short forward half leaves a fill during which up to 63 points queue, one short of a drop. At 256 points
+# 26 samples give 7 points and 249 fill zeros, at 512 points 780 samples give 390 points and 122 fill zeros.
 SHORT_SAMPLES = {256: 26, 512: 780}
 
 # A strong tone at bin 44 and phase pi/4 drives stage-6 sums past both ends of the range in both parts.
