@@ -170,6 +170,9 @@ What failed on the way
   to the RTL, and the branch was moved onto it. The cases' generator there
   writes both lengths, so ``queue_entries`` is written at 512 points as well
   (``tests/cases/p512/queue_entries``), where the derivative's bench plays it.
+* In that move the page of the cases was joined wrongly, with the start of
+  its 512-point section mixed into the new section, which a check of the page
+  with docutils showed. The page was joined again from main's text.
 
 Not run
 -------
