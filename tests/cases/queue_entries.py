@@ -11,8 +11,9 @@ NAME = "queue_entries"
 # A weight of 3 * 2**13 puts every product 4*d*w of an odd design value d on a rounding tie.
 TIE_WEIGHT = 0x6000
 
-# A short forward half leaves a fill during which up to 63 points queue, one short of a drop. At 256 points
-# 26 samples give 7 points and 249 fill zeros, at 512 points 780 samples give 390 points and 122 fill zeros.
+# A short forward half leaves a long fill while the next points queue. At 256 points 26 samples give 7 points
+# and 249 fill zeros, and up to 63 points wait, one short of a drop. At 512 points 780 samples give 390 points
+# and 122 fill zeros, and up to 61 points wait.
 SHORT_SAMPLES = {256: 26, 512: 780}
 
 # A strong tone at bin 44 and phase pi/4 drives stage-6 sums past both ends of the range in both parts.
@@ -22,7 +23,6 @@ SATURATING_AMPLITUDE = 2000
 NOISE_AMPLITUDE = 40
 
 READ_DELAY = 600
-RESTART_DELAY = 1800
 STAGE = 6
 CLAMPS = {"upper": (8191, 7167), "lower": (-8192, -7168)}
 
