@@ -5,7 +5,8 @@ load_checkpoint 6_grid
 set block [ord::get_db_block]
 
 # Find the scripted registers by name
-# Each bit is one flop named u_fft.u_stage<s>.<pipe_q|delay_q|mux_q>[index][bit], index only on the delay line.
+# Each bit is one flop named u_fft.u_stage<s>.<pipe_q|delay_q|mux_q>[index][bit], index only on the delay line. A
+# stage that begins a lane of its own may take its input through active.hop.input_q[bit].
 # In a stage of two-word lines, delay_q holds only the end words, delay_q[1] being the one that takes the feedback,
 # and line l of L holds its words in active.ring.line_gate[l].<head_q|tail_q>[bit].
 set registers {}
@@ -16,6 +17,11 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_fft\.u_stage([0-9]+)\.active\.ring\.line_gate\[([0-9]+)\]\.(head_q|tail_q)\[([0-9]+)\]} $name -> \
             stage line kind bit]} {
         lappend line_words [list $stage $line $kind $bit $inst]
+        incr found
+        continue
+    }
+    if {[regexp {^u_fft\.u_stage([0-9]+)\.active\.hop\.input_q\[([0-9]+)\]} $name -> stage bit]} {
+        dict set registers $stage input_q $bit $inst
         incr found
         continue
     }
@@ -66,7 +72,8 @@ foreach word $line_words {
 
 # Order each stage's columns along the data flow
 # The delay line runs from its far end to index 0 beside the butterfly, then the commutator and pipeline registers.
-# A delay line longer than a band folds into bands of 32 columns; the last band takes pipe_q and mux_q.
+# A delay line longer than a band folds into bands of 32 columns; the last band takes pipe_q and mux_q. An input
+# register stands ahead of the stage's first band.
 set widest 0
 dict for {stage columns} $registers {
     dict for {column bits} $columns {
@@ -90,6 +97,7 @@ foreach stage [lsort -integer [dict keys $registers]] {
     foreach column {mux_q pipe_q} {
         if {[dict exists $columns $column]} { lappend tail $column }
     }
+    if {[dict exists $columns input_q]} { lappend bands [list $stage input_q] }
     while {[llength $line] > $slice_band} {
         if {[dict exists $lines $stage] && [lindex $line $slice_band 1] % 2 == 0 && [lindex $line $slice_band 1] >= 2} {
             error "fft: stage $stage folds between a tail and its head at delay_q index [lindex $line $slice_band 1]"
@@ -115,34 +123,94 @@ lassign [box [dict get $macro warp]] - - warp_right
 lassign [box [dict get $macro window]] - - window_right
 lassign [box [dict get $macro spectrum]] - - - spectrum_top
 set west [expr {max($warp_right, $window_right) + $slice_clearance}]
+set read_rows {}
+foreach role {warp window} {
+    set plan [read_register_plan $block [dict get $macro $role]]
+    if {[llength $plan] == 0} continue
+    set right [tcl::mathfunc::max {*}[lmap spot $plan { expr {[lindex $spot 1] + [ord::dbu_to_microns [[[lindex $spot 0] getMaster] getWidth]]} }]]
+    set low [tcl::mathfunc::min {*}[lmap spot $plan { lindex $spot 2 }]]
+    set high [expr {[tcl::mathfunc::max {*}[lmap spot $plan { lindex $spot 2 }]] + $row_height}]
+    lappend read_rows [list $right $low $high]
+}
 set east [expr {$core_right - 2.0}]
 set lane_height [expr {$slice_bits * $row_height}]
+
+# Start a lane east of the west memories' read-data registers where it reaches down beside their rows
+proc lane_west {y} {
+    global west read_rows lane_height slice_clearance
+    set start $west
+    foreach rows $read_rows {
+        lassign $rows right low high
+        if {$y < $high + $slice_clearance && $y + $lane_height > $low - $slice_clearance} {
+            set start [expr {max($start, $right + $slice_clearance)}]
+        }
+    }
+    return $start
+}
 set lane_step [expr {($slice_bits + $slice_lane_gap) * $row_height}]
 set top [expr {min($d256_bottom, $d128_bottom) - $slice_lane_gap * $row_height}]
 
-# Pack the stage-3-onward bands into lanes that snake, first lane eastward
+# Pack the stage-3-onward bands into lanes
 # Stages 1 and 2 keep their delay lines in memory, so their columns go in a header lane under their own macros.
+# With slice_lanes empty the bands fill lanes in order and the lanes snake, first lane eastward. Otherwise each lane
+# takes the stages listed for it and runs east.
 set capacity [expr {int(($east - $west) / $pitch)}]
 set lanes {}
-set lane {}
-set used 0
-set previous ""
-foreach band $bands {
-    lassign $band stage columns
-    if {$stage <= 2} continue
-    set gap [expr {$previous ne "" && $previous != $stage ? $slice_stage_gap : 0}]
-    if {$used + $gap + [llength $columns] > $capacity} {
-        lappend lanes $lane
-        set lane {}
-        set used 0
-        set gap 0
+if {[llength $slice_lanes] == 0} {
+    set snake 1
+    set lane {}
+    set used 0
+    set previous ""
+    foreach band $bands {
+        lassign $band stage columns
+        if {$stage <= 2} continue
+        set gap [expr {$previous ne "" && $previous != $stage ? $slice_stage_gap : 0}]
+        if {$used + $gap + [llength $columns] > $capacity} {
+            lappend lanes $lane
+            set lane {}
+            set used 0
+            set gap 0
+        }
+        for {set i 0} {$i < $gap} {incr i} { lappend lane {} }
+        foreach column $columns { lappend lane [list $stage $column] }
+        incr used [expr {$gap + [llength $columns]}]
+        set previous $stage
     }
-    for {set i 0} {$i < $gap} {incr i} { lappend lane {} }
-    foreach column $columns { lappend lane [list $stage $column] }
-    incr used [expr {$gap + [llength $columns]}]
-    set previous $stage
+    lappend lanes $lane
+} else {
+    set snake 0
+    set listed [lsort -integer [concat {*}$slice_lanes]]
+    set stages [lsort -integer [lmap stage [dict keys $registers] { expr {$stage > 2 ? $stage : [continue]} }]]
+    if {$listed ne $stages} { error "fft: slice_lanes lists stages $listed, the netlist has $stages" }
+    set y [expr {$top - $lane_height - $lane_step}]
+    foreach stages $slice_lanes {
+        set lane {}
+        set previous ""
+        foreach band $bands {
+            lassign $band stage columns
+            if {$stage ni $stages} continue
+            if {$previous ne "" && $previous != $stage} {
+                for {set i 0} {$i < $slice_stage_gap} {incr i} { lappend lane {} }
+            }
+            foreach column $columns { lappend lane [list $stage $column] }
+            set previous $stage
+        }
+        set room [expr {int(($east - [lane_west $y]) / $pitch)}]
+        if {[llength $lane] > $room} {
+            error "fft: the lane of stages $stages needs [llength $lane] places, more than the $room of its lane"
+        }
+        lappend lanes $lane
+        set y [expr {$y - $lane_step}]
+    }
 }
-lappend lanes $lane
+
+# Stop on an input register that does not begin a lane, since its hop would then cross the lane for nothing
+foreach stage [dict keys $registers] {
+    if {![dict exists $registers $stage input_q]} continue
+    if {[lsearch -exact [lmap lane $lanes { lindex $lane 0 }] [list $stage input_q]] < 0} {
+        error "fft: stage $stage has an input register but does not begin a lane"
+    }
+}
 
 # Build the site list: stage columns, x of the column's left edge, y of the lane's lowest row
 set sites {}
@@ -150,7 +218,8 @@ set header_y [expr {$top - $lane_height}]
 set y [expr {$header_y - $lane_step}]
 set eastward 1
 foreach lane $lanes {
-    set x [expr {$eastward ? $west : $east - $pitch}]
+    if {!$snake} { set eastward 1 }
+    set x [expr {$eastward ? [lane_west $y] : $east - $pitch}]
     foreach slot $lane {
         if {[llength $slot]} {
             lappend sites [list {*}$slot $x $y]
@@ -164,6 +233,22 @@ foreach lane $lanes {
 set lowest [expr {$y + $lane_step}]
 if {$lowest < $spectrum_top + $macro_channel / 2.0} {
     error [format "fft: the lanes reach down to %.1f um, into the spectrum memory's channel (top %.1f um)" $lowest $spectrum_top]
+}
+
+# Report each lane change's hop, from the stage before's output register to the input register, bit to bit
+foreach stage [lsort -integer [dict keys $registers]] {
+    if {![dict exists $registers $stage input_q]} continue
+    set place {}
+    foreach site $sites { dict set place [lrange $site 0 1] [lrange $site 2 3] }
+    set output [lindex [lsearch -all -inline -index 0 $bands [expr {$stage - 1}]] end 1 end]
+    lassign [dict get $place [list [expr {$stage - 1}] $output]] from_x from_y
+    lassign [dict get $place [list $stage input_q]] to_x to_y
+    lassign [dict get $place [list $stage {delay_q 0}]] butterfly_x
+    puts [format "fft: hop from stage %d's %s to stage %d's input_q, %.1f um across and %.1f um down, %.1f um a bit" \
+        [expr {$stage - 1}] $output $stage [expr {abs($to_x - $from_x)}] [expr {abs($to_y - $from_y)}] \
+        [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+    puts [format "fft: stage %d's input_q lies %.1f um from its delay_q\[0\] at the butterfly" $stage \
+        [expr {abs($butterfly_x - $to_x)}]]
 }
 
 # Put the header columns where the stages meet

@@ -106,39 +106,17 @@ dict for {name registers} $registers_of {
 set placed 0
 set worst 0.0
 dict for {role inst} [find_macros $block] {
-    set box [$inst getBBox]
-    set top_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $macro_halo - $core_bottom) / $row_height)) - 1}]
-    set row_ends {}
-    set targets {}
-    foreach iterm [$inst getITerms] {
-        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        lassign [iterm_place $iterm] pin_x pin_y
-        foreach load [[$iterm getNet] getITerms] {
-            set register [$load getInst]
-            if {[[$load getMTerm] getName] ne "D" || ![register_like $register] || [$register getPlacementStatus] eq "FIRM"} continue
-            lappend targets [list $register [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-        }
-    }
-    foreach target [lsort -real -index 1 $targets] {
-        lassign $target register pin_x pin_y
+    set plan [read_register_plan $block $inst]
+    foreach spot $plan {
+        lassign $spot register x y pin_x pin_y
         set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
-        set want [expr {min(max(round(($pin_x - $width / 2.0) / 0.48) * 0.48, $core_left), $core_right - $width)}]
-        set spot ""
-        for {set row $top_row} {$row > $top_row - $read_register_rows} {incr row -1} {
-            set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : $core_left}]
-            set x [expr {max($want, $free)}]
-            if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
-        }
-        lassign $spot row x
-        set y [expr {$core_bottom + $row * $row_height}]
-        dict set row_ends $row [expr {$x + $width}]
         $register setOrient [dict get $row_orient [ord::microns_to_dbu $y]]
         $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         $register setPlacementStatus FIRM
         set worst [expr {max($worst, hypot($x + $width / 2.0 - $pin_x, $y + $row_height / 2.0 - $pin_y))}]
         incr placed
     }
-    puts "ports: $role memory, [llength $targets] read-data registers fixed below its pins"
+    puts "ports: $role memory, [llength $plan] read-data registers fixed below its pins"
 }
 puts [format "ports: %d read-data registers fixed, farthest %.1f um from its memory pin" $placed $worst]
 

@@ -163,6 +163,47 @@ set slice_lanes [size_setting {
     vireo_rpu_p512 {{3} {4 5 6 7 8 9}}
 }]
 
+# Spots of a memory's read-data registers, in the rows just below its pins, each as {register x y pin_x pin_y} in um
+# Each register goes as near its pin as one of the rows allows. Registers already fixed are left out.
+proc read_register_plan {block inst} {
+    global macro_halo read_register_rows
+    set row_height 3.78
+    set core [$block getCoreArea]
+    set core_bottom [ord::dbu_to_microns [$core yMin]]
+    set core_left [ord::dbu_to_microns [$core xMin]]
+    set core_right [ord::dbu_to_microns [$core xMax]]
+    set box [$inst getBBox]
+    set top_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $macro_halo - $core_bottom) / $row_height)) - 1}]
+    set row_ends {}
+    set targets {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [iterm_place $iterm] pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![register_like $register] || [$register getPlacementStatus] eq "FIRM"} continue
+            lappend targets [list $register [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+        }
+    }
+    set plan {}
+    foreach target [lsort -real -index 1 $targets] {
+        lassign $target register pin_x pin_y
+        set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
+        set want [expr {min(max(round(($pin_x - $width / 2.0) / 0.48) * 0.48, $core_left), $core_right - $width)}]
+        set spot ""
+        for {set row $top_row} {$row > $top_row - $read_register_rows} {incr row -1} {
+            set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : $core_left}]
+            set x [expr {max($want, $free)}]
+            if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
+        }
+        lassign $spot row x
+        set y [expr {$core_bottom + $row * $row_height}]
+        dict set row_ends $row [expr {$x + $width}]
+        lappend plan [list $register $x $y $pin_x $pin_y]
+    }
+    return $plan
+}
+
 proc find_macros {block} {
     global macro_roles
     set macro {}
