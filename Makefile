@@ -148,11 +148,12 @@ check_floorplan: $(BUILD)/7_fft.odb $(BUILD)/10_repair.odb
 # Spare cell faults planted in copies of a placed database, each with the finding that the check must give
 SPARE_FAULT_DB ?= $(BUILD)/10_repair.odb
 SPARE_FAULT_BUILD = $(abspath $(BUILD))/spare_fault
-SPARE_FAULTS = flop_removed reset_tied halo_entered tie_removed used_moved gate_opened flop_ungated gate_scan_tied \
-    group_overfull
+SPARE_FAULTS = flop_removed reset_tied halo_entered column_entered tie_removed used_moved gate_opened flop_ungated \
+    gate_scan_tied group_overfull
 finding_flop_removed = spare_05 has no flop
 finding_reset_tied = spare_05_flop: RESET_B tied off by fault_reset_tie
 finding_halo_entered = spare_05 lies in the halo
+finding_column_entered = spare_05 has 1 cells in a bit-slice column
 finding_tie_removed = spare_05_or2: A is open
 finding_used_moved = spare_05_nand2 lies outside spare_05
 finding_gate_opened = GATE tied high with no spare flop in use

@@ -204,6 +204,43 @@ proc read_register_plan {block inst} {
     return $plan
 }
 
+# Boxes of the bit-slice columns from the registers of the FFT step's site list
+# Only the listed registers count. The line gates' clock gates and the tie cells of the ring words carry the
+# registers' names too, but the placer puts them where it likes. Registers that share a left edge form one column
+# where they stack row on row, so two lanes that start at the same x give two columns, not one box across the gap.
+proc fft_columns {block} {
+    global build
+    if {![file exists $build/fft_sites.csv]} { error "fft columns: no site list $build/fft_sites.csv" }
+    set file [open $build/fft_sites.csv]
+    gets $file
+    set stacks {}
+    while {[gets $file line] >= 0} {
+        set name [lindex [split $line ,] 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "fft columns: $name of the site list is not in the layout" }
+        set box [$inst getBBox]
+        dict lappend stacks [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    close $file
+    set columns {}
+    dict for {x boxes} $stacks {
+        set column {}
+        foreach box [lsort -integer -index 1 $boxes] {
+            lassign $box x0 y0 x1 y1
+            if {[llength $column] && $y0 <= [lindex $column 3]} {
+                lassign $column cx0 cy0 cx1 cy1
+                set column [list [expr {min($cx0, $x0)}] $cy0 [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+                continue
+            }
+            if {[llength $column]} { lappend columns $column }
+            set column $box
+        }
+        lappend columns $column
+    }
+    if {[llength $columns] == 0} { error "fft columns: the site list names no register" }
+    return $columns
+}
+
 proc find_macros {block} {
     global macro_roles
     set macro {}

@@ -17,25 +17,13 @@ foreach inst [dict values [find_macros $block]] {
     lappend clear [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set columns {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" || ![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)} [$inst getName]]} continue
-    set box [$inst getBBox]
-    set key [$box xMin]
-    if {[dict exists $columns $key]} {
-        lassign [dict get $columns $key] x0 y0 x1 y1
-        dict set columns $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    } else {
-        dict set columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
+set columns [fft_columns $block]
 set margin [ord::microns_to_dbu $spare_clearance]
-foreach box [dict values $columns] {
+foreach box $columns {
     lassign $box x0 y0 x1 y1
     lappend clear [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
-puts "spares: [llength $clear] areas to keep clear of, [dict size $columns] of them bit-slice columns"
+puts "spares: [llength $clear] areas to keep clear of, [llength $columns] of them bit-slice columns"
 
 # Test an island's footprint about a spot
 # The cells go in rows from 12 um left of the spot to a little past 12 um right of it, two or three rows up.

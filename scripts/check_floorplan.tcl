@@ -600,20 +600,7 @@ if {$stage eq "placed" && $count > 0} {
     }
 
     # Keep every spare cell out of the memory halos and the bit-slice columns
-    # A column is the box of the scripted FFT registers that share its left edge.
-    set columns {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^u_fft\.u_stage\d+\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)} [$inst getName]]} continue
-        set box [$inst getBBox]
-        set key [$box xMin]
-        if {[dict exists $columns $key]} {
-            lassign [dict get $columns $key] x0 y0 x1 y1
-            dict set columns $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        } else {
-            dict set columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
+    set columns [fft_columns $block]
     set halo_dbu [expr {round($macro_halo * $per_um)}]
     set halo_faults {}
     set column_faults {}
@@ -629,7 +616,7 @@ if {$stage eq "placed" && $count > 0} {
                     lappend in_halo "[$inst getName] in the halo of [$macro getName]"
                 }
             }
-            foreach column [dict values $columns] {
+            foreach column $columns {
                 lassign $column x0 y0 x1 y1
                 if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
                     lappend in_column [$inst getName]
@@ -643,7 +630,7 @@ if {$stage eq "placed" && $count > 0} {
         }
     }
     expect_none $halo_faults "no spare cell within $macro_halo um of a memory" "islands in a memory halo"
-    expect_none $column_faults "no spare cell in the [dict size $columns] bit-slice columns" "islands in bit-slice columns"
+    expect_none $column_faults "no spare cell in the [llength $columns] bit-slice columns" "islands in bit-slice columns"
 
     # Measure the reach from every logic cell to its nearest island
     set points [dict values $centres]

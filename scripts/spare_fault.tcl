@@ -81,6 +81,14 @@ switch $fault {
         }
         if {$moved == 0} { error "spare fault: no cell in $prefix" }
     }
+    column_entered {
+        # Move the island's tie cell onto the first register of the FFT site list
+        set file [open $build/fft_sites.csv]
+        gets $file
+        lassign [split [gets $file] ,] name x y
+        close $file
+        [spare_cell ${prefix}_tie0] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    }
     tie_removed {
         # Remove a tie cell, which leaves its gates' inputs open
         remove_cell [spare_cell ${prefix}_tie1]
