@@ -153,7 +153,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set slice_bits 28
 set slice_band 32
 set slice_pitch_factor 1.1
-set slice_lane_gap 6
+# Rows between lanes. At 6 rows the lanes and their clearance close one band, so no spare island fits inside it, and
+# at 512 points, where the band is about 1,500 um long, islands for reach then line both of its edges (80 of 165).
+# The derivative's 12 rows leave room for one island between lanes.
+set slice_lane_gap [size_setting {
+    vireo_rpu      6
+    vireo_rpu_p512 12
+}]
 set slice_stage_gap 1
 set slice_clearance 12.0
 # Lanes of the stage-3-onward columns, each given by its stages and running east. The derivative needs two, since
