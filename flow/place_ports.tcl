@@ -62,6 +62,19 @@ dict for {inst names} $ports_of {
         [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
 }
 
+# Add the reset synchronizer's stages at rst_n where the size asks for it
+set synchronizer {}
+if {$reset_sync_beside_pin} {
+    set pin [[$block findBTerm rst_n] getBBox]
+    foreach stage {stage0 stage1 stage2} {
+        set inst [$block findInst "u_reset_sync.$stage\$_DFF_P_"]
+        if {$inst eq "NULL"} { error "ports: no register u_reset_sync.$stage" }
+        lappend synchronizer $inst
+        lappend targets [list $inst rst_n [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+    }
+}
+
 # Pack the registers into the rows above the port buffers, each as near its pin as the row allows
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -93,7 +106,12 @@ foreach target [lsort -real -index 2 $targets] {
     set worst [expr {max($worst, $distance)}]
     incr placed
 }
-puts [format "ports: %d port registers fixed beside their pins, farthest %.1f um from its pin" $placed $worst]
+puts [format "ports: %d port registers fixed beside their pins, farthest %.1f um from its pin" \
+    [expr {$placed - [llength $synchronizer]}] $worst]
+foreach inst $synchronizer {
+    lassign [$inst getLocation] x y
+    puts [format "ports: %s fixed at (%.2f, %.2f) um beside rst_n" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 dict for {name registers} $registers_of {
     if {[llength $registers] > $port_register_limit} {
         puts "ports: $name reaches [llength $registers] registers, left to the placer"

@@ -60,6 +60,13 @@ set port_register_limit 4
 set port_register_first_row 2
 set port_register_rows 3
 set read_register_rows 4
+# rst_n reaches the synchronizer's first stage under a 2.8 ns bound. The derivative's placer put that stage about
+# 1,480 um of wire from the pin and missed the bound, so at that size the synchronizer is fixed beside the pin with
+# the port registers. The base keeps its placed stage, which meets the bound with 0.69 ns to spare.
+set reset_sync_beside_pin [size_setting {
+    vireo_rpu      0
+    vireo_rpu_p512 1
+}]
 set design_margins {-slew_margin 20 -cap_margin 10}
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
