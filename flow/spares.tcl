@@ -282,6 +282,12 @@ proc spare_row {block y} {
     }
     lindex $best 0
 }
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set gate_master [$db findMaster $spare_gate_cell]
 set low_master [$db findMaster $spare_tie_cell]
 set high_master [$db findMaster $spare_gate_high_cell]
@@ -292,24 +298,31 @@ foreach group $groups {
     set name [format "spare_gate_%02d" $gate_index]
     set x [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / double([llength $group]))}]
+    # Snap each free spot to a row, and take the first whose three cells miss every fixed cell
+    # Legalization otherwise pushes a tie up to 18 um from its gate, so the cells are placed on a row's sites and
+    # fixed, and the logic around them moves instead. Two fixed cells that overlap can't be legalized.
     set spot ""
     foreach offset $wide_offsets {
         lassign $offset - dx dy
-        if {[spare_spot_free [expr {$x + $dx}] [expr {$y + $dy}] $clear]} {
-            set spot [list [expr {$x + $dx}] [expr {$y + $dy}]]
-            break
+        if {![spare_spot_free [expr {$x + $dx}] [expr {$y + $dy}] $clear]} continue
+        set row [spare_row $block [expr {$y + $dy}]]
+        set site [[$row getSite] getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set snap_x [expr {$row_x + round(double($x + $dx - $row_x) / $site) * $site}]
+        set left [expr {$snap_x - [$low_master getWidth] - [ord::microns_to_dbu 0.48]}]
+        set right [expr {$snap_x + [$gate_master getWidth] + [$high_master getWidth] + [ord::microns_to_dbu 0.48]}]
+        set top [expr {$row_y + [$gate_master getHeight]}]
+        set blocked 0
+        foreach box $fixed_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$right > $x0 && $left < $x1 && $top > $y0 && $row_y < $y1} { set blocked 1; break }
         }
+        if {$blocked} continue
+        set spot [list $snap_x $row_y $row]
+        break
     }
     if {$spot eq ""} { error "spares: no free spot within reach of the centre of $name's group" }
-    lassign $spot x y
-
-    # Snap the spot to a row and hold the three cells there
-    # Legalization otherwise pushes a tie up to 18 um from its gate, so the cells are placed on a row's sites and
-    # fixed, and the logic around them moves instead.
-    set row [spare_row $block $y]
-    set site [[$row getSite] getWidth]
-    lassign [$row getOrigin] row_x y
-    set x [expr {$row_x + round(double($x - $row_x) / $site) * $site}]
+    lassign $spot x y row
 
     set gate [odb::dbInst_create $block $gate_master $name]
     set low [odb::dbInst_create $block $low_master ${name}_tielo]
