@@ -56,6 +56,13 @@ set scan_pin_span {27.72 643.44}
 
 # Placement
 set placement_density 0.60
+# The derivative's stage 3 twiddle table, its multipliers and its ring's head multiplexer are cones of small gates
+# that the placer packs to the density like any other logic, and their pins overflowed Metal2 by 19 tracks on 17 gcell
+# edges of the first global route. The derivative pads their cells by a site on each side.
+set fft_cone_padding [size_setting {
+    vireo_rpu      0
+    vireo_rpu_p512 1
+}]
 set port_register_limit 4
 set port_register_first_row 2
 set port_register_rows 3
