@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-SLICE = re.compile(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)((?:\[\d+\])*)")
+SLICE = re.compile(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate|active\.hop\.input_q)((?:\[\d+\])*)")
 
 
 def fail(message):
@@ -89,7 +89,8 @@ def hops(sites):
     result = []
     for stage, following in zip(stages, stages[1:]):
         out = centre.get((stage, "pipe_q"), centre.get((stage, "mux_q")))
-        into = centre.get((following, "delay_q0"), centre.get((following, "pipe_q"), centre.get((following, "mux_q"))))
+        into = centre.get((following, "active.hop.input_q"), centre.get((following, "delay_q0"),
+                          centre.get((following, "pipe_q"), centre.get((following, "mux_q")))))
         if out is None or into is None:
             fail(f"no column found between stages {stage} and {following}")
         result.append((stage, following, math.dist(out, into)))

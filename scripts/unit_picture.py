@@ -188,7 +188,7 @@ def main():
     lane_stage = {}
     with open(args.sites) as file:
         for row in csv.DictReader(file):
-            match = re.match(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate)", row["instance"])
+            match = re.match(r"u_fft\.u_stage(\d+)\.(pipe_q|delay_q|mux_q|active\.ring\.line_gate|active\.hop\.input_q)", row["instance"])
             if not match:
                 fail(f"site list names {row['instance']}, not a scripted FFT register")
             lane_stage[row["instance"]] = int(match.group(1))
