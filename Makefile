@@ -129,7 +129,7 @@ $(ROUTED_DEF) $(BUILD)/route/$(TOP).v: $(ROUTED) ;
 # GDS merged from the routed DEF, the kit's cells and the memories' layouts
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+MEMORIES ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
     RM_IHPSG13_1P_256x16_c2_bm_bist
 view = $(if $(wildcard $(PLATFORM)/$(1)/$(2).$(1)),$(PLATFORM)/$(1)/$(2).$(1),$(SRAM_VIEWS)/$(1)/$(2).$(1))
 $(GDS): $(call sums,$(ROUTED_DEF) scripts/merge_gds.py)
