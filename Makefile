@@ -17,6 +17,7 @@ POINTS_LOG2 ?= 8
 FLOW_PERIOD ?= 6.944
 BUILD ?= build/flow
 PIN_TABLE = flow/pin_positions.csv
+DECAP_TILES = flow/decap_tiles.csv
 else ifeq ($(TOP),vireo_rpu_p512)
 POINTS_LOG2 ?= 9
 FLOW_PERIOD ?= 8.333
@@ -24,6 +25,7 @@ BUILD ?= build/p512
 MEMORIES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
     RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 PIN_TABLE = $(BUILD)/pin_positions.csv
+DECAP_TILES = flow/decap_tiles_p512.csv
 else
 $(error TOP is $(TOP), which names no size: use vireo_rpu or vireo_rpu_p512)
 endif
@@ -101,7 +103,7 @@ $(eval $(call layout_stage,9_stitch,$(BUILD)/8_spares.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,10_repair,$(BUILD)/9_stitch.odb,flow/repair.tcl))
 $(eval $(call layout_stage,11_clock_tree,$(BUILD)/10_repair.odb,flow/clock_tree.tcl))
 $(eval $(call layout_stage,12_global_route,$(BUILD)/11_clock_tree.odb,flow/global_route.tcl))
-$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb flow/decap_tiles.csv,flow/detailed_route.tcl))
+$(eval $(call layout_stage,13_detailed_route,$(BUILD)/12_global_route.odb flow/decap.tcl $(wildcard $(DECAP_TILES)),flow/detailed_route.tcl))
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detailed_route.odb constraints/shift.sdc,flow/eco.tcl))
 $(eval $(call layout_stage,15_fill,$(BUILD)/14_eco.odb,flow/fill.tcl))
 
@@ -401,14 +403,15 @@ check_power_breakdown_fault:
 	exit $$status
 
 # Charge table of the decap tiles, which the decap step reads, from a sign-off's per-instance power and routed DEF
-# Name the run in TILES_RUN, since the table's first line records it.
+# Name the run in TILES_RUN, since the table's first line records it. Each size writes its own table. Until the table
+# exists the detailed route stage stops, and DECAP_TABLE=none lays a first layout out without decap.
 TILES_DEF ?= $(DROOP_DEF)
 TILES_POWER ?= $(DROOP_POWER)
 TILES_RUN ?=
 decap_tiles: $(DECAP_CAPACITANCE)
 	@test -n "$(TILES_RUN)" || { echo "decap_tiles: name the run of TILES_POWER and TILES_DEF as TILES_RUN"; exit 1; }
 	$(PYTHON) scripts/decap_tiles.py $(TILES_DEF) --power $(TILES_POWER) --run "$(TILES_RUN)" \
-	    --period $(FLOW_PERIOD) --capacitance $(DECAP_CAPACITANCE) --out flow/decap_tiles.csv \
+	    --period $(FLOW_PERIOD) --capacitance $(DECAP_CAPACITANCE) --out $(DECAP_TILES) \
 	    2>&1 | tee $(DECAP_BUILD)/tiles.log
 
 # Bad tile tables, and a missing one, that the decap step must refuse with the message each case expects

@@ -156,7 +156,13 @@ set route_time_limit 5400
 # The tile table holds each tile's charge a cycle in pC and idle logic in pF, from the last sign-off. The target
 # follows from the droop limit as a share of the supply, and a tile's shortfall may go to tiles up to the reach
 # away. Each cell's capacitance is in pF at the typical corner, wide cell first.
-set decap_table [expr {[info exists ::env(DECAP_TABLE)] ? $::env(DECAP_TABLE) : "flow/decap_tiles.csv"}]
+# Each size has its own table. DECAP_TABLE=none leaves the decap out of a first layout, whose power check then gives
+# the table.
+set decap_table [size_setting {
+    vireo_rpu      flow/decap_tiles.csv
+    vireo_rpu_p512 flow/decap_tiles_p512.csv
+}]
+if {[info exists ::env(DECAP_TABLE)]} { set decap_table $::env(DECAP_TABLE) }
 set decap_droop_limit 0.10
 set decap_supply 1.2
 set decap_spill_reach 3
