@@ -19,10 +19,13 @@ The record length is the top-level parameter ``POINTS_LOG2`` (default 8, legal
 8 to 10). You get N = 2**POINTS_LOG2 points a record and N/2 bins a spectrum.
 The block is built at N = 256, a 128-bin spectrum per half sweep, and this
 document gives every figure for that length. The rules themselves scale with
-the parameter, and the other lengths exist only for the cell counts of the
-sizing rule (see Record length under Sizes and margins). The ports, registers
-and word formats are given in the Vireo-RPU interface, which you use together
-with this document.
+the parameter. The same RTL is also built at N = 512 as a derivative block,
+``vireo_rpu_p512``, whose top differs from ``vireo_rpu`` only in its name and
+``POINTS_LOG2`` = 9. The section The 512-point derivative gives every figure
+that differs there. The 1,024-point length exists only for the cell counts of
+the sizing rule (see Record length under Sizes and margins). The ports,
+registers and word formats are given in the Vireo-RPU interface, which you
+use together with this document.
 
 The data flow runs through eight units.
 
@@ -1551,6 +1554,248 @@ The die area becomes the derivative's ``die_area_um2`` goal of at most
 2,737,132 um2 when its RTL is frozen.
 
 
+The 512-point derivative
+========================
+
+``vireo_rpu_p512`` is the same RTL at ``POINTS_LOG2`` = 9. It keeps the base's
+ports, clock, modes, reset, scan ports, word formats, registers and every rule
+of Normal operation and Special cases. Only the figures below change. Its
+testbench is the base's, compiled with the define ``VIREO_P512``, which
+selects the top and the case folder ``tests/cases/p512/``.
+
+Record and spectrum
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 256 points (``vireo_rpu``)
+     - 512 points (``vireo_rpu_p512``)
+   * - Points a record, bins a spectrum
+     - 256, 128
+     - 512, 256
+   * - NCO point index, grid step
+     - bits 31:24, 2**24
+     - bits 31:23, 2**23
+   * - Step clamp
+     - 0 to 2**24 - 1
+     - 0 to 2**23 - 1
+   * - Crossing dropped at record position
+     - 256 or more
+     - 512 or more
+   * - Window table (``WINDOW``)
+     - 0x200 to 0x27F, 128 words
+     - 0x200 to 0x2FF, 256 words
+   * - Spectrum (``SPECTRUM``)
+     - 0x400 to 0x4FF, 0x400 + 128*bank + bin
+     - 0x400 to 0x5FF, 0x400 + 256*bank + bin
+   * - FFT stages, scaled stages, output scale
+     - 8, 1 3 5 7, 1/16
+     - 9, 1 3 5 7 9, 1/32
+   * - Output position of bin k
+     - bitreverse8(k)
+     - bitreverse9(k), so 2*bitreverse8(k) for k below 256
+   * - Last bin written (output position)
+     - 127 (254)
+     - 255 (510)
+   * - Peak bins
+     - 1 to 126
+     - 1 to 254
+   * - Peak position (1/64 bin)
+     - 13 bits, up to 8,096
+     - 14 bits, up to 16,288
+   * - Point queue
+     - 64 entries
+     - 64 entries
+   * - Pipeline depth P
+     - 17
+     - 21
+   * - Record throughput
+     - 1,200 cycles a record
+     - 1,200 cycles a record
+
+The throughput stays at one record a half sweep. The FFT steps in 512 of
+every 1,200 cycles (43%), and the point rate of the resonant sweep peaks at
+256*pi/1,200 = 0.67 points a cycle, still below one, so outside a fill the
+queue holds at most one point. The report, packet and register formats are
+unchanged. Range and Doppler keep their 16-bit fields in 1/128 bin, which
+hold the largest range (32,576) and Doppler (-16,256 to 16,256) at 512
+points.
+
+Memories
+--------
+
+The five macros are the same at both lengths. At 512 points the delay-line,
+window and spectrum memories are used in full, and the spectrum memory is the
+two-port 512x32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Instance
+     - Macro
+     - Use at 256 points
+     - Use at 512 points
+   * - ``u_delay256_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - FFT stage 1, 128 of 256 words
+     - FFT stage 1, 256 of 256 words
+   * - ``u_delay128_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FFT stage 2, 64 points in 32 of 64 words
+     - FFT stage 2, 128 points in 64 words
+   * - ``u_warp_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Warp table, 480 of 512 words
+     - Warp table, 480 of 512 words
+   * - ``u_spectrum_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist at 256 points,
+       RM_IHPSG13_2P_512x32_c2_bm_bist at 512 points
+     - Two banks of 128 bins
+     - Two banks of 256 bins
+   * - ``u_window_ram``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - First half of the window, 128 of 256 words
+     - First half of the window, 256 of 256 words
+
+FFT
+---
+
+The nine stages follow the rules of Algorithm at ``N`` = 512, in groups of
+three (stages 1 to 3, 4 to 6 and 7 to 9). Stage 9 is the last and takes no
+factor, and the output is the DFT scaled by 1/32. The delay line of stage
+``s`` is 2**(9-s) deep, 511 words in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Stage
+     - Depth
+     - Storage
+     - Lines of two words
+   * - 1
+     - 256
+     - ``u_delay256_ram``
+     -
+   * - 2
+     - 128
+     - ``u_delay128_ram``
+     -
+   * - 3 to 6
+     - 64, 32, 16, 8
+     - Registers, as Register delay lines gives
+     - 31, 15, 7 and 3 lines, 56 line gates
+   * - 7 to 9
+     - 4, 2, 1
+     - Registers that shift
+     -
+
+Stages 3 to 9 hold 127 words of 28 bits (3,556 flops). P is 21: the input
+register of stage 1, the commutator output register of each of the nine
+stages, two pipeline registers in each of the five stages that multiply
+(2, 3, 5, 6 and 8), and the input register of stage 4, which takes the output
+of stage 3 in a register of its own because the register stages are placed
+in two lanes from 512 points. An input therefore leaves 532 enabled steps
+after it enters, and the output position counter starts at 492, which is
+-532 modulo 512. The output of record ``r`` completes at enabled step
+512r + 1043, while the 20th point of record r + 2 enters. After a stop the
+FFT holds the last record and the last 20 outputs of the one before. At most
+two records lie between the FFT input and its output (512 < 511 + 21 <
+1,024), so the record flag queue of ``u_power`` keeps its two entries.
+
+Peak finder budget
+------------------
+
+The last bin of record ``r`` (bin 255, output position 510) is written in
+cycle W, and the first write of its bank by record r + 2 (bin 0, position 0)
+comes 2*512 - 510 = 514 enabled steps later, so ``u_peak`` has at least 513
+cycles from ``spectrum_ready``. Its sequence is the base's with 128 more bin
+reads: bins 0 to 255 are read in cycles S + 2 to S + 257, the neighbours of
+the four peaks follow 13 cycles apart, the last read is in S + 302, and
+``peak_valid`` follows in S + 313. The margins are 211 cycles to the rewrite
+and 199 to the next ``spectrum_ready``, which comes 512 cycles after S at the
+earliest.
+
+Point queue depth
+-----------------
+
+The queue keeps its 64 entries at 512 points. By the method of Point queue
+depth, a half sweep with ``m`` pushed points needs ``F = 512 - m`` fill
+cycles, and grid point ``j`` of the next half sweep lies near sample
+``(1200/pi) * acos(1 - (j + 0.5)/256)`` on the resonant sweep and
+``(j + 0.5) * 1200/512`` at the constant nominal rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Points in the short half sweep
+     - Fill cycles ``F``
+     - Wait, resonant
+     - Wait, constant rate
+     - Wait, clamp rate
+   * - 384
+     - 128
+     - 14
+     - 55
+     - 128
+   * - 300
+     - 212
+     - 38
+     - 90
+     - 212
+   * - 235
+     - 277
+     - 64
+     - 118
+     - 277
+   * - 234
+     - 278
+     - 65
+     - 119
+     - 278
+   * - 150
+     - 362
+     - 107
+     - 154
+     - 362
+   * - 3
+     - 509
+     - 196
+     - 217
+     - 509
+   * - 0
+     - 512
+     - 198
+     - 218
+     - 512
+
+This is a limit of the derivative that the base does not have. On the
+resonant sweep a half sweep of 234 points or fewer makes more than 64 points
+of the next half sweep wait, so the queue drops points of that record. Each
+is counted in ``DROP_QUEUE_COUNT``, the record is flagged invalid, counted
+once in ``INVALID_COUNT`` and completed by fill zeros, and its sweep gives no
+target. Later records are not affected. At the constant nominal rate the
+limit is a half sweep of about 360 points, and at the clamp rate 447. A queue
+deep enough for an empty record (about 200 entries) was not built, because it
+would cost more area than the case is worth. The case ``p512/short_sweep``
+cuts a forward half to 299 points and leaves a record of 3 points behind it,
+whose fill drops 235 points of the next record.
+
+Spectrum reads while running
+----------------------------
+
+A ``SPECTRUM`` word returns the power written to it last before the read. At
+256 points a read of the whole handed bank ends before record r + 2 rewrites
+it, but at 512 points it does not: the read takes at least 1,280 cycles after
+the peak finder's own reads, while record r + 2 starts to rewrite the bank
+about 1,200 cycles after the hand-over. The Vireo-RPU interface (Spectrum
+reads while running) states which bins keep their record.
+
 Floorplan
 =========
 
@@ -2427,101 +2672,18 @@ buffers that drove them in release 1.5.
 ECO 2
 =====
 
-ECO 2 is the first change made in metal alone on the spares. ``STATUS`` bit 2
-(``read_bank``) reads the complement of the power unit's ``write_bank``, the
-bank of the last spectrum handed to the peak finder once one has been handed
-since reset. The interface page, as ECO 2 patches it, describes the bit.
+ECO 2 added ``STATUS`` bit 2 (``read_bank``), the complement of the power
+unit's ``write_bank``, once a spectrum has been handed since reset. Releases
+1.5 and 1.6 made it in metal alone on the spares of the routed base. From
+release 1.7 the bit is in the RTL, the model, the testbench and the cases, and
+the interface page describes it with the rest of ``STATUS``. The ECO's query,
+patch and route stages, its two sign-off configurations and its planted
+faults are built from release 1.6's commit only, and its run records stay as
+they were.
 
-The edit needs no new state. It reads the bank register, two decode nets
-that the synthesized netlist already holds and the next state of bit 2 of the
-holding register:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Net
-     - Function
-     - Found as
-   * - ``u_power.write_bank``
-     - the power unit's bank register
-     - the Q net of the register
-   * - index decode
-     - ``address[3:0] == 4``, the ``STATUS`` index decode
-     - the one net of that function over ``address[3:0]``
-   * - register read select
-     - ``in_register`` (``address[13:4] == 10'h100``) with no table read
-       waiting
-     - the one net of that function over ``address[13:4]`` and ``waiting``
-   * - next state of ``u_report.holding_data[2]``
-     - bit 2 of the read-back word, which is 0 whenever ``STATUS`` is read
-     - the D net of the register
-
-Synthesis numbers its nets afresh whenever the RTL changes, so the patch
-finds the two decode nets by their function instead of their names. It
-collects the combinational fan-in cones of the D pins of
-``u_report.holding_data[0]`` and ``holding_data[1]``, the ``STATUS`` bits that
-the read-back word already carries, and evaluates every net in them over all
-values of the decoder's registers that the table names (16 values for the
-index decode, 2,048 for the select). Each cell's function is taken from its
-Liberty view. A net whose cone reaches any other register, a memory or a port
-is not a candidate. Both cones are searched because on release 1.5 only bit 0
-reads the select in this polarity, and bit 1 reads its complement. The patch
-stops with an error if no net or more than one net has the function. It never
-takes a complement or picks among candidates, because an inverter would be one
-more spare and a choice among equal nets would be a guess. Registers are found by their RTL
-names, without the flop type that synthesis appends. On release 1.5 the query
-gives ``_04242_`` for the index decode and ``_03423_`` for the select. The
-equivalence check of sign-off proves the edited netlist equal to the synthesis
-of the ECO's RTL.
-
-``make eco2_query_fault`` plants three faults, each in a copy of the base's
-routed database, and passes only when the patch goes through on the base and
-stops with the expected message on every fault:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Fault
-     - Change to the copy, and the message the patch stops on
-   * - ``index_doubled``
-     - a twin of the index decode's driver, on the same inputs, takes over one
-       of the decode's loads in the read-back cone: 2 nets are the index
-       decode
-   * - ``index_removed``
-     - the index decode's driver reads ``write_bank`` in place of its first
-       input: no net is the index decode
-   * - ``select_removed``
-     - the same for the select: no net is the register read select
-
-A buffered copy of a net is the same signal, so the query joins it to the net
-that logic drives. The select of release 1.6's base has one load in the
-read-back cone, so a twin cannot take a load while the select keeps one, and
-no doubled fault is planted for it. The query for both nets is one procedure.
-
-Where the select's net already drives as many pins as the fanout limit (8)
-allows, the patch reads the select through the free inverter of the gates'
-island, from a net of the cone that carries the select's complement. Several
-such nets may exist, each a signal of its own with the same function, and the
-patch takes the one that drives the fewest pins. The edit then changes one net
-more, and the ECO configurations' goal follows the edit's count (13 on release
-1.6's base, 12 on release 1.5's).
-
-If the edit does not route clean through the gates' island, it is made again
-with that island left out, up to three tries (release 1.6's base routes on the
-second, through ``spare_40``).
-
-Five spares make the new term, six where the select is read through an
-inverter. The first inverter of a pair, in the island nearest the bank
-register, drives the long wire to the island nearest the holding register,
-where the second inverter, a NAND2, a NOR2 and an OR2 give
-``bit2 = old_bit2 | (index & select & ~write_bank)``. The edit script counts
-the nets that it changes, each tie net that loses a pin included, and the
-sign-off configurations of ECO 2 hold the rerouted nets to that count. The new
-wires use Metal1 to Metal4, so Metal5, TopVia1 and TopMetal1 keep their masks,
-and every other net keeps its wires. The run record of release 1.5 gives the
-spares used, the nets, the wire and its slack.
+The spare islands and the spare clock gates stay in both sizes for the next
+change in metal. The integration notes say how such a change opens a spare
+gate.
 
 Scan
 ====
