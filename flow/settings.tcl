@@ -166,10 +166,10 @@ if {[info exists ::env(DECAP_TABLE)]} { set decap_table $::env(DECAP_TABLE) }
 set decap_droop_limit 0.10
 set decap_supply 1.2
 # The derivative's tracker and resampler in the south-west draw up to 1 pC a tile, a share that no 50 um tile's gaps
-# can hold, so its shortfall spreads up to 5 tiles away.
+# can hold, so its shortfall spreads up to 6 tiles away, the least reach at which the whole target is placed.
 set decap_spill_reach [size_setting {
     vireo_rpu      3
-    vireo_rpu_p512 5
+    vireo_rpu_p512 6
 }]
 set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
