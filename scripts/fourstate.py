@@ -26,6 +26,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--simulator", required=True, help="command that takes an option file last")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--define", action="append", default=[], help="macro for the bench, such as VIREO_P512")
     parser.add_argument("--case", default="tests/cases/workload")
     parser.add_argument("--cycles", type=int, default=8000)
     parser.add_argument("--timeout", type=int, default=1500)
@@ -57,6 +58,8 @@ def main():
         for model in models:
             file.write(model + "\n")
         file.write(os.path.abspath(args.netlist) + "\n")
+        for name in args.define:
+            file.write(f"+define+{name}\n")
         file.write(os.path.join(HERE, "fourstate_tb.sv") + "\n")
         file.write(f"+case_path={os.path.abspath(args.case)}\n")
         file.write(f"+cycles={args.cycles}\n")

@@ -25,7 +25,11 @@ module fourstate_tb;
     logic        report_ready;
     wire  [7:0]  scan_out;
 
+`ifdef VIREO_P512
+    vireo_rpu_p512 dut (
+`else
     vireo_rpu dut (
+`endif
         .clk          (clk),
         .rst_n        (rst_n),
         .sample_data  (sample_data),

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--simulator", required=True, help="command that takes an option file last")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--define", action="append", default=[], help="macro for the bench, such as VIREO_P512")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--capture-scan-mode", type=int, default=1, choices=(0, 1))
     parser.add_argument("--timeout", type=int, default=900)
@@ -236,6 +237,8 @@ def main():
             file.write(os.path.join(MACRO_MODELS, macro + ".v") + "\n")
         file.write(os.path.abspath(args.netlist) + "\n")
         file.write(f"+incdir+{os.path.abspath(args.build)}\n")
+        for name in args.define:
+            file.write(f"+define+{name}\n")
         file.write(os.path.join(HERE, "scan_shift_tb.sv") + "\n")
         file.write(f"+capture_scan_mode={args.capture_scan_mode}\n")
     command = shlex.split(args.simulator) + [files]

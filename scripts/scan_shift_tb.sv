@@ -17,7 +17,11 @@ module scan_shift_tb;
     wire         report_valid;
     wire  [63:0] report_data;
 
+`ifdef VIREO_P512
+    vireo_rpu_p512 dut (
+`else
     vireo_rpu dut (
+`endif
         .clk          (clk),
         .rst_n        (rst_n),
         .sample_data  (24'd0),
