@@ -3,7 +3,9 @@
 CHECKS_BUILD ?= $(if $(filter vireo_rpu,$(TOP)),build/checks,build/checks_p512)
 FINAL_NETLIST ?= $(BUILD)/route/$(TOP).v
 FFT_SITES ?= $(BUILD)/fft_sites.csv
-FOURSTATE_CASE ?= tests/cases/workload
+FOURSTATE_CASE ?= $(if $(filter vireo_rpu,$(TOP)),tests/cases/workload,tests/cases/p512/workload)
+# The benches instantiate the derivative's top where this is defined
+BENCH_DEFINES = $(if $(filter vireo_rpu_p512,$(TOP)),--define VIREO_P512)
 FOURSTATE_CYCLES ?= 12000
 LIBERTY_TYPICAL ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -27,13 +29,13 @@ own_checks:
 scan_shift:
 	mkdir -p $(CHECKS_BUILD)/logs
 	$(PYTHON) scripts/scan_shift.py --simulator "$(SIMULATE) --top scan_shift_tb -f" \
-	    --build $(CHECKS_BUILD)/scan_shift $(SCAN_OPTIONS) $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/logs/scan_shift.log
+	    --build $(CHECKS_BUILD)/scan_shift $(BENCH_DEFINES) $(SCAN_OPTIONS) $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/logs/scan_shift.log
 
 # Run a bench case from X
 fourstate:
 	mkdir -p $(CHECKS_BUILD)/logs
 	$(PYTHON) scripts/fourstate.py --simulator "$(SIMULATE) --top fourstate_tb -f" \
-	    --build $(CHECKS_BUILD)/fourstate --case $(FOURSTATE_CASE) --cycles $(FOURSTATE_CYCLES) \
+	    --build $(CHECKS_BUILD)/fourstate $(BENCH_DEFINES) --case $(FOURSTATE_CASE) --cycles $(FOURSTATE_CYCLES) \
 	    $(FINAL_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/logs/fourstate.log
 
 # Measure the scripted registers against their sites
