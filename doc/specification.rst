@@ -2019,10 +2019,49 @@ west or south of its recorded place.
      - 27.72
      - 643.44
 
-The FFT's 144 column places from stage 3 onward need two lanes at this width.
-Both run east, stage 3 in the first and stages 4 to 9 in the second
-(``slice_lanes`` in ``flow/settings.tcl``), so that stage 9 ends beside
-``u_power``.
+The FFT's 144 column places from stage 3 onward need two lanes at this width,
+and a lane holds 85. Both lanes run east, stage 3 in the first and stages 4 to
+9 in the second (``slice_lanes`` in ``flow/settings.tcl``), so that stage 9
+ends beside ``u_power``, above the spectrum memory. The pitch is 19.20 um. The
+lanes stand 12 rows (45.36 um) apart, where the base's stand 6 apart, so that
+a spare island fits between them (see Spare cells). The second lane reaches
+below the warp memory, so it starts 12 um east of that memory's read-data
+registers, not 12 um east of the memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 26 24
+
+   * - Lane
+     - Stages
+     - Places
+     - x of the columns (um)
+     - Rows (um)
+   * - Header
+     - 1 and 2
+     - 3
+     - 679.20, 1,162.56 and 1,181.76
+     - 1,013.04 to 1,118.88
+   * - First
+     - 3
+     - 66
+     - 436.32 to 1,684.32
+     - 861.84 to 967.68
+   * - Second
+     - 4 to 9
+     - 78
+     - 461.28 to 1,939.68
+     - 710.64 to 816.48
+
+Stage 4 takes its input through a register of its own
+(``u_fft.u_stage4.active.hop.input_q``), which stands as the first column of
+the second lane. The change of lane is therefore one hop from register to
+register, with no logic on it: from stage 3's ``pipe_q`` at x 1,684.32 um in
+the first lane to stage 4's ``input_q`` at x 461.28 um in the second, 1,223.0
+um across and 151.2 um down, 1,374.2 um of wire a bit. From ``input_q`` the
+data runs 614.4 um along the lane to the butterfly beside stage 4's
+``delay_q[0]``. The script prints both lengths, and it stops if a stage with
+an input register does not begin a lane.
 
 Bit-slice placement
 -------------------
@@ -2215,6 +2254,14 @@ sizing. Its nets and buffers are marked dont_touch, and the clock-tree,
 global-route and post-route ECO stages stop if a repair has changed it. The
 final stage reports its levels, insertion delay, spread, and recovery and
 removal slack.
+
+``rst_n`` reaches the synchronizer's first stage under a bound of 2.8 ns (see
+the functional constraints). In the base the placer puts the synchronizer
+near enough, with 0.69 ns to spare. In the derivative it put the first stage
+about 1,480 um of wire from the pin, which missed the bound by 0.143 ns, so
+the port step fixes the derivative's three synchronizer stages in the rows
+above the ``rst_n`` pin (``reset_sync_beside_pin`` in ``flow/settings.tcl``).
+The tree then grows from the middle of the south edge.
 
 Power grid
 ==========
@@ -2521,6 +2568,44 @@ corner and 85.6 uW at the fast corner, under 0.1% of the workload's power at
 the typical corner. The sign-off's power check reads the decap cells' leakage
 from the Liberty, so the layout's power figures include it.
 
+The derivative has a tile table of its own (``flow/decap_tiles_p512.csv``).
+It is written by ``make decap_tiles`` from a first routed layout of the
+derivative, laid out without decap (``DECAP_TABLE=none``), and from that
+layout's power check at 120 MHz: 228.03 pC a cycle over 947 tiles and 457.2
+pF of idle logic, so the target is 1,443.1 pF. The tracker and resampler in
+the south-west draw up to 1 pC a tile, which no tile's own gaps can hold. At
+the base's reach of three tiles the step placed 1,340.9 pF (92.9%), and at
+five tiles 1,439.5 pF, which left the whole block at 10.02%. The derivative's
+shortfall therefore spreads up to six tiles (300 um), the least reach at
+which the whole target is placed. The droop figures are ``make decap_droop``
+on the routed layout with its own power check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (derivative)
+     - Target
+     - Routed layout
+   * - Decap capacitance
+     - 1,443.1 pF, derived
+     - 1,458.6 pF (101.1%)
+   * - In the tiles' own gaps, and in their neighbours'
+     - shares of 1,489.4 pF
+     - 866.3 pF and 592.2 pF
+   * - Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
+     - reported
+     - 36,985 and 8,187
+   * - Tiles short of their share after the spill
+     - reported
+     - 34 of 947, by 41.8 pF in all
+   * - Droop, whole block
+     - 10% of VDD or less
+     - 9.92%
+   * - Droop, 99th percentile and worst tile
+     - reported
+     - 58.3% and 72.8%
+
 What the figures leave out
 --------------------------
 
@@ -2602,7 +2687,15 @@ islands are added where logic would lie more than 150 um from one. Release
 logic cell lies 153.5 um from the centre of its nearest island. Release 1.6,
 whose placement differs, has 96 islands, 80 on the grid and 16 added, 1,344
 cells. The island count follows the placement, so a layout's own count is the
-one that the floorplan and scan check reports. The spares
+one that the floorplan and scan check reports.
+
+The derivative's core is 1.19 times the base's, so its island count must lie
+between 95 and 131. Its FFT lanes are about 1,500 um long. With the base's 6
+rows between lanes, the lanes and their 12 um clearance closed one band about
+255 um high, in which no island fits, and 80 islands were added along both of
+its edges for reach (165 in all). With 12 rows between lanes an island fits
+between them, and the derivative has 121 islands, 103 on the grid and 18
+added for reach. The spares
 stage writes the plan (``spares.csv`` in the build folder), and the floorplan
 and scan check holds the placed islands to it.
 
