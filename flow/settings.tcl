@@ -56,10 +56,24 @@ set scan_pin_span {27.72 643.44}
 
 # Placement
 set placement_density 0.60
+# The derivative's stage 3 twiddle table, its multipliers and its ring's head multiplexer are cones of small gates
+# that the placer packs to the density like any other logic, and their pins overflowed Metal2 by 19 tracks on 17 gcell
+# edges of the first global route. The derivative pads their cells by a site on each side.
+set fft_cone_padding [size_setting {
+    vireo_rpu      0
+    vireo_rpu_p512 1
+}]
 set port_register_limit 4
 set port_register_first_row 2
 set port_register_rows 3
 set read_register_rows 4
+# rst_n reaches the synchronizer's first stage under a 2.8 ns bound. The derivative's placer put that stage about
+# 1,480 um of wire from the pin and missed the bound, so at that size the synchronizer is fixed beside the pin with
+# the port registers. The base keeps its placed stage, which meets the bound with 0.69 ns to spare.
+set reset_sync_beside_pin [size_setting {
+    vireo_rpu      0
+    vireo_rpu_p512 1
+}]
 set design_margins {-slew_margin 20 -cap_margin 10}
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
@@ -142,10 +156,21 @@ set route_time_limit 5400
 # The tile table holds each tile's charge a cycle in pC and idle logic in pF, from the last sign-off. The target
 # follows from the droop limit as a share of the supply, and a tile's shortfall may go to tiles up to the reach
 # away. Each cell's capacitance is in pF at the typical corner, wide cell first.
-set decap_table [expr {[info exists ::env(DECAP_TABLE)] ? $::env(DECAP_TABLE) : "flow/decap_tiles.csv"}]
+# Each size has its own table. DECAP_TABLE=none leaves the decap out of a first layout, whose power check then gives
+# the table.
+set decap_table [size_setting {
+    vireo_rpu      flow/decap_tiles.csv
+    vireo_rpu_p512 flow/decap_tiles_p512.csv
+}]
+if {[info exists ::env(DECAP_TABLE)]} { set decap_table $::env(DECAP_TABLE) }
 set decap_droop_limit 0.10
 set decap_supply 1.2
-set decap_spill_reach 3
+# The derivative's tracker and resampler in the south-west draw up to 1 pC a tile, a share that no 50 um tile's gaps
+# can hold, so its shortfall spreads up to 6 tiles away, the least reach at which the whole target is placed.
+set decap_spill_reach [size_setting {
+    vireo_rpu      3
+    vireo_rpu_p512 6
+}]
 set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -153,7 +178,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set slice_bits 28
 set slice_band 32
 set slice_pitch_factor 1.1
-set slice_lane_gap 6
+# Rows between lanes. At 6 rows the lanes and their clearance close one band, so no spare island fits inside it, and
+# at 512 points, where the band is about 1,500 um long, islands for reach then line both of its edges (80 of 165).
+# The derivative's 12 rows leave room for one island between lanes.
+set slice_lane_gap [size_setting {
+    vireo_rpu      6
+    vireo_rpu_p512 12
+}]
 set slice_stage_gap 1
 set slice_clearance 12.0
 # Lanes of the stage-3-onward columns, each given by its stages and running east. The derivative needs two, since
@@ -162,6 +193,84 @@ set slice_lanes [size_setting {
     vireo_rpu      {}
     vireo_rpu_p512 {{3} {4 5 6 7 8 9}}
 }]
+
+# Spots of a memory's read-data registers, in the rows just below its pins, each as {register x y pin_x pin_y} in um
+# Each register goes as near its pin as one of the rows allows. Registers already fixed are left out.
+proc read_register_plan {block inst} {
+    global macro_halo read_register_rows
+    set row_height 3.78
+    set core [$block getCoreArea]
+    set core_bottom [ord::dbu_to_microns [$core yMin]]
+    set core_left [ord::dbu_to_microns [$core xMin]]
+    set core_right [ord::dbu_to_microns [$core xMax]]
+    set box [$inst getBBox]
+    set top_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $macro_halo - $core_bottom) / $row_height)) - 1}]
+    set row_ends {}
+    set targets {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [iterm_place $iterm] pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![register_like $register] || [$register getPlacementStatus] eq "FIRM"} continue
+            lappend targets [list $register [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+        }
+    }
+    set plan {}
+    foreach target [lsort -real -index 1 $targets] {
+        lassign $target register pin_x pin_y
+        set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
+        set want [expr {min(max(round(($pin_x - $width / 2.0) / 0.48) * 0.48, $core_left), $core_right - $width)}]
+        set spot ""
+        for {set row $top_row} {$row > $top_row - $read_register_rows} {incr row -1} {
+            set free [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : $core_left}]
+            set x [expr {max($want, $free)}]
+            if {$spot eq "" || abs($x - $want) < abs([lindex $spot 1] - $want)} { set spot [list $row $x] }
+        }
+        lassign $spot row x
+        set y [expr {$core_bottom + $row * $row_height}]
+        dict set row_ends $row [expr {$x + $width}]
+        lappend plan [list $register $x $y $pin_x $pin_y]
+    }
+    return $plan
+}
+
+# Boxes of the bit-slice columns from the registers of the FFT step's site list
+# Only the listed registers count. The line gates' clock gates and the tie cells of the ring words carry the
+# registers' names too, but the placer puts them where it likes. Registers that share a left edge form one column
+# where they stack row on row, so two lanes that start at the same x give two columns, not one box across the gap.
+proc fft_columns {block} {
+    global build
+    if {![file exists $build/fft_sites.csv]} { error "fft columns: no site list $build/fft_sites.csv" }
+    set file [open $build/fft_sites.csv]
+    gets $file
+    set stacks {}
+    while {[gets $file line] >= 0} {
+        set name [lindex [split $line ,] 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "fft columns: $name of the site list is not in the layout" }
+        set box [$inst getBBox]
+        dict lappend stacks [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    close $file
+    set columns {}
+    dict for {x boxes} $stacks {
+        set column {}
+        foreach box [lsort -integer -index 1 $boxes] {
+            lassign $box x0 y0 x1 y1
+            if {[llength $column] && $y0 <= [lindex $column 3]} {
+                lassign $column cx0 cy0 cx1 cy1
+                set column [list [expr {min($cx0, $x0)}] $cy0 [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+                continue
+            }
+            if {[llength $column]} { lappend columns $column }
+            set column $box
+        }
+        lappend columns $column
+    }
+    if {[llength $columns] == 0} { error "fft columns: the site list names no register" }
+    return $columns
+}
 
 proc find_macros {block} {
     global macro_roles
