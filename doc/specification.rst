@@ -1550,8 +1550,11 @@ the synthesized netlist.
    * - Starting utilization
      - 51.86%
 
-The die area becomes the derivative's ``die_area_um2`` goal of at most
-2,737,132 um2 when its RTL is frozen.
+The derivative's RTL is frozen at release 1.7's RTL, which last changed in
+commit 8d691b1 (stage 4's input register). From the freeze its die area stands
+as the ``die_area_um2`` goal of at most 2,737,132 um2 in the derivative's
+sign-off configuration, and it joins the derivative's locked limits at the
+next review.
 
 
 The 512-point derivative
