@@ -13,7 +13,9 @@ of release 1.1: findings LR-1 to LR-5 of a review of the release 1.0 layout,
 and cases RS-1 to RS-5 of the review of the re-spin's plan. The fifth holds
 cases EC-1 to EC-5 of ECO 1 (release 1.2), the sixth cases RC-1 to RC-6 of
 release 1.3, which rolls ECO 1 into the RTL, and the seventh cases SG-1 to
-SG-5 of release 1.4, the 144 MHz speed grade.
+SG-5 of release 1.4, the 144 MHz speed grade. Later tables hold the cases of
+releases 1.5, 1.6 and 1.7, the last of which rolls ECO 2 into the RTL and adds
+the 512-point derivative.
 
 The Test or run column names what covers each finding, and gives the result
 where a run record states one. Bench runs are named by their plusarg of the
@@ -1057,3 +1059,98 @@ run record Release 1.6.
      - Utilization at the floorplan against 53.0% in the floorplan and scan
        check and ``make utilization``. The area of each lever in the
        specification and the run record.
+
+Release 1.7: ECO 2 rolled in, and the 512-point derivative
+==========================================================
+
+The plan of release 1.7 (ECO 2 rolled into the RTL, model, bench and cases,
+a fresh base, and a derivative at 512 points with the five memories in the
+roles that the requirements list) was read together with the requirements,
+the specification, the interface page, the RTL, the model, the testbench, the
+case generator, ECO 2's patches, the flow scripts and release 1.6's run
+record. That reading reported cases DV-1 to DV-5, and all five were fixed in
+the plan. Runs are those of the run record Release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DV-1 A spectrum bank cannot be read whole while the derivative runs
+     - A table read returns one word in 5 cycles, so 256 bins take at least
+       1,280 cycles, after ``u_peak``'s own reads of the same bank, which
+       win. Record r + 2 starts to rewrite the handed bank about 1,250
+       cycles after the handover, so bins 192 to 255 are rewritten before
+       the host reads them. At 256 points the read takes 776 cycles and
+       fits. The model refused a SPECTRUM read within 8 cycles of an FFT
+       step, so no case showed it.
+     - High
+     - The interface page states, for 512 points, which bins of a read made
+       while the datapath runs keep their record and that the rest return
+       the later record's power. The model and a derivative case follow
+       that rule.
+     - ``p512/status_bank``, played after the derivative's ``bins`` run, reads
+       bins 0 to 47 of a bank right after its handover and three pairs of
+       bins after record 2 has rewritten the upper bin of each pair; all
+       words match the model on the RTL, and the run fails with one
+       expected word changed (run record Release 1.7 derivative bench). No
+       single whole-bank read is in a case, since the read latencies that
+       the model leaves open let some word meet its own rewrite.
+   * - DV-2 The point queue overflows behind a short half sweep at 512 points
+     - The queue has 64 entries at every length. Behind an empty record 198
+       points of the next half sweep wait at 512 points, against 28 at 256,
+       so a half sweep of about 234 points or fewer drops points of the next
+       record and marks it invalid.
+     - Medium
+     - The specification states the derivative's limit and its outcome
+       (points dropped and counted, the next record invalid), and the
+       derivative's ``short_sweep`` case expects it. A queue of about 200
+       entries would cost more area than the case is worth.
+     - The derivative's ``short_sweep`` run: a 3-point record drops 235
+       points of the next, which is flagged invalid (``DROP_QUEUE_COUNT``
+       235, ``INVALID_COUNT`` 1). At 256 points the generator checks that
+       nothing is dropped.
+   * - DV-3 Stages 3 to 9 do not fit one eastward lane
+     - 127 delay columns, 7 ``mux_q`` and 4 ``pipe_q`` columns with 6 stage
+       gaps need about 144 places at the 18.72 um pitch, and a 2,090 um core
+       holds about 88. The bit-slice script snaked, so the second lane ran
+       west and stage 9 ended 760 to 1,100 um from ``u_power``.
+     - Medium
+     - Two lanes that both run east, stage 3 in the first and stages 4 to 9
+       in the second, ending beside ``u_power``. From 512 points stage 4
+       takes its input through a register of its own at the head of the
+       second lane, so the one long hop runs from register to register.
+     - The FFT lanes and the hop's length and slack in the run record
+       Release 1.7. The bit-slice check and placed and routed timing of the
+       derivative in its sign-off.
+   * - DV-4 Stage 3's ring puts about 900 nets across one cut of the lane
+     - Line l's head stood at column 1 + l and its tail at 1 + l + L. At 512
+       points stage 3's 31 lines put 868 tail-to-head nets of about 580 um
+       across the middle of the band, 172% of one lane step's free tracks.
+       At 256 points the same cut carried 448 nets, and release 1.6's
+       global-route overflow rose from 4 to 25 tracks.
+     - Medium
+     - Each line's tail column stands beside its head column in both sizes,
+       and the head multiplexer spreads along the heads.
+     - Global-route overflow and wire length of the base before and after
+       (14 to 0 tracks, routed wire 2,559,818 to 2,410,473 um, run record
+       Paired tail and head columns) and of the derivative (run record
+       Release 1.7). The bit-slice check on both databases.
+   * - DV-5 The derivative's outline stands outside the lock, and locked
+       benches would need edits
+     - The derivative's die-area goal stood in its configuration only, which
+       the project alone can change, and the locked benches and generator
+       could not gain the derivative's top, case root, length and output
+       folder.
+     - Medium
+     - The two benches, the generator, its README and the one case that ECO
+       2 changes were unlocked for this release. Every other case stays
+       locked and is written again byte for byte. All are locked again on
+       the release's result, with the derivative's die-area goal joining its
+       limits then.
+     - ``signoff lock`` in CI and in every sign-off run for both sizes, and
+       the generator writing every locked case again byte for byte.
