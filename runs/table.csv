@@ -38,3 +38,7 @@ release_1_6_eco2_120,sign-off at 8.333 ns from a clean checkout (release 1.6 ECO
 line_pairs_before,flow to GDS at 6.944 ns on 8d691b1 (release 1.7 base before the paired columns),0.160,0.000,0.064,14,0,,,line_pairs.rst
 line_pairs,flow to GDS at 6.944 ns with each line's tail beside its head (release 1.7 base),0.196,0.000,0.077,0,0,,,line_pairs.rst
 placement_512,placement repair (512 points),-0.143,-0.143,-0.656,0.10,not routed,1073002,54172,placement_512.rst
+layout_512_placed,placement repair with ideal clocks (512 points),0.810,0.000,-0.272,,not routed,,,layout_512.rst
+layout_512_clock_tree,clock tree with estimated wires (512 points),0.618,0.000,0.100,,not routed,,,layout_512.rst
+layout_512_global_route,global route (512 points),0.849,0.000,0.101,1,not routed,,,layout_512.rst
+layout_512,sign-off groups at 8.333 ns on the routed layout (512 points),0.398,0.000,0.022,0,0,1119581,57069,layout_512.rst
