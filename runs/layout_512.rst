@@ -163,6 +163,7 @@ Power at 120 MHz (typical)                  not run                 35.71 mW
 Static drop, VDD and VSS                    not run                 0.062%, 0.029%
 Scan chains                                 8 of 1,277 or 1,278     8 of 1,271 or 1,272
 Equivalence of the placed netlist           EQUIVALENT              EQUIVALENT (exit 0), 89 s
+DRC and LVS of the GDS (sign-off)           not run                 pass, 0 markers, 0 faults
 ==========================================  ======================  ==========================
 
 The hold figures with ideal clocks fail on the memories' inputs, which the
@@ -182,6 +183,12 @@ within 150 um, one by exception) and ``report_ready``. ``make
 check_floorplan`` passed 50 and 76 checks, ``make check_spares_fault`` caught
 all ten faults, and ``signoff run --early`` on the placed DEF passed lock,
 exceptions, constrained and sdc.
+
+A second sign-off run on the same GDS (``signoff run ... --only drc,lvs -j 4
+--out build/so/p512_decks``, 37 minutes) passed both groups. DRC ran the kit's
+862 KLayout rules with no marker, and LVS compared 164,187 instances, 57,380
+nets and 148 ports with no open, short or port fault. Both treat the five
+memories as black boxes, and the density rules were not checked.
 
 The bit-slice script's new stops were each run once on a copy of the script
 with ``slice_lanes`` overridden, against the derivative's ``6_grid.odb``:
@@ -216,7 +223,6 @@ What failed on the way
 Not run
 -------
 
-DRC and LVS were started after this record's figures (see the run table).
 The antenna, corner, parasitics, equivalence of the routed netlist,
 structure, crossings, frozen, bench, mutants and coverage groups, the
 derivative's hand-off views, the whole sign-off and CI's ``.ci/run`` were not
