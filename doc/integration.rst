@@ -16,7 +16,9 @@ flags of the status word, and its pins, abstract and pin table are those of
 releases 1.0 and 1.1. Release 1.4 keeps its pins and pin table. The figures
 given here come from the sign-off run of release 1.0 (run record Release 1.0),
 unless a section names another release. Release 1.3's own figures are in its
-run record.
+run record. Release 1.7 adds a second block, the 512-point derivative
+``vireo_rpu_p512``, with its own outline, pin table and supply stripes, which
+the section The 512-point derivative describes.
 
 Pin order
 =========
@@ -758,4 +760,116 @@ handed over, with its own views.
   order changes with the new placement, so take the chain order from the
   chain file of the release 1.6 views and make the test patterns from it.
 
+Release 1.7
+===========
 
+Release 1.7 carries ``STATUS`` bit 2 (``read_bank``) in the RTL, where
+releases 1.5 and 1.6 added it in metal as ECO 2. The base keeps release 1.6's
+outline, pins, pin table, memory positions, port registers, reset tree,
+chains, supply stripes and straps, and its views replace those of release
+1.6 and of ECO 2 for either grade.
+
+* Size the chip's supply from the table below, from the sign-off runs of the
+  release (run record Release 1.7).
+* The ring columns of FFT stages 3 to 5 are placed in a new order, so the
+  chain order changes. Take it from the chain file of the release 1.7 views.
+* The spare islands and the spare clock gates stay, and a change in metal
+  opens a gate as the section Spare cells describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Grade
+     - Power
+     - Internal, switching, leakage
+     - Worst static drop
+   * - 144 MHz
+     - 26.27 mW
+     - 18.97, 7.26, 0.032 mW
+     - 0.601 mV (0.050%)
+   * - 120 MHz
+     - 21.90 mW
+     - 15.81, 6.05, 0.032 mW
+     - 0.501 mV (0.042%)
+
+The 512-point derivative
+========================
+
+``vireo_rpu_p512`` is the same function at a record length of 512 points,
+with the base's ports, clock, modes, reset and scan pins. It runs at 120 MHz
+(8.333 ns) only. Its block is 2,092.80 x 1,307.88 um (core 2,077.44 x
+1,292.76 um), which the specification derives in its section Derivative
+outline. The interface page gives what differs in function.
+
+Pins
+----
+
+The pins follow the base's order, all functional pins on the south edge on
+Metal2 and the eight scan inputs, eight scan outputs, ``scan_en`` and
+``scan_mode`` on the west edge. The flow spreads them along the derivative's
+outline, each stream group under its port registers, with ``clk`` at
+1,044.00 um and ``rst_n`` at 1,048.80 um from the west edge. The Vireo-RPU
+512-point pin table (``doc/pin_table_p512.rst``), which the views check
+compares with the abstract, lists every pin.
+
+Memories
+--------
+
+Every macro is in R0 with its pins on its south side, and none touches the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instance
+     - Macro
+     - Origin (um)
+   * - ``u_fft.delay256.u_delay256_ram.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 7.68, 1,163.35
+   * - ``u_fft.delay64_words.u_delay128_ram.u_macro``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 750.51, 1,235.96
+   * - ``u_resampler.g_window.u_window_ram.u_macro``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 7.68, 1,004.57
+   * - ``u_tracker.u_warp_ram.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 7.68, 773.23
+   * - ``u_power.g_spectrum.u_spectrum_ram.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,399.63, 337.56
+
+The test and control pins are tied as in the base (section Memory pins).
+
+Supply and straps
+-----------------
+
+The supply pins are TopMetal1 stripes, 6 um wide, over the height of the
+core, at the base's pitch: VSS at 25.68 + 75.6 n um (n = 0 to 27, 28
+stripes) and VDD at 63.48 + 75.6 n um (n = 0 to 26, 27 stripes). Metal5
+stripes run east to west over the memories as in the base. The chip's
+TopMetal2 straps, one every 90 um with VDD lowest at 45 um, cross the block
+14 times: VDD at 45 to 1,125 um (7 straps, 189 feed points) and VSS at 135 to
+1,215 um (7 straps, 196 feed points). The static drop below is fed only at
+these crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Grade
+     - Power
+     - Internal, switching, leakage
+     - Worst static drop
+   * - 120 MHz
+     - 35.71 mW
+     - 26.13, 9.54, 0.048 mW
+     - 0.745 mV (0.062%), VDD
+
+Power is the derivative's workload run at the typical corner (1.2 V, 25 C).
+The derivative holds 1,459 pF of decap placed by its own tile charge, 122
+spare islands and 16 spare clock gates, and eight scan chains of 1,271 or
+1,272 flops. Take the chain order from the chain file of its views.
