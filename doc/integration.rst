@@ -810,7 +810,7 @@ Metal2 and the eight scan inputs, eight scan outputs, ``scan_en`` and
 ``scan_mode`` on the west edge. The flow spreads them along the derivative's
 outline, each stream group under its port registers, with ``clk`` at
 1,044.00 um and ``rst_n`` at 1,048.80 um from the west edge. The Vireo-RPU
-512-point pin table (``doc/pin_table_p512.rst``), which the views check
+(vireo_rpu_p512) pin table, which the views check
 compares with the abstract, lists every pin.
 
 Memories

@@ -1,13 +1,13 @@
 .. Generated from the abstract view vireo_rpu_p512.lef by scripts/pin_table.py. Do not edit it by hand.
 
-===================
-Vireo-RPU pin table
-===================
+====================================
+Vireo-RPU (vireo_rpu_p512) pin table
+====================================
 
-This table gives you the place of every pin of Vireo-RPU as the block's
-abstract view holds it. Every signal pin is one rectangle on the edge of the
-block, and its centre is given in um from the lower left corner of the block,
-which measures 2092.8 um by 1307.88 um.
+This table gives you the place of every pin of Vireo-RPU (vireo_rpu_p512) as
+the block's abstract view holds it. Every signal pin is one rectangle on the
+edge of the block, and its centre is given in um from the lower left corner of
+the block, which measures 2092.8 um by 1307.88 um.
 
 ``make views`` writes this table from the abstract of the routed layout into
 the views folder, and fails while the copy in the documents differs from it.

@@ -64,9 +64,12 @@ def table(macro, source):
 
     counts = " and ".join(f"{len(placed[side])} on the {side} edge" for side in EDGES if placed[side])
     lines = [f".. Generated from the abstract view {source} by scripts/pin_table.py. Do not edit it by hand.", ""]
-    lines += ["===================", "Vireo-RPU pin table", "==================="]
+    # Name the derivative in its title, so the two sizes' tables can't be mistaken
+    block = "Vireo-RPU" if macro["name"] == "vireo_rpu" else f"Vireo-RPU ({macro['name']})"
+    title = f"{block} pin table"
+    lines += ["=" * len(title), title, "=" * len(title)]
     lines += paragraph(
-        "This table gives you the place of every pin of Vireo-RPU as the block's abstract view holds it. Every "
+        f"This table gives you the place of every pin of {block} as the block's abstract view holds it. Every "
         "signal pin is one rectangle on the edge of the block, and its centre is given in um from the lower left "
         f"corner of the block, which measures {macro['size'][0] / units:g} um by {macro['size'][1] / units:g} um.")
     lines += paragraph(
