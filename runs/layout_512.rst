@@ -190,6 +190,16 @@ A second sign-off run on the same GDS (``signoff run ... --only drc,lvs -j 4
 nets and 148 ports with no open, short or port fault. Both treat the five
 memories as black boxes, and the density rules were not checked.
 
+A third run (``--only antenna,corners,parasitics --out build/so/p512_more``)
+passed all three groups. Its note says that the kit's extraction rules are
+nominal only, so the slow and fast corners scale their capacitance by 1.12
+and 0.88.
+
+A fourth run (``--only structure,crossings,equiv --out build/so/p512_logic``)
+passed all three. Equivalence compared the routed netlist with ``scan_en`` at
+0 and without the scan outputs, and the crossings check lists ``rst_n`` with
+its reason and does not verify it.
+
 The bit-slice script's new stops were each run once on a copy of the script
 with ``slice_lanes`` overridden, against the derivative's ``6_grid.odb``:
 
@@ -220,11 +230,28 @@ What failed on the way
 * Timing-driven global placement without ``-skip_io`` buffered the reset nets
   and the spare step stopped on 996 reset roots.
 
+Weak points
+-----------
+
+* The first global route still ends 1 track over the adjusted capacity on one
+  gcell edge, with free tracks. Only the route after repair has none.
+* The hop is driven by one ``sg13g2_buf_1`` per bit, whose slew at
+  ``input_q`` is 1.09 ns. It meets the library's limits and has 5.5 ns of
+  setup, but it is slow for a 1.4 mm wire.
+* The spares are 3.41% of the placed logic cells (2.17% of their area), above
+  the 2% planned for the base, because the derivative's lanes and channels
+  still take 19 islands added for reach.
+* The whole block meets the droop, but the 99th-percentile tile reads 58.3%
+  and 276 tiles stay above 10% even with every gap filled, most of them in
+  the lanes and the south-west units, whose rows have no room.
+* The sdc, constrained and exceptions groups were judged only by the early
+  run on the placed DEF.
+
 Not run
 -------
 
-The antenna, corner, parasitics, equivalence of the routed netlist,
-structure, crossings, frozen, bench, mutants and coverage groups, the
-derivative's hand-off views, the whole sign-off and CI's ``.ci/run`` were not
-run on this layout. The base's own checks were run only for scan shift and
-the four-state run, on its routed netlist in this worktree.
+The lock, design, bench, gatesim, coverage, mutants, size, rtl, frozen,
+rebuilt, levels, goals, faults and record groups, the derivative's hand-off
+views, one whole sign-off run and CI's ``.ci/run`` were not run on this
+layout, so it is not signed off. The base's own checks were run only for
+scan shift and the four-state run, on its routed netlist in this worktree.
