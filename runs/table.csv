@@ -42,3 +42,6 @@ layout_512_placed,placement repair with ideal clocks (512 points),0.810,0.000,-0
 layout_512_clock_tree,clock tree with estimated wires (512 points),0.618,0.000,0.100,,not routed,,,layout_512.rst
 layout_512_global_route,global route (512 points),0.849,0.000,0.101,1,not routed,,,layout_512.rst
 layout_512,sign-off groups at 8.333 ns on the routed layout (512 points),0.398,0.000,0.022,0,0,1119581,57069,layout_512.rst
+release_1_7,sign-off at 6.944 ns from a clean checkout (release 1.7 base),0.192,0.000,0.079,0,0,943530,50499,release_1_7.rst
+release_1_7_120,sign-off at 8.333 ns from a clean checkout (release 1.7 base),1.581,0.000,0.079,0,0,943530,50499,release_1_7.rst
+release_1_7_p512,sign-off at 8.333 ns from a clean checkout (release 1.7 derivative),0.398,0.000,0.022,0,0,1119581,57069,release_1_7.rst

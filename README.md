@@ -3,19 +3,149 @@
 Vireo-RPU is the range processor of an FMCW lidar receiver. It takes one
 signal and one reference-interferometer sample every cycle from the lidar data
 hub, resamples the signal onto a uniform optical-frequency grid, windows it,
-transforms each 1,200-sample half sweep with a 256-point FFT, finds up to four
-peaks in each power spectrum and pairs forward with reverse peaks into range
-and Doppler reports. It is one flat block on IHP SG13G2, with five SRAM
-macros and the FFT's registers placed in bit slices by script. One layout
-serves two speed grades: 144 MHz (6.944 ns) and 120 MHz (8.333 ns).
+transforms each 1,200-sample half sweep with an FFT, finds up to four peaks in
+each power spectrum and pairs forward with reverse peaks into range and
+Doppler reports. It is one flat block on IHP SG13G2, with five SRAM macros and
+the FFT's registers placed in bit slices by script, built in two sizes from one
+RTL. The base `vireo_rpu` transforms 256 points, and one layout serves two
+speed grades, 144 MHz (6.944 ns) and 120 MHz (8.333 ns). The derivative
+`vireo_rpu_p512` transforms 512 points at 120 MHz on an outline of its own.
 
 ![Vireo-RPU by unit: macros labelled, FFT bit-slice lanes by stage, units in colour, spare islands framed](doc/vireo_rpu_units.png)
 
-The picture is the routed base of release 1.6, drawn by `make picture` with
-wires, supplies, fill and decap hidden. Logic cells that synthesis left
-without a unit name take the colour of the unit they connect to, and each of
-the 96 spare islands is framed in black.
+![Vireo-RPU 512-point derivative by unit, with its two FFT lanes](doc/vireo_rpu_p512_units.png)
 
+The pictures are the routed layouts of release 1.7's release run, drawn by
+`make picture` (and `make picture TOP=vireo_rpu_p512`) with wires, supplies,
+fill and decap hidden. Logic cells that synthesis left without a unit name take
+the colour of the unit they connect to, and each spare island is framed in
+black.
+
+## Release 1.7: ECO 2 rolled in, and the 512-point derivative
+
+Release 1.7 is commit d96d866, and the commits after it change only documents,
+pictures and run records. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8` (25 December 2026,
+58 minutes, exit status 0), synthesized and laid out the base at
+6.944 ns and the derivative at 8.333 ns to GDS, wrote and read back both sets
+of views, and gave SIGNOFF PASS for all three configurations, `vireo_rpu_f144`, `vireo_rpu` and `vireo_rpu_p512`, 31 checks each. Every own check passed on both databases (run
+record Release 1.7 in `runs/`, the release run). Every figure below comes from
+that run, unless it names another.
+
+- ECO 2 (`STATUS` bit 2, `read_bank`) is in the RTL, the model, the bench, the
+  cases and the interface page, as its patches had it. The case generator
+  writes every case again byte for byte, the locked ones included, and the
+  `status_bank` case fails on release 1.6's RTL and passes on the roll-in.
+  The ECO's metal build, its configurations and faults are retired, and build
+  from release 1.6's commit.
+- The base is laid out afresh on release 1.6's outline, pins, macros, port
+  registers, reset tree, chains, spares, spare gates, power levers and decap
+  method. Each two-word line's tail column now stands beside its head
+  (design review, DV-4), which took global-route overflow from 14 tracks to 0
+  and routed wire from 2,559,818 um (flow build before the change) to
+  2,410,460 um. The decap tile table comes
+  from this base's own placement.
+- `vireo_rpu_p512` is the same RTL at 512 points with the five memories in
+  the roles that the requirements list. Its top is derived from the base's
+  (`make derived`), its bench is the base's under the define `VIREO_P512` on
+  its own cases in `tests/cases/p512`, and its outline of 2,092.80 x
+  1,307.88 um comes from its first scan-inserted netlist at 52% and 1.6:1
+  (51.86% at the floorplan). The FFT runs in two eastward lanes, stage 3 in
+  the first and stages 4 to 9 in the second, which ends beside `u_power`. The
+  one long hop (1,374 um a bit) runs from stage 3's output register to a new
+  input register of stage 4, which only 512 points build (DV-3).
+- The interface page states which bins of a spectrum read made while the
+  derivative runs keep their record (DV-1), and the specification the point
+  queue's loss behind a half sweep of 234 points or fewer (DV-2). Cases of the
+  derivative show both.
+
+### Targets and results
+
+From the release run. The main figures of all three configurations are in
+`runs/signoff.csv`.
+
+| Target (specification) | Limit | Base, release 1.7 | Base, release 1.6 |
+|---|---|---|---|
+| Power at 144 MHz (workload, typical) | at most 27.0 mW | 26.27 mW | 26.41 mW |
+| Power at 120 MHz (workload, typical) | at most 22.5 mW | 21.90 mW | 22.02 mW |
+| Power split at 144 MHz: clock, sequential, logic, macros | | 7.91, 12.78, 4.48, 1.10 mW | 8.00, 12.83, 4.48, 1.10 mW |
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.192 ns | +0.161 ns |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +1.581 ns | +1.550 ns |
+| Hold, fast corner | slack >= 0 | +0.079 ns | +0.078 ns |
+| Global-route overflow | none before detailed routing | 0 tracks (14 with release 1.6's column order) | 25 tracks |
+| Wire length | | 2,410,460 um | 2,559,557 um |
+| Starting utilization | 53.0% budget | 52.76% at the floorplan; routed 57.53% | 52.82%; 57.71% |
+| Memory clock lead | at least 0.5 ns slow, 0.3 ns fast | 1.34 to 1.37 ns slow, 0.56 to 0.58 ns fast | 1.20 to 1.59 ns, 0.50 to 0.67 ns |
+| Spare islands and gates | about 150 um pitch, every logic cell within about 150 um | 97 islands, 1,358 cells, 13 gates | 96, 1,344, 12 |
+| Decap | whole block's droop within 10% | 880 pF placed against 827 pF, from this base's own tile charge | 856 pF |
+| Scan | eight balanced chains | 8,089 flops in synthesis; chains of 1,023 and 1,024 | 1,023 and 1,024 |
+| Size | about 31,000 cells | 41,704 synthesized, 50,499 placed | 41,778 and 50,490 |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutant draws 1 to 3: 29/30 and 20/20, 29/30 and 18/20, 26/30 and 18/20; coverage 98.51% lines, 98.12% branches | 28/30, 19/20; 98.51%, 98.12% |
+
+| Target (specification) | Limit | Derivative `vireo_rpu_p512` |
+|---|---|---|
+| Outline | 52% at 1.6:1 from the first scan-inserted netlist, goal on `die_area_um2` | 2,092.80 x 1,307.88 um, 2,737,131 um2 (goal at most 2,737,132); 51.86% at the floorplan, routed 56.78% |
+| Throughput | `record_cycles` at most 1,200 | 1,200 |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +0.398 ns |
+| Hold, fast corner | slack >= 0 | +0.022 ns |
+| Power at 120 MHz (workload, typical) | reported, no bound | 35.71 mW (8.68, 17.62, 6.58, 2.83) |
+| Memory clock lead | at least 0.5 ns slow, 0.3 ns fast | 1.22 to 1.53 ns slow, 0.51 to 0.66 ns fast |
+| FFT lanes and hop | two eastward lanes, hop registered at both ends | stage 3 in lane 1, stages 4 to 9 in lane 2 ending at x 1,940 um beside `u_power`; hop 1,374 um a bit, register to register |
+| Global-route overflow | none before detailed routing | 0 tracks after repair (1 on the first route) |
+| Wire length | | 2,954,966 um |
+| Spare islands and gates | base's pitch and reach | 122 islands, 1,708 cells, 16 gates |
+| Decap | whole block's droop within 10%, from its own charge | 1,459 pF against 1,443 pF; whole block 9.92% |
+| Static IR drop | 3% per rail | VDD 0.062% (0.745 mV), VSS 0.029% |
+| Scan | eight balanced chains | 10,174 flops, chains of 1,271 and 1,272 |
+| Size | at most 62,000 cells | 46,268 synthesized, 57,069 placed |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutants 27/30 and 19/20; coverage 98.67% lines, 98.50% branches |
+
+### Closed and open
+
+Closed in release 1.7: ECO 2 rolled in, the fresh base at both grades with
+release 1.6's goals, the 512-point derivative signed off at 120 MHz, and
+DV-1 to DV-5. `tb/pending` lists no open row. Open, each with its figure and
+reason:
+
+- Base mutant survivor 16 of draw 1 (the peak list cleared on every
+  `spectrum_ready`) is argued to reach no output, since the peak finder is
+  idle at least 71 cycles before the next `spectrum_ready`. No proof was
+  run. Survivor 107 (stage 4's line select without reset) is still caught
+  only by the four-state unit bench.
+- DV-1's case reads bins 0 to 47 and three pairs of a bank while the
+  derivative runs, not one whole-bank read, because the read latencies that
+  the model leaves open let some word of a whole-bank read meet its own
+  rewrite. The rule for a whole-bank read stands in the interface page,
+  computed from the model, not simulated.
+- The derivative's hop is driven by one `sg13g2_buf_1` a bit, with a 1.09 ns
+  slew at stage 4's input register, inside the limits that the electrical
+  check passed. Its spare cells are 3.41% of its logic cells, above the
+  base's planned 2%, because its lanes need islands for reach.
+- Decap is judged by the tile estimate alone, with no dynamic drop analysis.
+  In the derivative 276 tiles stay above 10% droop although the whole block
+  holds 9.92%. In the base 7 of 809 tiles are short of their share by
+  10.2 pF in all.
+- Global placement runs with the router's `-skip_io` option, which leaves out
+  its timing and routability aims in both sizes (tool notes in `tools/`).
+  Runs without it were worse, so it stays.
+- The derivative's die-area goal stands in its configuration until it joins
+  its locked limits at the next review. Its mutant draws with seeds 2 and 3
+  were not run, since sign-off's draw is the one asked of it.
+- Release 1.5's open items on the holding register assertion (on the RTL
+  only) and the `report_ready` check's accepted gates stand. Sign-off's
+  equivalence compares both sizes with `scan_en` at 0 and leaves the scan
+  outputs out, which the own scan shift check covers.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.7 builds from d96d866, release 1.6 from 91c6303,
+release 1.5 from 63f143c, release 1.4 from f2627de, release 1.3 from ccc1ac4,
+release 1.2 from 62b53c8, release 1.1 from ba1cd6b and release 1.0 from
+e7ce2f6. ECO 2's metal build (`make eco2` and its configurations) exists in
+releases 1.5 and 1.6 only.
 ## Release 1.6: power recovery at 144 MHz
 
 Release 1.6 is commit 91c6303. `make signoff` in a fresh clone of it, with an
@@ -518,20 +648,14 @@ signed off. Every tool command line is in `tools/`.
 | `make spare_clock` | Each spare flop's clock arrival against the registers' mean and the shift timing through the spare flops |
 | `make power_breakdown` | Power of a sign-off run by class, unit, FFT stage and register group, the full-rate flops with a feedback multiplexer and the clock edges gated off, from `POWER_TABLE`, `POWER_ACTIVITY`, `POWER_NETLIST` and `POWER_REPORT` (144 MHz sign-off by default), into `POWER_CSV` |
 | `make check_power_breakdown_fault` | The power breakdown on hand-made bad inputs, each of which must fail with its finding |
-| `make signoff` | Rebuild the base and ECO 2 from the checkout, run `signoff` for all four configurations and the own checks on both databases |
+| `make signoff` | Rebuild the base and the 512-point derivative from the checkout with their views, run `signoff` for all three configurations and the own checks on both databases |
+| `make derived` | Write the 512-point top `rtl/vireo_rpu_p512.sv` from the base's top (`make check_derived` fails if the two drift) |
 | `make check_floorplan` | Floorplan and scan check at the floorplan and after placement, spare islands included |
 | `make check_spares_fault` | The spare island check on faulty copies of the placed database, each of which must fail |
 | `signoff run signoff/vireo_rpu_f144.toml --only lock,design,bench` | Bench on the RTL |
 | `signoff run signoff/vireo_rpu_p512.toml --only lock,design,bench` | The same bench on the 512-point derivative's RTL and its cases in `tests/cases/p512` |
 | `tests/proofs/report_ready.sh` | Structure and equivalence proof of the report unit's ready select |
 | `make holding_check` | The report unit's holding register assertion (`tb/report_holding_check.sv`), bound under the top-level testbench, on four cases in both simulators (part of `make test`) |
-| `make eco2_source` | ECO 2's patched copy of the RTL, model, testbench, cases and interface page in `build/eco2/source`, its `design.json`, and the faults rewritten for it |
-| `make eco2_test` | The copy's model tests, its cases written again by its generator, and the holding register assertion on the copy |
-| `make eco2_synth` | Synthesis of the copy's RTL into `build/eco2/synth/vireo_rpu.v` |
-| `make eco2` | ECO 2 on the base's routed database: netlist edit, the count of edited nets against the goal (`eco2_goal`), the route of the edited nets, the final stage, GDS, path timing at both periods (`eco2_timing`), changed layers (`eco2_layers`) and picture |
-| `make eco2_views eco2_checks` | The ECO's hand-off views, read back, and the own checks, floorplan and scan check and query faults on its database |
-| `make eco2_query_fault` | The ECO's net query on faulty copies of the base's routed database, on each of which the patch must stop with its message |
-| `signoff run signoff/vireo_rpu_f144_eco2.toml --only lock,design,bench` | ECO 2's testbench on the copy's RTL (after `make eco2_source`) |
 
 The build folder is `build/`. CI runs `.ci/run`.
 
@@ -543,8 +667,8 @@ The documents are in `doc/`:
 - Vireo-RPU interface: ports, registers, packet and report formats
 - Vireo-RPU integration notes: pins, supply straps and drop, clock and reset
   entry, test pins and chains, memory ties, antennas, fill and views
-- Vireo-RPU pin table: every pin's edge, layer and centre, generated from the
-  abstract
+- Vireo-RPU pin table and Vireo-RPU (vireo_rpu_p512) pin table: every pin's
+  edge, layer and centre of each size, generated from its abstract
 - Vireo-RPU design review: review findings and the test or run for each
 
 `runs/` holds the run table and the record of each run that decided something.
