@@ -81,7 +81,7 @@ From the release run. The main figures of all three configurations are in
 | Scan | eight balanced chains | 8,089 flops in synthesis; chains of 1,023 and 1,024 | 1,023 and 1,024 |
 | Size | about 31,000 cells | 41,704 synthesized, 50,499 placed | 41,778 and 50,490 |
 | DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
-| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutant draws 1 to 3: 29/30 and 20/20, 29/30 and 18/20, 26/30 and 18/20; coverage 98.51% lines, 98.12% branches | 28/30, 19/20; 98.51%, 98.12% |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; default mutant draw 28/30 and 19/20, draws 1 to 3 29/30 and 20/20, 29/30 and 18/20, 26/30 and 18/20 (run record Release 1.7 base bench); coverage 98.51% lines, 98.12% branches | 28/30, 19/20; 98.51%, 98.12% |
 
 | Target (specification) | Limit | Derivative `vireo_rpu_p512` |
 |---|---|---|
