@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_record_cycles"
 max = 1200
+
+# Outline fixed at the derivative's RTL freeze: 52% starting utilization at 1.6:1, die 2,092.80 x 1,307.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 2737132
