@@ -28,6 +28,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
+# Transition limit at the slow corner on every net (specification, Transition limit)
+set_max_transition 0.7 [current_design]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

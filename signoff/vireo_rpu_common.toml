@@ -36,3 +36,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Transition limit at the slow corner, as both modes' constraints set it (specification, Transition limit)
+[timing]
+max_slew_ns = 0.7
