@@ -293,6 +293,43 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	    $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) 2>&1 | tee $(realpath $(BUILD))/logs/equivalence.log
 
+# Longest wire that each repeater drives within the transition limit, from the platform's wire values at the slow corner
+WIRE_LENGTH_BUILD ?= build/wire_length
+WIRE_LENGTH = $(OPENROAD) -threads 1 scripts/wire_length.tcl
+.PHONY: wire_length check_wire_length_fault
+wire_length:
+	mkdir -p $(WIRE_LENGTH_BUILD)
+	WIRE_LENGTH_DIR=$(abspath $(WIRE_LENGTH_BUILD)) $(WIRE_LENGTH) 2>&1 | tee $(WIRE_LENGTH_BUILD)/wire_length.log
+
+# Bad wire values, each with the finding that the sweep must stop with
+WIRE_LENGTH_CASE = tests/cases/wire_length
+WIRE_LENGTH_FAULTS = missing_file no_metal5 layer_form not_a_number other_command
+rc_missing_file = $(WIRE_LENGTH_CASE)/absent.tcl
+finding_missing_file = no wire values in $(WIRE_LENGTH_CASE)/absent.tcl
+rc_no_metal5 = $(WIRE_LENGTH_CASE)/no_metal5.tcl
+finding_no_metal5 = no_metal5.tcl gives no values for Metal5
+rc_layer_form = $(WIRE_LENGTH_CASE)/layer_form.tcl
+finding_layer_form = set_wire_rc -layer Metal3 gives no -resistance
+rc_not_a_number = $(WIRE_LENGTH_CASE)/not_a_number.tcl
+finding_not_a_number = estimate has resistance 2.1e-03 and capacitance 1,7e-04
+rc_other_command = $(WIRE_LENGTH_CASE)/other_command.tcl
+finding_other_command = other_command.tcl stops at a line: invalid command name
+check_wire_length_fault:
+	rm -rf $(WIRE_LENGTH_BUILD)/fault && mkdir -p $(WIRE_LENGTH_BUILD)/fault
+	@status=0; \
+	$(foreach fault,$(WIRE_LENGTH_FAULTS), \
+	    if WIRE_LENGTH_RC=$(rc_$(fault)) WIRE_LENGTH_DIR=$(abspath $(WIRE_LENGTH_BUILD))/fault/$(fault) \
+	        $(WIRE_LENGTH) > $(WIRE_LENGTH_BUILD)/fault/$(fault).log 2>&1; then \
+	        echo "check_wire_length_fault: $(fault): the sweep ran"; status=1; \
+	    elif grep -qF '$(finding_$(fault))' $(WIRE_LENGTH_BUILD)/fault/$(fault).log; then \
+	        echo "check_wire_length_fault: $(fault): stopped with '$(finding_$(fault))'"; \
+	    else \
+	        echo "check_wire_length_fault: $(fault): stopped without the expected finding"; \
+	        tail -n 2 $(WIRE_LENGTH_BUILD)/fault/$(fault).log; status=1; \
+	    fi;) \
+	echo "check_wire_length_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Pictures of the placed and routed layouts, and of the routed layout by unit
 picture: $(BUILD)/$(TOP)_placed.png $(BUILD)/$(TOP)_routed.png $(BUILD)/$(TOP)_units.png
 $(BUILD)/$(TOP)_placed.png: $(call sums,$(PLACED_DEF) scripts/layout_picture.tcl)

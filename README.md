@@ -643,6 +643,8 @@ signed off. Every tool command line is in `tools/`.
 | `make decap_droop` | Local droop estimate of the routed layout by 50 um tile, from `DROOP_DEF` and the sign-off's per-instance power `DROOP_POWER`, with the decap for 5% and 10% |
 | `make decap_tiles TILES_RUN=NAME` | The decap step's tile charge table of the size (`flow/decap_tiles.csv`, or `flow/decap_tiles_p512.csv` with `TOP=vireo_rpu_p512`), generated from a sign-off's per-instance power (`TILES_POWER`) and routed DEF (`TILES_DEF`). `DECAP_TABLE=none make all` lays out a first layout without decap for it |
 | `make decap_table_check` | The decap step on missing and damaged tile tables, each of which it must refuse |
+| `make wire_length` | Far-end transition against wire length for each repeater at the slow corner, on the placement estimate and on Metal2 to Metal5, and the longest wire within the transition limit less the repair's slew margin (specification, Long nets) |
+| `make check_wire_length_fault` | The wire length sweep on damaged wire values, each of which must stop it |
 | `make gate_leads` | Every clock gate's lead and enable slack, the memory clock lead and the clock buffers on each part of the tree, from `GATE_LEADS_DB` and `GATE_LEADS_SPEF` |
 | `make check_gate_leads_fault` | The gate lead report on faulty copies of the routed database, each of which must stop it |
 | `make spare_clock` | Each spare flop's clock arrival against the registers' mean and the shift timing through the spare flops |
