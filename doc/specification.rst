@@ -2266,6 +2266,303 @@ the port step fixes the derivative's three synchronizer stages in the rows
 above the ``rst_n`` pin (``reset_sync_beside_pin`` in ``flow/settings.tcl``).
 The tree then grows from the middle of the south edge.
 
+Electrical limits
+=================
+
+Transition limit
+----------------
+
+Every net of both sizes has a maximum transition of 0.7 ns at the slow corner
+(1.08 V, 125 C), in operation and in scan shift. The constraints of both
+modes set it on the whole design, and the sign-off configuration states it as
+``max_slew_ns``. Up to release 1.7 the blocks were held to the kit's own
+limits alone: the standard cells' Liberty allows 2.507 ns and the constraints
+add a fanout of 8. The derivative's hop passed those with one
+``sg13g2_buf_1`` a bit and a 1.09 ns transition at stage 4's input register.
+
+The limit is about 10% of the 144 MHz grade's period of 6.944 ns. It keeps
+every input transition below the 1.263 ns point of the Liberty tables, where
+a cell's delay and setup are interpolated between close points and not across
+the last step of the table to 2.507 ns. It also bounds the edge on which
+crosstalk and short-circuit current act. ``sg13g2_buf_1`` reaches the limit
+at about 0.11 pF and ``sg13g2_buf_4`` at about 0.43 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Nets
+     - Limit
+     - Set by
+   * - Every net, both modes and both sizes
+     - 0.7 ns, slow corner
+     - the constraints of both modes
+   * - Memory inputs
+     - 0.595 ns, slow corner
+     - the memories' own Liberty, which stays in force
+   * - Clock sinks
+     - 150 ps, typical corner
+     - sign-off's clock check, which the tree meets at about 0.1 ns
+
+The port drivers stay as they are. The constraints drive every input with
+``sg13g2_buf_4`` and load every output with 20 fF. Synthesis reads the
+functional constraints, so the limit steers its buffering as well. With the
+limit in, the synthesized netlists of both sizes were identical to release
+1.7's, so the starting utilization at the floorplan stays 52.76% for the base
+(budget 53.0%) and 51.86% for the derivative.
+
+The timer does not check a net that case analysis holds constant. In both
+modes that hides ``scan_en``, ``scan_mode`` and the ties of the spare clock
+gates from the check. The ties never switch, and the two test inputs are
+sized by the flow itself (see Test inputs).
+
+Long nets
+---------
+
+Placement repair takes a maximum wire length, so the hop and every other long
+net get repeaters before routing, and the limit holds at placement, after the
+clock tree and on the routed layout. The hop stays register to register, with
+repeaters between. The length is the longest wire that the repeater drives,
+with one to four loads at its far end, while the far end stays within the
+limit less the repair's slew margin of 20%, which is 0.56 ns. The repeater's
+own input is taken at 0.56 ns too, because in a chain it is the far end of the
+segment before.
+
+``make wire_length`` (``scripts/wire_length.tcl``) builds a repeater, its wire
+and its loads (``D`` of ``sg13g2_sdfrbpq_1``) for every case, writes each wire
+as a distributed RC line of 40 segments and times it at the slow corner with
+the timer's default delay calculator (dmp_ceff_elmore) and with arnoldi. The
+shorter result of the two holds. The wire takes the values of the placement
+estimate (``set_wire_rc -signal`` in the platform's ``setRC.tcl``) and then
+those of each routing layer. The table gives the worse far-end transition of
+the two calculators with one load on the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Wire (um)
+     - ``sg13g2_buf_1`` (ns)
+     - ``sg13g2_buf_4`` (ns)
+     - ``sg13g2_buf_8`` (ns)
+   * - 200
+     - 0.255
+     - 0.110
+     - 0.076
+   * - 400
+     - 0.483
+     - 0.182
+     - 0.117
+   * - 600
+     - 0.725
+     - 0.261
+     - 0.179
+   * - 800
+     - 0.979
+     - 0.358
+     - 0.261
+   * - 1,000
+     - 1.248
+     - 0.460
+     - 0.359
+   * - 1,100
+     - 1.387
+     - 0.520
+     - 0.406
+   * - 1,200
+     - 1.530
+     - 0.589
+     - 0.464
+   * - 1,400
+     - 1.828
+     - 0.739
+     - 0.608
+
+The longest wire within 0.56 ns follows for each buffer. The last column is
+the spacing beyond which a repeater shortens the delay, as the resizer
+computes it for the same estimate. It does not look at transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - Repeater
+     - Area (um2)
+     - Input (fF)
+     - Estimate, one load (um)
+     - Estimate, four loads (um)
+     - Metal2, four loads (um)
+     - Least-delay spacing (um)
+   * - ``sg13g2_buf_1``
+     - 7.26
+     - 2.1
+     - 465
+     - 419
+     - 423
+     - 1,218
+   * - ``sg13g2_buf_2``
+     - 9.07
+     - 2.5
+     - 817
+     - 772
+     - 756
+     - 1,349
+   * - ``sg13g2_buf_4``
+     - 14.52
+     - 3.5
+     - 1,159
+     - 1,114
+     - 1,053
+     - 1,455
+   * - ``sg13g2_buf_8``
+     - 23.59
+     - 8.0
+     - 1,337
+     - 1,293
+     - 1,190
+     - 1,243
+   * - ``sg13g2_buf_16``
+     - 45.36
+     - 15.9
+     - 1,389
+     - 1,345
+     - 1,233
+     - 1,186
+
+The repeater is ``sg13g2_buf_4``. It is already the port driver and the
+buffer of the ``scan_en`` tree, and beyond it the wire's own resistance
+governs. At 1,100 um the line alone adds 0.22 ns of Elmore delay, as much as
+the driver does, so ``sg13g2_buf_8`` gains about 15% of length for 1.6 times
+the area and 2.3 times the input capacitance, and ``sg13g2_buf_16`` about 20%
+for 3.1 and 4.6 times. ``sg13g2_buf_1`` and ``sg13g2_buf_2`` reach only about
+40% and 70% as far. The least-delay spacing of ``sg13g2_buf_4`` is also the
+longest of the five.
+
+The hand check takes the driver as a resistance. At an input of 0.56 ns the
+rising transition of ``sg13g2_buf_4`` grows by 1.55 ns/pF between 0.259 and
+0.432 pF, which for a 20 to 80% edge is 1.55 / ln 4 = 1.12 kohm. The Elmore
+delay at the far end of the line is
+
+.. code-block:: text
+
+   T = Rd (Cw + CL) + Rw (Cw / 2 + CL)
+
+   Rd = 1.12 kohm, CL = 2.6 fF, 1,100 um on the estimate:
+   Cw = 1,100 x 0.1731 fF = 0.190 pF,  Rw = 1,100 x 2.073 ohm = 2.28 kohm
+   T  = 1.12 x 0.193 + 2.28 x 0.098 = 0.216 + 0.223 = 0.439 ns
+
+A single pole with that delay has an edge of ln 4 x T = 0.61 ns, against
+0.49 ns (dmp_ceff_elmore) and 0.52 ns (arnoldi) from the timer. The single
+pole overstates a distributed line's edge and reaches 0.56 ns at 1,041 um. The
+root sum of squares of the driver's edge, 0.023 ns + 1.55 ns/pF over the whole
+load, and the line's ln 4 x Rw (Cw / 2 + CL) reaches 0.56 ns at 1,284 um. The
+timer's 1,114 to 1,159 um lies between the two.
+
+On the routed layout the layer sets the length. Metal4 and Metal5 have about a
+third of the estimate's resistance, and Metal5 half its capacitance as well,
+so a net that the router takes up to them could run 1.4 to 2.3 times as far.
+Of the layers that long nets take, Metal2 is the most resistive. Repair
+places its repeaters before the router picks a layer, so the length must hold
+on Metal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Wire
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+     - One load (um)
+     - Four loads (um)
+   * - Estimate
+     - 2.073
+     - 0.1731
+     - 1,159
+     - 1,114
+   * - Metal2
+     - 2.535
+     - 0.1691
+     - 1,100
+     - 1,053
+   * - Metal3
+     - 1.543
+     - 0.1828
+     - 1,222
+     - 1,179
+   * - Metal4
+     - 0.631
+     - 0.1665
+     - 1,636
+     - 1,589
+   * - Metal5
+     - 0.684
+     - 0.0857
+     - 2,650
+     - 2,558
+
+The maximum wire length is therefore 1,000 um, with ``sg13g2_buf_4`` as the
+repeater, rounded down from the 1,053 um of Metal2 with four loads. A wire of
+1,000 um ends at 0.46 ns with one load and 0.49 ns with four on the estimate,
+and at 0.52 ns with four on Metal2. The hop of 1,374 um takes one repeater a
+bit. The length holds for a net whose driver is at least as strong as
+``sg13g2_buf_4``. A weaker driver at the head of a long net, such as the
+``sg13g2_buf_1`` of the hop in release 1.7, is left to the slew repair, which
+resizes it or adds a repeater. The length is below the least-delay spacing, so
+the longest nets give up a little delay for their edges.
+
+Test inputs
+-----------
+
+``scan_en`` switches at every change between shift and capture, and
+``scan_mode`` on entry to test, but case analysis holds both constant in the
+timing of either mode (see Scan). Both are therefore sized against the limit
+by the flow, as the reset tree is sized against its own aim. Each level of
+the ``scan_en`` tree takes a buffer that keeps the transition at its loads
+within 0.56 ns on the placement estimate, and the ``scan_mode`` buffer beside
+its pin, with any buffer behind it, is sized to the same aim. The flow reports
+the worst transition at the loads of both, measured without the case
+analysis, at placement, after the clock tree and on the routed layout, and
+each must be within 0.7 ns.
+
+The reset tree keeps its planned levels and buffers (see Reset tree). Its aim
+of 0.25 ns already lies well inside the limit.
+
+Clock trunk rule
+----------------
+
+The clock nets that drive clock buffers form the trunk of the tree. They route
+on a non-default rule of double width and double spacing on Metal2 to Metal5,
+the clock layers. The double spacing about halves the trunk's coupling to its
+neighbours, so less crosstalk reaches the clock edges, and the double width
+halves the resistance and the current density of the tree's longest and most
+strongly driven wires. The leaf nets, which drive the registers, clock
+gates and memory clock pins, keep the default rule, because they are short (a
+leaf holds at most eight sinks within 60 um) and many.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rule
+     - Width (um)
+     - Spacing (um)
+     - Tracks a wire
+   * - Default (leaves and signals)
+     - 0.20
+     - 0.21
+     - 1
+   * - Trunk
+     - 0.40
+     - 0.42
+     - 3
+
+A default wire beside a trunk wire must have its centre at least
+0.20 + 0.42 + 0.10 = 0.72 um from the trunk's centre (half the trunk's width,
+its spacing and half the default width). The routing tracks lie
+0.48 um apart across and 0.42 um upright, so the next track on each side is
+blocked and the one after it (0.96 or 0.84 um away) is free. A trunk wire
+therefore takes about three tracks in place of one.
+
 Power grid
 ==========
 
