@@ -348,6 +348,40 @@ only, so ``clk`` must run while ``rst_n`` is low. Hold it low for at least
 4 cycles of ``clk`` (Vireo-RPU specification, section Reset). The test modes
 below set ``rst_n`` differently.
 
+Transition limit
+================
+
+From release 1.8 every net of the block, in both sizes and in operation and
+scan shift alike, is held to a maximum transition of 0.7 ns at the slow corner
+(1.08 V, 125 C), and the memories' inputs to their own 0.595 ns (Vireo-RPU
+specification, section Transition limit). A port's net is shared with your
+top, so the limit applies to your wire at each pin as well.
+
+Your driver at every input pin, ``clk``, ``rst_n``, ``scan_en`` and
+``scan_mode`` included, must give an edge of at most 0.7 ns there at the slow
+corner. The block was signed off with an ``sg13g2_buf_4`` driving each input,
+and every input pin drives one buffer near it (see Antennas), so a driver as
+strong as ``sg13g2_buf_4`` keeps the timing as signed off. A slower edge within
+the limit is allowed, but its extra delay comes out of the input's budget in
+the Vireo-RPU interface. On ``clk`` it delays the whole tree, from whose mean
+arrival the port budgets count.
+
+Each output is driven by an ``sg13g2_buf_4`` of the block and was signed off
+into 20 fF. That buffer reaches 0.7 ns at about 0.43 pF, so your wire and
+loads on an output must stay below that, less the margin that your own repair
+keeps. A load above 20 fF adds delay to the output's budget, and your timer
+takes that delay from the views at your real load.
+
+The hand-off Liberty views carry the transitions at the block's ports: each
+output's transition as a table against its load, and each input's setup and
+hold. They do not carry the 0.7 ns limit itself. The views' constraint files
+do, as ``set_max_transition`` on the block, so a top that reads the Liberty
+views in place of the netlist must set the limit on the nets at the block's
+pins in its own constraints. Case analysis holds ``scan_en`` and
+``scan_mode`` constant in the views' constraints, so your timer does not check
+those two nets, and your test logic must keep their edges within the limit on
+its own.
+
 Front end
 =========
 
