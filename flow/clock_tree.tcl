@@ -68,7 +68,7 @@ dict for {role pins} $memory_clocks {
     foreach candidate $candidates {
         lassign $candidate net arrival x y
         if {$arrival > $register_mean - $memory_lead_aim} continue
-        if {[llength [$net getITerms]] >= 8} continue
+        if {[llength [$net getITerms]] - 1 >= 8} continue
         lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
     }
     set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$role"]
@@ -118,6 +118,27 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 connect_supplies
+
+# Put the trunk on its wide rule
+# The tree is built without a rule, since a repair after a tree built with one has stopped on this machine. The
+# trunk is every clock net that drives a buffer of the tree. The leaf nets keep the default rule.
+set trunk_rule [dict get $clock_trunk_rule name]
+create_ndr -name $trunk_rule -width [dict get $clock_trunk_rule width] -spacing [dict get $clock_trunk_rule spacing]
+set trunk {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && [string match sg13g2_buf_* [$master getName]]} {
+            lappend trunk [$net getName]
+            break
+        }
+    }
+}
+if {[llength $trunk] == 0} { error "clock tree: no clock net drives a buffer of the tree" }
+foreach name $trunk { assign_ndr -ndr $trunk_rule -net $name }
+puts "clock tree: [llength $trunk] trunk nets on rule $trunk_rule"
 
 check_reset_tree
 save_checkpoint 11_clock_tree

@@ -1,6 +1,7 @@
 # Global placement
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 load_checkpoint 7_ports
 set block [ord::get_db_block]
 
@@ -31,7 +32,34 @@ if {$fft_cone_padding > 0} {
         $fft_cone_padding site a side"
 }
 
-# Place around the fixed macros and bit slices
-global_placement -timing_driven -routability_driven -density $placement_density -skip_io
+# Keep the reset root and scan enable whole
+# The placer's timing repair would buffer both nets, and the spare step, the scan stitch and the reset tree each
+# take its net as one. The marks are lifted once the placement is checked, since those steps rewire the nets.
+set reset_root [lindex [reset_tree_root $block] 0]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [llength [$scan_enable getITerms]]
+foreach net [list $reset_root $scan_enable] {
+    $net setDoNotTouch 1
+    set_dont_touch [get_nets [$net getName]]
+}
+puts "global place: [$reset_root getName] and [$scan_enable getName] ($scan_enable_loads loads) kept dont_touch"
+
+# Place around the fixed macros, bit slices and pins
+global_placement {*}$placement_aims -density $placement_density
+
+# Check the kept nets
+lassign [reset_tree_root $block] root traced tied
+if {[$root getName] ne [$reset_root getName]} {
+    error "global place: the reset trace now ends on [$root getName], not on [$reset_root getName]"
+}
+if {[llength [$scan_enable getITerms]] != $scan_enable_loads} {
+    error "global place: scan_en drives [llength [$scan_enable getITerms]] pins, not $scan_enable_loads"
+}
+puts "global place: the reset trace finds one root, [$root getName], for $traced pins; scan_en keeps its $scan_enable_loads loads"
+foreach net [list $reset_root $scan_enable] {
+    unset_dont_touch [get_nets [$net getName]]
+    $net setDoNotTouch 0
+}
+report_placed_timing 8_global
 
 save_checkpoint 8_global

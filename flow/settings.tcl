@@ -56,6 +56,15 @@ set scan_pin_span {27.72 643.44}
 
 # Placement
 set placement_density 0.60
+# Global placement runs with its timing aim. The routability aim left both sizes' placements as they were, since the
+# placer's routing estimate stayed under its target, and neither size's first global route keeps release 1.7's
+# overflow with the trunk rule, so it stays off. The placer keeps none of its own repairs: kept, they rebuilt the
+# tied reset pins' nets as chains of inverters that the reset trace can't follow (676 roots in the base), and the
+# placement repair after the spare step buffers every net anyway.
+set placement_aims [size_setting {
+    vireo_rpu      {-timing_driven -skip_routability -keep_resize_below_overflow 0}
+    vireo_rpu_p512 {-timing_driven -skip_routability -keep_resize_below_overflow 0}
+}]
 # The derivative's stage 3 twiddle table, its multipliers and its ring's head multiplexer are cones of small gates
 # that the placer packs to the density like any other logic, and their pins overflowed Metal2 by 19 tracks on 17 gcell
 # edges of the first global route. The derivative pads their cells by a site on each side.
@@ -74,7 +83,10 @@ set reset_sync_beside_pin [size_setting {
     vireo_rpu      0
     vireo_rpu_p512 1
 }]
-set design_margins {-slew_margin 20 -cap_margin 10}
+# Every repair of slew and load also cuts wires longer than the repeater can drive within the transition limit
+# (specification, Long nets).
+set max_wire_length 1000
+set design_margins [list -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length]
 set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
@@ -141,6 +153,8 @@ set memory_lead_least 0.3
 # needs the memory clock at least 0.5 ns ahead of the registers there.
 set memory_lead_slow_least 0.5
 set memory_lead_tries 40
+# Nets that drive the tree's buffers route on a rule of twice the width and spacing (specification, Clock trunk rule)
+set clock_trunk_rule {name clock_trunk width *2 spacing *2}
 set setup_margin 0.05
 set hold_margin 0.1
 
