@@ -1,6 +1,7 @@
 # Scan stitching
 
 source flow/settings.tcl
+source flow/reset_tree.tcl
 load_checkpoint 8_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -105,9 +106,9 @@ foreach order $chains {
 
 # Drive scan_en through a buffer tree
 # Every scan flop and clock gate reads scan_en. Its loads are taken in a snake over the block and cut into groups of
-# eight, each behind its own buffer at the group's centre, and the buffers likewise, level by level up to the port.
-# The tree's nets are kept from repair, which would otherwise regroup the constant enable past eight loads.
-set buffer [$db findMaster sg13g2_buf_4]
+# eight, each behind its own buffer at the group's centre, and the buffers likewise, level by level up to a single
+# root. The tree's nets are kept from repair, which would otherwise regroup the constant enable past eight loads.
+set buffer [$db findMaster [lindex $scan_enable_cells 0]]
 set band [ord::microns_to_dbu 60.0]
 proc snake {loads band} {
     set keyed [lmap load $loads {
@@ -118,50 +119,109 @@ proc snake {loads band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 set scan_enable [port_net $block scan_en]
+set pin_x [ord::microns_to_dbu [expr {$margin_x + 2.0}]]
+set pin_y [[[$block findBTerm scan_en] getBBox] yMin]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
     lappend loads [list $iterm {*}[centre [$iterm getInst]]]
     $iterm disconnect
 }
 set load_count [llength $loads]
-set tree_nets {}
+set level_insts {}
+set level_nets {}
 set buffers 0
 set level 0
-while {[llength $loads] > 8} {
-    set drivers {}
+while {[llength $loads] > 1} {
     set loads [snake $loads $band]
+    set root [expr {[llength $loads] <= 8}]
+    set drivers {}
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
         set group [lrange $loads $first [expr {$first + 7}]]
         set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+
+        # Draw the root toward the pin
+        # The pin buffer cannot drive the top group, spread across the block, within the aim even as the largest
+        # cell, so the tree ends in one root. At its group's centre the root's wire from the pin buffer runs some
+        # 1,500 um, and a third of the way toward the pin evens out that wire and the root's own.
+        if {$root} {
+            set x [expr {round($x + ($pin_x - $x) / 3.0)}]
+            set y [expr {round($y + ($pin_y - $y) / 3.0)}]
+        }
+
+        lassign [reset_tree_spot $block $x $y] x y
         set inst [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_$buffers"]
         set net [odb::dbNet_create $block "scan_enable_${level}_$buffers"]
-        lappend tree_nets $net
         [$inst findITerm X] connect $net
         foreach load $group { [lindex $load 0] connect $net }
-        $inst setLocation $x $y
+        $inst setLocation [expr {$x - [$buffer getWidth] / 2}] [expr {$y - [$buffer getHeight] / 2}]
         $inst setPlacementStatus PLACED
         lappend drivers [list [$inst findITerm A] $x $y]
+        dict lappend level_insts $level $inst
+        dict lappend level_nets $level $net
         incr buffers
     }
     set loads $drivers
     incr level
 }
 
-# Drive the tree's top from a buffer beside the pin
-# The port then sees one gate, and the long wire to the top of the tree stays inside the block with its antenna.
+# Drive the root from a buffer beside the pin
+# The port then sees one gate, and the long wire to the root stays inside the block with its antenna.
 set inst [odb::dbInst_create $block $buffer scan_enable_input]
 set net [odb::dbNet_create $block scan_enable_buffered]
-lappend tree_nets $net
 [$inst findITerm X] connect $net
-foreach load $loads { [lindex $load 0] connect $net }
+[lindex $loads 0 0] connect $net
 [$inst findITerm A] connect $scan_enable
-set pin [[$block findBTerm scan_en] getBBox]
-$inst setLocation [ord::microns_to_dbu [expr {$margin_x + 2.0}]] [$pin yMin]
+$inst setLocation $pin_x $pin_y
 $inst setPlacementStatus PLACED
+dict set level_insts input [list $inst]
+dict set level_nets input [list $net]
 incr buffers
-foreach net [concat $scan_enable $tree_nets] { $net setDoNotTouch 1 }
-puts "scan: scan_en drives $load_count loads through $buffers buffers in $level levels"
+puts "scan: scan_en drives $load_count loads through $buffers buffers, $level levels under the input buffer"
+
+# Legalize the tree and time it with scan_en free
+# Both modes hold scan_en and scan_mode constant, so the timer skips the tree until the case analysis is lifted.
+detailed_placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+proc print_tree {title levels nets} {
+    global scan_enable_slew
+    puts "scan: $title"
+    puts [format "scan: %-6s %-14s %8s %10s" level cell buffers "slew (ns)"]
+    set over 0
+    dict for {level insts} $levels {
+        set slew [reset_tree_worst_slew [dict get $nets $level]]
+        set mark [expr {$slew > $scan_enable_slew ? "  over the aim" : ""}]
+        if {$mark ne ""} { incr over }
+        puts [format "scan: %-6s %-14s %8d %10.3f%s" $level [[[lindex $insts 0] getMaster] getName] [llength $insts] $slew $mark]
+    }
+    return $over
+}
+print_tree "scan_en tree as built, worst slew at each level's loads" $level_insts $level_nets
+
+# Size each level from the leaves up
+dict for {level insts} $level_insts {
+    foreach name $scan_enable_cells {
+        set master [$db findMaster $name]
+        foreach inst $insts { $inst swapMaster $master }
+        estimate_parasitics -placement
+        set slew [reset_tree_worst_slew [dict get $level_nets $level]]
+        if {$slew <= $scan_enable_slew} break
+    }
+    if {$slew > $scan_enable_slew} {
+        error [format "scan: level %s of the scan_en tree leaves %.3f ns of slew with %s, over the %.2f ns aimed at" \
+            $level $slew $name $scan_enable_slew]
+    }
+}
+
+# Legalize the sized buffers and check them again
+detailed_placement
+estimate_parasitics -placement
+set over [print_tree "scan_en tree as sized" $level_insts $level_nets]
+if {$over} { error "scan: $over levels of the scan_en tree are over the $scan_enable_slew ns aimed at after legalization" }
+
+# Keep the tree from repair
+foreach net [concat $scan_enable {*}[dict values $level_nets]] { $net setDoNotTouch 1 }
 
 # Connect the new cells to the grid
 connect_supplies

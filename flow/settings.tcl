@@ -75,7 +75,6 @@ set reset_sync_beside_pin [size_setting {
     vireo_rpu_p512 1
 }]
 set design_margins {-slew_margin 20 -cap_margin 10}
-set test_input_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2}
 
 # Spare cells
@@ -124,6 +123,11 @@ set scan_twins {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_chains 8
+# The scan_en tree and the scan_mode buffer take the smallest of these cells that keeps the slew at every load within
+# scan_enable_slew (ns) on the placement estimate at the slow corner.
+set scan_enable_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Routed tree nets read up to 1.2 times their placement estimate, so 0.55 ns keeps them within the 0.7 ns limit.
+set scan_enable_slew 0.55
 
 # Clock tree
 set clock_root_cell sg13g2_buf_16
