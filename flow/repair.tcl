@@ -19,16 +19,45 @@ buffer_ports
 # buffer_ports leaves out the ports that the constraints hold constant, and scan_mode runs some 700 um to its first
 # gate. The scan stitching gives scan_en its buffer in the same way.
 set bterm [$block findBTerm scan_mode]
-insert_buffer -net [[$bterm getNet] getName] -buffer_cell $test_input_buffer \
+insert_buffer -net [[$bterm getNet] getName] -buffer_cell [lindex $scan_enable_cells 0] \
     -location [list [expr {$margin_x + 2.0}] [ord::dbu_to_microns [[$bterm getBBox] yMin]]] \
     -buffer_name scan_mode_input -net_name scan_mode_buffered
 
 # Repair slew, capacitance and fanout, then the setup paths
+# scan_mode is let free for the design repair, which otherwise skips its wire and the constant nets it drives. At 512
+# points nothing else buffered them, and they reached 2 ns of slew on the placement estimate at the slow corner.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design {*}$design_margins
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Size the scan_mode buffer against the scan_en tree's aim
+# Both modes hold scan_mode and scan_en constant, so the timer skips their nets until the case analysis is lifted.
+# The repairs above have buffered the wire beyond the buffer by then. Both ports are set low again afterwards, as the
+# functional constraints have them.
+set mode_buffer [[lindex [reset_tree_loads [$bterm getNet]] 0] getInst]
+if {![string match scan_mode_input* [$mode_buffer getName]]} {
+    error "repair: scan_mode reaches [$mode_buffer getName] first, not its input buffer"
+}
+set mode_net [[reset_tree_output $mode_buffer] getNet]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+foreach name $scan_enable_cells {
+    $mode_buffer swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set slew [reset_tree_worst_slew [list $mode_net]]
+    if {$slew <= $scan_enable_slew} break
+}
+if {$slew > $scan_enable_slew} {
+    error [format "repair: the scan_mode buffer leaves %.3f ns of slew with %s, over the %.2f ns aimed at" \
+        $slew $name $scan_enable_slew]
+}
+puts [format "repair: scan_mode buffer %s is %s, worst slew at its %d loads %.3f ns" [$mode_buffer getName] $name \
+    [llength [reset_tree_loads $mode_net]] $slew]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 detailed_placement
 check_placement -verbose
 check_reset_tree
