@@ -280,6 +280,21 @@ check_gate_leads_fault:
 	echo "check_gate_leads_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Transition of every net at both corners by class, the longest nets, and the scan port trees and tie nets that the
+# case analysis hides
+# TRANSITION_DB names another database, with TRANSITION_SPEF the prefix of its PREFIX_slow.spef and PREFIX_fast.spef,
+# or empty to estimate the wires from placement. TRANSITION_LIMIT replaces the limit of the constraints.
+TRANSITION_DB ?=
+TRANSITION_SPEF ?=
+TRANSITION_LIMIT ?=
+TRANSITION_OUT ?= $(BUILD)/transition
+.PHONY: transition_report
+transition_report: $(if $(TRANSITION_DB),,$(ROUTED))
+	TRANSITION_DB='$(abspath $(or $(TRANSITION_DB),$(ROUTED)))' \
+	    TRANSITION_SPEF='$(if $(TRANSITION_DB),$(if $(TRANSITION_SPEF),$(abspath $(TRANSITION_SPEF))),$(abspath $(BUILD)/route/$(TOP)))' \
+	    TRANSITION_LIMIT='$(TRANSITION_LIMIT)' TRANSITION_OUT='$(abspath $(TRANSITION_OUT))' PERIOD='$(PERIOD)' \
+	    $(LAYOUT) scripts/transition_report.tcl 2>&1 | tee $(BUILD)/logs/transition_report.log
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
