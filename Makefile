@@ -295,6 +295,63 @@ transition_report: $(if $(TRANSITION_DB),,$(ROUTED))
 	    TRANSITION_LIMIT='$(TRANSITION_LIMIT)' TRANSITION_OUT='$(abspath $(TRANSITION_OUT))' PERIOD='$(PERIOD)' \
 	    $(LAYOUT) scripts/transition_report.tcl 2>&1 | tee $(BUILD)/logs/transition_report.log
 
+# The transition report on a good database and on bad inputs, each of which must stop it with the expected message
+# The low limit of 0.1 ns lies far under what the scan_en tree's buffers give on their long nets. The planted fault
+# renames stage 3's registers in a copy of the database, which leaves the FFT hop class empty, and runs on wires
+# estimated from placement, since the SPEF names the old instances. TRANSITION_FAULT_LIMIT sets the good run's limit
+# where the constraints' limit fails the layout.
+TRANSITION_FAULT_DB ?= $(ROUTED)
+TRANSITION_FAULT_SPEF ?= $(BUILD)/route/$(TOP)
+TRANSITION_FAULT_LIMIT ?=
+TRANSITION_FAULT_BUILD = $(abspath $(BUILD))/transition_fault
+TRANSITION_FAULTS = database_missing spef_missing limit_unreadable limit_low hop_missing
+TRANSITION_PLANTED = hop_missing
+TRANSITION_REPORTED = limit_low
+finding_transition_database_missing = TRANSITION_DB $(TRANSITION_FAULT_BUILD)/none.odb does not exist
+finding_transition_spef_missing = TRANSITION_SPEF names $(TRANSITION_FAULT_BUILD)/none_slow.spef, which does not exist
+finding_transition_limit_unreadable = TRANSITION_LIMIT fast is no time in ns
+finding_transition_limit_low = scan_en tree level
+finding_transition_hop_missing = the FFT hop class is empty
+transition_db_database_missing = $(TRANSITION_FAULT_BUILD)/none.odb
+transition_db_hop_missing = $(TRANSITION_FAULT_BUILD)/hop_missing.odb
+transition_spef_spef_missing = $(TRANSITION_FAULT_BUILD)/none
+transition_spef_hop_missing = none
+transition_limit_limit_unreadable = fast
+transition_limit_limit_low = 0.1
+TRANSITION_RUN = PERIOD='$(PERIOD)' $(LAYOUT) scripts/transition_report.tcl
+.PHONY: check_transition_report_fault
+check_transition_report_fault:
+	rm -rf $(TRANSITION_FAULT_BUILD) && mkdir -p $(TRANSITION_FAULT_BUILD)
+	TRANSITION_DB=$(abspath $(TRANSITION_FAULT_DB)) TRANSITION_SPEF=$(abspath $(TRANSITION_FAULT_SPEF)) \
+	    TRANSITION_LIMIT='$(TRANSITION_FAULT_LIMIT)' TRANSITION_OUT=$(TRANSITION_FAULT_BUILD)/good $(TRANSITION_RUN) \
+	    > $(TRANSITION_FAULT_BUILD)/good.log 2>&1 \
+	    || { grep '^MISS' $(TRANSITION_FAULT_BUILD)/good.log; echo "check_transition_report_fault: the good database fails"; exit 1; }
+	@echo "check_transition_report_fault: good: $$(tail -n 1 $(TRANSITION_FAULT_BUILD)/good.log | sed 's/^transition report: //')," \
+	    "$$(grep -m 1 '^limit' $(TRANSITION_FAULT_BUILD)/good/transition.rpt)"
+	@status=0; \
+	$(foreach fault,$(TRANSITION_FAULTS), \
+	    if $(if $(filter $(fault),$(TRANSITION_PLANTED)),!,false &&) TRANSITION_FAULT=$(fault) \
+	        TRANSITION_FAULT_DB=$(abspath $(TRANSITION_FAULT_DB)) TRANSITION_FAULT_OUT=$(transition_db_$(fault)) \
+	        $(LAYOUT) scripts/transition_fault.tcl > $(TRANSITION_FAULT_BUILD)/$(fault).plant.log 2>&1; then \
+	        echo "check_transition_report_fault: $(fault): could not be planted"; status=1; \
+	    elif TRANSITION_DB=$(or $(transition_db_$(fault)),$(abspath $(TRANSITION_FAULT_DB))) \
+	        TRANSITION_SPEF=$(if $(filter none,$(transition_spef_$(fault))),,$(or $(transition_spef_$(fault)),$(abspath $(TRANSITION_FAULT_SPEF)))) \
+	        TRANSITION_LIMIT='$(or $(transition_limit_$(fault)),$(TRANSITION_FAULT_LIMIT))' \
+	        TRANSITION_OUT=$(TRANSITION_FAULT_BUILD)/$(fault) \
+	        $(TRANSITION_RUN) > $(TRANSITION_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "check_transition_report_fault: $(fault): the report passed"; status=1; \
+	    elif ! grep -qF "MISS  transition report: $(finding_transition_$(fault))" $(TRANSITION_FAULT_BUILD)/$(fault).log; then \
+	        echo "check_transition_report_fault: $(fault): failed without the expected message"; status=1; \
+	    elif $(if $(filter $(fault),$(TRANSITION_REPORTED)),[ ! -s,[ -e) $(TRANSITION_FAULT_BUILD)/$(fault)/transition.rpt ]; then \
+	        echo "check_transition_report_fault: $(fault): $(if $(filter $(fault),$(TRANSITION_REPORTED)),wrote no report,failed but wrote a report)"; \
+	        status=1; \
+	    else \
+	        echo "check_transition_report_fault: $(fault): failed with" \
+	            "'$$(grep -m 1 -F "MISS  transition report: $(finding_transition_$(fault))" $(TRANSITION_FAULT_BUILD)/$(fault).log)'"; \
+	    fi;) \
+	echo "check_transition_report_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
