@@ -23,9 +23,12 @@ puts "clock tree: [llength [concat {*}[dict values $memory_clocks]]] memory cloc
 
 # Build one tree from clk
 # The root sits at the clk pin at mid-south. Leaves take eight sinks at most, as the library's fanout limit asks.
+hold_spare_flops 0
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew -apply_ndr none
+
+hold_spare_flops 1
 
 # Read the constraints again against the built tree
 # The memories are still off the tree here, so the check for untimed endpoints waits until they are back on it.

@@ -310,6 +310,20 @@ proc find_macros {block} {
     return $macro
 }
 
+# Hold the spare flops' size, or free them for the clock tree builder
+# A spare flop drives the next scan flop's input, and the slew repair would resize it for that wire, which takes it
+# out of the islands' planned mix. The builder refuses a dont_touch flop, so the mark is lifted around the tree.
+proc hold_spare_flops {hold} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_*_flop [$inst getName]]} continue
+        $inst setDoNotTouch $hold
+        incr count
+    }
+    if {$count == 0} { error "spares: no spare flop in the layout" }
+    puts "spares: $count spare flops [expr {$hold ? {held} : {freed}}]"
+}
+
 # Timing views of each corner, the files that sign-off reads
 # Cells take the platform's library. The memories take the kit's views, which equal the platform's copy of the
 # 64x64 view where it has one, with that copy's output capacitance limit given in the library's unit.
