@@ -5,12 +5,12 @@ source flow/reset_tree.tcl
 load_checkpoint 9_stitch
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-hold_spare_flops 1
 
 # Build the reset tree
 # The internal reset drives some 1,500 asynchronous resets. It gets its tree before any repair, which would otherwise
 # grow chains of small buffers on it, and keeps it through every repair that follows.
 build_reset_tree
+hold_spare_flops 1
 
 # Buffer the ports
 # Every port that switches gets a buffer of its own, so the outside sees one known cell at each pin.
