@@ -10,6 +10,23 @@ set_dont_use $dont_use_cells
 # The internal reset drives some 1,500 asynchronous resets. It gets its tree before any repair, which would otherwise
 # grow chains of small buffers on it, and keeps it through every repair that follows.
 build_reset_tree
+
+# Buffer each spare flop's scan output beside the flop
+# The repairs leave alone a net whose driver is dont_touch, so a held spare flop's wire to the next scan flop or to a
+# scan_out pin would keep whatever slew its length gives. A buffer of its own, put in before the flops are held, takes
+# the wire, and the repairs size and buffer it as any other driver.
+set spare_outputs 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_flop$} [$inst getName] -> island]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { error "repair: [$inst getName] drives no scan net" }
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $spare_output_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_output_spare_$island -net_name scan_output_spare_${island}_q
+    incr spare_outputs
+}
+puts "repair: $spare_outputs spare flop outputs buffered"
 hold_spare_flops 1
 
 # Buffer the ports

@@ -97,6 +97,7 @@ set spare_reach 150.0
 set spare_edge 20.0
 set spare_clearance 12.0
 set spare_tie_cell sg13g2_tielo
+set spare_output_buffer sg13g2_buf_4
 lassign [size_setting {
     vireo_rpu      {80 110}
     vireo_rpu_p512 {95 131}
