@@ -72,30 +72,37 @@ dict for {role pins} $memory_clocks {
         lassign $candidate net arrival x y
         if {$arrival > $register_mean - $memory_lead_aim} continue
         if {[llength [$net getITerms]] - 1 >= 8} continue
-        lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
+        lappend ranked [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival $x $y]
     }
     set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$role"]
     set net [odb::dbNet_create $block "memory_clock_$role"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach pin $pins { [lindex $pin 0] connect $net }
-    $buffer setLocation $pin_x [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$macro_halo + 8.0}]]}]
-    $buffer setPlacementStatus PLACED
+    set below [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$macro_halo + 8.0}]]}]
     set best ""
     foreach candidate [lrange [lsort -integer -index 1 $ranked] 0 [expr {$memory_lead_tries - 1}]] {
-        lassign $candidate source distance arrival
+        lassign $candidate source distance arrival x y
+
+        # Put the buffer halfway between the tree net's driver and the memory
+        # Beside the memory it left the whole distance on the tree net, and the derivative's root net, which feeds
+        # all five memories, reached 0.72 ns at the slow corner once routed.
+        set spot [reset_tree_spot $block [expr {($x + $pin_x) / 2}] [expr {($y + $below) / 2}]]
+        $buffer setLocation {*}$spot
+        $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $source
         estimate_parasitics -placement
         set lead [memory_lead $pins fast]
         puts [format "clock tree: %s memory from %s (%.3f ns, %.0f um away) leads by %.3f ns at the fast corner" \
             $role [$source getName] $arrival [ord::dbu_to_microns $distance] $lead]
         [$buffer findITerm A] disconnect
-        if {$best eq "" || $lead > [lindex $best 1]} { set best [list $source $lead] }
+        if {$best eq "" || $lead > [lindex $best 1]} { set best [list $source $lead $spot] }
         if {$lead >= $memory_lead_accept} break
     }
 
     # Fall back on the net that gave the largest lead, if it is enough
     if {$best eq "" || [lindex $best 1] < $memory_lead_least} { error "clock tree: no tree net gives the $role memory its lead" }
+    $buffer setLocation {*}[lindex $best 2]
     [$buffer findITerm A] connect [lindex $best 0]
     puts [format "clock tree: %s memory takes %s" $role [[lindex $best 0] getName]]
 }
