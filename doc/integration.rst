@@ -372,12 +372,13 @@ loads on an output must stay below that, less the margin that your own repair
 keeps. A load above 20 fF adds delay to the output's budget, and your timer
 takes that delay from the views at your real load.
 
-The hand-off Liberty views carry the transitions at the block's ports: each
-output's transition as a table against its load, and each input's setup and
-hold. They do not carry the 0.7 ns limit itself. The views' constraint files
-do, as ``set_max_transition`` on the block, so a top that reads the Liberty
-views in place of the netlist must set the limit on the nets at the block's
-pins in its own constraints. Case analysis holds ``scan_en`` and
+The hand-off Liberty views carry the limit at every pin, as ``max_transition``
+in both corners' views: 0.7 ns on each output, and on each input a figure
+just under it that the model writer derived (0.691 to 0.700 ns in the release
+1.8 views of both sizes). Each output's transition is given as a
+table against its load, and each input's setup and hold against its
+transition. The views' constraint files set the same limit on the block with
+``set_max_transition``. Case analysis holds ``scan_en`` and
 ``scan_mode`` constant in the views' constraints, so your timer does not check
 those two nets, and your test logic must keep their edges within the limit on
 its own.
