@@ -402,6 +402,26 @@ check_wire_length_fault:
 	echo "check_wire_length_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Nets over the limit in a transition report, by driver and wire length, and the script on damaged tables
+.PHONY: over_limit_classes check_over_limit_fault
+over_limit_classes:
+	$(PYTHON) scripts/over_limit_classes.py $(TRANSITION_OUT)/over_limit.csv
+OVER_LIMIT_CASE = tests/cases/over_limit
+finding_missing_columns = lacks the columns cell, fanout, length_um
+finding_unparsed = unparsed.csv line 3 is unparsed
+check_over_limit_fault:
+	@status=0; \
+	$(foreach fault,missing_columns unparsed, \
+	    if $(PYTHON) scripts/over_limit_classes.py $(OVER_LIMIT_CASE)/$(fault).csv > $(BUILD)/logs/over_limit_$(fault).log 2>&1; then \
+	        echo "check_over_limit_fault: $(fault): the script passed"; status=1; \
+	    elif grep -qF '$(finding_$(fault))' $(BUILD)/logs/over_limit_$(fault).log; then \
+	        echo "check_over_limit_fault: $(fault): failed with '$(finding_$(fault))'"; \
+	    else \
+	        echo "check_over_limit_fault: $(fault): failed without the expected finding"; status=1; \
+	    fi;) \
+	echo "check_over_limit_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Pictures of the placed and routed layouts, and of the routed layout by unit
 picture: $(BUILD)/$(TOP)_placed.png $(BUILD)/$(TOP)_routed.png $(BUILD)/$(TOP)_units.png
 $(BUILD)/$(TOP)_placed.png: $(call sums,$(PLACED_DEF) scripts/layout_picture.tcl)

@@ -649,6 +649,8 @@ signed off. Every tool command line is in `tools/`.
 | `make check_gate_leads_fault` | The gate lead report on faulty copies of the routed database, each of which must stop it |
 | `make transition_report` | Worst transition of the functional mode at both corners, the nets over the limit by class, the ten longest nets, and, with the case analysis removed, the `scan_en` tree, the `scan_mode` buffers and the tie nets, from `TRANSITION_DB`, `TRANSITION_SPEF` (empty for wires estimated from placement) and `TRANSITION_LIMIT` (the constraints' limit if empty), into `TRANSITION_OUT`. It fails where a net of those trees or a tie net is over the limit |
 | `make check_transition_report_fault` | The transition report on a good database and on a missing database, a missing SPEF, an unreadable limit, a limit under the `scan_en` tree's transitions and a copy without the FFT hop, each of which must stop it with its message |
+| `make over_limit_classes` | The nets over the limit in a transition report (`TRANSITION_OUT`), by kind of driver and wire length |
+| `make check_over_limit_fault` | The over-limit classes on two damaged tables, each of which must stop the script |
 | `make spare_clock` | Each spare flop's clock arrival against the registers' mean and the shift timing through the spare flops |
 | `make power_breakdown` | Power of a sign-off run by class, unit, FFT stage and register group, the full-rate flops with a feedback multiplexer and the clock edges gated off, from `POWER_TABLE`, `POWER_ACTIVITY`, `POWER_NETLIST` and `POWER_REPORT` (144 MHz sign-off by default), into `POWER_CSV` |
 | `make check_power_breakdown_fault` | The power breakdown on hand-made bad inputs, each of which must fail with its finding |
