@@ -402,6 +402,13 @@ check_wire_length_fault:
 	echo "check_wire_length_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Buffers and inverters of the routed layout by origin, with their area and the power of a sign-off power check
+REPEATER_DEF ?= $(ROUTED_DEF)
+REPEATER_POWER ?= build/signoff/$(if $(filter vireo_rpu,$(TOP)),vireo_rpu_f144,$(TOP))/power/instances.tsv
+.PHONY: repeater_summary
+repeater_summary:
+	$(PYTHON) scripts/repeater_summary.py $(REPEATER_DEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --power $(REPEATER_POWER)
+
 # Nets over the limit in a transition report, by driver and wire length, and the script on damaged tables
 .PHONY: over_limit_classes check_over_limit_fault
 over_limit_classes:
