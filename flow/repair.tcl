@@ -52,6 +52,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
+# Repair the slews that the setup repair left
+# Its new drivers are sized for delay, and in the base one of them left 0.898 ns at its load.
+estimate_parasitics -placement
+repair_design {*}$design_margins
+
 # Size the scan_mode buffer against the scan_en tree's aim
 # Both modes hold scan_mode and scan_en constant, so the timer skips their nets until the case analysis is lifted.
 # The repairs above have buffered the wire beyond the buffer by then. Both ports are set low again afterwards, as the
