@@ -1154,3 +1154,93 @@ the plan. Runs are those of the run record Release 1.7.
        limits then.
      - ``signoff lock`` in CI and in every sign-off run for both sizes, and
        the generator writing every locked case again byte for byte.
+
+Release 1.8: electrical limits and placement aims
+=================================================
+
+The plan of release 1.8 (the design's own transition limit, repeaters on long
+nets, a clock trunk rule and the placer's aims, with both sizes laid out
+again at frozen RTL, model, bench and cases) was read together with the
+requirements, the release 1.7 README and run records, both constraint files,
+the sign-off configurations, the flow's settings and its placement, repair,
+reset tree, scan stitch, clock tree and global route scripts, part of the
+spare and ECO scripts, the tool notes and the slow cell and memory Liberty.
+The specification in full, the bit-slice, port and decap scripts and the RTL
+were not read. That reading reported cases EL-1 to EL-5, and all five were
+fixed in the plan. Runs are those of the run record Release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - EL-1 The placer's repair would be kept off objects that do not exist
+       yet
+     - The reset tree and the spare gates are built after global placement,
+       so at placement neither can be kept from the placer's repair. In a
+       trial the placer buffered the reset net, and the reset trace found
+       996 roots, on which the spare step, the tree build and every later
+       reset check would stop.
+     - High
+     - The reset root and the ``scan_en`` port net are dont_touch through
+       global placement, and a check after it confirms one root. With the
+       placer's repairs kept, the marks held both nets, but the placer rebuilt
+       the tied reset pins' nets as inverter chains and the trace found 676
+       roots, so the placer keeps none of its repairs.
+     - The reset-root check in the global placement log of both sizes (one
+       root, 1,523 and 1,544 pins), the reset tree's checks at every later
+       stage, and placed timing with the aim on (run record Release 1.8).
+   * - EL-2 A clock rule from the tree builder collides with the repairs
+       after it
+     - The tree builder's rule gives double spacing only, and repairs after
+       a tree built with a rule stopped on this machine (ODB-0445, and
+       GRT-0183 on a clock net). A trunk wire of double width and spacing
+       takes about three tracks.
+     - Medium
+     - The tree stays built without a rule. The rule is made with
+       ``create_ndr`` and given by query to the nets that drive tree buffers
+       after the tree step's repairs. The later repairs were run with the
+       rule in place first, and none stopped, so none lifts it.
+     - The rule's cost in wire, power and overflow against a run without it,
+       the repairs at global route, the ECO's design repair and a forced ECO
+       setup repair with the rule in place (run record Release 1.8), and the
+       routed layout's routing and DRC checks in sign-off.
+   * - EL-3 The transition limit reaches synthesis and moves the held
+       utilization
+     - Synthesis reads the functional constraints, and a transition limit
+       there steers its buffering. The base has 0.24 points left under its
+       53.0% budget.
+     - Medium
+     - The new netlist's utilization was measured before any layout work.
+       Both sizes' netlists came out byte for byte as in release 1.7, so
+       synthesis keeps the limit.
+     - Utilization at the floorplan in the floorplan and scan check against
+       53.0% (52.76%, and 51.86% in the derivative).
+   * - EL-4 The routability aim was measured worse and is turned on unchecked
+     - The routability aim alone once took the derivative's first global
+       route from 4 to 7 tracks, and the trunk rule comes in the same
+       release.
+     - Low
+     - The timing aim went on first. The routability aim went on in a run of
+       its own for each size and left both placements unchanged, and with
+       the trunk rule neither first global route keeps release 1.7's
+       overflow, so it stays off. The trunk rule had a run of its own.
+     - First and repaired global-route overflow of each run in the run
+       record Release 1.8 and in ``runs/table.csv``.
+   * - EL-5 Nets held constant in both modes are never checked
+     - ``scan_en`` is held at 0 in operation and at 1 in shift, and the
+       timer skips constant nets. Its third-level nets join eight buffers
+       over about 1,900 um, where ``sg13g2_buf_4`` gives about 0.64 ns
+       before the wire's own resistance.
+     - Low
+     - The ``scan_en`` levels are sized against the limit as the reset tree
+       is, with a root buffer added, and ``scan_mode`` is left free for the
+       design repair. The transition report times both without the case
+       analysis.
+     - The transition report's ``scan_en`` and ``scan_mode`` section on both
+       routed layouts (0.342 and 0.347 ns at worst), its fault check, and
+       the scan shift check through every chain.
