@@ -15,7 +15,8 @@ cases EC-1 to EC-5 of ECO 1 (release 1.2), the sixth cases RC-1 to RC-6 of
 release 1.3, which rolls ECO 1 into the RTL, and the seventh cases SG-1 to
 SG-5 of release 1.4, the 144 MHz speed grade. Later tables hold the cases of
 releases 1.5, 1.6 and 1.7, the last of which rolls ECO 2 into the RTL and adds
-the 512-point derivative.
+the 512-point derivative, and cases EL-1 to EL-5 of release 1.8, the design's
+own transition limit and the placer's aims.
 
 The Test or run column names what covers each finding, and gives the result
 where a run record states one. Bench runs are named by their plusarg of the
