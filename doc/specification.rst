@@ -2519,10 +2519,11 @@ timing of either mode (see Scan). Both are therefore sized against the limit
 by the flow, as the reset tree is sized against its own aim. Each level of
 the ``scan_en`` tree takes a buffer that keeps the transition at its loads
 within 0.56 ns on the placement estimate, and the ``scan_mode`` buffer beside
-its pin, with any buffer behind it, is sized to the same aim. The flow reports
-the worst transition at the loads of both, measured without the case
-analysis, at placement, after the clock tree and on the routed layout, and
-each must be within 0.7 ns.
+its pin, with any buffer behind it, is sized to the same aim. The transition
+report (``make transition_report``) times both trees with the case analysis
+lifted, on the placement estimate of any stage or on the routed layout, and
+fails where either is over 0.7 ns. The sign-off's own checks run it on the
+routed layout.
 
 The reset tree keeps its planned levels and buffers (see Reset tree). Its aim
 of 0.25 ns already lies well inside the limit.
