@@ -37,8 +37,10 @@ proc spare_gate_of {prefix} {
     error "spare fault: ${prefix}_flop has no spare gate"
 }
 
-# Move a pin onto another net, lifting dont_touch from both nets first
+# Move a pin onto another net, lifting dont_touch from both nets and the pin's cell first
+# Placement repair holds the spare flops dont_touch, which the database enforces on connect and disconnect.
 proc move_pin {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
     if {[$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
@@ -54,9 +56,10 @@ switch $fault {
     }
     reset_tied {
         # Hold the flop's reset off with a tie cell of its own
-        # The reset nets are dont_touch, which the database enforces on connect and disconnect.
+        # The reset nets and the flop are dont_touch, which the database enforces on connect and disconnect.
         set flop [spare_cell ${prefix}_flop]
         set iterm [$flop findITerm RESET_B]
+        $flop setDoNotTouch 0
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] fault_reset_tie]
