@@ -45,3 +45,18 @@ layout_512,sign-off groups at 8.333 ns on the routed layout (512 points),0.398,0
 release_1_7,sign-off at 6.944 ns from a clean checkout (release 1.7 base),0.192,0.000,0.079,0,0,943530,50499,release_1_7.rst
 release_1_7_120,sign-off at 8.333 ns from a clean checkout (release 1.7 base),1.581,0.000,0.079,0,0,943530,50499,release_1_7.rst
 release_1_7_p512,sign-off at 8.333 ns from a clean checkout (release 1.7 derivative),0.398,0.000,0.022,0,0,1119581,57069,release_1_7.rst
+release_1_8_limit_on_1_7,sign-off electrical on release 1.7's layouts at the 0.7 ns limit (base; 740 pins over),,,,,,,,release_1_8.rst
+release_1_8_kept_repairs,global placement with the timing aim and the placer's repairs kept (base; stopped on 676 reset roots),,,,,not routed,,,release_1_8.rst
+release_1_8_routability,global placement with the routability aim added (base; placement unchanged),0.434,0.000,0.101,4,not routed,,,release_1_8.rst
+release_1_8_routability_p512,global placement with the routability aim added (512 points; placement unchanged),0.689,0.000,0.101,6,not routed,,,release_1_8.rst
+release_1_8_no_padding_p512,global route without the FFT cone padding (512 points),0.507,0.000,0.101,23,not routed,,,release_1_8.rst
+release_1_8_no_trunk_rule,routed without the clock trunk rule (base; overflow of the first global route),0.355,0.000,0.102,4,0,,48799,release_1_8.rst
+release_1_8_trunk_rule,routed with the clock trunk rule (base; overflow of the first global route),0.388,0.000,0.101,3,0,,48799,release_1_8.rst
+release_1_8_no_trunk_rule_p512,routed without the clock trunk rule (512 points; overflow of the first global route),0.750,0.000,0.100,3,0,,55121,release_1_8.rst
+release_1_8_trunk_rule_p512,routed with the clock trunk rule (512 points; overflow of the first global route),0.717,0.000,0.100,15,0,,55121,release_1_8.rst
+release_1_8_skip_io,routed with -skip_io as in release 1.7 and every other change of release 1.8 (base; flow's final setup at 6.944 ns),0.159,0.000,0.044,8,0,910134,49009,release_1_8.rst
+release_1_8_skip_io_p512,routed with -skip_io as in release 1.7 and every other change of release 1.8 (512 points; flow's final setup at 8.333 ns),0.591,0.000,0.017,6,0,1083092,55436,release_1_8.rst
+release_1_8_forced_eco,post-route ECO with a setup margin of 0.6 ns on the trunk rule (base; 173 nets rerouted),0.369,0.000,0.048,,0,,,release_1_8.rst
+release_1_8,sign-off at 6.944 ns from a clean checkout (release 1.8 base),0.250,0.000,0.035,0,0,952208,51366,release_1_8.rst
+release_1_8_120,sign-off at 8.333 ns from a clean checkout (release 1.8 base),1.639,0.000,0.035,0,0,952208,51366,release_1_8.rst
+release_1_8_p512,sign-off at 8.333 ns from a clean checkout (release 1.8 derivative),0.370,0.000,0.036,0,0,1135016,58342,release_1_8.rst
