@@ -15,11 +15,138 @@ speed grades, 144 MHz (6.944 ns) and 120 MHz (8.333 ns). The derivative
 
 ![Vireo-RPU 512-point derivative by unit, with its two FFT lanes](doc/vireo_rpu_p512_units.png)
 
-The pictures are the routed layouts of release 1.7's release run, drawn by
+The pictures are the routed layouts of release 1.8's release run, drawn by
 `make picture` (and `make picture TOP=vireo_rpu_p512`) with wires, supplies,
 fill and decap hidden. Logic cells that synthesis left without a unit name take
 the colour of the unit they connect to, and each spare island is framed in
 black.
+
+## Release 1.8: the design's own transition limit, repeaters on long nets, a clock trunk rule and timing-driven placement
+
+Release 1.8 is commit 83facdf, and the commits after it change only documents,
+pictures and run records. `make signoff` in a fresh clone of it, with an
+empty build folder, an empty home folder and `FLOW_THREADS=8` (25 December 2026,
+51 minutes, exit status 0), laid out the base at 6.944 ns and the
+derivative at 8.333 ns again at release 1.7's frozen RTL, model, bench and
+cases, wrote and read back both sets of views, and gave SIGNOFF PASS for
+`vireo_rpu_f144`, `vireo_rpu` and `vireo_rpu_p512`, 31 checks each. Every own
+check passed on both databases, the transition report among them (run record
+Release 1.8 in `runs/`, the release run). Every figure below comes from that
+run, unless it names another.
+
+- Every net of both sizes is held to 0.7 ns at the slow corner, about 10% of
+  the 144 MHz period (specification, Transition limit). Both modes'
+  constraints set it and the configurations state it as `max_slew_ns`, so
+  sign-off's sdc and electrical checks hold it. Synthesis reads it and wrote
+  both netlists as in release 1.7, so the floorplan keeps 52.76% (design
+  review, EL-3). On release 1.7's layouts 237 nets of the base and 324 of the
+  derivative broke it, the derivative's FFT hop among them (1.099 ns).
+- Every repair cuts wires over 1,000 um, the longest that `sg13g2_buf_4`
+  drives within the limit less the repair's margin on Metal2 (specification,
+  Long nets). The hop stays register to register with repeaters between.
+  The `scan_en` tree is sized level by level against the limit, `scan_mode`
+  is repaired like any other net, and the transition report times both with
+  the case analysis lifted (EL-5). Each spare flop's scan output has a
+  buffer of its own, and the memory clock buffers stand halfway between
+  their tree net's driver and the memory.
+- The clock nets that drive tree buffers route on a rule of double width and
+  double spacing, assigned after the tree step's repairs. Every later repair
+  ran with it in place (EL-2).
+- Global placement runs with the pins and its timing aim, without
+  `-skip_io`, with the reset root and `scan_en` kept dont_touch and a check
+  that the reset trace still finds one root (EL-1). The routability aim left
+  both placements unchanged and stays off (EL-4). The derivative keeps its
+  cone padding, without which its first global route overflowed by 23 tracks.
+
+### Targets and results
+
+From the release run. The main figures of all three configurations are in
+`runs/signoff.csv`.
+
+| Target (specification) | Limit | Base, release 1.8 | Base, release 1.7 |
+|---|---|---|---|
+| Transition, every net, slow corner | at most 0.7 ns | 0.693 ns data, 0.210 ns clock; 0 nets over (237 on release 1.7's layout) | 1.398 ns, 0.393 ns |
+| Transition, fast corner | | 0.318 ns data, 0.145 ns clock | 0.463 ns, 0.268 ns |
+| `scan_en` and `scan_mode`, case analysis lifted | at most 0.7 ns | 0.376 and 0.414 ns | 0.496 and 0.289 ns |
+| Longest net | repeaters beyond 1,000 um | `clknet_0_clk`, 2,026 um, 0.210 ns | `clknet_0_clk`, 3,510 um, 0.393 ns |
+| Power at 144 MHz (workload, typical) | at most 27.0 mW | 26.32 mW | 26.27 mW |
+| Power at 120 MHz (workload, typical) | at most 22.5 mW | 21.94 mW | 21.90 mW |
+| Power split at 144 MHz: clock, sequential, logic, macros | | 7.92, 12.76, 4.53, 1.10 mW | 7.91, 12.78, 4.48, 1.10 mW |
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.250 ns | +0.192 ns |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +1.639 ns | +1.581 ns |
+| Hold, fast corner | slack >= 0 | +0.035 ns | +0.079 ns |
+| Global-route overflow | none before detailed routing | 8 tracks on the first route, none after repair (trunk rule on) | 0 tracks |
+| Wire length | | 2,420,617 um | 2,410,460 um |
+| Starting utilization | 53.0% budget | 52.76% at the floorplan; routed 57.91% | 52.76%; 57.53% |
+| Memory clock lead | at least 0.5 ns slow, 0.3 ns fast | 1.28 to 1.33 ns slow, 0.55 to 0.59 ns fast | 1.34 to 1.37 ns, 0.56 to 0.58 ns |
+| Clock trunk rule | double width and spacing on nets that drive tree buffers | 693 nets; +0.6% routed wire, +2.2 points of global-route use, +0.016 mW | none |
+| Spare islands and gates | about 150 um pitch, every logic cell within about 150 um | 99 islands, 1,386 cells, 13 gates | 97, 1,358, 13 |
+| Decap | whole block's droop within 10%, from this layout's tile charge | 849 pF placed against 817 pF, from the power check of d1ac56b's layout (this flow but for the second slew repair at placement) | 880 pF against 827 pF |
+| Scan | eight balanced chains | chains of 1,023 and 1,024 | the same |
+| Size | about 31,000 cells | 41,704 synthesized, 51,366 placed | 41,704 and 50,499 |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutants 28/30 and 19/20; coverage 98.51% lines, 98.12% branches | bench 15 of 15, gate level 24 of 24; mutants 28/30 and 19/20; 98.51%, 98.12% |
+
+| Target (specification) | Limit | Derivative, release 1.8 | Derivative, release 1.7 |
+|---|---|---|---|
+| Transition, every net, slow corner | at most 0.7 ns | 0.677 ns data, 0.228 ns clock; 0 nets over (324 on release 1.7's layout) | 1.711 ns, 0.255 ns |
+| Transition, fast corner | | 0.326 ns data, 0.160 ns clock | 0.589 ns, 0.167 ns |
+| `scan_en` and `scan_mode`, case analysis lifted | at most 0.7 ns | 0.333 and 0.277 ns | 0.464 and 1.736 ns |
+| FFT hop | register to register, repeaters between | 1,374 um a bit through two or three repeaters, at most 0.42 ns | one `sg13g2_buf_1` or `_2` a bit, 1.099 ns |
+| Outline | goal on `die_area_um2` (locked) | 2,737,131 um2 (at most 2,737,132) | the same |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +0.370 ns | +0.398 ns |
+| Hold, fast corner | slack >= 0 | +0.036 ns | +0.022 ns |
+| Power at 120 MHz (workload, typical) | reported, no bound | 36.57 mW (9.33, 17.54, 6.87, 2.83) | 35.71 mW |
+| Memory clock lead | at least 0.5 ns slow, 0.3 ns fast | 1.19 to 1.40 ns slow, 0.52 to 0.61 ns fast | 1.22 to 1.53 ns, 0.51 to 0.66 ns |
+| Global-route overflow | none before detailed routing | 11 tracks on the first route, none after repair (trunk rule on) | 1, none after repair |
+| Clock trunk rule | as the base | 863 nets; +0.6% routed wire, +2.2 points of global-route use, no measurable power | none |
+| Wire length | | 3,012,465 um | 2,954,966 um |
+| Spare islands and gates | base's pitch and reach | 122 islands, 1,708 cells, 16 gates | the same |
+| Decap | whole block's droop within 10%, from its own charge | 1,504 pF against 1,487 pF, from d1ac56b's layout as in the base | 1,459 pF against 1,443 pF |
+| Static IR drop | 3% per rail | VDD 0.060% (0.725 mV) | VDD 0.062% |
+| Scan | eight balanced chains | chains of 1,271 and 1,272 | the same |
+| Size | at most 62,000 cells | 46,268 synthesized, 58,342 placed | 46,268 and 57,069 |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, gate level 24 of 24; mutants 27/30 and 19/20; coverage 98.67% lines, 98.50% branches | bench 15 of 15, gate level 24 of 24; mutants 27/30 and 19/20; 98.67%, 98.50% |
+
+### Closed and open
+
+Closed in release 1.8: the transition limit in both sizes at placement (but
+for one reset tree net of the base, below), after the clock tree and on the
+routed layouts, repeaters on long nets, the trunk rule, the placer's timing
+aim with the pins, and EL-1 to EL-5. Release 1.7's open items on the hop's
+1.09 ns slew and on `-skip_io` are closed. `tb/pending` lists no open row.
+Open, each with its figure and reason:
+
+- On the placement estimate, after placement repair and after the clock tree,
+  the base's reset tree net `reset_tree_3_4` reads 0.819 ns (seven loads over
+  about 1,265 um of half perimeter, from `sg13g2_buf_16`). Its level already
+  has the largest cell of the tree's list, so resizing, the one lever that
+  the tree's plan allows, cannot bring it within 0.7 ns on the estimate's
+  2.07 ohm/um. Routed it reads 0.382 ns.
+- The routed layouts' worst data nets stand close to the limit (0.693 ns in
+  the base, 0.677 ns in the derivative), since nets laid by the repair at
+  global route are not cut for length. The ECO stage's design repair would
+  mend any that sign-off reads over it.
+- The decap tile tables come from the power checks of d1ac56b's layouts, one
+  flow change before the release (the second slew repair at placement). The
+  release layouts' own charge was not tabled again.
+- Release 1.7's open items stand: base mutant survivor 16 argued unreachable
+  without a proof, survivor 107 caught only by the four-state unit bench;
+  DV-1's case reads bins 0 to 47 and three pairs, not one whole-bank read;
+  the derivative's spare cells are 3.41% of its logic cells; decap is judged
+  by the tile estimate alone; the derivative's mutant draws 2 and 3 were not
+  run; release 1.5's items on the holding register assertion and the
+  `report_ready` check's accepted gates.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.8 builds from 83facdf, release 1.7 from d96d866,
+release 1.6 from 91c6303, release 1.5 from 63f143c, release 1.4 from f2627de,
+release 1.3 from ccc1ac4, release 1.2 from 62b53c8, release 1.1 from ba1cd6b
+and release 1.0 from e7ce2f6. ECO 2's metal build (`make eco2` and its
+configurations) exists in releases 1.5 and 1.6 only.
 
 ## Release 1.7: ECO 2 rolled in, and the 512-point derivative
 
