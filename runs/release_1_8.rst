@@ -503,7 +503,7 @@ total at placement, 140 fewer cells and +0.09 ns more setup at the end, with
 the same first global route and 0.2% more wire. It gave the derivative a
 worse first global route (11 tracks against 6), 0.7% more wire and less setup
 margin at the end (+0.37 against +0.59 ns), still within its target. The aim
-stays on in both sizes, as the plan has it.
+stays on in both sizes.
 
 Sign-off
 --------
