@@ -152,16 +152,21 @@ sample takes no number, even when it is a marker. ``SWEEP`` reads the number
 of the current or last sweep, and the number travels with the records into
 the reports.
 
-The start sample is a sweep marker that arrives while ``run`` is 1 and the
-datapath is stopped. Its step uses a correction of 0, and the integrator and
-the correction register are cleared in its port-register cycle ``a``. Its
-stream entry carries the start mark, at which the resampler clears its sample
-history. In cycle a + 1 the tracker sends a one-cycle ``start`` pulse to the
-back end, with these effects:
+The start sample is a sweep marker that arrives while ``run`` is 1, the
+datapath is stopped and fewer than four records wait (see Pending records).
+Its step uses a correction of 0, and the integrator and the correction
+register are cleared in its port-register cycle ``a``. The start also cancels
+the loop updates of earlier samples still in the pipeline, so the new run
+starts with ``I`` and the correction register at 0. Its stream entry carries
+the start mark, at which the resampler clears its sample history. In cycle
+a + 1 the tracker sends a one-cycle ``start`` pulse to the back end, with
+these effects:
 
-* ``u_power`` clears its record flag queue and discards the next two output
-  records of the FFT (see Stop and restart).
-* ``u_peak`` abandons a peak search in progress.
+* ``u_power`` marks every record from before the start, discards each of
+  them when it completes and cancels a completion whose ``spectrum_ready`` is
+  still to come (see Stop and restart).
+* ``u_peak`` abandons a peak search in progress, and a ``spectrum_ready`` in
+  the cycle of the pulse starts none.
 * ``u_pair`` drops the forward peaks it holds and abandons a pairing in
   progress. A group whose words are already being sent is finished.
 
@@ -630,15 +635,17 @@ to ``u_spectrum_ram`` (2P 256x32, two banks of 128 words) at address
 negative frequencies of a real input and are not used. Bin 127 (position 254)
 is the last bin of a record written.
 
-A record is complete when output position 255 leaves. At each completion
-that is not discarded, ``u_power`` pops the record's flags, hands the bank to
-``u_peak`` (``spectrum_ready``) and swaps to the other bank. The swap never
+A record is complete when output position 255 leaves. At each completion,
+except the two empty ones after reset, ``u_power`` pops the record's flags.
+At each completion that is not discarded (see Stop and restart), it hands
+the bank to ``u_peak`` (``spectrum_ready``) and swaps to the other bank. The swap never
 follows a half-sweep boundary, because the tail of record r leaves the FFT
 while record r + 2 enters. Reset sets the write bank to 0, and a start leaves
 it as it is. At most two records are between the FFT input and its output
 (256 < 255 + P < 512), so the record flag queue holds two entries.
 ``spectrum_ready`` is raised three cycles after the completion, one cycle
-after the last bin is written at the earliest.
+after the last bin is written at the earliest, unless a ``start`` pulse comes
+in between.
 
 Peak finder
 -----------
@@ -786,15 +793,28 @@ Pending records
 
 The resampler keeps the information of every record that is closed at its
 input (its closing boundary sample has arrived) and not yet done, in four
-entries. A boundary sample that arrives while three closed records wait is
-ignored by the resampler, and the fourth entry stays free for the record
-that a stop closes. The open record then goes on through the next half
-sweep with its own sweep number and half. It is flagged invalid, and its
+entries. Such a record waits. A boundary sample is judged in cycle a + 2,
+when it reaches the resampler, and a record whose ``record_done`` pulses in
+that cycle no longer waits. A boundary sample that arrives while three closed
+records wait is ignored by the resampler, and the fourth entry stays free for
+the record that a stop closes. The open record then goes on through the next
+half sweep with its own sweep number and half. It is flagged invalid, and its
 crossings beyond position 255 are dropped and flag it drop as well. The
 tracker is not affected, so the next boundary that finds an entry free
 closes the record as usual. Records wait this long only when half sweeps
 end much faster than the FFT takes 256 items each, as with a run of early
 markers.
+
+A start opens a record too, so it is taken only where an entry is free. A
+sweep marker that arrives while ``run`` is 1 and the datapath is stopped is
+the start sample only if fewer than four records wait in its port-register
+cycle a, where the record that the stop closed counts as waiting from the
+cycle after the stop sample. A marker that finds four records waiting is
+treated like any sample while the datapath is stopped: it changes nothing,
+takes no sweep number and opens no record, and the next marker that finds an
+entry free starts the datapath. So a record is open only while three records
+or fewer wait, a stop always finds an entry for the record it closes, and
+the four entries hold every waiting record in every case.
 
 Step clamps
 -----------
@@ -817,18 +837,43 @@ is completed to 256 points by zero fill as usual. If ``run`` is 1 again when
 the boundary sample arrives, the datapath does not stop.
 
 After a stop the FFT still holds the last record and the last P - 1 outputs
-of the record before it, because it advances only when points arrive. At the
-next start ``u_power`` discards the first two records that complete. They
-produce no spectrum, no bank swap and no peaks. Each still takes its own
-flags off the flag queue, which is never cleared, so the queue stays in
-record order even when the record that the stop closed is filled, and pushes
-its flags, after the start (an early marker soon after a stop). The two empty
-records that reset leaves in the FFT have no flags and pop nothing. The first record of the new run is
-the first to be reported, so the last two records before a stop are never
-reported. Reset leaves the FFT in the same position (its output counter
-starts as if two records were inside), so the same rule holds for the first
-start after reset. ``u_pair`` also drops the forward peaks it holds at a
-start, so no peak from before the start is paired with one after it.
+of the record before it, because it advances only when points arrive, and
+closed records of the last run may still wait for the FFT. The back end
+tells each record by its run. The ``start`` pulse, in cycle a + 1 of the
+start sample, marks every record that has closed at the resampler by then
+and has not yet completed at the FFT output: the records that wait, a record
+that closes in the cycle of the pulse, and the records whose flags are in
+the flag queue of ``u_power``. The mark travels with the record's flags. The
+record of the start sample opens in cycle a + 2, so no record of the new run
+is marked.
+
+``u_power`` discards a marked record when it completes, and also a record
+that completes in the cycle of the pulse. A discarded record is written to
+the bank being written, but it is not handed, swaps no bank and gives no
+peaks. Each still takes its own flags off the flag queue, which is never
+cleared, so the queue stays in record order even when the record that the
+stop closed is filled, and pushes its flags, after the start. A record that
+completed before the pulse but whose ``spectrum_ready`` is still to come
+(the two cycles after its completion) is dropped at the pulse: its bank swap
+stands, but it is not handed. A ``spectrum_ready`` in the cycle of the pulse
+starts no search, and a search in progress is abandoned. ``u_pair`` drops the
+forward peaks it holds at the pulse. So no record from before a start reaches
+the reports after it, and no peak from before the start is paired with one
+after it.
+
+A start loses every record of the last run that has not been handed to
+``u_peak`` before the pulse, or whose search the pulse abandons. These are
+always the last record before the stop and the one before it, which stay in
+the FFT until points of the new run push them out, so the last two records
+before a stop are never reported. A quick start, one that comes before the
+records that waited at the stop have passed the FFT, also loses those
+records, the one before the last two among them. The first record of the new
+run is the first to be reported.
+
+Reset leaves the FFT in the same position (its output counter starts as if
+two records were inside). These two empty records have no flags, pop nothing
+and are discarded by a count of the first two completions after reset, so
+the same rule holds for the first start after reset.
 
 Pairing special cases
 ---------------------
