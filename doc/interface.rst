@@ -387,9 +387,9 @@ at the same time. At 512 points a read of the whole bank lasts longer than
 that, as Spectrum reads while running gives. The bit reads 1 from reset and
 has no meaning until a spectrum has been handed. The first status word after
 a start shows that one has. A start leaves the bit as it is. A record that
-completes up to two cycles before a start has swapped the banks but is never
-handed, so until the first record of the new run is handed the bit can show
-the bank of a record that was not reported.
+completes one to three cycles before the start pulse has swapped the banks
+but is never handed, so until the first record of the new run is handed the
+bit can show the bank of a record that was not reported.
 
 Set the tables, ``LOOP``, ``THRESHOLD``, ``PAIR_WINDOW`` and ``REF_PHASE``
 before you set ``run``. The use of ``REF_PHASE`` is given in the Vireo-RPU

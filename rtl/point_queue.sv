@@ -6,6 +6,7 @@ module point_queue #(
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        start,
 
     input  logic        record_close,
     input  logic [15:0] close_sweep,
@@ -14,6 +15,8 @@ module point_queue #(
     input  logic        close_clamp,
     input  logic        close_invalid,
     output logic        record_space,
+    output logic        waiting_below_three,
+    output logic        waiting_below_four,
 
     input  logic        arrival_point_next,
     input  logic        arrival_marker_next,
@@ -23,6 +26,7 @@ module point_queue #(
     output logic [13:0] fft_point,
     output logic        record_done,
     output logic [20:0] record_info,
+    output logic        record_stale,
 
     output logic        drop_queue,
     output logic        fill,
@@ -55,9 +59,11 @@ module point_queue #(
     logic [QUEUE_BITS-1:0]  push_address;
 
     logic [19:0]            info_entry [4];
+    logic [3:0]             info_stale;
     logic [1:0]             info_head;
     logic [1:0]             info_tail;
     logic [2:0]             closed_count;
+    logic [2:0]             closed_count_next;
 
     logic [QUEUE_BITS:0]    open_points;
     logic                   take_point;
@@ -114,7 +120,8 @@ module point_queue #(
     assign flags = {popped_invalid | info_head_entry[0], info_head_entry[1], take_fill, info_head_entry[2]};
 
     // Gate the control state while nothing moves
-    assign control_enable = arrival_point_next
+    assign control_enable = start
+                          | arrival_point_next
                           | arrival_marker_next
                           | record_close
                           | fft_step_next
@@ -148,6 +155,7 @@ module point_queue #(
             record_done <= 1'b0;
             invalid_record <= 1'b0;
             record_info <= '0;
+            record_stale <= 1'b0;
             for (int index = 0; index < 4; index++) begin
                 marker_points[index] <= NO_POINTS;
                 marker_invalid[index] <= 1'b0;
@@ -166,6 +174,7 @@ module point_queue #(
 
             if (close_now) begin
                 record_info <= {info_head_entry[19:4], info_head_entry[3], flags};
+                record_stale <= info_stale[info_head] | start;
             end
 
             if (head_take) begin
@@ -192,14 +201,23 @@ module point_queue #(
         end
     end
 
+    // Count closed records, with copies of the tracker's start tests
+    // The copies equal the tests of closed_count in every cycle, and leave registers because the start reaches far.
+    assign closed_count_next = closed_count + {2'd0, record_close} - {2'd0, close_now};
+
     // Keep the information of closed records
     // Entries are written on the input side when a record closes there and
-    // leave with its record_done, at least one pipeline length later.
+    // leave with its record_done, at least one pipeline length later. A start
+    // marks every entry as a record of an earlier run, including one written
+    // in its own cycle, because the start sample's record opens a cycle later.
     always_ff @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
             info_head <= 2'd0;
             info_tail <= 2'd0;
             closed_count <= 3'd0;
+            waiting_below_three <= 1'b1;
+            waiting_below_four <= 1'b1;
+            info_stale <= 4'd0;
         end else begin
             if (record_close) begin
                 info_tail <= info_tail + 2'd1;
@@ -207,7 +225,16 @@ module point_queue #(
             if (close_now) begin
                 info_head <= info_head + 2'd1;
             end
-            closed_count <= closed_count + {2'd0, record_close} - {2'd0, close_now};
+            closed_count <= closed_count_next;
+            waiting_below_three <= closed_count_next < 3'd3;
+            waiting_below_four <= closed_count_next < 3'd4;
+            for (int index = 0; index < 4; index++) begin
+                if (record_close && info_tail == 2'(index)) begin
+                    info_stale[index] <= start;
+                end else if (start) begin
+                    info_stale[index] <= 1'b1;
+                end
+            end
         end
     end
 

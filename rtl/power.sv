@@ -17,6 +17,7 @@ module power #(
 
     input  logic                   record_done,
     input  logic [20:0]            record_info,
+    input  logic                   record_stale,
 
     output logic                   spectrum_ready,
     output logic                   spectrum_bank,
@@ -42,13 +43,13 @@ module power #(
 
     logic                   completion;
     logic                   keep_record;
-    logic [1:0]             discard_count;
     logic [1:0]             empty_count;
     logic                   flag_pop;
     logic                   write_bank;
     logic [BIN_BITS-1:0]    output_bin;
     logic                   even_output;
     logic [20:0]            head_info;
+    logic                   head_stale;
 
     logic                   capture_valid;
     logic                   capture_done;
@@ -114,23 +115,17 @@ module power #(
 
     assign even_output = fft_out_valid & ~fft_out_position[0];
 
-    // Count completed output records
-    // The first two completions after a start carry data from before it.
+    // Keep only records of the current run
+    // Every record that has closed by a start carries the stale mark, and a completion in the start's own cycle is
+    // one of them, so the records from before a start are told apart however soon after the stop it comes.
     assign completion = fft_out_valid & (fft_out_position == LAST_POSITION);
-    assign keep_record = completion & (discard_count == 2'd0);
+    assign keep_record = completion & (empty_count == 2'd0) & ~head_stale & ~start;
 
     always_ff @(posedge unit_clk or negedge reset_n) begin
         if (!reset_n) begin
-            discard_count <= 2'd2;
             write_bank <= 1'b0;
-        end else if (start) begin
-            discard_count <= 2'd2;
-        end else if (completion) begin
-            if (discard_count != 2'd0) begin
-                discard_count <= discard_count - 2'd1;
-            end else begin
-                write_bank <= ~write_bank;
-            end
+        end else if (keep_record) begin
+            write_bank <= ~write_bank;
         end
     end
 
@@ -149,16 +144,20 @@ module power #(
 
     // Queue record flags until the record leaves the FFT
     power_flag_fifo u_flag_fifo (
-        .clk       (clk),
-        .reset_n   (reset_n),
-        .scan_en   (scan_en),
-        .push      (record_done),
-        .push_info (record_info),
-        .pop       (flag_pop),
-        .head_info (head_info)
+        .clk        (clk),
+        .reset_n    (reset_n),
+        .scan_en    (scan_en),
+        .start      (start),
+        .push       (record_done),
+        .push_info  (record_info),
+        .push_stale (record_stale),
+        .pop        (flag_pop),
+        .head_info  (head_info),
+        .head_stale (head_stale)
     );
 
     // Pipeline valid and completion marks
+    // A start drops a kept record that is not yet handed, so no search begins on a record from before it.
     always_ff @(posedge unit_clk or negedge reset_n) begin
         if (!reset_n) begin
             capture_valid <= 1'b0;
@@ -169,11 +168,11 @@ module power #(
             spectrum_ready <= 1'b0;
         end else begin
             capture_valid <= even_output;
-            capture_done <= keep_record & ~start;
+            capture_done <= keep_record;
             square_valid <= capture_valid;
-            square_done <= capture_done;
+            square_done <= capture_done & ~start;
             sum_valid <= square_valid;
-            spectrum_ready <= square_done;
+            spectrum_ready <= square_done & ~start;
         end
     end
 

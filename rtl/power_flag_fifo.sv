@@ -4,13 +4,17 @@ module power_flag_fifo (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        start,
     input  logic        push,
     input  logic [20:0] push_info,
+    input  logic        push_stale,
     input  logic        pop,
-    output logic [20:0] head_info
+    output logic [20:0] head_info,
+    output logic        head_stale
 );
 
     logic [20:0] entry_info [2];
+    logic [1:0]  entry_stale;
     logic [1:0]  entry_enable;
     logic [1:0]  entry_clk;
     logic        write_pointer;
@@ -19,7 +23,7 @@ module power_flag_fifo (
     logic        control_clk;
 
     // Gate the pointers on queue activity
-    assign control_enable = push | pop;
+    assign control_enable = start | push | pop;
 
     clock_gate u_control_gate (
         .clk         (clk),
@@ -28,17 +32,26 @@ module power_flag_fifo (
         .gated_clk   (control_clk)
     );
 
-    // Advance pointers
+    // Advance pointers and mark records of an earlier run
+    // A start marks every entry, one pushed in its own cycle included.
     always_ff @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
+            entry_stale <= 2'b00;
         end else begin
             if (push) begin
                 write_pointer <= ~write_pointer;
             end
             if (pop) begin
                 read_pointer <= ~read_pointer;
+            end
+            for (int index = 0; index < 2; index++) begin
+                if (push && write_pointer == index[0]) begin
+                    entry_stale[index] <= push_stale | start;
+                end else if (start) begin
+                    entry_stale[index] <= 1'b1;
+                end
             end
         end
     end
@@ -64,5 +77,6 @@ module power_flag_fifo (
     end
 
     assign head_info = entry_info[read_pointer];
+    assign head_stale = entry_stale[read_pointer];
 
 endmodule

@@ -8,6 +8,7 @@ module resampler #(
     input  logic                    scan_en,
     input  logic                    scan_mode,
     input  logic                    memory_hold,
+    input  logic                    start,
 
     input  logic                    stream_valid,
     input  logic [11:0]             stream_signal,
@@ -33,6 +34,9 @@ module resampler #(
     output logic [13:0]             fft_point,
     output logic                    record_done,
     output logic [20:0]             record_info,
+    output logic                    record_stale,
+    output logic                    waiting_below_three,
+    output logic                    waiting_below_four,
 
     output logic                    drop_excess,
     output logic                    drop_queue,
@@ -358,6 +362,7 @@ module resampler #(
         .clk                 (clk),
         .reset_n             (reset_n),
         .scan_en             (scan_en),
+        .start               (start),
         .record_close        (close_accept),
         .close_sweep         (record_sweep),
         .close_half          (record_half),
@@ -365,6 +370,8 @@ module resampler #(
         .close_clamp         (record_clamp),
         .close_invalid       (record_invalid),
         .record_space        (record_space),
+        .waiting_below_three (waiting_below_three),
+        .waiting_below_four  (waiting_below_four),
         .arrival_point_next  (point_valid[LAST_STAGE-1]),
         .arrival_marker_next (marker_valid[LAST_STAGE-1]),
         .arrival_value       (arrival_value),
@@ -372,6 +379,7 @@ module resampler #(
         .fft_point           (fft_point),
         .record_done         (record_done),
         .record_info         (record_info),
+        .record_stale        (record_stale),
         .drop_queue          (drop_queue),
         .fill                (fill),
         .invalid_record      (invalid_record)

@@ -17,6 +17,8 @@ module tracker #(
     input  logic [3:0]             kp_shift,
     input  logic [3:0]             ki_shift,
     input  logic [11:0]            reference_phase,
+    input  logic                   waiting_below_three,
+    input  logic                   waiting_below_four,
 
     input  logic                   table_request,
     input  logic                   table_write,
@@ -59,6 +61,8 @@ module tracker #(
     logic [8:0]  word;
     logic        half;
     logic        sweep_started;
+    logic [1:0]  stop_recent;
+    logic        start_space;
 
     logic        sweep_begin;
     logic        boundary;
@@ -122,8 +126,13 @@ module tracker #(
         sample_data_q <= sample_data;
     end
 
+    // Start only where the new record finds an entry
+    // The record that a stop closes enters the resampler's count three cycles after the stop sample, so a start in
+    // the two cycles before counts it here.
+    assign start_space = waiting_below_three | (waiting_below_four & ~(|stop_recent));
+
     // Count samples within the sweep
-    assign start_now = ~running & run & sample_valid_q & sample_sweep_q;
+    assign start_now = ~running & run & sample_valid_q & sample_sweep_q & start_space;
     assign sweep_begin = sample_sweep_q | (count == SWEEP_LAST);
     assign boundary = sweep_begin | (count == HALF_LAST);
     assign stop_now = running & sample_valid_q & boundary & ~run;
@@ -157,6 +166,7 @@ module tracker #(
                           | clamp_low
                           | clamp_high
                           | start
+                          | (|stop_recent)
                           | loop_busy;
 
     clock_gate u_control_gate (
@@ -176,8 +186,10 @@ module tracker #(
             sweep_started <= 1'b0;
             sweep_number <= 16'd0;
             start <= 1'b0;
+            stop_recent <= 2'b00;
         end else begin
             start <= start_now;
+            stop_recent <= {stop_recent[0], stop_now};
             if (start_now) begin
                 running <= 1'b1;
             end else if (stop_now) begin

@@ -94,6 +94,11 @@ module vireo_rpu_p512 #(
     logic [13:0]            fft_point;
     logic                   record_done;
     logic [20:0]            record_info;
+    logic                   record_stale;
+
+    // Resampler to tracker
+    logic                   waiting_below_three;
+    logic                   waiting_below_four;
 
     // FFT to power
     logic                   fft_out_valid;
@@ -197,6 +202,8 @@ module vireo_rpu_p512 #(
         .kp_shift         (kp_shift),
         .ki_shift         (ki_shift),
         .reference_phase  (reference_phase),
+        .waiting_below_three (waiting_below_three),
+        .waiting_below_four  (waiting_below_four),
         .table_request    (warp_table_request),
         .table_write      (table_write),
         .table_address    (table_address[8:0]),
@@ -231,6 +238,7 @@ module vireo_rpu_p512 #(
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .memory_hold      (memory_hold),
+        .start            (start),
         .stream_valid     (stream_valid),
         .stream_signal    (stream_signal),
         .stream_crossing  (stream_crossing),
@@ -256,7 +264,10 @@ module vireo_rpu_p512 #(
         .fft_step_next    (fft_step_next),
         .fft_point        (fft_point),
         .record_done      (record_done),
-        .record_info      (record_info)
+        .record_info      (record_info),
+        .record_stale     (record_stale),
+        .waiting_below_three (waiting_below_three),
+        .waiting_below_four  (waiting_below_four)
     );
 
     // Transform each record
@@ -292,6 +303,7 @@ module vireo_rpu_p512 #(
         .fft_out_im            (fft_out_im),
         .record_done           (record_done),
         .record_info           (record_info),
+        .record_stale          (record_stale),
         .spectrum_ready        (spectrum_ready),
         .spectrum_bank         (spectrum_bank),
         .read_bank             (read_bank),
