@@ -234,7 +234,8 @@ Readback timing
 The decoder serves one read word at a time, and packet words take effect in
 the order they arrive. With ``report_ready`` high, a read of registers
 returns one word every 2 cycles, and a read of a table one word every 5
-cycles plus any cycles in which the table waits for the datapath. The
+cycles plus any cycles in which the table waits for the datapath. An
+unmapped address reads like a register, one word every 2 cycles. The
 decoder takes no further packet word until the last response of a read has
 passed to the report unit, so the packets behind a read wait in the skid
 buffer and ``packet_ready`` falls. While the report output register holds a
@@ -444,6 +445,12 @@ counted once in ``INVALID_COUNT`` and gives no target. The Vireo-RPU
 specification derives the limit (The 512-point derivative, Point queue
 depth).
 
+The RTL also takes ``POINTS_LOG2`` = 10 (1,024 points), which is not built as
+a block. There ``WINDOW`` is 0x0200 to 0x03FF (512 words), ``SPECTRUM`` is
+0x400 + 512*bank + bin (0x0400 to 0x07FF), the step clamps at 2**22 - 1, a
+crossing at record position 1,024 or more is dropped, and the FFT's pipeline
+depth P is 24.
+
 Spectrum reads while running
 ----------------------------
 
@@ -479,12 +486,14 @@ record r. At 512 points the same read takes at least 1,280 cycles after the
 peak finder's 256 bin reads, and it is still under way while record r + 2
 rewrites the bank. With the resonant sweep at 1,200 cycles a record and
 ``report_ready`` high, a read of the whole bank requested at the hand-over
-returns record r in bins 0 to 191 and in the 38 odd or late bins above them,
-and record r + 2's power in 26 bins: the even bins from 192 to 254 except
-194, 198, 202, 206, 214 and 222. A bin with a large output position (an odd
-bin) is rewritten late and keeps its record. To read a whole record at 512
+returns record r in bins 0 to 191. Above them it returns record r + 2's power
+in 23 to 26 of the even bins from 192 up, depending on the record's point
+timing, and record r in the others. A bin with a large output position (an
+odd bin) is rewritten late and keeps its record. To read a whole record at 512
 points, stop the datapath first. The bank then keeps the last record handed
-until the first record of the next run is handed.
+until the first record of the next run is handed, unless the start follows
+so soon that a record completes one to three cycles before its pulse (see
+``STATUS.read_bank``).
 
 Report stream
 =============
@@ -626,9 +635,16 @@ Where requests meet
      - The new value takes effect in the next cycle. Each computation then
        uses whichever value it sees, so results of sweeps in flight may mix
        the two. Change these registers only while the datapath is stopped.
+       After a stop the last records of the run are still searched with
+       ``THRESHOLD`` and paired with ``PAIR_WINDOW``, so change those two
+       only 1,020 cycles or more after ``STATUS.running`` falls (1,920 at
+       512 points, 3,720 at 1,024), as the Vireo-RPU specification derives
+       under Stop and restart.
    * - A write to ``CONTROL`` while the datapath runs
      - Clearing ``run`` stops the datapath at the next half-sweep boundary.
-       Setting it again before that boundary cancels the stop.
+       Setting it again before that boundary cancels the stop. With the
+       decoder idle, a sample captured at the edge after the one that
+       transfers the data word, or later, sees the new run bit.
    * - An event and a write that clears its counter
      - The write wins. The event strobes are registered once before the
        counters, so the event lost is the one that its unit signals in the
@@ -655,8 +671,10 @@ Where requests meet
        status word that is accepted. The queue never holds part of a group.
    * - A packet cut by reset
      - Words transferred at the three rising edges from the first one that
-       samples ``rst_n`` low are discarded. The packet is not resumed and
-       its remaining words are read as headers after the reset.
+       samples ``rst_n`` low are discarded. Words that still wait in the
+       skid buffer when the internal reset asserts are discarded too. The
+       packet is not resumed and its remaining words are read as headers
+       after the reset.
    * - A table write under way when reset asserts
      - The table word is either written whole or not at all. The memories
        are disabled one cycle before the internal reset asserts.

@@ -870,6 +870,21 @@ records that waited at the stop have passed the FFT, also loses those
 records, the one before the last two among them. The first record of the new
 run is the first to be reported.
 
+After a stop ``u_peak`` and ``u_pair`` still work on the records of the last
+run that complete, and read ``THRESHOLD`` and ``PAIR_WINDOW`` for them. The
+last of these is the record before the last two, which completes when point
+P - 1 of the stop's record enters the FFT. At most four records wait at the
+stop, so at most 3N + P - 1 enabled steps come before that completion, and
+from 36 cycles after the stop sample, when the last point and mark of the run
+have reached the point queue, the FFT steps in every cycle. ``spectrum_ready``
+follows three cycles after the completion, ``peak_valid`` 185 cycles after
+that at 256 points (313 at 512, see Peak finder budget, and 569 at 1,024,
+with 256 more bin reads), and
+``u_pair`` compares with ``PAIR_WINDOW`` within ten cycles of ``peak_valid``.
+The last use of either register therefore comes at most 1,018 cycles after
+the stop sample at 256 points, 1,918 at 512 and 3,713 at 1,024, one cycle
+less after ``running`` falls.
+
 Reset leaves the FFT in the same position (its output counter starts as if
 two records were inside). These two empty records have no flags, pop nothing
 and are discarded by a count of the first two completions after reset, so
