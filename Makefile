@@ -352,6 +352,106 @@ check_transition_report_fault:
 	echo "check_transition_report_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+# Reset assertion from the synchronizer through the port registers' clear pins to packet_ready, report_valid and
+# report_data, setup and hold at each grade of the size, one corner a session, into RESET_OUT
+# RESET_DB names another database, with RESET_SPEF the prefix of its PREFIX_slow.spef and PREFIX_fast.spef.
+RESET_DB ?=
+RESET_SPEF ?=
+RESET_PERIODS ?= $(if $(filter vireo_rpu,$(TOP)),6.944 8.333,8.333)
+RESET_OUT ?= $(BUILD)/reset_assertion
+RESET_SECTIONS = $(foreach period,$(RESET_PERIODS),$(period)_slow $(period)_fast)
+.PHONY: reset_assertion reset_assertion_report
+reset_assertion: $(if $(RESET_DB),,$(ROUTED))
+	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
+	status=0; \
+	for section in $(RESET_SECTIONS); do \
+	    RESET_DB='$(abspath $(or $(RESET_DB),$(ROUTED)))' \
+	        RESET_SPEF='$(if $(RESET_DB),$(if $(RESET_SPEF),$(abspath $(RESET_SPEF))),$(abspath $(BUILD)/route/$(TOP)))' \
+	        RESET_OUT='$(abspath $(RESET_OUT))' PERIOD=$${section%_*} RESET_CORNER=$${section##*_} \
+	        $(LAYOUT) scripts/reset_assertion.tcl 2>&1 | tee $(BUILD)/logs/reset_assertion_$$section.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset_assertion_report || status=1; \
+	exit $$status
+
+# Gather the sections into one report with a line for each grade and corner
+# A session that stopped wrote no section, and a section without its result line was cut short, so both fail.
+reset_assertion_report:
+	@status=0; \
+	report=$(RESET_OUT)/reset_assertion.rpt; \
+	echo "Reset assertion of $(or $(RESET_DB),$(ROUTED)), periods $(RESET_PERIODS) ns" > $$report; \
+	for section in $(RESET_SECTIONS); do \
+	    file=$(RESET_OUT)/$$section.rpt; \
+	    result=$$(tail -n 1 $$file 2>/dev/null | sed -n 's/^result \(PASS\|FAIL\) /\1 /p'); \
+	    if [ ! -s $$file ]; then \
+	        result="FAIL $${section%_*} ns, $${section##*_} corner: no report section"; \
+	    elif [ -z "$$result" ]; then \
+	        result="FAIL $${section%_*} ns, $${section##*_} corner: the section has no result line"; \
+	    fi; \
+	    [ -s $$file ] && { echo; cat $$file; } >> $$report; \
+	    case "$$result" in PASS*) ;; *) status=1 ;; esac; \
+	    echo "reset_assertion: $$result" | tee -a $(RESET_OUT)/summary.txt; \
+	done; \
+	{ echo; echo "Summary"; cat $(RESET_OUT)/summary.txt; } >> $$report; \
+	rm $(RESET_OUT)/summary.txt; \
+	echo "reset_assertion: $$([ $$status = 0 ] && echo PASS || echo FAIL), written to $$report"; \
+	exit $$status
+
+# The reset assertion check on a good session and on bad inputs, each of which must fail it with its message
+# The short period leaves the clear paths far over their budgets at the slow corner, and RESET_CLEAR_ARCS=0 leaves
+# the timer's preset and clear arcs off, so that no path through a clear pin reaches a port. The last fault gathers
+# the good session's section alone, as if the fast corner's session had stopped.
+RESET_FAULT_DB ?= $(ROUTED)
+RESET_FAULT_SPEF ?= $(BUILD)/route/$(TOP)
+RESET_FAULT_BUILD = $(abspath $(BUILD))/reset_assertion_fault
+RESET_FAULTS = database_missing spef_missing period_short arcs_off
+RESET_REPORTED = period_short
+finding_reset_database_missing = RESET_DB $(RESET_FAULT_BUILD)/none.odb does not exist
+finding_reset_spef_missing = RESET_SPEF names $(RESET_FAULT_BUILD)/none_slow.spef, which does not exist
+finding_reset_period_short = MISS  packet_ready setup slack -
+finding_reset_arcs_off = no max path through a preset or clear pin reaches packet_ready
+finding_reset_section_missing = FAIL $(FLOW_PERIOD) ns, fast corner: no report section
+reset_db_database_missing = $(RESET_FAULT_BUILD)/none.odb
+reset_spef_spef_missing = $(RESET_FAULT_BUILD)/none
+reset_period_period_short = 5.0
+reset_arcs_arcs_off = 0
+RESET_RUN = RESET_CORNER=slow $(LAYOUT) scripts/reset_assertion.tcl
+.PHONY: check_reset_assertion_fault
+check_reset_assertion_fault:
+	rm -rf $(RESET_FAULT_BUILD) && mkdir -p $(RESET_FAULT_BUILD)/good
+	RESET_DB=$(abspath $(RESET_FAULT_DB)) RESET_SPEF=$(abspath $(RESET_FAULT_SPEF)) RESET_OUT=$(RESET_FAULT_BUILD)/good \
+	    PERIOD=$(FLOW_PERIOD) $(RESET_RUN) > $(RESET_FAULT_BUILD)/good.log 2>&1 \
+	    || { grep '^reset assertion: \(MISS\|FAIL\)' $(RESET_FAULT_BUILD)/good.log; \
+	        echo "check_reset_assertion_fault: the good database fails"; exit 1; }
+	@echo "check_reset_assertion_fault: good: $$(tail -n 1 $(RESET_FAULT_BUILD)/good.log | sed 's/^reset assertion: //')"
+	@status=0; \
+	$(foreach fault,$(RESET_FAULTS), \
+	    mkdir -p $(RESET_FAULT_BUILD)/$(fault); \
+	    if RESET_DB=$(or $(reset_db_$(fault)),$(abspath $(RESET_FAULT_DB))) \
+	        RESET_SPEF=$(or $(reset_spef_$(fault)),$(abspath $(RESET_FAULT_SPEF))) \
+	        RESET_OUT=$(RESET_FAULT_BUILD)/$(fault) PERIOD=$(or $(reset_period_$(fault)),$(FLOW_PERIOD)) \
+	        RESET_CLEAR_ARCS=$(or $(reset_arcs_$(fault)),1) \
+	        $(RESET_RUN) > $(RESET_FAULT_BUILD)/$(fault).log 2>&1; then \
+	        echo "check_reset_assertion_fault: $(fault): the check passed"; status=1; \
+	    elif ! grep -qF "$(finding_reset_$(fault))" $(RESET_FAULT_BUILD)/$(fault).log; then \
+	        echo "check_reset_assertion_fault: $(fault): failed without the expected message"; status=1; \
+	    elif [ $(if $(filter $(fault),$(RESET_REPORTED)),-z,-n) "$$(ls $(RESET_FAULT_BUILD)/$(fault))" ]; then \
+	        echo "check_reset_assertion_fault: $(fault): $(if $(filter $(fault),$(RESET_REPORTED)),wrote no section,failed but wrote a section)"; \
+	        status=1; \
+	    else \
+	        echo "check_reset_assertion_fault: $(fault): failed with" \
+	            "'$$(grep -m 1 -F "$(finding_reset_$(fault))" $(RESET_FAULT_BUILD)/$(fault).log | sed 's/^reset assertion: //')'"; \
+	    fi;) \
+	if $(MAKE) --no-print-directory reset_assertion_report RESET_OUT=$(RESET_FAULT_BUILD)/good RESET_PERIODS=$(FLOW_PERIOD) \
+	    > $(RESET_FAULT_BUILD)/section_missing.log 2>&1; then \
+	    echo "check_reset_assertion_fault: section_missing: the report passed"; status=1; \
+	elif ! grep -qF "$(finding_reset_section_missing)" $(RESET_FAULT_BUILD)/section_missing.log; then \
+	    echo "check_reset_assertion_fault: section_missing: failed without the expected message"; status=1; \
+	else \
+	    echo "check_reset_assertion_fault: section_missing: failed with '$(finding_reset_section_missing)'"; \
+	fi; \
+	echo "check_reset_assertion_fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
 # Equivalence of the placed netlist with the RTL, or of another given as EQUIVALENCE_NETLIST
 # The proof refuses paths through links, so it runs in the build folder's real path with its inputs one level down.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
