@@ -13,7 +13,7 @@ LIBERTY_TYPICAL ?= $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SIMULATE = poppy sim --threads 2 --build-threads 2 -nospecify
 
 OWN_CHECKS = scan_shift fourstate check_bitslice utilization check_pins check_pins_placed check_port_registers \
-    check_report_ready transition_report
+    check_report_ready transition_report reset_assertion
 
 .PHONY: own_checks $(OWN_CHECKS) check_report_ready_fault
 
