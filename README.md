@@ -776,6 +776,7 @@ signed off. Every tool command line is in `tools/`.
 | `make check_gate_leads_fault` | The gate lead report on faulty copies of the routed database, each of which must stop it |
 | `make transition_report` | Worst transition of the functional mode at both corners, the nets over the limit by class, the ten longest nets, and, with the case analysis removed, the `scan_en` tree, the `scan_mode` buffers and the tie nets, from `TRANSITION_DB`, `TRANSITION_SPEF` (empty for wires estimated from placement) and `TRANSITION_LIMIT` (the constraints' limit if empty), into `TRANSITION_OUT`. It fails where a net of those trees or a tie net is over the limit |
 | `make check_transition_report_fault` | The transition report on a good database and on a missing database, a missing SPEF, an unreadable limit, a limit under the `scan_en` tree's transitions and a copy without the FFT hop, each of which must stop it with its message |
+| `make reset_assertion` | Setup and hold of the reset assertion through the port registers' clear pins to `packet_ready`, `report_valid` and `report_data`, with the timer's preset and clear arcs on, at each grade of the size and both corners, from `RESET_DB` and `RESET_SPEF` into `RESET_OUT`. It fails on any negative slack or where no such path is found, and `make check_reset_assertion_fault` sees it fail on bad inputs |
 | `make repeater_summary` | Buffers and inverters of the routed layout (`REPEATER_DEF`) by origin (repairs, ports, trees, spares, synthesis), with their area and their power in a sign-off power check (`REPEATER_POWER`, by default the grade's or size's own sign-off run) |
 | `make over_limit_classes` | The nets over the limit in a transition report (`TRANSITION_OUT`), by kind of driver and wire length |
 | `make check_over_limit_fault` | The over-limit classes on two damaged tables, each of which must stop the script |
