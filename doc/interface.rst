@@ -686,7 +686,10 @@ Reset at the ports
 ==================
 
 ``packet_ready`` and ``report_valid`` are low while the internal reset is
-asserted and for 2 cycles after it releases. With the synchronizer of three
+asserted and for 2 cycles after it releases. They fall, and ``report_data``
+clears, at the third edge at which ``rst_n`` is sampled low, through the
+asynchronous clear of their port registers, and they meet the output budgets
+of both grades then as at any other edge. With the synchronizer of three
 flops, ``packet_ready`` is high again after the fifth rising edge at which
 ``rst_n`` is sampled high, so the first word after a reset can be transferred
 at the sixth. The minimum reset length and the full timeline are given in
