@@ -226,6 +226,10 @@ module back_tb;
         // Reset
         threshold = counts[5][27:0];
         pair_window = counts[6][15:0];
+        // Pulse reset_n high first, because a two-state run starts it at 0 and then gives no negedge, so a register
+        // behind a clock gate that stays closed in reset would keep its start value instead of its reset value.
+        reset_n = 1'b1;
+        #1;
         reset_n = 1'b0;
         start = 1'b0;
         fft_out_valid = 1'b0;

@@ -378,6 +378,10 @@ module tb_front;
                  reference_phase);
 
         // Reset with the memories held
+        // Pulse reset_n high first, because a two-state run starts it at 0 and then gives no negedge, so a register
+        // behind a clock gate that stays closed in reset would keep its start value instead of its reset value.
+        reset_n = 1'b1;
+        #1;
         reset_n = 1'b0;
         memory_hold = 1'b1;
         run = 1'b0;
