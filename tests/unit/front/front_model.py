@@ -11,6 +11,7 @@ SWEEP_SAMPLES = 2400
 HALF_SAMPLES = 1200
 QUEUE_POINTS = 64
 RECORDS_WAITING = 3
+RECORD_ENTRIES = 4
 POINT_LATENCY = 36
 STREAM_LATENCY = 2
 
@@ -68,6 +69,9 @@ class Front:
         self.stream = {}
         self.stream_log = []
         self.clamp_events = []
+        self.stop_cycle = None
+        self.start_pulses = []
+        self.starts_refused = 0
 
         # resampler input
         self.history = [0, 0, 0]
@@ -103,7 +107,11 @@ class Front:
         if not self.running:
             if not (run and sweep):
                 return
+            if not self.start_space(cycle):
+                self.starts_refused += 1
+                return
             start = True
+            self.start_pulses.append(cycle + 1)
             count = 0
         else:
             count = 0 if (sweep or self.count == SWEEP_SAMPLES - 1) else self.count + 1
@@ -115,6 +123,7 @@ class Front:
                      clamp=0, low=0, high=0, phase=None, used=0)
         if self.running and boundary and not run:
             self.running = False
+            self.stop_cycle = cycle
             entry['stop'] = 1
             self.stream[cycle + STREAM_LATENCY] = entry
             self.stream_log.append((cycle + STREAM_LATENCY, entry))
@@ -173,6 +182,15 @@ class Front:
                      clamp=int(low or high), low=int(low), high=int(high), phase=self.phase)
         self.stream[cycle + STREAM_LATENCY] = entry
         self.stream_log.append((cycle + STREAM_LATENCY, entry))
+
+    def start_space(self, cycle):
+        """Whether a start in port-register cycle `cycle` finds a record entry free."""
+        # The stop's record enters the count three cycles after the stop sample, so the two cycles between count it
+        # here.
+        waiting = self.closed_count
+        if self.stop_cycle is not None and cycle - self.stop_cycle <= 2:
+            waiting += 1
+        return waiting < RECORD_ENTRIES
 
     def correction_at(self, cycle):
         """Correction register value during `cycle` (written at the end of an earlier one)."""
@@ -283,14 +301,15 @@ def run_case(front, lines):
     """Run every cycle; `lines` holds (run, sweep, valid, data) per cycle."""
     cycles = len(lines)
     for cycle in range(cycles + POINT_LATENCY + 1200):
+        # the closed-record count seen by the input side lags one cycle behind
+        # the queue, so the queue runs first, and the tracker tests the count
+        # of the same cycle, so it runs last
+        front.queue_cycle(cycle)
+        front.stream_cycle(cycle)
         # the port register holds line cycle - 1 during cycle
         if 1 <= cycle <= cycles:
             run, sweep, valid, data = lines[cycle - 1]
             front.port_cycle(cycle, valid, sweep, data, run)
-        # the closed-record count seen by the input side lags one cycle behind
-        # the queue, so the queue runs first
-        front.queue_cycle(cycle)
-        front.stream_cycle(cycle)
 
 
 # stimulus -----------------------------------------------------------------
@@ -543,7 +562,7 @@ def generate(name, points_log2, folder):
     print(f'{folder.name:11s} points_log2={points_log2} cycles={len(lines)} stream={len(front.stream_log)} '
           f'arrivals={len(front.arrival_log)} drops={drops} fft={len(front.fft_log)} fills={fills} '
           f'records={len(front.record_log)} invalid={invalid} excess={len(front.excess_events)} '
-          f'clamp_low={low} clamp_high={high}')
+          f'clamp_low={low} clamp_high={high} starts={len(front.start_pulses)} refused={front.starts_refused}')
 
 
 def main():

@@ -23,6 +23,8 @@ module tb_front;
     logic [3:0]  kp_shift;
     logic [3:0]  ki_shift;
     logic [11:0] reference_phase;
+    logic        waiting_below_three;
+    logic        waiting_below_four;
 
     logic        warp_request;
     logic        warp_write;
@@ -61,6 +63,7 @@ module tb_front;
     logic [13:0] fft_point;
     logic        record_done;
     logic [20:0] record_info;
+    logic        record_stale;
     logic        drop_excess;
     logic        drop_queue;
     logic        fill;
@@ -83,6 +86,8 @@ module tb_front;
         .kp_shift         (kp_shift),
         .ki_shift         (ki_shift),
         .reference_phase  (reference_phase),
+        .waiting_below_three (waiting_below_three),
+        .waiting_below_four  (waiting_below_four),
         .table_request    (warp_request),
         .table_write      (warp_write),
         .table_address    (warp_address),
@@ -116,6 +121,7 @@ module tb_front;
         .scan_en          (scan_en),
         .scan_mode        (1'b0),
         .memory_hold      (memory_hold),
+        .start            (start),
         .stream_valid     (stream_valid),
         .stream_signal    (stream_signal),
         .stream_crossing  (stream_crossing),
@@ -138,6 +144,9 @@ module tb_front;
         .fft_point        (fft_point),
         .record_done      (record_done),
         .record_info      (record_info),
+        .record_stale     (record_stale),
+        .waiting_below_three (waiting_below_three),
+        .waiting_below_four  (waiting_below_four),
         .drop_excess      (drop_excess),
         .drop_queue       (drop_queue),
         .fill             (fill),
