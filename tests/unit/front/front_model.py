@@ -222,7 +222,7 @@ class Front:
             point = saturate(round_half_even(value * self.window[index], 16), 14)
             self.arrivals.setdefault(arrival, {})['point'] = point
         if close:
-            self.info.append(dict(self.record))
+            self.info.append(dict(self.record, closed=cycle))
             self.closed_change[cycle + 1] = self.closed_change.get(cycle + 1, 0) + 1
             self.arrivals.setdefault(arrival, {})['marker'] = True
         if excess:
@@ -289,7 +289,10 @@ class Front:
                      | int(info['clamp']) << 2
                      | int(marker['invalid'] or info['invalid']) << 3)
             word = info['sweep'] << 5 | info['half'] << 4 | flags
-            self.record_log.append((cycle, word))
+
+            # Mark a record that a start pulse found closed and not yet done
+            stale = any(info['closed'] <= pulse < cycle for pulse in self.start_pulses)
+            self.record_log.append((cycle, int(stale) << 21 | word))
             self.closed_change[cycle] = self.closed_change.get(cycle, 0) - 1
             self.given = 0
             self.open_fill = False
@@ -552,6 +555,7 @@ def generate(name, points_log2, folder):
     drops = sum(1 for _, accepted, _ in front.arrival_log if not accepted)
     fills = sum(fill for _, fill, _ in front.fft_log)
     invalid = sum(1 for _, word in front.record_log if word & 8)
+    stale = sum(1 for _, word in front.record_log if word >> 21 & 1)
     low = sum(entry['low'] for _, entry in front.stream_log)
     high = sum(entry['high'] for _, entry in front.stream_log)
     summary = [len(lines), len(front.stream_log), len(front.arrival_log), len(front.fft_log),
@@ -561,7 +565,7 @@ def generate(name, points_log2, folder):
     write_hex(folder / 'counts.hex', summary, 8)
     print(f'{folder.name:11s} points_log2={points_log2} cycles={len(lines)} stream={len(front.stream_log)} '
           f'arrivals={len(front.arrival_log)} drops={drops} fft={len(front.fft_log)} fills={fills} '
-          f'records={len(front.record_log)} invalid={invalid} excess={len(front.excess_events)} '
+          f'records={len(front.record_log)} invalid={invalid} stale={stale} excess={len(front.excess_events)} '
           f'clamp_low={low} clamp_high={high} starts={len(front.start_pulses)} refused={front.starts_refused}')
 
 

@@ -253,7 +253,8 @@ module tb_front;
 
     // Check every output of the current cycle against the model
     // Stream entries hold {correction given, correction, phase, step, sweep, signal,
-    // cycle step, flags}; arrivals and FFT items hold {cycle step, flag, value}.
+    // cycle step, flags}; arrivals and FFT items hold {cycle step, flag, value};
+    // records hold {cycle, stale mark, record_info}.
     task automatic check_cycle();
         logic [135:0] entry;
         logic [31:0]  item;
@@ -342,8 +343,9 @@ module tb_front;
         // Records and their events
         if (record_done) begin
             record = record_expected[record_index];
-            if (record[55:24] != 32'(cycle) || record_info !== record[20:0]) begin
-                fail($sformatf("record %0d info %h, model %h", record_index, record_info, record));
+            if (record[55:24] != 32'(cycle) || record_info !== record[20:0] || record_stale !== record[21]) begin
+                fail($sformatf("record %0d info %h stale %b, model %h", record_index, record_info, record_stale,
+                               record));
             end
             if (invalid_record !== record_info[3]) begin
                 fail("invalid_record differs from the record flag");
