@@ -444,6 +444,27 @@ def case_overrun(seed):
     return stimulus.lines
 
 
+def case_restart(seed):
+    stimulus = Stimulus(seed, beat=29.0)
+    stimulus.samples(HALF_SAMPLES + 100, first_marker=True)
+    # early markers until three records wait
+    for _ in range(8):
+        stimulus.samples(40, first_marker=True)
+    # stop on a marker, so that four records wait, and send markers at once
+    # The first two find three records waiting besides the stop's, and the third finds four.
+    stimulus.run = 0
+    stimulus.sample(marker=True)
+    stimulus.run = 1
+    for _ in range(3):
+        stimulus.sample(marker=True)
+    # markers every 60 samples, the first to find an entry free starting again
+    for _ in range(8):
+        stimulus.samples(60, first_marker=True)
+    stimulus.samples(HALF_SAMPLES + 20, first_marker=True)
+    stimulus.samples(10, first_marker=True)
+    return stimulus.lines
+
+
 def case_rounding(seed):
     stimulus = Stimulus(seed, beat=170.0, noise=600)
     stimulus.samples(HALF_SAMPLES, first_marker=True)
@@ -467,6 +488,8 @@ CASES = {
     'clamp': dict(builder=case_clamp, seed=13, kp=15, ki=0, warp='fast', reference_phase=0),
     'overrun': dict(builder=case_overrun, seed=14, kp=6, ki=12, warp='constant', window='random',
                     reference_phase=4000),
+    'restart': dict(builder=case_restart, seed=17, kp=6, ki=12, warp='constant', window='random',
+                    reference_phase=1234),
     'rounding': dict(builder=case_rounding, seed=15, kp=5, ki=10, warp='random', window='random',
                      reference_phase=2345),
     'length': dict(builder=case_length, seed=16, kp=6, ki=12, warp=None, reference_phase=82),
@@ -571,7 +594,8 @@ def generate(name, points_log2, folder):
 
 def main():
     root = Path(__file__).resolve().parents[2] / 'cases' / 'unit' / 'front'
-    selected = sys.argv[1:] or ['sweep', 'short', 'clamp', 'overrun', 'rounding', 'length@9', 'length@10']
+    selected = sys.argv[1:] or ['sweep', 'short', 'clamp', 'overrun', 'restart', 'rounding', 'length@9',
+                               'length@10']
     for item in selected:
         name, _, size = item.partition('@')
         points_log2 = int(size) if size else 8
