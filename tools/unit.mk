@@ -80,7 +80,7 @@ unit_fft_stage:
 	        echo "fft_stage_fault: a stage other than 4 failed"; exit 1; fi; \
 	    echo "fft_stage_fault: PASS"' sh $(UNIT_BUILD)/fft_stage_fault
 
-# Front end: five cases at 256 points, one each at 512 and 1,024
+# Front end: six cases at 256 points, one each at 512 and 1,024
 FRONT_SOURCES = tests/unit/front/sg13g2_slgcp_1.sv rtl/clock_gate.sv \
     rtl/tracker.sv rtl/tracker_nco.sv rtl/tracker_detector.sv rtl/tracker_loop.sv \
     rtl/resampler.sv rtl/resampler_delay.sv rtl/resampler_window.sv \
@@ -89,7 +89,7 @@ FRONT_SOURCES = tests/unit/front/sg13g2_slgcp_1.sv rtl/clock_gate.sv \
     $(addprefix $(UNIT_SRAM)/,RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
     RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
     tests/unit/front/tb_front.sv
-FRONT_CASES = sweep:8 short:8 clamp:8 overrun:8 rounding:8 length_9:9 length_10:10
+FRONT_CASES = sweep:8 short:8 clamp:8 overrun:8 restart:8 rounding:8 length_9:9 length_10:10
 UNIT_TESTS += $(foreach c,$(FRONT_CASES),front_$(firstword $(subst :, ,$(c))))
 
 unit_front:
