@@ -17,6 +17,7 @@ module back_tb;
     logic [13:0]                   fft_out_im;
     logic                          record_done;
     logic [20:0]                   record_info;
+    logic                          record_stale;
     logic [27:0]                   threshold;
     logic [15:0]                   pair_window;
 
@@ -84,6 +85,7 @@ module back_tb;
         .fft_out_im            (fft_out_im),
         .record_done           (record_done),
         .record_info           (record_info),
+        .record_stale          (record_stale),
         .spectrum_ready        (spectrum_ready),
         .spectrum_bank         (spectrum_bank),
         .spectrum_info         (spectrum_info),
@@ -238,6 +240,7 @@ module back_tb;
         fft_out_im = '0;
         record_done = 1'b0;
         record_info = '0;
+        record_stale = 1'b0;
         table_request = 1'b0;
         table_write = 1'b0;
         table_address = '0;
@@ -255,10 +258,12 @@ module back_tb;
                 record_info = stimulus[cycle][59:39];
                 record_done = stimulus[cycle][60];
                 start = stimulus[cycle][61];
+                record_stale = stimulus[cycle][62];
             end else begin
                 fft_out_valid = 1'b0;
                 record_done = 1'b0;
                 start = 1'b0;
+                record_stale = 1'b0;
             end
             if (!request_active && request_index < int'(counts[3]) && cycle >= int'(requests[request_index][47:16])) begin
                 request_active = 1'b1;
@@ -270,15 +275,15 @@ module back_tb;
             @(posedge clk);
 
             // Check the outputs of this cycle
-            if (start) begin
-                pushes = 0;
-                pops = 0;
-            end else begin
-                pushes += int'(record_done);
-                pops += int'(u_power.keep_record);
-            end
+            // Count the flag queue from reset, because a start leaves its entries in place and a record of the last
+            // run can push its flags after the start.
+            pushes += int'(record_done);
+            pops += int'(u_power.flag_pop);
             if (pushes - pops > 2) begin
                 fail("flag queue holds more than two records");
+            end
+            if (pops > pushes) begin
+                fail("flag queue popped while empty");
             end
             if (spectrum_ready && u_peak.state != 0) begin
                 fail("spectrum ready while the peak finder is busy");

@@ -281,14 +281,15 @@ class Stream:
         self.stall_rate = stall_rate
         self.lines = []
         self.completions = []
+        self.held_info = None
 
     def idle(self, cycles):
         for _ in range(cycles):
             self.lines.append(0)
 
-    def line(self, start=0, done=0, info=0, valid=0, position=0, re=0, im=0):
+    def line(self, start=0, done=0, info=0, valid=0, position=0, re=0, im=0, stale=0):
         value = (im & 0x3FFF) | ((re & 0x3FFF) << 14) | (position << 28) | (valid << 38) \
-            | (info << 39) | (done << 60) | (start << 61)
+            | (info << 39) | (done << 60) | (start << 61) | (stale << 62)
         self.lines.append(value)
 
     def gap(self):
@@ -299,10 +300,20 @@ class Stream:
             return self.rng.randint(20, 60)
         return 0
 
-    def run(self, records, tail):
-        """One run: a start, the records, then tail records lost at the stop."""
+    def run(self, records, tail, hold_last=False):
+        """One run: a start, the records, then tail records lost at the stop.
+
+        With hold_last the last tail record, the one that the stop closes, pushes its flags only after the next
+        start, as when its fill ends after the start, and then carries the mark of a record from before it.
+        """
         self.line(start=1)
-        self.idle(3)
+        self.idle(1)
+        if self.held_info is not None:
+            self.line(done=1, info=self.held_info, stale=1)
+            self.held_info = None
+        else:
+            self.idle(1)
+        self.idle(1)
         inputs = [(info, spectrum.values) for info, spectrum in records]
         for _ in range(tail):
             noise = Spectrum(self.points // 2, self.rng)
@@ -324,6 +335,12 @@ class Stream:
                 sweep, half, flags = inputs[step // self.points][0]
                 done = 1
                 info = (sweep << 5) | (half << 4) | flags
+                if hold_last and step == steps - 1:
+                    self.held_info = info
+                    done = 0
+                    info = 0
+            # Skip the first two completions of a run
+            # They are the last run's tail records, marked at the start, or the two empty records after reset.
             if position == self.points - 1:
                 completions += 1
                 if completions > 2:
@@ -344,9 +361,10 @@ def write_case(name, points_log2, seed, threshold, window, runs, stall_rate):
     events = []
     requests = []
 
-    for run_records, tail in runs(rng, bins):
+    run_list = runs(rng, bins)
+    for number, (run_records, tail) in enumerate(run_list):
         before = len(stream.completions)
-        stream.run(run_records, tail)
+        stream.run(run_records, tail, hold_last=number < len(run_list) - 1)
         events.append(None)
         for cycle, (info, spectrum) in stream.completions[before:]:
             power = spectrum.power()
