@@ -8,6 +8,7 @@ POINT_LATENCY = 36
 CORRECTION_LATENCY = 6
 QUEUE_DEPTH = 64
 RECORDS_WAITING = 3
+RECORD_ENTRIES = 4
 HALF_SAMPLES = 1200
 SWEEP_SAMPLES = 2400
 FARROW_GAIN = 10923
@@ -177,20 +178,21 @@ class Datapath:
         self.events.add("start", cycle)
 
     # records closed at the resampler input and not yet done
-    def records_waiting(self, cycle):
+    def records_waiting(self, cycle, limit=RECORDS_WAITING):
         self.closed_inputs = [record for record in self.closed_inputs
                               if not done_by(record, cycle - WAITING_MARGIN)]
-        self.boundary_checks.append((cycle, list(self.closed_inputs)))
+        self.boundary_checks.append((cycle, list(self.closed_inputs), limit))
         return sum(1 for record in self.closed_inputs if not done_by(record, cycle))
 
     def ambiguous_boundaries(self):
-        """Boundary samples whose count of waiting records depends on the cycle of a record_done."""
+        """Boundary samples and start markers whose count of waiting records depends on the cycle of a
+        record_done."""
         found = []
-        for cycle, records in self.boundary_checks:
+        for cycle, records, limit in self.boundary_checks:
             fewest = sum(1 for record in records if not done_by(record, cycle + WAITING_MARGIN))
             most = sum(1 for record in records if not done_by(record, cycle - WAITING_MARGIN))
-            if (fewest >= RECORDS_WAITING) != (most >= RECORDS_WAITING):
-                found.append(cycle)
+            if (fewest >= limit) != (most >= limit):
+                found.append((cycle, limit))
         return found
 
     def new_record(self, cycle, half):
@@ -223,6 +225,11 @@ class Datapath:
             if marker:
                 self.events.add("run_decision", cycle)
             if not (run and marker):
+                return
+
+            # a start opens a record, so it needs a free entry
+            if self.records_waiting(cycle, RECORD_ENTRIES) >= RECORD_ENTRIES:
+                self.events.add("start_refused", cycle)
                 return
             self.start(cycle)
             self.count = 0

@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 from .backend import Pairing, find_peaks, group_words, peak_overflow, readback_word, record_power
-from .datapath import Datapath
+from .datapath import RECORD_ENTRIES, Datapath
 from .fft import bit_reverse
 
 # record length of the base, and the lengths that the model runs
@@ -34,6 +34,9 @@ PEAK_CYCLES = 1200
 # a start this close to a completion or a group in flight could find it either way
 START_MARGIN = 8
 
+# completion of a record to its spectrum_ready
+HAND_OVER = 3
+
 # rst_n low to internal reset, and internal reset release to packet_ready
 RESET_ASSERT = 3
 READY_AFTER_RESET = 2
@@ -43,6 +46,7 @@ TABLE_READ_SPAN = 40
 
 DECODE_CYCLES = 4
 DECODE_SLACK = 64
+CONTROL_ADDRESS = 0x1000
 REPORT_DRAIN = 16
 
 # readback cycles a word with report_ready high, with margin over about 2 and 5
@@ -144,6 +148,7 @@ class Operation:
         self.high = high
         self.index = index
         self.harmless = False
+        self.exact = False
         self.value = None
         self.deferred = None
 
@@ -177,6 +182,7 @@ def schedule_packets(case, end, bins=BINS):
     offered = -1
     latest = -1
     read_end = -1
+    exact_header = None
     header = None
     remaining = 0
     address = 0
@@ -208,6 +214,15 @@ def schedule_packets(case, end, bins=BINS):
                 header = "write"
                 remaining = count
                 operation = Operation("header", address, count, effect, low, high, index)
+
+                # A one-word CONTROL write offered to an idle decoder in the order of the packet times reaches
+                # the run bit at a known edge (Vireo-RPU interface, Where requests meet).
+                settled = max((item.high for item in operations), default=-1)
+                if (address == CONTROL_ADDRESS and count == 1 and case["packet_mode"] == 0
+                        and nominal == time and nominal > settled
+                        and not any(start - DECODE_SLACK <= nominal <= start + length + DECODE_SLACK
+                                    for start, length in resets)):
+                    exact_header = nominal
             elif opcode == 2:
                 # responses hold the decoder one after another, a new backlog may first wait
                 start = max(high, read_end)
@@ -244,6 +259,12 @@ def schedule_packets(case, end, bins=BINS):
             continue
 
         operation = Operation("write", address, word, effect, low, high, index)
+        if exact_header is not None and nominal == exact_header + 1:
+            # samples from the edge after the one that transfers the data word see the new run bit
+            operation.nominal = operation.low = operation.high = nominal + 1
+            operation.exact = True
+            operations[-1].high = nominal + 1
+        exact_header = None
         operations.append(operation)
         address = (address + 1) & 0x3FFF
         remaining -= 1
@@ -282,9 +303,9 @@ class Config:
         for name, value in REGISTER_RESET.items():
             setattr(self, name, value)
 
-    def set(self, name, value, cycle, low, high):
+    def set(self, name, value, cycle, low, high, exact=False):
         if getattr(self, name) != value:
-            self.history[name].append((cycle, value, low, high))
+            self.history[name].append((cycle, value, low, high) + (("exact",) if exact else ()))
         setattr(self, name, value)
 
     def changes(self, name, low, high):
@@ -344,7 +365,7 @@ class Model:
         elif operation.harmless:
             raise TimingError(f"cut packet writes register {address:#x}")
         elif address == 0x1000:
-            self.config.set("run", data & 1, cycle, operation.low, operation.high)
+            self.config.set("run", data & 1, cycle, operation.low, operation.high, operation.exact)
         elif address == 0x1001:
             self.config.set("kp", data & 15, cycle, operation.low, operation.high)
             self.config.set("ki", (data >> 4) & 15, cycle, operation.low, operation.high)
@@ -421,8 +442,10 @@ class Model:
             raise TimingError(f"packet word {operations[pending].index} takes effect after the end")
         datapath.close_flags()
         ambiguous = datapath.ambiguous_boundaries()
-        if ambiguous:
-            raise TimingError(f"boundary at {ambiguous[0]} meets a record done with three records waiting")
+        for cycle, limit in ambiguous:
+            if limit == RECORD_ENTRIES:
+                raise TimingError(f"start marker at {cycle} meets a record done with four records waiting")
+            raise TimingError(f"boundary at {cycle} meets a record done with three records waiting")
         self.check_table_timing()
         self.check_register_timing()
 
@@ -495,6 +518,29 @@ class Model:
             return None
         return steps[next_write] - steps[last_bin]
 
+    # The pulse of a start marks every record of the run before it that has not completed. A marked record, and one
+    # that completes in the pulse's cycle, is discarded and swaps no bank. One that completes in the three cycles
+    # before the pulse swaps the banks but is never searched, and a search under way at the pulse is abandoned.
+    def start_fate(self, record, early, late, pulse):
+        """Whether the record is handed to the peak finder for every pipeline depth, and whether it swaps the
+        banks (None where that depends on the depth)."""
+        if pulse is None:
+            return True, True
+        if early >= pulse:
+            return False, False
+        swap = True if late < pulse else None
+        kept = late + HAND_OVER < pulse
+        if record.half == 1:
+            start = pulse - 1
+            sent = late + PEAK_CYCLES + REPORT_DRAIN < start
+
+            # the search reads every bin once before its group can be offered
+            abandoned = start + START_MARGIN < early + HAND_OVER + self.bins
+            if not sent and not abandoned:
+                raise TimingError(f"start at {start} meets the group of sweep {record.sweep} "
+                                  f"in {early}..{late + PEAK_CYCLES}")
+        return kept, swap
+
     def epoch_end(self, number):
         if number + 1 < len(self.datapath.epochs):
             return self.datapath.epochs[number + 1]["start"] - RESET_ASSERT
@@ -521,32 +567,31 @@ class Model:
                     raise TimingError(f"record {index} of epoch {number} completes only for a short pipeline")
                 completions.append((index, early, late))
 
-            # A start abandons a peak search or pairing in progress, and the two completions after it are
-            # discarded, so the outcome must not rest on where a completion falls against the start.
-            for start in epoch["starts"]:
-                for index, early, late in completions:
-                    if early - START_MARGIN <= start <= late + START_MARGIN:
-                        raise TimingError(f"start at {start} meets the completion of record {index} "
-                                          f"in {early}..{late}")
-
-            # two completions after every start are discarded
-            starts = list(epoch["starts"])
-            discard = 0
-            last_run = None
+            # Every record of a run is marked by the pulse of the next start, and its fate is taken over every
+            # pipeline depth, so the outcome must not rest on where a completion falls against the pulse.
+            pulses = [start + 1 for start in epoch["starts"]]
             epoch["reported"] = []
+            epoch["swaps"] = []
+            last_run = None
             for index, early, late in completions:
-                while starts and starts[0] < early:
-                    starts.pop(0)
-                    discard = 2
                 record = records.get(index)
-                if discard:
-                    discard -= 1
+                if record is None:
+                    continue
+                pulse = pulses[record.run + 1] if record.run + 1 < len(pulses) else None
+                kept, swap = self.start_fate(record, early, late, pulse)
+                if swap is not False:
+                    epoch["swaps"].append((index, early, late, swap, pulse))
+                if not kept:
                     continue
                 epoch["reported"].append(index)
                 record.complete = (early, late)
                 if record.run != last_run:
                     pairing.clear()
                     last_run = record.run
+
+                # a search that the pulse abandons gives no group
+                if record.half == 1 and pulse is not None and pulse - 1 <= late + PEAK_CYCLES + REPORT_DRAIN:
+                    continue
                 if (late + PEAK_CYCLES < end
                         and self.config.changes("threshold", early, late + PEAK_CYCLES)):
                     raise TimingError(f"threshold changes while record {index} is searched")
@@ -566,10 +611,6 @@ class Model:
                 group["epoch"] = number
                 if group["high"] + REPORT_DRAIN >= end:
                     raise TimingError(f"group of sweep {group['sweep']} meets the end or a reset at {end}")
-                for start in epoch["starts"]:
-                    if early - START_MARGIN <= start <= group["high"] + REPORT_DRAIN:
-                        raise TimingError(f"start at {start} meets the group of sweep {group['sweep']} "
-                                          f"in {early}..{group['high']}")
                 self.groups.append(group)
 
         # report queue at group level
@@ -656,20 +697,19 @@ class Model:
             return value
         return self.spectrum(number, address - SPECTRUM_BASE, low, high)
 
-    # STATUS bit 2, the bank of the last spectrum handed to the peak finder, 1 before the first
-    # Only kept completions count, so a start and the two completions that it discards leave the bit.
+    # STATUS bit 2, the bank that the writer is not in, 1 from reset and changed at every bank swap
     def read_bank(self, epoch, low, high):
-        records = {record.index: record for record in epoch["records"]}
-        last = None
-        for index in epoch["reported"]:
-            early, late = records[index].complete
-            if early - START_MARGIN <= high and late + START_MARGIN >= low:
+        bank = 1
+        for index, early, late, swap, pulse in epoch["swaps"]:
+            if early - START_MARGIN > high:
+                break
+            if swap is None:
+                raise TimingError(f"STATUS read at {low} follows a completion that swaps the banks only for some "
+                                  f"pipeline depths, before the start pulse at {pulse}")
+            if late + START_MARGIN >= low:
                 raise TimingError(f"STATUS read at {low} meets the completion of record {index}")
-            if late < low:
-                last = index
-        if last is None:
-            return 1
-        return self.bank_of(epoch, last)
+            bank ^= 1
+        return bank
 
     def running_at(self, epoch, cycle):
         running = False
@@ -717,14 +757,14 @@ class Model:
         position = bit_reverse(bin_number, self.log2n)
         last = None
         for index in range(-2, len(epoch["records"])):
-            if self.bank_of(epoch, index) != bank:
-                continue
             first_step = self.points * index + self.points - 1 + PIPELINE_MIN + position
             last_step = first_step + PIPELINE_MAX - PIPELINE_MIN
             if last_step < 0:
                 continue
             if first_step >= len(steps) or steps[max(first_step, 0)] > high + 8:
                 break
+            if self.bank_of(epoch, index) != bank:
+                continue
             if last_step >= len(steps) or steps[last_step] >= low - 8:
                 raise TimingError(f"spectrum word {offset:#x} read in {low}..{high} meets its write by "
                                   f"record {index}")
@@ -739,8 +779,15 @@ class Model:
         return int(record.power[bin_number])
 
     def bank_of(self, epoch, index):
-        # the writer swaps banks after each record that is not discarded
-        return sum(1 for reported in epoch["reported"] if reported < index) & 1
+        """Bank that a record is written to, which every earlier swap has changed."""
+        bank = 0
+        for swapped, _, _, swap, pulse in epoch["swaps"]:
+            if swapped >= index:
+                break
+            if swap is None:
+                raise TimingError(f"the bank of record {index} rests on a swap before the start pulse at {pulse}")
+            bank ^= 1
+        return bank
 
     def window_records(self, first, last):
         count = 0
