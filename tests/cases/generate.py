@@ -10,10 +10,11 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.backend import FLAG_DROP, peak_bins, record_power  # noqa: E402
+from model.backend import FLAG_DROP, FLAG_FILL, FLAG_INVALID, peak_bins, record_power  # noqa: E402
+from model.datapath import POINT_LATENCY, WAITING_MARGIN  # noqa: E402
 from model.fft import bit_reverse, fft_record  # noqa: E402
-from model.vireo_model import (LENGTHS_LOG2, PIPELINE_MAX, PIPELINE_MIN, POINTS_LOG2,  # noqa: E402
-                               read_case, run_case, write_hex, write_outputs)
+from model.vireo_model import (HAND_OVER, LENGTHS_LOG2, PIPELINE_MAX, PIPELINE_MIN, POINTS_LOG2,  # noqa: E402
+                               Model, TimingError, read_case, run_case, write_hex, write_outputs)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 BASE_LOG2 = POINTS_LOG2
@@ -1695,6 +1696,355 @@ def case_status_reset():
     return model, stimulus
 
 
+# Quick starts and the record entries
+# Stimulus sweep 0 is the lead in which run is set, so block sweep k is stimulus sweep k + 1.
+QUICK_STOP_SWEEP = 3
+QUICK_GAP = 20
+QUICK_SWEEPS = 4
+
+# samples of the reverse half before the stop, none of which crosses the grid at either length
+QUICK_REVERSE = {256: 30, 512: 20}
+
+# FFT pipeline depth that the specification gives at each length
+SPEC_PIPELINE = {256: 17, 512: 21}
+
+# the start pulse follows the start sample by a cycle
+PULSE_DELAY = 1
+
+
+def quick_restart_stimulus(gap=QUICK_GAP):
+    """Stop at an early marker just after the reverse boundary of sweep 2, and start at the next valid sample,
+    a marker that many cycles after the stop sample."""
+    stop = QUICK_STOP_SWEEP * PERIOD + HALF + QUICK_REVERSE[POINTS]
+    cycles = stop + gap + QUICK_SWEEPS * PERIOD + 600 + 300
+    stimulus = Stimulus(1616, cycles, phase=2.2)
+    stimulus.valid[stop + 1:stop + gap] = False
+    stimulus.valid[cycles - 300:] = False
+    stimulus.layout(early={QUICK_STOP_SWEEP: HALF + QUICK_REVERSE[POINTS], QUICK_STOP_SWEEP + 1: 1})
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    stimulus.add_target(75.2, 0.4, 120)
+    stimulus.build()
+    if sweep_cycle(stimulus, QUICK_STOP_SWEEP + 1) != stop:
+        raise SystemExit("quick restart: the stop sample is not where the gap was placed")
+
+    # clear run a few cycles after the reverse boundary, set it again right after the stop sample
+    packets = Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(middle(stimulus, 0, 1), CONTROL, [1])
+    packets.write(sweep_cycle(stimulus, QUICK_STOP_SWEEP) + HALF + 2, CONTROL, [0])
+    packets.write(stop + 1, CONTROL, [1])
+    return stimulus, packets, control_words(seed=161), stop
+
+
+def check_quick_restart(name, model, stimulus, stop):
+    """Stop unless the start finds three records of the last run still ahead of their completion and the groups
+    after it hold records of the new run only. Return the records of the last run, oldest first."""
+    epoch = model.datapath.epochs[0]
+    starts = epoch["starts"]
+    start = sweep_cycle(stimulus, QUICK_STOP_SWEEP + 2)
+    pulse = start + PULSE_DELAY
+    last_run = [record for record in epoch["records"] if record.run == 0]
+    stopped = last_run[-1]
+    valid_between = int(stimulus.valid[stop + 1:start].sum())
+    print(f"{name}: stop at {stop}, start at {start} after {valid_between} valid samples, pulse {pulse}; stopped "
+          f"record {stopped.index} (sweep {stopped.sweep}, half {stopped.half}) holds {stopped.pushed} points")
+    if (len(starts) != 2 or starts[1] != start or valid_between or stopped.half != 1 or stopped.pushed
+            or stopped.sweep != QUICK_STOP_SWEEP - 1):
+        raise SystemExit(f"{name}: the stop does not close a reverse record of sweep 2 without points, or the next "
+                         f"valid sample is no start")
+
+    # completions of the last three records of the last run
+    ahead = last_run[-3:]
+    for record in ahead:
+        cycles = [model.completion_cycle(epoch, record.index, depth) - stop
+                  for depth in (PIPELINE_MIN, SPEC_PIPELINE[POINTS], PIPELINE_MAX)]
+        print(f"{name}: record {record.index} (sweep {record.sweep}, half {record.half}) completes at S + "
+              f"{cycles[1]} at depth {SPEC_PIPELINE[POINTS]}, S + {cycles[0]} to S + {cycles[2]} over depths "
+              f"{PIPELINE_MIN} to {PIPELINE_MAX}")
+    reported = [record.index for record in ahead if record.index in epoch["reported"]]
+    numbers = [group["sweep"] for group in model.groups]
+    if reported or ahead[0].sweep in numbers or stopped.sweep in numbers:
+        raise SystemExit(f"{name}: a record from before the start is reported after it")
+
+    # the groups after the start pair the halves of their own sweeps, numbered on from the start
+    first = next(number for cycle, number in model.datapath.sweep_starts if cycle == start)
+    after = [group for group in model.groups if group["low"] > start]
+    clean = [group for group in after if not group["forward_flags"] and not group["reverse_flags"]
+             and targets_found(group, stimulus.targets) and len(group["targets"]) == 3]
+    print(f"{name}: groups {numbers}, after the start {[group['sweep'] for group in after]} from number {first}, "
+          f"{len(clean)} of them clean with three targets")
+    if [group["sweep"] for group in after] != list(range(first, first + len(after))) or len(after) < 3:
+        raise SystemExit(f"{name}: the groups after the start do not follow on from it")
+
+    # At 512 points the 511 fill zeros of the stopped record let the queue drop points of the first record of
+    # the new run, which then pairs no target.
+    if stopped.pushed <= QUEUE_LIMIT[POINTS]:
+        flagged, rest = after[0], after[1:]
+        if flagged["forward_flags"] != FLAG_INVALID | FLAG_FILL or flagged["targets"]:
+            raise SystemExit(f"{name}: the first forward record of the new run keeps its points")
+    else:
+        rest = after
+    if any(group not in clean for group in rest):
+        raise SystemExit(f"{name}: a group of the new run is flagged or misses a target")
+    return ahead
+
+
+def case_restart_quick():
+    stimulus, packets, control, stop = quick_restart_stimulus()
+    model, stimulus = write_case("restart_quick", stimulus, packets, control)
+    ahead = check_quick_restart("restart_quick", model, stimulus, stop)
+
+    # discarding two completions after the start would report the stopped record in the new run
+    epoch = model.datapath.epochs[0]
+    pulse = epoch["starts"][1] + PULSE_DELAY
+    early = [model.completion_cycle(epoch, record.index, PIPELINE_MIN) for record in ahead]
+    print(f"restart_quick: the three records complete from {min(early) - pulse} cycles after the pulse")
+    if min(early) <= pulse:
+        raise SystemExit("restart_quick: a record of the last run completes before the start pulse")
+    return model, stimulus
+
+
+def case_restart_handover():
+    # place the start pulse two cycles after the completion of the third last record of the last run
+    gap = QUICK_GAP
+    for _ in range(4):
+        stimulus, packets, control, stop = quick_restart_stimulus(gap)
+        model, _ = dry_run(stimulus, packets, control)
+        epoch = model.datapath.epochs[0]
+        oldest = [record for record in epoch["records"] if record.run == 0][-3]
+        completion = model.completion_cycle(epoch, oldest.index, SPEC_PIPELINE[POINTS])
+        wanted = completion + 2 - PULSE_DELAY - stop
+        if wanted == gap:
+            break
+        gap = wanted
+    model, stimulus = write_case("restart_handover", stimulus, packets, control)
+    check_quick_restart("restart_handover", model, stimulus, stop)
+    epoch = model.datapath.epochs[0]
+    pulse = epoch["starts"][1] + PULSE_DELAY
+    print(f"restart_handover: record {oldest.index} completes at S + {completion - stop} at depth "
+          f"{SPEC_PIPELINE[POINTS]}, the pulse falls at S + {pulse - stop}, spectrum_ready would follow at S + "
+          f"{completion + HAND_OVER - stop}")
+    if not completion < pulse < completion + HAND_OVER:
+        raise SystemExit("restart_handover: the start pulse misses the cycles between the completion and its "
+                         "spectrum_ready")
+    return model, stimulus
+
+
+# start_entries_full: warp words of the clamp rate at each forward start, early markers 6 samples apart from the
+# marker of sweep 2, a stop with three records waiting, and markers 8 and 14 samples after the stop sample
+ENTRIES_FIRST_SWEEP = 3
+ENTRIES_EARLY = 6
+ENTRIES_SPACING = 8
+ENTRIES_STOP_SWEEP = 6
+ENTRIES_CLAMPED_WORDS = 40
+ENTRIES_RESTART_SWEEP = 9
+ENTRIES_CLEAN_SWEEPS = 4
+
+
+def entries_full_stimulus(spacing=ENTRIES_SPACING):
+    """Early markers from sweep 2 on, a stop, and the next marker the given number of samples after the stop."""
+    early = {sweep: ENTRIES_EARLY for sweep in range(ENTRIES_FIRST_SWEEP, ENTRIES_STOP_SWEEP + 2)}
+    early[ENTRIES_STOP_SWEEP] = spacing
+    lengths = [early.get(sweep, PERIOD) for sweep in range(ENTRIES_RESTART_SWEEP + ENTRIES_CLEAN_SWEEPS)]
+    cycles = sum(lengths) + 600 + 300
+    stimulus = Stimulus(1818, cycles, phase=3.6)
+    stimulus.valid[cycles - 300:] = False
+    stimulus.layout(early=early)
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    stimulus.add_target(75.2, 0.4, 120)
+    stimulus.build()
+    stop = sweep_cycle(stimulus, ENTRIES_STOP_SWEEP)
+
+    # clear run between the last early marker and the stop, set it for the next marker, clear it for the one after
+    warp = warp_table()
+    packets = Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.write(0, WARP, [(1 << 24) - 1] * ENTRIES_CLAMPED_WORDS)
+    packets.write(middle(stimulus, 0, 1), CONTROL, [1])
+    packets.write(stop - 4, CONTROL, [0])
+    packets.write(stop + 1, CONTROL, [1])
+    packets.write(stop + spacing + 1, CONTROL, [0])
+    return stimulus, packets, warp, stop
+
+
+def case_start_entries_full():
+    stimulus, packets, warp, stop = entries_full_stimulus()
+
+    # restore the table once the waiting records are done, read the counters, then start a clean run
+    model, _ = dry_run(stimulus, packets)
+    epoch = model.datapath.epochs[0]
+    done = max(max(record.done_cycle, record.close_cycle) for record in epoch["records"] if record.closed)
+    packets.write(done + 100, WARP, warp[:ENTRIES_CLAMPED_WORDS])
+    packets.read(done + 300, COUNTERS, 8)
+    packets.write(middle(stimulus, ENTRIES_RESTART_SWEEP - 1, 1), CONTROL, [1])
+    packets.read(middle(stimulus, ENTRIES_RESTART_SWEEP + ENTRIES_CLEAN_SWEEPS - 1, 1), COUNTERS + 5, 1)
+    model, stimulus = write_case("start_entries_full", stimulus, packets, control_words(seed=181))
+
+    epoch = model.datapath.epochs[0]
+    markers = [sweep_cycle(stimulus, sweep) for sweep in range(ENTRIES_STOP_SWEEP, ENTRIES_STOP_SWEEP + 3)]
+    waiting = [record for record in epoch["records"] if record.closed and record.close_cycle - POINT_LATENCY <= stop
+               and max(record.done_cycle, record.close_cycle) > markers[1]]
+    refused = [cycle for cycle, _, _ in model.events.get("start_refused")]
+    runs = [model.config.value_at("run", cycle) for cycle in markers]
+    invalid = [record.index for record in epoch["records"] if record.flags & FLAG_INVALID]
+    counters = [word & 0xFFFF for word in model.readbacks[:8]]
+    late_invalid = model.readbacks[8] & 0xFFFF
+    print(f"start_entries_full: stop at {stop}, markers at S + {[cycle - stop for cycle in markers[1:]]} with run "
+          f"{runs[1:]}, records {[record.index for record in waiting]} wait at S + {markers[1] - stop}, "
+          f"starts refused at {refused}")
+    print(f"start_entries_full: records flagged invalid {invalid}, INVALID_COUNT {counters[5]} and {late_invalid} "
+          f"at the end, boundaries ignored {len(model.events.get('ignored_boundary'))}, starts {epoch['starts']}")
+    if (len(waiting) != 4 or runs != [0, 1, 0] or refused != [markers[1]]
+            or markers[1:] != [stop + 8, stop + 14]):
+        raise SystemExit("start_entries_full: the marker 8 samples after the stop does not find four records "
+                         "waiting with run set")
+    if (invalid or counters[5] or late_invalid or model.events.get("ignored_boundary")
+            or len(epoch["starts"]) != 2):
+        raise SystemExit("start_entries_full: a waiting record is flagged invalid or a boundary is ignored")
+
+    # the refused marker takes no sweep number, and the clean run's groups follow on from the stopped sweep
+    start = epoch["starts"][1]
+    stopped = max(record.sweep for record in epoch["records"] if record.run == 0)
+    after = [group for group in model.groups if group["low"] > start]
+    print(f"start_entries_full: restart at {start}, groups {[group['sweep'] for group in model.groups]}")
+    if ([group["sweep"] for group in after] != list(range(stopped + 1, stopped + 1 + len(after)))
+            or len(after) < ENTRIES_CLEAN_SWEEPS - 1
+            or any(group["forward_flags"] or group["reverse_flags"] or len(group["targets"]) != 3
+                   or not targets_found(group, stimulus.targets) for group in after)):
+        raise SystemExit("start_entries_full: the clean run does not give one clean group a sweep")
+    return model, stimulus
+
+
+# run_toggle: markers 30 to 45 samples apart while run is written every 15 to 45 cycles, a long quiet gap with
+# run cleared, then a clean run
+TOGGLE_LEAD = 1500
+TOGGLE_CYCLES = 3000
+TOGGLE_QUIET = 30000
+TOGGLE_MARKERS = (30, 45)
+TOGGLE_WRITES = (15, 45)
+TOGGLE_SWEEPS = 5
+
+
+def run_toggle_stimulus(lengths, writes):
+    toggled = sum(lengths)
+    cycles = TOGGLE_LEAD + toggled + TOGGLE_QUIET + TOGGLE_SWEEPS * PERIOD + 600 + 300
+    stimulus = Stimulus(1919, cycles, phase=5.0)
+    stimulus.valid[:TOGGLE_LEAD] = False
+    stimulus.valid[TOGGLE_LEAD + toggled:TOGGLE_LEAD + toggled + TOGGLE_QUIET] = False
+    stimulus.valid[cycles - 300:] = False
+    stimulus.layout(early=dict(enumerate(lengths)))
+    stimulus.add_target(20.3, 1.2, 300)
+    stimulus.add_target(48.6, -2.4, 180)
+    stimulus.add_target(75.2, 0.4, 120)
+    stimulus.build()
+    packets = Packets()
+    packets.load(0, stimulus.ref_phase())
+    for time, value in writes:
+        packets.write(time, CONTROL, [value])
+    packets.write(TOGGLE_LEAD + toggled + 100, CONTROL, [0])
+    packets.write(TOGGLE_LEAD + toggled + TOGGLE_QUIET - 200, CONTROL, [1])
+    return stimulus, packets
+
+
+def toggle_schedule(seed=1919):
+    """Marker spacings and CONTROL writes (time, value), drawn from a seeded generator."""
+    random = np.random.default_rng(seed)
+    lengths = []
+    while sum(lengths) < TOGGLE_CYCLES:
+        lengths.append(int(random.integers(TOGGLE_MARKERS[0], TOGGLE_MARKERS[1] + 1)))
+    writes = []
+    time = TOGGLE_LEAD - 20
+    while time < TOGGLE_LEAD + sum(lengths):
+        writes.append((time, int(random.integers(0, 2))))
+        time += int(random.integers(TOGGLE_WRITES[0], TOGGLE_WRITES[1] + 1))
+    return lengths, writes
+
+
+def settle_markers(lengths, writes):
+    """Move each marker whose count of waiting records rests on the cycle of a record_done, within the spacing."""
+    for _ in range(len(lengths)):
+        stimulus, packets = run_toggle_stimulus(lengths, writes)
+        model = Model(build_case(stimulus, packets, control_words(seed=191)), points_log2=POINTS_LOG2)
+        try:
+            model.simulate()
+            return lengths
+        except TimingError:
+            found = model.datapath.ambiguous_boundaries()
+            if not found:
+                raise
+        cycle = found[0][0]
+        sweep = list(stimulus.marker_cycles).index(cycle)
+        done = [max(record.done_cycle, record.close_cycle) for record in model.datapath.all_records
+                if record.done_cycle is not None and record.close_cycle is not None]
+
+        # shift the marker to the nearest clear cycle, spreading the shift over the spacings before it
+        for shift in sorted(range(-3 * TOGGLE_MARKERS[0], 3 * TOGGLE_MARKERS[0] + 1), key=abs):
+            if any(abs(cycle + shift - other) <= WAITING_MARGIN for other in done):
+                continue
+            spread = list(lengths)
+            left = shift
+            for index in range(sweep - 1, -1, -1):
+                step = max(TOGGLE_MARKERS[0] - spread[index], min(TOGGLE_MARKERS[1] - spread[index], left))
+                spread[index] += step
+                left -= step
+                if not left:
+                    break
+            if not left:
+                lengths = spread
+                break
+        else:
+            raise SystemExit(f"run_toggle: no spacing keeps the marker at {cycle} clear of a record_done")
+    raise SystemExit("run_toggle: the markers do not settle")
+
+
+def case_run_toggle():
+    lengths, writes = toggle_schedule()
+    lengths = settle_markers(lengths, writes)
+    stimulus, packets = run_toggle_stimulus(lengths, writes)
+    model, stimulus = write_case("run_toggle", stimulus, packets, control_words(seed=191))
+
+    # every run bit change reaches the tracker at a known edge, and the toggling meets every rule of the entries
+    epoch = model.datapath.epochs[0]
+    controls = [operation for operation in model.operations
+                if operation.kind == "write" and operation.address == CONTROL]
+    quiet_start = TOGGLE_LEAD + sum(lengths)
+    toggling = [record for record in epoch["records"] if record.start_cycle < quiet_start]
+    starts = [cycle for cycle in epoch["starts"] if cycle < quiet_start]
+    refused = model.events.get("start_refused")
+    ignored = model.events.get("ignored_boundary")
+    invalid = [record for record in toggling if record.flags & FLAG_INVALID]
+    gaps = [b[0] - a[0] for a, b in zip(writes, writes[1:])]
+    print(f"run_toggle: {len(lengths)} markers {min(lengths)} to {max(lengths)} samples apart, {len(writes)} CONTROL "
+          f"writes {min(gaps)} to {max(gaps)} cycles apart, {sum(o.exact for o in controls)} of {len(controls)} "
+          f"at a known edge")
+    stops = [cycle for cycle, _, _ in model.events.get("stop") if cycle < quiet_start]
+    print(f"run_toggle: from {TOGGLE_LEAD} to {quiet_start}, {len(starts)} starts, {len(stops)} stops, "
+          f"{len(refused)} markers refused with four records waiting, {len(ignored)} boundaries ignored, "
+          f"{len(toggling)} records ({len(invalid)} invalid), the last done at "
+          f"{max(max(record.done_cycle, record.close_cycle) for record in toggling)}")
+    if not all(operation.exact for operation in controls):
+        raise SystemExit("run_toggle: a CONTROL write does not reach the run bit at a known edge")
+    if (min(lengths) < TOGGLE_MARKERS[0] or max(lengths) > TOGGLE_MARKERS[1] or min(gaps) < TOGGLE_WRITES[0]
+            or max(gaps) > TOGGLE_WRITES[1]):
+        raise SystemExit("run_toggle: a marker or write spacing lies outside its range")
+    if len(starts) < 5 or not refused or not ignored or not invalid:
+        raise SystemExit("run_toggle: the toggling misses a refused start, an ignored boundary or an invalid record")
+
+    # after the quiet gap, one clean group a sweep of the new run and nothing from before it
+    start = epoch["starts"][-1]
+    first = next(number for cycle, number in model.datapath.sweep_starts if cycle == start)
+    numbers = [group["sweep"] for group in model.groups]
+    print(f"run_toggle: clean run from {start}, sweep number {first}, groups {numbers}")
+    if (any(group["low"] < start for group in model.groups) or numbers != list(range(first, first + len(numbers)))
+            or len(numbers) < TOGGLE_SWEEPS - 1
+            or any(group["forward_flags"] or group["reverse_flags"] or len(group["targets"]) != 3
+                   or not targets_found(group, stimulus.targets) for group in model.groups)):
+        raise SystemExit("run_toggle: the clean run does not give one clean group a sweep")
+    return model, stimulus
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1714,6 +2064,10 @@ CASES = {
     "corners": case_corners,
     "status_bank": case_status_bank,
     "status_reset": case_status_reset,
+    "restart_quick": case_restart_quick,
+    "restart_handover": case_restart_handover,
+    "start_entries_full": case_start_entries_full,
+    "run_toggle": case_run_toggle,
 }
 
 # Follow-on folders written by modules of their own
