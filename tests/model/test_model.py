@@ -460,3 +460,107 @@ def test_read_while_running_keeps_the_bins_not_yet_rewritten(points_512):
 def test_read_that_meets_the_rewrite_is_refused(points_512):
     with pytest.raises(vireo_model.TimingError, match="meets its write by record"):
         running_run(9, [(1000, 0, 1)])
+
+
+# CONTROL writes at a known edge, quick starts and the record entries
+
+def run_bit_run(lead):
+    """CONTROL writes whose data words are offered the given cycles before a sweep marker and a reverse boundary."""
+    stimulus = generate.standard_stimulus(7, 5, 1.1)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    marker = generate.sweep_cycle(stimulus, 1)
+    boundary = generate.sweep_cycle(stimulus, 3) + generate.HALF
+    packets.write(marker - lead - 1, generate.CONTROL, [1])
+    packets.write(boundary - lead - 1, generate.CONTROL, [0])
+    case = generate.build_case(stimulus, packets, generate.control_words())
+    return vireo_model.run_case(case), marker, boundary
+
+
+@pytest.mark.parametrize("lead", [0, 1])
+def test_control_write_reaches_the_run_bit_at_the_next_edge(lead):
+    model, marker, boundary = run_bit_run(lead)
+    writes = [operation for operation in model.operations if operation.address == generate.CONTROL]
+    starts = model.datapath.epochs[0]["starts"]
+    stops = [cycle for cycle, _, _ in model.events.get("stop")]
+    print(f"data words {lead} cycles ahead: starts {starts}, stops {stops}")
+    assert all(operation.exact for operation in writes)
+    if lead:
+        assert starts == [marker] and stops == [boundary]
+    else:
+        assert starts == [marker + generate.PERIOD] and stops == [boundary + generate.HALF]
+
+
+def test_control_write_behind_a_read_keeps_the_decode_allowance():
+    stimulus = generate.standard_stimulus(7, 5, 1.1, targets=False)
+    stimulus.build()
+    packets = generate.Packets()
+    packets.load(0, stimulus.ref_phase())
+    packets.read(generate.middle(stimulus, 0, 1) - 10, generate.LOOP, 1)
+    packets.write(generate.middle(stimulus, 0, 1), generate.CONTROL, [1])
+    model = vireo_model.run_case(generate.build_case(stimulus, packets, generate.control_words()))
+    writes = [operation for operation in model.operations if operation.kind == "write"
+              and operation.address == generate.CONTROL]
+    assert len(writes) == 1 and not writes[0].exact
+
+
+def test_quick_start_loses_every_record_from_before_it():
+    stimulus, packets, control, stop = generate.quick_restart_stimulus()
+    model = vireo_model.run_case(generate.build_case(stimulus, packets, control))
+    epoch = model.datapath.epochs[0]
+    pulse = epoch["starts"][1] + 1
+    last_run = [record for record in epoch["records"] if record.run == 0]
+    completions = [model.completion_cycle(epoch, record.index, vireo_model.PIPELINE_MIN) for record in last_run[-3:]]
+    print(f"stop at {stop}, pulse at {pulse}, the last three records complete from {completions}")
+
+    # two completions after the pulse would not cover the stopped record
+    assert min(completions) > pulse
+    assert not set(record.index for record in last_run[-3:]) & set(epoch["reported"])
+    numbers = [group["sweep"] for group in model.groups]
+    assert numbers == [0, 3, 4, 5]
+
+
+def test_start_between_a_completion_and_its_hand_over_drops_the_record():
+    stimulus, packets, control, stop = generate.quick_restart_stimulus(53)
+    case = generate.build_case(stimulus, packets, control)
+    model = vireo_model.run_case(case)
+    epoch = model.datapath.epochs[0]
+    oldest = [record for record in epoch["records"] if record.run == 0][-3]
+    swaps = {index: swap for index, _, _, swap, _ in epoch["swaps"]}
+    print(f"record {oldest.index} swaps {swaps.get(oldest.index)}, groups {[g['sweep'] for g in model.groups]}")
+    assert oldest.index not in epoch["reported"] and swaps.get(oldest.index) is None
+    assert oldest.sweep not in [group["sweep"] for group in model.groups]
+
+    # whether the banks swapped rests on the pipeline depth, so STATUS bit 2 can not be read after it
+    packets.read(stop + 3000, generate.STATUS, 1)
+    with pytest.raises(vireo_model.TimingError, match="only for some pipeline depths"):
+        vireo_model.run_case(generate.build_case(stimulus, packets, control))
+
+
+def test_marker_with_four_records_waiting_is_no_start():
+    stimulus, packets, _, stop = generate.entries_full_stimulus()
+    model = vireo_model.run_case(generate.build_case(stimulus, packets, generate.control_words()))
+    refused = [cycle for cycle, _, _ in model.events.get("start_refused")]
+    numbers = [number for cycle, number in model.datapath.sweep_starts if cycle > stop]
+    print(f"stop at {stop}, refused {refused}, sweeps numbered after the stop {numbers}")
+    assert refused == [stop + 8]
+    assert numbers == [] and model.datapath.epochs[0]["starts"] == [generate.sweep_cycle(stimulus, 1)]
+    assert not model.events.get("invalid") and not model.events.get("ignored_boundary")
+
+
+def test_start_marker_near_a_record_done_is_rejected():
+    stimulus, packets, _, _ = generate.entries_full_stimulus(spacing=16)
+    with pytest.raises(vireo_model.TimingError, match="four records waiting"):
+        vireo_model.run_case(generate.build_case(stimulus, packets, generate.control_words()))
+
+
+@pytest.mark.parametrize("name", ["restart_quick", "restart_handover", "start_entries_full", "run_toggle"])
+def test_command_line_reproduces_restart_cases(tmp_path, name):
+    source = os.path.join(ROOT, "tests", "cases", name)
+    for file_name in ("samples.hex", "packets.hex", "packet_times.hex", "case.hex", "counts.hex"):
+        shutil.copy(os.path.join(source, file_name), tmp_path / file_name)
+    assert vireo_model.main(["--case", str(tmp_path)]) == 0
+    for file_name in ("reports.hex", "readbacks.hex", "counts.hex"):
+        with open(os.path.join(source, file_name)) as committed, open(tmp_path / file_name) as fresh:
+            assert committed.read() == fresh.read(), file_name
