@@ -149,6 +149,24 @@ unit_top:
 	@$(UNIT_RUN); for bench in $(TOP_BENCHES); do for seed in $(TOP_SEEDS); do \
 	    unit_run $${bench}_$$seed "$$bench: PASS" $(UNIT_BUILD)/$$bench/$$bench +seed=$$seed; done; done
 
+# Stop and restart cases of the block's testbench, at both sizes
+# Sign-off's bench takes twelve runs, all of them taken, so these four cases run here and as extra runs in its coverage
+# and mutants checks.
+RESTART_CASES = restart_quick restart_handover start_entries_full run_toggle
+RESTART_SIZES = base p512
+restart_base_DEFINES =
+restart_p512_DEFINES = -DVIREO_P512
+UNIT_TESTS += $(foreach s,$(RESTART_SIZES),$(foreach c,$(RESTART_CASES),restart_$(s)_$(c)))
+
+.PHONY: unit_restart
+unit_restart:
+	@$(UNIT_BUILD_BENCH); $(foreach s,$(RESTART_SIZES),unit_build $(UNIT_BUILD)/restart_$(s) $(UNIT_VERILATE) \
+	    --timescale 1ns/1ps $(restart_$(s)_DEFINES) --top-module vireo_rpu_tb --Mdir $(UNIT_BUILD)/restart_$(s) -o bench \
+	    $(TOP_BLOCK) tb/vireo_rpu_tb.sv;)
+	@$(UNIT_RUN); for size in $(RESTART_SIZES); do for name in $(RESTART_CASES); do \
+	    unit_run restart_$${size}_$$name "^BENCH PASS" $(UNIT_BUILD)/restart_$$size/bench +case=$$name +period_ns=8.333; \
+	done; done
+
 # Holding register assertion, bound into the report unit under the top-level testbench
 # The sign-off bench may not reach inside the block, so the assertion runs here, in Verilator and in Poppy. A failed
 # assertion stops a Verilator run at once and makes a Poppy run exit with 1. HOLDING_SOURCE names a patched copy.
@@ -195,7 +213,7 @@ unit_holding:
 # Everything, then the count of runs; a run without a result counts as failed
 .PHONY: test unit_start unit_model unit_fft unit_fft_stage unit_front unit_back unit_top
 test: unit_start
-	@$(MAKE) --no-print-directory unit_model unit_fft unit_fft_stage unit_front unit_back unit_top unit_holding
+	@$(MAKE) --no-print-directory unit_model unit_fft unit_fft_stage unit_front unit_back unit_top unit_restart unit_holding
 	@passed=0; failed=0; for name in $(UNIT_TESTS); do \
 	    if [ -f $(UNIT_RESULTS)/$$name.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
