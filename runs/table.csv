@@ -60,3 +60,6 @@ release_1_8_forced_eco,post-route ECO with a setup margin of 0.6 ns on the trunk
 release_1_8,sign-off at 6.944 ns from a clean checkout (release 1.8 base),0.250,0.000,0.035,0,0,952208,51366,release_1_8.rst
 release_1_8_120,sign-off at 8.333 ns from a clean checkout (release 1.8 base),1.639,0.000,0.035,0,0,952208,51366,release_1_8.rst
 release_1_8_p512,sign-off at 8.333 ns from a clean checkout (release 1.8 derivative),0.370,0.000,0.036,0,0,1135016,58342,release_1_8.rst
+release_1_9,sign-off at 6.944 ns from a clean checkout (release 1.9 base),0.341,0.000,0.052,0,0,956862,51483,release_1_9.rst
+release_1_9_120,sign-off at 8.333 ns from a clean checkout (release 1.9 base),1.593,0.000,0.052,0,0,956862,51483,release_1_9.rst
+release_1_9_p512,sign-off at 8.333 ns from a clean checkout (release 1.9 derivative),0.710,0.000,0.021,0,0,1134520,58438,release_1_9.rst
