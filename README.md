@@ -15,11 +15,130 @@ speed grades, 144 MHz (6.944 ns) and 120 MHz (8.333 ns). The derivative
 
 ![Vireo-RPU 512-point derivative by unit, with its two FFT lanes](doc/vireo_rpu_p512_units.png)
 
-The pictures are the routed layouts of release 1.8's release run, drawn by
+The pictures are the routed layouts of release 1.9's release run, drawn by
 `make picture` (and `make picture TOP=vireo_rpu_p512`) with wires, supplies,
 fill and decap hidden. Logic cells that synthesis left without a unit name take
 the colour of the unit they connect to, and each spare island is framed in
 black.
+
+## Release 1.9: records told by run at a restart, a start only with a free record entry, and the reset assertion timed
+
+Release 1.9 is commit 5cfedab, and the commits after it change only documents,
+pictures and run records. `make signoff` in a fresh clone of it, with
+an empty build folder, an empty home folder and `FLOW_THREADS=8` (25 December
+2026, 52 minutes, exit status 0), laid out the base at 6.944 ns and the
+derivative at 8.333 ns with the mended RTL, wrote and read back both sets of
+views, and gave SIGNOFF PASS for `vireo_rpu_f144`, `vireo_rpu` and
+`vireo_rpu_p512`, 31 checks each, record included. Every own check passed on
+both databases, the new reset assertion check among them (run record Release
+1.9 in `runs/`, the release run). Every figure below comes from that run,
+unless it names another. `.ci/run` passed on 37fc406, whose files equal the
+release's but for `runs/signoff.csv`, in a fresh clone with an empty home
+folder in 642 s.
+
+- A start soon after a stop no longer reports a record of the last run, and a
+  record that completes just before a start is no longer searched after it.
+  Each record carries a stale mark that the start pulse sets on every record
+  closed and not yet complete, and the power unit keeps only unmarked records
+  (specification, Stop and restart).
+- A start marker is taken only while fewer than four records wait, so a stop
+  always finds a record entry and the pending table never wraps onto a
+  waiting record (specification, Pending records). Before, run toggling could
+  leave the datapath broken until a reset.
+- The reset assertion at the ports, through the port registers' asynchronous
+  clear, is timed by an own check at both grades and both corners on the
+  routed layouts (`make reset_assertion`). It meets every budget, so the
+  registers keep their clear (interface, Reset at the ports).
+- Four bench cases at both sizes (`restart_quick`, `restart_handover`,
+  `start_entries_full`, `run_toggle`) fail on release 1.8's RTL and pass on
+  this one. Sign-off's bench takes twelve runs, all already listed, so they run
+  in `make test` and as an extra bench in sign-off's coverage and mutants
+  checks. The reference model follows the amended specification.
+- The specification and interface state the mended rules and ten further
+  facts at the ports and registers, among them the bound after a stop for
+  writes to `THRESHOLD` and `PAIR_WINDOW` (1,020 cycles at 256 points, 1,920
+  at 512).
+
+### Targets and results
+
+From the release run, beside release 1.8's. The main figures of all three
+configurations are in `runs/signoff.csv`, and the run record Release 1.9 in
+`runs/` holds the reset assertion figures of both releases.
+
+| Target (specification) | Limit | Base, release 1.9 | Base, release 1.8 |
+|---|---|---|---|
+| Setup, slow corner, 144 MHz | 6.944 ns, slack >= 0 | +0.341 ns | +0.250 ns |
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +1.593 ns | +1.639 ns |
+| Hold, fast corner | slack >= 0 | +0.052 ns | +0.035 ns |
+| Reset assertion at the ports, 144 MHz, slow corner | slack >= 0 | +0.354 ns (`packet_ready`), +0.493 ns, +0.356 ns | +0.161 ns, +0.592 ns, +0.369 ns (not checked at the time) |
+| Power at 144 MHz (workload, typical) | at most 27.0 mW | 26.66 mW | 26.32 mW |
+| Power at 120 MHz (workload, typical) | at most 22.5 mW | 22.22 mW | 21.94 mW |
+| Power split at 144 MHz: clock, sequential, logic, macros | | 8.26, 12.78, 4.51, 1.10 mW | 7.92, 12.76, 4.53, 1.10 mW |
+| Transition, every net, slow corner | at most 0.7 ns | 0.603 ns data, 0.251 ns clock; 0 nets over | 0.693 ns, 0.210 ns |
+| Starting utilization | 53.0% budget | 52.82% at the floorplan; routed 58.12% | 52.76%; 57.91% |
+| Wire length | | 2,403,080 um | 2,420,617 um |
+| Clock tree | | 2,393 buffers for 8,196 sinks | 2,238 for 8,188 |
+| Size | about 31,000 cells | 41,688 synthesized | 41,704 |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, the four restart cases in `make test`, gate level 24 of 24; mutants 28/30 and 19/20; coverage 98.53% lines, 98.13% branches | bench 15 of 15; 28/30, 19/20; 98.51%, 98.12% |
+
+| Target (specification) | Limit | Derivative, release 1.9 | Derivative, release 1.8 |
+|---|---|---|---|
+| Setup, slow corner, 120 MHz | 8.333 ns, slack >= 0 | +0.710 ns | +0.370 ns |
+| Hold, fast corner | slack >= 0 | +0.021 ns | +0.036 ns |
+| Reset assertion at the ports, slow corner | slack >= 0 | +1.468 ns (`packet_ready`), +1.836 ns, +1.545 ns | +1.301 ns, +0.372 ns, +1.365 ns (not checked at the time) |
+| Power at 120 MHz (workload, typical) | reported, no bound | 36.02 mW (8.75, 17.58, 6.86, 2.83) | 36.57 mW |
+| Transition, every net, slow corner | at most 0.7 ns | 0.614 ns data, 0.233 ns clock; 0 nets over | 0.677 ns, 0.228 ns |
+| Outline | goal on `die_area_um2` (locked) | 2,737,131 um2 | the same |
+| Wire length | | 3,042,340 um | 3,012,465 um |
+| Size | at most 62,000 cells | 46,284 synthesized | 46,268 |
+| DRC and LVS | clean | DRC 0 markers (density not checked), LVS clean, memories as black boxes | clean |
+| Verification | bench, mutants, coverage | bench 15 of 15, the four restart cases in `make test`, gate level 24 of 24; mutants 27/30 and 19/20; coverage 98.68% lines, 98.51% branches | bench 15 of 15; 27/30, 19/20; 98.67%, 98.50% |
+
+### Closed and open
+
+Closed in release 1.9: the report of a record from before a start (a quick
+start, or one during the hand-over to the peak finder), the pending table's
+overflow at a start with four records waiting, and the untimed reset
+assertion at the ports. `tb/pending` lists no open row, and no locked limit
+was found to misstate the requirements. Open, each with its figure and
+reason:
+
+- Sign-off's bench check plays design.json's twelve runs, the most it takes,
+  so it does not play the four new cases. They run in `make test` (and CI)
+  at both sizes and in sign-off's coverage and mutants checks as an extra
+  bench.
+- The base's clock tree grew by 155 buffers over release 1.8 for eight more
+  flops, and its clock power at 144 MHz by 0.34 mW. The cause was not traced.
+  Both power goals hold.
+- The reset assertion check's hold test was never seen failing on a planted
+  fault (it shares the slack test that the setup faults fail), and no repair
+  of the flow sees these paths, so their margin follows the layout. The
+  check runs after every layout.
+- Some start timings are covered only at the block, not in the unit benches
+  (a completion or a flag push in the start pulse's cycle, a pending
+  `spectrum_ready` at the pulse), and the reference model declines to
+  predict a start within 8 cycles of a `record_done`; the case generator
+  keeps clear of it. The run record lists the rest.
+- The point queue's edits moved the base's mutant draw. Its survivors are
+  now 13 (`count_after_take[4]` stuck at 0), 23 (the window memory's read
+  select during a write) and 108 (`u_pair.found` stuck at 1), each argued
+  unreachable without a proof in the run records Release 1.3 bench and
+  Release 1.7 derivative bench. The derivative keeps 11, 14, 23 and 108.
+  Release 1.8's base survivors 16 and 107 are not in this draw.
+- Release 1.8's open items stand: `reset_tree_3_4` over the limit on the
+  placement estimate only; the decap tile tables from d1ac56b's layouts;
+  DV-1's partial read; the
+  derivative's spare cells at 3.41% of its logic cells; decap judged by the
+  tile estimate alone; the derivative's mutant draws 2 and 3 not run; release
+  1.5's items on the holding register assertion and the `report_ready`
+  check's accepted gates.
+
+### Building a release
+
+Each release builds from its own commit: check it out in a fresh clone and
+run `make signoff`. Release 1.9 builds from 5cfedab, and the older releases
+as the release 1.8 section gives.
 
 ## Release 1.8: the design's own transition limit, repeaters on long nets, a clock trunk rule and timing-driven placement
 
@@ -756,14 +875,14 @@ signed off. Every tool command line is in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests and unit benches (the test command) |
+| `make test` | Model tests, unit benches and the top-level testbench's four stop and restart cases at both sizes (the test command) |
 | `make place` | Synthesis through placement repair, with a database after each stage |
 | `make place TOP=vireo_rpu_p512` | The same for the 512-point derivative at 8.333 ns, in `build/p512`; the flow and check targets take `TOP` |
 | `make outline TOP=vireo_rpu_p512` | The outline at 52% and 1.6:1 from the synthesized netlist, as the specification derives it |
 | `make all` | The whole flow to the routed database and GDS, with pictures |
 | `make views` | Hand-off views (GDS, abstract, netlists, SPEF, Liberty, functional SDC at both periods and shift SDC, chain order, pin table), each read back |
 | `make grade_timing` | Setup and hold of one database at one grade's period, by unit and path class, from `GRADE_DB`, `GRADE_SPEF` (empty for wires estimated from placement), `GRADE_CLOCKS` (`ideal` before the tree, `propagated` after it), `PERIOD` and `GRADE_OUT` |
-| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions, port-register distances and `report_ready`'s select in the synthesized and final netlists |
+| `make own_checks` | Scan shift with capture, four-state run, bit-slice distances, starting utilization, pin positions, port-register distances, `report_ready`'s select in the synthesized and final netlists, the transition report and the reset assertion at the ports |
 | `make check_report_ready_fault` | The `report_ready` check on faulty copies of the final netlist, each of which must fail |
 | `make area_by_unit AREA_BEFORE=NETLIST` | Cells, flops and area by unit against another synthesized netlist |
 | `make decap_capacitance` | Supply capacitance of the decap, fill and held logic cells by ngspice with the kit's models, and their Liberty leakage |
