@@ -253,12 +253,16 @@ SIGNOFF PASS, with the bench check and the gate-level simulation of the cases
        ``u_pair`` pairs it with forward peaks it still holds, reporting an
        old target in the new run.
      - High
-     - At each start ``u_power`` discards the next two completed records,
-       and ``u_pair`` drops its held peaks.
-     - ``+case=runbit`` (two stops and restarts). The back-end unit runs
-       restart the stream several times with old records still in the FFT
-       output, and compare every report word with a model that discards the
-       two records completed after each start and drops the held peaks.
+     - The start pulse marks every record that has closed and not yet
+       completed, ``u_power`` discards each marked record and drops a
+       completion not yet handed, and ``u_pair`` drops its held peaks. A start
+       marker is taken only while a record entry is free.
+     - ``+case=runbit`` (two stops and restarts), and ``restart_quick``,
+       ``restart_handover``, ``start_entries_full`` and ``run_toggle`` at
+       both sizes in ``make test`` and in sign-off's coverage and mutants
+       checks. The back-end unit runs restart the stream several times with
+       old records still in the FFT output, drive each record's stale mark,
+       and compare every report word with the model.
    * - SR-5 Full report queue
      - The hub holds ``report_ready`` low for several sweeps, and samples
        cannot be stalled. Whether a sweep's targets wait, are overwritten or
