@@ -299,8 +299,9 @@ Mutants caught 28 of 30 and 19 of 20 in the base and 27 of 30 and 19 of 20 in
 the derivative. The point queue's edits moved the base's draw, whose
 survivors are now 13, 23 and 108, the mutants that the run records Release
 1.3 bench and Release 1.7 derivative bench argue unreachable. ``.ci/run``
-passed on 37fc406, whose files equal the release's but for
-``runs/signoff.csv``, in a fresh clone with an empty home folder in 642 s.
+passed in a fresh clone with an empty home folder on 37fc406, whose files
+equal the release's but for ``runs/signoff.csv``, in 642 s, and on 3560ad4,
+the release with its documents, in 616 s.
 
 What failed and what was not run
 --------------------------------

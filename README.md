@@ -32,9 +32,10 @@ views, and gave SIGNOFF PASS for `vireo_rpu_f144`, `vireo_rpu` and
 `vireo_rpu_p512`, 31 checks each, record included. Every own check passed on
 both databases, the new reset assertion check among them (run record Release
 1.9 in `runs/`, the release run). Every figure below comes from that run,
-unless it names another. `.ci/run` passed on 37fc406, whose files equal the
-release's but for `runs/signoff.csv`, in a fresh clone with an empty home
-folder in 642 s.
+unless it names another. `.ci/run` passed in a fresh clone with an empty
+home folder on 37fc406, whose files equal the release's but for
+`runs/signoff.csv`, in 642 s, and on 3560ad4, the release with its documents,
+in 616 s.
 
 - A start soon after a stop no longer reports a record of the last run, and a
   record that completes just before a start is no longer searched after it.
